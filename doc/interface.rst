@@ -1,0 +1,204 @@
+.. ===========================================================================
+.. interface.rst  Kirkwall-AUTH ports, registers and ordering rules
+.. ===========================================================================
+
+==============================
+Kirkwall-AUTH interface
+==============================
+
+1. Ports
+========
+
+Every port is a scalar or a packed vector. The table gives each port's
+clock and its budget at the block boundary, counted from the mean clock
+arrival at the registers.
+
+.. table:: Ports
+
+   ==================  ====  =====  ========  =========================================
+   Port                Dir   Width  Clock     Function
+   ==================  ====  =====  ========  =========================================
+   ``clk``             in    1      --        core clock, 102.3 MHz
+   ``rst_n``           in    1      async     core reset, active low
+   ``smp_valid``       in    1      clk       sample pulse, input budget 3.5 ns
+   ``smp_i``           in    2      clk       sample I, sign and magnitude
+   ``smp_q``           in    2      clk       sample Q, sign and magnitude
+   ``msg_valid``       in    1      clk       message word valid, input 4.4 ns
+   ``msg_data``        in    32     clk       message word
+   ``msg_last``        in    1      clk       last word of a message
+   ``msg_ready``       out   1      clk       message word taken, output 4.4 ns
+   ``res_valid``       out   1      clk       result valid, output 5.3 ns
+   ``res_data``        out   64     clk       {Q sum, I sum}
+   ``res_tag``         out   5      clk       {lane, marked}
+   ``res_ready``       in    1      clk       result taken, input 5.3 ns
+   ``irq``             out   1      clk       interrupt, active high, output 4.9 ns
+   ``pclk``            in    1      --        APB clock, 50 MHz
+   ``presetn``         in    1      async     APB reset, active low
+   ``psel``            in    1      pclk      APB select, input 8 ns
+   ``penable``         in    1      pclk      APB enable
+   ``pwrite``          in    1      pclk      APB write
+   ``paddr``           in    14     pclk      APB byte address
+   ``pwdata``          in    32     pclk      APB write data
+   ``prdata``          out   32     pclk      APB read data, output 9 ns
+   ``pready``          out   1      pclk      APB ready
+   ``pslverr``         out   1      pclk      APB error
+   ``scan_en``         in    1      --        scan shift enable, clock gate test enable
+   ``test_mode``       in    1      --        test mode, resets from their pins
+   ``scan_in``         in    8      --        scan chain inputs
+   ``scan_out``        out   8      --        scan chain outputs
+   ==================  ====  =====  ========  =========================================
+
+A transfer takes place on the message and result ports in a ``clk`` cycle
+in which valid and ready are both high. A sample is taken in the first
+``clk`` cycle of each ``smp_valid`` pulse.
+
+2. Register map
+===============
+
+Registers are 32 bits wide at word addresses. An access to an address not
+listed, to a lane window above ``LANES - 1``, or of a kind that a register
+refuses completes with ``pslverr`` and no effect, and reads zero. Reserved
+bits read zero and ignore writes.
+
+.. table:: Registers
+
+   =========  ==================  ======  ======================================================
+   Address    Name                Access  Content
+   =========  ==================  ======  ======================================================
+   0x000      ``ID``              RO      [31:16] 0x4B41, [15:8] revision 0x01, [7:0] LANES
+   0x004      ``CTRL``            WO      [0] CAPTURE, write 1 to request a capture
+   0x008      ``STATUS``          RO      see below
+   0x00C      ``IRQ_STATUS``      RW1C    [0] CAPTURE_DONE, [1] MSG_DONE, [2] reserved
+   0x010      ``IRQ_ENABLE``      RW      [0] CAPTURE_DONE, [1] MSG_DONE, [2] reserved
+   0x014      ``SAMPLE_COUNT``    RO      sample pulses since the end of the core reset
+   0x018      ``CAPTURE_FIRST``   RO      SAMPLE_COUNT of sample 0 of the latest capture
+   0x01C      ``PASS_CYCLES``     RO      length of the latest pass in cycles
+   0x020      ``VERIFY_CYCLES``   RO      length of the latest verify in cycles
+   0x024      ``VERIFY_MODMULS``  RO      modular products in the latest verify
+   0x028      ``MODMUL_CYCLES``   RO      cycles spent in those products
+   0x02C      ``MSG_HEADER``      RO      word 0 of the latest message
+   =========  ==================  ======  ======================================================
+
+Bit 2 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` is kept for a later capture
+overrun flag. ``irq`` is high while any bit of ``IRQ_STATUS`` and the same
+bit of ``IRQ_ENABLE`` are both set. A status bit that is set and cleared in
+the same cycle stays set.
+
+.. table:: STATUS fields
+
+   =======  ==============  ===============================================
+   Bits     Field           Meaning
+   =======  ==============  ===============================================
+   0        ``CAPTURING``   a capture runs
+   1        ``HELD``        a complete snapshot is held
+   2        ``FRESH``       the held snapshot was captured after the last
+                            message finished
+   3        ``MSG_BUSY``    a message is between its first word and finish
+   4        ``VERIFYING``   the verifier runs
+   5        ``EXPANDING``   the marker generator and code expander run
+   6        ``PASS``        a pass runs
+   7        ``DRAIN``       results are being delivered
+   10:8     ``OUTCOME``     outcome of the latest finished message, 0 before
+                            the first
+   =======  ==============  ===============================================
+
+3. Windows
+==========
+
+3.1 Lane settings
+-----------------
+
+Lane l has eight words at 0x200 + 0x20 l. The NCO words stand in the lane
+itself and are write-only. The others are read by the code expander and
+can be read back.
+
+.. table:: Lane window
+
+   ======  ================  ======  ===============================================
+   Offset  Name              Access  Content
+   ======  ================  ======  ===============================================
+   0x00    ``CARR_FREQ``     WO      carrier phase step per sample
+   0x04    ``CODE_FREQ``     WO      code phase step per sample, in 2^-32 chips
+   0x08    ``CODE_FRAC``     WO      code phase fraction at sample 0
+   0x0C    ``CODE_PHASE``    RW      [13:0] phi, chip of sample 0 (0 to 10,229)
+   0x10    ``CODE_PERIOD``   RW      m, code period number of sample 0
+   0x14    ``WEIL``          RW      [13:0] Weil index w, [29:16] insertion index p
+   0x18    ``PRN``           RW      [7:0] PRN, [8] overlay flip
+   0x1C    --                --      reserved
+   ======  ================  ======  ===============================================
+
+3.2 Root key and digest
+-----------------------
+
+The key and digest window is write-only, with word 0 of each value its most
+significant word. Reads return zero.
+
+.. table:: Key and digest window
+
+   ===============  ======================
+   Address          Content
+   ===============  ======================
+   0x400 to 0x41C   Qx, affine x of Q
+   0x420 to 0x43C   Qy, affine y of Q
+   0x440 to 0x45C   digest e
+   ===============  ======================
+
+3.3 Legendre sequence
+---------------------
+
+The Legendre SRAM is mapped at 0x2000 to 0x27FC. Word t div 32 holds
+L(t) at bit t mod 32. Words 320 to 511 are not used by the code expander.
+
+4. Requests that meet
+=====================
+
+The table gives the outcome wherever two requests meet on one address or
+resource. "Processing" is the time from the handshake of a message's last
+word until the message is finished.
+
+.. table:: Ordering rules
+
+   ==================================================  ===============================================
+   Case                                                Outcome
+   ==================================================  ===============================================
+   Capture request while a snapshot is held, a         ignored
+   capture runs or a pass runs
+   Capture request in the cycle of a release           ignored, the request sees the snapshot held
+   First message word in the cycle a capture           the capture counts as unfinished, it is
+   completes                                           discarded and the message ends ``NO_SNAPSHOT``
+   Second message during a verify or a pass            ``msg_ready`` is low, the message waits
+   Key or digest write during processing               ``pslverr``, no effect
+   Legendre access during processing                   ``pslverr``, no effect
+   Lane settings write during processing               ``pslverr``, no effect
+   Lane settings or digest written after capture,      used by that message
+   before the message's last word
+   ``res_ready`` low at the end of a pass              results wait, the message stays in processing
+   ``IRQ_STATUS`` bit set and cleared in one cycle     stays set
+   ``rst_n`` low during an APB transfer                completes with ``pslverr`` once the bridge sees
+                                                       the core reset, no effect
+   ``rst_n`` low after the core took the request       the effect may or may not be kept, the
+                                                       transfer completes with ``pslverr``
+   ``presetn`` low during an APB transfer              the transfer is abandoned, the core may or may
+                                                       not have performed it
+   ==================================================  ===============================================
+
+5. Resets
+=========
+
+The minimum lengths below cover every flop, pipeline and handshake that each
+reset must clear. They are derived from two reset synchronizer flops in
+each domain and from the bridge's view of the core reset through
+``kw_reset_sync`` and ``kw_sync`` on pclk.
+
+.. table:: Minimum reset lengths
+
+   ==========  =========  ==============================================================
+   Reset       Minimum    Reason
+   ==========  =========  ==============================================================
+   ``rst_n``   100 ns     the pclk half must see the core reset (three pclk edges, 60 ns)
+                          before it ends, plus two clk edges of release
+   ``presetn`` 40 ns      two pclk edges
+   ==========  =========  ==============================================================
+
+The first access after a reset ends may start in the next pclk cycle. It
+completes normally once both halves are out of reset.

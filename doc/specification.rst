@@ -1,0 +1,431 @@
+.. ===========================================================================
+.. specification.rst  Kirkwall-AUTH block specification
+.. ===========================================================================
+
+==============================
+Kirkwall-AUTH specification
+==============================
+
+1. Design
+=========
+
+Kirkwall-AUTH is the spreading-code authentication engine of a grid-timing
+GNSS receiver. It holds one 10 ms snapshot of the L1C signal, verifies a
+signed key message by ECDSA P-256, regenerates the Chimera marker chips by
+AES-128 in counter mode under the authenticated seed, and correlates the
+snapshot against each satellite's replica. Each correlator lane returns
+prompt I/Q sums over the marked chips and over the unmarked chips.
+
+The block is one flat hard macro in IHP SG13G2. The core clock ``clk`` runs
+at 102.3 MHz (9.775 ns). The APB clock ``pclk`` runs at 50 MHz and is
+asynchronous to ``clk``. The top module is ``kirkwall_auth``. Its parameter
+``LANES`` sets the number of correlator lanes (6 to 9). The signed-off
+build uses ``LANES = 8``.
+
+The ports, registers and the outcome of colliding requests are given in the
+interface specification. This document gives the function, the formats,
+the pipelines, the cycle budget, clocking and resets, the floorplan, the
+power grid and the scan plan.
+
+2. Units
+========
+
+The RTL is one module per file. The core clock runs every unit except the
+pclk half of the APB bridge.
+
+.. table:: Units and their modules
+
+   ===================  ===========================  ====================================================
+   Unit                 Module                       Function
+   ===================  ===========================  ====================================================
+   Capture              ``kw_snapshot``              packs samples into S0 to S2, feeds two samples per
+                                                     cycle to the lanes during a pass
+   Message receiver     ``kw_msg_rx``                takes the 23-word key message, checks length and
+                                                     range, writes r and s to the verifier
+   Verifier             ``kw_verifier``              ECDSA P-256 verify, microcoded sequencer, operands
+                                                     in VA and VB
+   Multiplier           ``kw_mont_mul``              32-bit word-serial Montgomery multiplier and
+                                                     modular adder
+   Marker generator     ``kw_marker_gen``            AES-128 counter mode, one column step per cycle,
+                                                     round keys on the fly
+   S-box                ``kw_aes_sbox``              composite-field S-box
+   Code expander        ``kw_code_expander``         Weil code, marker merge, replica words into R0 to
+                                                     R2, replica reads for the lanes
+   Correlator lane      ``kw_lane`` (LANES copies)   carrier and code NCOs, four prompt sums
+   Result collector     ``kw_results``               results out as 64-bit valid/ready words
+   Control              ``kw_control``               message, pass and drain sequencing, interrupt
+   Registers            ``kw_regs``                  register file and APB windows
+   APB bridge           ``kw_apb_bridge``            APB slave on pclk, four-phase handshake into clk
+   Wrappers             ``kw_sram_1024x64``,         the only modules that name kit cells and macros
+                        ``kw_sram_256x32``,
+                        ``kw_sram_512x32``,
+                        ``kw_clock_gate``,
+                        ``kw_sync``,
+                        ``kw_reset_sync``
+   ===================  ===========================  ====================================================
+
+3. Operation
+============
+
+3.1 Normal sequence
+-------------------
+
+Firmware loads the Legendre sequence and the root public key over APB. It
+then requests a capture. The capture unit stores the next 40,920 samples,
+exactly one code period, and marks the snapshot held and fresh. The sample
+counter value of the first stored sample is latched in ``CAPTURE_FIRST``,
+so firmware can compute each satellite's code phase at sample 0. Firmware
+then writes the lane settings and the digest of the key message.
+
+The key message arrives on the message port. Its first word needs a fresh
+held snapshot (see 3.3). When its last word is taken, the verifier latches
+the digest and starts, and the marker generator and code expander start
+on the message's seed. They need no result of the verifier, and their
+output is used only if the signature holds. The pass starts once the
+signature is verified and the replica is written. After the last result
+is taken, the snapshot is released and the message is finished.
+
+3.2 Message completion
+----------------------
+
+A message is finished when one of the following happens. Each outcome is
+reported in ``STATUS.OUTCOME`` and raises ``IRQ_STATUS.MSG_DONE``.
+
+.. table:: Message outcomes
+
+   =====  ==============  ===============================================================
+   Code   Name            Cause
+   =====  ==============  ===============================================================
+   1      ``OK``          signature valid, pass run, last result taken
+   2      ``LENGTH``      the message did not have exactly 23 words
+   3      ``RANGE``       r or s outside 1 to n-1
+   4      ``SIGNATURE``   the verify failed, including a sum at infinity
+   5      ``NO_SNAPSHOT`` no complete fresh snapshot was held at the first word
+   =====  ==============  ===============================================================
+
+At every outcome the snapshot is released and its fresh bit is cleared,
+so a pass never runs on samples taken before an earlier message. Codes 2,
+3 and 5 are known at the message's last word and finish the message there.
+Code 4 finishes it when the verifier ends.
+
+``msg_ready`` is low from the handshake of a message's last word until that
+message is finished. No second message can therefore overwrite VA, VB or
+the replica under a running verify or pass.
+
+3.3 Snapshot freshness
+----------------------
+
+Chimera's protection needs samples received before the seed is disclosed.
+At the handshake of a message's first word, any unfinished capture is
+discarded. If no complete fresh snapshot is held at that moment, the
+message is taken to its last word and finished with ``NO_SNAPSHOT``. A
+capture request is ignored while a snapshot is held or a capture runs.
+
+3.4 Pass
+--------
+
+A pass reads the snapshot in order and delivers two samples per cycle to
+every lane, so it takes 20,460 cycles. Before the first sample, every lane
+loads its first two replica words and its chip window. The pass length
+counter ``PASS_CYCLES`` counts the cycles from the first sample pair
+leaving the capture unit to the last, both included, so a pass without
+stalls reads 20,460.
+
+After the pass the lanes' sums are shifted out as 2 x LANES results.
+
+4. Formats
+==========
+
+4.1 Samples and snapshot
+------------------------
+
+A sample is two 2-bit values. Bit 1 of each value is the sign (1 is
+negative) and bit 0 the magnitude (1 is 3, 0 is 1), so each of I and Q
+takes the values -3, -1, +1 and +3. A sample is stored as the nibble
+``{smp_i[1:0], smp_q[1:0]}``.
+
+The capture unit takes one sample per ``smp_valid`` pulse, in the first
+``clk`` cycle of the pulse (``smp_valid`` high now and low in the cycle
+before). Pulses of one to five cycles work the same way. Sample k of the
+snapshot (k = 0 to 40,919) is stored in snapshot word k div 16, bits
+4 (k mod 16) + 3 down to 4 (k mod 16). Snapshot words 0 to 1,023 are in S0,
+1,024 to 2,047 in S1 and 2,048 to 2,557 in S2. The upper half of word 2,557
+is zero.
+
+``SAMPLE_COUNT`` is a free-running 32-bit count of sample pulses since the
+end of the core reset. It counts while no capture runs too.
+
+4.2 Key message
+---------------
+
+A key message is 23 words of 32 bits, most significant word first within
+each field.
+
+.. table:: Key message words
+
+   ========  ========  ====================================================
+   Words     Field     Use
+   ========  ========  ====================================================
+   0         header    stored in ``MSG_HEADER``, not interpreted
+   1 to 4    seed      AES-128 key; word 1 bits 31 to 24 are key byte 0
+   5 to 6    epoch     64-bit epoch, word 5 is bits 63 to 32
+   7 to 14   r         ECDSA r, word 7 is bits 255 to 224
+   15 to 22  s         ECDSA s, word 15 is bits 255 to 224
+   ========  ========  ====================================================
+
+``msg_last`` marks the last word. A message whose ``msg_last`` comes before
+word 22 is short. A message whose word 22 lacks ``msg_last`` is long, and
+its further words are taken until ``msg_last``. Both finish with
+``LENGTH``. The range check (1 <= r, s <= n-1) is made as the words arrive
+and is reported at the last word. ``LENGTH`` wins over ``RANGE``, and
+``NO_SNAPSHOT`` over both.
+
+4.3 Signature
+-------------
+
+The verify follows ECDSA on P-256 as in FIPS 186-4, Digital Signature
+Standard, section 6.4, with the curve of its appendix D.1.2.3. The digest e
+is the 256-bit value written to the digest window (word 0 most
+significant). The verifier computes w = s^-1 mod n, u1 = e w mod n and
+u2 = r w mod n, then R = u1 G + u2 Q by Shamir's trick over 256 bits in
+Jacobian coordinates. The signature is valid if R is not the point at
+infinity and the affine x of R, reduced mod n, equals r. The root public
+key Q is trusted and is not checked to lie on the curve.
+
+The x comparison is made without an inversion mod p: it holds if
+X = r Z^2 (mod p), or if r + n < p and X = (r + n) Z^2 (mod p).
+
+The point addition formulas do not handle an addend equal to the running
+sum. Such a step gives Z = 0, and the verify then fails. For a valid
+signature this happens with a probability near 2^-256.
+
+4.4 Marker chips
+----------------
+
+Every marker block is one AES-128 encryption (FIPS 197, Advanced Encryption
+Standard, section 5.1) under the seed of the key message. Its 128-bit
+counter block is
+
+``CB = {epoch[63:0], period[31:0], prn[7:0], 8'h00, block[15:0]}``
+
+with bit 127 as the first bit of byte 0. The period is the code period
+number and the block is the block index. Block b of period P covers chips
+32 b to 32 b + 31 of that period, so one block flags 32 chips and block 319
+covers only chips 10,208 to 10,229.
+
+Chip 32 b + n takes the nibble ``O[127-4n : 124-4n]`` of the block output O.
+The chip is marked if bits 2 to 0 of the nibble are zero, and its marker
+value is bit 3. One chip in eight is marked on average.
+
+4.5 Spreading code
+------------------
+
+The L1C code of a lane follows IS-GPS-800, Navstar GPS Space Segment/User
+Segment L1C Interface, section 3.2.2.1. The Legendre sequence L(t),
+t = 0 to 10,222, is loaded by firmware into the Legendre SRAM, bit t in word
+t div 32, bit t mod 32. The Weil code is W(k) = L(k) xor L((k + w) mod 10,223)
+with the lane's Weil index w. The 10,230-chip code c(n) is W(n) for
+n < p - 1, the expansion sequence 0, 1, 1, 0, 1, 0, 0 for n = p - 1 to p + 5,
+and W(n - 7) for n >= p + 6, where p is the lane's insertion index
+(1 to 10,223). A code bit of 0 is +1 and a bit of 1 is -1.
+
+4.6 Replica
+-----------
+
+A snapshot starts at code phase phi (0 to 10,229) of code period m. Replica
+chip j (j = 0 to 10,239) of a lane stands for chip a = phi - 1 + j counted
+from the start of period m. Chips a < 0 belong to period m - 1, chips
+10,230 <= a < 20,460 to period m + 1 and a >= 20,460 to period m + 2, each
+taken at its chip a mod 10,230 in that period.
+
+Chips j = 0 to 10,232 are written: the guard chip j = 0 before the first
+chip, 10,230 chips, and two guard chips after. Chips 10,233 to 10,239 are
+written as zero. The value of a written chip is its marker value if it is
+marked and its code bit otherwise. When the lane's overlay flip bit is set,
+the value of every chip of periods m + 1 and m + 2 is inverted, because the
+overlay symbol can change sign at the period boundary. The marker blocks
+taken are every block that holds a written chip, at most 322 per lane.
+
+Replica chip j of lane l is stored in R(l mod 3), word (l div 3) x 320 +
+j div 32, bits 2 (j mod 32) + 1 (marked) and 2 (j mod 32) (value).
+
+4.7 Lane
+--------
+
+Each lane has a 32-bit carrier NCO and a code NCO with a 32-bit fraction.
+For sample k of the snapshot (k = 0 to 40,919):
+
+- The carrier phase is theta_k = (k x CARR_FREQ) mod 2^32. Its bits 31 to 29
+  give the index i of the tables below, so the carrier phase starts at zero
+  in every pass.
+- The code position is x_k = CODE_FRAC + k x CODE_FREQ, and the sample's
+  replica chip is j_k = 1 + floor(x_k / 2^32).
+- The mixed values are I' = I cos_i + Q sin_i and Q' = Q cos_i - I sin_i.
+- The chip sign s is +1 for a chip value of 0 and -1 for 1. The terms s I'
+  and s Q' are added to the marked sums if chip j_k is marked, else to the
+  unmarked sums.
+
+.. table:: Carrier tables
+
+   =====  ===  ===  ===  ===  ===  ===  ===  ===
+   i      0    1    2    3    4    5    6    7
+   =====  ===  ===  ===  ===  ===  ===  ===  ===
+   cos    2    1    -1   -2   -2   -1   1    2
+   sin    1    2    2    1    -1   -2   -2   -1
+   =====  ===  ===  ===  ===  ===  ===  ===  ===
+
+CODE_FREQ must lie within 2^30 +- 2^30 / 10,000 (code Doppler and clock
+offset of 100 ppm), so that no sample reaches past replica chip 10,232 and
+the chip index advances by at most one chip a cycle. The sums are 20-bit
+two's complement, since 40,920 samples of at most 9 each stay below 2^19.
+
+The lane reads chips through a three-chip shift register holding chips k,
+k + 1 and k + 2. It is filled before the pass with chips 0 to 3, so that the
+guard chip 0 has passed through chip k. The two samples of a cycle use
+chips k and k + 1, and chip k + 2 is the prefetch stage. The marked flags of
+chips k, k + 1 and k + 2 are held in registers in this revision.
+
+4.8 Results
+-----------
+
+A result is ``res_data = {Q sum, I sum}``, each sum sign-extended to 32
+bits, with ``res_tag = {lane[3:0], marked}``. Each lane gives two results
+per pass. The lanes' sums leave through a shift chain that runs from the
+west end of the lane band to the east end. Lanes stand on the chain in the
+order of l mod 3, then l div 3 (for eight lanes 0, 3, 6, 1, 4, 7, 2, 5).
+The results leave from the east end, so the last lane on the chain comes
+first, its unmarked result before its marked one.
+
+5. Pipelines
+============
+
+5.1 Multiplier
+--------------
+
+``kw_mont_mul`` computes a b R^-1 mod m with R = 2^256 and m = p or n, on
+32-bit words, by finely integrated operand scanning. Operand a is held in
+eight local registers, and b is read one word at a time from VA or VB. The
+32 x 32 product is pipelined over two stages. The accumulate step adds the
+product, the running word, the reduction term and the carry in one cycle,
+and it is the loop that the multiplier's period rests on. Because
+-p^-1 mod 2^32 = 1 and every word of p is 0, 1 or 2^32 - 1, the reduction
+term mod p needs no multiply. Mod n the quotient word and its product with
+n take a second pass over the words of each row. The final subtraction is
+made word by word during the write-back.
+
+5.2 Marker generator
+--------------------
+
+The AES state is processed one column per cycle. A column step reads the
+four bytes of the column after ShiftRows, passes them through four
+composite-field S-boxes (GF((2^4)^2)), applies MixColumns and adds the round
+key column, all in one cycle. The round key is computed column by column
+beside the state, with its own S-box path for the first column of each
+round. One block takes 10 rounds of four column steps, plus the first key
+addition and the output, 44 cycles in total. The composite-field S-box and
+on-the-fly key schedule follow "High-Throughput Low-Cost AES Processor"
+(section on the S-box by basis transformation) and "Design of a
+High-Throughput Low-Power AES Cipher for Network Applications"
+(abstract, on-the-fly round keys).
+
+5.3 Lane
+--------
+
+Stage 1 registers the sample pair from the lane group's copy of the sample
+bus. Stage 2 forms the chip selection, the carrier index and the mixed
+terms. Stage 3 adds them into the four sums. The last sample pair reaches
+the sums three cycles after it leaves the capture unit's bus register.
+
+6. Cycle budget
+===============
+
+The bound from a key message's last word to the last result is 1,000,000
+cycles. The verifier's program, generated with its operation counts by
+``model/verify_program.py``, gives the counts below. The workload measures
+the mean cycles per product and the product count from the verifier's
+counters.
+
+.. table:: Verify budget (to be filled from the program at RTL freeze)
+
+   ================================  =========  ============  =========
+   Step                              Count      Cycles each   Cycles
+   ================================  =========  ============  =========
+   Products mod p                    tbd        tbd           tbd
+   Products mod n                    tbd        tbd           tbd
+   Additions and subtractions        tbd        at most 18    tbd
+   Pass                              1          20,460        20,460
+   Result drain and handshakes       16         under 10      under 160
+   Total                                                      tbd
+   ================================  =========  ============  =========
+
+The marker generator and the code expander run beside the verifier. At
+most 322 blocks of 44 cycles per lane, about 113,000 cycles for eight lanes,
+stay well inside the verify time.
+
+7. Clocks, resets and test
+==========================
+
+7.1 Clocks
+----------
+
+.. table:: Clocks
+
+   ========  ==========  ===========  ==================================
+   Clock     Frequency   Period       Mode
+   ========  ==========  ===========  ==================================
+   ``clk``   102.3 MHz   9.775 ns     ``func``
+   ``pclk``  50 MHz      20 ns        ``func``, asynchronous to ``clk``
+   both      25 MHz      40 ns        ``shift``
+   ========  ==========  ===========  ==================================
+
+The only crossings are in the APB bridge. The request and acknowledge of
+the four-phase handshake pass through ``kw_sync``. Address, write data and
+read data are held stable while qualified by them. The core's reset state
+passes into pclk through ``kw_reset_sync`` and then ``kw_sync``, so the
+bridge sees it only from pclk edges.
+
+7.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through ``kw_reset_sync``
+in its own domain, two flops long.
+
+While the core is in reset, the bridge completes every transfer with
+``pslverr`` and no effect, ``msg_ready`` and ``res_valid`` are low and
+samples are dropped. A core reset alone clears the whole core, including a
+held snapshot, a message in progress and the result stream. The
+Legendre SRAM, VA, VB and the replica keep their contents.
+
+An APB reset alone clears the bridge's pclk half. After ``presetn`` the
+bridge raises a request only once the synchronized acknowledge reads low,
+and the core takes a request only after it has seen it low since its own
+reset ended. A transfer cut by ``presetn`` may or may not have reached the
+core.
+
+The minimum reset lengths are derived in the interface specification.
+
+7.3 Test
+--------
+
+Every flip-flop is a scan flop. There are eight chains. Chains 0 to 6 hold
+``clk`` flops and chain 7 holds ``pclk`` flops. No chain ends on a
+synchronizer's first stage. Chains are stitched by location after global
+placement. In ``shift`` both clocks run at 40 ns with ``scan_en`` and
+``test_mode`` high. ``test_mode`` takes each reset straight from its pin.
+The clock gates are ``sg13g2_slgcp_1`` cells behind ``kw_clock_gate``, with
+``scan_en`` as their test enable. They stop each lane, the verifier, the
+marker generator and the code expander when idle.
+
+8. Floorplan
+============
+
+The floorplan is derived in section 8 of the physical plan, which
+replaces this section at RTL freeze.
+
+9. Power
+========
+
+Metal1 followpins feed the rows. Horizontal Metal5 straps cross the rows
+and the SRAMs' Metal4 supply pins. Vertical TopMetal1 straps carry the
+block's supply pins. Nothing is drawn on TopMetal2. The static drop is at
+most 3% per rail.
