@@ -161,6 +161,7 @@ module kirkwall_auth #(
   ) u_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .req_valid        (req_valid),
     .req_write        (req_write),
     .req_addr         (req_addr),

@@ -127,13 +127,15 @@ module kw_apb_bridge (
     end
   end
 
+  // Read data is driven only in the cycle of pready and is zero otherwise,
+  // so prdata needs no load enable
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       prdata <= '0;
-    end else if (complete_error) begin
-      prdata <= '0;
-    end else if (complete_ok) begin
+    end else if (complete_ok && !complete_error) begin
       prdata <= hold_rdata;
+    end else begin
+      prdata <= '0;
     end
   end
 

@@ -7,6 +7,7 @@ module kw_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        req_valid,
   input  logic        req_write,
@@ -236,36 +237,78 @@ module kw_regs #(
   logic [7:0]  lane_prn    [LANES];
   logic        lane_flip   [LANES];
 
+  // Every stored word has a clock gate of its own that opens only for an
+  // accepted write to that word, so the flops load without an enable. The
+  // core reset still clears them asynchronously.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic selected;
+    logic        selected;
+    logic [3:0]  store;
+    logic [3:0]  store_clk;
+    logic [13:0] phi;
+    logic [31:0] period;
+    logic [13:0] weil;
+    logic [13:0] insert;
+    logic [7:0]  prn;
+    logic        flip;
 
     assign selected = setting_write && (active_word[6:3] == 4'(lane));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign store[0] = selected && (active_word[2:0] == LANE_CODE_PHASE);
+    assign store[1] = selected && (active_word[2:0] == LANE_CODE_PERIOD);
+    assign store[2] = selected && (active_word[2:0] == LANE_WEIL);
+    assign store[3] = selected && (active_word[2:0] == LANE_PRN);
+
+    for (genvar index = 0; index < 4; index++) begin : g_gate
+      kw_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (store[index]),
+        .test_enable (scan_en),
+        .gclk        (store_clk[index])
+      );
+    end
+
+    always_ff @(posedge store_clk[0] or negedge rst_n) begin
       if (!rst_n) begin
-        lane_phi[lane]    <= '0;
-        lane_period[lane] <= '0;
-        lane_weil[lane]   <= '0;
-        lane_insert[lane] <= '0;
-        lane_prn[lane]    <= '0;
-        lane_flip[lane]   <= 1'b0;
-      end else if (selected) begin
-        if (active_word[2:0] == LANE_CODE_PHASE) begin
-          lane_phi[lane] <= active_wdata[13:0];
-        end
-        if (active_word[2:0] == LANE_CODE_PERIOD) begin
-          lane_period[lane] <= active_wdata;
-        end
-        if (active_word[2:0] == LANE_WEIL) begin
-          lane_weil[lane]   <= active_wdata[13:0];
-          lane_insert[lane] <= active_wdata[29:16];
-        end
-        if (active_word[2:0] == LANE_PRN) begin
-          lane_prn[lane]  <= active_wdata[7:0];
-          lane_flip[lane] <= active_wdata[8];
-        end
+        phi <= '0;
+      end else begin
+        phi <= active_wdata[13:0];
       end
     end
+
+    always_ff @(posedge store_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        period <= '0;
+      end else begin
+        period <= active_wdata;
+      end
+    end
+
+    always_ff @(posedge store_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        weil   <= '0;
+        insert <= '0;
+      end else begin
+        weil   <= active_wdata[13:0];
+        insert <= active_wdata[29:16];
+      end
+    end
+
+    always_ff @(posedge store_clk[3] or negedge rst_n) begin
+      if (!rst_n) begin
+        prn  <= '0;
+        flip <= 1'b0;
+      end else begin
+        prn  <= active_wdata[7:0];
+        flip <= active_wdata[8];
+      end
+    end
+
+    assign lane_phi[lane]    = phi;
+    assign lane_period[lane] = period;
+    assign lane_weil[lane]   = weil;
+    assign lane_insert[lane] = insert;
+    assign lane_prn[lane]    = prn;
+    assign lane_flip[lane]   = flip;
   end
 
   // Settings of lane exp_lane, registered in the expander

@@ -46,23 +46,26 @@ control: | $(BUILD)
 # ---------------------------------------------------------------------------
 # Register file, at the planned lane count and at both ends of the range
 # ---------------------------------------------------------------------------
+REGS_SOURCES := $(BENCH)/tb_regs.sv $(RTL)/kw_regs.sv $(RTL)/kw_clock_gate.sv \
+                $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v
+
 regs: | $(BUILD)
 	$(VERILATE) --top-module tb_regs -Mdir $(BUILD)/regs \
-	  $(BENCH)/tb_regs.sv $(RTL)/kw_regs.sv > $(BUILD)/regs.build.log 2>&1
+	  $(REGS_SOURCES) > $(BUILD)/regs.build.log 2>&1
 	$(call run_seeds,regs,tb_regs,)
 
 regs_lanes: | $(BUILD)
 	$(VERILATE) --top-module tb_regs -GLANES=6 -Mdir $(BUILD)/regs6 \
-	  $(BENCH)/tb_regs.sv $(RTL)/kw_regs.sv > $(BUILD)/regs6.build.log 2>&1
+	  $(REGS_SOURCES) > $(BUILD)/regs6.build.log 2>&1
 	$(call run_seeds,regs6,tb_regs,)
 	$(VERILATE) --top-module tb_regs -GLANES=9 -Mdir $(BUILD)/regs9 \
-	  $(BENCH)/tb_regs.sv $(RTL)/kw_regs.sv > $(BUILD)/regs9.build.log 2>&1
+	  $(REGS_SOURCES) > $(BUILD)/regs9.build.log 2>&1
 	$(call run_seeds,regs9,tb_regs,)
 
 # ---------------------------------------------------------------------------
 # Bridge and register file on both clocks, from a random start state
 # ---------------------------------------------------------------------------
-BRIDGE_SOURCES := $(BENCH)/tb_bridge_regs.sv $(RTL)/kw_apb_bridge.sv $(RTL)/kw_regs.sv \
+BRIDGE_SOURCES := $(BENCH)/tb_bridge_regs.sv $(RTL)/kw_apb_bridge.sv $(RTL)/kw_regs.sv $(RTL)/kw_clock_gate.sv \
                   $(RTL)/kw_sync.sv $(RTL)/kw_reset_sync.sv $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v
 
 bridge: | $(BUILD)

@@ -14,7 +14,7 @@ module tb_bridge_regs;
   logic pclk = 1'b0;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
-  logic test_mode = 1'b0;
+  logic test_mode = 1'b1;
 
   logic        psel = 1'b0;
   logic        penable = 1'b0;
@@ -90,6 +90,7 @@ module tb_bridge_regs;
   ) u_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (1'b0),
     .req_valid        (req_valid),
     .req_write        (req_write),
     .req_addr         (req_addr),
@@ -632,10 +633,16 @@ module tb_bridge_regs;
       legendre[k] = $urandom;
     end
 
-    // Both resets from the random start state, released apart
+    // Both resets from the random start state, released apart. The reset
+    // synchronizers are bypassed for the first picosecond so that the
+    // resets fall at every flop. The simulator applies an asynchronous
+    // reset only at its falling edge, and the gated lane settings see no
+    // clock edge during a reset.
     #0.001;
     rst_n   = 1'b0;
     presetn = 1'b0;
+    #0.001;
+    test_mode = 1'b0;
     fork
       begin
         #(core_reset_length + real'($urandom % 50000) / 1000.0);

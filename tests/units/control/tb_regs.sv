@@ -51,6 +51,7 @@ module tb_regs;
   ) u_dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .req_valid        (req_valid),
     .req_write        (req_write),
     .req_addr         (req_addr),
