@@ -78,9 +78,10 @@ so firmware can compute each satellite's code phase at sample 0. Firmware
 then writes the lane settings and the digest of the key message.
 
 The key message arrives on the message port. Its first word needs a fresh
-held snapshot (see 3.3). When its last word is taken, the verifier latches
-the digest and starts, and the marker generator and code expander start
-on the message's seed. They need no result of the verifier, and their
+held snapshot (see 3.3). When its last word is taken, the verifier starts,
+and the marker generator and code expander start on the message's seed.
+The digest stays in VA, where APB writes are refused until the message is
+finished. They need no result of the verifier, and their
 output is used only if the signature holds. The pass starts once the
 signature is verified and the replica is written. After the last result
 is taken, the snapshot is released and the message is finished.
@@ -303,15 +304,27 @@ first, its unmarked result before its marked one.
 --------------
 
 ``kw_mont_mul`` computes a b R^-1 mod m with R = 2^256 and m = p or n, on
-32-bit words, by finely integrated operand scanning. Operand a is held in
-eight local registers, and b is read one word at a time from VA or VB. The
-32 x 32 product is pipelined over two stages. The accumulate step adds the
-product, the running word, the reduction term and the carry in one cycle,
-and it is the loop that the multiplier's period rests on. Because
--p^-1 mod 2^32 = 1 and every word of p is 0, 1 or 2^32 - 1, the reduction
-term mod p needs no multiply. Mod n the quotient word and its product with
-n take a second pass over the words of each row. The final subtraction is
-made word by word during the write-back.
+32-bit words, by finely integrated operand scanning. Both operands are read
+one word at a time from VA or VB, operand a once in every row. A 32 x 32
+multiply stage with registered operands feeds the accumulate stage, which
+adds the product, the running word, the reduction term and the carry in one
+cycle. That add is the loop that the multiplier's period rests on, and no
+second operation is interleaved. Because -p^-1 mod 2^32 = 1 and every word
+of p is 0, 1 or 2^32 - 1, the reduction term mod p needs no multiply. Mod n
+each row takes a quotient step and a second pass over the words of n
+through the same multiplier. The final subtraction is made word by word
+during the write-back, and additions and subtractions share the adder.
+
+.. table:: Cycles per operation, first SRAM access to last write
+
+   ====================================  ======
+   Operation                             Cycles
+   ====================================  ======
+   Product mod p, operands apart         78
+   Product mod p, one memory or square   86
+   Product mod n                         150
+   Addition or subtraction               18
+   ====================================  ======
 
 5.2 Marker generator
 --------------------
@@ -321,8 +334,10 @@ four bytes of the column after ShiftRows, passes them through four
 composite-field S-boxes (GF((2^4)^2)), applies MixColumns and adds the round
 key column, all in one cycle. The round key is computed column by column
 beside the state, with its own S-box path for the first column of each
-round. One block takes 10 rounds of four column steps, plus the first key
-addition and the output, 44 cycles in total. The composite-field S-box and
+round, because the state's S-boxes are busy in every step. One block takes
+the load with the first key addition and 10 rounds of four column steps, so
+``done`` comes 41 cycles after the request. A request while busy restarts
+the block. The composite-field S-box and
 on-the-fly key schedule follow "High-Throughput Low-Cost AES Processor"
 (section on the S-box by basis transformation) and "Design of a
 High-Throughput Low-Power AES Cipher for Network Applications"
@@ -345,22 +360,28 @@ cycles. The verifier's program, generated with its operation counts by
 the mean cycles per product and the product count from the verifier's
 counters.
 
-.. table:: Verify budget (to be filled from the program at RTL freeze)
+.. table:: Verify budget, typical and dense scalars
 
-   ================================  =========  ============  =========
-   Step                              Count      Cycles each   Cycles
-   ================================  =========  ============  =========
-   Products mod p                    tbd        tbd           tbd
-   Products mod n                    tbd        tbd           tbd
-   Additions and subtractions        tbd        at most 18    tbd
-   Pass                              1          20,460        20,460
-   Result drain and handshakes       16         under 10      under 160
-   Total                                                      tbd
-   ================================  =========  ============  =========
+   ================================  ===============  ===============  ============  ===============  ===============
+   Step                              Count typical    Count dense      Cycles each   Cycles typical   Cycles dense
+   ================================  ===============  ===============  ============  ===============  ===============
+   Products mod p                    4,334            5,614            78 to 86      about 353,000    about 457,000
+   Products mod n                    426              426              150           63,900           63,900
+   Additions and subtractions        4,913            5,366            18            88,434           96,588
+   Verify, as measured                                                               509,353          622,628
+   Pass                              1                1                20,460        20,460           20,460
+   Result drain and handshakes       2 x LANES        2 x LANES        under 10      under 200        under 200
+   Total                                                                             about 530,000    about 643,000
+   ================================  ===============  ===============  ============  ===============  ===============
+
+The typical figure is the mean of eight random verifies of the program
+model, which equals the RTL's count cycle for cycle. The dense case sets
+u1 = u2 = 2^256 - 1 - 2^224. Both stay well inside 900,000 cycles, the 10%
+margin under the bound.
 
 The marker generator and the code expander run beside the verifier. At
-most 322 blocks of 44 cycles per lane, about 113,000 cycles for eight lanes,
-stay well inside the verify time.
+most 322 blocks of 41 cycles per lane, 108,184 cycles for eight lanes as
+measured, stay well inside the verify time.
 
 7. Clocks, resets and test
 ==========================
