@@ -39,13 +39,15 @@ module kw_lane #(
   // Lane clock
   // -------------------------------------------------------------------------
   logic cfg_hit;
+  logic lane_enable;
   logic gclk;
 
-  assign cfg_hit = cfg_we && (cfg_lane == 4'(LANE));
+  assign cfg_hit     = cfg_we && (cfg_lane == 4'(LANE));
+  assign lane_enable = run | cfg_hit;
 
   kw_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (run | cfg_hit),
+    .enable      (lane_enable),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -53,20 +55,48 @@ module kw_lane #(
   // -------------------------------------------------------------------------
   // NCO settings
   // -------------------------------------------------------------------------
+  // Each settings word and each wide register with a load enable has its own
+  // gate on the free clock in place of a hold multiplexer on every flop. The
+  // enables that can be high with the lane clock stopped are qualified by
+  // the lane enable, so every register still changes only on a lane edge.
+  logic        carr_freq_clock;
+  logic        code_freq_clock;
+  logic        code_frac_clock;
   logic [31:0] carr_freq;
   logic [31:0] code_freq;
   logic [31:0] code_frac;
 
-  always_ff @(posedge gclk) begin
-    if (cfg_hit && cfg_offset == 2'd0) begin
-      carr_freq <= cfg_wdata;
-    end
-    if (cfg_hit && cfg_offset == 2'd1) begin
-      code_freq <= cfg_wdata;
-    end
-    if (cfg_hit && cfg_offset == 2'd2) begin
-      code_frac <= cfg_wdata;
-    end
+  kw_clock_gate u_carr_freq_gate (
+    .clk         (clk),
+    .enable      (cfg_hit && cfg_offset == 2'd0),
+    .test_enable (scan_en),
+    .gclk        (carr_freq_clock)
+  );
+
+  kw_clock_gate u_code_freq_gate (
+    .clk         (clk),
+    .enable      (cfg_hit && cfg_offset == 2'd1),
+    .test_enable (scan_en),
+    .gclk        (code_freq_clock)
+  );
+
+  kw_clock_gate u_code_frac_gate (
+    .clk         (clk),
+    .enable      (cfg_hit && cfg_offset == 2'd2),
+    .test_enable (scan_en),
+    .gclk        (code_frac_clock)
+  );
+
+  always_ff @(posedge carr_freq_clock) begin
+    carr_freq <= cfg_wdata;
+  end
+
+  always_ff @(posedge code_freq_clock) begin
+    code_freq <= cfg_wdata;
+  end
+
+  always_ff @(posedge code_frac_clock) begin
+    code_frac <= cfg_wdata;
   end
 
   // -------------------------------------------------------------------------
@@ -113,13 +143,29 @@ module kw_lane #(
   end
 
   // Word buffers
-  always_ff @(posedge gclk) begin
-    if (rep_ack) begin
-      next_word <= rep_rdata;
-    end
-    if (load_current) begin
-      current_word <= next_word;
-    end
+  logic next_word_clock;
+  logic current_word_clock;
+
+  kw_clock_gate u_next_word_gate (
+    .clk         (clk),
+    .enable      (rep_ack && lane_enable),
+    .test_enable (scan_en),
+    .gclk        (next_word_clock)
+  );
+
+  kw_clock_gate u_current_word_gate (
+    .clk         (clk),
+    .enable      (load_current && lane_enable),
+    .test_enable (scan_en),
+    .gclk        (current_word_clock)
+  );
+
+  always_ff @(posedge next_word_clock) begin
+    next_word <= rep_rdata;
+  end
+
+  always_ff @(posedge current_word_clock) begin
+    current_word <= next_word;
   end
 
   // Fill: word 0 into the current buffer, then chips 0 to 3 into the window
@@ -184,11 +230,20 @@ module kw_lane #(
   assign code_odd       = {1'b0, code_fraction} + {1'b0, code_freq};
   assign code_next      = {1'b0, code_fraction} + {1'b0, code_freq[30:0], 1'b0};
 
-  always_ff @(posedge gclk) begin
+  logic nco_clock;
+
+  kw_clock_gate u_nco_gate (
+    .clk         (clk),
+    .enable      ((prepare || bus_valid) && lane_enable),
+    .test_enable (scan_en),
+    .gclk        (nco_clock)
+  );
+
+  always_ff @(posedge nco_clock) begin
     if (prepare) begin
       carr_phase    <= 31'd0;
       code_fraction <= code_frac;
-    end else if (bus_valid) begin
+    end else begin
       carr_phase    <= carr_phase + carr_freq[30:0];
       code_fraction <= code_next[31:0];
     end

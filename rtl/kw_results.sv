@@ -41,41 +41,84 @@ module kw_results #(
   endfunction
 
   // -------------------------------------------------------------------------
-  // Result register
+  // Chain shift
   // -------------------------------------------------------------------------
+  // The shift enable reaches every sum of every lane, so it comes from a
+  // flop. It is decided a cycle ahead, while the prefetch register is
+  // known to have room for the result that the shift brings.
   logic [4:0]           index;
   logic [3:0]           position;
+  logic                 taken;
+  logic                 free;
+  logic                 held;
+  logic                 held_next;
+  logic                 load_output;
+  logic [39:0]          held_sums;
+  logic [LANE_BITS-1:0] held_lane;
+  logic                 held_marked;
+  logic [4:0]           index_next;
+
+  // The chain leaves from its east end, unmarked before marked
+  assign position = 4'(LANES - 1) - index[4:1];
+
+  assign taken       = res_valid && res_ready;
+  assign free        = !res_valid || res_ready;
+  assign load_output = free && (held || chain_shift);
+  assign held_next   = free ? held && chain_shift : held || chain_shift;
+  assign index_next  = start ? 5'd0 : index + 5'(chain_shift);
+  assign done        = taken && !held && index == RESULTS;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index       <= RESULTS;
+      chain_shift <= 1'b0;
+      held        <= 1'b0;
+    end else begin
+      index       <= index_next;
+      chain_shift <= index_next != RESULTS && !held_next;
+      held        <= held_next;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Prefetch register
+  // -------------------------------------------------------------------------
+  // Every shifted result is written here. It counts as held only when the
+  // output register could not take it.
+  always_ff @(posedge clk) begin
+    if (chain_shift) begin
+      held_sums   <= chain_data;
+      held_lane   <= LANE_BITS'(chain_lane(position));
+      held_marked <= index[0];
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Output register
+  // -------------------------------------------------------------------------
   logic [39:0]          sums;
   logic [LANE_BITS-1:0] tag_lane;
   logic                 tag_marked;
 
-  // The chain leaves from its east end, unmarked before marked
-  assign position    = 4'(LANES - 1) - index[4:1];
-  assign chain_shift = index != RESULTS && (!res_valid || res_ready);
-  assign done        = res_valid && res_ready && index == RESULTS;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      index      <= RESULTS;
       res_valid  <= 1'b0;
       sums       <= 40'd0;
       tag_lane   <= '0;
       tag_marked <= 1'b0;
-    end else begin
-      if (start) begin
-        index <= 5'd0;
-      end else if (chain_shift) begin
-        index <= index + 5'd1;
-      end
-
-      if (chain_shift) begin
-        res_valid  <= 1'b1;
+    end else if (load_output) begin
+      res_valid <= 1'b1;
+      if (held) begin
+        sums       <= held_sums;
+        tag_lane   <= held_lane;
+        tag_marked <= held_marked;
+      end else begin
         sums       <= chain_data;
         tag_lane   <= LANE_BITS'(chain_lane(position));
         tag_marked <= index[0];
-      end else if (res_ready) begin
-        res_valid  <= 1'b0;
       end
+    end else if (res_ready) begin
+      res_valid <= 1'b0;
     end
   end
 

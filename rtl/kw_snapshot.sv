@@ -63,11 +63,21 @@ module kw_snapshot (
   assign take = valid_in && !valid_before;
 
   // Sample count
+  // The count is incremented in two 16-bit halves. The carry into the upper
+  // half is decided one sample ahead (low_wraps is set while the lower half
+  // reads all ones), which keeps a 32-bit ripple off the take path.
+  logic low_wraps;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= 32'd0;
+      low_wraps    <= 1'b0;
     end else if (take) begin
-      sample_count <= sample_count + 32'd1;
+      sample_count[15:0] <= sample_count[15:0] + 16'd1;
+      low_wraps          <= sample_count[15:0] == 16'hFFFE;
+      if (low_wraps) begin
+        sample_count[31:16] <= sample_count[31:16] + 16'd1;
+      end
     end
   end
 

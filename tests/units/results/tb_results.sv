@@ -106,10 +106,11 @@ module tb_results #(
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n) begin
+      // The output and prefetch registers hold two results at most
       if (chain_shift) begin
         shifts <= shifts + 1;
-        if (res_valid && !res_ready) begin
-          $display("FAIL cycle %0d: chain_shift with a full register", cycle);
+        if (shifts - taken - int'(res_valid && res_ready) >= 2) begin
+          $display("FAIL cycle %0d: chain_shift with both registers full", cycle);
           failures++;
         end
       end
@@ -159,6 +160,8 @@ module tb_results #(
   // Sequences
   // -------------------------------------------------------------------------
   task automatic drain(input string name, input int ready_percent);
+    logic shift_before;
+
     load_chain();
     taken       = 0;
     shifts      = 0;
@@ -167,8 +170,16 @@ module tb_results #(
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
+    // chain_shift comes from a flop, so a change of res_ready must not
+    // reach it before the next edge
     while (done_pulses == 0) begin
-      res_ready = ($urandom_range(1, 100) <= ready_percent);
+      shift_before = chain_shift;
+      res_ready    = ($urandom_range(1, 100) <= ready_percent);
+      #1;
+      if (chain_shift !== shift_before) begin
+        $display("FAIL %s: chain_shift follows res_ready within the cycle", name);
+        failures++;
+      end
       @(negedge clk);
     end
     res_ready = 1'b0;
@@ -230,7 +241,8 @@ module tb_results #(
 
     // Core reset in mid-drain, then a full drain
     load_chain();
-    taken = 0;
+    taken  = 0;
+    shifts = 0;
     @(negedge clk);
     start = 1'b1;
     @(negedge clk);

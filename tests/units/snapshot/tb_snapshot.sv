@@ -112,6 +112,21 @@ module tb_snapshot;
     end
   end
 
+  // The count steps by one sample at most, also where its lower half wraps
+  logic [31:0] count_before = '0;
+  int          count_wraps  = 0;
+
+  always @(posedge clk) begin
+    count_before <= sample_count;
+    if (rst_n && sample_count != count_before && sample_count != count_before + 32'd1) begin
+      $display("FAIL cycle %0d: sample_count from %h to %h", cycle, count_before, sample_count);
+      failures++;
+    end
+    if (sample_count[15:0] == 16'h0000 && count_before[15:0] == 16'hFFFF) begin
+      count_wraps <= count_wraps + 1;
+    end
+  end
+
   initial begin
     repeat (CYCLE_LIMIT) @(posedge clk);
     $display("FAIL watchdog: no end after %0d cycles", CYCLE_LIMIT);
@@ -320,6 +335,7 @@ module tb_snapshot;
     repeat (10) @(negedge clk);
     check(sample_count == 32'(samples_sent), $sformatf("sample_count %0d, sent %0d", sample_count,
                                                        samples_sent));
+    check(count_wraps > 0, "sample_count never carried into its upper half");
 
     $display("snapshot: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
