@@ -55,10 +55,13 @@ in which valid and ready are both high. A sample is taken in the first
 2. Register map
 ===============
 
-Registers are 32 bits wide at word addresses. An access to an address not
-listed, to a lane window above ``LANES - 1``, or of a kind that a register
-refuses completes with ``pslverr`` and no effect, and reads zero. Reserved
-bits read zero and ignore writes.
+Registers are 32 bits wide at word addresses, and ``paddr[1:0]`` is
+ignored. An access to an address not listed, to a lane window above
+``LANES - 1`` or to offset 0x1C of a lane window, and a write to a
+read-only register, complete with ``pslverr`` and no effect, and read
+zero. A read of a write-only location returns zero without ``pslverr``.
+Reserved bits read zero and ignore writes. A core reset clears every
+register, the lane settings and the counters.
 
 .. table:: Registers
 
@@ -71,7 +74,7 @@ bits read zero and ignore writes.
    0x00C      ``IRQ_STATUS``      RW1C    [0] CAPTURE_DONE, [1] MSG_DONE, [2] reserved
    0x010      ``IRQ_ENABLE``      RW      [0] CAPTURE_DONE, [1] MSG_DONE, [2] reserved
    0x014      ``SAMPLE_COUNT``    RO      sample pulses since the end of the core reset
-   0x018      ``CAPTURE_FIRST``   RO      SAMPLE_COUNT of sample 0 of the latest capture
+   0x018      ``CAPTURE_FIRST``   RO      sample pulses before sample 0 of the latest capture
    0x01C      ``PASS_CYCLES``     RO      length of the latest pass in cycles
    0x020      ``VERIFY_CYCLES``   RO      length of the latest verify in cycles
    0x024      ``VERIFY_MODMULS``  RO      modular products in the latest verify
@@ -80,9 +83,10 @@ bits read zero and ignore writes.
    =========  ==================  ======  ======================================================
 
 Bit 2 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` is kept for a later capture
-overrun flag. ``irq`` is high while any bit of ``IRQ_STATUS`` and the same
-bit of ``IRQ_ENABLE`` are both set. A status bit that is set and cleared in
-the same cycle stays set.
+overrun flag. ``irq`` is registered and is high from the cycle after any bit of
+``IRQ_STATUS`` and the same bit of ``IRQ_ENABLE`` are both set. A status bit
+that is set and cleared in the same cycle stays set. ``CAPTURE_DONE`` is not
+raised for a capture that is discarded.
 
 .. table:: STATUS fields
 
@@ -92,11 +96,11 @@ the same cycle stays set.
    0        ``CAPTURING``   a capture runs
    1        ``HELD``        a complete snapshot is held
    2        ``FRESH``       the held snapshot was captured after the last
-                            message finished
+                            message finished (always equal to ``HELD``)
    3        ``MSG_BUSY``    a message is between its first word and finish
    4        ``VERIFYING``   the verifier runs
    5        ``EXPANDING``   the marker generator and code expander run
-   6        ``PASS``        a pass runs
+   6        ``PASS``        lanes are prepared or a pass runs
    7        ``DRAIN``       results are being delivered
    10:8     ``OUTCOME``     outcome of the latest finished message, 0 before
                             the first
@@ -162,11 +166,13 @@ word until the message is finished.
    Case                                                Outcome
    ==================================================  ===============================================
    Capture request while a snapshot is held, a         ignored
-   capture runs or a pass runs
+   capture runs or a message is in progress
    Capture request in the cycle of a release           ignored, the request sees the snapshot held
-   First message word in the cycle a capture           the capture counts as unfinished, it is
-   completes                                           discarded and the message ends ``NO_SNAPSHOT``
+   First message word before ``STATUS.HELD`` is set    the capture counts as unfinished, it is
+   (up to ten cycles after the last sample's pulse)    discarded and the message ends ``NO_SNAPSHOT``
    Second message during a verify or a pass            ``msg_ready`` is low, the message waits
+   Lane, key, digest or Legendre write within three    accepted and used by that message
+   cycles of the last word's handshake
    Key or digest write during processing               ``pslverr``, no effect
    Legendre access during processing                   ``pslverr``, no effect
    Lane settings write during processing               ``pslverr``, no effect
@@ -176,8 +182,14 @@ word until the message is finished.
    ``IRQ_STATUS`` bit set and cleared in one cycle     stays set
    ``rst_n`` low during an APB transfer                completes with ``pslverr`` once the bridge sees
                                                        the core reset, no effect
-   ``rst_n`` low after the core took the request       the effect may or may not be kept, the
-                                                       transfer completes with ``pslverr``
+   ``rst_n`` low after the core took the request       if the acknowledge reaches the bridge first,
+                                                       the transfer completes normally, else with
+                                                       ``pslverr``, and the effect may or may not
+                                                       be kept
+   Access started within 150 ns after ``rst_n`` rises  ``pslverr``, no effect, because the bridge
+                                                       sees the core's release late
+   Access right after ``rst_n`` and ``presetn`` rise    ``pslverr`` and no effect, or it waits and
+   together                                            completes normally with its effect
    ``presetn`` low during an APB transfer              the transfer is abandoned, the core may or may
                                                        not have performed it
    ==================================================  ===============================================
@@ -186,19 +198,28 @@ word until the message is finished.
 =========
 
 The minimum lengths below cover every flop, pipeline and handshake that each
-reset must clear. They are derived from two reset synchronizer flops in
-each domain and from the bridge's view of the core reset through
-``kw_reset_sync`` and ``kw_sync`` on pclk.
+reset must clear. Both resets are asserted asynchronously and released
+through two synchronizer flops in their own domain.
+
+The limit on ``rst_n`` is a race in the bridge. The pclk half keeps its view
+of the core as running for up to two pclk periods after ``rst_n`` falls and
+can raise a request in that time. The core samples the request two clk
+periods after ``rst_n`` rises. A request raised before the reset must be
+seen low by the core, so ``rst_n`` must be low longer than
+2 x 20 - 2 x 9.775 = 20.5 ns, about 30 ns with one clk period for a
+metastable first stage. ``presetn`` needs no more than the flops' reset
+pulse width. The lengths in the table keep a wide margin over both.
 
 .. table:: Minimum reset lengths
 
-   ==========  =========  ==============================================================
-   Reset       Minimum    Reason
-   ==========  =========  ==============================================================
-   ``rst_n``   100 ns     the pclk half must see the core reset (three pclk edges, 60 ns)
-                          before it ends, plus two clk edges of release
-   ``presetn`` 40 ns      two pclk edges
-   ==========  =========  ==============================================================
+   ===========  =========
+   Reset        Minimum
+   ===========  =========
+   ``rst_n``    100 ns
+   ``presetn``  40 ns
+   ===========  =========
 
-The first access after a reset ends may start in the next pclk cycle. It
-completes normally once both halves are out of reset.
+After ``presetn`` alone, an access may start in the next pclk cycle and
+completes normally. After ``rst_n``, the bridge sees the core's release up
+to 150 ns late and completes accesses in that time with ``pslverr`` and no
+effect. A read refused for either reason returns zero.

@@ -94,15 +94,15 @@ reported in ``STATUS.OUTCOME`` and raises ``IRQ_STATUS.MSG_DONE``.
 
 .. table:: Message outcomes
 
-   =====  ==============  ===============================================================
-   Code   Name            Cause
-   =====  ==============  ===============================================================
-   1      ``OK``          signature valid, pass run, last result taken
-   2      ``LENGTH``      the message did not have exactly 23 words
-   3      ``RANGE``       r or s outside 1 to n-1
-   4      ``SIGNATURE``   the verify failed, including a sum at infinity
-   5      ``NO_SNAPSHOT`` no complete fresh snapshot was held at the first word
-   =====  ==============  ===============================================================
+   =====  ===============  ===============================================================
+   Code   Name             Cause
+   =====  ===============  ===============================================================
+   1      ``OK``           signature valid, pass run, last result taken
+   2      ``LENGTH``       the message did not have exactly 23 words
+   3      ``RANGE``        r or s outside 1 to n-1
+   4      ``SIGNATURE``    the verify failed, including a sum at infinity
+   5      ``NO_SNAPSHOT``  no complete fresh snapshot was held at the first word
+   =====  ===============  ===============================================================
 
 At every outcome the snapshot is released and its fresh bit is cleared,
 so a pass never runs on samples taken before an earlier message. Codes 2,

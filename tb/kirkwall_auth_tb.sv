@@ -5,7 +5,7 @@
 
 module kirkwall_auth_tb;
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;
 
   `include "kw_bench.svh"
 
@@ -585,7 +585,10 @@ module kirkwall_auth_tb;
     logic [31:0] rdata;
     logic [31:0] status;
     bit          error;
+    logic [31:0] previous;
 
+    apb_access(1'b0, LEGENDRE_BASE + 14'h300, '0, previous, error);
+    check(!error, "Legendre read before the reset fails");
     apb_write(REG_CTRL, 32'h1);
     wait_status(ST_CAPTURING, ST_CAPTURING, 50.0, status);
     pclk_edge();
@@ -607,13 +610,26 @@ module kirkwall_auth_tb;
     if (!immediate) begin
       after_reset();
     end
-    data = 32'h1357_9BDF ^ 32'($urandom_range(1023));
+    data = previous ^ 32'h1357_9BDF ^ 32'($urandom_range(1023));
     apb_access(1'b1, LEGENDRE_BASE + 14'h300, data, rdata, error);
     label = immediate ? "first access after the " : "later access after the ";
     if (core && apb) begin
       label = {label, $sformatf("core and APB reset, core %0.1f ns later", apart_ns)};
     end else begin
       label = {label, core ? "core reset" : "APB reset"};
+    end
+
+    // The bridge sees the core's release up to 150 ns late and refuses
+    // transfers until then. With presetn ending as well, its view starts
+    // afresh and the access may wait and complete instead.
+    if (core && !apb && immediate) begin
+      check(error, {label, ": no pslverr while the bridge sees the core in reset"});
+    end
+    if (core && immediate && error) begin
+      after_reset();
+      apb_access(1'b0, LEGENDRE_BASE + 14'h300, '0, rdata, error);
+      check(!error && rdata == previous, {label, ": the refused write had an effect"});
+      apb_access(1'b1, LEGENDRE_BASE + 14'h300, data, rdata, error);
     end
     check(!error, {label, ": pslverr seen, none expected"});
     apb_access(1'b0, LEGENDRE_BASE + 14'h300, '0, rdata, error);

@@ -3,14 +3,14 @@
 # run.sh  Build and run the top-level testbench in Verilator
 # ===========================================================================
 # From the repository root: tb/run.sh [run ...], runs taken from RUNS below
-# and lanes6, lanes9 for the bench at other lane counts.
+# and lanes8, lanes9 for the bench at other lane counts.
 
 set -eu
 
 BUILD=${BUILD:-build/bench}
 PERIOD_NS=${PERIOD_NS:-9.775}
 RUNS="workload errors fail_then_pass capture registers resets high_x reset_access"
-SELECTED=${*:-$RUNS lanes6 lanes9}
+SELECTED=${*:-$RUNS lanes8 lanes9}
 
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -54,7 +54,7 @@ if [ $needs_main = yes ]; then
   build kirkwall_auth_tb "$BUILD/main" tb/kirkwall_auth_tb.sv
 fi
 if [ $needs_lanes = yes ]; then
-  for lanes in 6 9; do
+  for lanes in 8 9; do
     echo "building kirkwall_lanes_tb with LANES = $lanes"
     build kirkwall_lanes_tb "$BUILD/lanes$lanes" -GLANES=$lanes tests/lanes/kirkwall_lanes_tb.sv
   done
