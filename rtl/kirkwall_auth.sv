@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module kirkwall_auth #(
-  parameter int LANES       = 8,
+  parameter int LANES       = 6,
   parameter int SCAN_CHAINS = 8
 ) (
   input  logic                   clk,
