@@ -314,8 +314,8 @@ module kw_lane #(
   logic [1:0]        chip_odd;
   logic signed [4:0] mixed_i [2];
   logic signed [4:0] mixed_q [2];
-  logic signed [4:1] term_i [2];
-  logic signed [4:1] term_q [2];
+  logic signed [3:0] term_i [2];
+  logic signed [3:0] term_q [2];
   logic [1:0]        add_marked;
   logic [1:0]        add_unmarked;
 
@@ -351,7 +351,7 @@ module kw_lane #(
   logic signed [19:0] unmarked_i;
   logic signed [19:0] unmarked_q;
 
-  function automatic logic signed [19:0] gated(input logic signed [4:1] term, input logic enable);
+  function automatic logic signed [19:0] gated(input logic signed [3:0] term, input logic enable);
     logic signed [4:0] value;
     value = {term, 1'b1};
     return enable ? 20'(value) : 20'sd0;
