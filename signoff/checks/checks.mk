@@ -15,7 +15,6 @@ FAULT_SCRIPTS := tests/faults
 CHECK_PYTHON  ?= python3
 CHECK_TIMEOUT ?= 3600
 
--include tools/poppy.mk
 
 .PHONY: own-checks own-scan-shift own-xcheck own-xcheck-rtl own-xcheck-netlist own-xcheck-netlist-random
 .PHONY: own-clock-tree own-clock-slew own-outline own-topmetal2 own-xcheck-run

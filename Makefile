@@ -1,0 +1,164 @@
+# ===========================================================================
+# Makefile  Kirkwall-AUTH build from RTL to the final layout
+# ===========================================================================
+
+DESIGN  := kirkwall_auth
+BUILD   ?= build
+THREADS ?= 4
+RTL     ?= $(sort $(wildcard rtl/*.sv))
+RTL_ALL := $(RTL) $(wildcard rtl/*.svh)
+
+# ---------------------------------------------------------------------------
+# Kit views
+# ---------------------------------------------------------------------------
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS   := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# A macro view comes from the platform where it has one, else from the kit,
+# in the order that sign-off looks for them
+kit_view = $(firstword $(wildcard $(PLATFORM)/$(1)) $(SRAM_KIT)/$(1))
+
+TECH_LEF  := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(call kit_view,lef/$(macro).lef))
+SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(MACROS),$(call kit_view,lib/$(macro)_slow_1p08V_125C.lib))
+FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(foreach macro,$(MACROS),$(call kit_view,lib/$(macro)_fast_1p32V_m55C.lib))
+RC_SETUP  := $(PLATFORM)/setRC.tcl
+KIT_FILES := $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(RC_SETUP)
+
+SDC_FUNC  := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+
+SYNTH := $(BUILD)/synth
+FLOW  := $(BUILD)/flow
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route final picture ci-flow eqcheck early check-floorplan clean FORCE
+.DELETE_ON_ERROR:
+
+FORCE:
+
+all: gds layout-picture picture check-floorplan
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# A stage waits on a stamp that holds the sum of its inputs' contents and
+# settings. The stamp is rewritten only when that sum changes, so a file
+# with a new date and the same content rebuilds nothing.
+STAMPS := $(BUILD)/stamps
+
+# $(call stamp,NAME,FILES,SETTINGS)
+define stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+NETLIST := $(SYNTH)/$(DESIGN).v
+
+$(eval $(call stamp,synth,$(RTL_ALL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(KIT_FILES) $(TOOL_VERSIONS)))
+
+$(NETLIST): $(STAMPS)/synth.sum
+	$(call synthesize,$(SYNTH))
+
+synth: $(NETLIST)
+
+# ---------------------------------------------------------------------------
+# Floorplan, scan and placement
+# ---------------------------------------------------------------------------
+# One database a stage, each read by the next one. Stages are numbered as
+# the steps of OpenROAD's flow: 2 floorplan, 3 placement, 4 clock tree,
+# 5 routing, 6 final.
+FLOORPLAN_DB := $(FLOW)/2_1_floorplan.odb
+SCAN_SWAP_DB := $(FLOW)/2_2_scan_swap.odb
+POWER_DB     := $(FLOW)/2_3_power.odb
+GLOBAL_DB    := $(FLOW)/3_1_global_place.odb
+STITCH_DB    := $(FLOW)/3_2_scan_stitch.odb
+PLACE_DB     := $(FLOW)/3_3_place.odb
+PLACE_DEF    := $(FLOW)/3_3_place.def
+
+LAYOUT_COMMON := flow/open.tcl $(SDC_FUNC) tools/tools.mk tools/layout_hook.tcl
+LAYOUT_KIT    := $(KIT_FILES) $(TOOL_VERSIONS)
+
+$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
+$(eval $(call stamp,scan_swap,$(FLOORPLAN_DB) flow/scan_swap.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
+$(eval $(call stamp,power,$(SCAN_SWAP_DB) flow/power.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
+$(eval $(call stamp,global_place,$(POWER_DB) flow/global_place.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
+$(eval $(call stamp,scan_stitch,$(GLOBAL_DB) flow/scan_stitch.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
+$(eval $(call stamp,place,$(STITCH_DB) flow/place.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.sum
+	$(call layout,flow/floorplan.tcl,$(NETLIST),$@)
+
+$(SCAN_SWAP_DB): $(STAMPS)/scan_swap.sum
+	$(call layout,flow/scan_swap.tcl,$(FLOORPLAN_DB),$@)
+
+$(POWER_DB): $(STAMPS)/power.sum
+	$(call layout,flow/power.tcl,$(SCAN_SWAP_DB),$@)
+
+$(GLOBAL_DB): $(STAMPS)/global_place.sum
+	$(call layout,flow/global_place.tcl,$(POWER_DB),$@)
+
+$(STITCH_DB): $(STAMPS)/scan_stitch.sum
+	$(call layout,flow/scan_stitch.tcl,$(GLOBAL_DB),$@)
+
+$(PLACE_DB): $(STAMPS)/place.sum
+	$(call layout,flow/place.tcl,$(STITCH_DB),$@,DEF_OUT=$(PLACE_DEF))
+
+$(PLACE_DEF): $(PLACE_DB)
+
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB)
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing, final views and GDS
+# ---------------------------------------------------------------------------
+include flow/backend.mk
+
+# ---------------------------------------------------------------------------
+# Checks and pictures
+# ---------------------------------------------------------------------------
+FIGURE := $(FLOW)/placement.png
+
+# The picture and the floorplan check run in OpenROAD on the placed DEF,
+# or for the check on another layout named by CHECKED_DEF
+CHECKED_DEF ?= $(PLACE_DEF)
+OPENROAD_ENV = DESIGN=$(DESIGN) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)'
+
+$(FIGURE): $(PLACE_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	@$(OPENROAD_ENV) DEF_IN=$(PLACE_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	  > $(FLOW)/logs/picture.log 2>&1 || { tail -20 $(FLOW)/logs/picture.log; false; }
+
+picture: $(FIGURE)
+
+check-floorplan: $(CHECKED_DEF)
+	@$(OPENROAD_ENV) DEF_IN=$(CHECKED_DEF) openroad -no_splash -exit flow/check_floorplan.tcl > $(FLOW)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|floorplan check)' $(FLOW)/logs/check_floorplan.log || tail -20 $(FLOW)/logs/check_floorplan.log; \
+	  exit $$status
+
+early: $(PLACE_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(BUILD)/signoff/$(DESIGN).early -j $(THREADS)
+
+# The placed netlist in CI, or another database named by CHECKED_DB
+EQCHECK    := $(BUILD)/eqcheck
+CHECKED_DB ?= $(PLACE_DB)
+
+eqcheck: $(CHECKED_DB)
+	$(call equivalence,$(EQCHECK),$(CHECKED_DB),$(SYNTH))
+
+ci-flow: place check-floorplan
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH) $(FLOW) $(EQCHECK)
+
+# Project checks beside the sign-off command
+-include signoff/checks/checks.mk

@@ -1,0 +1,89 @@
+# ===========================================================================
+# backend.mk  Clock tree, routing, finishing, GDS and layout picture
+# ===========================================================================
+# Included by the Makefile, after the placement stages
+
+.PHONY: clock-tree grt detail-route finish gds layout-picture
+
+# ---------------------------------------------------------------------------
+# Views of the later stages
+# ---------------------------------------------------------------------------
+FAST_LIBS ?= $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(foreach macro,$(MACROS),$(call kit_view,lib/$(macro)_fast_1p32V_m55C.lib))
+RCX_RULES    ?= $(PLATFORM)/IHP_rcx_patterns.rules
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+CELL_GDS     := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(call kit_view,gds/$(macro).gds))
+
+# Cells of the SRAMs' GDS that the kit leaves empty on purpose
+EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+BACKEND_KIT := $(LAYOUT_KIT) $(FAST_LIBS) $(RCX_RULES)
+BACKEND_ENV := FAST_LIBS='$(FAST_LIBS)' SDC_SHIFT=$(SDC_SHIFT) RCX_RULES=$(RCX_RULES)
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+# From the clock tree on, both modes are timed at both corners
+CTS_DB    := $(FLOW)/4_1_cts.odb
+GRT_DB    := $(FLOW)/5_1_grt.odb
+ROUTE_DB  := $(FLOW)/5_2_route.odb
+FINAL_DB  := $(FLOW)/6_final.odb
+FINAL_DEF := $(FLOW)/6_final.def
+FINAL_V   := $(FLOW)/6_final.v
+FINAL_GDS := $(FLOW)/6_final.gds
+
+BACKEND_COMMON := $(LAYOUT_COMMON) $(SDC_SHIFT)
+
+$(eval $(call stamp,clock_tree,$(PLACE_DB) flow/clock_tree.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
+$(eval $(call stamp,grt,$(CTS_DB) flow/grt.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
+$(eval $(call stamp,route,$(GRT_DB) flow/route.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
+$(eval $(call stamp,finish,$(ROUTE_DB) flow/finish.tcl $(LAYOUT_COMMON),$(BACKEND_KIT)))
+
+$(CTS_DB): $(STAMPS)/clock_tree.sum
+	$(call layout,flow/clock_tree.tcl,$(PLACE_DB),$@,$(BACKEND_ENV))
+
+$(GRT_DB): $(STAMPS)/grt.sum
+	$(call layout,flow/grt.tcl,$(CTS_DB),$@,$(BACKEND_ENV))
+
+$(ROUTE_DB): $(STAMPS)/route.sum
+	$(call layout,flow/route.tcl,$(GRT_DB),$@,$(BACKEND_ENV))
+
+$(FINAL_DB): $(STAMPS)/finish.sum
+	$(call layout,flow/finish.tcl,$(ROUTE_DB),$@,RCX_RULES=$(RCX_RULES))
+	@grep '^final checks' $(FLOW)/logs/6_final.log
+
+$(FINAL_DEF) $(FINAL_V): $(FINAL_DB)
+
+clock-tree: $(CTS_DB)
+grt: $(GRT_DB)
+detail-route: $(ROUTE_DB)
+finish: $(FINAL_DB)
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+# KLayout merges the cells' and SRAMs' GDS with the final DEF, by the kit's
+# technology file as it stands in the kit
+$(eval $(call stamp,gds,$(FINAL_DEF) flow/stream.py,$(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(CELL_GDS)))
+
+$(FINAL_GDS): $(STAMPS)/gds.sum
+	@echo "stream: GDS into $@"
+	@klayout -zz -r flow/stream.py -rd def_in=$(FINAL_DEF) -rd gds_out=$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs='$(TECH_LEF) $(CELL_LEFS)' -rd gds='$(CELL_GDS)' -rd allow_empty='$(EMPTY_CELLS)' \
+	  > $(FLOW)/logs/6_final_gds.log 2>&1 || { tail -20 $(FLOW)/logs/6_final_gds.log; rm -f $@; false; }
+	@grep '^stream:' $(FLOW)/logs/6_final_gds.log
+
+gds: $(FINAL_GDS)
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+LAYOUT_FIGURE := doc/figures/layout.png
+
+$(LAYOUT_FIGURE): $(FINAL_DEF) flow/layout_picture.tcl
+	@mkdir -p $(@D)
+	@DESIGN=$(DESIGN) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' DEF_IN=$(FINAL_DEF) IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_picture.tcl \
+	  > $(FLOW)/logs/layout_picture.log 2>&1 || { tail -20 $(FLOW)/logs/layout_picture.log; false; }
+
+layout-picture: $(LAYOUT_FIGURE)

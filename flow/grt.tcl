@@ -1,0 +1,133 @@
+# ===========================================================================
+# grt.tcl  Global routes, repair on their parasitics, antennas
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Modes and corners
+# ---------------------------------------------------------------------------
+# As for the clock tree: setup at the slow corner, hold at both, in both
+# modes, with the clocks propagated
+foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(DB_IN)
+
+set_mode func
+set_mode shift
+foreach mode {func shift} {
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
+}
+set ::clock_tree_built 1
+read_sdc -mode func  $::env(SDC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+set_mode func
+source $::env(RC_SETUP)
+
+set block [ord::get_db_block]
+set_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+# ---------------------------------------------------------------------------
+# Global routes
+# ---------------------------------------------------------------------------
+# Signals and clocks on Metal2 to Metal5, as the floorplan set them. The
+# tracks stand on the cells' grid (0.48 um across, 0.42 um up), and 30% of
+# each layer is kept back for the detailed router.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+
+# The router writes the report only where it finds overflow
+set congestion $::env(REPORTS)/congestion.rpt
+file delete $congestion
+global_route -verbose -allow_congestion -congestion_report_file $congestion
+
+# A route with overflow stops the flow here, with the worst g-cells named
+# by their overflow, the most first
+proc check_overflow {report} {
+  if {![file exists $report]} {
+    return
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set places {}
+  foreach line [split $text \n] {
+    regexp {violation type: (\S+)} $line -> kind
+    regexp {usage:(\d+) congestion:(\d+)} $line -> usage overflow
+    if {[regexp {bbox = (.*) on} $line -> box]} {
+      lappend places [list $overflow $kind $usage $box]
+    }
+  }
+  if {[llength $places] == 0} {
+    return
+  }
+  puts "overflow in [llength $places] g-cells, the worst of them:"
+  foreach place [lrange [lsort -integer -decreasing -index 0 $places] 0 19] {
+    lassign $place overflow kind usage box
+    puts [format "  %-10s %3d tracks over, %3d used, at %s um" $kind $overflow $usage $box]
+  }
+  error "global routing left overflow, see $report"
+}
+check_overflow $congestion
+
+# ---------------------------------------------------------------------------
+# Repair on global routes
+# ---------------------------------------------------------------------------
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+check_overflow $congestion
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+# Diodes are placed with a 30% margin on the ratios, since the detailed
+# routes come out longer than the global ones
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS)/grt_antennas.rpt
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+estimate_parasitics -global_routing
+
+proc report_to {file command} {
+  sta::redirect_string_begin
+  uplevel #0 $command
+  puts $file [sta::redirect_string_end]
+}
+
+set file [open $::env(REPORTS)/grt_timing.rpt w]
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  foreach check {max min} {
+    puts $file "$scene, [expr {$check eq "max" ? "setup" : "hold"}]"
+    report_to $file "report_checks -path_delay $check -scenes $scene -format slack_only"
+  }
+}
+report_to $file {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_to $file {report_tns -max -digits 3}
+report_to $file {report_tns -min -digits 3}
+report_to $file {report_checks -path_delay max -scenes func_slow -group_path_count 5 -format end}
+report_to $file {report_checks -path_delay min -scenes func_fast -group_path_count 5 -format end}
+report_to $file {report_checks -path_delay max -scenes func_slow -digits 3}
+report_to $file {report_checks -path_delay min -scenes func_fast -digits 3}
+close $file
+
+puts "cells: [llength [$block getInsts]]"
+
+# Detailed routing starts only from global routes with no overflow and
+# with setup missed by no more than about 2% of the period
+sta::redirect_string_begin
+report_worst_slack -max -digits 3
+regexp {worst slack max (\S+)} [sta::redirect_string_end] -> setup_slack
+if {$setup_slack < -0.2} {
+  error "setup misses by [expr {-$setup_slack}] ns on global routes, see $::env(REPORTS)/grt_timing.rpt"
+}
+
+write_db $::env(DB_OUT)

@@ -1,0 +1,31 @@
+.. ===========================================================================
+.. runs.rst  Table of Kirkwall-AUTH layout runs
+.. ===========================================================================
+
+====================
+Kirkwall-AUTH runs
+====================
+
+1. Runs
+=======
+
+Each run went from the RTL of its day through synthesis to the stated
+stage. Up to placement, slack is at the slow corner (1.08 V, 125 C) with 5%
+OCV and the SDC's uncertainty, on estimated wires and ideal clocks, so hold
+is not yet meaningful there. Run 4 gives the sign-off timing of the routed
+block. Records of the runs (runs/placement.rst, runs/route.rst) give the
+reports, causes and fixes.
+
+.. table:: Runs
+
+   ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========
+   Run  Change                            Stage      Cells   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area
+                                                                                                           (mm2)
+   ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========
+   1    first placement, design repair    placement  44,704  -3.58     -169.7    -0.52      --        --   0.850
+   2    fences, timing repair             placement  44,704  +1.11     0.0       -0.52      --        --   0.836
+   3    RTL of the chain shift fix,       placement  36,918  +1.40     0.0       -0.49      --        --   0.777
+        TopMetal1 pairs every 30 um
+   4    clock tree, routing, repair on    final      34,092  +1.27     0.0       +0.098     0         0    0.719
+        extracted wires
+   ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========
