@@ -440,13 +440,86 @@ marker generator and the code expander when idle.
 8. Floorplan
 ============
 
-The floorplan is derived in section 8 of the physical plan, which
-replaces this section at RTL freeze.
+8.1 Outline
+-----------
+
+The outline is a 1.5:1 core at 46% utilization, counting macros and cells
+over the core. The cell area is taken from the synthesized netlist and
+grown for what the layout adds, as the floorplan script computes it from
+the netlist at every run.
+
+.. table:: Core size from the synthesized netlist (six lanes)
+
+   ====================================  ===============
+   Quantity                              Value
+   ====================================  ===============
+   Netlist cell area                     558,779 um2
+   Scan flops over plain flops           88,151 um2
+   Clock tree, one buffer per 8 sinks    20,464 um2
+   Repair allowance, 10% of the logic    64,693 um2
+   Cell area after repair (estimate)     732,086 um2
+   Macro area, nine SRAMs                1,762,374 um2
+   Core at 46%                           5,423,000 um2
+   Core                                  2,852.16 x 1,901.34 um
+   ====================================  ===============
+
+The routed block holds 0.72 mm2 of cells (run 4 in runs/runs.rst), so the
+estimate stands within 2%.
+
+8.2 Regions
+-----------
+
+The macros stand in two rows of three 1024x64 SRAMs, with the lanes between
+them, so that neither the sample bus nor a replica bus crosses a macro.
+The outer macros of each row are flush with the core's sides and the middle
+one is centred, so the gaps between them are 249 um, above the 150 um
+minimum. Every macro has a 40 um halo.
+
+.. table:: Regions from south to north
+
+   ==============  ==================================================================
+   Region          Content
+   ==============  ==================================================================
+   Row A           S0, S1, S2 on the south core edge, flipped (MX), pins north
+   Lane band       452.9 um high; lanes l mod 3 = 0, 1, 2 under R0, R1, R2, the
+                   capture unit above S1, the result collector at the east end
+   Row B           R0, R1, R2 at y = 880.7 um, pins south into the lane band
+   North band      verifier with VA and VB at the west, marker generator, code
+                   expander and L in the middle, bridge, registers and control at
+                   the east
+   ==============  ==================================================================
+
+The lane band height is set by the lane cells at the band's cell density
+plus the two halos. The arrival registers are placed within 60 um of their
+SRAM's pin edge. The sample bus runs from the capture unit to the three
+lane columns through one register stage per column. The expander's write
+bus and the lanes' settings bus pass through the gaps in Row B.
+
+8.3 Pins
+--------
+
+Samples are on the west edge, messages and APB on the north edge, results
+and the interrupt on the east edge, and the test pins on the south edge.
+``clk`` and ``rst_n`` enter at the middle of the north edge, and the clock
+reaches the lane band through the middle gap of Row B. Signal pins and
+wires use Metal2 to Metal5.
 
 9. Power
 ========
 
-Metal1 followpins feed the rows. Horizontal Metal5 straps cross the rows
-and the SRAMs' Metal4 supply pins. Vertical TopMetal1 straps carry the
-block's supply pins. Nothing is drawn on TopMetal2. The static drop is at
-most 3% per rail.
+Metal1 followpins, 0.44 um wide, feed the rows. Vertical TopMetal1 straps,
+3 um wide at a 30 um pitch, carry the block's supply pins, and nothing is
+drawn on TopMetal2. Horizontal Metal5 straps, 2 um wide every 26 rows, cross
+the rows in the bands between the macro rows. Over each SRAM a macro grid of
+Metal5 straps at a 30 um pitch crosses the SRAM's Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and joins TopMetal1. The static drop is
+at most 3% per rail. Sign-off measures it at the workload's power with the
+block fed at its TopMetal1 pins.
+
+10. Test
+========
+
+Every flop is swapped for its scan twin after the floorplan, and eight
+chains are stitched by location after global placement. Chains 0 to 6
+hold ``clk`` flops and chain 7 the ``pclk`` flops. ``scan_en`` is buffered
+as a tree within the fanout limit of 8.

@@ -16,17 +16,17 @@ read the final DEF with its own extraction.
 
 .. table:: Sign-off figures of run 4
 
-   ============================  ===============  ==================
-   Figure                        Run 4            Target
-   ============================  ===============  ==================
-   Setup slack, all modes        +1.27 ns         0
-   Hold slack, all modes         +0.098 ns        0
-   Core                          2,852 x 1,901 um 1.5:1
-   Utilization                   46.1%            46%
-   Clock latency, clk (slow)     1.60 to 1.95 ns  at most 2.7 ns
-   Clock skew, clk (slow)        0.35 ns          at most 0.6 ns
-   Static drop, default activity 1.31% (VDD)      3%
-   ============================  ===============  ==================
+   =============================  ================  ==================
+   Figure                         Run 4             Target
+   =============================  ================  ==================
+   Setup slack, all modes         +1.27 ns          0
+   Hold slack, all modes          +0.098 ns         0
+   Core                           2,852 x 1,901 um  1.5:1
+   Utilization                    46.1%             46%
+   Clock latency, clk (slow)      1.60 to 1.95 ns   at most 2.7 ns
+   Clock skew, clk (slow)         0.35 ns           at most 0.6 ns
+   Static drop, default activity  1.31% (VDD)       3%
+   =============================  ================  ==================
 
 The groups placement, grid, antenna, slack, electrical, routing, macros and
 clocks passed. The drop comes from the flow's own analysis at the default

@@ -44,3 +44,17 @@ block by 5% of its cells. The scan swap then adds 88,000 um2,
 and the clock tree, repair and hold buffers bring the placed cell area to
 0.72 mm2, which the floorplan's growth factor of 1.31 had foreseen (46.1%
 utilization against 46%).
+
+2. Lane count
+=============
+
+The first synthesis of the whole design, with eight lanes, counted about
+44,000 cells, and six lanes about 38,000, against the planned 31,000. The
+units were then made leaner without removing function: clock gates in
+place of load multiplexers on the lane and register-file settings (1,771
+cells a lane instead of 2,495, and 2,519 cells in the register file instead
+of 4,179), and a registered result-chain shift. With the count of section 1
+a lane adds about 1,850 cells to a base of about 23,000, so six lanes give
+34,092, seven about 35,900 and eight about 37,800. Six lanes come nearest
+31,000, and ``LANES`` is 6 in the signed-off build. The bench runs the
+workload at eight and nine lanes outside it (``tb/run.sh lanes8 lanes9``).

@@ -1,0 +1,96 @@
+.. ===========================================================================
+.. verification.rst  Benches, runs, coverage and surviving mutants
+.. ===========================================================================
+
+============================
+Kirkwall-AUTH verification
+============================
+
+1. Top-level testbench
+======================
+
+The self-checking testbench ``tb/kirkwall_auth_tb.sv`` was written from the
+specification and the interface, without the RTL units' internals. It
+drives the ports only and compares every result with the reference model
+``model/kirkwall.py``, whose expected values stand in ``tests/cases/``
+together with the stimulus, all written by ``model/make_cases.py``. The
+model's AES and P-256 parts are checked against published vectors (FIPS
+197, Advanced Encryption Standard, appendices B and C.1; RFC 6979,
+Deterministic Usage of DSA and ECDSA, appendix A.2.5).
+
+The runs below are selected by ``+test=NAME``. The sign-off command runs all
+of them in Verilator, on the RTL and on both netlists.
+
+.. table:: Bench runs
+
+   ==================  ============================================================
+   Run                 Content
+   ==================  ============================================================
+   ``workload``        capture at one sample per 25 cycles with five-cycle pulses,
+                       a valid message, verify, markers, one pass, every result
+                       checked, the figures for the goals and the power window
+   ``errors``          r and s at 0, n and n+1, a replayed r with s = 0, short and
+                       long messages, ``NO_SNAPSHOT``, one-cycle sample pulses
+   ``fail_then_pass``  a failed signature, a new capture and a valid message, with
+                       a second message, key and digest writes during the verify
+                       and the pass, ``res_ready`` back-pressure, ``msg_valid`` gaps
+   ``capture``         capture requests while held, a first word in the cycle a
+                       capture completes, ``CAPTURE_FIRST`` and ``SAMPLE_COUNT``
+   ``registers``       register map, access kinds, refused addresses, interrupt
+   ``resets``          each reset alone in mid-traffic at its minimum length, both
+                       together, in each phase of an APB transfer
+   ``high_x``          a valid signature whose x lies between n and p, a digest
+                       above n, a sum at infinity
+   ``reset_access``    an access in the first cycle after each reset ends
+   ==================  ============================================================
+
+``tests/lanes/kirkwall_lanes_tb.sv`` reuses the bench's tasks and runs the
+workload at eight and nine lanes, outside the signed-off build.
+
+2. Unit benches
+===============
+
+Each unit has a self-checking Verilator bench in ``tests/units/``, run by
+``make test`` there, which also shows the bench failing once on a wrong
+expectation. The lane bench compares full passes with an independent model,
+the verifier bench runs published and constructed signatures, and the
+control benches cover every handshake phase of the APB bridge under each
+reset.
+
+3. Coverage and mutants
+=======================
+
+All runs together reach 99.0% of lines and 99.1% of branches. The bench
+catches 26 of 30 drawn mutants and 16 of 20 in control logic. The
+survivors below have no better test yet. They stay open, and each needs a
+directed test or a proof that it changes no output.
+
+.. table:: Surviving mutants
+
+   ========================================  ============================================================
+   Place                                     Why the bench misses it
+   ========================================  ============================================================
+   ``kw_control.sv``, ``expand_ok`` (three   the verify (at least 418,000 cycles) always outlasts the
+   mutants)                                  expansion (81,000 cycles at six lanes), so the wait for
+                                             the replica never acts
+   ``kw_msg_rx.sv:133``, ``sig_we`` on       the extra writes land in VB slots that the later r and s
+   every word                                words overwrite
+   ``kw_lane.sv:127``, ``rep_req`` at        the lane still requests its first word through the empty
+   ``prepare``                               buffer path, a cycle later
+   ``kw_sram_256x32.sv:21``, read enable     a write-through read changes only read data that the
+   during writes                             verifier ignores
+   ``kw_control.sv:108``, ``capture_abort``  needs a capture request in the exact cycle of a first
+                                             message word, which the APB crossing cannot align
+   ``kw_verifier.sv:422``, ``product``       not yet analysed
+   ========================================  ============================================================
+
+4. Own sign-off scripts
+=======================
+
+``make own-checks`` runs the scripts in ``signoff/checks/``: a scan shift
+through every chain of the final netlist, a four-state run in which no
+control output is unknown after reset, insertion delay, skew and SRAM
+clock lead over every sink at each corner and mode, clock-path slew,
+utilization and outline, and the TopMetal2 checks. ``make own-faults``
+shows each of them failing on a generated bad input. One flat level needs
+no flat timing across a hierarchy.
