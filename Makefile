@@ -36,7 +36,7 @@ FLOW  := $(BUILD)/flow
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final picture ci-flow eqcheck early check-floorplan clean FORCE
+.PHONY: all synth floorplan place picture ci-flow eqcheck early check-floorplan signoff clean FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -156,6 +156,14 @@ eqcheck: $(CHECKED_DB)
 	$(call equivalence,$(EQCHECK),$(CHECKED_DB),$(SYNTH))
 
 ci-flow: place check-floorplan
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# The whole sign-off of the rebuilt block, then the project's own checks
+signoff: gds layout-picture
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	$(MAKE) own-checks own-faults
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH) $(FLOW) $(EQCHECK)

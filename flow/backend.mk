@@ -32,7 +32,7 @@ FINAL_DEF := $(FLOW)/6_final.def
 FINAL_V   := $(FLOW)/6_final.v
 FINAL_GDS := $(FLOW)/6_final.gds
 
-BACKEND_COMMON := $(LAYOUT_COMMON) $(SDC_SHIFT)
+BACKEND_COMMON := $(LAYOUT_COMMON) $(SDC_SHIFT) flow/timing_report.tcl
 
 $(eval $(call stamp,clock_tree,$(PLACE_DB) flow/clock_tree.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
 $(eval $(call stamp,grt,$(CTS_DB) flow/grt.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
