@@ -11,36 +11,7 @@ module kirkwall_lanes_tb #(
 
   kirkwall_auth #(
     .LANES (LANES)
-  ) dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .smp_valid (smp_valid),
-    .smp_i     (smp_i),
-    .smp_q     (smp_q),
-    .msg_valid (msg_valid),
-    .msg_data  (msg_data),
-    .msg_last  (msg_last),
-    .msg_ready (msg_ready),
-    .res_valid (res_valid),
-    .res_data  (res_data),
-    .res_tag   (res_tag),
-    .res_ready (res_ready),
-    .irq       (irq),
-    .pclk      (pclk),
-    .presetn   (presetn),
-    .psel      (psel),
-    .penable   (penable),
-    .pwrite    (pwrite),
-    .paddr     (paddr),
-    .pwdata    (pwdata),
-    .prdata    (prdata),
-    .pready    (pready),
-    .pslverr   (pslverr),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
-  );
+  ) dut (.*);
 
   initial begin : main
     KeyMessage   message;
