@@ -55,3 +55,10 @@ own before design repair, and the check passed.
 
 The drop under the workload's activity, DRC, LVS, the logic checks and the
 bench on the netlist were not judged in this run.
+
+Run 4 used a first set of back-end scripts. Run 5 replaced them with the
+stages of ``flow/backend.mk`` (clock tree with both modes and corners
+loaded before the constraints are read, gate cloning, SRAM lead buffers,
+global route, detailed route with repair on extracted wires, fill and the
+KLayout merge), which had reached the same figures at eight lanes and had
+passed the sign-off DRC and LVS there.

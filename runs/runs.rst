@@ -12,8 +12,8 @@ Kirkwall-AUTH runs
 Each run went from the RTL of its day through synthesis to the stated
 stage. Up to placement, slack is at the slow corner (1.08 V, 125 C) with 5%
 OCV and the SDC's uncertainty, on estimated wires and ideal clocks, so hold
-is not yet meaningful there. Run 4 gives the sign-off timing of the routed
-block. Records of the runs (runs/placement.rst, runs/route.rst) give the
+is not yet meaningful there. Run 5 gives the sign-off timing of the routed
+block, from the whole sign-off of runs/signoff.rst. Records of the runs (runs/placement.rst, runs/route.rst) give the
 reports, causes and fixes.
 
 .. table:: Runs
@@ -28,4 +28,7 @@ reports, causes and fixes.
         TopMetal1 pairs every 30 um
    4    clock tree, routing, repair on    final      34,092  +1.27     0.0       +0.098     0         0    0.719
         extracted wires
+   5    term registers from zero, back    final      34,083  +1.37     0.0       +0.098     0         0    0.744
+        end of flow/backend.mk, whole
+        sign-off (runs/signoff.rst)
    ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========

@@ -1,0 +1,22 @@
+name,figure,value
+kirkwall_auth,bench_auth_latency_cycles,529430
+kirkwall_auth,bench_modmul_cycles,88
+kirkwall_auth,bench_pass_cycles,20460
+kirkwall_auth,bench_pass_end_ns,1.52703e+07
+kirkwall_auth,bench_pass_start_ns,1.50703e+07
+kirkwall_auth,bench_verify_cycles,508926
+kirkwall_auth,bench_verify_modmuls,4758
+kirkwall_auth,cell_area_um2,743793
+kirkwall_auth,core_area_um2,5.42293e+06
+kirkwall_auth,die_area_um2,5.5264e+06
+kirkwall_auth,excepted_endpoints,2996
+kirkwall_auth,exceptions,30
+kirkwall_auth,hold_slack_ns,0.098249
+kirkwall_auth,max_delays_ns,48.775
+kirkwall_auth,period_ns,9.775
+kirkwall_auth,power_mw,23.6218
+kirkwall_auth,setup_slack_ns,1.36717
+kirkwall_auth,synth_cells,34083
+kirkwall_auth,timed_endpoints,36813
+kirkwall_auth,verify_bound_cycles,418704
+kirkwall_auth,wire_length_um,2.99079e+06

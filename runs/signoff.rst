@@ -1,0 +1,81 @@
+.. ===========================================================================
+.. signoff.rst  Whole sign-off runs of the routed block
+.. ===========================================================================
+
+==================
+Sign-off runs 1-2
+==================
+
+1. Run 1, layout of run 4 with the back end of run 5
+====================================================
+
+The first whole run (``signoff run signoff/kirkwall_auth.toml``) passed
+timing, layout, DRC, LVS, power and function, and failed five checks::
+
+   FAIL  structure    4 of 6 items passed
+         fail constant_output: ... res_tag[4]
+         fail unread_input: ... paddr[0], paddr[1], penable
+   FAIL  crossings    3 of 5 items passed
+         fail unlisted/func: 139 crossings with no [[crossing]] entry
+   FAIL  sdc          17 of 21 items passed
+         fail input_delay/func: scan_in[0] ... no [[timing.port]] gives input_ns
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 504 of 6068 registers' next states differ from the RTL:
+         g_lane[0].u_lane.marked_i[10] ...
+         note: 24 registers of the final netlist have no partner:
+         g_lane[0].u_lane.term_i[0][4] ...
+
+The structure, crossing and scan budget items were missing entries of the
+configuration: bit 3 of the lane number is constant with six lanes, the APB
+byte offset and ``penable`` are not read by design, and the bridge's
+request, acknowledge, hold registers and the core reset state had no
+[[crossing]] entry. They were added with their reasons.
+
+The RTL check paired the lane's term registers, declared ``[4:1]``, with
+netlist bits numbered from 0, so every accumulator behind them seemed to
+differ. The registers were declared ``[3:0]`` with the same values, the
+lane unit bench passed again, and the block was rebuilt (run 5). The
+``record`` check failed because runs/signoff.csv did not exist yet.
+
+2. Run 2, layout of run 5
+=========================
+
+Run 2 was made with ``--record`` on the layout of run 5.
+
+.. table:: Figures before and after
+
+   ===========================  =========  =========
+   Figure                       Run 1      Run 2
+   ===========================  =========  =========
+   Failed checks                5          0
+   Setup slack, slow (ns)       +1.367     +1.367
+   Hold slack, fast (ns)        +0.098     +0.098
+   Clock latency, clk (ns)      1.621      1.621
+   Clock skew, clk (ns)         0.187      0.187
+   Power, workload (mW)         23.6       23.6
+   IR drop (%)                  0.024      0.024
+   ===========================  =========  =========
+
+Run 2 passed every check::
+
+   PASS  rtl          7 of 7 items passed, 607 s
+   PASS  drc          3 of 3 items passed, 2195 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kirkwall_auth: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures equal those of run 1, because renumbering the term registers
+changed no logic. The project's own checks passed on the same layout::
+
+   PASS  scan_shift  8 chains, 6073 flops, lengths 90 to 855
+   PASS  xcheck_netlist_random  2978 samples over 2000 clk cycles after release
+   PASS  clock_insertion  insertion 1.810 ns (func slow), skew 0.363 ns (func slow), SRAM lead 0.249 ns, 6 views
+   N/A   clock_slew  the SDC sets no set_max_transition -clock_path in any of 6 views
+   PASS  outline  utilization 46.21% (target 46), aspect 1.4929 (target 1.5)
+   PASS  topmetal2  0 shapes on TopMetal2 (layer 134), 0 TM2.bR pairs
+
+The own clock check counts every register and SRAM clock pin as a sink and
+reads 0.363 ns of skew, against the sign-off command's 0.187 ns; both are
+under 0.6 ns. A rebuild of the layout from an empty build folder at commit
+e5aa946 gave the same final DEF.
+
