@@ -36,7 +36,7 @@ FLOW  := $(BUILD)/flow
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture ci-flow eqcheck early check-floorplan signoff clean FORCE
+.PHONY: all synth floorplan place picture ci-flow equivalence early check-floorplan signoff clean FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -149,11 +149,11 @@ early: $(PLACE_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(BUILD)/signoff/$(DESIGN).early -j $(THREADS)
 
 # The placed netlist in CI, or another database named by CHECKED_DB
-EQCHECK    := $(BUILD)/eqcheck
+EQUIVALENCE := $(BUILD)/equivalence
 CHECKED_DB ?= $(PLACE_DB)
 
-eqcheck: $(CHECKED_DB)
-	$(call equivalence,$(EQCHECK),$(CHECKED_DB),$(SYNTH))
+equivalence: $(CHECKED_DB)
+	$(call equivalence,$(EQUIVALENCE),$(CHECKED_DB),$(SYNTH))
 
 ci-flow: place check-floorplan
 
@@ -166,7 +166,7 @@ signoff: gds layout-picture
 	$(MAKE) own-checks own-faults
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH) $(FLOW) $(EQCHECK)
+	rm -rf $(STAMPS) $(SYNTH) $(FLOW) $(EQUIVALENCE)
 
 # Project checks beside the sign-off command
 -include signoff/checks/checks.mk

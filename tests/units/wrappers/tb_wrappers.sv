@@ -95,7 +95,7 @@ module tb_wrappers;
   );
 
   // -------------------------------------------------------------------------
-  // Helpers
+  // Common tasks
   // -------------------------------------------------------------------------
   function automatic logic [63:0] pattern(input int address);
     return {32'(address) ^ 32'hA5C3_0F96, 32'(address * 32'h9E37_79B9)};
