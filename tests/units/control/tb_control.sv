@@ -550,8 +550,23 @@ module tb_control;
     return (draw == 0) ? 2'd1 : (draw == 1) ? 2'd2 : 2'd0;
   endfunction
 
+  // Watchdog
+  // An episode takes a few hundred cycles. One that waits much longer for an
+  // event that never comes fails the bench instead of hanging it.
+  localparam int unsigned EPISODE_LIMIT = 20000;
+
+  int unsigned episode_start = 0;
+
+  always @(negedge clk) begin
+    if (cycle - episode_start == EPISODE_LIMIT) begin
+      $display("FAIL tb_control: no progress for %0d cycles at cycle %0d", EPISODE_LIMIT, cycle);
+      $finish;
+    end
+  end
+
   // One capture and one message, with the message placed by kind
   task automatic episode(input int kind);
+    episode_start = cycle;
     randomize_units();
     case (kind)
       // Message after a complete capture
