@@ -48,6 +48,17 @@ define layout
 	  echo "constraints name objects that do not exist"; rm -f $(3); false; fi
 endef
 
+# A session that only writes views of a database, without a new database
+# $(call layout_view,SCRIPT,DB_IN,LOG_NAME,MORE_ENV)
+define layout_view
+	@mkdir -p $(FLOW)/reports $(FLOW)/logs
+	@echo "layout: $(notdir $(1)) for $(3)"
+	@$(LAYOUT_ENV) DB_IN=$(2) $(4) laypnr -threads $(THREADS) -no_splash -exit $(1) \
+	  > $(FLOW)/logs/$(3).log 2>&1 || { tail -40 $(FLOW)/logs/$(3).log; false; }
+	@if grep -E '$(UNMATCHED)' $(FLOW)/logs/$(3).log; then \
+	  echo "constraints name objects that do not exist"; false; fi
+endef
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
