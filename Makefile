@@ -122,6 +122,7 @@ place: $(PLACE_DB)
 # Clock tree, routing, final views and GDS
 # ---------------------------------------------------------------------------
 include flow/backend.mk
+include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Checks and pictures
