@@ -74,14 +74,15 @@ class Message:
         return kirkwall.message_outcome(self.words, True, *self.key, self.digest)
 
     def verify_counts(self):
-        # Products and cycles of the verify, from the verifier's program
+        # Products, cycles and cycles in products, from the verifier's program
         if self.outcome() not in (kirkwall.OK, kirkwall.SIGNATURE):
-            return 0, 0
+            return 0, 0, 0
         fields = kirkwall.message_fields(self.words)
         valid, machine = verify_program.run(*self.key, self.digest, fields["r"], fields["s"])
         if valid != (self.outcome() == kirkwall.OK):
             raise ValueError(f"the verifier's program disagrees on {self.label}")
-        return machine.counts["mulp"] + machine.counts["muln"], machine.cycles
+        return (machine.counts["mulp"] + machine.counts["muln"], machine.cycles,
+                machine.product_cycles)
 
     def write(self):
         values = ([self.outcome(), len(self.words)]
@@ -89,7 +90,8 @@ class Message:
                   + kirkwall.value_words(self.digest, 8)
                   + self.words)
         write_hex(f"msg_{self.label}.hex", values, 8,
-                  "outcome with a fresh snapshot, word count, verify products and cycles, "
+                  "outcome with a fresh snapshot, word count, verify products, cycles "
+                  "and cycles in products, "
                   "digest (8), message words")
 
 
@@ -261,9 +263,9 @@ def main():
     found = messages()
     for message in found.values():
         message.write()
-        products, cycles = message.verify_counts()
+        products, cycles, product_cycles = message.verify_counts()
         print(f"message {message.label:14s} words {len(message.words):2d}  outcome {message.outcome()}"
-              f"  products {products:5d}  cycles {cycles:7d}")
+              f"  products {products:5d}  cycles {cycles:7d}  in products {product_cycles:7d}")
 
     lanes, replicas, samples = build_case("workload", WORKLOAD_LANES, found["workload"])
     cross_check(lanes, replicas, samples)

@@ -497,6 +497,7 @@ class Machine:
         self.counts = {"mulp": 0, "muln": 0, "add": 0, "same": 0,
                        "control": 0}
         self.cycles = 1
+        self.product_cycles = 0
         self.steps = 0
 
     # Port writes, word 0 most significant
@@ -591,9 +592,11 @@ class Machine:
                         same = same and a_source != b_source
                     if same:
                         self.counts["same"] += 1
-                        self.cycles += CYCLES[name + "_same"]
+                        cycles = CYCLES[name + "_same"]
                     else:
-                        self.cycles += CYCLES[name]
+                        cycles = CYCLES[name]
+                    self.cycles += cycles
+                    self.product_cycles += cycles
                 else:
                     if a_source[0] in "AB" and a_source[0] == b_source[0] \
                             and a_source != b_source:

@@ -262,10 +262,96 @@ module kirkwall_auth_tb;
   // -------------------------------------------------------------------------
   // capture
   // -------------------------------------------------------------------------
+  realtime clk_rise_time = 0;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+  end
+
+  // Transfers launched at one pclk phase cross into clk with one latency, so
+  // an offset counted from the launch fixes where the core takes the request
+  task automatic pclk_edge_in_phase();
+    realtime phase;
+    for (int edges = 0; edges < 64; edges++) begin
+      pclk_edge();
+      phase = $realtime - clk_rise_time;
+      if (phase >= 0.05 * clk_period && phase < 0.15 * clk_period) begin
+        return;
+      end
+    end
+  endtask
+
+  // Cycles from a launch in phase to sample 0 of the capture it requests
+  task automatic sample_zero_delay(output longint delay);
+    logic [31:0] status;
+    logic [31:0] first;
+    longint      launch_cycle;
+    longint      launch_pulses;
+    longint      launch_pulse_cycle;
+
+    pclk_edge_in_phase();
+    launch_cycle = cycle;
+    launch_pulses = pulses_taken;
+    launch_pulse_cycle = last_pulse;
+    apb_write(REG_CTRL, 32'h1);
+    wait_status(ST_CAPTURING | ST_SNAPSHOT, ST_SNAPSHOT, 500.0, status);
+    expect_irq(IRQ_CAPTURE_DONE);
+    clear_irq(IRQ_CAPTURE_DONE);
+
+    apb_read(REG_CAPTURE_FIRST, first);
+    check(first >= launch_pulses, "sample 0 of the timing capture follows its request");
+    delay = launch_pulse_cycle + (pulse_width + pulse_gap) * (first - launch_pulses + 1) - launch_cycle;
+    note($sformatf("capture request: sample 0 is taken %0d cycles after the launch", delay));
+  endtask
+
+  task automatic capture_across_first_word(input KeyMessage message, input int offset, input longint delay,
+                                           inout int waits);
+    string  label;
+    longint launch_cycle;
+    longint word_delay;
+    longint quiet_until;
+
+    label = $sformatf("first word %0d cycles after the capture write's launch", offset + 1);
+    pclk_edge_in_phase();
+    launch_cycle = cycle;
+    fork
+      apb_write(REG_CTRL, 32'h1);
+      begin
+        repeat (offset) clk_edge();
+        send_message(message);
+      end
+    join
+    word_delay = first_word_cycle - launch_cycle;
+
+    // Message discarded, no capture left
+    expect_outcome(OUTCOME_NO_SNAPSHOT, label);
+    expect_status(OUTCOME_NO_SNAPSHOT << 8, '1, label);
+    expect_irq(IRQ_MSG_DONE);
+    clear_irq(IRQ_MSG_DONE);
+
+    // The core takes the request at most two cycles ahead of sample 0. Only
+    // first words there wait out a whole capture, which is too long to spend
+    // on every offset, for a capture that was kept by mistake.
+    if (word_delay >= delay - 2 && word_delay <= delay) begin
+      quiet_until = first_word_cycle + (pulse_width + pulse_gap) * SAMPLES + 100;
+      waits++;
+    end else begin
+      quiet_until = cycle + 300;
+    end
+    while (cycle < quiet_until) begin
+      clk_edge();
+    end
+    expect_status(OUTCOME_NO_SNAPSHOT << 8, '1, {label, ", later"});
+    expect_irq(32'h0);
+  endtask
+
   task automatic run_capture();
     KeyMessage   message;
+    KeyMessage   short_message;
     logic [31:0] status;
     longint      first;
+    longint      delay;
+    int          waits;
 
     message = load_message("r_n");
     prepare("workload");
@@ -347,6 +433,22 @@ module kirkwall_auth_tb;
     settle_core(20);
     expect_status(OUTCOME_NO_SNAPSHOT << 8, '1, "samples after a discarded capture");
     apb_expect(REG_IRQ_STATUS, 32'h0);
+
+    // Request timing, then a snapshot release
+    set_pulses(1, 1);
+    filler_on = 1'b1;
+    sample_zero_delay(delay);
+    send_message(message);
+    finish_checked(OUTCOME_RANGE, "message on the timing capture");
+
+    // Capture requests swept across the first word of a short message
+    short_message = load_message("short");
+    waits = 0;
+    for (int offset = 0; offset <= 30; offset++) begin
+      capture_across_first_word(short_message, offset, delay, waits);
+    end
+    check(waits == 3, "the sweep crosses the cycle in which the core takes the request");
+    stop_filler();
 
     // A full capture afterwards
     capture_checked(1'b0);
@@ -753,6 +855,7 @@ module kirkwall_auth_tb;
       "workload":       return 30.0;
       "fail_then_pass": return 30.0;
       "errors":         return 20.0;
+      "capture":        return 15.0;
       default:          return 10.0;
     endcase
   endfunction

@@ -187,6 +187,7 @@ class KeyMessage;
   int          count;
   logic [31:0] products;
   logic [31:0] verify_cycles;
+  logic [31:0] product_cycles;
   logic [31:0] digest [8];
   logic [31:0] words  [40];
 endclass
@@ -198,13 +199,16 @@ function automatic KeyMessage load_message(string name);
   message.name = name;
   message.outcome = int'(message_file[0]);
   message.count = int'(message_file[1]);
+  check(message.count <= $size(message.words) && 13 + message.count <= $size(message_file),
+        $sformatf("message %s of %0d words fits the case buffers", name, message.count));
   message.products = message_file[2];
   message.verify_cycles = message_file[3];
+  message.product_cycles = message_file[4];
   for (int index = 0; index < 8; index++) begin
-    message.digest[index] = message_file[4 + index];
+    message.digest[index] = message_file[5 + index];
   end
   for (int index = 0; index < message.count; index++) begin
-    message.words[index] = message_file[12 + index];
+    message.words[index] = message_file[13 + index];
   end
   return message;
 endfunction
@@ -378,6 +382,7 @@ int     pulse_width   = 1;
 int     pulse_gap     = 1;
 bit     source_idle   = 1'b1;
 longint pulses_taken  = 0;
+longint last_pulse    = 0;
 logic   smp_valid_was = 1'b0;
 
 initial begin : sample_source
@@ -411,6 +416,7 @@ always @(posedge clk) begin
     pulses_taken = 0;
   end else if (smp_valid && !smp_valid_was) begin
     pulses_taken = pulses_taken + 1;
+    last_pulse = cycle;
   end
   smp_valid_was = smp_valid;
 end
@@ -727,6 +733,7 @@ endtask
 task automatic expect_verify_counts(input KeyMessage message);
   apb_expect(REG_VERIFY_MODMULS, message.products);
   apb_expect(REG_VERIFY_CYCLES, message.verify_cycles);
+  apb_expect(REG_MODMUL_CYCLES, message.product_cycles);
 endtask
 
 task automatic clear_irq(input logic [31:0] bits);
