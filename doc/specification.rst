@@ -379,6 +379,13 @@ model, which equals the RTL's count cycle for cycle. The dense case sets
 u1 = u2 = 2^256 - 1 - 2^224. Both stay well inside 900,000 cycles, the 10%
 margin under the bound.
 
+Outside the verify and the pass, the sequence takes a fixed number of
+cycles. At six lanes and with ``res_ready`` held high, the last result is
+taken exactly ``VERIFY_CYCLES`` + ``PASS_CYCLES`` + 44 cycles after the
+message's last word. The 44 cycles cover the start of the verify, the first
+replica fetch in every lane, the flush of the lane pipelines and the result
+drain. The workload's message takes 508,926 + 20,460 + 44 = 529,430 cycles.
+
 The marker generator and the code expander run beside the verifier. At
 most 322 blocks of 41 cycles per lane, 108,184 cycles for eight lanes as
 measured, stay well inside the verify time.

@@ -77,6 +77,15 @@ module kirkwall_auth_tb;
     check(modmul_cycles >= modmuls && modmul_cycles < verify_cycles, "MODMUL_CYCLES lies within the verify");
     expect_verify_counts(message);
 
+    // Latency outside the verify and the pass. The fixed part holds at six
+    // lanes only, because the result drain grows with the lane count.
+    if (LANES == 6) begin
+      check(ready_mode == READY_HIGH, "res_ready stays high through the workload");
+      check(latency == longint'(verify_cycles) + longint'(pass_cycles) + FIXED_LATENCY,
+            $sformatf("auth latency %0d, expected VERIFY_CYCLES %0d + PASS_CYCLES %0d + %0d",
+                      latency, verify_cycles, pass_cycles, FIXED_LATENCY));
+    end
+
     stop_filler();
     settle_core(4);
     apb_expect(REG_SAMPLE_COUNT, 32'(pulses_taken));

@@ -58,6 +58,7 @@ localparam int LEGENDRE_WORDS = 320;
 localparam int CASE_LANES     = 9;
 localparam int PASS_LENGTH    = 20460;
 localparam int LATENCY_BOUND  = 1000000;
+localparam int FIXED_LATENCY  = 44;
 
 localparam real PCLK_PERIOD    = 20.0;
 localparam real PCLK_PHASE     = 7.0710678;
