@@ -36,7 +36,7 @@ FLOW  := $(BUILD)/flow
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture ci-flow equivalence early check-floorplan signoff clean FORCE
+.PHONY: all synth floorplan place picture ci-flow equivalence early check-floorplan survivors signoff clean FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -157,6 +157,10 @@ equivalence: $(CHECKED_DB)
 	$(call equivalence,$(EQUIVALENCE),$(CHECKED_DB),$(SYNTH))
 
 ci-flow: place check-floorplan
+
+# Mutants that once survived the bench, each against the test that answers it
+survivors:
+	python3 tests/survivors/survivors.py --build $(BUILD)/survivors
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -61,28 +61,45 @@ reset.
 =======================
 
 All runs together reach 99.0% of lines and 99.1% of branches. The bench
-catches 26 of 30 drawn mutants and 16 of 20 in control logic. The
-survivors below have no better test yet. They stay open, and each needs a
-directed test or a proof that it changes no output.
+catches 26 of 30 drawn mutants and 18 of 20 in control logic. These
+figures come from the sign-off command's function checks on the frozen RTL
+(runs/rtl_freeze.rst).
 
-.. table:: Surviving mutants
+Eight mutants survived the first drawing. Each now has a better test, and
+``tests/survivors/survivors.py`` applies each of them to a copy of the RTL
+and runs that test, which must fail on the mutant and pass without it.
 
-   ========================================  ============================================================
-   Place                                     Why the bench misses it
-   ========================================  ============================================================
-   ``kw_control.sv``, ``expand_ok`` (three   the verify (at least 418,000 cycles) always outlasts the
-   mutants)                                  expansion (81,000 cycles at six lanes), so the wait for
-                                             the replica never acts
-   ``kw_msg_rx.sv:133``, ``sig_we`` on       the extra writes land in VB slots that the later r and s
-   every word                                words overwrite
-   ``kw_lane.sv:127``, ``rep_req`` at        the lane still requests its first word through the empty
-   ``prepare``                               buffer path, a cycle later
-   ``kw_sram_256x32.sv:21``, read enable     a write-through read changes only read data that the
-   during writes                             verifier ignores
-   ``kw_control.sv:108``, ``capture_abort``  needs a capture request in the exact cycle of a first
-                                             message word, which the APB crossing cannot align
-   ``kw_verifier.sv:422``, ``product``       not yet analysed
-   ========================================  ============================================================
+.. table:: Survivors of the first drawing and the tests that answer them
+
+   ===================================  =====================================  ========================================
+   Mutant                               Why the first bench missed it          Test that catches it
+   ===================================  =====================================  ========================================
+   ``kw_control.sv``, ``expand_ok``     the verify (at least 418,000 cycles)   sequencer unit bench, whose verify and
+   never cleared, set at once, or not   always outlasts the expansion (about   expansion take random lengths, so the
+   waited for (three mutants)           81,000 cycles at six lanes)            expansion often ends last
+   ``kw_msg_rx.sv``, ``sig_we`` on      the extra writes land in signature     message receiver unit bench, which
+   every word                           slots that the later r and s words     checks the write enable on every word
+                                        overwrite
+   ``kw_lane.sv``, ``rep_req`` raised   the lane fetches its first replica     lane unit bench, which checks that each
+   at ``prepare``                       word a cycle early, and the pass       lane is ready 13 cycles after prepare
+                                        waits for the slowest lane anyway      with a fixed acknowledge, and the
+                                                                               workload's exact latency, when every
+                                                                               lane has the mutant
+   ``kw_sram_256x32.sv``, read enable   a write-through read changes read      wrapper unit bench, which checks that
+   during writes                        data that the verifier ignores         read data holds through writes
+   ``kw_control.sv``, ``capture_abort`` needs a capture request accepted in    capture run, which sweeps the first
+   missed in the cycle of a capture     the exact cycle of a first message     word over 31 cycles around the
+   start                                word                                   request's acceptance
+   ``kw_verifier.sv``, ``product``      ``MODMUL_CYCLES`` was only held        every verify, which checks
+   inverted                             within the verify                      ``MODMUL_CYCLES`` exactly against the
+                                                                               model's count
+   ===================================  =====================================  ========================================
+
+The three ``expand_ok`` mutants and the ``sig_we`` mutant change no port of
+the block as built, nor does the ``rep_req`` mutant in a single lane. The expansion ends more than 300,000 cycles before any
+verify does, and the signature slots are always written again before the
+verifier reads them. The unit benches catch them, and they would show at
+the ports in a block whose verify were shorter than its expansion.
 
 4. Own sign-off scripts
 =======================

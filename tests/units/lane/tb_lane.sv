@@ -10,6 +10,7 @@ module tb_lane;
   localparam int WORDS   = 320;
   localparam int CHIPS   = 32 * WORDS;
   localparam int FILL_TIMEOUT = 200;
+  localparam int FILL_CYCLES  = 13;
 
   // Lane numbers on the chain, west to east
   localparam int CHAIN_LANE [CHAIN] = '{0, 3, 7};
@@ -165,6 +166,7 @@ module tb_lane;
   // Replica port, one request at a time with a random latency
   // -------------------------------------------------------------------------
   int expected_word [CHAIN];
+  int ack_latency = 0;
 
   for (genvar position = 0; position < CHAIN; position++) begin : g_replica
     int         countdown = -1;
@@ -197,7 +199,27 @@ module tb_lane;
           failures++;
         end
         expected_word[position]++;
-        countdown = $urandom_range(1, 8);
+        countdown = (ack_latency > 0) ? ack_latency : $urandom_range(1, 8);
+      end
+    end
+  end
+
+  // Cycles from prepare to each lane's ready
+  int fill_cycles [CHAIN];
+
+  for (genvar position = 0; position < CHAIN; position++) begin : g_fill
+    int since_prepare = -1;
+
+    always @(posedge clk) begin
+      if (prepare) begin
+        since_prepare = 0;
+        fill_cycles[position] = -1;
+      end else if (since_prepare >= 0) begin
+        since_prepare++;
+        if (ready[position]) begin
+          fill_cycles[position] = since_prepare;
+          since_prepare = -1;
+        end
       end
     end
   end
@@ -322,6 +344,31 @@ module tb_lane;
     end
   endtask
 
+  // Fill latency
+  // With each word acknowledged in the second cycle after its request, a
+  // lane is ready a fixed number of cycles after prepare. The top level's
+  // fixed latency around the verify and the pass counts on it.
+  task automatic fill_latency_case();
+    new_samples();
+    for (int position = 0; position < CHAIN; position++) begin
+      make_replica(position);
+      carr_freq[position] = $urandom;
+      code_freq[position] = random_code_freq();
+      code_frac[position] = $urandom;
+    end
+    ack_latency = 1;
+    run_pass("fill latency", 0, 0);
+    ack_latency = 0;
+    for (int position = 0; position < CHAIN; position++) begin
+      checks++;
+      if (fill_cycles[position] != FILL_CYCLES) begin
+        $display("FAIL fill latency: lane %0d ready %0d cycles after prepare, expected %0d",
+                 CHAIN_LANE[position], fill_cycles[position], FILL_CYCLES);
+        failures++;
+      end
+    end
+  endtask
+
   // -------------------------------------------------------------------------
   // Cases
   // -------------------------------------------------------------------------
@@ -426,6 +473,8 @@ module tb_lane;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
     run_pass("after reset", 0, 2);
+
+    fill_latency_case();
 
     $display("lane: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
