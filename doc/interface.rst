@@ -68,11 +68,11 @@ register, the lane settings and the counters.
    =========  ==================  ======  ======================================================
    Address    Name                Access  Content
    =========  ==================  ======  ======================================================
-   0x000      ``ID``              RO      [31:16] 0x4B41, [15:8] revision 0x01, [7:0] LANES
+   0x000      ``ID``              RO      [31:16] 0x4B41, [15:8] revision, [7:0] LANES
    0x004      ``CTRL``            WO      [0] CAPTURE, write 1 to request a capture
    0x008      ``STATUS``          RO      see below
-   0x00C      ``IRQ_STATUS``      RW1C    [0] CAPTURE_DONE, [1] MSG_DONE, [2] reserved
-   0x010      ``IRQ_ENABLE``      RW      [0] CAPTURE_DONE, [1] MSG_DONE, [2] reserved
+   0x00C      ``IRQ_STATUS``      RW1C    [0] CAPTURE_DONE, [1] MSG_DONE, [2] CAPTURE_OVERRUN
+   0x010      ``IRQ_ENABLE``      RW      [0] CAPTURE_DONE, [1] MSG_DONE, [2] CAPTURE_OVERRUN
    0x014      ``SAMPLE_COUNT``    RO      sample pulses since the end of the core reset
    0x018      ``CAPTURE_FIRST``   RO      sample pulses before sample 0 of the latest capture
    0x01C      ``PASS_CYCLES``     RO      length of the latest pass in cycles
@@ -82,8 +82,12 @@ register, the lane settings and the counters.
    0x02C      ``MSG_HEADER``      RO      word 0 of the latest message
    =========  ==================  ======  ======================================================
 
-Bit 2 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` is kept for a later capture
-overrun flag. ``irq`` is registered and is high from the cycle after any bit of
+The revision in ``ID`` is 0x01 in the base revision and 0x02 in the ECO
+revision. Bit 2 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` exists in the ECO
+revision only, and is reserved in the base. ``CAPTURE_OVERRUN`` is set by a
+``CTRL.CAPTURE`` request that the core takes while ``STATUS.HELD`` is set,
+including one in the cycle of a release. A request refused only because a
+capture runs or a message is in progress does not set it. ``irq`` is registered and is high from the cycle after any bit of
 ``IRQ_STATUS`` and the same bit of ``IRQ_ENABLE`` are both set. A status bit
 that is set and cleared in the same cycle stays set. ``CAPTURE_DONE`` is not
 raised for a capture that is discarded.
@@ -165,8 +169,9 @@ word until the message is finished.
    ==================================================  ===============================================
    Case                                                Outcome
    ==================================================  ===============================================
-   Capture request while a snapshot is held, a         ignored
-   capture runs or a message is in progress
+   Capture request while a snapshot is held, a         ignored; in the ECO revision a request that
+   capture runs or a message is in progress            finds a snapshot held sets
+                                                       ``IRQ_STATUS.CAPTURE_OVERRUN``
    Capture request in the cycle of a release           ignored, the request sees the snapshot held
    First message word before ``STATUS.HELD`` is set    the capture counts as unfinished, it is
    (up to ten cycles after the last sample's pulse)    discarded and the message ends ``NO_SNAPSHOT``

@@ -265,6 +265,9 @@ For sample k of the snapshot (k = 0 to 40,919):
 - The chip sign s is +1 for a chip value of 0 and -1 for 1. The terms s I'
   and s Q' are added to the marked sums if chip j_k is marked, else to the
   unmarked sums.
+- In the ECO revision (section 11), the terms are added to the unmarked
+  sums only if chips j_k - 1, j_k and j_k + 1 are all unmarked. The marked
+  sums are unchanged.
 
 .. table:: Carrier tables
 
@@ -284,7 +287,11 @@ The lane reads chips through a three-chip shift register holding chips k,
 k + 1 and k + 2. It is filled before the pass with chips 0 to 3, so that the
 guard chip 0 has passed through chip k. The two samples of a cycle use
 chips k and k + 1, and chip k + 2 is the prefetch stage. The marked flags of
-chips k, k + 1 and k + 2 are held in registers in this revision.
+chips k, k + 1 and k + 2 are held in registers in the base revision. The
+ECO revision adds one register per lane for the marked flag of chip k - 1,
+loaded from chip k at each shift. Because the guard chips stand on both
+sides of the snapshot's chips, every sample has both neighbours in the
+replica.
 
 4.8 Results
 -----------
@@ -530,3 +537,31 @@ Every flop is swapped for its scan twin after the floorplan, and eight
 chains are stitched by location after global placement. Chains 0 to 6
 hold ``clk`` flops and chain 7 the ``pclk`` flops. ``scan_en`` is buffered
 as a tree within the fanout limit of 8.
+
+11. Revisions
+=============
+
+Two revisions of the block ship. The base revision is the RTL frozen at
+its sign-off. The ECO revision adds two functional changes to the routed
+base database, and ``ID`` gives the revision (0x01 base, 0x02 ECO).
+
+.. table:: Changes of the ECO revision
+
+   =====  ==============================================  ===============================
+   ECO    Change                                          Logic added
+   =====  ==============================================  ===============================
+   A      a sample adds to the unmarked sums only if its  one register per lane for the
+          chip and both neighbouring chips are unmarked   marked flag of chip k - 1, and
+          (section 4.7)                                   the unmarked accumulate enables
+   B      ``IRQ_STATUS.CAPTURE_OVERRUN``, a sticky flag   two registers, the set, clear,
+          set by a capture request that finds a           read and interrupt terms
+          snapshot held, with its interrupt enable
+   =====  ==============================================  ===============================
+
+The ECO revision's RTL and test changes stand as one patch in ``eco/``,
+applied to a copy of the frozen sources. The layout change is a script on
+the routed base database. It adds the new cells beside the logic they
+change, joins the new registers to the clock leaves and scan chains of
+their neighbours, and routes only the nets it touches. SRAM placement, the
+power grid and the clock tree are kept, and at most 400 instances are added
+or moved. The ECO netlist is proved equivalent to the patched RTL.
