@@ -123,6 +123,7 @@ place: $(PLACE_DB)
 # ---------------------------------------------------------------------------
 include flow/backend.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # ---------------------------------------------------------------------------
 # Checks and pictures

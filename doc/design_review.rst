@@ -99,7 +99,43 @@ cases (C1 to C5) was read against the plan later. Each finding below changed the
      - every block that holds a written chip, alignment restarted at each period boundary
      - code expander unit bench, ``workload``
 
-2. Checked and holding
+2. ECO revision
+===============
+
+The ECO revision's plan (specification, section 11) was reviewed in the
+same way before its layout script was written.
+
+.. list-table:: ECO review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - at the upper code Doppler limit with ``CODE_FRAC`` = 2^32 - 1, the last samples sit in guard chip 10,232, whose right neighbour 10,233 is written as unmarked, so a marked chip there is not seen
+     - none in this revision: a third guard chip needs a change in the code expander beyond the planned ECO. The specification states the limit, and at most three samples of a pass are affected
+     - open; ECO bench case at the upper Doppler limit
+   * - E2
+     - medium
+     - a new register placed by location alone can land on another clock's leaf, a gated unit's leaf or the ``pclk`` chain
+     - each new register takes a leaf and scan enable of registers of its own RTL clock (the lane's gated clock, or ``clk`` for the interrupt registers), joins the chain after one of them, and takes their reset
+     - ECO layout script, equivalence of the ECO netlist, ECO sign-off (clocks, crossings)
+   * - E3
+     - low
+     - a new load on a scan enable, reset or clock leaf that already drives 8 breaks the fanout limit
+     - the script takes only nets with room for one more load
+     - ECO sign-off (electrical)
+   * - E4
+     - low
+     - the guard chip 0's marked flag never reached a port in the base revision, so no base test checked it
+     - ECO bench cases with a marked chip at the snapshot's first chip, at phi = 0 and 1
+     - ECO bench
+
+3. Checked and holding
 ======================
 
 The review recomputed these and found them sound: the macro area of

@@ -289,9 +289,10 @@ guard chip 0 has passed through chip k. The two samples of a cycle use
 chips k and k + 1, and chip k + 2 is the prefetch stage. The marked flags of
 chips k, k + 1 and k + 2 are held in registers in the base revision. The
 ECO revision adds one register per lane for the marked flag of chip k - 1,
-loaded from chip k at each shift. Because the guard chips stand on both
-sides of the snapshot's chips, every sample has both neighbours in the
-replica.
+loaded from chip k at each shift. The guard chips give the first and last
+samples their neighbours, with one exception. At the upper code Doppler
+limit the last samples can sit in guard chip 10,232, whose neighbour 10,233
+is written as unmarked (design review, E1).
 
 4.8 Results
 -----------

@@ -1,0 +1,445 @@
+# ===========================================================================
+# eco.tcl  ECO A and ECO B on the routed base database
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Modes and corners
+# ---------------------------------------------------------------------------
+foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(DB_IN)
+
+set_mode func
+set_mode shift
+foreach mode {func shift} {
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
+}
+set ::clock_tree_built 1
+read_sdc -mode func  $::env(SDC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+set_mode func
+source $::env(RC_SETUP)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# The router follows every edit from here on
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# Netlist edits
+# ---------------------------------------------------------------------------
+# New cells go into the run of filler cells nearest the cell they serve.
+# Every net whose pins change loses its wires and is routed again.
+set ::added   {}
+set ::touched {}
+
+proc instance {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+proc touch {net} {
+  dict set ::touched $net 1
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  touch $net
+  return $net
+}
+
+# A new cell, placed later beside the instance given as its anchor
+proc new_cell {master name anchor connections} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend ::added [list $inst $anchor]
+  return $inst
+}
+
+# Puts a gate between a flop's D pin and the net that drove it, and returns
+# the old net for the gate's inputs
+proc cut_d {flop} {
+  set old [pin_net $flop D]
+  [$flop findITerm D] disconnect
+  touch $old
+  return $old
+}
+
+proc count_loads {net} {
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] || [[$pin getMTerm] getSigType] eq "CLOCK"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# A net of the same kind (clock leaf, scan enable) near an anchor, with room
+# for one more load under the fanout limit of 8
+proc spare_net {anchor pin candidates} {
+  set best ""
+  set best_distance 1e12
+  lassign [$anchor getLocation] ax ay
+  foreach inst $candidates {
+    set net [pin_net $inst $pin]
+    if {[count_loads $net] >= 8} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no $pin net with room near [$anchor getName]"
+  }
+  return $best
+}
+
+# Scan: the new flop follows an existing one in its chain
+proc join_chain {flop after} {
+  set q [pin_net $after Q]
+  foreach pin [$q getITerms] {
+    if {[[$pin getMTerm] getName] eq "SCD"} {
+      set next [$pin getInst]
+      $pin disconnect
+      [$next findITerm SCD] connect [pin_net $flop Q]
+      break
+    }
+  }
+  [$flop findITerm SCD] connect $q
+  touch $q
+}
+
+# ---------------------------------------------------------------------------
+# ECO A: unmarked sums skip the neighbours of marked chips
+# ---------------------------------------------------------------------------
+# Per lane, chip_km1 takes chip k's marked flag at each window shift, and
+# the unmarked enables of both samples lose the samples next to a marked
+# chip. The shift net is the select of chip k's load mux.
+set lanes 0
+foreach k0 [$block getInsts] {
+  set name [$k0 getName]
+  if {![regexp {^(.*u_lane\.)chip_k0\\\[1\\\]\$_DFFE_PP_$} $name -> prefix]} {
+    continue
+  }
+  incr lanes
+  set k1   [instance "${prefix}chip_k1\\\[1\\\]\$_DFFE_PP_"]
+  set k2   [instance "${prefix}chip_k2\\\[1\\\]\$_DFFE_PP_"]
+  set odd  [instance "${prefix}odd_advance\$_DFF_P_"]
+  set add0 [instance "${prefix}add_unmarked\\\[0\\\]\$_DFF_PN0_"]
+  set add1 [instance "${prefix}add_unmarked\\\[1\\\]\$_DFF_PN0_"]
+
+  set k0_marked [pin_net $k0 Q]
+  set k1_marked [pin_net $k1 Q]
+  set k2_marked [pin_net $k2 Q]
+  set odd_net   [pin_net $odd Q]
+
+  # chip k's D pin is inv(a22oi(shift & k1, k0 & !shift))
+  set load [driver [pin_net $k0 D]]
+  set mux  [driver [pin_net $load A]]
+  if {[[$load getMaster] getName] ne "sg13g2_inv_1" || [[$mux getMaster] getName] ne "sg13g2_a22oi_1"
+      || [pin_net $mux A2] ne $k1_marked || [pin_net $mux B1] ne $k0_marked} {
+    error "chip k's load mux of $prefix is not as expected"
+  }
+  set shift [pin_net $mux A1]
+  touch $shift
+
+  # Register of chip k-1, on a clock leaf and scan enable of its neighbours
+  set neighbours [list $k0 $k1 $k2 $odd $add0 $add1]
+  set clock  [spare_net $k0 CLK $neighbours]
+  set enable [spare_net $k0 SCE $neighbours]
+  set km1_net  [new_net "${prefix}chip_km1"]
+  set km1_next [new_net "${prefix}eco_km1_next"]
+  set tie_net  [new_net "${prefix}eco_km1_tie"]
+  new_cell sg13g2_tiehi "${prefix}eco_km1_tie" $k0 [list L_HI $tie_net]
+  new_cell sg13g2_mux2_1 "${prefix}eco_km1_load" $k0 \
+    [list A0 $km1_net A1 $k0_marked S $shift X $km1_next]
+  set km1 [new_cell sg13g2_sdfrbpq_1 "${prefix}chip_km1\$_DFFE_PP_" $k0 \
+    [list D $km1_next CLK $clock RESET_B $tie_net SCE $enable Q $km1_net]]
+  join_chain $km1 $k0
+
+  # Neighbours of each sample's chip
+  set near_even [new_net "${prefix}near_even"]
+  set near_late [new_net "${prefix}eco_near_late"]
+  set near_odd  [new_net "${prefix}near_odd"]
+  new_cell sg13g2_or2_1 "${prefix}eco_near_even" $add0 [list A $km1_net B $k1_marked X $near_even]
+  new_cell sg13g2_or2_1 "${prefix}eco_near_late" $add1 [list A $k0_marked B $k2_marked X $near_late]
+  new_cell sg13g2_mux2_1 "${prefix}eco_near_odd" $add1 \
+    [list A0 $near_even A1 $near_late S $odd_net X $near_odd]
+
+  # Enables, the old function and no marked neighbour
+  foreach add [list $add0 $add1] near [list $near_even $near_odd] index {0 1} {
+    set old [cut_d $add]
+    set next [new_net "${prefix}eco_add_unmarked_$index"]
+    new_cell sg13g2_nor2b_1 "${prefix}eco_add_unmarked_$index" $add \
+      [list A $near B_N $old Y $next]
+    [$add findITerm D] connect $next
+  }
+}
+if {$lanes == 0} {
+  error "no lane found"
+}
+puts "eco: ECO A in $lanes lanes"
+
+# ---------------------------------------------------------------------------
+# ECO B: capture overrun flag, its enable, and revision 0x02
+# ---------------------------------------------------------------------------
+proc q_of {name} {
+  return [pin_net [instance $name] Q]
+}
+
+set status1 [instance {u_regs.irq_status\[1\]$_DFF_PN0_}]
+set enable1 [instance {u_regs.irq_enable\[1\]$_DFFE_PN0P_}]
+set irq     [instance {u_regs.irq$_DFF_PN0_}]
+set hold2   [instance {u_apb_bridge.hold_rdata\[2\]$_DFFE_PP_}]
+set hold8   [instance {u_apb_bridge.hold_rdata\[8\]$_DFFE_PP_}]
+set hold9   [instance {u_apb_bridge.hold_rdata\[9\]$_DFFE_PP_}]
+
+set word {}
+foreach bit {0 1 2 3} {
+  lappend word [q_of "u_regs.active_word\\\[$bit\\\]\$_DFFE_PP_"]
+}
+lassign $word word0 word1 word2 word3
+set wdata0          [q_of {u_regs.active_wdata\[0\]$_DFFE_PP_}]
+set wdata2          [q_of {u_regs.active_wdata\[2\]$_DFFE_PP_}]
+set active          [q_of {u_regs.active$_DFF_PN0_}]
+set active_register [q_of {u_regs.active_register$_DFF_PN0_}]
+set active_write    [q_of {u_regs.active_write$_DFFE_PP_}]
+set active_legendre [q_of {u_regs.active_legendre$_DFF_PN0_}]
+set legendre_wait   [q_of {u_regs.legendre_wait$_DFFE_PN0P_}]
+set busy            [q_of {u_apb_bridge.busy$_DFFE_PN0P_}]
+set held            [q_of {u_control.held$_DFFE_PN0P_}]
+set state {}
+foreach bit {0 1 2} {
+  lappend state [q_of "u_control.state\\\[$bit\\\]\$_DFFE_PN0P_"]
+}
+
+# Word decodes, register_write and the processing lock
+proc gate {master name anchor inputs} {
+  set out [new_net "eco_$name"]
+  set pin [expr {[string match {*nor*} $master] || [string match {*nand*} $master] ? "Y" : "X"}]
+  new_cell $master "eco_$name" $anchor [concat $inputs [list $pin $out]]
+  return $out
+}
+
+set word_id       [gate sg13g2_nor4_1 word_id $status1 [list A $word0 B $word1 C $word2 D $word3]]
+set word_high_zero [gate sg13g2_nor2_1 word_high_zero $status1 [list A $word3 B $word2]]
+set word_ctrl_low [gate sg13g2_nor2b_1 word_ctrl_low $status1 [list A $word1 B_N $word0]]
+set word_ctrl     [gate sg13g2_and2_1 word_ctrl $status1 [list A $word_high_zero B $word_ctrl_low]]
+set word_status   [gate sg13g2_and3_1 word_status $status1 [list A $word_high_zero B $word1 C $word0]]
+set word_low_zero [gate sg13g2_nor3_1 word_low_zero $enable1 [list A $word3 B $word1 C $word0]]
+set word_enable   [gate sg13g2_and2_1 word_enable $enable1 [list A $word_low_zero B $word2]]
+set register_write [gate sg13g2_and2_1 register_write $status1 [list A $active_register B $active_write]]
+set processing    [gate sg13g2_or3_1 processing $hold2 [list A [lindex $state 0] B [lindex $state 1] C [lindex $state 2]]]
+
+# IRQ_STATUS[2]: set by a capture request while held, cleared by writing 1
+set overrun [gate sg13g2_and4_1 capture_overrun $status1 [list A $register_write B $word_ctrl C $wdata0 D $held]]
+set keep    [gate sg13g2_nand3_1 overrun_keep $status1 [list A $register_write B $word_status C $wdata2]]
+set status2_net  [new_net {u_regs.irq_status\[2\]}]
+set status2_next [new_net eco_irq_status_2_next]
+new_cell sg13g2_a21o_1 eco_irq_status_2_next $status1 [list A1 $status2_net A2 $keep B1 $overrun X $status2_next]
+
+# IRQ_ENABLE[2]
+set enable2_net  [new_net {u_regs.irq_enable\[2\]}]
+set enable2_next [new_net eco_irq_enable_2_next]
+set enable_write [gate sg13g2_and2_1 enable_write $enable1 [list A $register_write B $word_enable]]
+new_cell sg13g2_mux2_1 eco_irq_enable_2_next $enable1 [list A0 $enable2_net A1 $wdata2 S $enable_write X $enable2_next]
+
+set core_clock_flops {}
+foreach inst [list $status1 $enable1 $irq] {
+  lappend core_clock_flops $inst
+}
+foreach pin [[pin_net $status1 CLK] getITerms] {
+  if {[[$pin getMTerm] getName] eq "CLK"} {
+    lappend core_clock_flops [$pin getInst]
+  }
+}
+foreach {flop_name next net anchor reset_from} [list \
+    {u_regs.irq_status\[2\]$_DFF_PN0_}   $status2_next $status2_net $status1 $status1 \
+    {u_regs.irq_enable\[2\]$_DFFE_PN0P_} $enable2_next $enable2_net $enable1 $enable1] {
+  set clock  [spare_net $anchor CLK [concat $core_clock_flops [list $hold2 $hold8 $hold9]]]
+  set scan   [spare_net $anchor SCE [concat $core_clock_flops [list $hold2 $hold8 $hold9]]]
+  set reset  [spare_net $anchor RESET_B [list $status1 $enable1 $irq]]
+  set flop [new_cell sg13g2_sdfrbpq_1 $flop_name $anchor \
+    [list D $next CLK $clock RESET_B $reset SCE $scan Q $net]]
+  join_chain $flop $anchor
+}
+
+# Interrupt
+set old [cut_d $irq]
+set irq_next [new_net eco_irq_next]
+new_cell sg13g2_a21o_1 eco_irq_next $irq [list A1 $status2_net A2 $enable2_net B1 $old X $irq_next]
+[$irq findITerm D] connect $irq_next
+
+# Read data. A register read answers in the cycle that the bridge holds the
+# response, when the bridge is busy, no Legendre read is pending and the
+# request is not a Legendre read started in that cycle.
+set legendre_go [gate sg13g2_nor2b_1 legendre_go $hold2 [list A $processing B_N $active_legendre]]
+set no_legendre [gate sg13g2_nor2_1 no_legendre $hold2 [list A $legendre_wait B $legendre_go]]
+set register_read [gate sg13g2_and4_1 register_read $hold2 [list A $busy B $active C $active_register D $no_legendre]]
+set status_read [gate sg13g2_and2_1 status_read $hold2 [list A $word_status B $status2_net]]
+set enable_read [gate sg13g2_and2_1 enable_read $hold2 [list A $word_enable B $enable2_net]]
+set bit2_read   [gate sg13g2_or2_1 bit2_read $hold2 [list A $status_read B $enable_read]]
+set bit2_take   [gate sg13g2_and2_1 bit2_take $hold2 [list A $register_read B $bit2_read]]
+set id_take     [gate sg13g2_and2_1 id_take $hold8 [list A $register_read B $word_id]]
+
+foreach {flop name master inputs} [list \
+    $hold2 eco_hold_rdata_2 sg13g2_or2_1   {A %old B %bit2} \
+    $hold8 eco_hold_rdata_8 sg13g2_nor2b_1 {A %id B_N %old} \
+    $hold9 eco_hold_rdata_9 sg13g2_or2_1   {A %old B %id}] {
+  set old [cut_d $flop]
+  set next [new_net $name]
+  set connections {}
+  foreach {pin net} $inputs {
+    lappend connections $pin [string map [list %old $old %bit2 $bit2_take %id $id_take] $net]
+  }
+  set output [expr {$master eq "sg13g2_nor2b_1" ? "Y" : "X"}]
+  new_cell $master $name $flop [concat $connections [list $output $next]]
+  [$flop findITerm D] connect $next
+}
+puts "eco: ECO B done, [llength $::added] cells added"
+
+# ---------------------------------------------------------------------------
+# Placement in filler runs
+# ---------------------------------------------------------------------------
+# Each new cell takes the nearest run of abutting fillers that is wide
+# enough, within a few rows of its anchor. The rest of the run is filled
+# again at the end, so no other cell moves.
+set rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  dict set rows $y $row
+}
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend fillers $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+  }
+}
+dict for {y list} $fillers {
+  dict set fillers $y [lsort -integer -index 0 $list]
+}
+
+proc take_run {anchor width} {
+  lassign [$anchor getLocation] ax ay
+  set best {}
+  set best_cost 1e12
+  dict for {y list} $::fillers {
+    set dy [expr {abs($y - $ay)}]
+    if {$dy > 40000} {
+      continue
+    }
+    set start 0
+    while {$start < [llength $list]} {
+      set begin [lindex $list $start 0]
+      set end $begin
+      set stop $start
+      while {$stop < [llength $list] && [lindex $list $stop 0] == $end && $end - $begin < $width} {
+        set end [lindex $list $stop 1]
+        incr stop
+      }
+      if {$end - $begin >= $width} {
+        set cost [expr {abs($begin - $ax) + $dy}]
+        if {$cost < $best_cost} {
+          set best [list $y $start $stop $begin]
+          set best_cost $cost
+        }
+      }
+      set start [expr {$stop > $start ? $stop : $start + 1}]
+    }
+  }
+  if {$best eq {}} {
+    error "no filler run of width $width near [$anchor getName]"
+  }
+  lassign $best y start stop begin
+  set list [dict get $::fillers $y]
+  foreach entry [lrange $list $start [expr {$stop - 1}]] {
+    odb::dbInst_destroy [lindex $entry 2]
+  }
+  dict set ::fillers $y [lreplace $list $start [expr {$stop - 1}]]
+  return [list $begin $y]
+}
+
+foreach entry $::added {
+  lassign $entry inst anchor
+  lassign [take_run $anchor [[$inst getMaster] getWidth]] x y
+  $inst setOrient [[dict get $rows $y] getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Routes
+# ---------------------------------------------------------------------------
+foreach net [dict keys $::touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $::added] cells added, [dict size $::touched] nets routed again"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -verbose 1
+
+# ---------------------------------------------------------------------------
+# Filler and checks
+# ---------------------------------------------------------------------------
+filler_placement sg13g2_fill_*
+global_connect
+check_placement -verbose
+
+set antennas [check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt]
+drt::check_drc -output_file $::env(REPORTS)/eco_drc.rpt
+set file [open $::env(REPORTS)/eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+puts "eco checks: $antennas antenna violations, $markers DRC markers"
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+set final [file rootname $::env(DB_OUT)]
+write_db  $::env(DB_OUT)
+write_def $final.def
+write_verilog $final.v
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $final.spef
+read_spef $final.spef
+
+source flow/timing_report.tcl
+write_timing_report $::env(REPORTS)/eco_timing.rpt
+puts "cells: [llength [$block getInsts]]"
