@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==================
-Sign-off runs 1-2
+Sign-off runs 1-3
 ==================
 
 1. Run 1, layout of run 4 with the back end of run 5
@@ -78,4 +78,25 @@ The own clock check counts every register and SRAM clock pin as a sink and
 reads 0.363 ns of skew, against the sign-off command's 0.187 ns; both are
 under 0.6 ns. A rebuild of the layout from an empty build folder at commit
 e5aa946 gave the same final DEF.
+
+3. Run 3, the same layout with the strengthened bench
+=====================================================
+
+Run 3 (``--record``) followed the tests that answer the surviving mutants
+(runs/rtl_freeze.rst): ``MODMUL_CYCLES`` checked exactly, the capture sweep
+and the exact latency at six lanes. The RTL and the layout did not change,
+and the layout rebuilt by ``make handoff`` from the frozen sources gave the
+same figures, so runs/signoff.csv came out unchanged. Run 3 passed every
+check::
+
+   PASS  bench        12 of 12 items passed, 166 s
+         note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      16 of 16 items passed, 1339 s
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS kirkwall_auth: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The bench took 45 s on a loaded machine against about 34 s alone. The
+mutant figures of run 3 are 26 of 30 and 18 of 20, against 26 of 30 and 16
+of 20 in run 2.
 
