@@ -104,3 +104,659 @@
        REG_SAMPLE_COUNT:   register_data = sample_count;
        REG_CAPTURE_FIRST:  register_data = capture_first;
        REG_PASS_CYCLES:    register_data = pass_cycles;
+--- a/tb/kirkwall_auth_tb.sv
++++ b/tb/kirkwall_auth_tb.sv
+@@ -97,10 +97,59 @@
+   // -------------------------------------------------------------------------
+   // errors
+   // -------------------------------------------------------------------------
++
++  // A capture request or a STATUS read meets the release at a message's
++  // last word, which comes offset cycles after the access's launch. The
++  // request must either find the snapshot held and set CAPTURE_OVERRUN, or
++  // start a capture.
++  task automatic access_against_release(input KeyMessage message, input int offset, input bit status_read,
++                                        output bit held);
++    logic [31:0] bits;
++    logic [31:0] status;
++    logic [31:0] seen;
++
++    if (message.count > 1) begin
++      send_message(message, 1'b1, 0, message.count - 1);
++    end
++    pclk_edge_in_phase();
++    fork
++      if (status_read) begin
++        apb_read(REG_STATUS, seen);
++      end else begin
++        apb_write(REG_CTRL, 32'h1);
++      end
++      begin
++        repeat (offset) clk_edge();
++        send_last_word(message);
++      end
++    join
++    settle_core(20);
++    apb_read(REG_IRQ_STATUS, bits);
++    apb_read(REG_STATUS, status);
++    if (status_read) begin
++      held = seen[1];
++      check(bits[2] == 1'b0 && status[0] == 1'b0, "a STATUS read neither captures nor sets CAPTURE_OVERRUN");
++    end else begin
++      held = bits[2];
++      check(bits[2] != status[0],
++            $sformatf("last word %0d cycles after a capture request: CAPTURE_OVERRUN %b, CAPTURING %b",
++                      offset, bits[2], status[0]));
++      if (held) begin
++        clear_irq(IRQ_CAPTURE_OVERRUN);
++      end
++    end
++  endtask
++
+   task automatic run_errors();
+     KeyMessage message;
+     string     names [$];
+     logic [31:0] status;
++    bit          held;
++    bit          status_read;
++    int          offset;
++    int          capture_below;
++    int          overrun_from;
++    int          confirmations;
+ 
+     prepare("workload");
+ 
+@@ -114,16 +163,47 @@
+       apb_expect(REG_MSG_HEADER, message.words[0]);
+     end
+ 
+-    // Range and length errors, each on a fresh snapshot
++    // Range and length errors, each on a fresh snapshot. A capture request
++    // meets each release, at offsets that close in on the release from 0
++    // (capture) and 40 (overrun). STATUS reads at the two closest offsets
++    // then show that the first offset to set the flag is the last at which
++    // STATUS.HELD reads set, the cycle of the release.
+     names = '{"rs_zero", "r_zero", "r_n", "s_n", "r_n1", "s_n1", "replay", "short", "long", "single",
+               "short_range", "long_range"};
++    capture_below = -1;
++    overrun_from = 41;
++    confirmations = 0;
+     foreach (names[index]) begin
+       message = load_message(names[index]);
+       capture_checked(1'b0);
+-      send_message(message, index[0]);
++      status_read = 1'b0;
++      if (index < 2) begin
++        offset = 40 * index;
++      end else if (overrun_from - capture_below > 1) begin
++        offset = (capture_below + overrun_from) / 2;
++      end else begin
++        status_read = confirmations < 2;
++        offset = confirmations[0] ? capture_below : overrun_from;
++        confirmations++;
++      end
++      access_against_release(message, offset, status_read, held);
++      if (status_read) begin
++        check(held == (offset == overrun_from),
++              $sformatf("STATUS read, last word %0d cycles after its launch: HELD %b", offset, held));
++      end else if (held) begin
++        check(offset > capture_below, $sformatf("overrun at offset %0d, a capture at %0d", offset, capture_below));
++        overrun_from = offset < overrun_from ? offset : overrun_from;
++      end else begin
++        check(offset < overrun_from, $sformatf("capture at offset %0d, an overrun at %0d", offset, overrun_from));
++        capture_below = offset > capture_below ? offset : capture_below;
++      end
+       finish_checked(message.outcome, names[index]);
+       apb_expect(REG_MSG_HEADER, message.words[0]);
+     end
++    note($sformatf("capture request against the release: capture up to offset %0d, overrun from %0d",
++                   capture_below, overrun_from));
++    check(capture_below >= 0 && overrun_from <= 40 && overrun_from == capture_below + 1 && confirmations >= 3,
++          "the requests cross the release cycle");
+ 
+     // In-range boundaries reach the verifier. The first ends as a wrong
+     // signature, the second is stopped by a core reset. With s = n - 1 the
+@@ -191,6 +271,8 @@
+     expect_status(ST_MSG_BUSY | ST_VERIFYING | ST_EXPANDING | ST_SNAPSHOT, ST_BUSY_MASK, "verifying");
+     refused_during_processing("during the failing verify");
+     write_ignoring_error(REG_CTRL, 32'h1);
++    apb_expect(REG_IRQ_STATUS, IRQ_CAPTURE_OVERRUN);
++    clear_irq(IRQ_CAPTURE_OVERRUN);
+ 
+     // A second message during the verify waits for the finish
+     hold_after_first = 1'b1;
+@@ -206,6 +288,10 @@
+     expect_status(ST_MSG_BUSY | (OUTCOME_SIGNATURE << 8),
+                   '1,
+                   "after the failed verify, with the waiting message started");
++    write_ignoring_error(REG_CTRL, 32'h1);
++    expect_status(ST_MSG_BUSY | (OUTCOME_SIGNATURE << 8),
++                  '1,
++                  "after a capture request during the message without a snapshot");
+     expect_irq(IRQ_MSG_DONE);
+     clear_irq(IRQ_MSG_DONE);
+     hold_after_first = 1'b0;
+@@ -234,6 +320,7 @@
+     join_none
+     refused_during_processing("during the pass");
+     write_ignoring_error(REG_CTRL, 32'h1);
++    apb_expect(REG_IRQ_STATUS, IRQ_CAPTURE_OVERRUN);
+ 
+     // Results wait on res_ready, and the message stays in processing
+     wait_status(ST_DRAIN, ST_DRAIN, 1000.0, status);
+@@ -242,6 +329,8 @@
+                   '1,
+                   "while results wait");
+     check(res_valid === 1'b1 && results_taken == 0, "the first result waits on res_ready");
++    apb_expect(REG_IRQ_STATUS, IRQ_CAPTURE_OVERRUN);
++    clear_irq(IRQ_CAPTURE_OVERRUN);
+     ready_mode = READY_RANDOM;
+     wait_results();
+     ready_mode = READY_HIGH;
+@@ -254,6 +343,10 @@
+     expect_status(ST_MSG_BUSY | (OUTCOME_OK << 8),
+                   '1,
+                   "after the pass, with the waiting message started");
++    write_ignoring_error(REG_CTRL, 32'h1);
++    expect_status(ST_MSG_BUSY | (OUTCOME_OK << 8),
++                  '1,
++                  "after a capture request during the message without a snapshot");
+     expect_irq(IRQ_MSG_DONE);
+     clear_irq(IRQ_MSG_DONE);
+     hold_after_first = 1'b0;
+@@ -379,6 +472,7 @@
+     first = pulses_taken;
+     stream_samples(0, 1000);
+     write_ignoring_error(REG_CTRL, 32'h1);
++    apb_expect(REG_IRQ_STATUS, 32'h0);
+     stream_samples(1000, SAMPLES - 1001);
+     settle_core(20);
+     expect_status(ST_CAPTURING, '1, "one sample before the end of the capture");
+@@ -397,6 +491,8 @@
+     stop_filler();
+     expect_status(ST_SNAPSHOT, '1, "request while held");
+     apb_expect(REG_CAPTURE_FIRST, 32'(first));
++    apb_expect(REG_IRQ_STATUS, IRQ_CAPTURE_OVERRUN);
++    clear_irq(IRQ_CAPTURE_OVERRUN);
+     apb_expect(REG_IRQ_STATUS, 32'h0);
+     apb_expect(REG_SAMPLE_COUNT, 32'(pulses_taken));
+     send_message(message);
+@@ -467,6 +563,77 @@
+   // -------------------------------------------------------------------------
+   // registers
+   // -------------------------------------------------------------------------
++  localparam int CLEARED = 0;
++  localparam int KEPT    = 1;
++  localparam int DIPPED  = 2;
++
++  bit irq_watch      = 1'b0;
++  int irq_low_cycles = 0;
++
++  always @(posedge clk) begin
++    if (irq_watch && irq !== 1'b1) begin
++      irq_low_cycles++;
++    end
++  end
++
++  // With MSG_DONE set and enabled, a write that clears every IRQ_STATUS bit
++  // meets a one-word message finished offset cycles after the launch
++  task automatic clear_against_finish(input KeyMessage message, input int offset, output int kind);
++    logic [31:0] bits;
++
++    pclk_edge_in_phase();
++    irq_low_cycles = 0;
++    irq_watch = 1'b1;
++    fork
++      apb_write(REG_IRQ_STATUS, IRQ_ALL);
++      begin
++        repeat (offset) clk_edge();
++        send_last_word(message);
++      end
++    join
++    settle_core(8);
++    irq_watch = 1'b0;
++    apb_read(REG_IRQ_STATUS, bits);
++    if (bits == 32'h0) begin
++      kind = CLEARED;
++    end else begin
++      check_word($sformatf("IRQ_STATUS with the finish %0d cycles after the clear's launch", offset),
++                 64'(bits), 64'(IRQ_MSG_DONE));
++      kind = irq_low_cycles == 0 ? KEPT : DIPPED;
++    end
++    check(irq === (bits != 0), "irq follows MSG_DONE after a clear met a finish");
++  endtask
++
++  // Exactly one offset must find MSG_DONE set and never cleared, between
++  // the offsets that clear it and those that set it again
++  task automatic clear_sweep();
++    KeyMessage message;
++    int        kind;
++    int        previous;
++    int        counts [3];
++
++    message = load_message("single");
++    apb_write(REG_IRQ_ENABLE, IRQ_MSG_DONE);
++    counts = '{0, 0, 0};
++    previous = CLEARED;
++    for (int offset = 0; offset <= 24; offset++) begin
++      if (irq !== 1'b1) begin
++        send_message(message);
++        settle_core(8);
++        check(irq === 1'b1, "irq is high once MSG_DONE is set");
++      end
++      clear_against_finish(message, offset, kind);
++      check(kind >= previous && !(kind == KEPT && previous == KEPT),
++            $sformatf("clear against a finish at offset %0d gives %0d after %0d", offset, kind, previous));
++      counts[kind]++;
++      previous = kind;
++    end
++    note($sformatf("clear against a finish: %0d cleared, %0d kept, %0d set again", counts[CLEARED], counts[KEPT],
++                   counts[DIPPED]));
++    check(counts[CLEARED] > 0 && counts[KEPT] == 1 && counts[DIPPED] > 0,
++          "a bit set and cleared in one cycle stays set");
++  endtask
++
+   task automatic run_registers();
+     KeyMessage   message;
+     logic [13:0] refused [$];
+@@ -492,7 +659,7 @@
+     foreach (refused[index]) begin
+       apb_refused_write(refused[index], 32'hFFFF_FFFF);
+     end
+-    apb_expect(REG_ID, 32'h4B410100 | LANES);
++    apb_expect(REG_ID, ID_VALUE);
+     apb_expect(REG_STATUS, 32'h0);
+     apb_expect(REG_SAMPLE_COUNT, 32'h0);
+     apb_expect(REG_MSG_HEADER, 32'h0);
+@@ -561,7 +728,11 @@
+ 
+     // IRQ_ENABLE fields
+     apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+-    apb_expect(REG_IRQ_ENABLE, 32'h3);
++    apb_expect(REG_IRQ_ENABLE, IRQ_ALL);
++    apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFB);
++    apb_expect(REG_IRQ_ENABLE, IRQ_CAPTURE_DONE | IRQ_MSG_DONE);
++    apb_write(REG_IRQ_ENABLE, IRQ_CAPTURE_OVERRUN);
++    apb_expect(REG_IRQ_ENABLE, IRQ_CAPTURE_OVERRUN);
+     apb_write(REG_IRQ_ENABLE, 32'h2);
+     apb_expect(REG_IRQ_ENABLE, 32'h2);
+ 
+@@ -589,6 +760,37 @@
+     apb_expect(REG_STATUS, ST_SNAPSHOT | (OUTCOME_NO_SNAPSHOT << 8));
+     apb_read(REG_CAPTURE_FIRST, value);
+     check(value == 32'h0, "CAPTURE_FIRST of a capture from the first sample");
++
++    // Capture overrun on the held snapshot
++    apb_write(REG_CTRL, 32'hFFFF_FFFE);
++    expect_irq(32'h0);
++    apb_write(REG_CTRL, 32'h1);
++    expect_irq(IRQ_CAPTURE_OVERRUN);
++    check(irq === 1'b0, "irq stays low while CAPTURE_OVERRUN is disabled");
++    apb_write(REG_IRQ_ENABLE, IRQ_CAPTURE_OVERRUN);
++    expect_irq(IRQ_CAPTURE_OVERRUN);
++    check(irq === 1'b1, "irq follows CAPTURE_OVERRUN once enabled");
++    apb_write(REG_IRQ_STATUS, 32'hFFFF_FFFB);
++    apb_write(REG_IRQ_STATUS, 32'h0);
++    expect_irq(IRQ_CAPTURE_OVERRUN);
++    apb_write(REG_CTRL, 32'h1);
++    expect_irq(IRQ_CAPTURE_OVERRUN);
++    apb_write(REG_IRQ_STATUS, IRQ_CAPTURE_OVERRUN);
++    expect_irq(32'h0);
++    check(irq === 1'b0, "irq falls once CAPTURE_OVERRUN is cleared");
++    apb_write(REG_CTRL, 32'h1);
++    expect_irq(IRQ_CAPTURE_OVERRUN);
++    apb_write(REG_IRQ_ENABLE, IRQ_CAPTURE_DONE | IRQ_MSG_DONE);
++    expect_irq(IRQ_CAPTURE_OVERRUN);
++    check(irq === 1'b0, "irq falls once CAPTURE_OVERRUN is disabled");
++    apb_write(REG_IRQ_ENABLE, IRQ_ALL);
++    expect_irq(IRQ_CAPTURE_OVERRUN);
++    apb_write(REG_IRQ_STATUS, IRQ_ALL);
++    expect_irq(32'h0);
++    apb_expect(REG_STATUS, ST_SNAPSHOT | (OUTCOME_NO_SNAPSHOT << 8));
++    apb_expect(REG_CAPTURE_FIRST, 32'h0);
++
++    clear_sweep();
+   endtask
+ 
+   // -------------------------------------------------------------------------
+@@ -717,7 +919,7 @@
+     apb_access(1'b0, LEGENDRE_BASE + 14'h300, '0, rdata, error);
+     check(!error && rdata == data, {label, ": the write has no effect"});
+     apb_access(1'b0, REG_ID, '0, rdata, error);
+-    check(!error && rdata == (32'h4B410100 | LANES), {label, ": ID read fails"});
++    check(!error && rdata == ID_VALUE, {label, ": ID read fails"});
+     if (!core) begin
+       apb_expect(REG_STATUS, status);
+       core_reset();
+@@ -785,6 +987,18 @@
+     apb_expect(REG_CAPTURE_FIRST, 32'h0);
+     apb_expect(REG_SAMPLE_COUNT, 32'(pulses_taken));
+ 
++    // Capture overrun and its enable through an APB reset alone
++    clear_irq(IRQ_CAPTURE_DONE);
++    apb_write(REG_CTRL, 32'h1);
++    apb_write(REG_IRQ_ENABLE, IRQ_CAPTURE_OVERRUN);
++    expect_irq(IRQ_CAPTURE_OVERRUN);
++    apb_reset();
++    settle_apb();
++    check(irq === 1'b1, "irq stays high through an APB reset");
++    apb_expect(REG_IRQ_ENABLE, IRQ_CAPTURE_OVERRUN);
++    expect_irq(IRQ_CAPTURE_OVERRUN);
++    expect_status(ST_SNAPSHOT, ST_BUSY_MASK, "after an APB reset on the held snapshot");
++
+     // Core reset during a message, and the samples during the reset are
+     // dropped
+     set_pulses(1, 3);
+@@ -803,6 +1017,8 @@
+     expect_status(32'h0, '1, "after a core reset during a message");
+     apb_expect(REG_SAMPLE_COUNT, 32'h0);
+     apb_expect(REG_IRQ_ENABLE, 32'h0);
++    apb_expect(REG_IRQ_STATUS, 32'h0);
++    check(irq === 1'b0, "irq is low after the core reset");
+     check(msg_ready === 1'b1, "msg_ready rises after the core reset");
+ 
+     // Minimum lengths, each reset alone and both together
+@@ -825,17 +1041,35 @@
+   // -------------------------------------------------------------------------
+ 
+   // A valid signature whose sum has its x between n and p, under a key of
+-  // its own. It shares the workload's seed and epoch, and so its sums.
++  // its own. It shares the workload's seed and epoch, so the lanes take the
++  // edges case, whose marked chips stand at the ends of the snapshot.
+   task automatic run_high_x();
+     KeyMessage message;
+     longint    latency;
+ 
+     message = load_message("high_x");
+-    prepare("workload");
++    prepare("edges");
+     load_key("key_high_x");
+     capture_checked(1'b0);
+     write_digest(message);
+     ready_mode = READY_RANDOM;
++
++    // Capture request between the first and last word
++    hold_after_first = 1'b1;
++    first_word_cycle = 0;
++    fork
++      begin
++        while (first_word_cycle == 0) begin
++          clk_edge();
++        end
++        apb_write(REG_CTRL, 32'h1);
++        expect_status(ST_MSG_BUSY | ST_SNAPSHOT, ST_BUSY_MASK, "after a request during the message");
++        apb_expect(REG_IRQ_STATUS, IRQ_CAPTURE_OVERRUN);
++        clear_irq(IRQ_CAPTURE_OVERRUN);
++        apb_expect(REG_IRQ_STATUS, 32'h0);
++        hold_after_first = 1'b0;
++      end
++    join_none
+     authenticate(message, LANES, 1'b1, latency);
+     expect_irq(IRQ_MSG_DONE);
+     clear_irq(IRQ_MSG_DONE);
+--- a/tb/kw_bench.svh
++++ b/tb/kw_bench.svh
+@@ -43,8 +43,12 @@
+ localparam logic [31:0] ST_SNAPSHOT  = ST_HELD | ST_FRESH;
+ localparam logic [31:0] ST_BUSY_MASK = 32'h0FF;
+ 
+-localparam logic [31:0] IRQ_CAPTURE_DONE = 32'h1;
+-localparam logic [31:0] IRQ_MSG_DONE     = 32'h2;
++localparam logic [31:0] IRQ_CAPTURE_DONE    = 32'h1;
++localparam logic [31:0] IRQ_MSG_DONE        = 32'h2;
++localparam logic [31:0] IRQ_CAPTURE_OVERRUN = 32'h4;
++localparam logic [31:0] IRQ_ALL             = 32'h7;
++
++localparam logic [31:0] ID_VALUE = 32'h4B41_0200 | 32'(LANES);
+ 
+ localparam int OUTCOME_OK          = 1;
+ localparam int OUTCOME_LENGTH      = 2;
+@@ -60,6 +64,8 @@
+ localparam int LATENCY_BOUND  = 1000000;
+ localparam int FIXED_LATENCY  = 44;
+ 
++localparam string CASES = "tests/cases_eco/";
++
+ localparam real PCLK_PERIOD    = 20.0;
+ localparam real PCLK_PHASE     = 7.0710678;
+ localparam real RST_MIN_NS     = 100.0;
+@@ -196,7 +202,7 @@
+ function automatic KeyMessage load_message(string name);
+   KeyMessage message;
+   message = new();
+-  $readmemh({"tests/cases/msg_", name, ".hex"}, message_file);
++  $readmemh({CASES, "msg_", name, ".hex"}, message_file);
+   message.name = name;
+   message.outcome = int'(message_file[0]);
+   message.count = int'(message_file[1]);
+@@ -215,9 +221,9 @@
+ endfunction
+ 
+ task automatic load_case(string name);
+-  $readmemh({"tests/cases/", name, "_samples.hex"}, snapshot);
+-  $readmemh({"tests/cases/", name, "_lanes.hex"}, lane_words);
+-  $readmemh({"tests/cases/", name, "_sums.hex"}, lane_sums);
++  $readmemh({CASES, name, "_samples.hex"}, snapshot);
++  $readmemh({CASES, name, "_lanes.hex"}, lane_words);
++  $readmemh({CASES, name, "_sums.hex"}, lane_sums);
+ endtask
+ 
+ function automatic logic [3:0] snapshot_sample(int k);
+@@ -465,12 +471,16 @@
+   end
+ endtask
+ 
+-task automatic send_message(input KeyMessage message, input bit gaps = 1'b0, input int first = 0);
++// Words from first to the one before stop, or to the end with stop at 0
++task automatic send_message(input KeyMessage message, input bit gaps = 1'b0, input int first = 0,
++                            input int stop = 0);
++  int end_index;
++  end_index = stop > 0 ? stop : message.count;
+   message_senders++;
+   if (first == 0) begin
+     clk_edge();
+   end
+-  for (int index = first; index < message.count && !message_abort; index++) begin
++  for (int index = first; index < end_index && !message_abort; index++) begin
+     if (gaps && $urandom_range(2) == 0) begin
+       msg_valid = 1'b0;
+       msg_data  = $urandom;
+@@ -495,6 +505,20 @@
+   message_senders--;
+ endtask
+ 
++// The last word of a message, offered from the current cycle on
++task automatic send_last_word(input KeyMessage message);
++  msg_valid = 1'b1;
++  msg_data  = message.words[message.count - 1];
++  msg_last  = 1'b1;
++  wait_message_handshake();
++  if (message.count == 1) begin
++    first_word_cycle = last_word_cycle;
++  end
++  msg_valid = 1'b0;
++  msg_last  = 1'b0;
++  msg_data  = $urandom;
++endtask
++
+ task automatic abort_messages();
+   message_abort = 1'b1;
+   while (message_senders != 0) begin
+@@ -668,19 +692,19 @@
+   monitor_armed = 1'b1;
+   check(msg_ready === 1'b1, "msg_ready is high after reset");
+   check(res_valid === 1'b0 && irq === 1'b0, "res_valid and irq are low after reset");
+-  apb_expect(REG_ID, 32'h4B410100 | LANES);
++  apb_expect(REG_ID, ID_VALUE);
+   apb_expect(REG_STATUS, 32'h0);
+ endtask
+ 
+ task automatic load_legendre();
+-  $readmemh("tests/cases/legendre.hex", legendre_words);
++  $readmemh({CASES, "legendre.hex"}, legendre_words);
+   for (int word = 0; word < LEGENDRE_WORDS; word++) begin
+     apb_write(LEGENDRE_BASE + 14'(4 * word), legendre_words[word]);
+   end
+ endtask
+ 
+ task automatic load_key(input string name = "key");
+-  $readmemh({"tests/cases/", name, ".hex"}, key_words);
++  $readmemh({CASES, name, ".hex"}, key_words);
+   for (int word = 0; word < 16; word++) begin
+     apb_write(KEY_X_BASE + 14'(4 * word), key_words[word]);
+   end
+--- a/tests/lanes/kirkwall_lanes_tb.sv
++++ b/tests/lanes/kirkwall_lanes_tb.sv
+@@ -18,9 +18,11 @@
+     longint      latency;
+     logic [31:0] pass_cycles;
+ 
++    // Nine lanes take every lane of the edges case, which shares the
++    // workload's seed and epoch
+     note($sformatf("reduced workload with %0d lanes", LANES));
+     message = load_message("workload");
+-    prepare("workload");
++    prepare(LANES == 9 ? "edges" : "workload");
+     capture_checked(1'b0);
+     write_digest(message);
+     ready_mode = READY_RANDOM;
+--- a/tests/units/lane/tb_lane.sv
++++ b/tests/units/lane/tb_lane.sv
+@@ -99,13 +99,16 @@
+     return word[2 * (chip % 32) +: 2];
+   endfunction
+ 
+-  // Direct sums over every sample, as the specification states them
++  // Direct sums over every sample, as the specification states them. A
++  // sample on an unmarked chip beside a marked one adds to neither sum.
+   task automatic compute_expected(input int position);
+     int          sums [2][2];
+     logic [31:0] phase;
+     logic [63:0] code;
+     int          chip;
+     logic [1:0]  flags;
++    logic [1:0]  previous;
++    logic [1:0]  next;
+     int          sign;
+     int          value_i;
+     int          value_q;
+@@ -125,7 +128,12 @@
+         failures++;
+       end
+       last_chip[position] = chip;
+-      flags   = replica_chip(position, chip);
++      flags    = replica_chip(position, chip);
++      previous = replica_chip(position, chip - 1);
++      next     = replica_chip(position, chip + 1);
++      if (!flags[1] && (previous[1] || next[1])) begin
++        continue;
++      end
+       sign    = flags[0] ? -1 : 1;
+       value_i = level(samples[k][3:2]);
+       value_q = level(samples[k][1:0]);
+@@ -145,7 +153,8 @@
+   endtask
+ 
+   // Random chips, one in four marked, with the unused tail chips set so
+-  // that any read past chip 10,232 shows in the sums.
++  // that any read past chip 10,232 shows in the sums. Chip 10,233 also
++  // stands as a marked neighbour of the last guard chip.
+   task automatic make_replica(input int position);
+     for (int word = 0; word < WORDS; word++) begin
+       for (int slot = 0; slot < 32; slot++) begin
+--- a/tests/units/control/tb_regs.sv
++++ b/tests/units/control/tb_regs.sv
+@@ -105,14 +105,15 @@
+   logic [13:0] model_insert [LANES];
+   logic [7:0]  model_prn    [LANES];
+   logic        model_flip   [LANES];
+-  logic [1:0]  model_irq_status = '0;
+-  logic [1:0]  model_irq_enable = '0;
++  logic [2:0]  model_irq_status = '0;
++  logic [2:0]  model_irq_enable = '0;
+   logic [31:0] legendre [512];
+ 
+   int unsigned errors = 0;
+   int unsigned checks = 0;
+   int unsigned accesses = 0;
+   int unsigned refused = 0;
++  int unsigned overruns = 0;
+   int unsigned cycle = 0;
+ 
+   // Side-effect pulses and register write of the access in flight, in its
+@@ -197,17 +198,22 @@
+ 
+   always @(posedge clk) begin
+     if (rst_n) begin
+-      automatic logic [1:0] clear = '0;
++      automatic logic [2:0] clear = '0;
++      automatic logic       overrun;
+ 
+       if (apply_write && (apply_address & 14'h3FFC) == 'h00C) begin
+-        clear = apply_data[1:0];
++        clear = apply_data[2:0];
+       end
++
++      // A capture request in a cycle with STATUS.HELD set
++      overrun = expect_capture && status[1];
++      overruns += overrun;
+       checks++;
+       if (irq !== irq_before) begin
+         fail($sformatf("irq %b, expected %b", irq, irq_before));
+       end
+       irq_before       <= |(model_irq_status & model_irq_enable);
+-      model_irq_status <= (model_irq_status & ~clear) | {evt_msg_done, evt_capture_done};
++      model_irq_status <= (model_irq_status & ~clear) | {overrun, evt_msg_done, evt_capture_done};
+ 
+       // Settings seen by the expander
+       if (exp_lane < LANES) begin
+@@ -260,10 +266,10 @@
+     legendre_access = 1'b0;
+     if (byte_address <= 'h02C) begin
+       case (byte_address)
+-        'h000:   value = {16'h4B41, 8'h01, 8'(LANES)};
++        'h000:   value = {16'h4B41, 8'h02, 8'(LANES)};
+         'h004:   value = '0;
+         'h00C:   check_value = 1'b0;
+-        'h010:   value = {30'b0, model_irq_enable};
++        'h010:   value = {29'b0, model_irq_enable};
+         default: check_value = 1'b0;
+       endcase
+       error = write && !(byte_address inside {'h004, 'h00C, 'h010});
+@@ -295,7 +301,7 @@
+     int lane = (byte_address - 'h200) / 'h20;
+     int offset = ((byte_address - 'h200) % 'h20) / 4;
+     if (byte_address == 'h010) begin
+-      model_irq_enable <= data[1:0];
++      model_irq_enable <= data[2:0];
+     end
+     if (byte_address >= 'h200 && byte_address < 'h200 + 'h20 * LANES) begin
+       case (offset)
+@@ -322,7 +328,7 @@
+   int unsigned got_cycle;
+   logic [31:0] got_status;
+   logic [31:0] got_counters [7];
+-  logic [1:0]  got_irq_status;
++  logic [2:0]  got_irq_status;
+ 
+   always @(posedge clk) begin
+     if (rsp_valid) begin
+@@ -395,7 +401,7 @@
+       check_value = 1'b1;
+     end
+     if (!write && word == 12'd3) begin
+-      value       = {30'b0, got_irq_status};
++      value       = {29'b0, got_irq_status};
+       check_value = 1'b1;
+     end
+     if (!write && word >= 12'd5 && word <= 12'd11) begin
+@@ -478,7 +484,8 @@
+ 
+     repeat (4) @(negedge clk);
+     if (errors == 0) begin
+-      $display("PASS tb_regs (LANES %0d): %0d accesses, %0d refused, %0d checks", LANES, accesses, refused, checks);
++      $display("PASS tb_regs (LANES %0d): %0d accesses, %0d refused, %0d overruns, %0d checks", LANES, accesses,
++               refused, overruns, checks);
+     end else begin
+       $display("FAIL tb_regs (LANES %0d): %0d errors in %0d checks", LANES, errors, checks);
+     end

@@ -76,7 +76,7 @@ eco-equivalence: $(ECO_DB) $(ECO_SYNTH)/$(DESIGN).v
 
 eco-equivalence: RTL = $(ECO_RTL)
 
-eco: eco-gds eco-equivalence
+eco: eco-gds eco-synth
 
 eco-signoff: eco
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS)

@@ -218,8 +218,10 @@ def carrier_index(lane, k):
     return ((k * lane.carrier_freq) & 0xFFFFFFFF) >> 29
 
 
-def lane_sums(lane, chips, samples):
-    # Returns ((unmarked I, unmarked Q), (marked I, marked Q))
+def lane_sums(lane, chips, samples, neighbours=False):
+    # Returns ((unmarked I, unmarked Q), (marked I, marked Q)). With
+    # neighbours set (ECO A), an unmarked chip next to a marked one adds to
+    # neither sum.
     sums = [[0, 0], [0, 0]]
     for k, nibble in enumerate(samples):
         sample_i, sample_q = sample_value(nibble)
@@ -227,7 +229,10 @@ def lane_sums(lane, chips, samples):
         cos, sin = CARRIER_COS[index], CARRIER_SIN[index]
         mixed_i = sample_i * cos + sample_q * sin
         mixed_q = sample_q * cos - sample_i * sin
-        marked, value = chips[replica_chip(lane, k)]
+        chip = replica_chip(lane, k)
+        marked, value = chips[chip]
+        if neighbours and not marked and (chips[chip - 1][0] or chips[chip + 1][0]):
+            continue
         sign = -1 if value else 1
         sums[marked][0] += sign * mixed_i
         sums[marked][1] += sign * mixed_q
@@ -341,6 +346,16 @@ def self_test():
         failures.append("chain order")
     if [sample_value(n) for n in (0b0000, 0b0111, 0b1110)] != [(1, 1), (3, -3), (-3, -1)]:
         failures.append("sample format")
+
+    # One sample a chip on chips 1 to 6, with chip 3 marked
+    probe = Lane(0, 1 << 32, 0, 0, 0, 1, 1, 1, 0)
+    chips = [(0, 0)] * 8
+    chips[3] = (1, 0)
+    if lane_sums(probe, chips, [0] * 6) != ((15, 5), (3, 1)):
+        failures.append("base unmarked and marked sums")
+    if lane_sums(probe, chips, [0] * 6, neighbours=True) != ((9, 3), (3, 1)):
+        failures.append("unmarked sums beside a marked chip")
+
     for text in failures:
         print("FAIL", text)
     print(f"model self-test: {len(failures)} failures")

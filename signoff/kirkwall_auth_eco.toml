@@ -1,0 +1,34 @@
+# ===========================================================================
+# kirkwall_auth_eco.toml  Sign-off configuration of the ECO revision
+# ===========================================================================
+
+include = ["signoff/kirkwall_auth.limits.toml", "signoff/kirkwall_auth.common.toml"]
+name    = "kirkwall_auth_eco"
+design  = "eco/design.json"
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+# The patched sources and the synthesis of the patched RTL stand in
+# build/eco, made by make eco
+[files]
+synth = "build/eco/synth/kirkwall_auth.v"
+def   = "build/eco/flow/7_eco.def"
+gds   = "build/eco/flow/7_eco.gds"
+
+# ---------------------------------------------------------------------------
+# Frozen base
+# ---------------------------------------------------------------------------
+[frozen]
+start  = "build/flow/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER*", "*chip_km1*", "*irq_status?2?*", "*irq_enable?2?*"]
+reason = "filler cells make room for the new cells and fill what is left, and the eight new registers join existing clock leaves"
+
+# ---------------------------------------------------------------------------
+# Size of the change
+# ---------------------------------------------------------------------------
+[[goal]]
+figure = "eco_instances"
+value  = "cells_added + cells_moved"
+max    = 400
