@@ -180,7 +180,7 @@ foreach k0 [$block getInsts] {
   set enable [spare_net $k0 SCE $neighbours]
   set km1_net  [new_net "${prefix}chip_km1"]
   set km1_next [new_net "${prefix}eco_km1_next"]
-  set tie_net  [new_net "${prefix}eco_km1_tie"]
+  set tie_net  [new_net "${prefix}eco_km1_tie_hi"]
   new_cell sg13g2_tiehi "${prefix}eco_km1_tie" $k0 [list L_HI $tie_net]
   new_cell sg13g2_mux2_1 "${prefix}eco_km1_load" $k0 \
     [list A0 $km1_net A1 $k0_marked S $shift X $km1_next]
@@ -190,7 +190,7 @@ foreach k0 [$block getInsts] {
 
   # Neighbours of each sample's chip
   set near_even [new_net "${prefix}near_even"]
-  set near_late [new_net "${prefix}eco_near_late"]
+  set near_late [new_net "${prefix}near_late"]
   set near_odd  [new_net "${prefix}near_odd"]
   new_cell sg13g2_or2_1 "${prefix}eco_near_even" $add0 [list A $km1_net B $k1_marked X $near_even]
   new_cell sg13g2_or2_1 "${prefix}eco_near_late" $add1 [list A $k0_marked B $k2_marked X $near_late]
@@ -200,7 +200,7 @@ foreach k0 [$block getInsts] {
   # Enables, the old function and no marked neighbour
   foreach add [list $add0 $add1] near [list $near_even $near_odd] index {0 1} {
     set old [cut_d $add]
-    set next [new_net "${prefix}eco_add_unmarked_$index"]
+    set next [new_net "${prefix}eco_add_unmarked_${index}_d"]
     new_cell sg13g2_nor2b_1 "${prefix}eco_add_unmarked_$index" $add \
       [list A $near B_N $old Y $next]
     [$add findITerm D] connect $next
@@ -246,7 +246,7 @@ foreach bit {0 1 2} {
 
 # Word decodes, register_write and the processing lock
 proc gate {master name anchor inputs} {
-  set out [new_net "eco_$name"]
+  set out [new_net "eco_${name}_y"]
   set pin [expr {[string match {*nor*} $master] || [string match {*nand*} $master] ? "Y" : "X"}]
   new_cell $master "eco_$name" $anchor [concat $inputs [list $pin $out]]
   return $out
@@ -266,12 +266,12 @@ set processing    [gate sg13g2_or3_1 processing $hold2 [list A [lindex $state 0]
 set overrun [gate sg13g2_and4_1 capture_overrun $status1 [list A $register_write B $word_ctrl C $wdata0 D $held]]
 set keep    [gate sg13g2_nand3_1 overrun_keep $status1 [list A $register_write B $word_status C $wdata2]]
 set status2_net  [new_net {u_regs.irq_status\[2\]}]
-set status2_next [new_net eco_irq_status_2_next]
+set status2_next [new_net eco_irq_status_2_d]
 new_cell sg13g2_a21o_1 eco_irq_status_2_next $status1 [list A1 $status2_net A2 $keep B1 $overrun X $status2_next]
 
 # IRQ_ENABLE[2]
 set enable2_net  [new_net {u_regs.irq_enable\[2\]}]
-set enable2_next [new_net eco_irq_enable_2_next]
+set enable2_next [new_net eco_irq_enable_2_d]
 set enable_write [gate sg13g2_and2_1 enable_write $enable1 [list A $register_write B $word_enable]]
 new_cell sg13g2_mux2_1 eco_irq_enable_2_next $enable1 [list A0 $enable2_net A1 $wdata2 S $enable_write X $enable2_next]
 
@@ -297,7 +297,7 @@ foreach {flop_name next net anchor reset_from} [list \
 
 # Interrupt
 set old [cut_d $irq]
-set irq_next [new_net eco_irq_next]
+set irq_next [new_net eco_irq_d]
 new_cell sg13g2_a21o_1 eco_irq_next $irq [list A1 $status2_net A2 $enable2_net B1 $old X $irq_next]
 [$irq findITerm D] connect $irq_next
 
@@ -318,7 +318,7 @@ foreach {flop name master inputs} [list \
     $hold8 eco_hold_rdata_8 sg13g2_nor2b_1 {A %id B_N %old} \
     $hold9 eco_hold_rdata_9 sg13g2_or2_1   {A %old B %id}] {
   set old [cut_d $flop]
-  set next [new_net $name]
+  set next [new_net ${name}_d]
   set connections {}
   foreach {pin net} $inputs {
     lappend connections $pin [string map [list %old $old %bit2 $bit2_take %id $id_take] $net]

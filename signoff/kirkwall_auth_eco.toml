@@ -22,8 +22,8 @@ gds   = "build/eco/flow/7_eco.gds"
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "*chip_km1*", "*irq_status?2?*", "*irq_enable?2?*"]
-reason = "filler cells make room for the new cells and fill what is left, and the eight new registers join existing clock leaves"
+except = ["*chip_km1*", "u_regs.irq_status[2]*", "u_regs.irq_enable[2]*"]
+reason = "the eight new registers of ECO A and ECO B join existing clock leaves as sinks; no tree cell is added or moved"
 
 # ---------------------------------------------------------------------------
 # Size of the change
