@@ -122,8 +122,8 @@ place: $(PLACE_DB)
 # Clock tree, routing, final views and GDS
 # ---------------------------------------------------------------------------
 include flow/backend.mk
-include flow/handoff.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Checks and pictures

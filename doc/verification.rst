@@ -101,7 +101,44 @@ verify does, and the signature slots are always written again before the
 verifier reads them. The unit benches catch them, and they would show at
 the ports in a block whose verify were shorter than its expansion.
 
-4. Own sign-off scripts
+4. ECO revision
+===============
+
+The ECO revision's bench is the same bench with the patch of ``eco/``
+applied (``make eco-source`` writes it to ``build/eco/src``). It reads its
+expected values from ``tests/cases_eco/``, which ``model/make_cases.py``
+writes with the ECO A rule beside the base cases. The sign-off command runs
+it through ``eco/design.json``.
+
+.. table:: Checks added for the ECO revision
+
+   ==================  ============================================================
+   Run                 Added checks
+   ==================  ============================================================
+   ``workload``        every lane's sums by the ECO A rule
+   ``high_x``          the ``edges`` case: marked chips at the first and last
+                       snapshot chips and at guard chips 0, 10,231 and 10,232, at
+                       both ends of the code Doppler range; an overrun request
+                       during a message on a held snapshot
+   ``registers``       ``ID`` revision 0x02, ``IRQ_ENABLE[2]``, the overrun flag
+                       set, set again, cleared by writing 1, and ``irq`` from it
+   ``capture``         no flag for a request while a capture runs; the flag for a
+                       request while held
+   ``fail_then_pass``  the flag for requests during a verify and a pass, none for
+                       a request during a message without a snapshot
+   ``errors``          requests swept over the release of twelve messages: each
+                       either starts a capture or sets the flag, never both
+   ``resets``          the flag and its enable kept through an APB reset and
+                       cleared by a core reset
+   ==================  ============================================================
+
+The lane bench at nine lanes runs the ``edges`` case, and the lane and
+register unit benches follow the ECO rules. Each added check was seen to
+fail on a wrong expectation. Two points cannot be reached from the ports: a
+set and a clear of the overrun flag in one cycle, since both need an APB
+write, and the neighbour of guard chip 10,232 (design review, E1).
+
+5. Own sign-off scripts
 =======================
 
 ``make own-checks`` runs the scripts in ``signoff/checks/``: a scan shift
@@ -110,4 +147,5 @@ control output is unknown after reset, insertion delay, skew and SRAM
 clock lead over every sink at each corner and mode, clock-path slew,
 utilization and outline, and the TopMetal2 checks. ``make own-faults``
 shows each of them failing on a generated bad input. One flat level needs
-no flat timing across a hierarchy.
+no flat timing across a hierarchy. ``make eco-own-checks`` runs the same
+scripts on the ECO layout.

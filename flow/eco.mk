@@ -4,7 +4,7 @@
 # Included by the Makefile, after the back end. The frozen sources stay as
 # they are; the ECO patch is applied to a copy in build/eco/src.
 
-.PHONY: eco eco-source eco-synth eco-layout eco-equivalence eco-gds eco-signoff
+.PHONY: eco eco-source eco-synth eco-layout eco-equivalence eco-gds eco-own-checks eco-signoff
 
 ECO       := $(BUILD)/eco
 ECO_SRC   := $(ECO)/src
@@ -78,5 +78,11 @@ eco-equivalence: RTL = $(ECO_RTL)
 
 eco: eco-gds eco-synth
 
+# The project's own checks on the ECO layout, in a folder of their own
+eco-own-checks: eco
+	$(MAKE) own-checks CHECKS=$(ECO)/checks CHECK_NETLIST=$(ECO_FLOW)/7_eco.v \
+	  CHECK_SYNTH=$(ECO_SYNTH)/$(DESIGN).v CHECK_DEF=$(ECO_DEF) CHECK_GDS=$(ECO_GDS) CHECK_RTL='$(ECO_RTL)'
+
 eco-signoff: eco
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS)
+	$(MAKE) eco-own-checks

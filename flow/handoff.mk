@@ -1,67 +1,69 @@
 # ===========================================================================
 # handoff.mk  Views of the routed block for chip integration
 # ===========================================================================
-# Included by the Makefile, after the back end
+# Included by the Makefile, after the back end and the ECO stages
 
-.PHONY: handoff
-
-HANDOFF := $(BUILD)/handoff
+.PHONY: handoff eco-handoff
 
 TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
             $(foreach macro,$(MACROS),$(call kit_view,lib/$(macro)_typ_1p20V_25C.lib))
 
 FINAL_SPEF := $(FLOW)/6_final.spef
+ECO_SPEF   := $(ECO_FLOW)/7_eco.spef
 
 $(FINAL_SPEF): $(FINAL_DB)
+$(ECO_SPEF): $(ECO_DB)
 
-HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
-                 $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc \
-                 $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_typ.lib
+# One set of views of a routed database
+# $(call views,NAME,FOLDER,DB,SPEF,GDS,NETLIST)
+define views
+$(eval $(call stamp,handoff_$(1),$(3) $(4) flow/views.tcl $(SDC_FUNC) tools/tools.mk,$(LAYOUT_KIT) $(TYP_LIBS)))
 
-$(eval $(call stamp,handoff,$(FINAL_DB) $(FINAL_SPEF) flow/views.tcl $(SDC_FUNC) tools/tools.mk,$(LAYOUT_KIT) $(TYP_LIBS)))
+$(1)_VIEWS := $(2)/$(DESIGN).gds $(2)/$(DESIGN).lef $(2)/$(DESIGN).v $(2)/$(DESIGN).spef \
+              $(2)/$(DESIGN)_func.sdc $(2)/$(DESIGN)_shift.sdc \
+              $(2)/$(DESIGN)_slow.lib $(2)/$(DESIGN)_fast.lib $(2)/$(DESIGN)_typ.lib
 
-# ---------------------------------------------------------------------------
 # Timing models, one session a corner, and the abstract
-# ---------------------------------------------------------------------------
-VIEW_ENV = DB_IN=$(FINAL_DB) SPEF=$(FINAL_SPEF)
+$(2)/$(DESIGN)_slow.lib $(2)/$(DESIGN).lef: $(STAMPS)/handoff_$(1).sum
+	@mkdir -p $(2)
+	$$(call layout_view,flow/views.tcl,$(3),views_$(1)_slow,DB_IN=$(3) SPEF=$(4) CORNER=slow \
+	  VIEW_LIBS='$(SLOW_LIBS)' VIEW_OUT=$(2)/$(DESIGN)_slow.lib LEF_OUT=$(2)/$(DESIGN).lef)
 
-$(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN).lef: $(STAMPS)/handoff.sum
-	@mkdir -p $(HANDOFF)
-	$(call layout_view,flow/views.tcl,$(FINAL_DB),views_slow,$(VIEW_ENV) CORNER=slow \
-	  VIEW_LIBS='$(SLOW_LIBS)' VIEW_OUT=$(HANDOFF)/$(DESIGN)_slow.lib LEF_OUT=$(HANDOFF)/$(DESIGN).lef)
+$(2)/$(DESIGN)_fast.lib: $(STAMPS)/handoff_$(1).sum
+	@mkdir -p $(2)
+	$$(call layout_view,flow/views.tcl,$(3),views_$(1)_fast,DB_IN=$(3) SPEF=$(4) CORNER=fast \
+	  VIEW_LIBS='$(FAST_LIBS)' VIEW_OUT=$$@)
 
-$(HANDOFF)/$(DESIGN)_fast.lib: $(STAMPS)/handoff.sum
-	@mkdir -p $(HANDOFF)
-	$(call layout_view,flow/views.tcl,$(FINAL_DB),views_fast,$(VIEW_ENV) CORNER=fast \
-	  VIEW_LIBS='$(FAST_LIBS)' VIEW_OUT=$@)
+$(2)/$(DESIGN)_typ.lib: $(STAMPS)/handoff_$(1).sum
+	@mkdir -p $(2)
+	$$(call layout_view,flow/views.tcl,$(3),views_$(1)_typ,DB_IN=$(3) SPEF=$(4) CORNER=typ \
+	  VIEW_LIBS='$(TYP_LIBS)' VIEW_OUT=$$@)
 
-$(HANDOFF)/$(DESIGN)_typ.lib: $(STAMPS)/handoff.sum
-	@mkdir -p $(HANDOFF)
-	$(call layout_view,flow/views.tcl,$(FINAL_DB),views_typ,$(VIEW_ENV) CORNER=typ \
-	  VIEW_LIBS='$(TYP_LIBS)' VIEW_OUT=$@)
-
-# ---------------------------------------------------------------------------
 # Layout, netlist, parasitics and constraints as signed off
-# ---------------------------------------------------------------------------
-$(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/$(DESIGN).gds: $(5)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF)/$(DESIGN).v: $(FINAL_V)
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/$(DESIGN).v: $(6)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF)/$(DESIGN).spef: $(FINAL_SPEF)
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/$(DESIGN).spef: $(4)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 # The list of views with their sums, for the integrator to check a delivery
-$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS)
-	@cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) > manifest.txt
-	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+$(2)/manifest.txt: $$($(1)_VIEWS)
+	@cd $(2) && sha256sum $$(notdir $$($(1)_VIEWS)) > manifest.txt
+	@echo "handoff: $$(words $$($(1)_VIEWS)) views in $(2)"
+endef
 
-handoff: $(HANDOFF)/manifest.txt
+$(eval $(call views,base,$(BUILD)/handoff,$(FINAL_DB),$(FINAL_SPEF),$(FINAL_GDS),$(FINAL_V)))
+$(eval $(call views,eco,$(BUILD)/handoff_eco,$(ECO_DB),$(ECO_SPEF),$(ECO_GDS),$(ECO_FLOW)/7_eco.v))
+
+handoff: $(BUILD)/handoff/manifest.txt
+eco-handoff: $(BUILD)/handoff_eco/manifest.txt

@@ -9,6 +9,9 @@ BUILD   ?= build
 THREADS ?= 4
 RTL     ?= $(sort $(wildcard rtl/*.sv))
 
+# The RTL that the checks simulate, the frozen one unless another is named
+CHECK_RTL ?= $(RTL)
+
 CHECKS        := $(BUILD)/checks
 CHECK_SCRIPTS := signoff/checks
 FAULT_SCRIPTS := tests/faults
@@ -93,7 +96,7 @@ own-checks:
 # ---------------------------------------------------------------------------
 SCAN_SHIFT = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --liberty $(CHECK_LIBS_slow) \
   --primitives $(CELL_PRIMITIVES) --cell-models $(CELL_MODELS) --macro-models $(SRAM_MODELS) \
-  --rtl $(RTL) --timeout $(CHECK_TIMEOUT)
+  --rtl $(CHECK_RTL) --timeout $(CHECK_TIMEOUT)
 
 own-scan-shift: $(CHECK_NETLIST)
 	@$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --folder $(CHECKS)/scan
@@ -125,8 +128,8 @@ define xcheck_run
 	fi
 endef
 
-$(XCHECK)/rtl.f: $(RTL) $(XCHECK_BENCH) FORCE
-	$(call xcheck_list,$@,$(RTL),rtl)
+$(XCHECK)/rtl.f: $(CHECK_RTL) $(XCHECK_BENCH) FORCE
+	$(call xcheck_list,$@,$(CHECK_RTL),rtl)
 
 $(XCHECK)/netlist.f: $(CHECK_SYNTH) $(XCHECK_BENCH) FORCE
 	$(call xcheck_list,$@,$(CHECK_SYNTH),rtl)
