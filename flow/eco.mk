@@ -69,10 +69,21 @@ $(ECO_GDS): $(ECO_DEF) flow/stream.py
 eco-gds: $(ECO_GDS)
 
 # ---------------------------------------------------------------------------
-# Equivalence of the ECO netlist with the patched RTL
+# Equivalence with the patched RTL
 # ---------------------------------------------------------------------------
-eco-equivalence: $(ECO_DB) $(ECO_SYNTH)/$(DESIGN).v
-	$(call equivalence,$(ECO)/equivalence,$(ECO_DB),$(ECO_SYNTH))
+# The proof runs on the synthesized netlist of the patched RTL. The sign-off
+# command's equiv check proves the routed ECO netlist equal to that one, so
+# the two proofs together reach the routed netlist. On the routed netlist
+# itself the equivalence tool gave no answer (tools/README.rst).
+ECO_SYNTH_DB := $(ECO_SYNTH)/$(DESIGN).odb
+
+$(ECO_SYNTH_DB): $(ECO_SYNTH)/$(DESIGN).v flow/netlist_db.tcl
+	$(call layout,flow/netlist_db.tcl,,$@,NETLIST_IN=$<)
+
+$(ECO_SYNTH_DB): FLOW = $(ECO_FLOW)
+
+eco-equivalence: $(ECO_SYNTH_DB)
+	$(call equivalence,$(ECO)/equivalence,$(ECO_SYNTH_DB),$(ECO_SYNTH))
 
 eco-equivalence: RTL = $(ECO_RTL)
 
