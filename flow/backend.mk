@@ -32,12 +32,12 @@ FINAL_DEF := $(FLOW)/6_final.def
 FINAL_V   := $(FLOW)/6_final.v
 FINAL_GDS := $(FLOW)/6_final.gds
 
-BACKEND_COMMON := $(LAYOUT_COMMON) $(SDC_SHIFT) flow/timing_report.tcl
+BACKEND_COMMON := $(LAYOUT_COMMON) $(SDC_SHIFT) flow/timing_report.tcl flow/scenes.tcl
 
 $(eval $(call stamp,clock_tree,$(PLACE_DB) flow/clock_tree.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
 $(eval $(call stamp,grt,$(CTS_DB) flow/grt.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
 $(eval $(call stamp,route,$(GRT_DB) flow/route.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
-$(eval $(call stamp,finish,$(ROUTE_DB) flow/finish.tcl $(LAYOUT_COMMON),$(BACKEND_KIT)))
+$(eval $(call stamp,finish,$(ROUTE_DB) flow/finish.tcl flow/final_checks.tcl $(LAYOUT_COMMON),$(BACKEND_KIT)))
 
 $(CTS_DB): $(STAMPS)/clock_tree.sum
 	$(call layout,flow/clock_tree.tcl,$(PLACE_DB),$@,$(BACKEND_ENV))

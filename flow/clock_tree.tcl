@@ -8,26 +8,7 @@
 # Setup is repaired at the slow corner and hold at both, in functional and
 # in shift mode, whose scan enable and chains have hold checks of their
 # own. The stage therefore reads both views and both SDC files itself.
-foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
-  read_liberty $lib
-}
-read_db $::env(DB_IN)
-
-# The scenes stand before the constraints are read, since port budgets
-# count from the clock arrival that each scene gives
-set_mode func
-set_mode shift
-foreach mode {func shift} {
-  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
-  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
-}
-proc read_modes {} {
-  read_sdc -mode func  $::env(SDC)
-  read_sdc -mode shift $::env(SDC_SHIFT)
-}
-read_modes
-set_mode func
-source $::env(RC_SETUP)
+source flow/scenes.tcl
 
 # Options that the layout tool adds to OpenROAD's commands come from the
 # tools' own hook

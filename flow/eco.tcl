@@ -5,22 +5,8 @@
 # ---------------------------------------------------------------------------
 # Modes and corners
 # ---------------------------------------------------------------------------
-foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
-  read_liberty $lib
-}
-read_db $::env(DB_IN)
-
-set_mode func
-set_mode shift
-foreach mode {func shift} {
-  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
-  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
-}
 set ::clock_tree_built 1
-read_sdc -mode func  $::env(SDC)
-read_sdc -mode shift $::env(SDC_SHIFT)
-set_mode func
-source $::env(RC_SETUP)
+source flow/scenes.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -421,23 +407,13 @@ filler_placement sg13g2_fill_*
 global_connect
 check_placement -verbose
 
-set antennas [check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt]
-drt::check_drc -output_file $::env(REPORTS)/eco_drc.rpt
-set file [open $::env(REPORTS)/eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $file]]
-close $file
-puts "eco checks: $antennas antenna violations, $markers DRC markers"
+source flow/final_checks.tcl
+final_checks eco
 
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
-set final [file rootname $::env(DB_OUT)]
-write_db  $::env(DB_OUT)
-write_def $final.def
-write_verilog $final.v
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final.spef
+set final [write_views]
 read_spef $final.spef
 
 source flow/timing_report.tcl

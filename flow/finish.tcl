@@ -32,23 +32,10 @@ if {[llength $unrouted] > 0} {
   error "[llength $unrouted] nets without wire, such as [lrange $unrouted 0 4]"
 }
 
-set antennas [check_antennas -report_file $::env(REPORTS)/final_antennas.rpt]
-drt::check_drc -output_file $::env(REPORTS)/final_drc.rpt
-
-set file [open $::env(REPORTS)/final_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $file]]
-close $file
-puts "final checks: $antennas antenna violations, $markers DRC markers"
+source flow/final_checks.tcl
+final_checks final
 
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
-# The database and the DEF are written before extraction, which drops the
-# router's patches
-set final [file rootname $::env(DB_OUT)]
-write_db  $::env(DB_OUT)
-write_def $final.def
-write_verilog $final.v
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final.spef
+write_views

@@ -5,22 +5,8 @@
 # ---------------------------------------------------------------------------
 # Modes and corners
 # ---------------------------------------------------------------------------
-foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
-  read_liberty $lib
-}
-read_db $::env(DB_IN)
-
-set_mode func
-set_mode shift
-foreach mode {func shift} {
-  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
-  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
-}
 set ::clock_tree_built 1
-read_sdc -mode func  $::env(SDC)
-read_sdc -mode shift $::env(SDC_SHIFT)
-set_mode func
-source $::env(RC_SETUP)
+source flow/scenes.tcl
 
 set block [ord::get_db_block]
 set_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}

@@ -344,11 +344,8 @@ module tb_lane;
     end
   endtask
 
-  // Fill latency
-  // With each word acknowledged in the second cycle after its request, a
-  // lane is ready a fixed number of cycles after prepare. The top level's
-  // fixed latency around the verify and the pass counts on it.
-  task automatic fill_latency_case();
+  // New samples, replicas and random settings for every lane
+  task automatic random_case();
     new_samples();
     for (int position = 0; position < CHAIN; position++) begin
       make_replica(position);
@@ -356,6 +353,14 @@ module tb_lane;
       code_freq[position] = random_code_freq();
       code_frac[position] = $urandom;
     end
+  endtask
+
+  // Fill latency
+  // With each word acknowledged in the second cycle after its request, a
+  // lane is ready a fixed number of cycles after prepare. The top level's
+  // fixed latency around the verify and the pass counts on it.
+  task automatic fill_latency_case();
+    random_case();
     ack_latency = 1;
     run_pass("fill latency", 0, 0);
     ack_latency = 0;
@@ -386,13 +391,7 @@ module tb_lane;
 
     // Random settings
     for (int pass = 0; pass < 3; pass++) begin
-      new_samples();
-      for (int position = 0; position < CHAIN; position++) begin
-        make_replica(position);
-        carr_freq[position] = $urandom;
-        code_freq[position] = random_code_freq();
-        code_frac[position] = $urandom;
-      end
+      random_case();
       run_pass($sformatf("random %0d", pass), 0, 3);
     end
 
@@ -444,13 +443,7 @@ module tb_lane;
     end
 
     // A core reset in mid-pass, then a clean pass
-    new_samples();
-    for (int position = 0; position < CHAIN; position++) begin
-      make_replica(position);
-      carr_freq[position] = $urandom;
-      code_freq[position] = random_code_freq();
-      code_frac[position] = $urandom;
-    end
+    random_case();
     fork
       run_pass("cut by reset", 0, 0);
       begin
