@@ -13,7 +13,9 @@ Each run went from the RTL of its day through synthesis to the stated
 stage. Up to placement, slack is at the slow corner (1.08 V, 125 C) with 5%
 OCV and the SDC's uncertainty, on estimated wires and ideal clocks, so hold
 is not yet meaningful there. Run 5 gives the sign-off timing of the routed
-block, from the whole sign-off of runs/signoff.rst. Records of the runs (runs/placement.rst, runs/route.rst) give the
+block, from the whole sign-off of runs/signoff.rst. Run 6 is the ECO
+revision, made by a script on the database of run 5; its cell count is the
+base synthesis's with the 76 cells that the script adds. Records of the runs (runs/placement.rst, runs/route.rst) give the
 reports, causes and fixes.
 
 .. table:: Runs
@@ -31,4 +33,6 @@ reports, causes and fixes.
    5    term registers from zero, back    final      34,083  +1.37     0.0       +0.098     0         0    0.744
         end of flow/backend.mk, whole
         sign-off (runs/signoff.rst)
+   6    ECO A and ECO B on the routed     final      34,159  +1.36     0.0       +0.11      0         0    0.745
+        base, 76 cells (runs/eco.rst)
    ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========

@@ -1,0 +1,112 @@
+.. ===========================================================================
+.. eco.rst  ECO revision: layout run 6 and its sign-off
+.. ===========================================================================
+
+==============================
+ECO revision, layout run 6
+==============================
+
+1. Change
+=========
+
+ECO A and ECO B (specification, section 11) were made as one revision on
+the routed base database of layout run 5. The RTL and test changes stand in
+``eco/kirkwall_auth_eco.patch``, which ``make eco`` applies to a copy of the
+frozen sources. ``flow/eco.tcl`` then edits ``6_final.odb``:
+
+- per lane, the register ``chip_km1`` with its load multiplexer and tie
+  cell, the neighbour terms ``near_even`` and ``near_odd``, and a gate in
+  front of each unmarked accumulate enable;
+- for ECO B, ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` with their set, clear
+  and write logic, a term in the interrupt register's input and in three
+  bits of the bridge's read-data register (bit 2, and bits 8 and 9 of
+  ``ID`` for revision 0x02).
+
+Each new cell takes the nearest run of filler cells wide enough for it, so
+no existing cell moves. Each new register takes a clock leaf, scan enable
+and reset of registers of its own RTL clock with room under the fanout
+limit, and joins the scan chain after one of them. The 155 nets whose pins
+changed were routed again; no other wire was touched on purpose.
+
+.. table:: Figures of the ECO script's run
+
+   ============================  ============  ============
+   Figure                        Base (run 5)  ECO (run 6)
+   ============================  ============  ============
+   Instances added                             76
+   Existing instances moved                    0
+   Registers                     6,073         6,081
+   Nets routed again                           155
+   Setup slack, slow (ns)        +1.367        +1.36
+   Hold slack, fast (ns)         +0.098        +0.11
+   Utilization                   46.21%        46.24%
+   DRC markers, antennas         0, 0          0, 0
+   ============================  ============  ============
+
+The setup and hold figures of run 6 are the ECO script's own report on
+extracted wires; the sign-off figures follow in section 3.
+
+2. Equivalence
+==============
+
+eqcheck gave no answer within 1,800 s on the routed ECO netlist against the
+patched RTL: the clock tree's copies of clock gates and the duplicates of
+timing repair left 735 registers without a partner, and 55 points of one
+wide sum stayed open (tools/README.rst). The proof therefore runs in two
+steps. ``make eco-equivalence`` proves the synthesized netlist of the
+patched RTL equal to that RTL (EQUIVALENT), and the sign-off command's
+``equiv`` check proves the routed ECO netlist equal to that synthesized
+netlist. The same target fails with the base revision's netlist against
+the patched RTL.
+
+3. Sign-off
+===========
+
+The whole sign-off of the ECO revision (``signoff run
+signoff/kirkwall_auth_eco.toml --record``) passed every check, with the same
+limits as the base and a [frozen] table against the base's final DEF::
+
+   PASS  equiv        6 of 6 items passed, 159 s
+   PASS  frozen       7 of 7 items passed, 268 s
+   PASS  bench        12 of 12 items passed, 422 s
+   PASS  slack        42 of 42 items passed, 583 s
+   PASS  rtl          7 of 7 items passed, 1260 s
+   PASS  mutants      2 of 2 items passed, 1915 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. table:: Sign-off figures, base (run 3) and ECO revision
+
+   ===============================  ============  ============
+   Figure                           Base          ECO
+   ===============================  ============  ============
+   Setup slack, slow (ns)           +1.367        +1.367
+   Hold slack, fast (ns)            +0.098        +0.098
+   Clock latency, clk (ns)          1.621         1.622
+   Clock skew, clk (ns)             0.187         0.187
+   Power, workload (mW)             23.6          23.6
+   IR drop (%)                      0.024         0.024
+   Instances added, moved                         76, 0
+   Nets rerouted                                  196
+   Lines, branches covered          99.0, 99.1%   99.0, 99.1%
+   Mutants, whole design            26 of 30      26 of 30
+   Mutants, control logic           18 of 20      17 of 20
+   ===============================  ============  ============
+
+The ECO's draw of control mutants left one more survivor than the base's:
+``kw_marker_gen.sv:68``, ``!req`` stuck at 1 in the marker generator's
+``done``, which the base run set aside by rule as a change that shows only
+in a RAM's idle pins or unused reads and which the ECO run did not decide.
+It has no better test yet. The other survivors are those of the base
+(doc/verification.rst, section 3).
+
+4. Open
+=======
+
+- Design review E1: replica chip 10,233 is written as unmarked, so at the
+  upper code Doppler limit up to three samples of a pass can be counted in
+  the unmarked sums beside a marked chip. The fix needs the code expander
+  and is not part of this revision.
+- The ECO revision's own checks (``make eco-own-checks``) pass: scan shift
+  through 8 chains of 6,081 flops, the four-state runs, insertion delay
+  1.81 ns and skew 0.363 ns, utilization 46.24%, nothing on TopMetal2.
