@@ -390,15 +390,8 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 # Routes
 # ---------------------------------------------------------------------------
-foreach net [dict keys $::touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 puts "eco: [llength $::added] cells added, [dict size $::touched] nets routed again"
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -verbose 1
+route_again [dict keys $::touched] $::env(REPORTS)/eco_route_drc.rpt
 
 # ---------------------------------------------------------------------------
 # Filler and checks

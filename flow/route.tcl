@@ -63,15 +63,8 @@ dict for {inst place} [cell_places] {
     }
   }
 }
-foreach net [dict keys $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 puts "nets routed again after repair: [dict size $touched]"
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
+route_again [dict keys $touched] $::env(REPORTS)/route_drc.rpt
 check_antennas -report_file $::env(REPORTS)/route_antennas.rpt
 
 # Written before extraction, which drops the router's patches

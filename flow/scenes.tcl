@@ -1,5 +1,5 @@
 # ===========================================================================
-# scenes.tcl  Both modes at both corners, for the stages from the tree on
+# scenes.tcl  Both modes at both corners, and routing again after edits
 # ===========================================================================
 
 foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
@@ -22,3 +22,16 @@ proc read_modes {} {
 read_modes
 set_mode func
 source $::env(RC_SETUP)
+
+# Nets whose pins changed lose their wires and are routed again, in an
+# incremental global route that the caller started before the edits
+proc route_again {nets drc_report} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $drc_report -verbose 1
+}
