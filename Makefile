@@ -166,10 +166,12 @@ survivors:
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# The whole sign-off of the rebuilt block, then the project's own checks
+# The whole sign-off of the rebuilt block, then the project's own checks,
+# then the same for the ECO revision with its equivalence proof
 signoff: gds layout-picture
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)
 	$(MAKE) own-checks own-faults
+	$(MAKE) eco-equivalence eco-signoff
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH) $(FLOW) $(EQUIVALENCE)
