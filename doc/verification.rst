@@ -95,6 +95,11 @@ and runs that test, which must fail on the mutant and pass without it.
                                                                                model's count
    ===================================  =====================================  ========================================
 
+The ECO revision's draw also left ``kw_marker_gen.sv:68`` (``!req`` stuck at
+1 in ``done``), which the base run had set aside by rule. The marker
+generator's unit bench catches it with a restart in the block's last step,
+and ``survivors.py`` runs it too.
+
 The three ``expand_ok`` mutants and the ``sig_we`` mutant change no port of
 the block as built, nor does the ``rep_req`` mutant in a single lane. The expansion ends more than 300,000 cycles before any
 verify does, and the signature slots are always written again before the

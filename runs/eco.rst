@@ -97,8 +97,10 @@ The ECO's draw of control mutants left one more survivor than the base's:
 ``kw_marker_gen.sv:68``, ``!req`` stuck at 1 in the marker generator's
 ``done``, which the base run set aside by rule as a change that shows only
 in a RAM's idle pins or unused reads and which the ECO run did not decide.
-It has no better test yet. The other survivors are those of the base
-(doc/verification.rst, section 3).
+The marker generator's unit bench catches it, with a restart request in the
+block's last step, and ``tests/survivors/survivors.py`` now includes it.
+The other survivors are those of the base (doc/verification.rst,
+section 3).
 
 4. Open
 =======

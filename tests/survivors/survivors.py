@@ -21,6 +21,7 @@ UNIT_CONTROL = ("tests/units/control", ("make", "-s", "control", "RTL={rtl}", "B
 UNIT_MSG_RX = ("tests/units/control", ("make", "-s", "msg_rx", "RTL={rtl}", "BUILD={build}"))
 UNIT_WRAPPERS = ("tests/units/wrappers", ("make", "-s", "test", "REPO={copy}", "BUILD={build}"))
 UNIT_LANE = ("tests/units/lane", ("make", "-s", "bench", "REPO={copy}", "BUILD={build}"))
+UNIT_MARKER_GEN = ("tests/units/marker_gen", ("make", "-s", "bench", "REPO={copy}", "BUILD={build}"))
 TOP_WORKLOAD = (".", ("sh", "tb/run.sh", "workload"))
 TOP_CAPTURE = (".", ("sh", "tb/run.sh", "capture"))
 
@@ -54,6 +55,10 @@ SURVIVORS = [
      "capture_abort    <= msg_first && (capturing || capture_start);",
      "capture_abort    <= msg_first && (capturing || !capture_start);",
      TOP_CAPTURE),
+    (101, "kw_marker_gen.sv",
+     "      done <= last_step & !req;",
+     "      done <= last_step;",
+     UNIT_MARKER_GEN),
     (105, "kw_verifier.sv",
      "assign product = engine_active & ~instruction[21];",
      "assign product = ~(engine_active & ~instruction[21]);",
@@ -65,7 +70,7 @@ def make_copy(folder):
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
-    for name in ("rtl", "tb", "tests/cases", "tests/lanes", "tests/units"):
+    for name in ("rtl", "tb", "model", "tests/cases", "tests/lanes", "tests/units"):
         shutil.copytree(ROOT / name, folder / name)
     return folder
 
