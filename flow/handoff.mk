@@ -60,10 +60,21 @@ $(2)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
 $(2)/manifest.txt: $$($(1)_VIEWS)
 	@cd $(2) && sha256sum $$(notdir $$($(1)_VIEWS)) > manifest.txt
 	@echo "handoff: $$(words $$($(1)_VIEWS)) views in $(2)"
+
+# Each corner's model read back with the abstract, as a chip flow reads them
+$(2)/read_back.txt: $(2)/manifest.txt flow/check_views.tcl
+	@mkdir -p $(2)/read_back
+	@for corner in slow typ fast; do \
+	  TECH_LEF=$(TECH_LEF) VIEW_LEF=$(2)/$(DESIGN).lef VIEW_LIB=$(2)/$(DESIGN)_$$$$corner.lib \
+	  DESIGN=$(DESIGN) REPORTS=$(2)/read_back openroad -no_splash -exit flow/check_views.tcl \
+	    > $(2)/read_back/$$$$corner.log 2>&1 || { tail -5 $(2)/read_back/$$$$corner.log; exit 1; }; \
+	  echo "$$$$corner: $$$$(grep '^views: read back' $(2)/read_back/$$$$corner.log)"; \
+	done > $$@.new && mv $$@.new $$@
+	@cat $$@
 endef
 
 $(eval $(call views,base,$(BUILD)/handoff,$(FINAL_DB),$(FINAL_SPEF),$(FINAL_GDS),$(FINAL_V)))
 $(eval $(call views,eco,$(BUILD)/handoff_eco,$(ECO_DB),$(ECO_SPEF),$(ECO_GDS),$(ECO_FLOW)/7_eco.v))
 
-handoff: $(BUILD)/handoff/manifest.txt
-eco-handoff: $(BUILD)/handoff_eco/manifest.txt
+handoff: $(BUILD)/handoff/read_back.txt
+eco-handoff: $(BUILD)/handoff_eco/read_back.txt
