@@ -566,3 +566,34 @@ change, joins the new registers to the clock leaves and scan chains of
 their neighbours, and routes only the nets it touches. SRAM placement, the
 power grid and the clock tree are kept, and at most 400 instances are added
 or moved. The ECO netlist is proved equivalent to the patched RTL.
+
+12. Integration
+===============
+
+Each revision is delivered as the views below, made by ``make handoff``
+(base) and ``make eco-handoff`` (ECO revision) from the signed-off
+layouts. ``manifest.txt`` holds their SHA-256 sums.
+
+.. table:: Hand-off views
+
+   ==============================  ==================================================
+   View                            Content
+   ==============================  ==================================================
+   ``kirkwall_auth.gds``           the block's layout, cells and SRAMs merged
+   ``kirkwall_auth.lef``           abstract: outline, pins on Metal2 to Metal5,
+                                   supply pins on TopMetal1, antenna data
+   ``kirkwall_auth_slow.lib``,     timing models at 1.08 V 125 C, 1.20 V 25 C and
+   ``_typ.lib``, ``_fast.lib``     1.32 V -40 C, each written on its own
+   ``kirkwall_auth.v``             netlist with scan
+   ``kirkwall_auth.spef``          parasitics extracted from the final layout
+   ``kirkwall_auth_func.sdc``,     constraints of the two modes
+   ``kirkwall_auth_shift.sdc``
+   ==============================  ==================================================
+
+The timing models hold the block's clock tree, 1.62 ns of insertion from
+``clk`` at the slow corner, in their arcs. They were written with no
+driving cell on the clock ports, so the chip's own clock tree delay adds
+to them once. The chip must feed the TopMetal1 supply pins from its
+TopMetal2 grid; the block's drop of 0.02% was found with every pin fed.
+Firmware tells the revisions apart by ``ID[15:8]``.
+
