@@ -19,8 +19,11 @@ prompt I/Q sums over the marked chips and over the unmarked chips.
 The block is one flat hard macro in IHP SG13G2. The core clock ``clk`` runs
 at 102.3 MHz (9.775 ns). The APB clock ``pclk`` runs at 50 MHz and is
 asynchronous to ``clk``. The top module is ``kirkwall_auth``. Its parameter
-``LANES`` sets the number of correlator lanes (6 to 9). The signed-off
-build uses ``LANES = 8``.
+``LANES`` sets the number of correlator lanes (6 to 9). Eight lanes are
+planned. The signed-off build uses ``LANES = 6``, the count nearest the
+planned size of about 31,000 cells. The testbench runs the workload with
+eight lanes outside sign-off, and the required sustained run with eight
+lanes therefore stays open against this build.
 
 The ports, registers and the outcome of colliding requests are given in the
 interface specification. This document gives the function, the formats,
@@ -301,7 +304,7 @@ A result is ``res_data = {Q sum, I sum}``, each sum sign-extended to 32
 bits, with ``res_tag = {lane[3:0], marked}``. Each lane gives two results
 per pass. The lanes' sums leave through a shift chain that runs from the
 west end of the lane band to the east end. Lanes stand on the chain in the
-order of l mod 3, then l div 3 (for eight lanes 0, 3, 6, 1, 4, 7, 2, 5).
+order of l mod 3, then l div 3 (for six lanes 0, 3, 1, 4, 2, 5).
 The results leave from the east end, so the last lane on the chain comes
 first, its unmarked result before its marked one.
 

@@ -49,15 +49,16 @@ extracted wires; the sign-off figures follow in section 3.
 2. Equivalence
 ==============
 
-eqcheck gave no answer within 1,800 s on the routed ECO netlist against the
-patched RTL: the clock tree's copies of clock gates and the duplicates of
-timing repair left 735 registers without a partner, and 55 points of one
-wide sum stayed open (tools/README.rst). The proof therefore runs in two
-steps. ``make eco-equivalence`` proves the synthesized netlist of the
-patched RTL equal to that RTL (EQUIVALENT), and the sign-off command's
-``equiv`` check proves the routed ECO netlist equal to that synthesized
-netlist. The same target fails with the base revision's netlist against
-the patched RTL.
+The equivalence tool gave no answer within its time budget on the routed
+ECO netlist against the patched RTL. The clock tree's copies of clock gates
+and the register duplicates of timing repair left 735 registers without a
+partner, and 55 compare points of one wide sum stayed open (Kirkwall-AUTH
+build tools, section 3.3, gives the tool's own report lines). The proof
+therefore runs in two steps. ``make eco-equivalence`` proves the
+synthesized netlist of the patched RTL equal to that RTL, and the sign-off
+command's ``equiv`` check proves the routed ECO netlist equal to that
+synthesized netlist. The same target fails with the base revision's netlist
+against the patched RTL.
 
 3. Sign-off
 ===========
@@ -99,7 +100,7 @@ The ECO's draw of control mutants left one more survivor than the base's:
 in a RAM's idle pins or unused reads and which the ECO run did not decide.
 The marker generator's unit bench catches it, with a restart request in the
 block's last step, and ``tests/survivors/survivors.py`` now includes it.
-The other survivors are those of the base (doc/verification.rst,
+The other survivors are those of the base (Kirkwall-AUTH verification,
 section 3).
 
 4. Open
