@@ -87,8 +87,9 @@ revision. Bit 2 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` exists in the ECO
 revision only, and is reserved in the base. ``CAPTURE_OVERRUN`` is set by a
 ``CTRL.CAPTURE`` request that the core takes while ``STATUS.HELD`` is set,
 including one in the cycle of a release. A request refused only because a
-capture runs or a message is in progress does not set it. ``irq`` is registered and is high from the cycle after any bit of
-``IRQ_STATUS`` and the same bit of ``IRQ_ENABLE`` are both set. A status bit
+capture runs or a message is in progress does not set it. ``irq`` is
+registered and is high from the cycle after any bit of ``IRQ_STATUS`` and
+the same bit of ``IRQ_ENABLE`` are both set. A status bit
 that is set and cleared in the same cycle stays set. ``CAPTURE_DONE`` is not
 raised for a capture that is discarded.
 
@@ -227,4 +228,6 @@ pulse width. The lengths in the table keep a wide margin over both.
 After ``presetn`` alone, an access may start in the next pclk cycle and
 completes normally. After ``rst_n``, the bridge sees the core's release up
 to 150 ns late and completes accesses in that time with ``pslverr`` and no
-effect. A read refused for either reason returns zero.
+effect. A read refused for either reason returns zero. ``msg_ready`` rises
+once the core's reset has passed its synchronizer, and the message port
+takes words from then on.

@@ -26,7 +26,8 @@ eight lanes outside sign-off, and the required sustained run with eight
 lanes therefore stays open against this build.
 
 The ports, registers and the outcome of colliding requests are given in the
-interface specification. This document gives the function, the formats,
+interface specification, and the views delivered to the chip with their use
+in the integration notes. This document gives the function, the formats,
 the pipelines, the cycle budget, clocking and resets, the floorplan, the
 power grid and the scan plan.
 
