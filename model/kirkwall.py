@@ -18,6 +18,7 @@ SNAPSHOT_WORDS  = 2558
 SNAPSHOT_MACRO  = 1024
 REPLICA_CHIPS   = 10240
 WRITTEN_CHIPS   = 10233
+ECO_WRITTEN     = 10234
 REPLICA_WORDS   = 320
 MESSAGE_WORDS   = 23
 SUM_BITS        = 20
@@ -135,12 +136,18 @@ class Markers:
 # ---------------------------------------------------------------------------
 
 
-def replica(lane, markers):
+def written_chips(eco):
+    # The ECO revision also writes chip 10,233, the right neighbour of guard
+    # chip 10,232
+    return ECO_WRITTEN if eco else WRITTEN_CHIPS
+
+
+def replica(lane, markers, eco=False):
     # Chip j stands for chip phi - 1 + j counted from the start of period m
     code = l1c_code(lane.weil, lane.insert)
     chips = []
     for j in range(REPLICA_CHIPS):
-        if j >= WRITTEN_CHIPS:
+        if j >= written_chips(eco):
             chips.append((0, 0))
             continue
         position = lane.phase - 1 + j
@@ -163,9 +170,9 @@ def replica_words(lane_index, chips):
     return lane_index % 3, (lane_index // 3) * REPLICA_WORDS, words
 
 
-def marker_blocks_used(lane):
+def marker_blocks_used(lane, eco=False):
     used = set()
-    for j in range(WRITTEN_CHIPS):
+    for j in range(written_chips(eco)):
         position = lane.phase - 1 + j
         used.add((position // CODE_LENGTH, (position % CODE_LENGTH) // 32))
     return len(used)

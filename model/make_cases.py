@@ -194,6 +194,31 @@ EDGE_LANES = [
     (GUARDS_SLOW,  CODE_NOMINAL - CODE_DOPPLER, 0x00000000, 0x0001E248, 3000, 5000,  255, 0,  2200),
 ]
 
+# Guard chip 10,233 at the top code step, for the ECO revision only. Every
+# lane's last samples sit in guard chip 10,232, unmarked between an unmarked
+# chip 10,231 and a marked chip 10,233, so that ECO A drops them from the
+# unmarked sums. A lane takes the first of its phases, from an arbitrary one
+# on, that gives these flags, in the first period from the table's that has
+# one. Chip 10,233 opens a marker block of its own when phi + 2 is a
+# multiple of 32 or phi is 10,228, and lies in period m + 2 from phi 10,228.
+NEXT_GUARD  = {10231: 0, 10232: 0, 10233: 1}
+ANY_PHASE   = (NEXT_GUARD, range(kirkwall.CODE_LENGTH))
+BLOCK_OPENS = (NEXT_GUARD, range(30, kirkwall.CODE_LENGTH - 2, 32))
+TOP = CODE_NOMINAL + CODE_DOPPLER
+
+DOPPLER_TOP_LANES = [
+    # marks, phases            code_freq  frac        period      weil  insert prn flip doppler
+    (ANY_PHASE,                TOP,       0xFFFFFFFF, 0x0001E250, 5111, 412,   1,  0,   3000),
+    (BLOCK_OPENS,              TOP,       0xFFFFFFFF, 0x0001E251, 5097, 181,   2,  1,   -2500),
+    ((NEXT_GUARD, (10228,)),   TOP,       0xFFFFFFF0, 0x0001E252, 1234, 1,     7,  1,   0),
+    ((NEXT_GUARD, (10229,)),   TOP,       0xFFFFFF00, 0xFFFFFFFD, 4000, 10223, 19, 0,   None),
+    (BLOCK_OPENS,              TOP,       0xFFFFFFFE, 0x0001E254, 2500, 6000,  33, 0,   4800),
+    (ANY_PHASE,                TOP,       0xC0000000, 0x0001E255, 77,   333,   63, 1,   -4800),
+    ((NEXT_GUARD, (10227,)),   TOP,       0xF0000000, 0x0001E256, 5115, 10000, 64, 1,   1000),
+    ((NEXT_GUARD, (0,)),       TOP,       0x40000000, 0x0001E257, 1,    2,     200, 0,  -200),
+    (BLOCK_OPENS,              TOP,       0x80000000, 0x0001E258, 3000, 5000,  255, 1,  2200),
+]
+
 
 def marked_edges(markers, period, prn, start):
     # First phase from start whose first and last snapshot chips are marked
@@ -222,6 +247,16 @@ def phase_with_marks(markers, period, prn, start, marks):
     raise ValueError(f"no phase gives the marks {marks}")
 
 
+def lane_with_marks(markers, period, prn, start, marks, phases):
+    for offset in range(256):
+        lane_period = (period + offset) & 0xFFFFFFFF
+        for step in range(len(phases)):
+            phase = phases[(start + step) % len(phases)]
+            if all(replica_marked(markers, lane_period, prn, phase, j) == flag for j, flag in marks.items()):
+                return phase, lane_period
+    raise ValueError(f"no phase of {phases} gives the marks {marks}")
+
+
 def build_lanes(table, markers, label):
     lanes = []
     for index, row in enumerate(table):
@@ -231,6 +266,8 @@ def build_lanes(table, markers, label):
             phase = marked_edges(markers, period, prn, start)
         elif isinstance(phase, dict):
             phase = phase_with_marks(markers, period, prn, start, phase)
+        elif isinstance(phase, tuple):
+            phase, period = lane_with_marks(markers, period, prn, start, *phase)
         # A large step takes the carrier through every table index
         carrier = 0x9E3779B9 if doppler is None else carrier_word(doppler)
         lanes.append(kirkwall.Lane(carrier, code_freq, frac, phase, period, weil, insert, prn, flip))
@@ -271,9 +308,10 @@ def build_case(label, table, message, folders=(BASE, ECO)):
     markers = kirkwall.Markers(message.seed, message.epoch)
     lanes = build_lanes(table, markers, label)
     replicas = [kirkwall.replica(lane, markers) for lane in lanes]
+    eco_replicas = [kirkwall.replica(lane, markers, eco=True) for lane in lanes]
     samples = synthetic_samples(lanes, replicas, label)
     sums = [kirkwall.lane_sums(lane, chips, samples) for lane, chips in zip(lanes, replicas)]
-    eco_sums = [kirkwall.lane_sums(lane, chips, samples, neighbours=True) for lane, chips in zip(lanes, replicas)]
+    eco_sums = [kirkwall.lane_sums(lane, chips, samples, neighbours=True) for lane, chips in zip(lanes, eco_replicas)]
 
     write_hex(f"{label}_samples.hex", kirkwall.snapshot_words(samples), 16,
               "snapshot words 0 to 2557, sample k at bits 4(k mod 16)+3:4(k mod 16)", folders)
@@ -288,9 +326,14 @@ def build_case(label, table, message, folders=(BASE, ECO)):
     for index, lane in enumerate(lanes):
         marked_count = sum(flag for flag, _ in replicas[index][:kirkwall.WRITTEN_CHIPS])
         last = kirkwall.replica_chip(lane, kirkwall.SAMPLES - 1)
-        print(f"  lane {index}  phi {lane.phase:5d}  blocks {kirkwall.marker_blocks_used(lane)}"
+        blocks = kirkwall.marker_blocks_used(lane), kirkwall.marker_blocks_used(lane, eco=True)
+        print(f"  lane {index}  phi {lane.phase:5d}  blocks {blocks[0]}, ECO {blocks[1]}"
               f"  marked chips {marked_count:4d}  last chip {last}  marked {sums[index][1]}"
               f"  unmarked {sums[index][0]}, ECO A {eco_sums[index][0]}")
+        # ECO A over a replica that leaves chip 10,233 unmarked
+        unguarded = kirkwall.lane_sums(lane, replicas[index], samples, neighbours=True)[0]
+        if unguarded != eco_sums[index][0]:
+            print(f"          ECO A without guard chip 10,233 {unguarded}")
     return lanes, replicas, samples
 
 
@@ -327,6 +370,7 @@ def main():
     cross_check(lanes, replicas, samples)
     build_case("second", SECOND_LANES, found["second"])
     build_case("edges", EDGE_LANES, found["workload"], (ECO,))
+    build_case("doppler_top", DOPPLER_TOP_LANES, found["workload"], (ECO,))
     return 0
 
 
