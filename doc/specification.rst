@@ -243,13 +243,36 @@ from the start of period m. Chips a < 0 belong to period m - 1, chips
 10,230 <= a < 20,460 to period m + 1 and a >= 20,460 to period m + 2, each
 taken at its chip a mod 10,230 in that period.
 
-Chips j = 0 to 10,232 are written: the guard chip j = 0 before the first
-chip, 10,230 chips, and two guard chips after. Chips 10,233 to 10,239 are
-written as zero. The value of a written chip is its marker value if it is
-marked and its code bit otherwise. When the lane's overlay flip bit is set,
-the value of every chip of periods m + 1 and m + 2 is inverted, because the
-overlay symbol can change sign at the period boundary. The marker blocks
-taken are every block that holds a written chip, at most 322 per lane.
+The replica holds the snapshot's 10,230 chips with guard chips on both
+sides. The following table gives the written chips of each revision. The
+ECO revision (section 11) writes a third guard chip after the snapshot's
+chips, so that the neighbour rule of section 4.7 finds a written chip on
+both sides of every sample.
+
+.. table:: Replica chips by revision
+
+   ================  ======================  ======================
+   Chips j           Base revision           ECO revision
+   ================  ======================  ======================
+   0                 guard chip              guard chip
+   1 to 10,230       snapshot chips          snapshot chips
+   10,231, 10,232    guard chips             guard chips
+   10,233            zero                    guard chip
+   10,234 to 10,239  zero                    zero
+   ================  ======================  ======================
+
+The value of a written chip is its marker value if it is marked and its
+code bit otherwise. When the lane's overlay flip bit is set, the value of
+every chip of periods m + 1 and m + 2 is inverted, because the overlay
+symbol can change sign at the period boundary. Guard chip 10,233 follows
+the same rules. It is chip (phi + 2) mod 10,230 of period m + 1, or of
+period m + 2 when phi >= 10,228.
+
+The marker blocks taken are every block that holds a written chip, at most
+322 per lane in either revision. Chip 10,233 needs a block that chip 10,232
+does not use when phi + 2 is a multiple of 32 (phi = 30, 62, ... 10,206) or
+phi = 10,228. For those 320 phases the ECO revision takes 322 blocks where
+the base revision takes 321.
 
 Replica chip j of lane l is stored in R(l mod 3), word (l div 3) x 320 +
 j div 32, bits 2 (j mod 32) + 1 (marked) and 2 (j mod 32) (value).
@@ -294,9 +317,11 @@ chips k and k + 1, and chip k + 2 is the prefetch stage. The marked flags of
 chips k, k + 1 and k + 2 are held in registers in the base revision. The
 ECO revision adds one register per lane for the marked flag of chip k - 1,
 loaded from chip k at each shift. The guard chips give the first and last
-samples their neighbours, with one exception. At the upper code Doppler
-limit the last samples can sit in guard chip 10,232, whose neighbour 10,233
-is written as unmarked (design review, E1).
+samples their neighbours. At the upper code Doppler limit the last sample
+sits in guard chip 10,232 from ``CODE_FRAC`` = 0x3A1E6C9E on, and the last
+four from 0xFA2356E8 on. The ECO rule then reads chip 10,233 for them, which
+is a written guard chip in the ECO revision only (section 4.6). The base
+rule never reads a neighbour.
 
 4.8 Results
 -----------
@@ -399,8 +424,10 @@ replica fetch in every lane, the flush of the lane pipelines and the result
 drain. The workload's message takes 508,926 + 20,460 + 44 = 529,430 cycles.
 
 The marker generator and the code expander run beside the verifier. At
-most 322 blocks of 41 cycles per lane, 108,184 cycles for eight lanes as
-measured, stay well inside the verify time.
+most 322 blocks of 41 cycles per lane stay well inside the verify time. The
+code expander unit bench measured 108,184 cycles for eight lanes on the
+base revision. The third guard chip of the ECO revision adds at most one
+block per lane (section 4.6) and leaves the maximum of 322 unchanged.
 
 7. Clocks, resets and test
 ==========================
@@ -557,7 +584,10 @@ base database, and ``ID`` gives the revision (0x01 base, 0x02 ECO).
    =====  ==============================================  ===============================
    A      a sample adds to the unmarked sums only if its  one register per lane for the
           chip and both neighbouring chips are unmarked   marked flag of chip k - 1, and
-          (section 4.7)                                   the unmarked accumulate enables
+          (section 4.7), and replica chip 10,233 is       the unmarked accumulate enables,
+          written as a third guard chip (section 4.6)     and in the code expander the
+                                                          write of chip 10,233 and the
+                                                          request of its marker block
    B      ``IRQ_STATUS.CAPTURE_OVERRUN``, a sticky flag   two registers, the set, clear,
           set by a capture request that finds a           read and interrupt terms
           snapshot held, with its interrupt enable
