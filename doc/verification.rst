@@ -124,7 +124,9 @@ it through ``eco/design.json``.
    ``high_x``          the ``edges`` case: marked chips at the first and last
                        snapshot chips and at guard chips 0, 10,231 and 10,232, at
                        both ends of the code Doppler range; an overrun request
-                       during a message on a held snapshot
+                       during a message on a held snapshot, and then a second
+                       capture and the workload's message over the
+                       ``doppler_top`` case (below)
    ``registers``       ``ID`` revision 0x02, ``IRQ_ENABLE[2]``, the overrun flag
                        set, set again, cleared by writing 1, and ``irq`` from it
    ``capture``         no flag for a request while a capture runs; the flag for a
@@ -137,11 +139,75 @@ it through ``eco/design.json``.
                        cleared by a core reset
    ==================  ============================================================
 
-The lane bench at nine lanes runs the ``edges`` case, and the lane and
-register unit benches follow the ECO rules. Each added check was seen to
-fail on a wrong expectation. Two points cannot be reached from the ports: a
-set and a clear of the overrun flag in one cycle, since both need an APB
-write, and the neighbour of guard chip 10,232 (design review, E1).
+The lane bench at nine lanes runs the ``edges`` case and then the
+``doppler_top`` case, and the lane and register unit benches follow the ECO
+rules. The code expander unit bench reads an ECO case of its own,
+``tests/cases_eco/expander.hex``, written with guard chip 10,233 by the ECO
+revision's ``make_case.py``. In it lanes 2 and 5 (phi = 5,438 and 10,228)
+take a marker block for chip 10,233 alone, and lanes 2, 5 and 7 have that
+chip marked. Each check added with the first ECO patch was seen to fail on
+a wrong expectation. One point cannot be reached from the ports: a set and
+a clear of the overrun flag in one cycle, since both need an APB write. The
+value of guard chip 10,233 never reaches the sums either, because no sample
+sits on it, so only the code expander unit bench checks it.
+
+The ``doppler_top`` case holds nine lanes at the upper code Doppler limit
+whose last samples sit in guard chip 10,232, unmarked between an unmarked
+chip 10,231 and a marked chip 10,233. By the ECO A rule those samples add to
+neither sum, which needs chip 10,233 written (specification, sections 4.6
+and 4.7). Lanes 1, 4 and 8 have phi + 2 a multiple of 32 and lane 2 has
+phi = 10,228, so their chip 10,233 needs a block of its own. Lanes 2 and 3
+take it from period m + 2.
+
+The case was added before the code expander was changed. Its first runs,
+``tb/run.sh high_x lanes9``, took the ECO RTL of commit 9adfa7c, which
+writes chip 10,233 as zero, with the bench that adds the second pass and
+the cases of commit dfa2fc0. Both fail at the first result of the second
+pass, after a clean ``edges`` pass:
+
+.. code-block:: text
+
+   high_x           7.1      BENCH FAIL
+   lanes9           11.4     BENCH FAIL
+   11982454.0 ns  MISMATCH  result 0 data (lane 5, marked 0): expected fffffec00000b6f0, seen fffffeb90000b6f9
+   12051309.1 ns  MISMATCH  result 0 data (lane 8, marked 0): expected 000007280000b486, seen 0000072c0000b48e
+
+With the simulator's error limit raised, the same runs show every lane's
+unmarked result wrong and every marked result right. Each seen sum equals
+the model's ECO A sum over a replica whose chip 10,233 is zero, as the
+table shows for the ``lanes9`` run (``high_x`` gives lanes 0 to 5 alike).
+
+.. table:: Unmarked sums (I, Q) of the doppler_top case, first run
+
+   ====  ======  ==========  =========  ==================  ==================
+   Lane  phi     CODE_FRAC   Samples    Expected            Seen, chip 10,233
+                             in 10,232                      zero
+   ====  ======  ==========  =========  ==================  ==================
+   0     5,808   0xFFFFFFFF  4          (46679, 171)        (46683, 173)
+   1     1,406   0xFFFFFFFF  4          (46453, 1517)       (46457, 1515)
+   2     10,228  0xFFFFFFF0  4          (43472, -20636)     (43468, -20634)
+   3     10,229  0xFFFFFF00  4          (48734, -924)       (48742, -930)
+   4     7,326   0xFFFFFFFE  4          (47400, -756)       (47396, -758)
+   5     736     0xC0000000  3          (46832, -320)       (46841, -327)
+   6     10,227  0xF0000000  3          (48877, -2315)      (48888, -2312)
+   7     0       0x40000000  1          (48425, -885)       (48432, -886)
+   8     8,158   0x80000000  2          (46214, 1832)       (46222, 1836)
+   ====  ======  ==========  =========  ==================  ==================
+
+The code expander unit bench with its ECO case (``make case bench``) fails
+on the same RTL. The model's case matches the committed file, and the bench
+reports the missing block requests and the missing chip in word 319:
+
+.. code-block:: text
+
+   FAIL 109659600: lane 2: 321 marker requests, expected 322
+   FAIL 109659600: lane 5: 321 marker requests, expected 322
+   FAIL 111807600: lane 2 word 319: got 0000455146020076, expected 0008455146020076
+   expander: 4 passed, 5 failed
+
+The second pass lengthens the ``high_x`` run by one verify, from about 5 s
+to about 8 s of run time on the build machine. These benches have
+not yet run on a changed code expander.
 
 5. Own sign-off scripts
 =======================
