@@ -1,3 +1,84 @@
+--- a/rtl/kw_code_expander.sv
++++ b/rtl/kw_code_expander.sv
+@@ -56,7 +56,7 @@
+   localparam logic [13:0] LAST_BIT   = 14'd10222;
+   localparam logic [14:0] SEQUENCE   = 15'd10223;
+   localparam logic [8:0]  LAST_WORD  = 9'd319;
+-  localparam logic [4:0]  FIRST_ZERO = 5'd25;
++  localparam logic [4:0]  FIRST_ZERO = 5'd26;
+   localparam logic [9:0]  LANE_WORDS = 10'd320;
+ 
+   // Expansion sequence 0, 1, 1, 0, 1, 0, 0, bit n for chip p - 1 + n
+@@ -125,6 +125,9 @@
+   logic [1:0]       request_step;
+   logic [8:0]       last_block;
+   logic             last_period;
++  logic             guard_final;
++  logic             guard_block;
++  logic             guard_pending;
+   logic             final_request;
+   logic             request_active;
+   logic             mk_outstanding;
+@@ -244,7 +247,7 @@
+   // Chip loop
+   // -------------------------------------------------------------------------
+   // One replica chip per advance. word_index and word_chip count j, and the
+-  // chips from 10,233 on are zero and need no marker or Legendre bit.
++  // chips from 10,234 on are zero and need no marker or Legendre bit.
+   assign zero_chip    = word_index == LAST_WORD && word_chip >= FIRST_ZERO;
+   assign last_chip    = word_index == LAST_WORD && word_chip == 5'd31;
+   assign period_end   = chip == LAST_CHIP;
+@@ -419,11 +422,17 @@
+   // Marker blocks
+   // -------------------------------------------------------------------------
+   // Blocks are requested in chip order, one ahead of the chip loop, up to
+-  // the block of the last written chip (chip phi + 1 of period m + 1, or
+-  // chip 0 of period m + 2 when phi is 10,229). The generator holds a block
+-  // until it is copied, and the copy frees it for the next request.
++  // the block of the last written chip. The generator holds a block until it
++  // is copied, and the copy frees it for the next request.
++  //
++  // last_block is the block of the second guard chip (chip phi + 1 of period
++  // m + 1, or chip 0 of period m + 2 when phi is 10,229). The third guard
++  // chip needs one block more when it starts a block of its own, which is
++  // when phi + 2 is a multiple of 32 or phi is 10,228. The request after
++  // last_block is then the final one.
+   assign mk_block      = {7'b0, request_block};
+-  assign final_request = request_block == last_block && request_step == {1'b1, last_period};
++  assign guard_final   = request_block == last_block && request_step == {1'b1, last_period};
++  assign final_request = (guard_final && !guard_block) || guard_pending;
+   assign fresh_block   = mk_done & !stale;
+   assign block_waiting = mk_held | fresh_block;
+   assign copy_block    = running & block_waiting & !block_valid;
+@@ -438,6 +447,7 @@
+       mk_held        <= 1'b0;
+       stale          <= 1'b0;
+       request_active <= 1'b0;
++      guard_pending  <= 1'b0;
+       block_valid    <= 1'b0;
+     end else begin
+       mk_req <= issue;
+@@ -469,6 +479,12 @@
+         request_active <= !final_request;
+       end
+ 
++      if (!request_active || phase == SETUP) begin
++        guard_pending <= 1'b0;
++      end else if (mk_req) begin
++        guard_pending <= guard_final && guard_block;
++      end
++
+       if (!running) begin
+         block_valid <= 1'b0;
+       end else if (copy_block) begin
+@@ -488,6 +504,7 @@
+       mk_period   <= exp_period;
+       last_block  <= exp_phi == LAST_CHIP ? '0 : 9'((exp_phi + 14'd1) >> 5);
+       last_period <= exp_phi == LAST_CHIP;
++      guard_block <= exp_phi[4:0] == 5'd30 || exp_phi == LAST_CHIP - 14'd1;
+     end else if (period_update) begin
+       mk_period <= mk_period + period_change;
+     end
 --- a/rtl/kw_lane.sv
 +++ b/rtl/kw_lane.sv
 @@ -191,11 +191,13 @@
@@ -456,13 +537,14 @@
      check(msg_ready === 1'b1, "msg_ready rises after the core reset");
  
      // Minimum lengths, each reset alone and both together
-@@ -825,17 +1041,35 @@
+@@ -825,22 +1041,45 @@
    // -------------------------------------------------------------------------
  
    // A valid signature whose sum has its x between n and p, under a key of
 -  // its own. It shares the workload's seed and epoch, and so its sums.
 +  // its own. It shares the workload's seed and epoch, so the lanes take the
-+  // edges case, whose marked chips stand at the ends of the snapshot.
++  // edges case, whose marked chips stand at the ends of the snapshot. The
++  // workload's message then runs once more over the doppler_top case.
    task automatic run_high_x();
      KeyMessage message;
      longint    latency;
@@ -494,6 +576,23 @@
      authenticate(message, LANES, 1'b1, latency);
      expect_irq(IRQ_MSG_DONE);
      clear_irq(IRQ_MSG_DONE);
+     expect_verify_counts(message);
+     apb_expect(REG_PASS_CYCLES, PASS_LENGTH);
++
++    // Guard chip 10,233 at the top code step
++    load_key();
++    pass_on_case("doppler_top", load_message("workload"));
+   endtask
+ 
+   // -------------------------------------------------------------------------
+@@ -865,6 +1104,7 @@
+       "fail_then_pass": return 30.0;
+       "errors":         return 20.0;
+       "capture":        return 15.0;
++      "high_x":         return 20.0;
+       default:          return 10.0;
+     endcase
+   endfunction
 --- a/tb/kw_bench.svh
 +++ b/tb/kw_bench.svh
 @@ -43,8 +43,12 @@
@@ -605,14 +704,41 @@
    for (int word = 0; word < 16; word++) begin
      apb_write(KEY_X_BASE + 14'(4 * word), key_words[word]);
    end
+@@ -814,6 +838,26 @@
+   clear_irq(IRQ_CAPTURE_DONE);
+ endtask
+ 
++// A new capture of another case and a valid message over it, with every
++// lane set from that case
++task automatic pass_on_case(input string case_name, input KeyMessage message);
++  longint latency;
++
++  load_case(case_name);
++  capture_checked(1'b0);
++  for (int lane = 0; lane < LANES; lane++) begin
++    write_lane(lane, lane);
++  end
++  write_digest(message);
++  authenticate(message, LANES, 1'b1, latency);
++  expect_irq(IRQ_MSG_DONE);
++  clear_irq(IRQ_MSG_DONE);
++  note($sformatf("case %s: %0d cycles from the last word to the last result", case_name, latency));
++  for (int lane = 0; lane < LANES; lane++) begin
++    check_lane(lane, lane);
++  end
++endtask
++
+ task automatic finish_checked(input int outcome, input string when_text);
+   expect_outcome(outcome, when_text);
+   expect_irq(IRQ_MSG_DONE);
 --- a/tests/lanes/kirkwall_lanes_tb.sv
 +++ b/tests/lanes/kirkwall_lanes_tb.sv
 @@ -18,9 +18,11 @@
      longint      latency;
      logic [31:0] pass_cycles;
  
-+    // Nine lanes take every lane of the edges case, which shares the
-+    // workload's seed and epoch
++    // Nine lanes take every lane of the edges case, and then of the
++    // doppler_top case, which share the workload's seed and epoch
      note($sformatf("reduced workload with %0d lanes", LANES));
      message = load_message("workload");
 -    prepare("workload");
@@ -620,50 +746,16 @@
      capture_checked(1'b0);
      write_digest(message);
      ready_mode = READY_RANDOM;
---- a/tests/units/lane/tb_lane.sv
-+++ b/tests/units/lane/tb_lane.sv
-@@ -99,13 +99,16 @@
-     return word[2 * (chip % 32) +: 2];
-   endfunction
+@@ -40,6 +42,9 @@
+     for (int lane = 0; lane < LANES; lane++) begin
+       check_lane(lane, lane);
+     end
++    if (LANES == 9) begin
++      pass_on_case("doppler_top", message);
++    end
+     bench_end();
+   end
  
--  // Direct sums over every sample, as the specification states them
-+  // Direct sums over every sample, as the specification states them. A
-+  // sample on an unmarked chip beside a marked one adds to neither sum.
-   task automatic compute_expected(input int position);
-     int          sums [2][2];
-     logic [31:0] phase;
-     logic [63:0] code;
-     int          chip;
-     logic [1:0]  flags;
-+    logic [1:0]  previous;
-+    logic [1:0]  next;
-     int          sign;
-     int          value_i;
-     int          value_q;
-@@ -125,7 +128,12 @@
-         failures++;
-       end
-       last_chip[position] = chip;
--      flags   = replica_chip(position, chip);
-+      flags    = replica_chip(position, chip);
-+      previous = replica_chip(position, chip - 1);
-+      next     = replica_chip(position, chip + 1);
-+      if (!flags[1] && (previous[1] || next[1])) begin
-+        continue;
-+      end
-       sign    = flags[0] ? -1 : 1;
-       value_i = level(samples[k][3:2]);
-       value_q = level(samples[k][1:0]);
-@@ -145,7 +153,8 @@
-   endtask
- 
-   // Random chips, one in four marked, with the unused tail chips set so
--  // that any read past chip 10,232 shows in the sums.
-+  // that any read past chip 10,232 shows in the sums. Chip 10,233 also
-+  // stands as a marked neighbour of the last guard chip.
-   task automatic make_replica(input int position);
-     for (int word = 0; word < WORDS; word++) begin
-       for (int slot = 0; slot < 32; slot++) begin
 --- a/tests/units/control/tb_regs.sv
 +++ b/tests/units/control/tb_regs.sv
 @@ -105,14 +105,15 @@
@@ -760,3 +852,106 @@
      end else begin
        $display("FAIL tb_regs (LANES %0d): %0d errors in %0d checks", LANES, errors, checks);
      end
+--- a/tests/units/expander/Makefile
++++ b/tests/units/expander/Makefile
+@@ -6,8 +6,9 @@
+ BUILD  ?= $(REPO)/build/units/expander
+ SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+ CELLS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+-CASE   ?= $(REPO)/tests/cases/expander.hex
+-PYTHON ?= python3
++CASE   ?= $(REPO)/tests/cases_eco/expander.hex
++MODEL  ?= $(REPO)/model
++PYTHON ?= PYTHONPATH=$(MODEL) python3
+ LANES  ?= 8
+ 
+ SOURCES := \
+--- a/tests/units/expander/make_case.py
++++ b/tests/units/expander/make_case.py
+@@ -11,8 +11,8 @@
+ 
+ import kirkwall  # noqa: E402
+ 
+-OUTPUT = ROOT / "tests" / "cases" / "expander.hex"
+-BANNER = "// generated by tests/units/expander/make_case.py from model/kirkwall.py\n"
++OUTPUT = ROOT / "tests" / "cases_eco" / "expander.hex"
++BANNER = "// generated by tests/units/expander/make_case.py of the ECO revision from model/kirkwall.py\n"
+ 
+ SEED  = bytes.fromhex("5f1d3a7720c4b98e61f0a2d5c3e4b719")
+ EPOCH = 0x0000_01A2_B3C4_D5E6
+@@ -43,6 +43,13 @@
+     (0,     0xFFFFFFFF, 4000,  5,     9,  0),
+ ]
+ 
++# The ECO revision writes guard chip 10,233 too. Lanes 2 and 5 move to a
++# phase and period where that chip is marked and opens a marker block of
++# its own: phi + 2 a multiple of 32, and phi 10,228, where it is chip 0 of
++# period m + 2. Lane 7's chip 10,233 is marked in the block of chip 10,232.
++ECO_SETTINGS = {2: (5438, 123456), 5: (10228, 19)}
++LANES = [ECO_SETTINGS.get(index, settings[:2]) + settings[2:] for index, settings in enumerate(LANES)]
++
+ # ---------------------------------------------------------------------------
+ # Case
+ # ---------------------------------------------------------------------------
+@@ -55,7 +62,7 @@
+ 
+ def marker_blocks(lane):
+     blocks = []
+-    for j in range(kirkwall.WRITTEN_CHIPS):
++    for j in range(kirkwall.written_chips(eco=True)):
+         position = lane.phase - 1 + j
+         period = (lane.period + position // kirkwall.CODE_LENGTH) & 0xFFFFFFFF
+         block = (position % kirkwall.CODE_LENGTH) // 32
+@@ -81,7 +88,7 @@
+                                      | (lane.insert << 48) | (lane.prn << 40) | (lane.flip << 32)
+                                      | len(blocks))
+ 
+-        chips = kirkwall.replica(lane, markers)
++        chips = kirkwall.replica(lane, markers, eco=True)
+         _, _, words = kirkwall.replica_words(index, chips)
+         for word_index, word in enumerate(words):
+             memory[REPLICA + index * kirkwall.REPLICA_WORDS + word_index] = word
+--- a/tests/units/lane/tb_lane.sv
++++ b/tests/units/lane/tb_lane.sv
+@@ -99,13 +99,16 @@
+     return word[2 * (chip % 32) +: 2];
+   endfunction
+ 
+-  // Direct sums over every sample, as the specification states them
++  // Direct sums over every sample, as the specification states them. A
++  // sample on an unmarked chip beside a marked one adds to neither sum.
+   task automatic compute_expected(input int position);
+     int          sums [2][2];
+     logic [31:0] phase;
+     logic [63:0] code;
+     int          chip;
+     logic [1:0]  flags;
++    logic [1:0]  previous;
++    logic [1:0]  next;
+     int          sign;
+     int          value_i;
+     int          value_q;
+@@ -125,7 +128,12 @@
+         failures++;
+       end
+       last_chip[position] = chip;
+-      flags   = replica_chip(position, chip);
++      flags    = replica_chip(position, chip);
++      previous = replica_chip(position, chip - 1);
++      next     = replica_chip(position, chip + 1);
++      if (!flags[1] && (previous[1] || next[1])) begin
++        continue;
++      end
+       sign    = flags[0] ? -1 : 1;
+       value_i = level(samples[k][3:2]);
+       value_q = level(samples[k][1:0]);
+@@ -145,7 +153,8 @@
+   endtask
+ 
+   // Random chips, one in four marked, with the unused tail chips set so
+-  // that any read past chip 10,232 shows in the sums.
++  // that any read past chip 10,232 shows in the sums. Chip 10,233 also
++  // stands as a marked neighbour of the last guard chip.
+   task automatic make_replica(input int position);
+     for (int word = 0; word < WORDS; word++) begin
+       for (int slot = 0; slot < 32; slot++) begin

@@ -316,6 +316,130 @@ foreach {flop name master inputs} [list \
 puts "eco: ECO B done, [llength $::added] cells added"
 
 # ---------------------------------------------------------------------------
+# ECO A: third guard chip in the code expander
+# ---------------------------------------------------------------------------
+# Replica chip 10,233 is written with its marker block. The zero-chip decode
+# starts at word chip 26, and the marker requests run one block past the
+# second guard chip's block when the third guard chip starts a block of its
+# own. Each gate below is checked against the function it stands for, so a
+# changed base netlist stops the script.
+proc expect_cell {name master pins} {
+  set inst [instance $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    error "$name is [[$inst getMaster] getName], expected $master"
+  }
+  foreach {pin net} $pins {
+    if {[[pin_net $inst $pin] getName] ne $net} {
+      error "$name/$pin is on [[pin_net $inst $pin] getName], expected $net"
+    }
+  }
+  return $inst
+}
+
+proc net_named {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name"
+  }
+  return $net
+}
+
+set expander u_code_expander
+set word_chip {}
+foreach bit {0 1 2 3 4} {
+  lappend word_chip [q_of "$expander.word_chip\\\[$bit\\\]\$_DFFE_PP_"]
+}
+
+# Zero-chip decode: word chips 1 to 7 of word 319 become 2 to 7
+set low_zero [expect_cell "$expander._2694_" sg13g2_nor2_1 \
+  [list A [[lindex $word_chip 1] getName] B [[lindex $word_chip 0] getName]]]
+set zero_term [expect_cell "$expander._2704_" sg13g2_a21oi_1 \
+  [list A2 [[pin_net $low_zero Y] getName]]]
+expect_cell "$expander._2705_" sg13g2_nand3_1 \
+  [list A [[lindex $word_chip 3] getName] B [[lindex $word_chip 4] getName] C [[pin_net $zero_term Y] getName]]
+set chip1_low [new_net "$expander.eco_word_chip_1_n"]
+new_cell sg13g2_inv_1 "$expander.eco_zero_chip" $zero_term [list A [lindex $word_chip 1] Y $chip1_low]
+touch [pin_net $zero_term A2]
+[$zero_term findITerm A2] disconnect
+[$zero_term findITerm A2] connect $chip1_low
+
+# Lane settings decode: phi mod 32 = 30 or phi = 10,228, taken at LOAD.
+# The phi bits are the lane select's outputs, and the three match terms of
+# bits 2 to 13 are those of the phi = 10,229 compare.
+set last_period [instance "$expander.last_period\$_DFFE_PP_"]
+set phi {}
+foreach name {_0111_ _0115_ _0092_ _0097_ _0105_} {
+  lappend phi [net_named "$expander.$name"]
+}
+expect_cell "$expander._2586_" sg13g2_or4_1 \
+  [list B "$expander._0134_" C "$expander._0139_" D "$expander._0158_"]
+expect_cell "$expander._2560_" sg13g2_nand2b_1 [list A_N "$expander._0115_" B "$expander._0111_"]
+set match_low  [gate sg13g2_nor4_1 guard_match_10228 $last_period \
+  [list A [net_named "$expander._0134_"] B [net_named "$expander._0139_"] \
+        C [net_named "$expander._0158_"] D [lindex $phi 1]]]
+set ones_1_4   [gate sg13g2_and4_1 guard_phi_ones $last_period \
+  [list A [lindex $phi 1] B [lindex $phi 2] C [lindex $phi 3] D [lindex $phi 4]]]
+set either     [gate sg13g2_or2_1 guard_either $last_period [list A $match_low B $ones_1_4]]
+set new_block  [gate sg13g2_nor2b_1 guard_new_block $last_period [list A [lindex $phi 0] B_N $either]]
+
+# LOAD is the inverted select of last_period's load mux
+set load_mux [expect_cell "$expander._4853_" sg13g2_a22oi_1 [list B1 "$expander.last_period"]]
+set load [net_named "$expander._0027_"]
+expect_cell "$expander._2454_" sg13g2_inv_1 [list Y "$expander._0027_" A "$expander._0026_"]
+
+set expander_flops {}
+foreach pin [[pin_net $last_period CLK] getITerms] {
+  if {[[$pin getMTerm] getName] eq "CLK"} {
+    lappend expander_flops [$pin getInst]
+  }
+}
+set request_active [instance "$expander.request_active\$_DFFE_PN0P_"]
+set mk_req         [instance "$expander.mk_req\$_DFF_PN0_"]
+lappend expander_flops $last_period $request_active $mk_req
+
+set block_net  [new_net "$expander.guard_block"]
+set block_next [new_net "$expander.eco_guard_block_d"]
+set block_tie  [new_net "$expander.eco_guard_block_tie_hi"]
+new_cell sg13g2_tiehi "$expander.eco_guard_block_tie" $last_period [list L_HI $block_tie]
+new_cell sg13g2_mux2_1 "$expander.eco_guard_block_load" $last_period \
+  [list A0 $block_net A1 $new_block S $load X $block_next]
+set guard_block [new_cell sg13g2_sdfrbpq_1 "$expander.guard_block\$_DFFE_PP_" $last_period \
+  [list D $block_next CLK [spare_net $last_period CLK $expander_flops] RESET_B $block_tie \
+        SCE [spare_net $last_period SCE $expander_flops] Q $block_net]]
+join_chain $guard_block $last_period
+
+# Final request: the second guard chip's block unless a third block follows,
+# then the request after it. The old term already holds phase != SETUP.
+set old_final [expect_cell "$expander._4850_" sg13g2_nor3_1 {}]
+set final_use [expect_cell "$expander._4851_" sg13g2_nand3b_1 [list A_N "$expander._2423_"]]
+set guard_final [pin_net $old_final Y]
+set not_setup [net_named "$expander._0385_"]
+expect_cell "$expander._2812_" sg13g2_inv_1 [list Y "$expander._0385_"]
+set active_net [pin_net $request_active Q]
+set mk_req_net [pin_net $mk_req Q]
+
+set pending_net [new_net "$expander.guard_pending"]
+set ends_early  [gate sg13g2_nor2b_1 guard_ends_early $request_active [list A $block_net B_N $guard_final]]
+set final_new   [new_net "$expander.eco_final_request_y"]
+new_cell sg13g2_a21o_1 "$expander.eco_final_request" $request_active \
+  [list A1 $pending_net A2 $not_setup B1 $ends_early X $final_new]
+touch $guard_final
+[$final_use findITerm A_N] disconnect
+[$final_use findITerm A_N] connect $final_new
+
+set pending_set  [gate sg13g2_and2_1 guard_pending_set $request_active [list A $guard_final B $block_net]]
+set pending_hold [gate sg13g2_mux2_1 guard_pending_hold $request_active \
+  [list A0 $pending_net A1 $pending_set S $mk_req_net]]
+set pending_next [gate sg13g2_and3_1 guard_pending_next $request_active \
+  [list A $active_net B $not_setup C $pending_hold]]
+set guard_pending [new_cell sg13g2_sdfrbpq_1 "$expander.guard_pending\$_DFF_PN0_" $request_active \
+  [list D $pending_next CLK [spare_net $request_active CLK $expander_flops] \
+        RESET_B [spare_net $request_active RESET_B [list $request_active $mk_req]] \
+        SCE [spare_net $request_active SCE $expander_flops] Q $pending_net]]
+join_chain $guard_pending $request_active
+puts "eco: third guard chip in $expander, [llength $::added] cells added"
+
+# ---------------------------------------------------------------------------
 # Placement in filler runs
 # ---------------------------------------------------------------------------
 # Each new cell takes the nearest run of abutting fillers that is wide

@@ -88,3 +88,11 @@ max    = 1000000
 figure = "verify_bound_cycles"
 value  = "bench_modmul_cycles * bench_verify_modmuls"
 max    = 1000000
+
+# Outline at 46% utilization, fixed at RTL freeze: nine SRAMs (1.762 mm2)
+# and the routed cells (0.744 mm2) over a 1.5:1 core, with the pin margin.
+# The bounds hold the utilization between 45.5% and 46.5%.
+[[goal]]
+figure = "die_area_um2"
+min    = 5490000
+max    = 5610000

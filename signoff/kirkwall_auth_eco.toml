@@ -22,8 +22,9 @@ gds   = "build/eco/flow/7_eco.gds"
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["*chip_km1*", "u_regs.irq_status[2]*", "u_regs.irq_enable[2]*"]
-reason = "the eight new registers of ECO A and ECO B join existing clock leaves as sinks; no tree cell is added or moved"
+except = ["*chip_km1*", "u_code_expander.guard_block*", "u_code_expander.guard_pending*",
+          "u_regs.irq_status[2]*", "u_regs.irq_enable[2]*"]
+reason = "the ten new registers of ECO A and ECO B join existing clock leaves as sinks; no tree cell is added or moved"
 
 # ---------------------------------------------------------------------------
 # Size of the change
