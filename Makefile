@@ -36,7 +36,7 @@ FLOW  := $(BUILD)/flow
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture ci-flow equivalence early check-floorplan survivors signoff clean FORCE
+.PHONY: all synth floorplan place picture layout-picture eco-layout-picture ci-flow equivalence early check-floorplan survivors signoff release clean FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -142,6 +142,30 @@ $(FIGURE): $(PLACE_DEF) flow/picture.tcl
 
 picture: $(FIGURE)
 
+# Routed layouts by unit, drawn by KLayout through Qt off screen for its fonts
+LAYOUT_FIGURE     := doc/figures/layout.png
+ECO_LAYOUT_FIGURE := doc/figures/layout_eco.png
+
+$(eval $(call stamp,layout_picture,$(FINAL_DEF) flow/layout_picture.py,$(TECH_LEF) $(CELL_LEFS)))
+$(eval $(call stamp,eco_layout_picture,$(ECO_DEF) flow/layout_picture.py,$(TECH_LEF) $(CELL_LEFS)))
+
+# $(call draw_layout,DEF,REVISION,LOG)
+define draw_layout
+@mkdir -p $(@D) $(dir $(3))
+@QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_picture.py -rd def_in=$(1) -rd revision=$(2) \
+  -rd lefs='$(TECH_LEF) $(CELL_LEFS)' -rd image_out=$@ > $(3) 2>&1 || { tail -20 $(3); rm -f $@; false; }
+@grep '^layout picture:' $(3)
+endef
+
+$(LAYOUT_FIGURE): $(STAMPS)/layout_picture.sum
+	$(call draw_layout,$(FINAL_DEF),base,$(FLOW)/logs/layout_picture.log)
+
+$(ECO_LAYOUT_FIGURE): $(STAMPS)/eco_layout_picture.sum
+	$(call draw_layout,$(ECO_DEF),eco,$(ECO_FLOW)/logs/layout_picture.log)
+
+layout-picture: $(LAYOUT_FIGURE)
+eco-layout-picture: $(ECO_LAYOUT_FIGURE)
+
 check-floorplan: $(CHECKED_DEF)
 	@$(OPENROAD_ENV) DEF_IN=$(CHECKED_DEF) openroad -no_splash -exit flow/check_floorplan.tcl > $(FLOW)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|floorplan check)' $(FLOW)/logs/check_floorplan.log || tail -20 $(FLOW)/logs/check_floorplan.log; \
@@ -167,11 +191,18 @@ survivors:
 # Sign-off
 # ---------------------------------------------------------------------------
 # The whole sign-off of the rebuilt block, then the project's own checks,
-# then the same for the ECO revision with its equivalence proof
+# then the same for the ECO revision with its equivalence proof. Each run
+# writes its figures to runs/signoff.csv; make release adds the release bars.
+SIGNOFF_FLAGS ?= --record
+
 signoff: gds layout-picture
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks own-faults
 	$(MAKE) eco-equivalence eco-signoff
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS='--record --release'
+	$(MAKE) handoff eco-handoff
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH) $(FLOW) $(EQUIVALENCE)

@@ -3,7 +3,7 @@
 # ===========================================================================
 # Included by the Makefile, after the placement stages
 
-.PHONY: clock-tree grt detail-route finish gds layout-picture
+.PHONY: clock-tree grt detail-route finish gds
 
 # ---------------------------------------------------------------------------
 # Views of the later stages
@@ -74,16 +74,3 @@ $(FINAL_GDS): $(STAMPS)/gds.sum
 	@grep '^stream:' $(FLOW)/logs/6_final_gds.log
 
 gds: $(FINAL_GDS)
-
-# ---------------------------------------------------------------------------
-# Picture
-# ---------------------------------------------------------------------------
-LAYOUT_FIGURE := doc/figures/layout.png
-
-$(LAYOUT_FIGURE): $(FINAL_DEF) flow/layout_picture.tcl
-	@mkdir -p $(@D)
-	@DESIGN=$(DESIGN) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' DEF_IN=$(FINAL_DEF) IMAGE=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_picture.tcl \
-	  > $(FLOW)/logs/layout_picture.log 2>&1 || { tail -20 $(FLOW)/logs/layout_picture.log; false; }
-
-layout-picture: $(LAYOUT_FIGURE)

@@ -87,7 +87,7 @@ eco-equivalence: $(ECO_SYNTH_DB)
 
 eco-equivalence: RTL = $(ECO_RTL)
 
-eco: eco-gds eco-synth
+eco: eco-gds eco-synth eco-layout-picture
 
 # The project's own checks on the ECO layout, in a folder of their own
 eco-own-checks: eco
@@ -95,5 +95,5 @@ eco-own-checks: eco
 	  CHECK_SYNTH=$(ECO_SYNTH)/$(DESIGN).v CHECK_DEF=$(ECO_DEF) CHECK_GDS=$(ECO_GDS) CHECK_RTL='$(ECO_RTL)'
 
 eco-signoff: eco
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS)
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-own-checks
