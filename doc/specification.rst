@@ -509,8 +509,8 @@ the netlist at every run.
    Core                                  2,852.16 x 1,901.34 um
    ====================================  ===============
 
-The routed block holds 0.72 mm2 of cells (run 4 in runs/runs.rst), so the
-estimate stands within 2%.
+The routed block holds 0.72 mm2 of cells (run 4 in Kirkwall-AUTH runs,
+section 1), so the estimate stands within 2%.
 
 8.2 Regions
 -----------
@@ -547,8 +547,9 @@ bus and the lanes' settings bus pass through the gaps in Row B.
 Samples are on the west edge, messages and APB on the north edge, results
 and the interrupt on the east edge, and the test pins on the south edge.
 ``clk`` and ``rst_n`` enter at the middle of the north edge, and the clock
-reaches the lane band through the middle gap of Row B. Signal pins and
-wires use Metal2 to Metal5.
+reaches the lane band through the middle gap of Row B. The pins of the
+east and west edges are on Metal3 and those of the north and south edges on
+Metal4. Signal wires are routed on Metal2 to Metal5.
 
 9. Power
 ========
@@ -614,8 +615,9 @@ layouts. ``manifest.txt`` holds their SHA-256 sums.
    View                            Content
    ==============================  ==================================================
    ``kirkwall_auth.gds``           the block's layout, cells and SRAMs merged
-   ``kirkwall_auth.lef``           abstract: outline, pins on Metal2 to Metal5,
-                                   supply pins on TopMetal1, antenna data
+   ``kirkwall_auth.lef``           abstract: outline, signal pins on Metal3 (east
+                                   and west edges) and Metal4 (north and south
+                                   edges), supply pins on TopMetal1, antenna data
    ``kirkwall_auth_slow.lib``,     timing models at 1.08 V 125 C, 1.20 V 25 C and
    ``_typ.lib``, ``_fast.lib``     1.32 V -40 C, each written on its own
    ``kirkwall_auth.v``             netlist with scan
@@ -624,10 +626,17 @@ layouts. ``manifest.txt`` holds their SHA-256 sums.
    ``kirkwall_auth_shift.sdc``
    ==============================  ==================================================
 
-The timing models hold the block's clock tree, 1.62 ns of insertion from
-``clk`` at the slow corner, in their arcs. They were written with no
-driving cell on the clock ports, so the chip's own clock tree delay adds
-to them once. The chip must feed the TopMetal1 supply pins from its
-TopMetal2 grid; the block's drop of 0.02% was found with every pin fed.
+The timing models hold the block's clock tree in their arcs. Its insertion
+delay from ``clk`` at the slow corner is 1.62 ns in sign-off run 3 of the
+base revision (Sign-off runs 1-3, section 3). The models were written with
+no driving cell on the clock ports, so the chip's own clock tree delay adds
+to them once.
+
+The chip must feed the TopMetal1 supply pins from its TopMetal2 grid. With
+every TopMetal1 pin fed as an ideal supply, sign-off run 3 of the base
+revision found a static drop of 0.024% on ``VDD`` and 0.021% on ``VSS``.
+The drop with the chip's own feed points is given in the integration notes,
+section 7.3.
+
 Firmware tells the revisions apart by ``ID[15:8]``.
 

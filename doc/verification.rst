@@ -71,29 +71,29 @@ and runs that test, which must fail on the mutant and pass without it.
 
 .. table:: Survivors of the first drawing and the tests that answer them
 
-   ===================================  =====================================  ========================================
-   Mutant                               Why the first bench missed it          Test that catches it
-   ===================================  =====================================  ========================================
-   ``kw_control.sv``, ``expand_ok``     the verify (at least 418,000 cycles)   sequencer unit bench, whose verify and
-   never cleared, set at once, or not   always outlasts the expansion (about   expansion take random lengths, so the
-   waited for (three mutants)           81,000 cycles at six lanes)            expansion often ends last
-   ``kw_msg_rx.sv``, ``sig_we`` on      the extra writes land in signature     message receiver unit bench, which
-   every word                           slots that the later r and s words     checks the write enable on every word
-                                        overwrite
-   ``kw_lane.sv``, ``rep_req`` raised   the lane fetches its first replica     lane unit bench, which checks that each
-   at ``prepare``                       word a cycle early, and the pass       lane is ready 13 cycles after prepare
-                                        waits for the slowest lane anyway      with a fixed acknowledge, and the
-                                                                               workload's exact latency, when every
-                                                                               lane has the mutant
-   ``kw_sram_256x32.sv``, read enable   a write-through read changes read      wrapper unit bench, which checks that
-   during writes                        data that the verifier ignores         read data holds through writes
-   ``kw_control.sv``, ``capture_abort`` needs a capture request accepted in    capture run, which sweeps the first
-   missed in the cycle of a capture     the exact cycle of a first message     word over 31 cycles around the
-   start                                word                                   request's acceptance
-   ``kw_verifier.sv``, ``product``      ``MODMUL_CYCLES`` was only held        every verify, which checks
-   inverted                             within the verify                      ``MODMUL_CYCLES`` exactly against the
-                                                                               model's count
-   ===================================  =====================================  ========================================
+   =====================================  =====================================  ========================================
+   Mutant                                 Why the first bench missed it          Test that catches it
+   =====================================  =====================================  ========================================
+   ``kw_control.sv``, ``expand_ok``       the verify (at least 418,000 cycles)   sequencer unit bench, whose verify and
+   never cleared, set at once, or not     always outlasts the expansion (about   expansion take random lengths, so the
+   waited for (three mutants)             81,000 cycles at six lanes)            expansion often ends last
+   ``kw_msg_rx.sv``, ``sig_we`` on        the extra writes land in signature     message receiver unit bench, which
+   every word                             slots that the later r and s words     checks the write enable on every word
+                                          overwrite
+   ``kw_lane.sv``, ``rep_req`` raised     the lane fetches its first replica     lane unit bench, which checks that each
+   at ``prepare``                         word a cycle early, and the pass       lane is ready 13 cycles after prepare
+                                          waits for the slowest lane anyway      with a fixed acknowledge, and the
+                                                                                 workload's exact latency, when every
+                                                                                 lane has the mutant
+   ``kw_sram_256x32.sv``, read enable     a write-through read changes read      wrapper unit bench, which checks that
+   during writes                          data that the verifier ignores         read data holds through writes
+   ``kw_control.sv``, ``capture_abort``   needs a capture request accepted in    capture run, which sweeps the first
+   missed in the cycle of a capture       the exact cycle of a first message     word over 31 cycles around the
+   start                                  word                                   request's acceptance
+   ``kw_verifier.sv``, ``product``        ``MODMUL_CYCLES`` was only held        every verify, which checks
+   inverted                               within the verify                      ``MODMUL_CYCLES`` exactly against the
+                                                                                 model's count
+   =====================================  =====================================  ========================================
 
 The ECO revision's draw also left ``kw_marker_gen.sv:68`` (``!req`` stuck at
 1 in ``done``), which the base run had set aside by rule. The marker

@@ -60,5 +60,7 @@ Run 4 used a first set of back-end scripts. Run 5 replaced them with the
 stages of ``flow/backend.mk`` (clock tree with both modes and corners
 loaded before the constraints are read, gate cloning, SRAM lead buffers,
 global route, detailed route with repair on extracted wires, fill and the
-KLayout merge), which had reached the same figures at eight lanes and had
-passed the sign-off DRC and LVS there.
+KLayout merge). No earlier trial of these stages, at any lane count, is
+recorded. Their first recorded use is sign-off run 1, on the layout of run
+4 with the back end of run 5, which passed DRC and LVS (Sign-off runs 1-3,
+section 1).

@@ -18,12 +18,12 @@ applied to a copy.
 2. Basis
 ========
 
-The routed timing and the whole sign-off (runs/signoff.rst, run 2) called
-for no further RTL change. The tests were then strengthened without any
-change to the RTL. Each mutant that had survived the first drawing has a
-better test (doc/verification.rst, section 3), which
-``tests/survivors/survivors.py`` (``make survivors``) shows failing on the
-mutant and passing without it.
+The routed timing and the whole sign-off of run 2 (Sign-off runs 1-3,
+section 2) called for no further RTL change. The tests were then
+strengthened without any change to the RTL. Each mutant that had survived
+the first drawing has a better test (Kirkwall-AUTH verification,
+section 3), which ``tests/survivors/survivors.py`` (``make survivors``)
+shows failing on the mutant and passing without it.
 
 .. table:: Function checks on the frozen RTL, sign-off command with the
    new bench (``--only lock,design,bench,coverage,mutants``)

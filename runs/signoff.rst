@@ -83,11 +83,11 @@ e5aa946 gave the same final DEF.
 =====================================================
 
 Run 3 (``--record``) followed the tests that answer the surviving mutants
-(runs/rtl_freeze.rst): ``MODMUL_CYCLES`` checked exactly, the capture sweep
-and the exact latency at six lanes. The RTL and the layout did not change,
-and the layout rebuilt by ``make handoff`` from the frozen sources gave the
-same figures, so runs/signoff.csv came out unchanged. Run 3 passed every
-check::
+(RTL freeze of the base revision, section 2): ``MODMUL_CYCLES`` checked
+exactly, the capture sweep and the exact latency at six lanes. The RTL and
+the layout did not change, and the layout rebuilt by ``make handoff`` from
+the frozen sources gave the same figures, so runs/signoff.csv came out
+unchanged. Run 3 passed every check::
 
    PASS  bench        12 of 12 items passed, 166 s
          note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
