@@ -103,7 +103,14 @@ cases (C1 to C5) was read against the plan later. Each finding below changed the
 ===============
 
 The ECO revision's plan (specification, section 11) was reviewed in the
-same way before its layout script was written.
+same way before its layout script was written. E1 was left open at first
+and closed by a later change to ECO A. That change, the third guard chip,
+was reviewed in the same way from the specification alone. The review
+worked every class of code phase (0, 1, 29 to 31, 10,206, 10,227 to
+10,229) through the block requests, checked all 10,230 phases for the
+blocks taken (at most 322 per lane in both revisions), the sample reach
+over the whole code Doppler range, the code bits and flip of chip 10,233
+and the cycle budget, and found them holding. It added E5.
 
 .. list-table:: ECO review findings
    :header-rows: 1
@@ -117,8 +124,8 @@ same way before its layout script was written.
    * - E1
      - medium
      - at the upper code Doppler limit with ``CODE_FRAC`` = 2^32 - 1, the last samples sit in guard chip 10,232, whose right neighbour 10,233 is written as unmarked, so a marked chip there is not seen
-     - none in this revision: a third guard chip needs a change in the code expander beyond the planned ECO. The specification states the limit, and at most three samples of a pass are affected
-     - open; ECO bench case at the upper Doppler limit
+     - the code expander writes replica chip 10,233 as a third guard chip with its marker value and flag, and requests its marker block when that chip starts a block of its own (phi mod 32 = 30, or phi = 10,228). Up to four samples of a pass were affected before the fix
+     - ``doppler_top`` case (nine lanes at the upper limit, chip 10,233 marked) in ``high_x``, the nine-lane lane bench and the code expander unit bench. It failed on the ECO RTL before the fix (Kirkwall-AUTH verification, section 4) and passes after it; ECO sign-off
    * - E2
      - medium
      - a new register placed by location alone can land on another clock's leaf, a gated unit's leaf or the ``pclk`` chain
@@ -134,6 +141,11 @@ same way before its layout script was written.
      - the guard chip 0's marked flag never reached a port in the base revision, so no base test checked it
      - ECO bench cases with a marked chip at the snapshot's first chip, at phi = 0 and 1
      - ECO bench
+   * - E5
+     - low
+     - with phi >= 10,228 the last samples of a pass can sit in chip 0 of period m + 2, which takes the overlay sign of period m + 1. With overlay symbols +1, -1, +1 in periods m to m + 2 (``FLIP`` = 1), up to four samples add with the wrong sign, at most 72 in a sum. The base revision has the same limit
+     - none in this revision: a sign for period m + 2 needs a second flip bit in the lane settings, a register change beyond the ECO. The specification states the limit (section 4.6)
+     - open; listed in the README
 
 3. Checked and holding
 ======================

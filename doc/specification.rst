@@ -268,6 +268,12 @@ symbol can change sign at the period boundary. Guard chip 10,233 follows
 the same rules. It is chip (phi + 2) mod 10,230 of period m + 1, or of
 period m + 2 when phi >= 10,228.
 
+One flip bit serves both later periods, so chips of period m + 2 take the
+sign of period m + 1. Samples reach period m + 2 only when phi >= 10,228,
+and then at most the last four samples of a pass. If the overlay sign
+changes between periods m + 1 and m + 2, those samples add with the wrong
+sign (design review, E5).
+
 The marker blocks taken are every block that holds a written chip, at most
 322 per lane in either revision. Chip 10,233 needs a block that chip 10,232
 does not use when phi + 2 is a multiple of 32 (phi = 30, 62, ... 10,206) or
