@@ -48,7 +48,7 @@ UNITS = [
 ]
 
 # Cells added by the ECO revision, ringed in its picture
-ECO_CELL = re.compile(r"(^|\.)eco_|chip_km1|near_|irq_status\[2\]|irq_enable\[2\]")
+ECO_CELL = re.compile(r"(^|\.)eco_|chip_km1|near_|guard_block|guard_pending|irq_status\[2\]|irq_enable\[2\]")
 ECO_COLOUR = "#e6007e"
 
 # Signal pins by interface
