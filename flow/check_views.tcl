@@ -1,14 +1,20 @@
 # ===========================================================================
-# check_views.tcl  Reads a hand-off's views back as a chip flow would
+# check_views.tcl  Reads a hand-off's model and abstract as a chip would
 # ===========================================================================
-# The block is linked as one cell of a small top whose ports it drives, from
-# its LEF and one Liberty model. Every LEF pin must have a Liberty pin, the
-# clocks must reach the model's registers, and paths must run through it at
-# the specification's periods.
+# The block is one cell of a top whose ports carry the block's pin names,
+# so the delivered SDC reads at the top unchanged.
+
+source [file join [file dirname [info script]] handoff_timing.tcl]
 
 read_lef $::env(TECH_LEF)
-read_lef $::env(VIEW_LEF)
+read_lef $::env(DESIGN).lef
+read_liberty $::env(CELL_LIB)
 read_liberty $::env(VIEW_LIB)
+
+set library [file rootname [file tail $::env(VIEW_LIB)]]
+if {[get_name [get_libs $library]] ne $library} {
+  error "$::env(VIEW_LIB) holds no library $library"
+}
 
 # ---------------------------------------------------------------------------
 # Pins of the abstract
@@ -18,11 +24,13 @@ if {$master eq "NULL"} {
   error "the LEF holds no macro $::env(DESIGN)"
 }
 set buses {}
+set lef_bits {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$mterm getName]
+  lappend lef_bits $name
   set direction [expr {[$mterm getIoType] eq "OUTPUT" ? "output" : "input"}]
   if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
     set width [expr {[dict exists $buses $base] ? max([lindex [dict get $buses $base] 1], $index + 1) : $index + 1}]
@@ -32,10 +40,24 @@ foreach mterm [$master getMTerms] {
   }
 }
 
+# Both views must name the same bits. A bus of the model is left out and
+# its bits are compared.
+set liberty_names [lmap pin [get_lib_pins -of_objects [get_lib_cells $library/$::env(DESIGN)]] {get_name $pin}]
+set liberty_bits {}
+foreach name $liberty_names {
+  if {[lsearch -glob $liberty_names "$name\\\[*"] < 0} {
+    lappend liberty_bits $name
+  }
+}
+puts "read back: [llength $lef_bits] LEF signal pins, [llength $liberty_bits] Liberty pins"
+if {[lsort $lef_bits] ne [lsort $liberty_bits]} {
+  error "the Liberty model and the LEF disagree on the block's pins"
+}
+
 # ---------------------------------------------------------------------------
 # Top with the block alone
 # ---------------------------------------------------------------------------
-set top [file join $::env(REPORTS) views_top.v]
+set top [file join $::env(REPORTS) top_$::env(MODE)_$::env(CORNER).v]
 set file [open $top w]
 set ports {}
 set declarations {}
@@ -46,49 +68,31 @@ dict for {name shape} $buses {
   lappend declarations [expr {$width ? "  $direction \[[expr {$width - 1}]:0\] $name;" : "  $direction $name;"}]
   lappend connections "    .$name\($name\)"
 }
-puts $file "module views_top ([join $ports {, }]);"
+puts $file "module block_top ([join $ports {, }]);"
 puts $file [join $declarations \n]
 puts $file "  $::env(DESIGN) u_block (\n[join $connections ",\n"]\n  );"
 puts $file "endmodule"
 close $file
 
 read_verilog $top
-link_design views_top
-
-set cell [get_cells u_block]
-
-# Both views must name the same bits; a bus of the model is left out and
-# its bits are compared
-set lef_bits [lsort [lmap mterm [$master getMTerms] {
-  expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getName]}
-}]]
-set liberty_names [lmap pin [get_lib_pins -of_objects [get_lib_cells */$::env(DESIGN)]] {get_name $pin}]
-set liberty_bits [lsort [lmap name $liberty_names {
-  expr {[lsearch -glob $liberty_names "$name\\\[*"] >= 0 ? [continue] : $name}
-}]]
-puts "views: [llength $lef_bits] LEF signal pins, [llength $liberty_bits] Liberty pins"
-if {$lef_bits ne $liberty_bits} {
-  error "the Liberty model and the LEF disagree on the block's pins"
-}
+link_design block_top
 
 # ---------------------------------------------------------------------------
-# Timing through the model
+# Delivered constraints and port timing
 # ---------------------------------------------------------------------------
-create_clock -name clk  -period 9.775 [get_ports clk]
-create_clock -name pclk -period 20.0  [get_ports pclk]
-set_clock_groups -asynchronous -group clk -group pclk
-set_input_delay  0 -clock clk [get_ports {msg_* res_ready smp_*}]
-set_output_delay 0 -clock clk [get_ports {msg_ready res_valid res_data* res_tag* irq}]
-set_input_delay  0 -clock pclk [get_ports {psel penable pwrite paddr* pwdata*}]
-set_output_delay 0 -clock pclk [get_ports {prdata* pready pslverr}]
-
-foreach port {msg_valid {res_data[0]} {prdata[0]}} {
-  set paths [find_timing_paths -path_delay max -through [get_ports $port]]
-  if {[llength $paths] == 0} {
-    error "no timed path through $port in the model"
-  }
+lassign [read_delivered_sdc $::env(VIEW_SDC) skip] read skipped failures
+foreach failure $failures {
+  puts "read back: $::env(VIEW_SDC) $failure"
 }
-report_checks -path_delay min_max -group_path_count 2 -format end
-report_worst_slack -max
-report_worst_slack -min
-puts "views: read back, [llength [get_pins -of_objects $cell]] pins timed through the model"
+
+set ports [file join $::env(REPORTS) model_$::env(MODE)_$::env(CORNER).ports]
+lassign [report_port_groups $ports [constrained_ports $read]] unconstrained untimed
+if {[llength $unconstrained]} {
+  puts "read back: unconstrained ports $unconstrained"
+}
+
+puts "read back: model $::env(MODE) $::env(CORNER), [llength $read] commands read,\
+  $skipped inside the block, [llength $failures] unread, [llength $unconstrained] ports unconstrained"
+if {[llength $failures] || [llength $unconstrained]} {
+  exit 1
+}
