@@ -566,8 +566,19 @@ drawn on TopMetal2. Horizontal Metal5 straps, 2 um wide every 26 rows, cross
 the rows in the bands between the macro rows. Over each SRAM a macro grid of
 Metal5 straps at a 30 um pitch crosses the SRAM's Metal4 supply pins
 (``VDD!``, ``VDDARRAY!``, ``VSS!``) and joins TopMetal1. The static drop is
-at most 3% per rail. Sign-off measures it at the workload's power with the
-block fed at its TopMetal1 pins.
+at most 3% per rail.
+
+The block assumes that the chip feeds it from horizontal TopMetal2 straps,
+10 um wide, across its TopMetal1 pins. VDD and VSS alternate every 50 um,
+so each net repeats every 100 um, with VDD centred at y = 50 + 100 k um and
+VSS at y = 100 + 100 k um from the die origin. The 40 um between straps
+keeps the kit's TopMetal2 spacing rules (TM2.b, and TM2.bR's 5 um beside
+lines wider than 5 um), and the straps take 20% of TopMetal2 over the
+block. A strap then carries at most about 7 mA even at a default-activity
+estimate, far below what the technology LEF allows a 10 um strap (160 mA).
+Sign-off feeds each rail at the crossings of these straps with its
+TopMetal1 pins, 1,805 points per net, and measures the drop at the
+workload's power. The chip's own drop up to the crossings adds to it.
 
 10. Test
 ========
