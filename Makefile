@@ -36,7 +36,7 @@ FLOW  := $(BUILD)/flow
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture layout-picture eco-layout-picture ci-flow equivalence early check-floorplan survivors signoff release clean FORCE
+.PHONY: all synth floorplan place picture layout-picture eco-layout-picture power-sources ci-flow equivalence early check-floorplan survivors signoff release clean FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -187,6 +187,16 @@ ci-flow: place check-floorplan
 survivors:
 	python3 tests/survivors/survivors.py --build $(BUILD)/survivors
 
+# Feed points of the IR drop at the chip grid's crossings with the pins
+POWER_SOURCES := signoff/$(DESIGN).sources.toml
+
+$(eval $(call stamp,power_sources,$(FINAL_DEF) flow/power_sources.py,))
+
+$(POWER_SOURCES): $(STAMPS)/power_sources.sum
+	python3 flow/power_sources.py $(FINAL_DEF) $@
+
+power-sources: $(POWER_SOURCES)
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
@@ -195,7 +205,7 @@ survivors:
 # writes its figures to runs/signoff.csv; make release adds the release bars.
 SIGNOFF_FLAGS ?= --record
 
-signoff: gds layout-picture
+signoff: gds layout-picture power-sources
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks own-faults
 	$(MAKE) eco-equivalence eco-signoff
