@@ -29,7 +29,7 @@ $(ECO_SPEF): $(ECO_DB)
 HANDOFF_ENV := DESIGN=$(DESIGN) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)'
 
 # The read-back sees neither the project, nor the build, nor the sign-off
-# command's installation with its SDC helper
+# command's installation with its SDC procedures
 SIGNOFF_HOME   := $(realpath $(dir $(realpath $(shell command -v signoff)))..)
 READ_BACK_HIDE  = $(CURDIR) $(realpath $(BUILD)) $(SIGNOFF_HOME)
 

@@ -112,12 +112,12 @@ foreach command $sdc_commands {
 }
 constraints alias at_mean_arrival reference_words
 
-# The helper that the file sources is loaded in this session already, so
-# its source line writes nothing
+# The file of sign-off's procedures that the SDC sources is loaded in this
+# session already, so its source line writes nothing
 constraints alias source list
 
 # Paragraphs of the project's file, each with its comments and commands.
-# A paragraph whose commands write nothing, such as the helper and the
+# A paragraph whose commands write nothing, such as the source line and the
 # separator set-up, is left out with its comments.
 set file [open $::env(SDC)]
 set paragraphs [regsub -all {\n[ \t]*\n([ \t]*\n)*} [string trim [read $file]] "\x01"]

@@ -31,7 +31,7 @@ cp "$flow/check_views.tcl" "$flow/check_netlist.tcl" "$flow/handoff_timing.tcl" 
 # ---------------------------------------------------------------------------
 # Each session gets an empty HOME, an environment with the kit's files
 # alone, and a mount namespace in which the folders in HIDE are empty, so
-# that the SDC can reach neither the project nor the sign-off helper.
+# that the SDC can reach neither the project nor sign-off's procedures.
 # session SCRIPT MODE CORNER LOG
 session() {
   eval "kit_libs=\$KIT_LIBS_$3"
