@@ -1,0 +1,260 @@
+.. ===========================================================================
+.. handoff.rst  Hand-off views and their stand-alone read-back
+.. ===========================================================================
+
+===================================
+Hand-off views, hand-off run 1
+===================================
+
+1. Delivery
+===========
+
+Each revision is delivered as 16 views and ``manifest.txt``, which holds
+their SHA-256 sums. ``make handoff`` writes the base revision into
+``build/handoff`` and ``make eco-handoff`` the ECO revision into
+``build/handoff_eco``. Logs, port tables and the read-back summary go to
+``build/handoff_logs`` and ``build/handoff_eco_logs``, outside the
+delivery. The views of one revision and the way each is made are listed
+below.
+
+.. table:: Views of one revision
+
+   =====================================  ====================================================
+   View                                   Made by
+   =====================================  ====================================================
+   ``kirkwall_auth.gds``                  copy of the final GDS
+   ``kirkwall_auth.v``                    copy of the routed netlist
+   ``kirkwall_auth.spef``                 copy of the flow's extraction of the final layout
+   ``kirkwall_auth.lef``                  ``flow/views.tcl``, in the session of the
+                                          functional model at the slow corner
+   ``kirkwall_auth_MODE_CORNER.lib``      ``flow/views.tcl``, one session a mode and corner,
+                                          library ``kirkwall_auth_MODE_CORNER``
+   ``kirkwall_auth_MODE_CORNER.sdc``      ``flow/handoff_sdc.tcl``, one OpenROAD session a
+                                          mode and corner
+   =====================================  ====================================================
+
+``MODE`` is ``func`` or ``shift`` and ``CORNER`` is ``slow``, ``typ`` or
+``fast``. The timing models are written from the project's SDC of the mode,
+with the clock ports left without a driving cell as before. The shift
+models are new. The functional models hold ``scan_en`` and ``test_mode`` at
+zero by case analysis and therefore give those pins no arc, while each
+shift model has setup and hold arcs for both of them against ``clk`` and
+``pclk``.
+
+2. Constraints
+==============
+
+2.1 Method
+----------
+
+The project's SDC counts every port budget from the mean clock arrival at
+the block's registers. It does so through the sign-off command's SDC
+procedures, which ``kirkwall_auth_func.sdc`` and
+``kirkwall_auth_shift.sdc`` source, and whose ``at_mean_arrival`` returns
+the register nearest the mean as a ``-reference_pin``. An integrator has
+neither those procedures nor the block's registers, so the delivered SDC
+must carry plain numbers.
+
+``flow/handoff_sdc.tcl`` reads the final DEF and SPEF at one corner,
+reads the project's SDC with the clock tree built, and asks
+``at_mean_arrival`` for the register of each clock. It then runs the
+project's file a second time in an interpreter of its own, in which every
+SDC command writes out its line and every object query returns its text.
+Variables, conditions and the ``unit_cells`` procedure are resolved there,
+and the comments are copied with the commands that they describe. A budget
+with a reference pin becomes a delay against the clock port: the late
+arrival at the register is added to a ``-max`` input delay and the early
+arrival to a ``-min`` one, and both are taken from output delays in the
+same way. Every object query of the new file is checked against the block
+before it is written. The resolution is exact because the timer launches a
+budget with a reference pin from that pin's arrival and credits no common
+clock path to it. Section 5 confirms this on the netlist.
+
+Because the arrival differs by corner, a delivered SDC holds one mode at
+one corner. Its header states the arrivals that its delays assume.
+
+2.2 Clock arrival
+-----------------
+
+The mean arrival of each clock at the registers, as the delivered SDC
+headers of hand-off run 1 state it, is given below in ns with the early
+and late arrival at the register nearest the mean. Both modes give the
+same figures.
+
+.. table:: Clock arrival assumed by the delivered SDC, base revision
+
+   ======  ======  =========================  =========================  ==========================================
+   Corner  Clock   Mean                       Early, late                Register nearest the mean
+   ======  ======  =========================  =========================  ==========================================
+   slow    clk     1.506                      1.430, 1.581               ``g_lane[4].u_lane.marked_i[11]``
+   slow    pclk    0.315                      0.299, 0.330               ``u_apb_bridge.hold_addr[5]``
+   typ     clk     0.987                      0.938, 1.036               ``u_verifier.u_mont_mul.product[45]``
+   typ     pclk    0.203                      0.193, 0.213               ``u_apb_bridge.hold_wdata[15]``
+   fast    clk     0.693                      0.658, 0.727               ``u_verifier.u_mont_mul.t_word[4][1]``
+   fast    pclk    0.139                      0.132, 0.146               ``u_apb_bridge.hold_wdata[27]``
+   ======  ======  =========================  =========================  ==========================================
+
+The ECO revision gives the same means. Its early or late arrival differs by
+1 ps at three places (slow ``clk`` early 1.431, typ ``clk`` late 1.037,
+fast ``clk`` late 0.728), and its registers nearest the mean of ``clk`` are
+others.
+
+These figures come from the flow's own extraction, which is the delivered
+SPEF and the one that the models are written with. Sign-off extracts the
+layout afresh for each corner and reads the clock 6 to 8% later. Its mean
+arrivals (sign-off run 3, whose DEF equals that of run 1 here) are
+compared with the delivered ones below, in ns.
+
+.. table:: Mean clock arrival, delivered SDC and sign-off run 3
+
+   ======  ===================  ===================  ===================  ===================
+   Corner  ``clk`` delivered    ``clk`` sign-off     ``pclk`` delivered   ``pclk`` sign-off
+   ======  ===================  ===================  ===================  ===================
+   slow    1.506                1.621                0.315                0.332
+   typ     0.987                1.053                0.203                0.215
+   fast    0.693                0.735                0.139                0.151
+   ======  ===================  ===================  ===================  ===================
+
+The delivered SDC, models and SPEF agree with each other, since they rest
+on one extraction. A chip that balances its clock tree to the block should
+allow for the difference of up to 0.115 ns.
+
+3. Read-back
+============
+
+``flow/read_back.sh`` copies the files that ``manifest.txt`` names into a
+fresh folder under ``/tmp``, checks their sums, and starts every session
+there with an empty ``HOME``, an environment that holds only the kit's
+files, and a mount namespace in which the repository, the build folder and
+the sign-off installation are empty. Two sessions run for each mode and
+corner:
+
+- the model read: the kit's technology LEF and the block's LEF, the kit's
+  cell Liberty and the block's model, a top whose ports carry the block's
+  pin names, and the delivered SDC of that mode and corner;
+- the netlist read: the kit's LEFs and Liberty of the corner, the
+  delivered netlist and SPEF, and the same SDC.
+
+The delivered SDC is read one command at a time. A line fails unless it is
+an SDC command with SDC object queries only, without a variable or a file
+path, and runs without an error or a warning. In the model read, the ten
+commands that name cells inside the block (the clock crossing bounds) are
+counted and left out, because the model has no inner cells and a
+``set_false_path -hold -to`` a clock would otherwise lose its cells and
+widen to every path of that clock. The netlist read applies them all.
+
+Each read reports the worst setup and hold slack of every port group. A
+port that no delay or case analysis names fails the read. The netlist's
+port slack must be within 2 ps of the slack that the project's own SDC
+gave in the constraint writer's session, since the delivered delays are
+rounded to 1 ps. The model must leave the same ports untimed as the
+netlist. These are ``paddr[1:0]`` and ``penable``, which the block leaves
+unconnected, and ``res_tag[4]``, which a tie cell drives.
+
+4. First read-back on the copied SDC
+====================================
+
+The new read-back was first run on the delivery of layout run 5 as it
+stood before commit 324d401, in which the SDC were copies of the project's
+files. The former read-back had passed that delivery, because it set clocks
+and zero port delays of its own and never read the SDC. The functional SDC
+at the slow corner failed both reads. The model read gave::
+
+   read back: 217 LEF signal pins, 217 Liberty pins
+   read back: kirkwall_auth_func.sdc line 15: if is no SDC command
+   read back: kirkwall_auth_func.sdc line 41: source is no SDC command
+   read back: kirkwall_auth_func.sdc line 42: set is no SDC command
+   ...
+   read back: model func slow, 19 commands read, 0 inside the block, 52 unread, 211 ports unconstrained
+
+Read whole by ``read_sdc`` in the same kind of session, the copy stopped at
+its ``source`` line, whose file the session cannot see::
+
+   Error: kirkwall_auth_func.sdc, 41 couldn't read file "/opt/signoff/sdc.tcl": no such file or directory
+
+The functional SDC at the slow corner, as copied and as now delivered,
+gave the counts below in the read of the functional model.
+
+.. table:: Model read of the functional SDC, slow corner, base revision
+
+   =========================  ======================  ======================
+   Figure                     Copied SDC              Delivered SDC, run 1
+   =========================  ======================  ======================
+   Commands read              19                      44
+   Commands inside the block  0                       10
+   Lines unread               52                      0
+   Ports unconstrained        211                     0
+   Result                     fail                    pass
+   =========================  ======================  ======================
+
+5. Results
+==========
+
+Hand-off run 1 ran ``make handoff eco-handoff`` with ``THREADS=4`` in an
+empty build folder at commit ddc0ed9, which holds the scripts of commit
+324d401. Synthesis and both layouts were built afresh in that run. The
+ECO layout added 90 cells and routed 190 nets again, with no DRC marker or
+antenna violation. All 12 mode and corner reads of each revision passed.
+The netlist reads matched the project's constraints to within 2 ps
+everywhere.
+
+The worst port slack of the model reads of the base revision is given
+below in ns, as setup / hold. Held means that case analysis fixes the
+group's ports, and a dash that the group has no hold check.
+
+.. table:: Model read, base revision, worst port slack (ns)
+
+   ==========  ==============  ==============  ==============  ==============  ==============  ==============
+   Group       func slow       func typ        func fast       shift slow      shift typ       shift fast
+   ==========  ==============  ==============  ==============  ==============  ==============  ==============
+   samples     4.171 / 0.626   4.868 / 0.360   5.261 / 0.212   34.396 / 0.626  35.093 / 0.360  35.486 / 0.212
+   messages    3.535 / 0.383   4.121 / 0.234   4.455 / 0.156   33.760 / 0.383  34.346 / 0.234  34.680 / 0.156
+   results     1.868 / 0.634   2.726 / 0.377   3.237 / 0.220   32.093 / 0.634  32.951 / 0.377  33.462 / 0.220
+   interrupt   3.663 / 0.726   3.996 / 0.434   4.189 / 0.277   33.888 / 0.726  34.221 / 0.434  34.414 / 0.277
+   apb         8.342 / 0.410   9.484 / 0.231   9.948 / 0.139   28.342 / 0.410  29.484 / 0.231  29.948 / 0.139
+   scan        3.597 / 0.472   4.307 / 0.276   4.716 / 0.162   33.490 / 0.472  34.207 / 0.276  34.644 / 0.162
+   test        held / held     held / held     held / held     25.530 / 1.388  29.306 / 0.797  31.559 / 0.475
+   resets      4.913 / --      4.957 / --      4.976 / --      7.731 / --      8.618 / --      9.120 / --
+   ==========  ==============  ==============  ==============  ==============  ==============  ==============
+
+The same figures for the ECO revision follow.
+
+.. table:: Model read, ECO revision, worst port slack (ns)
+
+   ==========  ==============  ==============  ==============  ==============  ==============  ==============
+   Group       func slow       func typ        func fast       shift slow      shift typ       shift fast
+   ==========  ==============  ==============  ==============  ==============  ==============  ==============
+   samples     4.171 / 0.627   4.867 / 0.360   5.260 / 0.212   34.396 / 0.627  35.092 / 0.360  35.485 / 0.212
+   messages    3.535 / 0.384   4.120 / 0.234   4.454 / 0.156   33.760 / 0.384  34.345 / 0.234  34.679 / 0.156
+   results     1.861 / 0.634   2.721 / 0.376   3.233 / 0.220   32.086 / 0.634  32.946 / 0.376  33.458 / 0.220
+   interrupt   3.662 / 0.726   3.996 / 0.435   4.190 / 0.277   33.887 / 0.726  34.221 / 0.435  34.415 / 0.277
+   apb         8.342 / 0.410   9.484 / 0.231   9.929 / 0.139   28.342 / 0.410  29.484 / 0.231  29.929 / 0.139
+   scan        3.597 / 0.473   4.308 / 0.276   4.716 / 0.162   33.490 / 0.473  34.207 / 0.276  34.644 / 0.162
+   test        held / held     held / held     held / held     25.527 / 1.388  29.303 / 0.797  31.556 / 0.475
+   resets      4.913 / --      4.957 / --      4.976 / --      7.728 / --      8.616 / --      9.121 / --
+   ==========  ==============  ==============  ==============  ==============  ==============  ==============
+
+The worst setup slack at a port is 1.868 ns (base) and 1.861 ns (ECO), on
+the results at the slow corner, and the worst hold slack is 0.139 ns on APB
+at the fast corner in both revisions. Every group but the resets reads
+within 2 ps of the netlist. The reset bound reads 0.31 to 1.41 ns looser
+on the model (4.913 against 4.219 ns, func slow, base). The bound is a
+``set_max_delay -ignore_clock_latency`` from the pin, which a model can
+only approximate, since its recovery arc counts from the clock pin through
+the block's clock tree. The reset bounds are therefore judged on the
+netlist read, where the base revision gives 4.219, 4.510 and 4.669 ns in
+``func`` and 6.322, 7.689 and 8.468 ns in ``shift`` at the slow, typical
+and fast corners. The ECO revision gives the same to within 3 ps.
+
+6. Not checked
+==============
+
+- No chip-level flow of the integrator has read these views. The read-back
+  stands in for one with OpenROAD and the kit.
+- The read-back hides the repository, the build folder and the sign-off
+  installation. The rest of the machine stays visible to the session,
+  though nothing in the delivery names it.
+- The views and the delivered SDC rest on the flow's single extraction,
+  not on sign-off's corner extractions (section 2.2).
+- The model read leaves the ten crossing bounds out by design. They are
+  read and timed only in the netlist read.
