@@ -202,7 +202,7 @@ power-sources: $(POWER_SOURCES)
 # ---------------------------------------------------------------------------
 # The whole sign-off of the rebuilt block, then the project's own checks,
 # then the same for the ECO revision with its equivalence proof. Each run
-# writes its figures to runs/signoff.csv; make release adds the release bars.
+# writes its figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
 
 signoff: gds layout-picture power-sources
@@ -210,9 +210,13 @@ signoff: gds layout-picture power-sources
 	$(MAKE) own-checks own-faults
 	$(MAKE) eco-equivalence eco-signoff
 
+# A release signs both revisions off, writes their views, and then runs
+# the release bars, which compare each revision's figures with the record
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS='--record --release'
+	$(MAKE) signoff
 	$(MAKE) handoff eco-handoff
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --release --out $(BUILD)/signoff/$(DESIGN).release
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --release --out $(BUILD)/signoff/$(DESIGN)_eco.release
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH) $(FLOW) $(EQUIVALENCE)
