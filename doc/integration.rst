@@ -20,10 +20,15 @@ TopMetal1. TopMetal2 belongs to the chip.
 
 Two revisions ship, base and ECO (section 9). They share one abstract and
 one pin list. Figures in this document name the run that made them. Layout
-run 5 is the base layout, signed off by sign-off run 3, and layout run 6
-is the ECO layout with its own sign-off (ECO revision, layout run 6,
-section 3). Every figure that names a run is taken again from the release
-run's reports.
+run 5 is the base layout, signed off by sign-off run 3. Every figure that
+names a run is taken again from the release run's reports.
+
+.. REFRESH ECO
+
+The ECO layout is made by the script of layout run 6 with the third guard
+chip added (specification, section 11). Hand-off run 1 built it afresh and
+read its views back. It has not been through sign-off in this form yet,
+and its sign-off is part of the release run.
 
 2. Views
 ========
@@ -33,47 +38,61 @@ run's reports.
 
 ``make handoff`` writes the base revision's views into ``build/handoff``
 and ``make eco-handoff`` the ECO revision's into ``build/handoff_eco``. The
-rules stand in ``flow/handoff.mk``. The GDS, the netlist and the SPEF are
-copied from the routed database as signed off. ``flow/views.tcl`` writes
-the timing models and the abstract from the routed database and its SPEF,
-each model in a session of its own. Each delivery carries ``manifest.txt``,
-which holds the SHA-256 sum of every view. The views of one delivery are
-listed below.
+rules stand in ``flow/handoff.mk``. Each revision is delivered as 16 views
+and ``manifest.txt``, which holds the SHA-256 sum of every view. Logs, port
+tables and the read-back summary go to ``build/handoff_logs`` and
+``build/handoff_eco_logs`` and are not part of the delivery. The views of
+one revision and the way each is made are given below.
 
 .. table:: Views of one revision
 
-   ====================================  =====================================================
-   File                                  Content
-   ====================================  =====================================================
-   ``kirkwall_auth.gds``                 layout with the standard cells and SRAMs merged
-   ``kirkwall_auth.lef``                 abstract: outline, pins, obstructions, antenna data
-   ``kirkwall_auth.v``                   netlist with scan, as routed
-   ``kirkwall_auth.spef``                parasitics extracted from the routed layout
-   ``kirkwall_auth_func.sdc``            functional mode constraints, stand-alone
-   ``kirkwall_auth_shift.sdc``           scan shift mode constraints, stand-alone
-   ``kirkwall_auth_func_CORNER.lib``     timing model of functional mode at one corner
-   ``kirkwall_auth_shift_CORNER.lib``    timing model of scan shift mode at one corner
-   ``manifest.txt``                      SHA-256 sum of each view
-   ====================================  =====================================================
+   =====================================  ========================================  ==========================================
+   View                                   Content                                   Made by
+   =====================================  ========================================  ==========================================
+   ``kirkwall_auth.gds``                  layout with the standard cells and        copy of the final GDS
+                                          SRAMs merged
+   ``kirkwall_auth.v``                    netlist with scan, as routed              copy of the routed netlist
+   ``kirkwall_auth.spef``                 parasitics of the routed layout           copy of the flow's extraction
+   ``kirkwall_auth.lef``                  abstract: outline, pins, obstructions,    ``flow/views.tcl``, in the session of
+                                          antenna data                              the functional model at the slow corner
+   ``kirkwall_auth_MODE_CORNER.lib``      timing model of one mode at one corner,   ``flow/views.tcl``, one session a mode
+   (six files)                            library ``kirkwall_auth_MODE_CORNER``     and corner
+   ``kirkwall_auth_MODE_CORNER.sdc``      stand-alone constraints of one mode at    ``flow/handoff_sdc.tcl``, one OpenROAD
+   (six files)                            one corner                                session a mode and corner
+   ``manifest.txt``                       SHA-256 sum of each of the 16 views       ``sha256sum`` over the views
+   =====================================  ========================================  ==========================================
 
-``CORNER`` is ``slow``, ``typ`` or ``fast``. The constraints of each mode
-read no other file. The file names above must be confirmed against the
-``manifest.txt`` of the delivery, which is the list that counts.
+``MODE`` is ``func`` or ``shift`` and ``CORNER`` is ``slow``, ``typ`` or
+``fast``. The manifest is the list that counts, and every file received
+must match its sum there. A delivered SDC reads no other file and holds
+plain numbers (section 4.2).
+
+The timing models are written on the routed database from the project's
+SDC of the mode, with the clock ports left without a driving cell. The
+functional models hold ``scan_en`` and ``test_mode`` at zero by case
+analysis and therefore give those pins no arc. Each shift model has setup
+and hold arcs for both pins against ``clk`` and ``pclk``.
 
 2.2 Corners
 -----------
 
-The models are written at the corners of sign-off, given below.
+The models and the delivered SDC are written at the corners below, each in
+a session that holds the kit's Liberty of that corner alone.
 
 .. table:: Corners
 
-   ========  =========  ===========  ===========
-   Corner    Supply     Temperature  Wire RC
-   ========  =========  ===========  ===========
-   ``slow``  1.08 V     125 C        maximum
-   ``typ``   1.20 V     25 C         nominal
-   ``fast``  1.32 V     -40 C        minimum
-   ========  =========  ===========  ===========
+   ========  =========  ===========
+   Corner    Supply     Temperature
+   ========  =========  ===========
+   ``slow``  1.08 V     125 C
+   ``typ``   1.20 V     25 C
+   ``fast``  1.32 V     -40 C
+   ========  =========  ===========
+
+Every model and SDC of a revision rests on the one delivered SPEF, so the
+wires are the same at the three corners. Sign-off extracts each corner
+afresh with its own wire RC (maximum, nominal, minimum), which moves the
+clock arrival (section 3.2).
 
 Each model holds the block's clock tree in its arcs. The clock ports had
 no driving cell when the models were written, so the chip's own clock tree
@@ -102,26 +121,52 @@ Both clock pins are on the north edge, on Metal4.
 
 The front end and the tracking blocks meet the block across synchronous
 ports on ``clk``. The budgets of section 4 count from the mean arrival of
-``clk`` at the block's registers. The chip's clock tree must therefore
+each clock at the block's registers. The chip's clock tree must therefore
 reach its own registers on those interfaces when it reaches the block's
-registers, which is its arrival at the ``clk`` pin plus the figure below
-for the corner.
+registers, which is its arrival at the clock pin plus the mean arrival for
+the corner.
 
-.. table:: Mean clock arrival at the registers (sign-off run 3)
+Two figures exist for that arrival. The delivered SDC, models and SPEF rest
+on the flow's extraction of the routed layout, and the header of each
+delivered SDC states the arrival that its delays assume (hand-off run 1).
+Sign-off extracts each corner afresh and reads the clock 6 to 8% later
+(sign-off run 3, on the same layout). Both are given below for the base
+revision.
 
-   ========  ================  =================
-   Corner    ``clk`` (ns)      ``pclk`` (ns)
-   ========  ================  =================
-   slow      1.621             0.332
-   typ       1.053             0.215
-   fast      0.735             0.151
-   ========  ================  =================
+.. table:: Mean clock arrival at the registers, base revision
+
+   ========  ===========  ===========  ==========  ===========  ===========  ==========
+   Corner    ``clk``,     ``clk``,     ``clk``,    ``pclk``,    ``pclk``,    ``pclk``,
+             delivered    sign-off     difference  delivered    sign-off     difference
+             (ns)         (ns)         (ns)        (ns)         (ns)         (ns)
+   ========  ===========  ===========  ==========  ===========  ===========  ==========
+   slow      1.506        1.621        0.115       0.315        0.332        0.017
+   typ       0.987        1.053        0.066       0.203        0.215        0.012
+   fast      0.693        0.735        0.042       0.139        0.151        0.012
+   ========  ===========  ===========  ==========  ===========  ===========  ==========
+
+The chip's clock tree should be balanced to the delivered arrival, because
+the chip's timing reads the delivered views and checks the interfaces
+against that arrival. The block's registers can then see the clock up to
+0.115 ns later than the chip's timing assumes (``clk``, slow corner). A
+later clock takes the difference of its corner off the setup slack of an
+output and the hold slack of an input. Taken off every port slack of
+hand-off run 1 (section 4.4), it leaves each of them positive, the
+smallest being 0.114 ns of hold on the messages at the fast corner.
+
+.. REFRESH ECO
+
+The ECO revision's delivered SDC gives the same mean arrivals in hand-off
+run 1. Its early or late arrival differs from the base by 1 ps at three
+places, and its registers nearest the mean of ``clk`` are others (Hand-off
+views, hand-off run 1, section 2.2). At sign-off, layout run 6, the ECO
+layout before the third guard chip, read 1.622 ns for ``clk`` (ECO
+revision, layout run 6, section 3).
 
 The specification limits the insertion delay of ``clk`` to 2.7 ns and its
 skew to 0.6 ns. Sign-off run 3 measured 0.187 ns of skew over the
 registers, and 0.069 ns over the 120 registers at the ``clk`` ports at the
-slow corner. The ECO revision's arrivals are the same to within 1 ps
-(sign-off of layout run 6).
+slow corner.
 
 The project's own clock check counts the SRAM clock pins as sinks as well.
 Its figures for the latest sink and the skew over every sink are given
@@ -140,8 +185,9 @@ ideal input edge.
    ========  ===========  ===========  ==============  ===========================
 
 The first three columns come from the own checks on layout run 5, and the
-last from the models of ``make handoff`` on layout run 5. The model's
-figures grow with the transition at the ``clk`` pin, as its tables give.
+last from the functional models of hand-off run 1 for the base revision.
+The model's figures grow with the transition at the ``clk`` pin, as its
+tables give.
 
 3.3 SRAM clock lead
 -------------------
@@ -196,7 +242,57 @@ The front end's sample clock is ``clk`` divided by five. The block times the
 sample port on ``clk``, so the front end must launch samples from a clock
 in phase with ``clk`` as the chip balances it.
 
-4.2 Drive and load
+4.2 Delivered constraints
+-------------------------
+
+One SDC is delivered for each mode and corner. The project's own SDC counts
+every budget from the register nearest the mean clock arrival, through
+procedures of the sign-off command that a chip flow does not have.
+``flow/handoff_sdc.tcl`` therefore writes each budget as a plain delay
+against the clock port. The late arrival at that register is added to a
+``-max`` input delay and the early arrival to a ``-min`` one, and both are
+taken from output delays in the same way. The samples at the slow corner,
+for example, get ``-max 5.081`` (3.5 ns plus the late arrival of 1.581 ns)
+and ``-min 1.430``. Because the arrival differs by corner, each file holds
+one mode at one corner, and its header states the mean, early and late
+arrival of both clocks with the register nearest the mean.
+
+The exceptions of the project's SDC are kept, each with the comment that
+gives its reason. They are listed below.
+
+.. table:: Exceptions in the delivered SDC
+
+   ==========================================  ========  ===================================================
+   From, to                                    Commands  Reason
+   ==========================================  ========  ===================================================
+   ``rst_n``, ``presetn`` to their first       4         asserted at any time and released through a
+   flops                                                 synchronizer, so a bound of 5.0 ns (``func``) or
+                                                         10.0 ns (``shift``) replaces a budget, with no hold
+                                                         check
+   APB request into its synchronizer           2         asynchronous crossing, wire bound to 4.0 ns so that
+                                                         the first stage has most of the period to settle
+   APB acknowledge into its synchronizer       2         as the request
+   Core reset state into the ``pclk``          2         bound to 5.0 ns, as prompt as the reset inputs
+   reset synchronizer
+   Held write, address and write data to       2         loaded before the request rises and held until the
+   ``clk``                                               acknowledge returns, bound to one ``clk`` period
+                                                         (9.775 ns) to settle ahead of the synchronized
+                                                         request
+   Held read data and error to ``pclk``        2         loaded with the acknowledge and held until the
+                                                         request falls, bound to one ``pclk`` period
+                                                         (20.0 ns) to settle ahead of the synchronized
+                                                         acknowledge
+   ==========================================  ========  ===================================================
+
+The ten crossing commands name cells inside the block. They apply where the
+chip times the block from its netlist and SPEF. Where the model stands in
+for the block they must be left out, because the model has no inner cells,
+and a ``set_false_path -hold`` to a clock whose ``-from`` cells are missing
+would widen to every path of that clock. The crossings lie wholly inside
+the block, so the model needs no arc for them, and sign-off timed them on
+the netlist.
+
+4.3 Drive and load
 ------------------
 
 The constraints drive every input with an ``sg13g2_buf_4`` cell and load
@@ -204,7 +300,7 @@ every output with 20 fF. The models leave the driving cell off the clock
 ports (section 2.2). A heavier load or a slower input edge must be timed
 at the chip with the models' tables.
 
-4.3 Results
+4.4 Results
 -----------
 
 Sign-off run 3 met every budget in both modes at the three corners. Its
@@ -218,6 +314,31 @@ worst port figures are given below.
    Output setup    func    slow       ``res_data[42]``   2.822
    Output hold     func    fast       ``prdata[16]``     0.147
    ==============  ======  =========  =================  ============
+
+Hand-off run 1 timed the delivered SDC of every mode and corner on the
+model. Its worst port slack over both modes and the three corners is given
+below (Hand-off views, hand-off run 1, section 5).
+
+.. REFRESH ECO
+
+.. table:: Worst port slack on the model (hand-off run 1)
+
+   ========  ==================================  ======================================
+   Revision  Setup                               Hold
+   ========  ==================================  ======================================
+   Base      1.868 ns, results, ``func`` slow    0.139 ns, APB, fast, both modes
+   ECO       1.861 ns, results, ``func`` slow    0.139 ns, APB, fast, both modes
+   ========  ==================================  ======================================
+
+The reset bounds are judged on the netlist read, since a model can only
+approximate a ``set_max_delay -ignore_clock_latency`` from a pin and reads
+them 0.31 to 1.41 ns looser. On the base netlist the reset slack is
+4.219, 4.510 and 4.669 ns in ``func`` and 6.322, 7.689 and 8.468 ns in
+``shift`` at the slow, typical and fast corners (hand-off run 1).
+
+.. REFRESH ECO
+
+The ECO netlist gives the same reset slack to within 3 ps (hand-off run 1).
 
 5. Resets
 =========
@@ -267,25 +388,27 @@ Every flop is a scan flop, and the clock gates take ``scan_en`` as their
 test enable. ``test_mode`` takes each reset straight from its pin. The
 test pins are on the south edge. The chains are stitched by location after
 global placement and do not invert. No chain ends on a synchronizer's first
-stage, and no chain crosses between the two clocks. The chains are given
-below.
+stage, and no chain crosses between the two clocks. The chains of both
+revisions are given below, as traced from ``scan_in`` to ``scan_out`` in
+the delivered netlists of hand-off run 1.
 
-.. table:: Scan chains
+.. REFRESH ECO
 
-   =====  ========  ===================  ====================
-   Chain  Clock     Flops, base          Flops, ECO
-                    (layout run 5)       (layout run 6)
-   =====  ========  ===================  ====================
-   0      ``clk``   854                  856
-   1      ``clk``   855                  855
-   2      ``clk``   855                  855
-   3      ``clk``   854                  854
-   4      ``clk``   855                  857
-   5      ``clk``   855                  855
-   6      ``clk``   855                  859
-   7      ``pclk``  90                   90
-   All              6,073                6,081
-   =====  ========  ===================  ====================
+.. table:: Scan chains (hand-off run 1)
+
+   =====  ========  ===========  ===========
+   Chain  Clock     Flops, base  Flops, ECO
+   =====  ========  ===========  ===========
+   0      ``clk``   854          856
+   1      ``clk``   855          855
+   2      ``clk``   855          855
+   3      ``clk``   854          856
+   4      ``clk``   855          857
+   5      ``clk``   855          855
+   6      ``clk``   855          859
+   7      ``pclk``  90           90
+   All              6,073        6,083
+   =====  ========  ===========  ===========
 
 6.2 Shift
 ---------
@@ -295,7 +418,13 @@ and runs ``clk`` and ``pclk`` at 40 ns. The chain inputs are set before the
 rising edge within the budget of section 4, and the chain outputs change
 after it. The own scan shift simulation drives both clocks on the same
 edges, shifts a pattern through every chain and compares every bit at
-``scan_out``. It passed on layout runs 5 and 6.
+``scan_out``. It passed on layout run 5.
+
+.. REFRESH ECO
+
+On the ECO revision the shift simulation passed on layout run 6, before the
+third guard chip. No shift simulation of the ECO layout of hand-off run 1
+is recorded.
 
 The ``shift`` mode leaves ``scan_en`` and ``test_mode`` free, so capture
 cycles at 25 MHz with ``test_mode`` high are timed in that mode as well.
@@ -321,42 +450,82 @@ joined to them inside the block. The straps are given below.
    ``VDD``  95      3 um       30 um    31.08 um                       11.12 to 1,913.31
    =======  ======  =========  =======  =============================  ==================
 
-Nothing is drawn on TopMetal2 (own checks, layout runs 5 and 6).
+Nothing is drawn on TopMetal2 in layout run 5 (own checks).
+
+.. REFRESH ECO
+
+Nothing is drawn on TopMetal2 in layout run 6 either (own checks), and the
+ECO script leaves the power grid as it is.
 
 7.2 Drop in the block
 ---------------------
 
 The block draws 23.6 mW under the testbench's workload at the typical
-corner. At that power its static drop is 0.024% on ``VDD`` (0.284 mV) and
-0.021% on ``VSS`` (sign-off run 3). The figure holds every point of the
-95 pin shapes of each net at its ideal supply, so it leaves out the drop
-in the chip's grid up to those shapes. The drops add, and the block and
-the chip share the specification's limit of 3% per rail.
+corner (sign-off run 3). With every point of the 95 pin shapes of each net
+held at an ideal supply, the same run found a static drop of 0.284 mV
+(0.024%) on ``VDD`` and 0.256 mV (0.021%) on ``VSS``. The chip feeds the
+pins only where its straps cross them, and the drop with that feed is
+given in section 7.3.
 
 7.3 Chip grid
 -------------
 
-.. CHIP GRID: the chip grid text and its figures go here. Give the
-   TopMetal2 straps over the block with their width and pitch, the feed
-   points, the chip's drop at the block's pins, and the sum with the
-   block's drop against the 3% limit, each with its run.
+The block assumes that the chip feeds it from horizontal TopMetal2 straps
+across its TopMetal1 pins, as given below.
 
-The chip grid and its feed points are being fixed. The figures that depend
-on them are open and are given below.
+.. table:: Chip grid assumed over the block
 
-.. table:: Drop of the chip grid at the block
+   ==================================  ==========================================
+   Item                                Value
+   ==================================  ==========================================
+   Layer and direction                 TopMetal2, horizontal, across the pins
+   Strap width                         10 um
+   Order                               ``VDD`` and ``VSS`` alternate every 50 um
+   Pitch per net                       100 um
+   ``VDD`` strap centres               y = 50 + 100 k um from the die origin
+   ``VSS`` strap centres               y = 100 + 100 k um from the die origin
+   Space between straps                40 um
+   Share of TopMetal2 over the block   20%
+   Current per strap                   at most about 7 mA
+   ==================================  ==========================================
 
-   ==========================================  ==============  ==========
-   Quantity                                    Value           Run
-   ==========================================  ==============  ==========
-   Chip drop at the block's pins, VDD, VSS     open            --
-   Chip and block drop, VDD, VSS               open            --
-   ==========================================  ==============  ==========
+The 40 um spaces keep the kit's TM2.bR rule, which asks for 5 um between
+TopMetal2 lines where one is wider than 5 um and they run side by side for
+over 50 um. The chip must keep it in its straps and rings over and beside
+the block alike. The current per strap is taken at the flow's
+default-activity estimate of 141 mW at 1.08 V, and is about 1.0 mA at the
+workload's power. Both lie far below the 160 mA that the kit's technology
+LEF allows a 10 um strap. The pins span 1,902 um, so any vertical offset of
+the grid crosses every pin with 18 or 19 straps of its net, and the drop
+below does not rest on the chosen offset. The block can be placed in any
+orientation that keeps its TopMetal1 pins vertical.
 
-The chip's TopMetal2 straps over the block must keep the kit's TM2.bR
-spacing. Where a TopMetal2 line is wider than 5 um and runs beside another
-for over 50 um, the two must be at least 5 um apart, in straps and rings
-alike.
+Sign-off feeds each rail at the crossings of these straps with the pins of
+the same net, 1,805 points per net, which ``flow/power_sources.py`` takes
+from the final DEF. The run of ``signoff run signoff/kirkwall_auth.toml
+--only power,ir`` on 2026-12-26 gave the drop below at the workload's power
+and 1.2 V (Static IR drop at the chip's feed points, section 3).
+
+.. table:: Static drop at the crossings, base revision (layout run 5)
+
+   =======  ===========  ========  ==========  ===========
+   Net      Feed points  Drop      Drop (%)    Limit (%)
+   =======  ===========  ========  ==========  ===========
+   ``VDD``  1,805        0.286 mV  0.0238      3
+   ``VSS``  1,805        0.258 mV  0.0215      3
+   =======  ===========  ========  ==========  ===========
+
+.. REFRESH ECO
+
+Layout run 6, the ECO layout before the third guard chip, has the same
+1,805 feed points per net. The same command on
+``signoff/kirkwall_auth_eco.toml`` gave 0.286 mV on ``VDD`` and 0.257 mV
+on ``VSS`` for it.
+
+The chip's own drop up to the crossings, along its TopMetal2 straps,
+through TopVia2 and in the package, is not known and is not part of these
+figures. It adds to the block's drop, and the sum of the two must stay
+within the specification's limit of 3% per rail.
 
 8. Abstract
 ===========
@@ -364,9 +533,14 @@ alike.
 8.1 Pins
 --------
 
-The abstract (LEF 5.8, class BLOCK) is the same file in both revisions,
-with one SHA-256 sum in both manifests (views of layout runs 5 and 6). Its
-217 signal pins are 0.2 um wide and 0.72 um deep at the die edge, at a
+The abstract is written in LEF 5.8 with class BLOCK.
+
+.. REFRESH ECO
+
+The abstract is the same file in both revisions, with one SHA-256 sum in
+both manifests of hand-off run 1.
+
+Its 217 signal pins are 0.2 um wide and 0.72 um deep at the die edge, at a
 pitch of at least 2.1 um. They are placed by edge as given below.
 
 .. table:: Signal pins (abstract of layout run 5)
@@ -405,23 +579,43 @@ and the chip's router must count the partial areas given.
 9. Revisions
 ============
 
-Firmware tells the revisions apart by ``ID[15:8]``. The differences seen
-by the chip are given below.
+Firmware tells the revisions apart by ``ID[15:8]``, which reads 0x01 in the
+base revision and 0x02 in the ECO revision. The differences seen by the
+chip are given below.
+
+.. REFRESH ECO
 
 .. table:: Revisions
 
-   ===========================  ====================  ===========================
-   Item                         Base                  ECO
-   ===========================  ====================  ===========================
-   ``ID``                       0x4B41_0106           0x4B41_0206
-   Unmarked sums                every unmarked chip   only chips whose neighbours
-                                                      are unmarked (ECO A)
-   ``IRQ_STATUS[2]``,           reserved              ``CAPTURE_OVERRUN`` and its
-   ``IRQ_ENABLE[2]``                                  enable (ECO B)
-   Abstract, pins, budgets      same                  same
-   GDS, netlist, SPEF, models   own                   own, 76 instances added,
-                                                      none moved
-   ===========================  ====================  ===========================
+   ===========================  ======================  ===============================
+   Item                         Base                    ECO
+   ===========================  ======================  ===============================
+   ``ID``                       0x4B41_0106             0x4B41_0206
+   Unmarked sums                every unmarked chip     only chips whose neighbours are
+                                                        unmarked as well (ECO A)
+   Replica chip 10,233          not written             third guard chip (ECO A)
+   ``IRQ_STATUS[2]``,           reserved                ``CAPTURE_OVERRUN`` and its
+   ``IRQ_ENABLE[2]``                                    enable (ECO B)
+   Design review E1             does not apply          closed by the third guard chip
+   Design review E5             open                    open
+   Abstract, pins, budgets      same                    same
+   Flops                        6,073                   6,083
+   GDS, netlist, SPEF,          own                     own, 90 instances added to
+   models, SDC                                          the routed base
+   ===========================  ======================  ===============================
+
+.. REFRESH ECO
+
+The ECO revision adds 90 instances to the routed base database: 76 for ECO
+A's lane logic and ECO B, and 14 in the code expander for the third guard
+chip, two of them registers. The ECO layout of hand-off run 1 has no DRC
+marker or antenna violation in the router's own reports.
+
+E1 concerns the neighbour rule of ECO A, which the base revision does not
+have. E5 holds in both revisions. With a code phase of 10,228 or 10,229
+and an overlay sign that changes between periods m + 1 and m + 2, up to
+four of the last samples of a pass add with the wrong sign, at most 72 in
+a sum (specification, section 4.6, and design review, E5).
 
 ``ID[7:0]`` gives ``LANES``. The register fields and the ECO rules stand in
 the interface specification, section 2, and the specification, sections
@@ -433,14 +627,40 @@ the interface specification, section 2, and the specification, sections
 10.1 Read back
 --------------
 
-Each hand-off reads every corner's model back with the abstract, as a chip
-flow would (``flow/check_views.tcl``). The block is linked as the one cell
-of a top that drives its ports. The check fails unless the LEF and the
-Liberty model name the same pins, both clocks reach the model's registers
-and paths run through the model at the specification's periods. The views
-of layout runs 5 and 6 passed it at the three corners, with 217 pins timed
-through each model. The sign-off runs compared the GDS with the netlist
-(219 ports in sign-off run 3) and found no DRC marker on the block's GDS.
+Each hand-off reads its own delivery back with ``flow/read_back.sh``. The
+script copies the files that ``manifest.txt`` names into a fresh folder,
+checks their sums, and starts every session there with an empty ``HOME``,
+an environment that holds only the kit's files, and a mount namespace in
+which the repository, the build folder and the sign-off installation are
+empty. Two sessions run for each mode and corner:
+
+- the model read, with the kit's technology LEF and the block's LEF, the
+  kit's cell Liberty and the block's model, a top whose ports carry the
+  block's pin names, and the delivered SDC of that mode and corner
+- the netlist read, with the kit's LEFs and Liberty of the corner, the
+  delivered netlist and SPEF, and the same SDC
+
+The delivered SDC is read one command at a time. A line fails unless it is
+an SDC command with SDC object queries only, without a variable or a file
+path, and runs without an error or a warning. The model read leaves out the
+ten crossing commands of section 4.2, and the netlist read applies them
+all. A read fails on a port that no delay or case analysis names, on a
+netlist port slack more than 2 ps from that of the project's own SDC, and
+on a model that leaves other ports untimed than the netlist. Both leave
+``paddr[1:0]`` and ``penable`` untimed, which no logic reads, and
+``res_tag[4]``, which a tie cell drives.
+
+.. REFRESH ECO
+
+In hand-off run 1 all 12 reads of each revision passed, both modes at the
+three corners, with 217 signal pins in the abstract and in every model.
+
+The isolation hides only the repository, the build folder and the sign-off
+installation. The rest of the machine stays visible to the sessions,
+although nothing in the delivery names it. The read-back uses OpenROAD and
+the kit, not the tools of a chip flow. The sign-off runs compared the base
+GDS with the netlist (219 ports in sign-off run 3) and found no DRC marker
+on it.
 
 No chip-level flow has read the views yet, and the integrator's acceptance
 of the abstracts is outstanding.
@@ -450,18 +670,24 @@ of the abstracts is outstanding.
 
 The following must be checked in the chip's own flow:
 
-- the sums of ``manifest.txt`` against the files received;
-- the chip's clock tree against the arrivals of section 3.2 at every
-  corner, and the port budgets of section 4 in both modes, with hold at the
-  fast corner;
-- the chip's wires to the block's pins against the antenna data of
-  section 8.3;
-- the chip grid's drop at the block's pins, added to the block's own drop
-  of section 7.2, against 3% per rail;
-- TM2.bR between the chip's TopMetal2 straps over the block;
-- the router's access to every signal pin from outside the die edge,
-  since the obstructions cover the pins' layers up to the edge;
-- DRC and LVS of the chip with the block's GDS in place;
-- the scan chains joined to the chip's test access, and a shift at 25 MHz
-  through each of them;
-- reset pulses at least as long as section 5 gives.
+- The sums of ``manifest.txt`` against the files received.
+- The abstract, every model, the netlist and the SPEF read in the chip's
+  own tools, since only OpenROAD has read them so far.
+- The delivered SDC applied in the block's scope, with the ten crossing
+  commands left out where the model stands in for the block and kept where
+  the netlist does (section 4.2).
+- The chip's clock tree against the delivered arrival of section 3.2 at
+  every corner, allowing for sign-off's arrival up to 0.115 ns later.
+- The port budgets of section 4 in both modes at every corner, with hold
+  at the fast corner.
+- The chip's wires to the block's pins against the antenna data of
+  section 8.3, which the block's own antenna check does not cover.
+- The chip grid of section 7.3 over the block, with TM2.bR between its
+  TopMetal2 straps and rings, and the chip's drop up to the crossings
+  added to the block's against 3% per rail.
+- The router's access to every signal pin from outside the die edge,
+  since the obstructions cover the pins' layers up to the edge.
+- DRC and LVS of the chip with the block's GDS in place.
+- The scan chains joined to the chip's test access, and a shift at 25 MHz
+  through each of them.
+- Reset pulses at least as long as section 5 gives.

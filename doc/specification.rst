@@ -622,38 +622,54 @@ or moved. The ECO netlist is proved equivalent to the patched RTL.
 12. Integration
 ===============
 
-Each revision is delivered as the views below, made by ``make handoff``
-(base) and ``make eco-handoff`` (ECO revision) from the signed-off
-layouts. ``manifest.txt`` holds their SHA-256 sums.
+Each revision is delivered as 16 views and ``manifest.txt``, which holds
+their SHA-256 sums. ``make handoff`` (base) and ``make eco-handoff`` (ECO
+revision) make them from the routed layouts and read them back. The views
+are given below, with ``MODE`` as ``func`` or ``shift`` and ``CORNER`` as
+``slow``, ``typ`` or ``fast``.
 
 .. table:: Hand-off views
 
-   ==============================  ==================================================
-   View                            Content
-   ==============================  ==================================================
-   ``kirkwall_auth.gds``           the block's layout, cells and SRAMs merged
-   ``kirkwall_auth.lef``           abstract: outline, signal pins on Metal3 (east
-                                   and west edges) and Metal4 (north and south
-                                   edges), supply pins on TopMetal1, antenna data
-   ``kirkwall_auth_slow.lib``,     timing models at 1.08 V 125 C, 1.20 V 25 C and
-   ``_typ.lib``, ``_fast.lib``     1.32 V -40 C, each written on its own
-   ``kirkwall_auth.v``             netlist with scan
-   ``kirkwall_auth.spef``          parasitics extracted from the final layout
-   ``kirkwall_auth_func.sdc``,     constraints of the two modes
-   ``kirkwall_auth_shift.sdc``
-   ==============================  ==================================================
+   ===================================  ==================================================
+   View                                 Content
+   ===================================  ==================================================
+   ``kirkwall_auth.gds``                the block's layout, cells and SRAMs merged
+   ``kirkwall_auth.lef``                abstract: outline, signal pins on Metal3 (east
+                                        and west edges) and Metal4 (north and south
+                                        edges), supply pins on TopMetal1, antenna data
+   ``kirkwall_auth.v``                  netlist with scan
+   ``kirkwall_auth.spef``               parasitics from the flow's extraction of the
+                                        final layout
+   ``kirkwall_auth_MODE_CORNER.lib``    timing model of one mode at 1.08 V 125 C,
+                                        1.20 V 25 C or 1.32 V -40 C, library
+                                        ``kirkwall_auth_MODE_CORNER``
+   ``kirkwall_auth_MODE_CORNER.sdc``    constraints of one mode at one corner, reading
+                                        no other file
+   ===================================  ==================================================
 
-The timing models hold the block's clock tree in their arcs. Its insertion
-delay from ``clk`` at the slow corner is 1.62 ns in sign-off run 3 of the
-base revision (Sign-off runs 1-3, section 3). The models were written with
-no driving cell on the clock ports, so the chip's own clock tree delay adds
-to them once.
+Each delivered SDC gives the port budgets of the interface specification,
+section 1, as plain delays against the clock ports, resolved at the mean
+clock arrival that its header states. The timing models hold the block's
+clock tree in their arcs and were written with no driving cell on the
+clock ports, so the chip's own clock tree delay adds to them once. The
+SDC, models and SPEF rest on the flow's extraction, which puts the mean
+arrival of ``clk`` at the slow corner at 1.506 ns for the base revision
+(hand-off run 1). Sign-off run 3 reads 1.621 ns from its own extraction of
+the same layout (Hand-off views, hand-off run 1, section 2.2).
 
-The chip must feed the TopMetal1 supply pins from its TopMetal2 grid. With
-every TopMetal1 pin fed as an ideal supply, sign-off run 3 of the base
-revision found a static drop of 0.024% on ``VDD`` and 0.021% on ``VSS``.
-The drop with the chip's own feed points is given in the integration notes,
-section 7.3.
+Both modes at every corner of both revisions are read back in a session
+that sees only the delivery and the kit, once with the abstract and the
+model and once with the netlist and SPEF (Hand-off views, hand-off run 1,
+section 3).
+
+The chip must feed the TopMetal1 supply pins from its TopMetal2 grid of
+section 9. Fed at the 1,805 crossings per net, the base revision's static
+drop is 0.0238% on ``VDD`` and 0.0215% on ``VSS`` (Static IR drop at the
+chip's feed points, section 3). The chip's own drop up to the crossings
+adds to it.
+
+The clock arrivals, the delivered constraints, the chip grid and what the
+chip's flow must still check are given in the Kirkwall-AUTH integration
+notes, sections 3.2, 4.2, 7.3 and 10.
 
 Firmware tells the revisions apart by ``ID[15:8]``.
-
