@@ -20,15 +20,17 @@ TopMetal1. TopMetal2 belongs to the chip.
 
 Two revisions ship, base and ECO (section 9). They share one abstract and
 one pin list. Figures in this document name the run that made them. Layout
-run 5 is the base layout, signed off by sign-off run 3. Every figure that
-names a run is taken again from the release run's reports.
+run 5 is the base layout, signed off by sign-off run 3 and again by the
+release's sign-off, which rebuilt the same DEF and gave the same timing,
+clock and power figures (Sign-off runs, section 4). Only the IR drop
+changed, since the release feeds the grid at the chip's crossings.
 
-.. REFRESH ECO
-
-The ECO layout is made by the script of layout run 6 with the third guard
-chip added (specification, section 11). Hand-off run 1 built it afresh and
-read its views back. It has not been through sign-off in this form yet,
-and its sign-off is part of the release run.
+The ECO layout is layout run 7, made by the ECO script on the routed base
+database, with the third guard chip (specification, section 11). Release
+1.0 signed both revisions off and read both deliveries back (Release 1.0).
+Hand-off run 1 and the release built the same base and ECO DEFs (SHA-256
+prefixes 3c40032e and b2cb177c), so the hand-off figures below hold for
+both.
 
 2. Views
 ========
@@ -154,14 +156,11 @@ output and the hold slack of an input. Taken off every port slack of
 hand-off run 1 (section 4.4), it leaves each of them positive, the
 smallest being 0.114 ns of hold on the messages at the fast corner.
 
-.. REFRESH ECO
-
 The ECO revision's delivered SDC gives the same mean arrivals in hand-off
 run 1. Its early or late arrival differs from the base by 1 ps at three
 places, and its registers nearest the mean of ``clk`` are others (Hand-off
-views, hand-off run 1, section 2.2). At sign-off, layout run 6, the ECO
-layout before the third guard chip, read 1.622 ns for ``clk`` (ECO
-revision, layout run 6, section 3).
+views, hand-off run 1, section 2.2). The release's sign-off of layout run 7
+read 1.622 ns for ``clk`` at the slow corner (Sign-off runs, section 4).
 
 The specification limits the insertion delay of ``clk`` to 2.7 ns and its
 skew to 0.6 ns. Sign-off run 3 measured 0.187 ns of skew over the
@@ -319,8 +318,6 @@ Hand-off run 1 timed the delivered SDC of every mode and corner on the
 model. Its worst port slack over both modes and the three corners is given
 below (Hand-off views, hand-off run 1, section 5).
 
-.. REFRESH ECO
-
 .. table:: Worst port slack on the model (hand-off run 1)
 
    ========  ==================================  ======================================
@@ -335,8 +332,6 @@ approximate a ``set_max_delay -ignore_clock_latency`` from a pin and reads
 them 0.31 to 1.41 ns looser. On the base netlist the reset slack is
 4.219, 4.510 and 4.669 ns in ``func`` and 6.322, 7.689 and 8.468 ns in
 ``shift`` at the slow, typical and fast corners (hand-off run 1).
-
-.. REFRESH ECO
 
 The ECO netlist gives the same reset slack to within 3 ps (hand-off run 1).
 
@@ -392,9 +387,7 @@ stage, and no chain crosses between the two clocks. The chains of both
 revisions are given below, as traced from ``scan_in`` to ``scan_out`` in
 the delivered netlists of hand-off run 1.
 
-.. REFRESH ECO
-
-.. table:: Scan chains (hand-off run 1)
+.. table:: Scan chains (hand-off run 1, layout runs 5 and 7)
 
    =====  ========  ===========  ===========
    Chain  Clock     Flops, base  Flops, ECO
@@ -420,11 +413,8 @@ after it. The own scan shift simulation drives both clocks on the same
 edges, shifts a pattern through every chain and compares every bit at
 ``scan_out``. It passed on layout run 5.
 
-.. REFRESH ECO
-
-On the ECO revision the shift simulation passed on layout run 6, before the
-third guard chip. No shift simulation of the ECO layout of hand-off run 1
-is recorded.
+On the ECO revision the shift simulation passed on layout run 7 in the
+release's own checks, through 8 chains of 6,083 flops.
 
 The ``shift`` mode leaves ``scan_en`` and ``test_mode`` free, so capture
 cycles at 25 MHz with ``test_mode`` high are timed in that mode as well.
@@ -452,10 +442,8 @@ joined to them inside the block. The straps are given below.
 
 Nothing is drawn on TopMetal2 in layout run 5 (own checks).
 
-.. REFRESH ECO
-
-Nothing is drawn on TopMetal2 in layout run 6 either (own checks), and the
-ECO script leaves the power grid as it is.
+Nothing is drawn on TopMetal2 in layout run 7 either (the release's own
+checks), and the ECO script leaves the power grid as it is.
 
 7.2 Drop in the block
 ---------------------
@@ -504,9 +492,10 @@ Sign-off feeds each rail at the crossings of these straps with the pins of
 the same net, 1,805 points per net, which ``flow/power_sources.py`` takes
 from the final DEF. The run of ``signoff run signoff/kirkwall_auth.toml
 --only power,ir`` on 2026-12-26 gave the drop below at the workload's power
-and 1.2 V (Static IR drop at the chip's feed points, section 3).
+and 1.2 V (Static IR drop at the chip's feed points, section 3), and the
+release's whole sign-off gave the same figures (Sign-off runs, section 4).
 
-.. table:: Static drop at the crossings, base revision (layout run 5)
+.. table:: Static drop at the crossings, base revision (layout run 5, release 1.0)
 
    =======  ===========  ========  ==========  ===========
    Net      Feed points  Drop      Drop (%)    Limit (%)
@@ -515,12 +504,9 @@ and 1.2 V (Static IR drop at the chip's feed points, section 3).
    ``VSS``  1,805        0.258 mV  0.0215      3
    =======  ===========  ========  ==========  ===========
 
-.. REFRESH ECO
-
-Layout run 6, the ECO layout before the third guard chip, has the same
-1,805 feed points per net. The same command on
-``signoff/kirkwall_auth_eco.toml`` gave 0.286 mV on ``VDD`` and 0.257 mV
-on ``VSS`` for it.
+Layout run 7, the ECO layout, has the same 1,805 feed points per net. The
+release's sign-off of it gave 0.286 mV (0.0238%) on ``VDD`` and 0.257 mV
+(0.0214%) on ``VSS``.
 
 The chip's own drop up to the crossings, along its TopMetal2 straps,
 through TopVia2 and in the package, is not known and is not part of these
@@ -535,10 +521,8 @@ within the specification's limit of 3% per rail.
 
 The abstract is written in LEF 5.8 with class BLOCK.
 
-.. REFRESH ECO
-
 The abstract is the same file in both revisions, with one SHA-256 sum in
-both manifests of hand-off run 1.
+both manifests of hand-off run 1 and of the release.
 
 Its 217 signal pins are 0.2 um wide and 0.72 um deep at the die edge, at a
 pitch of at least 2.1 um. They are placed by edge as given below.
@@ -583,8 +567,6 @@ Firmware tells the revisions apart by ``ID[15:8]``, which reads 0x01 in the
 base revision and 0x02 in the ECO revision. The differences seen by the
 chip are given below.
 
-.. REFRESH ECO
-
 .. table:: Revisions
 
    ===========================  ======================  ===============================
@@ -604,12 +586,11 @@ chip are given below.
    models, SDC                                          the routed base
    ===========================  ======================  ===============================
 
-.. REFRESH ECO
-
 The ECO revision adds 90 instances to the routed base database: 76 for ECO
 A's lane logic and ECO B, and 14 in the code expander for the third guard
-chip, two of them registers. The ECO layout of hand-off run 1 has no DRC
-marker or antenna violation in the router's own reports.
+chip, two of them registers. None is moved. The release's sign-off of
+layout run 7 passed with its [frozen] table against the base (Sign-off
+runs, section 4).
 
 E1 concerns the neighbour rule of ECO A, which the base revision does not
 have. E5 holds in both revisions. With a code phase of 10,228 or 10,229
@@ -650,10 +631,9 @@ on a model that leaves other ports untimed than the netlist. Both leave
 ``paddr[1:0]`` and ``penable`` untimed, which no logic reads, and
 ``res_tag[4]``, which a tie cell drives.
 
-.. REFRESH ECO
-
-In hand-off run 1 all 12 reads of each revision passed, both modes at the
-three corners, with 217 signal pins in the abstract and in every model.
+In hand-off run 1 and again in the release all 12 reads of each revision
+passed, both modes at the three corners, with 217 signal pins in the
+abstract and in every model.
 
 The isolation hides only the repository, the build folder and the sign-off
 installation. The rest of the machine stays visible to the sessions,
@@ -687,7 +667,11 @@ The following must be checked in the chip's own flow:
   added to the block's against 3% per rail.
 - The router's access to every signal pin from outside the die edge,
   since the obstructions cover the pins' layers up to the edge.
-- DRC and LVS of the chip with the block's GDS in place.
+- DRC and LVS of the chip with the block's GDS in place. The block's
+  sign-off ran the kit's deck with its extra rules in the recorded runs,
+  and without them in the release bars, but checked no metal or active
+  density. The block holds filler cells and no metal fill, so the chip's
+  fill and density checks must cover its area.
 - The scan chains joined to the chip's test access, and a shift at 25 MHz
   through each of them.
 - Reset pulses at least as long as section 5 gives.

@@ -206,8 +206,22 @@ reports the missing block requests and the missing chip in word 319:
    expander: 4 passed, 5 failed
 
 The second pass lengthens the ``high_x`` run by one verify, from about 5 s
-to about 8 s of run time on the build machine. These benches have
-not yet run on a changed code expander.
+to about 8 s of run time on the build machine.
+
+With the code expander of commit 7057c5f, which writes chip 10,233 and
+requests its block, the same runs pass, and so do the ECO unit benches of
+the lane (58 runs), the control units, the code expander (9 lanes) and the
+marker generator:
+
+.. code-block:: text
+
+   high_x           10.6     BENCH PASS
+   lanes9           10.4     BENCH PASS
+   expander: 9 passed, 0 failed
+   lane: 58 passed, 0 failed
+
+The ECO sign-off's bench check then runs all twelve bench runs on the
+patched RTL and netlists (Sign-off runs, section 4).
 
 5. Own sign-off scripts
 =======================

@@ -13,10 +13,12 @@ Each run went from the RTL of its day through synthesis to the stated
 stage. Up to placement, slack is at the slow corner (1.08 V, 125 C) with 5%
 OCV and the SDC's uncertainty, on estimated wires and ideal clocks, so hold
 is not yet meaningful there. Run 5 gives the sign-off timing of the routed
-block, from the whole sign-off of runs/signoff.rst. Run 6 is the ECO
-revision, made by a script on the database of run 5; its cell count is the
-base synthesis's with the 76 cells that the script adds. Records of the runs (runs/placement.rst, runs/route.rst) give the
-reports, causes and fixes.
+block, from its whole sign-off (Sign-off runs, sections 2 and 3). Runs 6
+and 7 are the ECO revision, made by a script on the database of run 5, and
+their cell counts are the base synthesis's with the cells that the script
+adds. Run 7 is the released ECO revision (Release 1.0). The records of the
+runs (Placement runs 1 to 3, Routed run 4, ECO revision) give the reports,
+causes and fixes.
 
 .. table:: Runs
 
@@ -32,7 +34,9 @@ reports, causes and fixes.
         extracted wires
    5    term registers from zero, back    final      34,083  +1.37     0.0       +0.098     0         0    0.744
         end of flow/backend.mk, whole
-        sign-off (runs/signoff.rst)
+        sign-off, release
    6    ECO A and ECO B on the routed     final      34,159  +1.36     0.0       +0.11      0         0    0.745
-        base, 76 cells (runs/eco.rst)
+        base, 76 cells
+   7    run 6 with the third guard chip   final      34,173  +1.36     0.0       +0.11      0         0    0.745
+        of ECO A, 90 cells, release
    ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========

@@ -27,18 +27,18 @@ kirkwall_auth_eco,bench_pass_end_ns,1.52703e+07
 kirkwall_auth_eco,bench_pass_start_ns,1.50703e+07
 kirkwall_auth_eco,bench_verify_cycles,508926
 kirkwall_auth_eco,bench_verify_modmuls,4758
-kirkwall_auth_eco,cell_area_um2,745049
+kirkwall_auth_eco,cell_area_um2,745312
 kirkwall_auth_eco,core_area_um2,5.42293e+06
 kirkwall_auth_eco,die_area_um2,5.5264e+06
-kirkwall_auth_eco,eco_instances,76
-kirkwall_auth_eco,excepted_endpoints,3000
+kirkwall_auth_eco,eco_instances,90
+kirkwall_auth_eco,excepted_endpoints,3002
 kirkwall_auth_eco,exceptions,30
-kirkwall_auth_eco,hold_slack_ns,0.098099
+kirkwall_auth_eco,hold_slack_ns,0.098102
 kirkwall_auth_eco,max_delays_ns,48.775
 kirkwall_auth_eco,period_ns,9.775
-kirkwall_auth_eco,power_mw,23.5671
-kirkwall_auth_eco,setup_slack_ns,1.36697
-kirkwall_auth_eco,synth_cells,32915
-kirkwall_auth_eco,timed_endpoints,36857
+kirkwall_auth_eco,power_mw,23.569
+kirkwall_auth_eco,setup_slack_ns,1.36622
+kirkwall_auth_eco,synth_cells,32945
+kirkwall_auth_eco,timed_endpoints,36869
 kirkwall_auth_eco,verify_bound_cycles,418704
-kirkwall_auth_eco,wire_length_um,3.00522e+06
+kirkwall_auth_eco,wire_length_um,3.00623e+06

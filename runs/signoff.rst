@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. signoff.rst  Whole sign-off runs of the routed block
+.. signoff.rst  Whole sign-off runs of both revisions
 .. ===========================================================================
 
-==================
-Sign-off runs 1-3
-==================
+=============
+Sign-off runs
+=============
 
 1. Run 1, layout of run 4 with the back end of run 5
 ====================================================
@@ -100,3 +100,81 @@ The bench took 45 s on a loaded machine against about 34 s alone. The
 mutant figures of run 3 are 26 of 30 and 18 of 20, against 26 of 30 and 16
 of 20 in run 2.
 
+4. Release runs
+===============
+
+Release 1.0 (commit 7699914) was built by ``make release`` from a clean
+checkout with an empty build folder and 12 threads. It rebuilt the base
+layout to the final DEF of layout run 5 (SHA-256 prefix 3c40032e), and the
+ECO script gave layout run 7. Each revision's whole
+sign-off ran with ``--record`` and passed:
+
+.. code-block:: text
+
+   signoff run signoff/kirkwall_auth.toml -j 12 --record
+   PASS  drc          3 of 3 items passed, 3046 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kirkwall_auth: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   signoff run signoff/kirkwall_auth_eco.toml -j 12 --record
+   PASS  frozen       7 of 7 items passed, 230 s
+   PASS  ir           2 of 2 items passed, 1574 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The base figures equal those of run 3 but for the IR drop, which is now
+fed at the chip grid's 1,805 crossings per net (Static IR drop at the
+chip's feed points). The ECO revision's figures come from layout run 7.
+
+.. table:: Figures of the release's recorded runs
+
+   ===============================  ==============  ==============
+   Figure                           Base            ECO
+   ===============================  ==============  ==============
+   Setup slack, slow (ns)           +1.367          +1.366
+   Hold slack, fast (ns)            +0.098          +0.098
+   Clock latency, ``clk`` (ns)      1.621           1.622
+   Clock skew, ``clk`` (ns)         0.187           0.187
+   Skew at the ``clk`` ports (ns)   0.069           0.070
+   Power, workload (mW)             23.62           23.57
+   IR drop, VDD (mV, %)             0.286, 0.0238   0.286, 0.0238
+   IR drop, VSS (mV, %)             0.258, 0.0215   0.257, 0.0214
+   Die area (mm2)                   5.526           5.526
+   Utilization                      46.21%          46.24%
+   Registers                        6,073           6,083
+   Instances added, moved                           90, 0
+   Lines, branches covered          99.0, 99.1%     99.0, 99.1%
+   Mutants, whole design            26 of 30        26 of 30
+   Mutants, control logic           18 of 20        17 of 20
+   ===============================  ==============  ==============
+
+The ECO draw's seven survivors are the base's six and the marker
+generator's ``!req`` at line 68, each caught by a unit bench
+(Kirkwall-AUTH verification, section 3). The release bars that followed
+are in section 5.
+
+5. Release bars
+===============
+
+``signoff run --release`` then ran on both configurations, each in a run
+of its own after the recorded one, and compared the figures with the
+record:
+
+.. code-block:: text
+
+   signoff run signoff/kirkwall_auth.toml -j 10 --release --out build/signoff/kirkwall_auth.release
+   PASS  drc          3 of 3 items passed, 919 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/kirkwall_auth_eco.toml -j 12 --release --out build/signoff/kirkwall_auth_eco.release
+   PASS  drc          3 of 3 items passed, 794 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars' DRC left the kit's extra rules out, as the note says.
+The recorded runs of section 4 had run them on the same GDS files with no
+marker. No run of either kind checked metal or active density.

@@ -1,0 +1,160 @@
+.. ===========================================================================
+.. release.rst  Release 1.0 of both revisions
+.. ===========================================================================
+
+=============
+Release 1.0
+=============
+
+1. Build
+========
+
+Release 1.0 is commit 7699914. It was built from a fresh clone with an
+empty build folder, an empty ``HOME`` and 12 threads, by ``make release``.
+That target runs ``make signoff`` (both revisions' whole sign-off with
+``--record``, the own checks and faults, and the ECO equivalence proof),
+then ``make handoff eco-handoff``, then ``signoff run --release`` on both
+configurations in runs of their own. No file of the release names a path
+outside the checkout, its build folder, the installed tools and the kit.
+
+Two things in the run differ from that plan. The first ``make release``
+passed ``--record --release`` to one run, which the sign-off command
+refuses (``SIGNOFF ERROR: CI and releases compare figures with the record;
+write it in a run of your own``) before it checks anything. The Makefile
+was corrected in commit 7699914 and the release started again from a new
+clone. Second, once ``make signoff`` had passed, ``make release`` was
+stopped as it entered the hand-off step, and the same two steps were run by
+hand side by side, ``make handoff eco-handoff`` with 4 threads and the two
+``signoff run --release`` one after the other, to save an hour.
+
+2. Verdicts
+===========
+
+The verdict of each run is given below.
+
+.. table:: Runs of release 1.0
+
+   ===========================================================  ===================================
+   Command                                                      Verdict
+   ===========================================================  ===================================
+   ``signoff run signoff/kirkwall_auth.toml --record``          SIGNOFF PASS, 29 passed
+   ``make own-checks own-faults``                               7 passed, 1 not applicable, 15
+                                                                faults caught
+   ``make eco-equivalence``                                     equivalent
+   ``signoff run signoff/kirkwall_auth_eco.toml --record``      SIGNOFF PASS, 30 passed
+   ``make eco-own-checks``                                      7 passed, 1 not applicable
+   ``make handoff eco-handoff``                                 16 views each, all 12 reads passed
+                                                                for each revision
+   ``signoff run signoff/kirkwall_auth.toml --release``         SIGNOFF PASS, 30 passed, record
+                                                                compared
+   ``signoff run signoff/kirkwall_auth_eco.toml --release``     SIGNOFF PASS, 31 passed, record
+                                                                compared
+   ===========================================================  ===================================
+
+The recorded runs' figures stand in runs/signoff.csv and in Sign-off runs,
+sections 4 and 5. The release bars compared 23 figures of the base and 24
+of the ECO revision with that record, all within 2%. Their DRC ran the
+kit's deck without its extra rules, which the sign-off command leaves out
+of a release of over 10,000 cells (590 rules against 862 in the recorded
+runs). No run checked metal or active density.
+
+The checks that were not applicable are ``frozen`` (base only),
+``rebuilt``, ``levels``, ``faults`` and, in the recorded runs, ``record``.
+The base freezes nothing, no view is committed for rebuilding, the block
+holds no hardened block, no fault is planted through the sign-off command,
+and a recording run compares nothing. The own check ``clock_slew`` is not applicable because the SDC
+sets no clock-path transition limit.
+
+3. Own checks
+=============
+
+The project's own checks gave these results on the two layouts.
+
+.. table:: Own checks of release 1.0
+
+   ==================  =====================================  =====================================
+   Check               Base (layout run 5)                    ECO (layout run 7)
+   ==================  =====================================  =====================================
+   scan_shift          8 chains, 6,073 flops, 90 to 855       8 chains, 6,083 flops, 90 to 859
+   xcheck_rtl,         2,978 samples over 2,000 cycles,       the same
+   xcheck_netlist,     no unknown control output, ``ID``
+   random start        answered
+   clock_insertion     1.810 ns, skew 0.363 ns, SRAM lead     1.810 ns, skew 0.363 ns, SRAM lead
+                       0.249 ns                               0.248 ns
+   clock_slew          not applicable                         not applicable
+   outline             46.21%, aspect 1.4929                  46.24%, aspect 1.4929
+   topmetal2           nothing on TopMetal2                   nothing on TopMetal2
+   ==================  =====================================  =====================================
+
+``make own-faults`` showed each check failing on its generated bad input
+(15 faults: four scan faults, two four-state faults, two clock faults, two
+outline faults and five TopMetal2 spacing cases).
+
+4. Hand-off
+===========
+
+``make handoff eco-handoff`` wrote 16 views and ``manifest.txt`` for each
+revision and read every view back in the isolated session of Hand-off
+views, hand-off run 1: both modes at the three corners, the model with the
+abstract and the netlist with its SPEF, each against the delivered SDC of
+its mode and corner. All 12 reads of each revision passed, with 217 signal
+pins in the abstract and in every model, no unread SDC line and no
+unconstrained port. The worst port slack on the model was 1.868 ns of
+setup on the results (base, ``func`` slow; ECO 1.861 ns) and 0.139 ns of
+hold on APB at the fast corner in both revisions.
+
+Every view equals the one of hand-off run 1 but the GDS, whose records
+differ only in the dates of the library and structure headers. Both
+revisions deliver the same abstract. The manifests of the release follow.
+
+Base revision (``build/handoff/manifest.txt``)::
+
+   506409a33eff5c17a0feb8e661abc1dcb60a144f9c0f1388103402c77ca90461  kirkwall_auth.gds
+   bf08bd258fc3fef82ed914a94720e808f2d2363a7a7b4b2af5f1451403cb6cf3  kirkwall_auth.lef
+   91278aeba56901aa56775d5330ffb50e9c1f7445da3f336116ee49be8e79fe15  kirkwall_auth.v
+   fc3f56ea79a061a5aef1d2c57fc91ae9ca022052dbc58b444dfee01bc0aceb8a  kirkwall_auth.spef
+   719fd072704b453923f80d8b3f5483f6e5145beba3ab1545d4bb0d11f588daba  kirkwall_auth_func_slow.lib
+   a2bb4b4e700a7ac1a375862eb41110f4cc1bb289687a94923257b9ebbfda69ed  kirkwall_auth_func_typ.lib
+   2d5602534f9c99107ef7c4b98c4e5a3262c68460bd1d3d85647aa140b803ed29  kirkwall_auth_func_fast.lib
+   6a288a46f0a119503bb873c812961d3702abf0035757b216c946505c6b26dfc8  kirkwall_auth_shift_slow.lib
+   3c7fa7c6fc925e6aedf77379e9149ed5e09b15ef486eb4fe660931b9246faa6f  kirkwall_auth_shift_typ.lib
+   726ca5850da735c3aed69c5056056bd6226ee1dbdf5f7db2cfa809924d95800c  kirkwall_auth_shift_fast.lib
+   9698bf33bb1cec5d1388bcefceaf6f0beb92501ebcbbe3aa3dba69e28a31a99c  kirkwall_auth_func_slow.sdc
+   9ccf16256ef122d8200f6127c477ca2f0564001eb8660687f14ab02afd71268e  kirkwall_auth_func_typ.sdc
+   1f5317d1df23842061427fab0e4f736d941e99830293bbdf39694ffb2a116b74  kirkwall_auth_func_fast.sdc
+   339b1fe359f655066c5d31fff22bacecfca52cef1995b0ae31aefdbf1e4d042a  kirkwall_auth_shift_slow.sdc
+   043639f9534ec67fb56f58dc6a00b3ea0f23075126f72f3cc83abf4a5a41a74f  kirkwall_auth_shift_typ.sdc
+   05c5313fce4aaa1c0c948cd252726f601ae41553e0be084156ada7851484a616  kirkwall_auth_shift_fast.sdc
+
+ECO revision (``build/handoff_eco/manifest.txt``)::
+
+   b36e53ac0a1ec29461b34aea1f0b4c3480bcd16bfb92c4fbc86707d675d053e6  kirkwall_auth.gds
+   bf08bd258fc3fef82ed914a94720e808f2d2363a7a7b4b2af5f1451403cb6cf3  kirkwall_auth.lef
+   f21c803bae186a239f1f7389c5d92737cd703260cc016ff24cedd2687d680094  kirkwall_auth.v
+   62b7ec328adb4d4ade0c07923bc73e54e76d1e968c9a40e5398f05767982e2f4  kirkwall_auth.spef
+   263f4b5345ed0a63e7aef620dd04d9669bd0f9eeaa244fe8d3078764762793c3  kirkwall_auth_func_slow.lib
+   b81fa26e2d735a701463616763b0c7fc8120cde50902e695da7df9cddbcbdc40  kirkwall_auth_func_typ.lib
+   4172dd1261bef8ed5e964146ed7d1dbd7321e15fb34dfb3d88dbda3e228ed29f  kirkwall_auth_func_fast.lib
+   bc40f32cd7165e6fd341f0edb878af26c8a5d1300a93665e07ce9204e44ec9a0  kirkwall_auth_shift_slow.lib
+   74877cd50393c9616ceaa943b717157859c370c76ed8f40842a57396b6eaa557  kirkwall_auth_shift_typ.lib
+   55870ed2b90098d7e27ef8ecc06808b73a2f4f7d73115bdc8247140e3997080b  kirkwall_auth_shift_fast.lib
+   cb29e2c2ea13e7e86214182a3fb3790c2a8fc8bff33ab0f32dd1046350ec1d2b  kirkwall_auth_func_slow.sdc
+   a7a2fa190ab0e90fed9f8f3bab3de9db3b0fa3beef794429dcd20996d5013d54  kirkwall_auth_func_typ.sdc
+   18551477079693b8011f4867ef3a4fb856d4251eb050ac890a1e27e62a25741d  kirkwall_auth_func_fast.sdc
+   65f6798cc8126aea20fd9fe891acfa17118c06c3add34bbbd73f2370c652a9df  kirkwall_auth_shift_slow.sdc
+   e20c3ed68c659f175be3143c2e4639018fabfdca0ef3145270e400233be35555  kirkwall_auth_shift_typ.sdc
+   1a0689a71309765a14773248c5f1ab0b7c56a19591637eacc1e8bf3b542ca449  kirkwall_auth_shift_fast.sdc
+
+5. Not run or open
+==================
+
+- The unit benches (``tests/units``) and ``make survivors`` are not part of
+  ``make release``. The ECO unit benches of the lane, control units, code
+  expander and marker generator passed on the patched sources of commit
+  7057c5f, which the release uses unchanged (Kirkwall-AUTH verification,
+  section 4).
+- CI (``.ci/run``) is no part of the release either. It passed on commit
+  7699914 from a fresh clone with an empty ``HOME`` in 13 minutes.
+- The open items of the README stand: the eight-lane exit criterion, design
+  review E5, the chip's own drop, the routed ECO netlist's equivalence
+  through its synthesized netlist, and the chip-level reading of the views.
