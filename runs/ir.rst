@@ -102,6 +102,10 @@ below, beside the earlier figure with every pin fed (sign-off run 3).
    ECO, 1,805 crossings per net        23.57       0.286 mV, 0.024%  0.257 mV, 0.021%
    ==================================  ==========  ================  ================
 
+The release's whole sign-off of layout run 7, the ECO layout with the
+third guard chip, gave the same ECO figures, 0.286 mV on VDD and 0.257 mV
+on VSS, and its base figures equal those above (Sign-off runs, section 4).
+
 Feeding at the crossings adds 2 uV. The drop sits in the via stacks from
 the Metal1 rails to TopMetal1, not along the TopMetal1 straps. The largest
 segment current of either rail is 54 uA, on TopMetal1 beside a feed point.
