@@ -125,7 +125,7 @@ and the cycle budget, and found them holding. It added E5.
      - medium
      - at the upper code Doppler limit with ``CODE_FRAC`` = 2^32 - 1, the last samples sit in guard chip 10,232, whose right neighbour 10,233 is written as unmarked, so a marked chip there is not seen
      - the code expander writes replica chip 10,233 as a third guard chip with its marker value and flag, and requests its marker block when that chip starts a block of its own (phi mod 32 = 30, or phi = 10,228). Up to four samples of a pass were affected before the fix
-     - ``doppler_top`` case (nine lanes at the upper limit, chip 10,233 marked) in ``high_x``, the nine-lane lane bench and the code expander unit bench. It failed on the ECO RTL before the fix (Kirkwall-AUTH verification, section 4) and passes after it; ECO sign-off
+     - ``doppler_top`` case (nine lanes at the upper limit, chip 10,233 marked) in ``high_x``, the nine-lane lane bench and the code expander unit bench. It failed on the ECO RTL before the fix (Kirkwall-AUTH verification, section 4) and passes after it; ECO sign-off of release 1.0 (Sign-off runs, section 4)
    * - E2
      - medium
      - a new register placed by location alone can land on another clock's leaf, a gated unit's leaf or the ``pclk`` chain
