@@ -20,10 +20,10 @@ The block is one flat hard macro in IHP SG13G2. The core clock ``clk`` runs
 at 102.3 MHz (9.775 ns). The APB clock ``pclk`` runs at 50 MHz and is
 asynchronous to ``clk``. The top module is ``kirkwall_auth``. Its parameter
 ``LANES`` sets the number of correlator lanes (6 to 9). Eight lanes are
-planned. The signed-off build uses ``LANES = 6``, the count nearest the
-planned size of about 31,000 cells. The testbench runs the workload with
-eight lanes outside sign-off, and the required sustained run with eight
-lanes therefore stays open against this build.
+planned. The base and ECO revisions use ``LANES = 6``, the count nearest
+the planned size of about 31,000 cells. The eight-lane derivative (section
+13) is the same RTL built with ``LANES = 8`` on an outline of its own, and
+its sign-off carries the sustained run with eight lanes.
 
 The ports, registers and the outcome of colliding requests are given in the
 interface specification, and the views delivered to the chip with their use
@@ -673,3 +673,86 @@ chip's flow must still check are given in the Kirkwall-AUTH integration
 notes, sections 3.2, 4.2, 7.3 and 10.
 
 Firmware tells the revisions apart by ``ID[15:8]``.
+
+13. Eight-lane derivative
+=========================
+
+The derivative is the frozen RTL with ``LANES = 8``. No unit changes. The
+build copies the top module with 8 as the default of ``LANES`` and reads
+the other modules as they stand, and ``ID`` reads 0x4B410108. It is built
+by the same stages and scripts as the base revision, in a build folder of
+its own, and signed off against the base's limits with two more goals: the
+workload runs with eight lanes, and the die area lies between 5.64 and
+5.88 mm2.
+
+13.1 Lanes and buses
+--------------------
+
+Lane l reads replica SRAM R(l mod 3). Each replica SRAM's arrival
+registers feed the lanes of its column, and the snapshot word is
+broadcast to all eight lanes through one register stage per column, as in
+the base.
+
+.. table:: Lanes by column
+
+   ======  ============  ========  ==============================
+   Column  Replica SRAM  Lanes     Result chain positions
+   ======  ============  ========  ==============================
+   West    R0            0, 3, 6   0, 1, 2
+   Middle  R1            1, 4, 7   3, 4, 5
+   East    R2            2, 5      6, 7
+   ======  ============  ========  ==============================
+
+A column register of the sample bus and of a replica bus drives three
+lanes in the west and middle columns and two in the east, against two
+everywhere in the base. The columns keep their width, so the buses grow
+only with the height of the lane band. The pass takes 20,460 cycles at any
+lane count. The result drain takes 16 results, so the fixed part of the
+latency grows by a few cycles, and the workload's message stays near
+530,000 cycles against the bound of 1,000,000. The code expander measured
+108,184 cycles for eight lanes in its unit testbench, well inside the
+verify.
+
+13.2 Outline and regions
+------------------------
+
+The floorplan script sizes the core from the synthesized netlist by the
+rule of section 8.1 and places the regions of section 8.2. The figures
+below come from the derivative's synthesis.
+
+.. table:: Core size from the synthesized netlist (eight lanes)
+
+   ====================================  ===============  ===============
+   Quantity                              Eight lanes      Six lanes
+   ====================================  ===============  ===============
+   Cells, of them registers              36,918, 7,105    34,092, 6,073
+   Netlist cell area                     636,511 um2      558,779 um2
+   Lane band cells                       317,050 um2      250,765 um2
+   Scan flops over plain flops           103,130 um2      88,151 um2
+   Clock tree, one buffer per 8 sinks    23,941 um2       20,464 um2
+   Cell area after repair (estimate)     837,547 um2      732,086 um2
+   Core at 46%                           2,911.68 x       2,852.16 x
+                                         1,942.92 um      1,901.34 um
+   Die with the pin margin               5.763 mm2        5.526 mm2
+   Gaps between macros                   278.7 um         249.0 um
+   Lane band height                      524.8 um         452.9 um
+   Row B at                              952.6 um         880.7 um
+   ====================================  ===============  ===============
+
+The pins keep their sides and layers. The east edge carries 71 result pins
+along the 525 um of the lane band and the west edge the five sample pins,
+so pin pitch binds nowhere.
+
+13.3 Clock, hold and power
+--------------------------
+
+The clock tree drives 7,105 flops and nine SRAMs, about 890 leaf buffers at
+the fanout limit of 8, against the base's 760. Both need four levels above
+the leaves, so the tree keeps the base's depth, and the insertion
+delay is expected near the base's 1.62 ns at the slow corner, under the
+limit of 2.7 ns. The SRAM inputs fed from the lane band and the north band
+get hold repair with 0.1 ns in hand after global routing and again on
+extracted wires, as in the base. The chip grid of section 9 feeds the
+derivative at the crossings of its straps with the TopMetal1 pins over the
+derivative's own outline, and the drop is measured at the workload's power
+with eight lanes.
