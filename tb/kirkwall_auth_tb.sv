@@ -5,7 +5,13 @@
 
 module kirkwall_auth_tb;
 
-  localparam int LANES = 6;
+  // The lane count of the build under test. The base and ECO revisions
+  // have six lanes; the eight-lane derivative's design description sets
+  // KW_LANES to 8. The workload reads the count back from the ID register.
+`ifndef KW_LANES
+`define KW_LANES 6
+`endif
+  localparam int LANES = `KW_LANES;
 
   `include "kw_bench.svh"
 
@@ -38,6 +44,7 @@ module kirkwall_auth_tb;
     logic [31:0] verify_cycles;
     logic [31:0] modmuls;
     logic [31:0] modmul_cycles;
+    logic [31:0] id;
     real         pass_end;
 
     message = load_message("workload");
@@ -60,6 +67,11 @@ module kirkwall_auth_tb;
     apb_read(REG_VERIFY_MODMULS, modmuls);
     apb_read(REG_MODMUL_CYCLES, modmul_cycles);
     apb_expect(REG_MSG_HEADER, message.words[0]);
+
+    // The lane count of the build that ran, as its ID register gives it
+    apb_read(REG_ID, id);
+    check(id[7:0] == 8'(LANES), $sformatf("ID gives %0d lanes, the bench expects %0d", id[7:0], LANES));
+    $display("FIGURE lanes %0d", id[7:0]);
 
     pass_end = first_result_time;
     $display("FIGURE pass_cycles %0d", pass_cycles);
