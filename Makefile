@@ -124,6 +124,7 @@ place: $(PLACE_DB)
 include flow/backend.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/lanes8.mk
 
 # ---------------------------------------------------------------------------
 # Checks and pictures
@@ -143,7 +144,8 @@ $(FIGURE): $(PLACE_DEF) flow/picture.tcl
 picture: $(FIGURE)
 
 # Routed layouts by unit, drawn by KLayout through Qt off screen for its fonts
-LAYOUT_FIGURE     := doc/figures/layout.png
+LAYOUT_FIGURE     ?= doc/figures/layout.png
+LAYOUT_REVISION   ?= base
 ECO_LAYOUT_FIGURE := doc/figures/layout_eco.png
 
 $(eval $(call stamp,layout_picture,$(FINAL_DEF) flow/layout_picture.py,$(TECH_LEF) $(CELL_LEFS)))
@@ -158,7 +160,7 @@ define draw_layout
 endef
 
 $(LAYOUT_FIGURE): $(STAMPS)/layout_picture.sum
-	$(call draw_layout,$(FINAL_DEF),base,$(FLOW)/logs/layout_picture.log)
+	$(call draw_layout,$(FINAL_DEF),$(LAYOUT_REVISION),$(FLOW)/logs/layout_picture.log)
 
 $(ECO_LAYOUT_FIGURE): $(STAMPS)/eco_layout_picture.sum
 	$(call draw_layout,$(ECO_DEF),eco,$(ECO_FLOW)/logs/layout_picture.log)
@@ -188,7 +190,7 @@ survivors:
 	python3 tests/survivors/survivors.py --build $(BUILD)/survivors
 
 # Feed points of the IR drop at the chip grid's crossings with the pins
-POWER_SOURCES := signoff/$(DESIGN).sources.toml
+POWER_SOURCES ?= signoff/$(DESIGN).sources.toml
 
 $(eval $(call stamp,power_sources,$(FINAL_DEF) flow/power_sources.py,))
 
@@ -201,22 +203,25 @@ power-sources: $(POWER_SOURCES)
 # Sign-off
 # ---------------------------------------------------------------------------
 # The whole sign-off of the rebuilt block, then the project's own checks,
-# then the same for the ECO revision with its equivalence proof. Each run
-# writes its figures to runs/signoff.csv.
+# then the same for the ECO revision with its equivalence proof and for
+# the eight-lane derivative. Each run writes its figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
 
 signoff: gds layout-picture power-sources
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks own-faults
 	$(MAKE) eco-equivalence eco-signoff
+	$(MAKE) lanes8-signoff
 
-# A release signs both revisions off, writes their views, and then runs
-# the release bars, which compare each revision's figures with the record
+# A release signs every configuration off, writes their views, and then
+# runs the release bars, which compare each one's figures with the record
 release:
 	$(MAKE) signoff
-	$(MAKE) handoff eco-handoff
+	$(MAKE) handoff eco-handoff lanes8-handoff
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --release --out $(BUILD)/signoff/$(DESIGN).release
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --release --out $(BUILD)/signoff/$(DESIGN)_eco.release
+	signoff run signoff/$(DESIGN)_lanes8.toml -j $(THREADS) --release --out $(BUILD)/signoff/$(DESIGN)_lanes8.release
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH) $(FLOW) $(EQUIVALENCE)

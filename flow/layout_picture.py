@@ -3,8 +3,8 @@
 # ===========================================================================
 # Run by KLayout with Qt off screen, for its fonts:
 #   QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_picture.py
-# with its inputs given by -rd: def_in, lefs, image_out and revision (base
-# or eco).
+# with its inputs given by -rd: def_in, lefs, image_out and revision (base,
+# eco or lanes8).
 
 import hashlib
 import os
@@ -32,6 +32,8 @@ UNITS = [
     ("g_lane[3]",                      r"g_lane\[3\]\.",                        "#9bbcf0"),
     ("g_lane[4]",                      r"g_lane\[4\]\.",                        "#b9dc6e"),
     ("g_lane[5]",                      r"g_lane\[5\]\.",                        "#2e6e56"),
+    ("g_lane[6]",                      r"g_lane\[6\]\.",                        "#5a3d99"),
+    ("g_lane[7]",                      r"g_lane\[7\]\.",                        "#c7a8e8"),
     ("u_snapshot",                     r"u_snapshot\.",                         "#f28e1c"),
     ("u_results",                      r"u_results\.",                          "#8c564b"),
     ("SRAM wrappers",                  r"g_(snapshot|replica)\[\d\]\.|u_sram_", "#b8860b"),
@@ -43,7 +45,7 @@ UNITS = [
     ("u_regs",                         r"u_regs\.",                             "#7b4173"),
     ("u_apb_bridge",                   r"u_apb_bridge\.",                       "#6b7d2f"),
     ("clock tree",                     r"clkbuf_|sram_clock",                   "#4d4d4d"),
-    ("top-level buffers, glue",        r"(load_slew|rebuffer|fanout|hold|max_cap|input|output)\d+$|_\d+_|eco_", "#a3a3a3"),
+    ("repair cells, glue",             r"(load_slew|rebuffer|remap|fanout|hold|max_cap|input|output)\d+$|_\d+_|eco_", "#a3a3a3"),
     ("filler",                         r"FILLER_",                              "#e3e3e3"),
 ]
 
@@ -347,7 +349,8 @@ for cell in eco_cells:
 # ---------------------------------------------------------------------------
 # Title, scale bar and legend
 # ---------------------------------------------------------------------------
-title = (f"{design}, {'ECO' if revision == 'eco' else revision} revision, routed ({os.path.basename(def_in)}), "
+BUILD_NAMES = {"base": "base revision", "eco": "ECO revision", "lanes8": "eight-lane derivative"}
+title = (f"{design}, {BUILD_NAMES[revision]}, routed ({os.path.basename(def_in)}), "
          f"die {die_right - die_left:,.2f} x {die_top - die_bottom:,.2f} um")
 label(title, pya.QPointF(margin_left, 22), 18, bold=True)
 

@@ -72,7 +72,7 @@ reason = "held stable from before the acknowledge rises until the next request, 
 [[allow]]
 what   = "constant_output"
 names  = ["res_tag[4]"]
-reason = "bit 3 of the lane number is zero with six lanes"
+reason = "bit 3 of the lane number is zero with six or eight lanes"
 
 [[allow]]
 what   = "unread_input"
