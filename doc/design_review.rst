@@ -147,7 +147,55 @@ and the cycle budget, and found them holding. It added E5.
      - none in this revision: a sign for period m + 2 needs a second flip bit in the lane settings, a register change beyond the ECO. The specification states the limit (section 4.6)
      - open; listed in the README
 
-3. Checked and holding
+3. Eight-lane derivative
+========================
+
+The derivative's floorplan and budgets (specification, section 13) were
+reviewed in the same way from the specification alone, before any layout
+script was changed for it. The review recomputed the core and die (5.762
+mm2), the macro gaps (278.8 um), the pins on each edge, the broadcast and
+replica buses (about 1 mm at most, well inside one cycle), the lane map and
+result chain, the clock tree (890 leaves, four levels above them as in the
+base), hold at the SRAMs, the cycle budget and the feed points (1,843 per
+net), and found them holding. It found the faults below, in the wording
+of the plan rather than in the layout scripts, which stayed unchanged.
+
+.. list-table:: Derivative review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - medium
+     - at the base's lane band density, 317,050 um2 of lane cells need a band of 560.9 um and not 524.8 um, and the west and middle columns hold three lanes each
+     - the plan now states the rule that the script applies: the lane band holds its cells at the mean cell density of the free core, so both bands are equally full (27.2% at eight lanes, 25.3% at six), and a full column fills more of its fence, which reaches to the middles of the macro gaps
+     - derivative layout run 8: no overflow after global routing, no DRC marker; derivative sign-off (placement, routing, slack)
+   * - L2
+     - medium
+     - the derivative's outline differs from the base's, so it cannot be signed off against the base's limits as the plan said
+     - the derivative has limits of its own, the base's with the lane count and its own die area band (5.64 to 5.88 mm2)
+     - derivative sign-off (goals)
+   * - L3
+     - medium
+     - the eight-lane exit run rests on a build that the plan did not deliver
+     - the derivative is delivered with the same views as the base, and the plan says that the base and ECO revisions measure power with six lanes
+     - derivative hand-off views and their read-back
+   * - L4
+     - low
+     - the plan gives the exact latency outside the verify and the pass only at six lanes
+     - 48 cycles at eight lanes, one more for each added result; the workload checks it at six and eight lanes
+     - ``workload`` at eight lanes (529,434 cycles)
+   * - L5
+     - low
+     - Row B has no middle gap, so the clock cannot pass through one
+     - the plan now says that the tree passes through the two gaps of Row B, where its buffers stand in both layouts
+     - own clock tree check (insertion and skew) on both layouts
+
+4. Checked and holding
 ======================
 
 The review recomputed these and found them sound: the macro area of

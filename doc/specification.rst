@@ -425,7 +425,8 @@ margin under the bound.
 Outside the verify and the pass, the sequence takes a fixed number of
 cycles. At six lanes and with ``res_ready`` held high, the last result is
 taken exactly ``VERIFY_CYCLES`` + ``PASS_CYCLES`` + 44 cycles after the
-message's last word. The 44 cycles cover the start of the verify, the first
+message's last word, and 48 cycles after it at eight lanes (section 13.1).
+The 44 cycles cover the start of the verify, the first
 replica fetch in every lane, the flush of the lane pipelines and the result
 drain. The workload's message takes 508,926 + 20,460 + 44 = 529,430 cycles.
 
@@ -541,8 +542,9 @@ minimum. Every macro has a 40 um halo.
                    the east
    ==============  ==================================================================
 
-The lane band height is set by the lane cells at the band's cell density
-plus the two halos. The arrival registers are placed within 60 um of their
+The lane band is the height between the halos of Row A and Row B. It
+holds the lane band's cells at the mean cell density of the free core, so
+that both bands are equally full. The arrival registers are placed within 60 um of their
 SRAM's pin edge. The sample bus runs from the capture unit to the three
 lane columns through one register stage per column. The expander's write
 bus and the lanes' settings bus pass through the gaps in Row B.
@@ -553,7 +555,7 @@ bus and the lanes' settings bus pass through the gaps in Row B.
 Samples are on the west edge, messages and APB on the north edge, results
 and the interrupt on the east edge, and the test pins on the south edge.
 ``clk`` and ``rst_n`` enter at the middle of the north edge, and the clock
-reaches the lane band through the middle gap of Row B. The pins of the
+tree reaches the lane band through the two gaps of Row B. The pins of the
 east and west edges are on Metal3 and those of the north and south edges on
 Metal4. Signal wires are routed on Metal2 to Metal5.
 
@@ -681,9 +683,11 @@ The derivative is the frozen RTL with ``LANES = 8``. No unit changes. The
 build copies the top module with 8 as the default of ``LANES`` and reads
 the other modules as they stand, and ``ID`` reads 0x4B410108. It is built
 by the same stages and scripts as the base revision, in a build folder of
-its own, and signed off against the base's limits with two more goals: the
-workload runs with eight lanes, and the die area lies between 5.64 and
-5.88 mm2.
+its own, and signed off against limits of its own. They equal the base's
+and add two goals: the workload runs with eight lanes, and the die area
+lies between 5.64 and 5.88 mm2. The derivative is delivered with the same
+views as the base (section 12). The base and ECO revisions keep six lanes,
+and their power and drop are measured with six.
 
 13.1 Lanes and buses
 --------------------
@@ -705,11 +709,16 @@ the base.
 
 A column register of the sample bus and of a replica bus drives three
 lanes in the west and middle columns and two in the east, against two
-everywhere in the base. The columns keep their width, so the buses grow
-only with the height of the lane band. The pass takes 20,460 cycles at any
+everywhere in the base. The columns are 2% wider than the base's, so the
+buses grow mainly with the height of the lane band. The west and middle
+columns hold half as many lane cells again as in the base, and the east
+column as many, while the band's height grows by 16%. The lanes of a full
+column therefore fill more of its fence, which reaches to the middles of
+the macro gaps. The pass takes 20,460 cycles at any
 lane count. The result drain takes 16 results, so the fixed part of the
-latency grows by a few cycles, and the workload's message stays near
-530,000 cycles against the bound of 1,000,000. The code expander measured
+latency of section 6 grows from 44 to 48 cycles, one for each added
+result. The workload's message then takes 508,926 + 20,460 + 48 = 529,434
+cycles against the bound of 1,000,000. The code expander measured
 108,184 cycles for eight lanes in its unit testbench, well inside the
 verify.
 
