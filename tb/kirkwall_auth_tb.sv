@@ -46,9 +46,11 @@ module kirkwall_auth_tb;
     logic [31:0] modmul_cycles;
     logic [31:0] id;
     real         pass_end;
+    longint      fixed_latency;
 
     message = load_message("workload");
     prepare("workload");
+    fixed_latency = FIXED_LATENCY + 2 * (LANES - 6);
 
     // Front end running before the capture
     set_pulses(5, 20);
@@ -89,13 +91,13 @@ module kirkwall_auth_tb;
     check(modmul_cycles >= modmuls && modmul_cycles < verify_cycles, "MODMUL_CYCLES lies within the verify");
     expect_verify_counts(message);
 
-    // Latency outside the verify and the pass. The fixed part holds at six
-    // lanes only, because the result drain grows with the lane count.
-    if (LANES == 6) begin
+    // Latency outside the verify and the pass. The fixed part is given at
+    // six and eight lanes, and the drain adds a cycle for each result.
+    if (LANES == 6 || LANES == 8) begin
       check(ready_mode == READY_HIGH, "res_ready stays high through the workload");
-      check(latency == longint'(verify_cycles) + longint'(pass_cycles) + FIXED_LATENCY,
+      check(latency == longint'(verify_cycles) + longint'(pass_cycles) + fixed_latency,
             $sformatf("auth latency %0d, expected VERIFY_CYCLES %0d + PASS_CYCLES %0d + %0d",
-                      latency, verify_cycles, pass_cycles, FIXED_LATENCY));
+                      latency, verify_cycles, pass_cycles, fixed_latency));
     end
 
     stop_filler();
