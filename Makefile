@@ -36,7 +36,7 @@ FLOW  := $(BUILD)/flow
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture layout-picture eco-layout-picture power-sources ci-flow equivalence early check-floorplan survivors signoff release clean FORCE
+.PHONY: all synth floorplan place picture layout-picture eco-layout-picture power-sources ci-flow equivalence early check-floorplan survivors units eco-units signoff release clean FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -198,6 +198,52 @@ $(POWER_SOURCES): $(STAMPS)/power_sources.sum
 	python3 flow/power_sources.py $(FINAL_DEF) $@
 
 power-sources: $(POWER_SOURCES)
+
+# ---------------------------------------------------------------------------
+# Unit benches
+# ---------------------------------------------------------------------------
+# Every bench runs to its end, even after another has failed, with its log
+# beside its build folder. A bench passes on a zero exit together with at
+# least one verdict line of its own.
+UNITS := control expander lane marker_gen results snapshot verifier wrappers
+
+# The sub-make starts with empty MAKEFLAGS, so that a setting given to this
+# make (RTL in the derivative's sub-make) does not reach the bench.
+# $(call run_units,LABEL,SOURCE TREE,BUILD FOLDER)
+define run_units
+@failed=0; \
+for unit in $(UNITS); do \
+  log=$(3)/$$unit.log; \
+  mkdir -p $(3); \
+  start=$$(date +%s); \
+  verdict=PASS; \
+  note=; \
+  MAKEFLAGS= PYTHONDONTWRITEBYTECODE=1 $(MAKE) --no-print-directory -C $(2)/tests/units/$$unit \
+    BUILD=$(3)/$$unit > $$log 2>&1 || verdict=FAIL; \
+  if [ $$verdict = PASS ] && ! grep -Eq '^PASS|[0-9]+ passed, 0 failed$$' $$log; then \
+    verdict=FAIL; \
+    note="no verdict line, "; \
+  fi; \
+  printf '$(1): %-11s %s %5d s\n' $$unit $$verdict $$(($$(date +%s) - start)); \
+  if [ $$verdict = FAIL ]; then \
+    failed=$$((failed + 1)); \
+    { grep -m 3 -E '^(FAIL|ERROR)' $$log || tail -n 3 $$log; } | sed 's/^/    /'; \
+    echo "    $${note}log $$log"; \
+  fi; \
+done; \
+echo "$(1): $$(($(words $(UNITS)) - failed)) passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+units:
+	$(call run_units,units,$(CURDIR),$(abspath $(BUILD))/units)
+
+# The patched copy holds no model or cases, so the checkout's are linked in
+eco-units: eco-source
+	@ln -sfn $(CURDIR)/model $(ECO_SRC)/model
+	@ln -sfn $(CURDIR)/tests/cases $(ECO_SRC)/tests/cases
+	@ln -sfn $(CURDIR)/tests/cases_eco $(ECO_SRC)/tests/cases_eco
+	$(call run_units,eco-units,$(abspath $(ECO_SRC)),$(abspath $(ECO))/units)
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -51,11 +51,35 @@ workload at eight and nine lanes, outside the signed-off build.
 ===============
 
 Each unit has a self-checking Verilator bench in ``tests/units/``, run by
-``make test`` there, which also shows the bench failing once on a wrong
+``make`` there, which also shows the bench failing once on a wrong
 expectation. The lane bench compares full passes with an independent model,
 the verifier bench runs published and constructed signatures, and the
 control benches cover every handshake phase of the APB bridge under each
 reset.
+
+``make units`` runs every unit bench with its build in ``build/units``, and
+``make eco-units`` runs the ECO revision's patched copies against the
+patched RTL in ``build/eco/src``. CI runs both after the ECO bench. Each
+target prints a PASS or FAIL line for every bench and fails when a bench
+fails or prints no verdict line, after the other benches have run. The
+table below gives each bench's time at four threads from an empty build
+folder and the survivors of section 3 that only it catches.
+
+.. table:: Unit bench times and the survivors they catch
+
+   ============  ========  =======  ===========================================
+   Bench         Base (s)  ECO (s)  Survivors caught
+   ============  ========  =======  ===========================================
+   control       45        48       ``expand_ok`` (three mutants), ``sig_we``
+   expander      31        28
+   lane          12        11       ``rep_req`` raised at ``prepare``
+   marker_gen    7         8        ``kw_marker_gen.sv:68``
+   results       20        18
+   snapshot      9         10
+   verifier      15        12
+   wrappers      6         6        ``kw_sram_256x32.sv`` read enable
+   total         145       141
+   ============  ========  =======  ===========================================
 
 3. Coverage and mutants
 =======================
