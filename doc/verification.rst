@@ -44,8 +44,20 @@ of them in Verilator, on the RTL and on both netlists.
    ``reset_access``    an access in the first cycle after each reset ends
    ==================  ============================================================
 
+The bench takes its lane count from the define ``KW_LANES``, 6 unless the
+design description sets it. The eight-lane derivative's sets 8, and the
+sign-off command then runs every run above on the derivative's RTL and
+netlists. The workload reads the lane count back from ``ID`` and prints it
+as ``FIGURE lanes``, and it checks the exact latency outside the verify and
+the pass at six lanes (44 cycles) and at eight (48). Each check was seen to
+fail once on a bad input. The bench built for eight lanes against the
+six-lane RTL stopped at the first ``ID`` read (expected 0x4B410108, seen
+0x4B410106), and a fixed part of 46 cycles at eight lanes stopped the
+workload (``auth latency 529434, expected VERIFY_CYCLES 508926 +
+PASS_CYCLES 20460 + 46``).
+
 ``tests/lanes/kirkwall_lanes_tb.sv`` reuses the bench's tasks and runs the
-workload at eight and nine lanes, outside the signed-off build.
+workload at eight and nine lanes with ``res_ready`` toggling at random.
 
 2. Unit benches
 ===============
