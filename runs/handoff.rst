@@ -258,3 +258,33 @@ and fast corners. The ECO revision gives the same to within 3 ps.
   not on sign-off's corner extractions (section 2.2).
 - The model read leaves the ten crossing bounds out by design. They are
   read and timed only in the netlist read.
+
+7. Hand-off run 2, eight-lane derivative
+========================================
+
+Hand-off run 2 ran ``make lanes8-handoff`` with ``THREADS=2`` at commit
+e2f0246 on layout run 8 (Eight-lane derivative, layout run 8). It wrote
+the same 16 views and manifest into ``build/lanes8/handoff`` by the same
+rules, and all six mode and corner reads passed, each with 217 pins in the
+LEF and in every model. The netlist reads matched the project's
+constraints to within 2 ps. The worst port slack of the model reads is
+given below in ns, as setup / hold.
+
+.. table:: Model read, eight-lane derivative, worst port slack (ns)
+
+   ==========  ==============  ==============  ==============  ==============  ==============  ==============
+   Group       func slow       func typ        func fast       shift slow      shift typ       shift fast
+   ==========  ==============  ==============  ==============  ==============  ==============  ==============
+   samples     4.195 / 0.579   4.852 / 0.356   5.246 / 0.235   34.420 / 0.579  35.077 / 0.356  35.471 / 0.235
+   messages    3.525 / 0.625   4.123 / 0.359   4.456 / 0.219   33.750 / 0.625  34.348 / 0.359  34.681 / 0.219
+   results     1.954 / 0.603   2.755 / 0.369   3.222 / 0.228   32.179 / 0.603  32.980 / 0.369  33.447 / 0.228
+   interrupt   3.740 / 0.660   4.067 / 0.375   4.253 / 0.222   33.965 / 0.660  34.292 / 0.375  34.478 / 0.222
+   apb         8.896 / 0.397   9.642 / 0.227   9.916 / 0.135   28.896 / 0.397  29.642 / 0.227  29.916 / 0.135
+   scan        3.426 / 0.590   4.205 / 0.346   4.657 / 0.217   33.530 / 0.590  34.225 / 0.346  34.635 / 0.217
+   test        held / held     held / held     held / held     23.783 / 1.221  28.001 / 0.654  30.483 / 0.375
+   resets      4.926 / --      4.963 / --      4.979 / --      5.866 / --      7.427 / --      8.321 / --
+   ==========  ==============  ==============  ==============  ==============  ==============  ==============
+
+The worst setup slack at a port is 1.954 ns, on the results at the slow
+corner, and the worst hold slack 0.135 ns, on APB at the fast corner. The
+points of section 6 hold for the derivative as well.

@@ -16,9 +16,11 @@ is not yet meaningful there. Run 5 gives the sign-off timing of the routed
 block, from its whole sign-off (Sign-off runs, sections 2 and 3). Runs 6
 and 7 are the ECO revision, made by a script on the database of run 5, and
 their cell counts are the base synthesis's with the cells that the script
-adds. Run 7 is the released ECO revision (Release 1.0). The records of the
-runs (Placement runs 1 to 3, Routed run 4, ECO revision) give the reports,
-causes and fixes.
+adds. Run 7 is the released ECO revision (Release 1.0). Run 8 is the
+eight-lane derivative, built from the same RTL with ``LANES = 8`` by the
+base's scripts, and its figures come from its sign-off run 1. The records
+of the runs (Placement runs 1 to 3, Routed run 4, ECO revision, Eight-lane
+derivative) give the reports, causes and fixes.
 
 .. table:: Runs
 
@@ -39,4 +41,6 @@ causes and fixes.
         base, 76 cells
    7    run 6 with the third guard chip   final      34,173  +1.36     0.0       +0.11      0         0    0.745
         of ECO A, 90 cells, release
+   8    eight-lane derivative, same       final      36,909  +1.25     0.0       +0.099     0         0    0.847
+        scripts, its own outline
    ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========
