@@ -19,7 +19,8 @@ Signals are routed on Metal2 to Metal5 and the supply grid on Metal5 and
 TopMetal1. TopMetal2 belongs to the chip.
 
 Two revisions ship, base and ECO (section 9). They share one abstract and
-one pin list. Figures in this document name the run that made them. Layout
+one pin list. An eight-lane derivative of the base is delivered beside
+them with its own abstract (section 11). Figures in this document name the run that made them. Layout
 run 5 is the base layout, signed off by sign-off run 3 and again by the
 release's sign-off, which rebuilt the same DEF and gave the same timing,
 clock and power figures (Sign-off runs, section 4). Only the IR drop
@@ -675,3 +676,46 @@ The following must be checked in the chip's own flow:
 - The scan chains joined to the chip's test access, and a shift at 25 MHz
   through each of them.
 - Reset pulses at least as long as section 5 gives.
+
+11. Eight-lane derivative
+=========================
+
+The eight-lane derivative is the base revision's RTL built with
+``LANES = 8`` on an outline of its own (specification, section 13). It is
+delivered as the same 16 views and manifest by ``make lanes8-handoff``
+into ``build/lanes8/handoff``, and read back in the same way (hand-off run
+2). Everything in sections 2 to 8 holds for it except the figures below,
+which come from layout run 8, its sign-off run 1 and hand-off run 2. The
+pins keep the base's names, sides and layers, at positions that follow
+the derivative's outline.
+
+.. table:: Derivative against the base revision
+
+   ====================================  ========================  ========================
+   Item                                  Derivative                Base
+   ====================================  ========================  ========================
+   ``ID``                                0x4B41_0108               0x4B41_0106
+   Lanes, ``res_tag`` lane numbers       8, 0 to 7                 6, 0 to 5
+   Die                                   2,931.84 x 1,965.60 um    2,872.32 x 1,924.02 um
+   Pin names, sides and layers           as the base               section 8
+   Flops                                 7,105                     6,073
+   Scan chains 0 to 6, chain 7           1,002 or 1,003, 90        854 or 855, 90
+   Mean ``clk`` arrival, delivered,      1.338, 0.886, 0.625 ns    1.506, 0.987, 0.693 ns
+   slow, typ, fast
+   Mean ``clk`` arrival, sign-off,       1.460, 0.961, 0.675 ns    1.621, 1.053, 0.735 ns
+   slow, typ, fast
+   Mean ``pclk`` arrival, delivered,     0.304, 0.194, 0.133 ns    0.315, 0.203, 0.139 ns
+   slow, typ, fast
+   Worst port slack, model read          1.954 ns setup (results,  1.868 ns setup (results,
+                                         slow), 0.135 ns hold      slow), 0.139 ns hold
+                                         (APB, fast)               (APB, fast)
+   Power, workload                       26.5 mW                   23.6 mW
+   Static drop at the chip's crossings   0.018% VDD, 0.021% VSS,   0.024% VDD, 0.022% VSS,
+                                         1,843 points a net        1,805 points a net
+   ====================================  ========================  ========================
+
+Sign-off reads the derivative's ``clk`` up to 0.122 ns later than its
+delivered views assume (slow corner). Taken off every port slack of
+hand-off run 2, it leaves each of them positive, as for the base. The
+chip grid of section 7.3 feeds the derivative at the crossings of its
+straps with the derivative's own TopMetal1 pins.
