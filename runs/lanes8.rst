@@ -60,6 +60,17 @@ The flow's own timing after routing, on its estimated wires, gave setup
 slack of +1.32 ns at the slow corner and hold slack of +0.13 ns at the fast
 corner in both modes.
 
+Sign-off's worst setup path (section 3) runs inside the verifier, from
+VA's arrival register ``rdata_arrival[1]`` through 36 gates of the
+multiplier's carry logic to ``u_mont_mul.zero``, with +1.254 ns. It is one
+cycle of logic in the north band, which the two added lanes do not reach.
+Its launch clock arrives 0.12 ns after the capture clock, which sits
+behind the verifier's clock gate. In the base revision this endpoint is
+not among the 20 worst paths of sign-off's report. The next paths are the SRAM reads into the arrival registers of R0
+and S0 (+1.31 ns), which are the worst in the base (+1.367 ns). No lane
+path is among the worst, so the broadcast and replica buses across the
+taller band cost no slack that binds.
+
 3. Sign-off run 1
 =================
 
