@@ -173,17 +173,17 @@ of the plan rather than in the layout scripts, which stayed unchanged.
      - medium
      - at the base's lane band density, 317,050 um2 of lane cells need a band of 560.9 um and not 524.8 um, and the west and middle columns hold three lanes each
      - the plan now states the rule that the script applies: the lane band holds its cells at the mean cell density of the free core, so both bands are equally full (27.2% at eight lanes, 25.3% at six), and a full column fills more of its fence, which reaches to the middles of the macro gaps
-     - derivative layout run 8: no overflow after global routing, no DRC marker; derivative sign-off (placement, routing, slack)
+     - layout run 8: no overflow after global routing, no DRC marker; the derivative's sign-off runs 1 and 2 (placement, routing, slack; Eight-lane derivative)
    * - L2
      - medium
      - the derivative's outline differs from the base's, so it cannot be signed off against the base's limits as the plan said
      - the derivative has limits of its own, the base's with the lane count and its own die area band (5.64 to 5.88 mm2)
-     - derivative sign-off (goals)
+     - the derivative's sign-off runs 1 and 2 (goals)
    * - L3
      - medium
      - the eight-lane exit run rests on a build that the plan did not deliver
      - the derivative is delivered with the same views as the base, and the plan says that the base and ECO revisions measure power with six lanes
-     - derivative hand-off views and their read-back
+     - hand-off run 2 and release 1.1: the derivative's 16 views, all six reads passed
    * - L4
      - low
      - the plan gives the exact latency outside the verify and the pass only at six lanes

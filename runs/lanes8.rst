@@ -123,3 +123,11 @@ The project's own checks passed on the same layout::
 ``make lanes8-handoff`` wrote the 16 views and read back both modes at all
 three corners in the isolated session, every one passing (Hand-off views,
 hand-off run 2).
+
+4. Sign-off run 2, release 1.1
+==============================
+
+Release 1.1 rebuilt layout run 8 from a clean checkout to the same final
+DEF (880fd6ba) and signed it off with ``--record``: SIGNOFF PASS, 29
+passed, with the figures of run 1 (Sign-off runs, section 6). The release
+bars followed in a run of their own (Sign-off runs, section 7).
