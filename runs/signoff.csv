@@ -1,5 +1,6 @@
 name,figure,value
 kirkwall_auth,bench_auth_latency_cycles,529430
+kirkwall_auth,bench_lanes,6
 kirkwall_auth,bench_modmul_cycles,88
 kirkwall_auth,bench_pass_cycles,20460
 kirkwall_auth,bench_pass_end_ns,1.52703e+07
@@ -21,6 +22,7 @@ kirkwall_auth,timed_endpoints,36813
 kirkwall_auth,verify_bound_cycles,418704
 kirkwall_auth,wire_length_um,2.99079e+06
 kirkwall_auth_eco,bench_auth_latency_cycles,529430
+kirkwall_auth_eco,bench_lanes,6
 kirkwall_auth_eco,bench_modmul_cycles,88
 kirkwall_auth_eco,bench_pass_cycles,20460
 kirkwall_auth_eco,bench_pass_end_ns,1.52703e+07
@@ -42,3 +44,25 @@ kirkwall_auth_eco,synth_cells,32945
 kirkwall_auth_eco,timed_endpoints,36869
 kirkwall_auth_eco,verify_bound_cycles,418704
 kirkwall_auth_eco,wire_length_um,3.00623e+06
+kirkwall_auth_lanes8,bench_auth_latency_cycles,529434
+kirkwall_auth_lanes8,bench_lanes,8
+kirkwall_auth_lanes8,bench_modmul_cycles,88
+kirkwall_auth_lanes8,bench_pass_cycles,20460
+kirkwall_auth_lanes8,bench_pass_end_ns,1.52726e+07
+kirkwall_auth_lanes8,bench_pass_start_ns,1.50726e+07
+kirkwall_auth_lanes8,bench_verify_cycles,508926
+kirkwall_auth_lanes8,bench_verify_modmuls,4758
+kirkwall_auth_lanes8,cell_area_um2,846993
+kirkwall_auth_lanes8,core_area_um2,5.65716e+06
+kirkwall_auth_lanes8,die_area_um2,5.76282e+06
+kirkwall_auth_lanes8,excepted_endpoints,3420
+kirkwall_auth_lanes8,exceptions,30
+kirkwall_auth_lanes8,hold_slack_ns,0.099218
+kirkwall_auth_lanes8,max_delays_ns,48.775
+kirkwall_auth_lanes8,period_ns,9.775
+kirkwall_auth_lanes8,power_mw,26.4691
+kirkwall_auth_lanes8,setup_slack_ns,1.25406
+kirkwall_auth_lanes8,synth_cells,36909
+kirkwall_auth_lanes8,timed_endpoints,42964
+kirkwall_auth_lanes8,verify_bound_cycles,418704
+kirkwall_auth_lanes8,wire_length_um,3.20777e+06
