@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. release.rst  Release 1.0 of both revisions
+.. release.rst  Releases 1.0 and 1.1
 .. ===========================================================================
 
-=============
-Release 1.0
-=============
+======================
+Release 1.0 and 1.1
+======================
 
 1. Build
 ========
@@ -158,3 +158,122 @@ ECO revision (``build/handoff_eco/manifest.txt``)::
 - The open items of the README stand: the eight-lane exit criterion, design
   review E5, the chip's own drop, the routed ECO netlist's equivalence
   through its synthesized netlist, and the chip-level reading of the views.
+
+6. Release 1.1
+==============
+
+6.1 Build
+---------
+
+Release 1.1 is commit 1c74d9a (tag v1.1). It adds the eight-lane
+derivative beside the unchanged base and ECO revisions. It was built from a
+fresh clone of that commit with an empty build folder, an empty ``HOME``
+and 12 threads. Later commits add only the release's records
+(``runs/signoff.csv`` as the recorded runs wrote it) and documents.
+
+The steps of ``make release`` were run by hand in two chains, so that the
+whole sign-offs ran one at a time and the lighter steps beside them. The
+first chain built the three layouts (``make gds layout-picture
+power-sources``, ``make eco``, ``make lanes8``) and then ran the six
+sign-off runs one after the other, with the commands and flags of the
+Makefile's ``signoff`` and ``release`` targets. Once the layouts were
+built, the second chain ran ``make own-checks own-faults``, ``make
+eco-equivalence``, ``make eco-own-checks``, ``make lanes8-own-checks`` and
+``make handoff eco-handoff lanes8-handoff`` with 2 threads. The three
+final DEFs equal those of layout runs 5, 7 and 8 (SHA-256 prefixes
+3c40032e, b2cb177c and 880fd6ba), and the clone's checkout stayed clean
+but for ``runs/signoff.csv``.
+
+6.2 Verdicts
+------------
+
+The verdict of each step is given below.
+
+.. table:: Runs of release 1.1
+
+   ==================================================================  ===================================
+   Command                                                             Verdict
+   ==================================================================  ===================================
+   ``signoff run signoff/kirkwall_auth.toml --record``                 SIGNOFF PASS, 29 passed
+   ``make own-checks own-faults``                                      7 passed, 1 not applicable, 15
+                                                                       faults caught
+   ``make eco-equivalence``                                            equivalent
+   ``signoff run signoff/kirkwall_auth_eco.toml --record``             SIGNOFF PASS, 30 passed
+   ``make eco-own-checks``                                             7 passed, 1 not applicable
+   ``signoff run signoff/kirkwall_auth_lanes8.toml --record``          SIGNOFF PASS, 29 passed
+   ``make lanes8-own-checks``                                          7 passed, 1 not applicable
+   ``make handoff eco-handoff lanes8-handoff``                         16 views each, all 6 mode and
+                                                                       corner reads passed for each
+   ``signoff run signoff/kirkwall_auth.toml --release``                SIGNOFF PASS, 30 passed, record
+                                                                       compared
+   ``signoff run signoff/kirkwall_auth_eco.toml --release``            SIGNOFF PASS, 31 passed, record
+                                                                       compared
+   ``signoff run signoff/kirkwall_auth_lanes8.toml --release``         SIGNOFF PASS, 30 passed, record
+                                                                       compared
+   ==================================================================  ===================================
+
+The recorded runs' figures stand in runs/signoff.csv and in Sign-off runs,
+sections 6 and 7.
+
+6.3 Own checks
+--------------
+
+The base and ECO own checks gave the figures of release 1.0 (section 3).
+On the derivative they gave:
+
+.. code-block:: text
+
+   PASS  scan_shift  8 chains, 7105 flops, lengths 90 to 1003, 65 to 978 bits out of each chain as shifted in
+   PASS  xcheck_rtl  2978 samples over 2000 clk cycles after release, ID read answered
+   PASS  xcheck_netlist  2978 samples over 2000 clk cycles after release, ID read answered
+   PASS  xcheck_netlist_random  2978 samples over 2000 clk cycles after release, ID read answered
+   PASS  clock_insertion  insertion 1.662 ns (func slow), skew 0.289 ns (func slow), SRAM lead 0.174 ns, 6 views
+   N/A   clock_slew  the SDC sets no set_max_transition -clock_path in any of 6 views
+   PASS  outline  utilization 46.13% (target 46), aspect 1.4916 (target 1.5), die 2931.84 x 1965.60 um
+   PASS  topmetal2  0 shapes on TopMetal2 (layer 134), 0 TM2.bR pairs, in kirkwall_auth
+
+6.4 Hand-off
+------------
+
+Every view of the base and ECO revisions equals that of release 1.0, and
+every view of the derivative that of hand-off run 2, but the GDS files,
+whose records differ only in the dates of the library and structure
+headers. The manifests of the base and ECO revisions therefore differ from
+section 4 in the GDS line alone::
+
+   256937675d891875630486b62bb2853f05a610adb6babf06efc090ebde133e2d  kirkwall_auth.gds   (base)
+   7ce7591005267a84bcf42a1c1fba82c13236a9650045505260f586fd2104ba05  kirkwall_auth.gds   (ECO)
+
+The derivative's manifest (``build/lanes8/handoff/manifest.txt``)::
+
+   d4045d8f105e600cb30e1200d1c06de661467d7e46bdf71f93e227ec80cdab9a  kirkwall_auth.gds
+   6e1456d41c925b602c085c9f23290edfb085fa7ae63de7e39355b21d4c892194  kirkwall_auth.lef
+   451e2722d90a47959ed9604bce56c0ef9dbd87ec670be5ef34fcd2f7833c6f31  kirkwall_auth.v
+   2721210d638ad1c5bf5ba8786c7c7ccbe5d2178cdd069d9c3ed7490d3b729e50  kirkwall_auth.spef
+   fab95ab63dfb3603940e625803050a1e8e031c79609522a86fa568587cacb3d8  kirkwall_auth_func_slow.lib
+   f4eec7215557b95d4d50b3ca35246de7044f511475b6c7da606f07bdb3afa782  kirkwall_auth_func_typ.lib
+   fdf981491723533533bf0045b24100624675882d4536b0f89a85ce855d0c2704  kirkwall_auth_func_fast.lib
+   7b01b6ed1656868b915b83d246a43a8016b8d3a5c5997f9aea61bdf5738b6dcc  kirkwall_auth_shift_slow.lib
+   5e0811567630a67ec2523dce996abfac085fb66a39bda011a548b85ade2b101c  kirkwall_auth_shift_typ.lib
+   95862fec902565fe57c97e02bdc6334d7e5075b40a1467135152d54322ade020  kirkwall_auth_shift_fast.lib
+   8e8ba8d78e158996a7ac7fa414eea31e34009d8f97fba5a72cc8cc89d6da93d4  kirkwall_auth_func_slow.sdc
+   d539d4b9ed2e333cd1873e7a6c00c2e80171b4c87180e25f45447d82e8011921  kirkwall_auth_func_typ.sdc
+   a808d4bc02a8bbc6ecc16117773f321d51e3ab5ad14568c80f6a53dd717c80da  kirkwall_auth_func_fast.sdc
+   a76da7685c25e5b969364083031f2e88ceefff7748d0c9b284742776c6f65d70  kirkwall_auth_shift_slow.sdc
+   7ce7c3cb7421292005a16d8c41d44dd6e42be5989356945e62dd295d0949e01f  kirkwall_auth_shift_typ.sdc
+   ecef8cf864eff8cfd84336f2fb2a2be821e1708b632198578736b15cf0656eaa  kirkwall_auth_shift_fast.sdc
+
+6.5 Not run or open
+-------------------
+
+- ``make release`` itself was not run as one command. Its steps were run by
+  hand in the order above, with the same commands and flags.
+- ``make survivors`` is not part of the release. The unit benches are not
+  part of it either; CI runs them (``make units``, ``make eco-units``).
+- @CI@
+- The release bars' DRC left the kit's extra rules out, as in release 1.0;
+  the recorded runs ran them with no marker. No run checked metal or active
+  density.
+- The open items of the README stand: design review E5, the chip's own
+  drop, the routed ECO netlist's equivalence through its synthesized
+  netlist, and the chip-level reading of the views.

@@ -178,3 +178,100 @@ record:
 The release bars' DRC left the kit's extra rules out, as the note says.
 The recorded runs of section 4 had run them on the same GDS files with no
 marker. No run of either kind checked metal or active density.
+
+6. Release 1.1 runs
+===================
+
+Release 1.1 (commit 1c74d9a) was built from a clean checkout with an empty
+build folder and 12 threads (Release 1.0 and 1.1, section 6). It rebuilt
+the base layout to the final DEF of layout run 5 (SHA-256 prefix
+3c40032e), the ECO layout to that of run 7 (b2cb177c) and the derivative
+to that of layout run 8 (880fd6ba). Each configuration's whole sign-off
+ran with ``--record``, one after the other, and passed:
+
+.. code-block:: text
+
+   signoff run signoff/kirkwall_auth.toml -j 12 --record
+   PASS  drc          3 of 3 items passed, 2468 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kirkwall_auth: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   signoff run signoff/kirkwall_auth_eco.toml -j 12 --record
+   PASS  frozen       7 of 7 items passed, 272 s
+   PASS  drc          3 of 3 items passed, 2490 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   signoff run signoff/kirkwall_auth_lanes8.toml -j 12 --record
+   PASS  bench        12 of 12 items passed, 382 s
+   PASS  drc          3 of 3 items passed, 2855 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_lanes8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The derivative's goals include the sustained run with eight lanes
+(``bench_lanes`` 8, from the ``ID`` register) and its die area band::
+
+   goals bench_lanes/min | 8 (at least 8)
+   goals bench_lanes/max | 8 (at most 8)
+   goals die_area_um2/min | 5.7628e+06 (at least 5.64e+06)
+   goals die_area_um2/max | 5.7628e+06 (at most 5.88e+06)
+
+The base and ECO figures equal those of release 1.0 (section 4), and the
+derivative's those of its sign-off run 1 (Eight-lane derivative, layout
+run 8). Each run now also records the bench's lane count.
+
+.. table:: Figures of the release's recorded runs
+
+   ===============================  ==============  ==============  ==============
+   Figure                           Base            ECO             Eight lanes
+   ===============================  ==============  ==============  ==============
+   Lanes in the workload            6               6               8
+   Setup slack, slow (ns)           +1.367          +1.366          +1.254
+   Hold slack, fast (ns)            +0.098          +0.098          +0.099
+   Clock latency, ``clk`` (ns)      1.621           1.622           1.460
+   Clock skew, ``clk`` (ns)         0.187           0.187           0.204
+   Power, workload (mW)             23.62           23.57           26.47
+   IR drop, VDD (mV, %)             0.286, 0.0238   0.286, 0.0238   0.221, 0.0184
+   IR drop, VSS (mV, %)             0.258, 0.0215   0.257, 0.0214   0.249, 0.0208
+   Die area (mm2)                   5.526           5.526           5.763
+   Utilization                      46.21%          46.24%          46.13%
+   Registers                        6,073           6,083           7,105
+   Lines, branches covered          99.0, 99.1%     99.0, 99.1%     99.0, 99.1%
+   Mutants, whole design            26 of 30        26 of 30        26 of 30
+   Mutants, control logic           18 of 20        17 of 20        17 of 20
+   ===============================  ==============  ==============  ==============
+
+The derivative's seven survivors are the ECO draw's seven, each caught by a
+unit bench, which CI now runs (Kirkwall-AUTH verification, sections 2 and
+3).
+
+7. Release 1.1 bars
+===================
+
+``signoff run --release`` then ran on each configuration in a run of its
+own, after the three recorded runs, and compared the figures with the
+record:
+
+.. code-block:: text
+
+   signoff run signoff/kirkwall_auth.toml -j 12 --release --out build/signoff/kirkwall_auth.release
+   PASS  drc          3 of 3 items passed, 728 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/kirkwall_auth_eco.toml -j 12 --release --out build/signoff/kirkwall_auth_eco.release
+   PASS  drc          3 of 3 items passed, 791 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff run signoff/kirkwall_auth_lanes8.toml -j 12 --release --out build/signoff/kirkwall_auth_lanes8.release
+   PASS  drc          3 of 3 items passed, 1151 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_lanes8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+As in release 1.0, the release bars' DRC ran 590 of the deck's rules and
+left the kit's extra rules out, since the design has over 10,000 cells, and
+did not check density. The recorded runs of section 6 ran all 862 rules on
+the same GDS files with no marker.
