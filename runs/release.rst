@@ -270,7 +270,10 @@ The derivative's manifest (``build/lanes8/handoff/manifest.txt``)::
   hand in the order above, with the same commands and flags.
 - ``make survivors`` is not part of the release. The unit benches are not
   part of it either; CI runs them (``make units``, ``make eco-units``).
-- @CI@
+- CI (``.ci/run``) is no part of the release. With the derivative's bench
+  and the unit benches of both revisions added, it passed on commit
+  efd47cd, which holds the release's code unchanged, from a fresh clone
+  with an empty ``HOME`` in 22 minutes, against about 13 before.
 - The release bars' DRC left the kit's extra rules out, as in release 1.0;
   the recorded runs ran them with no marker. No run checked metal or active
   density.
