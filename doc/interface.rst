@@ -82,9 +82,9 @@ register, the lane settings and the counters.
    0x02C      ``MSG_HEADER``      RO      word 0 of the latest message
    =========  ==================  ======  ======================================================
 
-The revision in ``ID`` is 0x01 in the base revision and 0x02 in the ECO
-revision. Bit 2 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` exists in the ECO
-revision only, and is reserved in the base. ``CAPTURE_OVERRUN`` is set by a
+The revision in ``ID`` is 0x01 in the base revision, 0x02 in the ECO
+revision and 0x03 in ECO C. Bit 2 of ``IRQ_STATUS`` and of ``IRQ_ENABLE``
+exists in the ECO revision and ECO C, and is reserved in the base. ``CAPTURE_OVERRUN`` is set by a
 ``CTRL.CAPTURE`` request that the core takes while ``STATUS.HELD`` is set,
 including one in the cycle of a release. A request refused only because a
 capture runs or a message is in progress does not set it. ``irq`` is
@@ -121,6 +121,14 @@ Lane l has eight words at 0x200 + 0x20 l. The NCO words stand in the lane
 itself and are write-only. The others are read by the code expander and
 can be read back.
 
+``PRN[9]`` exists in ECO C only and is reserved in the base and ECO
+revisions, where it reads 0. It gives the overlay sign change from period
+m + 1 to period m + 2, as ``PRN[8]`` gives the change from period m to
+m + 1: chips of period m + 2 are inverted when bit 8 xor bit 9 is set
+(specification, section 4.6). It resets to 0 and reads back. Firmware that
+leaves it at 0 gets the ECO revision's results exactly. Like the rest of
+``PRN``, a write during processing ends with ``pslverr`` and has no effect.
+
 .. table:: Lane window
 
    ======  ================  ======  ===============================================
@@ -132,7 +140,8 @@ can be read back.
    0x0C    ``CODE_PHASE``    RW      [13:0] phi, chip of sample 0 (0 to 10,229)
    0x10    ``CODE_PERIOD``   RW      m, code period number of sample 0
    0x14    ``WEIL``          RW      [13:0] Weil index w, [29:16] insertion index p
-   0x18    ``PRN``           RW      [7:0] PRN, [8] overlay flip
+   0x18    ``PRN``           RW      [7:0] PRN, [8] overlay flip, [9] overlay
+                                     change after period m + 1 (ECO C only)
    0x1C    --                --      reserved
    ======  ================  ======  ===============================================
 

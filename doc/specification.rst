@@ -262,17 +262,35 @@ both sides of every sample.
    ================  ======================  ======================
 
 The value of a written chip is its marker value if it is marked and its
-code bit otherwise. When the lane's overlay flip bit is set, the value of
-every chip of periods m + 1 and m + 2 is inverted, because the overlay
-symbol can change sign at the period boundary. Guard chip 10,233 follows
-the same rules. It is chip (phi + 2) mod 10,230 of period m + 1, or of
-period m + 2 when phi >= 10,228.
+code bit otherwise, inverted where the overlay symbol of its period differs
+from that of period m. ``PRN[8]`` gives the overlay sign change from period
+m to period m + 1. In the base and ECO revisions it inverts every chip of
+periods m + 1 and m + 2. ECO C (section 11) adds ``PRN[9]``, the overlay
+sign change from period m + 1 to period m + 2: chips of period m + 1 are
+inverted when bit 8 is set, and chips of period m + 2 when bit 8 xor bit 9
+is set. Chips of periods m - 1 and m are never inverted. Guard chip 10,233
+follows the rule of the period it lies in: it is chip (phi + 2) mod 10,230
+of period m + 1, or of period m + 2 when phi >= 10,228.
 
-One flip bit serves both later periods, so chips of period m + 2 take the
-sign of period m + 1. Samples reach period m + 2 only when phi >= 10,228,
-and then at most the last four samples of a pass. If the overlay sign
+.. table:: Inversion of a chip's value by period
+
+   ==============  ======================  ==============================
+   Period          Base and ECO revisions  ECO C
+   ==============  ======================  ==============================
+   m - 1, m        never                   never
+   m + 1           ``PRN[8]``              ``PRN[8]``
+   m + 2           ``PRN[8]``              ``PRN[8]`` xor ``PRN[9]``
+   ==============  ======================  ==============================
+
+Written chips lie in period m + 2 only when phi >= 10,228: chip 10,233 at
+phi = 10,228, and chips 10,232 and 10,233 at phi = 10,229. Samples reach
+period m + 2 only at phi = 10,229, in guard chip 10,232, which at most the
+last four samples of a pass use (section 4.7). In the base and ECO
+revisions one flip bit serves both later periods, so if the overlay sign
 changes between periods m + 1 and m + 2, those samples add with the wrong
-sign (design review, E5).
+sign (design review, E5). ECO C gives them the sign of their own period.
+Firmware that leaves bit 9 at 0, as all firmware for the earlier revisions
+does, gets from ECO C exactly the replica and sums of the ECO revision.
 
 The marker blocks taken are every block that holds a written chip, at most
 322 per lane in either revision. Chip 10,233 needs a block that chip 10,232
@@ -593,9 +611,11 @@ as a tree within the fanout limit of 8.
 11. Revisions
 =============
 
-Two revisions of the block ship. The base revision is the RTL frozen at
-its sign-off. The ECO revision adds two functional changes to the routed
-base database, and ``ID`` gives the revision (0x01 base, 0x02 ECO).
+Three revisions of the block ship. The base revision is the RTL frozen at
+its sign-off. The ECO revision adds two functional changes (ECO A and B) to
+the routed base database. ECO C, a revision of its own for the next
+stepping, adds a third change to the routed database of the ECO revision.
+``ID[15:8]`` gives the revision: 0x01 base, 0x02 ECO, 0x03 ECO C.
 
 .. table:: Changes of the ECO revision
 
@@ -613,20 +633,39 @@ base database, and ``ID`` gives the revision (0x01 base, 0x02 ECO).
           snapshot held, with its interrupt enable
    =====  ==============================================  ===============================
 
+.. table:: Change of ECO C
+
+   =====  ==============================================  ===============================
+   ECO    Change                                          Logic added
+   =====  ==============================================  ===============================
+   C      ``PRN[9]`` of each lane, the overlay sign       one register per lane for bit 9
+          change from period m + 1 to m + 2: chips of     with its read-back, and in the
+          period m + 2 are inverted when ``PRN[8]`` xor   code expander one register for
+          ``PRN[9]`` is set (section 4.6). ``PRN[9]``     the selected lane's bit 9 and
+          resets to 0 and reads back; a ``PRN`` write     the inversion of period m + 2
+          during processing keeps its ``pslverr`` and
+          no-effect rule. ``ID`` reads revision 0x03.
+   =====  ==============================================  ===============================
+
 The ECO revision's RTL and test changes stand as one patch in ``eco/``,
-applied to a copy of the frozen sources. The layout change is a script on
-the routed base database. It adds the new cells beside the logic they
-change, joins the new registers to the clock leaves and scan chains of
-their neighbours, and routes only the nets it touches. SRAM placement, the
-power grid and the clock tree are kept, and at most 400 instances are added
-or moved. The ECO netlist is proved equivalent to the patched RTL.
+applied to a copy of the frozen sources; those of ECO C stand as a second
+patch, applied after the first. Each layout change is a script on a routed
+database, the base's for the ECO revision and the ECO revision's for
+ECO C. It adds the new cells beside the logic they change, joins the new
+registers to existing clock leaves of their units and to the scan chains
+of their neighbours, and routes only the nets it touches. SRAM placement,
+the power grid and the clock tree are kept: no tree cell is added or moved.
+Counted from the base's final layout, the three changes together add or
+move at most 400 instances. Each ECO netlist is proved equivalent to its
+patched RTL.
 
 12. Integration
 ===============
 
 Each revision is delivered as 16 views and ``manifest.txt``, which holds
-their SHA-256 sums. ``make handoff`` (base) and ``make eco-handoff`` (ECO
-revision) make them from the routed layouts and read them back. The views
+their SHA-256 sums. ``make handoff`` (base), ``make eco-handoff`` (ECO
+revision) and ``make eco-c-handoff`` (ECO C) make them from the routed
+layouts and read them back. The views
 are given below, with ``MODE`` as ``func`` or ``shift`` and ``CORNER`` as
 ``slow``, ``typ`` or ``fast``.
 
@@ -659,7 +698,7 @@ arrival of ``clk`` at the slow corner at 1.506 ns for the base revision
 (hand-off run 1). Sign-off run 3 reads 1.621 ns from its own extraction of
 the same layout (Hand-off views, hand-off run 1, section 2.2).
 
-Both modes at every corner of both revisions are read back in a session
+Both modes at every corner of every revision are read back in a session
 that sees only the delivery and the kit, once with the abstract and the
 model and once with the netlist and SPEF (Hand-off views, hand-off run 1,
 section 3).

@@ -94,6 +94,8 @@ class Lane:
     insert: int
     prn: int
     flip: int
+    # PRN[9], the overlay sign change from period m + 1 to m + 2 (ECO C)
+    change: int = 0
 
     def window(self):
         return [
@@ -103,7 +105,7 @@ class Lane:
             self.phase,
             self.period,
             (self.insert << 16) | self.weil,
-            (self.flip << 8) | self.prn,
+            (self.change << 9) | (self.flip << 8) | self.prn,
             0,
         ]
 
@@ -142,8 +144,21 @@ def written_chips(eco):
     return ECO_WRITTEN if eco else WRITTEN_CHIPS
 
 
-def replica(lane, markers, eco=False):
-    # Chip j stands for chip phi - 1 + j counted from the start of period m
+def inverted(lane, offset, eco_c):
+    # Inversion of a chip of period m + offset. Before ECO C the flip bit
+    # inverts periods m + 1 and m + 2 alike; ECO C inverts period m + 2 by
+    # the flip bit xor the change bit.
+    if offset < 1:
+        return 0
+    if offset >= 2 and eco_c:
+        return lane.flip ^ lane.change
+    return lane.flip
+
+
+def replica(lane, markers, eco=False, eco_c=False):
+    # Chip j stands for chip phi - 1 + j counted from the start of period m.
+    # ECO C writes the chips of the ECO revision (eco is implied).
+    eco = eco or eco_c
     code = l1c_code(lane.weil, lane.insert)
     chips = []
     for j in range(REPLICA_CHIPS):
@@ -156,8 +171,7 @@ def replica(lane, markers, eco=False):
         period = (lane.period + offset) & 0xFFFFFFFF
         marked, marker_value = markers.chip(period, lane.prn, chip)
         value = marker_value if marked else code[chip]
-        if lane.flip and offset >= 1:
-            value ^= 1
+        value ^= inverted(lane, offset, eco_c)
         chips.append((marked, value))
     return chips
 
