@@ -47,7 +47,7 @@ eco-synth: $(ECO_SYNTH)/$(DESIGN).v
 # ---------------------------------------------------------------------------
 # Layout: the ECO script on the routed base database
 # ---------------------------------------------------------------------------
-$(eval $(call stamp,eco_layout,$(FINAL_DB) flow/eco.tcl flow/final_checks.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
+$(eval $(call stamp,eco_layout,$(FINAL_DB) flow/eco.tcl flow/eco_edit.tcl flow/final_checks.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
 
 $(ECO_DB): $(STAMPS)/eco_layout.sum
 	$(call layout,flow/eco.tcl,$(FINAL_DB),$@,$(BACKEND_ENV))

@@ -8,123 +8,10 @@
 set ::clock_tree_built 1
 source flow/scenes.tcl
 
-set block [ord::get_db_block]
-set db    [ord::get_db]
-
 # The router follows every edit from here on
 global_route -start_incremental
 
-# ---------------------------------------------------------------------------
-# Netlist edits
-# ---------------------------------------------------------------------------
-# New cells go into the run of filler cells nearest the cell they serve.
-# Every net whose pins change loses its wires and is routed again.
-set ::added   {}
-set ::touched {}
-
-proc instance {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no instance $name"
-  }
-  return $inst
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    error "[$inst getName]/$pin is not connected"
-  }
-  return $net
-}
-
-proc driver {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return [$pin getInst]
-    }
-  }
-  error "[$net getName] has no driver"
-}
-
-proc touch {net} {
-  dict set ::touched $net 1
-}
-
-proc new_net {name} {
-  set net [odb::dbNet_create $::block $name]
-  touch $net
-  return $net
-}
-
-# A new cell, placed later beside the instance given as its anchor
-proc new_cell {master name anchor connections} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  foreach {pin net} $connections {
-    [$inst findITerm $pin] connect $net
-    touch $net
-  }
-  lappend ::added [list $inst $anchor]
-  return $inst
-}
-
-# Puts a gate between a flop's D pin and the net that drove it, and returns
-# the old net for the gate's inputs
-proc cut_d {flop} {
-  set old [pin_net $flop D]
-  [$flop findITerm D] disconnect
-  touch $old
-  return $old
-}
-
-proc count_loads {net} {
-  set loads 0
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal] || [[$pin getMTerm] getSigType] eq "CLOCK"} {
-      incr loads
-    }
-  }
-  return $loads
-}
-
-# A net of the same kind (clock leaf, scan enable) near an anchor, with room
-# for one more load under the fanout limit of 8
-proc spare_net {anchor pin candidates} {
-  set best ""
-  set best_distance 1e12
-  lassign [$anchor getLocation] ax ay
-  foreach inst $candidates {
-    set net [pin_net $inst $pin]
-    if {[count_loads $net] >= 8} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $ax) + abs($y - $ay)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no $pin net with room near [$anchor getName]"
-  }
-  return $best
-}
-
-# Scan: the new flop follows an existing one in its chain
-proc join_chain {flop after} {
-  set q [pin_net $after Q]
-  foreach pin [$q getITerms] {
-    if {[[$pin getMTerm] getName] eq "SCD"} {
-      set next [$pin getInst]
-      $pin disconnect
-      [$next findITerm SCD] connect [pin_net $flop Q]
-      break
-    }
-  }
-  [$flop findITerm SCD] connect $q
-  touch $q
-}
+source flow/eco_edit.tcl
 
 # ---------------------------------------------------------------------------
 # ECO A: unmarked sums skip the neighbours of marked chips
@@ -200,10 +87,6 @@ puts "eco: ECO A in $lanes lanes"
 # ---------------------------------------------------------------------------
 # ECO B: capture overrun flag, its enable, and revision 0x02
 # ---------------------------------------------------------------------------
-proc q_of {name} {
-  return [pin_net [instance $name] Q]
-}
-
 set status1 [instance {u_regs.irq_status\[1\]$_DFF_PN0_}]
 set enable1 [instance {u_regs.irq_enable\[1\]$_DFFE_PN0P_}]
 set irq     [instance {u_regs.irq$_DFF_PN0_}]
@@ -231,12 +114,6 @@ foreach bit {0 1 2} {
 }
 
 # Word decodes, register_write and the processing lock
-proc gate {master name anchor inputs} {
-  set out [new_net "eco_${name}_y"]
-  set pin [expr {[string match {*nor*} $master] || [string match {*nand*} $master] ? "Y" : "X"}]
-  new_cell $master "eco_$name" $anchor [concat $inputs [list $pin $out]]
-  return $out
-}
 
 set word_id       [gate sg13g2_nor4_1 word_id $status1 [list A $word0 B $word1 C $word2 D $word3]]
 set word_high_zero [gate sg13g2_nor2_1 word_high_zero $status1 [list A $word3 B $word2]]
@@ -323,26 +200,6 @@ puts "eco: ECO B done, [llength $::added] cells added"
 # second guard chip's block when the third guard chip starts a block of its
 # own. Each gate below is checked against the function it stands for, so a
 # changed base netlist stops the script.
-proc expect_cell {name master pins} {
-  set inst [instance $name]
-  if {[[$inst getMaster] getName] ne $master} {
-    error "$name is [[$inst getMaster] getName], expected $master"
-  }
-  foreach {pin net} $pins {
-    if {[[pin_net $inst $pin] getName] ne $net} {
-      error "$name/$pin is on [[pin_net $inst $pin] getName], expected $net"
-    }
-  }
-  return $inst
-}
-
-proc net_named {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    error "no net $name"
-  }
-  return $net
-}
 
 set expander u_code_expander
 set word_chip {}
@@ -439,100 +296,5 @@ set guard_pending [new_cell sg13g2_sdfrbpq_1 "$expander.guard_pending\$_DFF_PN0_
 join_chain $guard_pending $request_active
 puts "eco: third guard chip in $expander, [llength $::added] cells added"
 
-# ---------------------------------------------------------------------------
-# Placement in filler runs
-# ---------------------------------------------------------------------------
-# Each new cell takes the nearest run of abutting fillers that is wide
-# enough, within a few rows of its anchor. The rest of the run is filled
-# again at the end, so no other cell moves.
-set rows {}
-foreach row [$block getRows] {
-  lassign [$row getOrigin] x y
-  dict set rows $y $row
-}
-set fillers {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    dict lappend fillers $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
-  }
-}
-dict for {y list} $fillers {
-  dict set fillers $y [lsort -integer -index 0 $list]
-}
-
-proc take_run {anchor width} {
-  lassign [$anchor getLocation] ax ay
-  set best {}
-  set best_cost 1e12
-  dict for {y list} $::fillers {
-    set dy [expr {abs($y - $ay)}]
-    if {$dy > 40000} {
-      continue
-    }
-    set start 0
-    while {$start < [llength $list]} {
-      set begin [lindex $list $start 0]
-      set end $begin
-      set stop $start
-      while {$stop < [llength $list] && [lindex $list $stop 0] == $end && $end - $begin < $width} {
-        set end [lindex $list $stop 1]
-        incr stop
-      }
-      if {$end - $begin >= $width} {
-        set cost [expr {abs($begin - $ax) + $dy}]
-        if {$cost < $best_cost} {
-          set best [list $y $start $stop $begin]
-          set best_cost $cost
-        }
-      }
-      set start [expr {$stop > $start ? $stop : $start + 1}]
-    }
-  }
-  if {$best eq {}} {
-    error "no filler run of width $width near [$anchor getName]"
-  }
-  lassign $best y start stop begin
-  set list [dict get $::fillers $y]
-  foreach entry [lrange $list $start [expr {$stop - 1}]] {
-    odb::dbInst_destroy [lindex $entry 2]
-  }
-  dict set ::fillers $y [lreplace $list $start [expr {$stop - 1}]]
-  return [list $begin $y]
-}
-
-foreach entry $::added {
-  lassign $entry inst anchor
-  lassign [take_run $anchor [[$inst getMaster] getWidth]] x y
-  $inst setOrient [[dict get $rows $y] getOrient]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-global_connect
-check_placement -verbose
-
-# ---------------------------------------------------------------------------
-# Routes
-# ---------------------------------------------------------------------------
-puts "eco: [llength $::added] cells added, [dict size $::touched] nets routed again"
-route_again [dict keys $::touched] $::env(REPORTS)/eco_route_drc.rpt
-
-# ---------------------------------------------------------------------------
-# Filler and checks
-# ---------------------------------------------------------------------------
-filler_placement sg13g2_fill_*
-global_connect
-check_placement -verbose
-
-source flow/final_checks.tcl
-final_checks eco
-
-# ---------------------------------------------------------------------------
-# Views
-# ---------------------------------------------------------------------------
-set final [write_views]
-read_spef $final.spef
-
-source flow/timing_report.tcl
-write_timing_report $::env(REPORTS)/eco_timing.rpt
-puts "cells: [llength [$block getInsts]]"
+place_added
+finish_eco eco
