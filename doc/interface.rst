@@ -84,7 +84,8 @@ register, the lane settings and the counters.
 
 The revision in ``ID`` is 0x01 in the base revision, 0x02 in the ECO
 revision and 0x03 in ECO C. Bit 2 of ``IRQ_STATUS`` and of ``IRQ_ENABLE``
-exists in the ECO revision and ECO C, and is reserved in the base. ``CAPTURE_OVERRUN`` is set by a
+exists in the ECO revision and ECO C, and is reserved in the base.
+``CAPTURE_OVERRUN`` is set by a
 ``CTRL.CAPTURE`` request that the core takes while ``STATUS.HELD`` is set,
 including one in the cycle of a release. A request refused only because a
 capture runs or a message is in progress does not set it. ``irq`` is
@@ -179,8 +180,8 @@ word until the message is finished.
    ==================================================  ===============================================
    Case                                                Outcome
    ==================================================  ===============================================
-   Capture request while a snapshot is held, a         ignored; in the ECO revision a request that
-   capture runs or a message is in progress            finds a snapshot held sets
+   Capture request while a snapshot is held, a         ignored; in the ECO revision and ECO C a
+   capture runs or a message is in progress            request that finds a snapshot held sets
                                                        ``IRQ_STATUS.CAPTURE_OVERRUN``
    Capture request in the cycle of a release           ignored, the request sees the snapshot held
    First message word before ``STATUS.HELD`` is set    the capture counts as unfinished, it is

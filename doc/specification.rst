@@ -252,7 +252,7 @@ both sides of every sample.
 .. table:: Replica chips by revision
 
    ================  ======================  ======================
-   Chips j           Base revision           ECO revision
+   Chips j           Base revision           ECO revision, ECO C
    ================  ======================  ======================
    0                 guard chip              guard chip
    1 to 10,230       snapshot chips          snapshot chips
@@ -289,8 +289,8 @@ last four samples of a pass use (section 4.7). In the base and ECO
 revisions one flip bit serves both later periods, so if the overlay sign
 changes between periods m + 1 and m + 2, those samples add with the wrong
 sign (design review, E5). ECO C gives them the sign of their own period.
-Firmware that leaves bit 9 at 0, as all firmware for the earlier revisions
-does, gets from ECO C exactly the replica and sums of the ECO revision.
+Firmware that writes bit 9 as 0 gets from ECO C exactly the replica and
+sums of the ECO revision.
 
 The marker blocks taken are every block that holds a written chip, at most
 322 per lane in either revision. Chip 10,233 needs a block that chip 10,232
@@ -344,7 +344,7 @@ loaded from chip k at each shift. The guard chips give the first and last
 samples their neighbours. At the upper code Doppler limit the last sample
 sits in guard chip 10,232 from ``CODE_FRAC`` = 0x3A1E6C9E on, and the last
 four from 0xFA2356E8 on. The ECO rule then reads chip 10,233 for them, which
-is a written guard chip in the ECO revision only (section 4.6). The base
+is a written guard chip in the ECO revision and ECO C only (section 4.6). The base
 rule never reads a neighbour.
 
 4.8 Results
@@ -506,7 +506,10 @@ placement. In ``shift`` both clocks run at 40 ns with ``scan_en`` and
 ``test_mode`` high. ``test_mode`` takes each reset straight from its pin.
 The clock gates are ``sg13g2_slgcp_1`` cells behind ``kw_clock_gate``, with
 ``scan_en`` as their test enable. They stop each lane, the verifier, the
-marker generator and the code expander when idle.
+marker generator and the code expander when idle. In the register block
+each stored lane-setting word (``CODE_PHASE``, ``CODE_PERIOD``, ``WEIL`` and
+``PRN``) has a gate of its own that opens only for an accepted write to
+that word, so its registers load without an enable.
 
 8. Floorplan
 ============
@@ -658,6 +661,32 @@ the power grid and the clock tree are kept: no tree cell is added or moved.
 Counted from the base's final layout, the three changes together add or
 move at most 400 instances. Each ECO netlist is proved equivalent to its
 patched RTL.
+
+ECO C contains every change of the ECO revision, and where this
+specification names the ECO revision's behaviour, ECO C has it too.
+
+ECO A and B added 90 cells and moved none. ECO C adds about 30 on six
+lanes, so the three come to about 120 added and none moved. Each lane's
+bit 9 register takes a clock leaf of that lane's ``PRN`` word gate
+(section 7.3), which already loads bit 8, and joins the scan chain after
+the bit 8 register. Its data is a copy of ``active_wdata[9]`` that already
+feeds a bit 9 register of the lane, so it is launched and captured as
+bit 8 is. The code expander's register for the selected lane's bit 9 is
+loaded at the lane's ``LOAD`` step, as its bit 8 register is, and takes a
+clock leaf and chain position beside it. The expander inverts a chip by
+``period_step[1] and flip``, and ECO C feeds that term
+``flip xor (late_flip and period_step[0])`` in place of ``flip``, so that
+period m + 1 stays with bit 8 and period m + 2 takes bit 8 xor bit 9. The
+read-back of bit 9 adds a term to bit 9 of the bridge's read data
+register. ``ID[15:8]`` moves from 0x02 to 0x03 by giving bit 8 of an
+``ID`` read back its base value.
+
+No new cell may take a clock leaf, scan enable, reset or data net that
+already has eight loads, the kit's fanout limit. The ECO script looks
+for a net of the same function with room, stops if it finds none, and
+reports each new load (the ECO C layout record gives the figures). A
+source net whose copies are all full gets a new buffer that takes over
+one of its loads.
 
 12. Integration
 ===============
