@@ -123,6 +123,7 @@ place: $(PLACE_DB)
 # ---------------------------------------------------------------------------
 include flow/backend.mk
 include flow/eco.mk
+include flow/eco_c.mk
 include flow/handoff.mk
 include flow/lanes8.mk
 

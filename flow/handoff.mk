@@ -3,7 +3,7 @@
 # ===========================================================================
 # Included by the Makefile, after the back end and the ECO stages
 
-.PHONY: handoff eco-handoff
+.PHONY: handoff eco-handoff eco-c-handoff
 
 # ---------------------------------------------------------------------------
 # Modes, corners and inputs
@@ -22,9 +22,11 @@ CORNER_LIBS_fast := $(FAST_LIBS)
 
 FINAL_SPEF := $(FLOW)/6_final.spef
 ECO_SPEF   := $(ECO_FLOW)/7_eco.spef
+ECO_C_SPEF := $(ECO_C_FLOW)/8_eco_c.spef
 
 $(FINAL_SPEF): $(FINAL_DB)
 $(ECO_SPEF): $(ECO_DB)
+$(ECO_C_SPEF): $(ECO_C_DB)
 
 HANDOFF_ENV := DESIGN=$(DESIGN) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)'
 
@@ -107,6 +109,8 @@ endef
 
 $(eval $(call views,base,$(BUILD)/handoff,$(FINAL_DB),$(FINAL_SPEF),$(FINAL_DEF),$(FINAL_GDS),$(FINAL_V)))
 $(eval $(call views,eco,$(BUILD)/handoff_eco,$(ECO_DB),$(ECO_SPEF),$(ECO_DEF),$(ECO_GDS),$(ECO_FLOW)/7_eco.v))
+$(eval $(call views,eco_c,$(BUILD)/handoff_eco_c,$(ECO_C_DB),$(ECO_C_SPEF),$(ECO_C_DEF),$(ECO_C_GDS),$(ECO_C_FLOW)/8_eco_c.v))
 
 handoff: $(BUILD)/handoff_logs/read_back.txt
 eco-handoff: $(BUILD)/handoff_eco_logs/read_back.txt
+eco-c-handoff: $(BUILD)/handoff_eco_c_logs/read_back.txt

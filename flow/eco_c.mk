@@ -1,0 +1,115 @@
+# ===========================================================================
+# eco_c.mk  ECO C: patched sources, synthesis, layout and checks
+# ===========================================================================
+# Included by the Makefile, after eco.mk. ECO C applies its patch after the
+# ECO revision's to a copy of the frozen sources in build/eco_c/src, and
+# its layout script runs on the routed ECO revision.
+
+.PHONY: eco-c eco-c-source eco-c-synth eco-c-layout eco-c-equivalence eco-c-gds eco-c-own-checks eco-c-signoff
+.PHONY: eco-c-units eco-c-layout-picture
+
+ECO_C          := $(BUILD)/eco_c
+ECO_C_SRC      := $(ECO_C)/src
+ECO_C_PATCH    := eco/kirkwall_auth_eco_c.patch
+ECO_C_SYNTH    := $(ECO_C)/synth
+ECO_C_FLOW     := $(ECO_C)/flow
+ECO_C_DB       := $(ECO_C_FLOW)/8_eco_c.odb
+ECO_C_DEF      := $(ECO_C_FLOW)/8_eco_c.def
+ECO_C_GDS      := $(ECO_C_FLOW)/8_eco_c.gds
+ECO_C_FIGURE   := doc/figures/layout_eco_c.png
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+$(eval $(call stamp,eco_c_source,$(ECO_BASE_FILES) $(ECO_PATCH) $(ECO_C_PATCH),))
+
+$(ECO_C_SRC)/.applied: $(STAMPS)/eco_c_source.sum
+	@rm -rf $(ECO_C_SRC) && mkdir -p $(ECO_C_SRC)/tests
+	@cp -r rtl tb design.json $(ECO_C_SRC)/
+	@cp -r tests/lanes tests/units $(ECO_C_SRC)/tests/
+	@patch -s -p1 -d $(ECO_C_SRC) < $(ECO_PATCH)
+	@patch -s -p1 -d $(ECO_C_SRC) < $(ECO_C_PATCH)
+	@touch $@
+	@echo "eco-c: sources patched in $(ECO_C_SRC)"
+
+eco-c-source: $(ECO_C_SRC)/.applied
+
+ECO_C_RTL = $(sort $(wildcard $(ECO_C_SRC)/rtl/*.sv))
+
+# ---------------------------------------------------------------------------
+# Synthesis of the patched RTL, the reference of the equivalence check
+# ---------------------------------------------------------------------------
+$(ECO_C_SYNTH)/$(DESIGN).v: $(ECO_C_SRC)/.applied $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+	$(call synthesize,$(ECO_C_SYNTH))
+
+$(ECO_C_SYNTH)/$(DESIGN).v: RTL = $(ECO_C_RTL)
+
+eco-c-synth: $(ECO_C_SYNTH)/$(DESIGN).v
+
+# ---------------------------------------------------------------------------
+# Layout: the ECO C script on the routed ECO revision
+# ---------------------------------------------------------------------------
+$(eval $(call stamp,eco_c_layout,$(ECO_DB) flow/eco_c.tcl flow/eco_edit.tcl flow/final_checks.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
+
+$(ECO_C_DB): $(STAMPS)/eco_c_layout.sum
+	$(call layout,flow/eco_c.tcl,$(ECO_DB),$@,$(BACKEND_ENV))
+	@grep -E '^eco' $(ECO_C_FLOW)/logs/8_eco_c.log
+
+$(ECO_C_DB): FLOW = $(ECO_C_FLOW)
+
+$(ECO_C_DEF): $(ECO_C_DB)
+
+eco-c-layout: $(ECO_C_DB)
+
+$(ECO_C_GDS): $(ECO_C_DEF) flow/stream.py
+	@echo "stream: GDS into $@"
+	@klayout -zz -r flow/stream.py -rd def_in=$(ECO_C_DEF) -rd gds_out=$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs='$(TECH_LEF) $(CELL_LEFS)' -rd gds='$(CELL_GDS)' -rd allow_empty='$(EMPTY_CELLS)' \
+	  > $(ECO_C_FLOW)/logs/8_eco_c_gds.log 2>&1 || { tail -20 $(ECO_C_FLOW)/logs/8_eco_c_gds.log; rm -f $@; false; }
+	@grep '^stream:' $(ECO_C_FLOW)/logs/8_eco_c_gds.log
+
+eco-c-gds: $(ECO_C_GDS)
+
+$(eval $(call stamp,eco_c_layout_picture,$(ECO_C_DEF) flow/layout_picture.py,$(TECH_LEF) $(CELL_LEFS)))
+
+$(ECO_C_FIGURE): $(STAMPS)/eco_c_layout_picture.sum
+	$(call draw_layout,$(ECO_C_DEF),eco_c,$(ECO_C_FLOW)/logs/layout_picture.log)
+
+eco-c-layout-picture: $(ECO_C_FIGURE)
+
+# ---------------------------------------------------------------------------
+# Equivalence with the twice-patched RTL
+# ---------------------------------------------------------------------------
+# As for the ECO revision: the proof runs on the synthesized netlist of the
+# patched RTL, and the sign-off command's equiv check proves the routed
+# netlist equal to that one.
+ECO_C_SYNTH_DB := $(ECO_C_SYNTH)/$(DESIGN).odb
+
+$(ECO_C_SYNTH_DB): $(ECO_C_SYNTH)/$(DESIGN).v flow/netlist_db.tcl
+	$(call layout,flow/netlist_db.tcl,,$@,NETLIST_IN=$<)
+
+$(ECO_C_SYNTH_DB): FLOW = $(ECO_C_FLOW)
+
+eco-c-equivalence: $(ECO_C_SYNTH_DB)
+	$(call equivalence,$(ECO_C)/equivalence,$(ECO_C_SYNTH_DB),$(ECO_C_SYNTH))
+
+eco-c-equivalence: RTL = $(ECO_C_RTL)
+
+eco-c: eco-c-gds eco-c-synth eco-c-layout-picture
+
+# ---------------------------------------------------------------------------
+# Unit benches, checks and sign-off
+# ---------------------------------------------------------------------------
+# The patched copy holds no model or cases, so the checkout's are linked in
+eco-c-units: eco-c-source
+	@ln -sfn $(CURDIR)/model $(ECO_C_SRC)/model
+	@for cases in cases cases_eco cases_eco_c; do ln -sfn $(CURDIR)/tests/$$cases $(ECO_C_SRC)/tests/$$cases; done
+	$(call run_units,eco-c-units,$(abspath $(ECO_C_SRC)),$(abspath $(ECO_C))/units)
+
+eco-c-own-checks: eco-c
+	$(MAKE) own-checks CHECKS=$(ECO_C)/checks CHECK_NETLIST=$(ECO_C_FLOW)/8_eco_c.v \
+	  CHECK_SYNTH=$(ECO_C_SYNTH)/$(DESIGN).v CHECK_DEF=$(ECO_C_DEF) CHECK_GDS=$(ECO_C_GDS) CHECK_RTL='$(ECO_C_RTL)'
+
+eco-c-signoff: eco-c
+	signoff run signoff/$(DESIGN)_eco_c.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-c-own-checks
