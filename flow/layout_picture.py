@@ -4,7 +4,7 @@
 # Run by KLayout with Qt off screen, for its fonts:
 #   QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_picture.py
 # with its inputs given by -rd: def_in, lefs, image_out and revision (base,
-# eco or lanes8).
+# eco, eco_c or lanes8).
 
 import hashlib
 import os
@@ -49,8 +49,10 @@ UNITS = [
     ("filler",                         r"FILLER_",                              "#e3e3e3"),
 ]
 
-# Cells added by the ECO revision, ringed in its picture
+# Cells added by the ECO revision and by ECO C, each ringed in its picture
 ECO_CELL = re.compile(r"(^|\.)eco_|chip_km1|near_|guard_block|guard_pending|irq_status\[2\]|irq_enable\[2\]")
+ECO_C_CELL = re.compile(r"late_flip|(^|\.)eco_(exp_late|prn_|setting_read|flip_by_period|late_|copy_)")
+RINGED = {"eco": ECO_CELL, "eco_c": ECO_C_CELL}
 ECO_COLOUR = "#e6007e"
 
 # Signal pins by interface
@@ -170,7 +172,7 @@ for cell in cells:
     if cell["master"] in blocks:
         macros.append(cell)
         continue
-    if revision == "eco" and ECO_CELL.search(cell["name"]):
+    if revision in RINGED and RINGED[revision].search(cell["name"]):
         eco_cells.append(cell)
     unit = next((label for label, pattern in unit_patterns if pattern.match(cell["name"])), None)
     if unit is None:
@@ -181,7 +183,7 @@ if strays:
     fail(f"{len(strays)} cells belong to no unit, such as {', '.join(strays[:5])}")
 if len(macros) != 9:
     fail(f"{len(macros)} SRAMs where nine are expected")
-if revision == "eco" and not eco_cells:
+if revision in RINGED and not eco_cells:
     fail("no ECO cells found")
 
 # The lane band lies between the halos of Row A (snapshot SRAMs) and Row B
@@ -349,7 +351,7 @@ for cell in eco_cells:
 # ---------------------------------------------------------------------------
 # Title, scale bar and legend
 # ---------------------------------------------------------------------------
-BUILD_NAMES = {"base": "base revision", "eco": "ECO revision", "lanes8": "eight-lane derivative"}
+BUILD_NAMES = {"base": "base revision", "eco": "ECO revision", "eco_c": "ECO C", "lanes8": "eight-lane derivative"}
 title = (f"{design}, {BUILD_NAMES[revision]}, routed ({os.path.basename(def_in)}), "
          f"die {die_right - die_left:,.2f} x {die_top - die_bottom:,.2f} um")
 label(title, pya.QPointF(margin_left, 22), 18, bold=True)
@@ -367,7 +369,7 @@ label("500 um", pya.QPointF(bar_left.x + bar_length + 10, bar_y), 14)
 column_width = (width - margin_left - margin_right) / legend_columns
 swatch = 14
 if eco_cells:
-    legend_entries.append((f"ECO cells ({len(eco_cells)}), ringed", None))
+    legend_entries.append((f"{'ECO C' if revision == 'eco_c' else 'ECO'} cells ({len(eco_cells)}), ringed", None))
 for index, (name, colour) in enumerate(legend_entries):
     column, row = divmod(index, legend_rows)
     x = margin_left + column * column_width
