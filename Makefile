@@ -37,6 +37,7 @@ FLOW  := $(BUILD)/flow
 include tools/tools.mk
 
 .PHONY: all synth floorplan place picture layout-picture eco-layout-picture power-sources ci-flow equivalence early check-floorplan survivors units eco-units signoff release clean FORCE
+.PHONY: release-markers signoff-steps release-steps
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -51,12 +52,14 @@ all: gds layout-picture picture check-floorplan
 # with a new date and the same content rebuilds nothing.
 STAMPS := $(BUILD)/stamps
 
+# Makes that run side by side in one build may test a stamp at once, so
+# each writes its own temporary file.
 # $(call stamp,NAME,FILES,SETTINGS)
 define stamp
 $(STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { echo '$(3)'; sha256sum $(2); } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # ---------------------------------------------------------------------------
@@ -247,28 +250,119 @@ eco-units: eco-source
 	$(call run_units,eco-units,$(abspath $(ECO_SRC)),$(abspath $(ECO))/units)
 
 # ---------------------------------------------------------------------------
-# Sign-off
+# Sign-off and release
 # ---------------------------------------------------------------------------
-# The whole sign-off of the rebuilt block, then the project's own checks,
-# then the same for the ECO revision with its equivalence proof and for
-# the eight-lane derivative. Each run writes its figures to
-# runs/signoff.csv.
-SIGNOFF_FLAGS ?= --record
+# Four configurations: the base revision, the ECO revision, ECO C and the
+# eight-lane derivative. make signoff runs each one's whole sign-off with
+# --record, which writes its figures to runs/signoff.csv, and the project's
+# own checks with the unit benches. make release adds the hand-off views
+# and then the release bars, each configuration in a run of its own.
+#
+# Whole sign-off runs go one at a time, each with SIGNOFF_THREADS; the
+# builds, own checks, equivalence and hand-off run beside them, at most
+# RELEASE_JOBS at once with the thread counts below. A finished step leaves
+# a marker under build/release/COMMIT, so that the same command started
+# again on the same commit resumes where the last one stopped. Markers
+# count only for a checkout without changes (runs/signoff.csv aside).
+SIGNOFF_FLAGS   ?= --record
+SIGNOFF_THREADS ?= 12
+RELEASE_JOBS    ?= 3
+BUILD_THREADS   ?= 8
+CHECK_THREADS   ?= 2
 
-signoff: gds layout-picture power-sources
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks own-faults
-	$(MAKE) eco-equivalence eco-signoff
-	$(MAKE) lanes8-signoff
+CONFIGS := eco_c base eco lanes8
 
-# A release signs every configuration off, writes their views, and then
-# runs the release bars, which compare each one's figures with the record
-release:
-	$(MAKE) signoff
-	$(MAKE) handoff eco-handoff lanes8-handoff
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --release --out $(BUILD)/signoff/$(DESIGN).release
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --release --out $(BUILD)/signoff/$(DESIGN)_eco.release
-	signoff run signoff/$(DESIGN)_lanes8.toml -j $(THREADS) --release --out $(BUILD)/signoff/$(DESIGN)_lanes8.release
+CONFIG_base   := signoff/$(DESIGN).toml
+CONFIG_eco    := signoff/$(DESIGN)_eco.toml
+CONFIG_eco_c  := signoff/$(DESIGN)_eco_c.toml
+CONFIG_lanes8 := signoff/$(DESIGN)_lanes8.toml
+
+# What each configuration's sign-off reads, its own checks, and its views
+VIEWS_base    := gds layout-picture power-sources
+VIEWS_eco     := eco
+VIEWS_eco_c   := eco-c
+VIEWS_lanes8  := lanes8
+OWN_base      := own-checks own-faults units
+OWN_eco       := eco-equivalence eco-own-checks eco-units
+OWN_eco_c     := eco-c-equivalence eco-c-own-checks eco-c-units
+OWN_lanes8    := lanes8-own-checks
+HANDOFF_base  := handoff
+HANDOFF_eco   := eco-handoff
+HANDOFF_eco_c := eco-c-handoff
+HANDOFF_lanes8 := lanes8-handoff
+
+# The ECO revision builds on the base's layout and ECO C on the ECO
+# revision's, so their builds wait on those
+AFTER_eco   := base
+AFTER_eco_c := eco
+
+COMMIT  := $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unversioned)
+CHANGED := $(shell git status --porcelain 2>/dev/null | grep -v ' runs/signoff.csv$$' | head -1)
+MARKERS := $(BUILD)/release/$(COMMIT)
+
+# Each whole run waits on the one before it in this order
+RECORD_RUNS  := $(foreach config,$(CONFIGS),$(MARKERS)/record.$(config))
+RELEASE_RUNS := $(foreach config,$(CONFIGS),$(MARKERS)/release.$(config))
+WHOLE_RUNS   := $(RECORD_RUNS) $(RELEASE_RUNS)
+RUN_PAIRS    := $(join $(addsuffix :,first $(WHOLE_RUNS)),$(WHOLE_RUNS))
+previous_run  = $(filter-out first,$(patsubst %:$(1),%,$(filter %:$(1),$(RUN_PAIRS))))
+
+# $(call step,LABEL,COMMAND): logged, timed and marked when it succeeds
+define step
+@mkdir -p $(MARKERS)/logs
+@echo "$$(date +%H:%M:%S) start $(1)"
+@start=$$(date +%s); \
+if $(2) > $(MARKERS)/logs/$(1).log 2>&1; then \
+  echo "$$(date +%H:%M:%S) done  $(1), $$(( ($$(date +%s) - start) / 60 )) min"; \
+else \
+  echo "$$(date +%H:%M:%S) FAIL  $(1), log $(MARKERS)/logs/$(1).log"; tail -n 15 $(MARKERS)/logs/$(1).log; false; \
+fi
+@touch $@
+endef
+
+# A whole run counts only with the verdict SIGNOFF PASS
+# $(call whole_run,LABEL,CONFIG,FLAGS)
+define whole_run
+$(call step,$(1),signoff run $(2) -j $(SIGNOFF_THREADS) $(3))
+@tail -n 1 $(MARKERS)/logs/$(1).log
+@grep -q '^SIGNOFF PASS' $(MARKERS)/logs/$(1).log || { rm -f $@; echo "$(1): not SIGNOFF PASS"; false; }
+endef
+
+define release_steps
+$(MARKERS)/views.$(1): $(if $(AFTER_$(1)),$(MARKERS)/views.$(AFTER_$(1)))
+	$$(call step,views.$(1),$(MAKE) $(VIEWS_$(1)) THREADS=$(BUILD_THREADS))
+
+$(MARKERS)/own.$(1): $(MARKERS)/views.$(1)
+	$$(call step,own.$(1),$(MAKE) $(OWN_$(1)) THREADS=$(CHECK_THREADS))
+
+$(MARKERS)/handoff.$(1): $(MARKERS)/views.$(1)
+	$$(call step,handoff.$(1),$(MAKE) $(HANDOFF_$(1)) THREADS=$(CHECK_THREADS))
+
+$(MARKERS)/record.$(1): $(MARKERS)/views.$(1) | $(call previous_run,$(MARKERS)/record.$(1))
+	$$(call whole_run,record.$(1),$(CONFIG_$(1)),$(SIGNOFF_FLAGS))
+
+$(MARKERS)/release.$(1): $(MARKERS)/record.$(1) $(MARKERS)/own.$(1) $(MARKERS)/handoff.$(1) \
+                         | $(call previous_run,$(MARKERS)/release.$(1))
+	$$(call whole_run,release.$(1),$(CONFIG_$(1)),--release --out $(BUILD)/signoff/$(DESIGN)$(if $(filter base,$(1)),,_$(1)).release)
+endef
+
+$(foreach config,$(CONFIGS),$(eval $(call release_steps,$(config))))
+
+# Markers of a changed checkout are dropped, so nothing is taken as done
+release-markers:
+	@if [ -n "$(CHANGED)" ]; then rm -rf $(MARKERS); echo "release: the checkout has changes, nothing counts as done"; fi
+	@mkdir -p $(MARKERS)
+	@echo "release: commit $(COMMIT), markers in $(MARKERS)"
+
+signoff-steps: $(RECORD_RUNS) $(foreach config,$(CONFIGS),$(MARKERS)/own.$(config))
+release-steps: $(RELEASE_RUNS)
+
+signoff: release-markers
+	$(MAKE) -j $(RELEASE_JOBS) --no-print-directory signoff-steps
+
+release: release-markers
+	$(MAKE) -j $(RELEASE_JOBS) --no-print-directory release-steps
+	@echo "release: every configuration signed off, checked, delivered and through the release bars"
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH) $(FLOW) $(EQUIVALENCE)

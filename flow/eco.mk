@@ -2,7 +2,9 @@
 # eco.mk  ECO revision: patched sources, synthesis, layout and checks
 # ===========================================================================
 # Included by the Makefile, after the back end. The frozen sources stay as
-# they are; the ECO patch is applied to a copy in build/eco/src.
+# they are; the ECO patch is applied to a copy in build/eco/src, patched in
+# a folder of its own and moved into place, since makes that run side by
+# side may reach it at once.
 
 .PHONY: eco eco-source eco-synth eco-layout eco-equivalence eco-gds eco-own-checks eco-signoff
 
@@ -23,11 +25,10 @@ ECO_BASE_FILES := $(RTL_ALL) $(sort $(wildcard tb/* tests/lanes/* tests/units/*/
 $(eval $(call stamp,eco_source,$(ECO_BASE_FILES) $(ECO_PATCH),))
 
 $(ECO_SRC)/.applied: $(STAMPS)/eco_source.sum
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	@cp -r rtl tb design.json $(ECO_SRC)/
-	@cp -r tests/lanes tests/units $(ECO_SRC)/tests/
-	@patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	@touch $@
+	@new=$(ECO_SRC).new.$$$$; rm -rf $$new && mkdir -p $$new/tests \
+	  && cp -r rtl tb design.json $$new/ && cp -r tests/lanes tests/units $$new/tests/ \
+	  && patch -s -p1 -d $$new < $(ECO_PATCH) \
+	  && touch $$new/.applied && rm -rf $(ECO_SRC) && mv $$new $(ECO_SRC)
 	@echo "eco: sources patched in $(ECO_SRC)"
 
 eco-source: $(ECO_SRC)/.applied

@@ -3,7 +3,9 @@
 # ===========================================================================
 # Included by the Makefile, after eco.mk. ECO C applies its patch after the
 # ECO revision's to a copy of the frozen sources in build/eco_c/src, and
-# its layout script runs on the routed ECO revision.
+# its layout script runs on the routed ECO revision. The sources are patched
+# in a folder of their own and moved into place, since makes that run side
+# by side may reach them at once.
 
 .PHONY: eco-c eco-c-source eco-c-synth eco-c-layout eco-c-equivalence eco-c-gds eco-c-own-checks eco-c-signoff
 .PHONY: eco-c-units eco-c-layout-picture
@@ -24,12 +26,10 @@ ECO_C_FIGURE   := doc/figures/layout_eco_c.png
 $(eval $(call stamp,eco_c_source,$(ECO_BASE_FILES) $(ECO_PATCH) $(ECO_C_PATCH),))
 
 $(ECO_C_SRC)/.applied: $(STAMPS)/eco_c_source.sum
-	@rm -rf $(ECO_C_SRC) && mkdir -p $(ECO_C_SRC)/tests
-	@cp -r rtl tb design.json $(ECO_C_SRC)/
-	@cp -r tests/lanes tests/units $(ECO_C_SRC)/tests/
-	@patch -s -p1 -d $(ECO_C_SRC) < $(ECO_PATCH)
-	@patch -s -p1 -d $(ECO_C_SRC) < $(ECO_C_PATCH)
-	@touch $@
+	@new=$(ECO_C_SRC).new.$$$$; rm -rf $$new && mkdir -p $$new/tests \
+	  && cp -r rtl tb design.json $$new/ && cp -r tests/lanes tests/units $$new/tests/ \
+	  && patch -s -p1 -d $$new < $(ECO_PATCH) && patch -s -p1 -d $$new < $(ECO_C_PATCH) \
+	  && touch $$new/.applied && rm -rf $(ECO_C_SRC) && mv $$new $(ECO_C_SRC)
 	@echo "eco-c: sources patched in $(ECO_C_SRC)"
 
 eco-c-source: $(ECO_C_SRC)/.applied
