@@ -144,8 +144,8 @@ and the cycle budget, and found them holding. It added E5.
    * - E5
      - low
      - with phi >= 10,228 the last samples of a pass can sit in chip 0 of period m + 2, which takes the overlay sign of period m + 1. With overlay symbols +1, -1, +1 in periods m to m + 2 (``FLIP`` = 1), up to four samples add with the wrong sign, at most 72 in a sum. The base revision has the same limit
-     - none in this revision: a sign for period m + 2 needs a second flip bit in the lane settings, a register change beyond the ECO. The specification states the limit (section 4.6)
-     - open; listed in the README
+     - none in the ECO revision: a sign for period m + 2 needs a second flip bit in the lane settings, a register change beyond the ECO. The specification states the limit (section 4.6). ECO C adds that bit (section 4)
+     - open in the base and ECO revisions and the derivative, listed in the README; closed in ECO C by ``overlay`` (section 4)
 
 3. Eight-lane derivative
 ========================
@@ -195,7 +195,66 @@ of the plan rather than in the layout scripts, which stayed unchanged.
      - the plan now says that the tree passes through the two gaps of Row B, where its buffers stand in both layouts
      - own clock tree check (insertion and skew) on both layouts
 
-4. Checked and holding
+4. ECO C
+========
+
+ECO C's plan (specification, sections 4.6, 7.3 and 11, and the ``PRN`` and
+``ID`` registers of the interface specification) was reviewed from the
+specification alone before its patch and layout script were written. The
+review worked phi = 10,227, 10,228 and 10,229 with each of the four values
+of bits 8 and 9, guard chip 10,233 at phi = 10,228 and 10,229, the last
+samples at the lower and upper code Doppler limits, the ``ID`` change,
+reset and read-back of bit 9, a ``PRN`` write during processing, the
+instance count against the cap of 400, and the new registers' clock
+leaves, scan chains and hold. It found the faults below, all in the
+wording of the plan, which was fixed before the script was written.
+
+.. list-table:: ECO C review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - EC1
+     - high
+     - the plan put seven new registers on existing clock leaves and scan enables without showing room under the fanout limit of 8; the ``PRN`` word's nine registers already need two leaves, and at the plan's leaf count the whole tree has few free places
+     - the plan states the rule: no new cell takes a clock leaf, scan enable, reset or data net with eight loads; the script searches nets of the same function for room, stops if there is none, and reports each new register's loads; a full source net gets a buffer that takes over one of its loads
+     - layout run 9: every new register found room (leaves at 5 to 8 loads after the change), and ``active_word[3]`` took one buffer; ECO C sign-off (electrical, clocks, frozen)
+   * - EC2
+     - medium
+     - the plan said that bit 9 loads on the ``PRN`` word's gated clock, but section 7.3 named no clock gate in the register block, so a reader would take a free-running clock that reloads bit 9 every cycle
+     - section 7.3 now gives the register block's write gate for each stored lane-setting word
+     - ``registers`` and ``overlay`` runs of the ECO C bench (bit 9 kept over other writes), register unit bench
+   * - EC3
+     - medium
+     - "a gate on the bit 8 register's output" read literally inverts period m + 1 by bit 8 xor bit 9 too; at phi = 10,227 with bits 8, 9 = 0, 1 every chip from j = 4 on would be inverted
+     - the plan names the term: the expander inverts by ``period_step[1] and flip``, and ECO C feeds it ``flip xor (late_flip and period_step[0])``
+     - code expander unit bench (phi = 10,227 to 10,229 with all four values of bits 8 and 9), ``overlay`` (lanes at phi = 10,227 and 10,228 keep the ECO revision's sums), equivalence of the ECO C netlist
+   * - EC4
+     - low
+     - the plan said that earlier firmware leaves bit 9 at 0, but reserved bits only ignore writes, so firmware that writes a 1 there would see a change on ECO C
+     - the specification, interface specification and integration notes say that firmware must write bit 9 as 0 to get the ECO revision's results
+     - ``overlay_zero`` case of ``overlay``
+   * - EC5
+     - low
+     - rules stated for "the ECO revision" (chip 10,233, the neighbour rule, ``CAPTURE_OVERRUN``) did not say that they hold in ECO C
+     - section 11 states that ECO C holds every change of the ECO revision, and the replica table and ordering rules name ECO C
+     - the ECO C bench runs every run of the ECO revision's bench
+   * - EC6
+     - low
+     - ``CODE_PHASE`` is 14 bits wide, and above 10,229 more chips fall in period m + 2, where the model and the RTL could disagree
+     - none: the register table allows 0 to 10,229 only, as in every revision, and the bench and model stay inside that range
+     - not covered; firmware's range
+   * - EC7
+     - low
+     - the cap counts instances added or moved, but the plan gave only added cells
+     - the plan gives both; the [frozen] table counts from the base's final layout
+     - ECO C sign-off (goals: ``eco_instances`` = 120, none moved)
+
+5. Checked and holding
 ======================
 
 The review recomputed these and found them sound: the macro area of
@@ -205,3 +264,15 @@ p, the 1024x64 read leaving about 1.35 ns at the slow corner, the marker
 generation beside the verifier, and the internal time left by every port
 budget. The one-cycle AES column step, the one-cycle accumulate add and the
 2.7 ns insertion delay were judged at placement and after the clock tree.
+
+For ECO C the review found these sound: the periods and inverted chips of
+every case it worked, samples in period m + 2 only at phi = 10,229 in chip
+10,232 with a code step of at least 2^30 + 26,241, the specification's
+``CODE_FRAC`` thresholds 0x3A1E6C9E and 0xFA2356E8 (exact at the upper code
+step), no sample past chip 10,232 and at most four in it, guard chip
+10,233's value never reaching a sum while its marked flag does at phi =
+10,228 and 10,229, the block counts (322 at most, 320 phases with the
+extra block), bit 9 at 0 giving the ECO revision's results, the three
+``ID`` values, reset and read-back of bit 9, the ``PRN`` write rule during
+processing, and about 120 instances against the cap of 400. It showed no
+hold or scan fault.

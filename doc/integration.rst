@@ -565,27 +565,38 @@ and the chip's router must count the partial areas given.
 ============
 
 Firmware tells the revisions apart by ``ID[15:8]``, which reads 0x01 in the
-base revision and 0x02 in the ECO revision. The differences seen by the
-chip are given below.
+base revision, 0x02 in the ECO revision and 0x03 in ECO C. ECO C is the
+revision for the next stepping: the ECO revision with one more functional
+change, ``PRN[9]`` of each lane. The differences seen by the chip are given
+below.
 
 .. table:: Revisions
 
-   ===========================  ======================  ===============================
-   Item                         Base                    ECO
-   ===========================  ======================  ===============================
-   ``ID``                       0x4B41_0106             0x4B41_0206
-   Unmarked sums                every unmarked chip     only chips whose neighbours are
-                                                        unmarked as well (ECO A)
-   Replica chip 10,233          not written             third guard chip (ECO A)
-   ``IRQ_STATUS[2]``,           reserved                ``CAPTURE_OVERRUN`` and its
-   ``IRQ_ENABLE[2]``                                    enable (ECO B)
-   Design review E1             does not apply          closed by the third guard chip
-   Design review E5             open                    open
-   Abstract, pins, budgets      same                    same
-   Flops                        6,073                   6,083
-   GDS, netlist, SPEF,          own                     own, 90 instances added to
-   models, SDC                                          the routed base
-   ===========================  ======================  ===============================
+   ===========================  ===============  ======================  ======================
+   Item                         Base             ECO                     ECO C
+   ===========================  ===============  ======================  ======================
+   ``ID``                       0x4B41_0106      0x4B41_0206             0x4B41_0306
+   Unmarked sums                every unmarked   only chips whose        as ECO
+                                chip             neighbours are
+                                                 unmarked as well
+                                                 (ECO A)
+   Replica chip 10,233          not written      third guard chip        as ECO
+                                                 (ECO A)
+   ``IRQ_STATUS[2]``,           reserved         ``CAPTURE_OVERRUN``     as ECO
+   ``IRQ_ENABLE[2]``                             and its enable (ECO B)
+   ``PRN[9]`` of each lane      reserved         reserved                overlay sign change
+                                                                         from period m + 1 to
+                                                                         m + 2 (ECO C)
+   Design review E1             does not apply   closed by the third     closed as in ECO
+                                                 guard chip
+   Design review E5             open             open                    closed by ``PRN[9]``
+   Abstract, pins, budgets      same             same                    same
+   Flops                        6,073            6,083                   6,090
+   GDS, netlist, SPEF,          own              own, 90 instances       own, 31 instances
+   models, SDC                                   added to the routed     added to the routed
+                                                 base                    ECO revision and one
+                                                                         removed
+   ===========================  ===============  ======================  ======================
 
 The ECO revision adds 90 instances to the routed base database: 76 for ECO
 A's lane logic and ECO B, and 14 in the code expander for the third guard
@@ -593,15 +604,37 @@ chip, two of them registers. None is moved. The release's sign-off of
 layout run 7 passed with its [frozen] table against the base (Sign-off
 runs, section 4).
 
+ECO C adds 31 instances to the routed ECO revision (layout run 9): seven
+registers, six for ``PRN[9]`` of the lanes and one in the code expander,
+with their selects, the inversion of period m + 2, the read-back of bit 9
+and one buffer. It removes the gate that ECO B put before bit 8 of the
+bridge's read data, so that ``ID`` reads revision 0x03. Counted against
+the base, the three changes add 120 instances and move none.
+
 E1 concerns the neighbour rule of ECO A, which the base revision does not
-have. E5 holds in both revisions. With a code phase of 10,228 or 10,229
-and an overlay sign that changes between periods m + 1 and m + 2, up to
-four of the last samples of a pass add with the wrong sign, at most 72 in
-a sum (specification, section 4.6, and design review, E5).
+have. E5 holds in the base and ECO revisions. With a code phase of 10,229
+at the upper code Doppler limit and an overlay sign that changes between
+periods m + 1 and m + 2, up to four of the last samples of a pass add with
+the wrong sign, at most 72 in a sum (specification, section 4.6, and
+design review, E5). ECO C closes E5 for chips that firmware describes
+correctly.
+
+Firmware for ECO C writes ``PRN[9]`` as 1 when the overlay symbol of
+period m + 2 differs from that of period m + 1, and as 0 otherwise. Bit 8
+keeps its meaning, the change from period m to m + 1. Firmware that writes
+bit 9 as 0 gets the ECO revision's results exactly, so firmware for the ECO
+revision runs unchanged on ECO C if it writes the reserved bit as 0.
+``ID[15:8]`` = 0x03 tells it that bit 9 exists.
+
+ECO C's views (``make eco-c-handoff``, in ``build/handoff_eco_c``) replace
+the ECO revision's for a chip that takes ECO C. The abstract, pins, supply
+pins and port budgets are unchanged, so the chip's floorplan, grid and top
+constraints stand. The GDS, netlist, SPEF, timing models and delivered SDC
+are ECO C's own and must all be taken together, with its manifest.
 
 ``ID[7:0]`` gives ``LANES``. The register fields and the ECO rules stand in
 the interface specification, section 2, and the specification, sections
-4.7 and 11.
+4.6, 4.7 and 11.
 
 10. Checks
 ==========

@@ -127,7 +127,7 @@ revisions, where it reads 0. It gives the overlay sign change from period
 m + 1 to period m + 2, as ``PRN[8]`` gives the change from period m to
 m + 1: chips of period m + 2 are inverted when bit 8 xor bit 9 is set
 (specification, section 4.6). It resets to 0 and reads back. Firmware that
-leaves it at 0 gets the ECO revision's results exactly. Like the rest of
+writes it as 0 gets the ECO revision's results exactly. Like the rest of
 ``PRN``, a write during processing ends with ``pslverr`` and has no effect.
 
 .. table:: Lane window
