@@ -300,6 +300,10 @@ COMMIT  := $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unversioned
 CHANGED := $(shell git status --porcelain 2>/dev/null | grep -v ' runs/signoff.csv$$' | head -1)
 MARKERS := $(BUILD)/release/$(COMMIT)
 
+# The checks and views beside the sign-off wait until every configuration
+# is built, so that the first whole run never waits for a free job
+ALL_VIEWS := $(foreach config,$(CONFIGS),$(MARKERS)/views.$(config))
+
 # Each whole run waits on the one before it in this order
 RECORD_RUNS  := $(foreach config,$(CONFIGS),$(MARKERS)/record.$(config))
 RELEASE_RUNS := $(foreach config,$(CONFIGS),$(MARKERS)/release.$(config))
@@ -332,10 +336,10 @@ define release_steps
 $(MARKERS)/views.$(1): $(if $(AFTER_$(1)),$(MARKERS)/views.$(AFTER_$(1)))
 	$$(call step,views.$(1),$(MAKE) $(VIEWS_$(1)) THREADS=$(BUILD_THREADS))
 
-$(MARKERS)/own.$(1): $(MARKERS)/views.$(1)
+$(MARKERS)/own.$(1): $(MARKERS)/views.$(1) | $(ALL_VIEWS)
 	$$(call step,own.$(1),$(MAKE) $(OWN_$(1)) THREADS=$(CHECK_THREADS))
 
-$(MARKERS)/handoff.$(1): $(MARKERS)/views.$(1)
+$(MARKERS)/handoff.$(1): $(MARKERS)/views.$(1) | $(ALL_VIEWS)
 	$$(call step,handoff.$(1),$(MAKE) $(HANDOFF_$(1)) THREADS=$(CHECK_THREADS))
 
 $(MARKERS)/record.$(1): $(MARKERS)/views.$(1) | $(call previous_run,$(MARKERS)/record.$(1))
