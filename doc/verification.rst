@@ -259,7 +259,89 @@ marker generator:
 The ECO sign-off's bench check then runs all twelve bench runs on the
 patched RTL and netlists (Sign-off runs, section 4).
 
-5. Own sign-off scripts
+5. ECO C
+========
+
+ECO C's bench is the ECO revision's bench with the second patch of
+``eco/`` applied after the first (``make eco-c-source`` writes it to
+``build/eco_c/src``). It reads the ECO revision's cases and the overlay
+cases of ``tests/cases_eco_c/``, which ``model/make_cases.py`` writes with
+the rule of ECO C (specification, section 4.6). The sign-off command runs it
+through ``eco_c/design.json`` with one more run, ``overlay``.
+
+.. table:: Checks added for ECO C
+
+   ==================  ============================================================
+   Run                 Added checks
+   ==================  ============================================================
+   ``overlay``         the ``overlay_zero`` case (``PRN[9]`` = 0) and then the
+                       ``overlay`` case, every lane's sums exactly; ``PRN`` writes
+                       with bit 9 during the message refused with ``pslverr`` and
+                       bit 9 unchanged; bits 9 to 0 of ``PRN`` read back in every
+                       lane for two patterns; every ``PRN`` read as 0 after a core
+                       reset; ``ID`` revision 0x03, checked last
+   ``registers``       ``PRN`` reads back 0x3FF
+   all runs            a refused ``PRN`` write during processing carries bits 8
+                       and 9
+   ==================  ============================================================
+
+The ``overlay`` case holds nine lanes. Lanes 0 to 3 have phi = 10,229 at
+the upper code Doppler limit with ``PRN[9]`` set, so that their last one to
+four samples sit in guard chip 10,232, which lies in period m + 2 and takes
+the sign of bit 8 xor bit 9. Chip 10,232 is unmarked between unmarked
+neighbours (lanes 0 and 2) or marked (lanes 1 and 3), so both sums are
+reached. Lanes 4 to 8 must keep the ECO revision's sums: phi = 10,228,
+where only guard chip 10,233 lies in period m + 2; bits 8 and 9 at 0;
+phi = 10,227; the lower code Doppler limit; and bit 9 clear with bit 8
+set. ``overlay_zero`` holds the same lanes with bit 9 at 0, whose sums the
+model checks against the ECO revision's rule before it writes them. The
+nine-lane bench runs the ``overlay`` case over all nine lanes. The sums of
+lanes 0 to 3 differ from the ECO revision's by a few units only, since no
+more than four samples change sign, so the bench compares them exactly.
+
+The ``overlay`` run was first run on the ECO revision's RTL (release 1.1,
+``eco/kirkwall_auth_eco.patch`` alone) with ECO C's bench of commit
+54308b9 (``tb/run.sh overlay``). ``overlay_zero`` passes there, and the run
+fails at the first wrong result of the ``overlay`` pass:
+
+.. code-block:: text
+
+   6058557.1 ns  case overlay_zero: 529429 cycles from the last word to the last result
+   12046920.2 ns  MISMATCH  result 2 data (lane 2, marked 0): expected ffffad6700009ec5, seen ffffad6b00009ebd
+   BENCH FAIL
+
+With the simulator's error limit raised, the same run shows exactly the
+four results that the model changes wrong (lane 2 unmarked, lane 1 marked,
+lane 3 marked, lane 0 unmarked), every other result right, then bit 9
+missing from the ``PRN`` read-back of every lane where it was written, and
+``ID`` 0x4B410206 where 0x4B410306 is expected. On ECO C's RTL every run
+of the bench passes, ``overlay`` in 7.9 s.
+
+The code expander unit bench reads ECO C's case,
+``tests/cases_eco_c/expander.hex``, which the patched ``make_case.py``
+writes in three rounds of lane settings. Round 0 holds the ECO case's nine
+lanes with bit 9 set on lanes where no chip lies in period m + 2. Rounds 1
+and 2 cover phi = 10,227, 10,228 and 10,229 with each of the four values of
+bits 8 and 9 in lanes 0 to 5, so that runs at six, eight and nine lanes all
+see every combination, and every replica word is compared exactly,
+chip 10,233 included. It is the only check of guard chip 10,233's value,
+which no sample reaches. The register unit benches check bit 9's write,
+read-back, reset and refused write for every lane, and that
+``exp_late_flip`` follows ``exp_lane``.
+
+Each check added for ECO C was seen to fail on a bad input: a wrong
+expected replica word, the ECO revision's committed expander case, bit 9
+ignored, bit 9 applied to period m + 1 as well, bit 9 loaded for lane 0
+only, bit 9 not stored, ``exp_late_flip`` from the wrong lane, bit 9
+written during processing despite ``pslverr``, no ``pslverr`` on such a
+write, bit 9 reset to 1, ``ID`` revision 0x02, and bit 9 forced to 1
+(``overlay_zero`` fails).
+
+The bench stops at its first error unless the simulator's error limit is
+raised, so a normal run shows one failure. ``make eco-c-units`` runs every
+unit bench on ECO C's sources.
+
+6. Own sign-off scripts
 =======================
 
 ``make own-checks`` runs the scripts in ``signoff/checks/``: a scan shift
@@ -269,4 +351,4 @@ clock lead over every sink at each corner and mode, clock-path slew,
 utilization and outline, and the TopMetal2 checks. ``make own-faults``
 shows each of them failing on a generated bad input. One flat level needs
 no flat timing across a hierarchy. ``make eco-own-checks`` runs the same
-scripts on the ECO layout.
+scripts on the ECO layout, and ``make eco-c-own-checks`` on ECO C's.

@@ -288,3 +288,36 @@ given below in ns, as setup / hold.
 The worst setup slack at a port is 1.954 ns, on the results at the slow
 corner, and the worst hold slack 0.135 ns, on APB at the fast corner. The
 points of section 6 hold for the derivative as well.
+
+8. Hand-off run 3, ECO C
+========================
+
+Hand-off run 3 ran ``make eco-c-handoff`` with ``THREADS=2`` on layout run
+9 (ECO C, layout run 9), at commit 54308b9 with the make rules of commit
+8b38ac2. It wrote the same 16 views and manifest into
+``build/handoff_eco_c`` by the same rules, and all six mode and corner reads
+passed, each with 217 pins in the LEF and in every model. The netlist reads
+matched the project's constraints to within 2 ps. The abstract
+(``kirkwall_auth.lef``) is byte for byte the ECO revision's, and the mean
+``clk`` arrival at the slow corner that the delivered SDC states is the ECO
+revision's, 1.506 ns. The worst port slack of the model reads is given
+below in ns, as setup / hold.
+
+.. table:: Model read, ECO C, worst port slack (ns)
+
+   ==========  ==============  ==============  ==============  ==============  ==============  ==============
+   Group       func slow       func typ        func fast       shift slow      shift typ       shift fast
+   ==========  ==============  ==============  ==============  ==============  ==============  ==============
+   samples     4.170 / 0.627   4.867 / 0.360   5.260 / 0.212   34.395 / 0.627  35.092 / 0.360  35.485 / 0.212
+   messages    3.534 / 0.384   4.120 / 0.234   4.454 / 0.156   33.759 / 0.384  34.345 / 0.234  34.679 / 0.156
+   results     1.860 / 0.634   2.721 / 0.376   3.233 / 0.220   32.085 / 0.634  32.946 / 0.376  33.458 / 0.220
+   interrupt   3.662 / 0.728   3.995 / 0.436   4.189 / 0.278   33.887 / 0.728  34.220 / 0.436  34.414 / 0.278
+   apb         8.342 / 0.410   9.484 / 0.231   9.924 / 0.139   28.342 / 0.410  29.484 / 0.231  29.924 / 0.139
+   scan        3.598 / 0.473   4.308 / 0.276   4.716 / 0.162   33.490 / 0.473  34.207 / 0.276  34.639 / 0.162
+   test        held / held     held / held     held / held     25.522 / 1.388  29.301 / 0.797  31.555 / 0.475
+   resets      4.913 / --      4.957 / --      4.976 / --      7.726 / --      8.614 / --      9.120 / --
+   ==========  ==============  ==============  ==============  ==============  ==============  ==============
+
+The worst setup slack at a port is 1.860 ns, on the results at the slow
+corner, and the worst hold slack 0.139 ns, on APB at the fast corner. The
+points of section 6 hold for ECO C as well.

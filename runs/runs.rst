@@ -18,9 +18,12 @@ and 7 are the ECO revision, made by a script on the database of run 5, and
 their cell counts are the base synthesis's with the cells that the script
 adds. Run 7 is the released ECO revision (Release 1.0). Run 8 is the
 eight-lane derivative, built from the same RTL with ``LANES = 8`` by the
-base's scripts, and its figures come from its sign-off run 1. The records
+base's scripts, and its figures come from its sign-off run 1. Run 9 is
+ECO C, made by a script on the database of run 7; its cells are run 7's
+with the 31 that the script adds and the one it removes, and its figures
+come from the layout and timing checks of the sign-off command. The records
 of the runs (Placement runs 1 to 3, Routed run 4, ECO revision, Eight-lane
-derivative) give the reports, causes and fixes.
+derivative, ECO C) give the reports, causes and fixes.
 
 .. table:: Runs
 
@@ -43,4 +46,6 @@ derivative) give the reports, causes and fixes.
         of ECO A, 90 cells, release
    8    eight-lane derivative, same       final      36,909  +1.25     0.0       +0.099     0         0    0.847
         scripts, its own outline
+   9    ECO C on the routed run 7,        final      34,203  +1.37     0.0       +0.098     0         0    0.746
+        31 cells added, 1 removed
    ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========

@@ -1,0 +1,98 @@
+.. ===========================================================================
+.. eco_c.rst  ECO C: layout run 9 and its sign-off
+.. ===========================================================================
+
+======================
+ECO C, layout run 9
+======================
+
+1. Change
+=========
+
+ECO C (specification, section 11) adds ``PRN[9]`` to each lane, the overlay
+sign change from period m + 1 to period m + 2, as a revision of its own on
+the routed database of the ECO revision (layout run 7). The RTL and test
+changes stand in ``eco/kirkwall_auth_eco_c.patch``, which ``make eco-c``
+applies after the ECO revision's patch to a copy of the frozen sources.
+``flow/eco_c.tcl`` then edits ``7_eco.odb``:
+
+- per lane, the register ``late_flip`` on a clock leaf of the lane's ``PRN``
+  word gate, with a reset of that word's registers, loaded from a copy of
+  ``active_wdata[9]`` that already feeds a bit 9 register of the lane, and
+  joined to the scan chain after the bit 8 register;
+- in the code expander, a seven-cell select of the current lane's bit 9
+  by ``lane[3:0]``, the register ``late_flip`` loaded at ``LOAD`` with its
+  load multiplexer and tie cell, and an AND and an XOR that feed the chip
+  value's inversion term ``flip xor (late_flip and period_step[0])`` in
+  place of ``flip``;
+- for the read-back, a second seven-cell select by ``active_word[6:3]``,
+  four gates that qualify a ``PRN`` setting read, and an OR in front of
+  bit 9 of the bridge's read data register;
+- for ``ID`` revision 0x03, ECO B's gate in front of bit 8 of that register
+  is removed and the register takes its old input again.
+
+Before it edits anything the script checks each existing gate, net and
+source that it uses against the function that it stands for: the chip
+value's NAND of ``period_step[1]`` and ``flip``, the only load of ``flip``
+outside its hold multiplexer and the scan chain, the ``LOAD`` decode that
+ECO A found, and each lane's bit 9 data net, traced through buffers and
+inverter pairs to ``active_wdata[9]``. Every new cell takes the nearest
+run of filler cells wide enough for it, so no existing cell moves, and
+only the nets whose pins changed are routed again.
+
+2. Runs
+=======
+
+The first three runs of the script stopped at its own checks, before any
+database was written:
+
+- the bit 9 data nets of lane 0 run from ``active_wdata[9]`` through a pair
+  of inverters that timing repair put in, which the trace did not yet
+  follow;
+- the same trace compared instance names with a pattern that read the
+  brackets of ``active_wdata\[9\]`` as a set, and so never matched;
+- every copy of ``active_word[3]`` already drove eight loads, so the
+  read-back select found no source with room. A source whose copies are
+  all full now gets a new buffer beside the new logic, which takes over the
+  root net's nearest load (the scan input of ``active_word[6]``) and serves
+  the new one.
+
+The fourth run, layout run 9, completed in 12 s with four threads.
+
+.. table:: Figures of the ECO C script's run
+
+   ============================  ==============  ==============
+   Figure                        ECO (run 7)     ECO C (run 9)
+   ============================  ==============  ==============
+   Instances added to run 7                      31
+   Instances removed                             1
+   Existing instances moved      0               0
+   Added and moved from run 5    90              120
+   Registers                     6,083           6,090
+   Nets routed again                             80
+   Setup slack, slow (ns)        +1.366          +1.366
+   Hold slack, fast (ns)         +0.098          +0.098
+   Utilization                   46.24%          46.26%
+   DRC markers, antennas         0, 0            0, 0
+   ============================  ==============  ==============
+
+The slack figures come from ``signoff run`` with the layout, logic and
+timing checks alone (``--only``, output ``build/signoff/eco_c_quick``),
+which passed everything it ran but ``goals``, whose bench figures that run
+does not measure. The new registers' loads after the change, as the script
+reports them, are given below. No net exceeds the fanout limit of 8.
+
+.. table:: Loads of the new registers' nets after the change
+
+   ==========================  =========  =========  =======  ====
+   Register                    Clock      Scan       Reset    Data
+                               leaf       enable
+   ==========================  =========  =========  =======  ====
+   lane 0 ``late_flip``        8          5          6        7
+   lane 1 ``late_flip``        8          6          8        7
+   lane 2 ``late_flip``        6          7          8        8
+   lane 3 ``late_flip``        6          6          5        8
+   lane 4 ``late_flip``        5          6          5        6
+   lane 5 ``late_flip``        5          6          8        7
+   expander ``late_flip``      6          5          tie      own
+   ==========================  =========  =========  =======  ====
