@@ -66,11 +66,16 @@ finish: $(FINAL_DB)
 # technology file as it stands in the kit
 $(eval $(call stamp,gds,$(FINAL_DEF) flow/stream.py,$(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(CELL_GDS)))
 
+# $(call stream,DEF,LOG)
+define stream
+@echo "stream: GDS into $@"
+@klayout -zz -r flow/stream.py -rd def_in=$(1) -rd gds_out=$@ -rd tech=$(KLAYOUT_TECH) \
+  -rd lefs='$(TECH_LEF) $(CELL_LEFS)' -rd gds='$(CELL_GDS)' -rd allow_empty='$(EMPTY_CELLS)' \
+  > $(2) 2>&1 || { tail -20 $(2); rm -f $@; false; }
+@grep '^stream:' $(2)
+endef
+
 $(FINAL_GDS): $(STAMPS)/gds.sum
-	@echo "stream: GDS into $@"
-	@klayout -zz -r flow/stream.py -rd def_in=$(FINAL_DEF) -rd gds_out=$@ -rd tech=$(KLAYOUT_TECH) \
-	  -rd lefs='$(TECH_LEF) $(CELL_LEFS)' -rd gds='$(CELL_GDS)' -rd allow_empty='$(EMPTY_CELLS)' \
-	  > $(FLOW)/logs/6_final_gds.log 2>&1 || { tail -20 $(FLOW)/logs/6_final_gds.log; rm -f $@; false; }
-	@grep '^stream:' $(FLOW)/logs/6_final_gds.log
+	$(call stream,$(FINAL_DEF),$(FLOW)/logs/6_final_gds.log)
 
 gds: $(FINAL_GDS)

@@ -48,24 +48,26 @@ eco-synth: $(ECO_SYNTH)/$(DESIGN).v
 # ---------------------------------------------------------------------------
 # Layout: the ECO script on the routed base database
 # ---------------------------------------------------------------------------
-$(eval $(call stamp,eco_layout,$(FINAL_DB) flow/eco.tcl flow/eco_edit.tcl flow/final_checks.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
+# An ECO script on a routed database, and its views
+# $(call eco_layout,NAME,SCRIPT,START_DB,DB,DEF,GDS)
+define eco_layout
+$(eval $(call stamp,$(1)_layout,$(3) $(2) flow/eco_edit.tcl flow/final_checks.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
 
-$(ECO_DB): $(STAMPS)/eco_layout.sum
-	$(call layout,flow/eco.tcl,$(FINAL_DB),$@,$(BACKEND_ENV))
-	@grep -E '^eco' $(ECO_FLOW)/logs/7_eco.log
+$(4): $(STAMPS)/$(1)_layout.sum
+	$$(call layout,$(2),$(3),$$@,$(BACKEND_ENV))
+	@grep -E '^eco' $$(FLOW)/logs/$$(notdir $$(basename $$@)).log
 
-$(ECO_DB): FLOW = $(ECO_FLOW)
+$(4): FLOW = $(dir $(4))
 
-$(ECO_DEF): $(ECO_DB)
+$(5): $(4)
+
+$(6): $(5) flow/stream.py
+	$$(call stream,$(5),$(dir $(6))logs/$(notdir $(basename $(6)))_gds.log)
+endef
+
+$(eval $(call eco_layout,eco,flow/eco.tcl,$(FINAL_DB),$(ECO_DB),$(ECO_DEF),$(ECO_GDS)))
 
 eco-layout: $(ECO_DB)
-
-$(ECO_GDS): $(ECO_DEF) flow/stream.py
-	@echo "stream: GDS into $@"
-	@klayout -zz -r flow/stream.py -rd def_in=$(ECO_DEF) -rd gds_out=$@ -rd tech=$(KLAYOUT_TECH) \
-	  -rd lefs='$(TECH_LEF) $(CELL_LEFS)' -rd gds='$(CELL_GDS)' -rd allow_empty='$(EMPTY_CELLS)' \
-	  > $(ECO_FLOW)/logs/7_eco_gds.log 2>&1 || { tail -20 $(ECO_FLOW)/logs/7_eco_gds.log; rm -f $@; false; }
-	@grep '^stream:' $(ECO_FLOW)/logs/7_eco_gds.log
 
 eco-gds: $(ECO_GDS)
 
@@ -76,17 +78,20 @@ eco-gds: $(ECO_GDS)
 # command's equiv check proves the routed ECO netlist equal to that one, so
 # the two proofs together reach the routed netlist. On the routed netlist
 # itself the equivalence tool gave no answer (tools/README.rst).
-ECO_SYNTH_DB := $(ECO_SYNTH)/$(DESIGN).odb
+# $(call eco_equivalence,TARGET,FOLDER,SYNTH_FOLDER,FLOW_FOLDER,RTL)
+define eco_equivalence
+$(3)/$(DESIGN).odb: $(3)/$(DESIGN).v flow/netlist_db.tcl
+	$$(call layout,flow/netlist_db.tcl,,$$@,NETLIST_IN=$$<)
 
-$(ECO_SYNTH_DB): $(ECO_SYNTH)/$(DESIGN).v flow/netlist_db.tcl
-	$(call layout,flow/netlist_db.tcl,,$@,NETLIST_IN=$<)
+$(3)/$(DESIGN).odb: FLOW = $(4)
 
-$(ECO_SYNTH_DB): FLOW = $(ECO_FLOW)
+$(1): $(3)/$(DESIGN).odb
+	$$(call equivalence,$(2)/equivalence,$(3)/$(DESIGN).odb,$(3))
 
-eco-equivalence: $(ECO_SYNTH_DB)
-	$(call equivalence,$(ECO)/equivalence,$(ECO_SYNTH_DB),$(ECO_SYNTH))
+$(1): RTL = $(5)
+endef
 
-eco-equivalence: RTL = $(ECO_RTL)
+$(eval $(call eco_equivalence,eco-equivalence,$(ECO),$(ECO_SYNTH),$(ECO_FLOW),$$(ECO_RTL)))
 
 eco: eco-gds eco-synth eco-layout-picture
 

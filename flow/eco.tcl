@@ -254,16 +254,8 @@ set request_active [instance "$expander.request_active\$_DFFE_PN0P_"]
 set mk_req         [instance "$expander.mk_req\$_DFF_PN0_"]
 lappend expander_flops $last_period $request_active $mk_req
 
-set block_net  [new_net "$expander.guard_block"]
-set block_next [new_net "$expander.eco_guard_block_d"]
-set block_tie  [new_net "$expander.eco_guard_block_tie_hi"]
-new_cell sg13g2_tiehi "$expander.eco_guard_block_tie" $last_period [list L_HI $block_tie]
-new_cell sg13g2_mux2_1 "$expander.eco_guard_block_load" $last_period \
-  [list A0 $block_net A1 $new_block S $load X $block_next]
-set guard_block [new_cell sg13g2_sdfrbpq_1 "$expander.guard_block\$_DFFE_PP_" $last_period \
-  [list D $block_next CLK [spare_net $last_period CLK $expander_flops] RESET_B $block_tie \
-        SCE [spare_net $last_period SCE $expander_flops] Q $block_net]]
-join_chain $guard_block $last_period
+set guard_block [load_register "$expander." guard_block $last_period $new_block $load $expander_flops]
+set block_net [pin_net $guard_block Q]
 
 # Final request: the second guard chip's block unless a third block follows,
 # then the request after it. The old term already holds phase != SETUP.

@@ -49,24 +49,9 @@ eco-c-synth: $(ECO_C_SYNTH)/$(DESIGN).v
 # ---------------------------------------------------------------------------
 # Layout: the ECO C script on the routed ECO revision
 # ---------------------------------------------------------------------------
-$(eval $(call stamp,eco_c_layout,$(ECO_DB) flow/eco_c.tcl flow/eco_edit.tcl flow/final_checks.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
-
-$(ECO_C_DB): $(STAMPS)/eco_c_layout.sum
-	$(call layout,flow/eco_c.tcl,$(ECO_DB),$@,$(BACKEND_ENV))
-	@grep -E '^eco' $(ECO_C_FLOW)/logs/8_eco_c.log
-
-$(ECO_C_DB): FLOW = $(ECO_C_FLOW)
-
-$(ECO_C_DEF): $(ECO_C_DB)
+$(eval $(call eco_layout,eco_c,flow/eco_c.tcl,$(ECO_DB),$(ECO_C_DB),$(ECO_C_DEF),$(ECO_C_GDS)))
 
 eco-c-layout: $(ECO_C_DB)
-
-$(ECO_C_GDS): $(ECO_C_DEF) flow/stream.py
-	@echo "stream: GDS into $@"
-	@klayout -zz -r flow/stream.py -rd def_in=$(ECO_C_DEF) -rd gds_out=$@ -rd tech=$(KLAYOUT_TECH) \
-	  -rd lefs='$(TECH_LEF) $(CELL_LEFS)' -rd gds='$(CELL_GDS)' -rd allow_empty='$(EMPTY_CELLS)' \
-	  > $(ECO_C_FLOW)/logs/8_eco_c_gds.log 2>&1 || { tail -20 $(ECO_C_FLOW)/logs/8_eco_c_gds.log; rm -f $@; false; }
-	@grep '^stream:' $(ECO_C_FLOW)/logs/8_eco_c_gds.log
 
 eco-c-gds: $(ECO_C_GDS)
 
@@ -83,17 +68,7 @@ eco-c-layout-picture: $(ECO_C_FIGURE)
 # As for the ECO revision: the proof runs on the synthesized netlist of the
 # patched RTL, and the sign-off command's equiv check proves the routed
 # netlist equal to that one.
-ECO_C_SYNTH_DB := $(ECO_C_SYNTH)/$(DESIGN).odb
-
-$(ECO_C_SYNTH_DB): $(ECO_C_SYNTH)/$(DESIGN).v flow/netlist_db.tcl
-	$(call layout,flow/netlist_db.tcl,,$@,NETLIST_IN=$<)
-
-$(ECO_C_SYNTH_DB): FLOW = $(ECO_C_FLOW)
-
-eco-c-equivalence: $(ECO_C_SYNTH_DB)
-	$(call equivalence,$(ECO_C)/equivalence,$(ECO_C_SYNTH_DB),$(ECO_C_SYNTH))
-
-eco-c-equivalence: RTL = $(ECO_C_RTL)
+$(eval $(call eco_equivalence,eco-c-equivalence,$(ECO_C),$(ECO_C_SYNTH),$(ECO_C_FLOW),$$(ECO_C_RTL)))
 
 eco-c: eco-c-gds eco-c-synth eco-c-layout-picture
 

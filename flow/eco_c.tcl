@@ -188,16 +188,8 @@ foreach pin [[pin_net $flip CLK] getITerms] {
     lappend expander_flops [$pin getInst]
   }
 }
-set late_net  [new_net "$expander.late_flip"]
-set late_next [new_net "$expander.eco_late_flip_d"]
-set late_tie  [new_net "$expander.eco_late_flip_tie_hi"]
-new_cell sg13g2_tiehi "$expander.eco_late_flip_tie" $flip [list L_HI $late_tie]
-new_cell sg13g2_mux2_1 "$expander.eco_late_flip_load" $flip \
-  [list A0 $late_net A1 $selected S $load X $late_next]
-set late [new_cell sg13g2_sdfrbpq_1 "$expander.late_flip\$_DFFE_PP_" $flip \
-  [list D $late_next CLK [spare_net $flip CLK $expander_flops] RESET_B $late_tie \
-        SCE [spare_net $flip SCE $expander_flops] Q $late_net]]
-join_chain $late $flip
+set late [load_register "$expander." late_flip $flip $selected $load $expander_flops]
+set late_net [pin_net $late Q]
 report_loads $late
 
 set step0     [source_near "$expander.period_step\\\[0\\\]\$_DFFE_PP_" $term]

@@ -12,12 +12,15 @@ set db    [ord::get_db]
 set ::added   {}
 set ::touched {}
 
-proc instance {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no instance $name"
+proc must {object what} {
+  if {$object eq "NULL"} {
+    error "no $what"
   }
-  return $inst
+  return $object
+}
+
+proc instance {name} {
+  return [must [$::block findInst $name] "instance $name"]
 }
 
 proc pin_net {inst pin} {
@@ -144,11 +147,22 @@ proc expect_cell {name master pins} {
 }
 
 proc net_named {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    error "no net $name"
-  }
-  return $net
+  return [must [$::block findNet $name] "net $name"]
+}
+
+# A register without reset that takes value while load is high, on a clock
+# leaf and scan enable of the given flops with room, after the anchor in
+# its scan chain
+proc load_register {prefix name anchor value load flops} {
+  set q    [new_net "${prefix}$name"]
+  set next [new_net "${prefix}eco_${name}_d"]
+  set tie  [new_net "${prefix}eco_${name}_tie_hi"]
+  new_cell sg13g2_tiehi "${prefix}eco_${name}_tie" $anchor [list L_HI $tie]
+  new_cell sg13g2_mux2_1 "${prefix}eco_${name}_load" $anchor [list A0 $q A1 $value S $load X $next]
+  set flop [new_cell sg13g2_sdfrbpq_1 "${prefix}${name}\$_DFFE_PP_" $anchor \
+    [list D $next CLK [spare_net $anchor CLK $flops] RESET_B $tie SCE [spare_net $anchor SCE $flops] Q $q]]
+  join_chain $flop $anchor
+  return $flop
 }
 
 # ---------------------------------------------------------------------------
