@@ -96,3 +96,67 @@ reports them, are given below. No net exceeds the fanout limit of 8.
    lane 5 ``late_flip``        5          6          8        7
    expander ``late_flip``      6          5          tie      own
    ==========================  =========  =========  =======  ====
+
+3. Sign-off
+===========
+
+ECO C's whole sign-off ran as the first recorded run of release 1.2
+(``signoff run signoff/kirkwall_auth_eco_c.toml -j 12 --record``, commit
+fff6d3a, from a clean checkout; Release 1.0, 1.1 and 1.2, section 7) on the
+rebuilt layout run 9, whose final DEF equals the one of section 2 (SHA-256
+prefix 56b33616). It passed every check in 48 minutes, with the base's
+limits and a [frozen] table against the base's final DEF (layout run 5):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 193 s
+   PASS  equiv        6 of 6 items passed, 322 s
+   PASS  slack        42 of 42 items passed, 326 s
+   PASS  bench        13 of 13 items passed, 637 s
+   PASS  rtl          7 of 7 items passed, 882 s
+   PASS  gatesim      18 of 18 items passed, 1126 s
+   PASS  mutants      2 of 2 items passed, 1353 s
+   PASS  ir           2 of 2 items passed, 1535 s
+   PASS  drc          3 of 3 items passed, 2906 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_eco_c: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. table:: Sign-off figures, ECO revision and ECO C (recorded runs)
+
+   ===============================  ==============  ==============
+   Figure                           ECO             ECO C
+   ===============================  ==============  ==============
+   Setup slack, slow (ns)           +1.366          +1.366
+   Hold slack, fast (ns)            +0.098          +0.098
+   Clock latency, ``clk`` (ns)      1.622           1.622
+   Clock skew, ``clk`` (ns)         0.187           0.187
+   Power, workload (mW)             23.57           23.57
+   IR drop, VDD (mV, %)             0.286, 0.0238   0.286, 0.0238
+   IR drop, VSS (mV, %)             0.257, 0.0214   0.257, 0.0214
+   Utilization                      46.24%          46.26%
+   Registers                        6,083           6,090
+   Instances added, moved, from     90, 0           120, 0
+   the base
+   Bench runs                       12              13
+   Lines, branches covered          99.0, 99.1%     99.0, 99.1%
+   Mutants, whole design            26 of 30        26 of 30
+   Mutants, control logic           17 of 20        18 of 20
+   ===============================  ==============  ==============
+
+The bench's ``overlay`` run passes on the RTL and, through ``gatesim``, on
+the synthesized and the routed netlist from three random starts and from
+all ones. The [frozen] check counts 120 instances added and none moved
+against the base, within the goal of 400. The draw's survivors (mutants 6,
+9, 22 and 28 of the whole design, 99 and 103 of the control logic) are
+six of the base's first survivors, each caught by the unit bench that
+``tests/survivors/survivors.py`` names (Kirkwall-AUTH verification,
+section 3).
+
+ECO C's own checks (``make eco-c-own-checks``) passed on the same layout:
+scan shift through 8 chains of 6,090 flops, the four-state runs, ``clk``
+insertion 1.810 ns and skew 0.363 ns at the slow corner over every sink
+(limits 2.7 and 0.6 ns), the outline (46.26%, aspect 1.4929), no
+TopMetal2, and the equivalence proof of the twice-patched RTL's
+synthesized netlist (``make eco-c-equivalence``). As for the ECO revision,
+the equivalence tool is not run on the routed netlist itself, which the
+sign-off command's ``equiv`` check proves equal to that synthesized netlist.
