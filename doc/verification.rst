@@ -341,6 +341,11 @@ The bench stops at its first error unless the simulator's error limit is
 raised, so a normal run shows one failure. ``make eco-c-units`` runs every
 unit bench on ECO C's sources.
 
+ECO C's recorded sign-off of release 1.2 reached 99.0% of lines and 99.1%
+of branches, and its bench caught 26 of 30 drawn mutants and 18 of 20 in
+control logic. The six survivors are mutants of the base's first drawing
+(section 3), each caught by its unit bench, and none lies in ECO C's logic.
+
 6. Own sign-off scripts
 =======================
 
