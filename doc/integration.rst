@@ -18,9 +18,9 @@ and an interrupt on ``clk``, and is programmed over APB on ``pclk``.
 Signals are routed on Metal2 to Metal5 and the supply grid on Metal5 and
 TopMetal1. TopMetal2 belongs to the chip.
 
-Two revisions ship, base and ECO (section 9). They share one abstract and
-one pin list. An eight-lane derivative of the base is delivered beside
-them with its own abstract (section 11). Figures in this document name the run that made them. Layout
+Three six-lane revisions ship, base, ECO and ECO C (section 9). They
+share one abstract and one pin list. An eight-lane derivative of the base
+is delivered beside them with its own abstract (section 11). Figures in this document name the run that made them. Layout
 run 5 is the base layout, signed off by sign-off run 3 and again by the
 release's sign-off, which rebuilt the same DEF and gave the same timing,
 clock and power figures (Sign-off runs, section 4). Only the IR drop
@@ -31,7 +31,10 @@ database, with the third guard chip (specification, section 11). Release
 1.0 signed both revisions off and read both deliveries back (Release 1.0).
 Hand-off run 1 and the release built the same base and ECO DEFs (SHA-256
 prefixes 3c40032e and b2cb177c), so the hand-off figures below hold for
-both.
+both. ECO C is layout run 9, made by the ECO C script on the routed ECO
+database. Its views (hand-off run 3) keep the ECO revision's abstract byte
+for byte and its mean ``clk`` arrival, so the figures below hold for it
+as well, except the port slacks of Hand-off views, section 8.
 
 2. Views
 ========
@@ -39,12 +42,13 @@ both.
 2.1 Delivery
 ------------
 
-``make handoff`` writes the base revision's views into ``build/handoff``
-and ``make eco-handoff`` the ECO revision's into ``build/handoff_eco``. The
+``make handoff`` writes the base revision's views into ``build/handoff``,
+``make eco-handoff`` the ECO revision's into ``build/handoff_eco`` and
+``make eco-c-handoff`` ECO C's into ``build/handoff_eco_c``. The
 rules stand in ``flow/handoff.mk``. Each revision is delivered as 16 views
 and ``manifest.txt``, which holds the SHA-256 sum of every view. Logs, port
-tables and the read-back summary go to ``build/handoff_logs`` and
-``build/handoff_eco_logs`` and are not part of the delivery. The views of
+tables and the read-back summary go to the folder of the same name with
+``_logs`` added and are not part of the delivery. The views of
 one revision and the way each is made are given below.
 
 .. table:: Views of one revision
