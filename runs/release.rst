@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. release.rst  Releases 1.0 and 1.1
+.. release.rst  Releases 1.0, 1.1 and 1.2
 .. ===========================================================================
 
-======================
-Release 1.0 and 1.1
-======================
+===========================
+Release 1.0, 1.1 and 1.2
+===========================
 
 1. Build
 ========
@@ -280,3 +280,190 @@ The derivative's manifest (``build/lanes8/handoff/manifest.txt``)::
 - The open items of the README stand: design review E5, the chip's own
   drop, the routed ECO netlist's equivalence through its synthesized
   netlist, and the chip-level reading of the views.
+
+7. Release 1.2
+==============
+
+7.1 Build
+---------
+
+Release 1.2 is commit fff6d3a (tag v1.2). It adds ECO C beside the
+unchanged base and ECO revisions and the eight-lane derivative. It was made
+by ``make release`` alone, from a fresh clone of that commit with an empty
+build folder and an empty ``HOME``. That command now runs its steps as
+make jobs, three at a time: the whole sign-off runs one after another with
+12 threads each (ECO C, base, ECO, derivative with ``--record``, then the
+release bars in the same order), and beside them the builds (8 threads),
+and the own checks, unit benches, equivalence proofs and hand-off views of
+each configuration (2 threads). Whole sign-offs stay one at a time, the
+machine's rule, because each takes most of its 15 cores. A finished step
+leaves a marker under ``build/release/fff6d3a7b139``, so the same command
+on the same clean commit resumes where it stopped. The log lines of
+``make release`` itself are given below.
+
+The session's time ended before the last step, the derivative's release
+bar, so ``make release`` was stopped as that step began, after the seven
+other whole runs had passed. Started again on the same commit and build
+folder, it finds every other step's marker and runs that bar alone.
+
+A first ``make release`` on commit f82e4f3 was stopped ten minutes in,
+before any whole run had started: the builds of the
+ECO revision and ECO C waited for free jobs behind the base's checks,
+which held the first whole run back. Commit fff6d3a makes every check and
+hand-off step wait until all four configurations are built, and the
+release started again from a new clone.
+
+The four final DEFs equal those of layout runs 5, 7, 8 and 9 (SHA-256
+prefixes 3c40032e, b2cb177c, 880fd6ba and 56b33616), both patches of
+``eco/`` applied unchanged, and the clone's checkout stayed clean but for
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   16:49:04 make release on fff6d3a7b1392acd90af89798840dcc8eaa59bd6
+   16:49:04 start views.base
+   16:49:04 start views.lanes8
+   16:51:41 done  views.base, 2 min
+   16:51:41 start views.eco
+   16:51:59 done  views.lanes8, 2 min
+   16:52:20 done  views.eco, 0 min
+   16:52:20 start views.eco_c
+   16:53:01 done  views.eco_c, 0 min
+   16:53:01 start record.eco_c
+   16:53:01 start own.eco_c
+   16:53:01 start handoff.eco_c
+   16:59:40 done  own.eco_c, 6 min
+   16:59:40 start own.base
+   17:02:51 done  handoff.eco_c, 9 min
+   17:03:18 start handoff.base
+   17:08:30 done  own.base, 8 min
+   17:08:30 start own.eco
+   17:13:29 done  handoff.base, 10 min
+   17:13:29 start handoff.eco
+   17:15:18 done  own.eco, 6 min
+   17:15:18 start own.lanes8
+   17:19:20 done  own.lanes8, 4 min
+   17:19:20 start handoff.lanes8
+   17:23:01 done  handoff.eco, 9 min
+   17:30:07 done  handoff.lanes8, 10 min
+   17:41:36 done  record.eco_c, 48 min
+   SIGNOFF PASS kirkwall_auth_eco_c: 30 passed; not applicable: rebuilt, levels, faults, record
+   17:41:36 start record.base
+   18:27:14 done  record.base, 45 min
+   SIGNOFF PASS kirkwall_auth: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   18:27:14 start record.eco
+   19:15:50 done  record.eco, 48 min
+   SIGNOFF PASS kirkwall_auth_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   19:15:50 start record.lanes8
+   20:11:19 done  record.lanes8, 55 min
+   SIGNOFF PASS kirkwall_auth_lanes8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   20:11:19 start release.eco_c
+   20:38:11 done  release.eco_c, 26 min
+   SIGNOFF PASS kirkwall_auth_eco_c: 31 passed; not applicable: rebuilt, levels, faults
+   20:38:11 start release.base
+   21:01:53 done  release.base, 23 min
+   SIGNOFF PASS kirkwall_auth: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   21:01:53 start release.eco
+   21:29:58 done  release.eco, 28 min
+   SIGNOFF PASS kirkwall_auth_eco: 31 passed; not applicable: rebuilt, levels, faults
+   21:29:58 start release.lanes8
+
+7.2 Verdicts
+------------
+
+.. table:: Steps of release 1.2
+
+   ===========================================================  ============================================================
+   Command                                                      Verdict
+   ===========================================================  ============================================================
+   ``make gds layout-picture power-sources``                    built
+   ``make lanes8``                                              built
+   ``make eco``                                                 built
+   ``make eco-c``                                               built
+   ``signoff run signoff/kirkwall_auth_eco_c.toml --record``    SIGNOFF PASS, 30 passed
+   ``signoff run signoff/kirkwall_auth.toml --record``          SIGNOFF PASS, 29 passed
+   ``signoff run signoff/kirkwall_auth_eco.toml --record``      SIGNOFF PASS, 30 passed
+   ``signoff run signoff/kirkwall_auth_lanes8.toml --record``   SIGNOFF PASS, 29 passed
+   ``make eco-c-equivalence eco-c-own-checks eco-c-units``      equivalent, 7 passed, 1 not applicable, units 8 passed
+   ``make own-checks own-faults units``                         7 passed, 1 not applicable, 15 faults caught, units 8 passed
+   ``make eco-equivalence eco-own-checks eco-units``            equivalent, 7 passed, 1 not applicable, units 8 passed
+   ``make lanes8-own-checks``                                   7 passed, 1 not applicable
+   ``make eco-c-handoff``                                       16 views, 6 of 6 reads passed
+   ``make handoff``                                             16 views, 6 of 6 reads passed
+   ``make eco-handoff``                                         16 views, 6 of 6 reads passed
+   ``make lanes8-handoff``                                      16 views, 6 of 6 reads passed
+   ``signoff run signoff/kirkwall_auth_eco_c.toml --release``   SIGNOFF PASS, 31 passed, record compared
+   ``signoff run signoff/kirkwall_auth.toml --release``         SIGNOFF PASS, 30 passed, record compared
+   ``signoff run signoff/kirkwall_auth_eco.toml --release``     SIGNOFF PASS, 31 passed, record compared
+   ``signoff run signoff/kirkwall_auth_lanes8.toml --release``  stopped as it began, to run on resuming
+   ===========================================================  ============================================================
+
+The recorded runs' figures stand in runs/signoff.csv and in Sign-off runs,
+sections 8 and 9. ECO C's recorded run is its sign-off (ECO C, section 3).
+
+7.3 Own checks and hand-off
+---------------------------
+
+The own checks, unit benches and equivalence proofs of every configuration
+passed. The base, ECO and derivative own checks gave the figures of
+release 1.1. On ECO C they gave:
+
+.. code-block:: text
+
+   PASS  scan_shift  8 chains, 6090 flops, lengths 90 to 863, 65 to 838 bits out of each chain as shifted in
+   PASS  xcheck_rtl  2978 samples over 2000 clk cycles after release, ID read answered
+   PASS  xcheck_netlist  2978 samples over 2000 clk cycles after release, ID read answered
+   PASS  xcheck_netlist_random  2978 samples over 2000 clk cycles after release, ID read answered
+   PASS  clock_insertion  insertion 1.810 ns (func slow), skew 0.363 ns (func slow), SRAM lead 0.248 ns, 6 views
+   N/A   clock_slew  the SDC sets no set_max_transition -clock_path in any of 6 views
+   PASS  outline  utilization 46.26% (target 46), aspect 1.4929 (target 1.5), die 2872.32 x 1924.02 um
+   PASS  topmetal2  0 shapes on TopMetal2 (layer 134), 0 TM2.bR pairs, in kirkwall_auth
+   eco-c-units: 8 passed, 0 failed
+
+Every view of the base and ECO revisions and the derivative equals that of
+release 1.1, and every view of ECO C that of hand-off run 3, but the GDS
+files, whose records differ only in the dates of the library and structure
+headers. All six reads of each of the four deliveries passed. ECO C's
+manifest (``build/handoff_eco_c/manifest.txt``)::
+
+   6db3c051ebea9030db607873355baa4c8494d6d76ea3091672c2cb520adacaad  kirkwall_auth.gds
+   bf08bd258fc3fef82ed914a94720e808f2d2363a7a7b4b2af5f1451403cb6cf3  kirkwall_auth.lef
+   c0f966f6c29a116496bacd16e172cd7ada098f80125c4f00b3d50fcd9a13de53  kirkwall_auth.v
+   29790af0fcda84f87a1321c0cedf19b48ddce5f07cb2e014b49d3b33da3eb253  kirkwall_auth.spef
+   8cc8afb5b124e066bbd7bd0dbf949e7a422e47ff4621dce264956d53d0cb41e3  kirkwall_auth_func_slow.lib
+   51710ec3317cefc04a3ee61e0188f4525d14b5fe95822cc3f4ad5a89d0657c0c  kirkwall_auth_func_typ.lib
+   47ce94cbcb22f79c63e9fec84949e619c32d64d02b88339a047835d77e133b80  kirkwall_auth_func_fast.lib
+   8dcec114181fb807dbb7d2527681e8cd89a9d7222f4b3744d86086b0616a5afc  kirkwall_auth_shift_slow.lib
+   25d213d8c4c6a2cc6edaaaecd0d59f91ac6b5b7871ad87b23040d6f6a284cfb1  kirkwall_auth_shift_typ.lib
+   e054fd452a4fb3c961ec2c08b2fcb4987864b47ae77f36ca3316cd21cca4c404  kirkwall_auth_shift_fast.lib
+   ac58d709889d038cbf7876c419bcc0884b86b0e3d596466ad8d3b12a6f0eb310  kirkwall_auth_func_slow.sdc
+   88e85f0732a7a4ab6a4f1b42ace8f66a36f530744ea46265280635a5106bba71  kirkwall_auth_func_typ.sdc
+   bdf84341aec9617e79b0f3ca4d6feac1fde7187ad69d8d822c11ef263719343a  kirkwall_auth_func_fast.sdc
+   bb5fc6e631039754dc1488f7a9a04b8a216cddac7dde60d3c79fd87b51bb5426  kirkwall_auth_shift_slow.sdc
+   0ecab51eff22ede77d1e393cc38bf0b797ebdc70d92686839b54bdf08018553c  kirkwall_auth_shift_typ.sdc
+   3ae6913c025c0a2f11ef316f6ef4c77442ec5b9e4859f07b637301b8f8290c03  kirkwall_auth_shift_fast.sdc
+
+7.4 Not run or open
+-------------------
+
+- ``make survivors`` is not part of the release. The unit benches of the
+  base, ECO revision and ECO C are, in their configurations' own-check
+  steps (``make units``, ``eco-units``, ``eco-c-units``); the derivative's
+  unit benches are the base's, since its modules are the base's.
+- CI (``.ci/run``) is no part of the release. It runs its steps side by
+  side and passed on commit 3339301, which holds the release's code but for
+  the job order of ``make release``, from a fresh clone with an empty
+  ``HOME`` in 681 s (11.4 minutes), while the release's builds ran on the
+  same machine. Its longest step was the base's benches with mutants and
+  coverage (677 s); the other benches took 283 to 361 s, the unit benches
+  264 to 278 s and the flow with equivalence and early sign-off 238 s.
+- The equivalence tool was not run on ECO C's routed netlist. On the ECO
+  revision's it gave no answer (ECO revision, section 2), and both proofs
+  run through the synthesized netlist.
+- The release bars' DRC left the kit's extra rules out, as in releases 1.0
+  and 1.1; the recorded runs ran them with no marker. No run checked metal
+  or active density.
+- The open items of the README stand: design review E5 in the base and ECO
+  revisions and the derivative, the chip's own drop, the routed ECO
+  netlists' equivalence through their synthesized netlists, and the
+  chip-level reading of the views.

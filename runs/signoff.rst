@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. signoff.rst  Whole sign-off runs of both revisions
+.. signoff.rst  Whole sign-off runs of every configuration
 .. ===========================================================================
 
 =============
@@ -275,3 +275,113 @@ As in release 1.0, the release bars' DRC ran 590 of the deck's rules and
 left the kit's extra rules out, since the design has over 10,000 cells, and
 did not check density. The recorded runs of section 6 ran all 862 rules on
 the same GDS files with no marker.
+
+8. Release 1.2 runs
+===================
+
+Release 1.2 (commit fff6d3a) was built by ``make release`` from a clean
+checkout with an empty build folder (Release 1.0, 1.1 and 1.2, section 7).
+It rebuilt the base, ECO, ECO C and derivative layouts to the final DEFs of
+layout runs 5, 7, 9 and 8 (SHA-256 prefixes 3c40032e, b2cb177c, 56b33616
+and 880fd6ba). Each configuration's whole sign-off ran with ``--record``,
+one after the other, ECO C first, and passed:
+
+.. code-block:: text
+
+   signoff run signoff/kirkwall_auth_eco_c.toml -j 12 --record
+   PASS  frozen       7 of 7 items passed, 193 s
+   PASS  bench        13 of 13 items passed, 637 s
+   PASS  mutants      2 of 2 items passed, 1353 s
+   PASS  drc          3 of 3 items passed, 2906 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kirkwall_auth_eco_c: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   signoff run signoff/kirkwall_auth.toml -j 12 --record
+   N/A   frozen       the configuration freezes nothing
+   PASS  bench        12 of 12 items passed, 184 s
+   PASS  mutants      2 of 2 items passed, 1110 s
+   PASS  drc          3 of 3 items passed, 2732 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kirkwall_auth: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   signoff run signoff/kirkwall_auth_eco.toml -j 12 --record
+   PASS  frozen       7 of 7 items passed, 226 s
+   PASS  bench        12 of 12 items passed, 266 s
+   PASS  mutants      2 of 2 items passed, 1298 s
+   PASS  drc          3 of 3 items passed, 2909 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kirkwall_auth_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   signoff run signoff/kirkwall_auth_lanes8.toml -j 12 --record
+   N/A   frozen       the configuration freezes nothing
+   PASS  bench        12 of 12 items passed, 305 s
+   PASS  mutants      2 of 2 items passed, 1131 s
+   PASS  drc          3 of 3 items passed, 3323 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kirkwall_auth_lanes8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The base, ECO and derivative figures equal those of release 1.1 (section
+6), and ECO C's equal the ECO revision's but for the registers and
+utilization that its 31 cells add (ECO C, section 3).
+
+.. table:: Figures of the release's recorded runs
+
+   ===============================  ==============  ==============  ==============  ==============
+   Figure                           Base            ECO             ECO C           Eight lanes
+   ===============================  ==============  ==============  ==============  ==============
+   Lanes in the workload            6               6               6               8
+   Setup slack, slow (ns)           +1.367          +1.366          +1.366          +1.254
+   Hold slack, fast (ns)            +0.098          +0.098          +0.098          +0.099
+   Clock latency, ``clk`` (ns)      1.621           1.622           1.622           1.460
+   Clock skew, ``clk`` (ns)         0.187           0.187           0.187           0.204
+   Power, workload (mW)             23.62           23.57           23.57           26.47
+   IR drop, VDD (mV, %)             0.286, 0.0238   0.286, 0.0238   0.286, 0.0238   0.221, 0.0184
+   IR drop, VSS (mV, %)             0.258, 0.0215   0.257, 0.0214   0.257, 0.0214   0.249, 0.0208
+   Die area (mm2)                   5.526           5.526           5.526           5.763
+   Utilization                      46.21%          46.24%          46.26%          46.13%
+   Registers                        6,073           6,083           6,090           7,105
+   Lines, branches covered          99.0, 99.1%     99.0, 99.1%     99.0, 99.1%     99.0, 99.1%
+   Mutants, whole design            26 of 30        26 of 30        26 of 30        26 of 30
+   Mutants, control logic           18 of 20        17 of 20        18 of 20        17 of 20
+   ===============================  ==============  ==============  ==============  ==============
+
+The mutant draws leave the survivors of release 1.1, each caught by a unit
+bench (Kirkwall-AUTH verification, section 3). ECO C's draw leaves six of
+them and none in its own logic.
+
+9. Release 1.2 bars
+===================
+
+``signoff run --release`` then ran on ECO C, the base and the ECO revision,
+each in a run of its own after the four recorded runs, and compared the
+figures with the record. The derivative's bar had not run when the
+session's time ended (Release 1.0, 1.1 and 1.2, section 7.1):
+
+.. code-block:: text
+
+   signoff run signoff/kirkwall_auth_eco_c.toml -j 12 --release --out build/signoff/kirkwall_auth_eco_c.release
+   PASS  drc          3 of 3 items passed, 1009 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_eco_c: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff run signoff/kirkwall_auth.toml -j 12 --release --out build/signoff/kirkwall_auth.release
+   PASS  drc          3 of 3 items passed, 937 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/kirkwall_auth_eco.toml -j 12 --release --out build/signoff/kirkwall_auth_eco.release
+   PASS  drc          3 of 3 items passed, 1346 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+As in releases 1.0 and 1.1, the release bars' DRC ran 590 of the deck's
+rules and left the kit's extra rules out, since the design has over 10,000
+cells, and did not check density. The recorded runs of section 8 ran all
+862 rules on the same GDS files with no marker.
