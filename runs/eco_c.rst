@@ -79,7 +79,10 @@ The fourth run, layout run 9, completed in 12 s with four threads.
 The slack figures come from ``signoff run`` with the layout, logic and
 timing checks alone (``--only``, output ``build/signoff/eco_c_quick``),
 which passed everything it ran but ``goals``, whose bench figures that run
-does not measure. The new registers' loads after the change, as the script
+does not measure. A second run of the same kind with ``lock``, ``design``
+and ``bench`` alone (``build/signoff/eco_c_bench``) passed all 13 bench
+runs on the twice-patched RTL, the ``overlay`` run among them, before the
+bench's last changes; the whole sign-off of section 3 ran the final bench. The new registers' loads after the change, as the script
 reports them, are given below. No net exceeds the fanout limit of 8.
 
 .. table:: Loads of the new registers' nets after the change
