@@ -131,3 +131,13 @@ Release 1.1 rebuilt layout run 8 from a clean checkout to the same final
 DEF (880fd6ba) and signed it off with ``--record``: SIGNOFF PASS, 29
 passed, with the figures of run 1 (Sign-off runs, section 6). The release
 bars followed in a run of their own (Sign-off runs, section 7).
+
+5. Sign-off run 3, release 1.2
+==============================
+
+Release 1.2 rebuilt layout run 8 from a clean checkout of commit fff6d3a to
+the same final DEF (880fd6ba) and signed it off with ``--record``: SIGNOFF
+PASS, 29 passed, with the figures of release 1.1 (Sign-off runs, section
+8). Its release bar ran last, in a run of its own started again in the next
+session, and passed: SIGNOFF PASS, 30 passed, record compared (Sign-off
+runs, section 9).

@@ -303,8 +303,9 @@ on the same clean commit resumes where it stopped. The log lines of
 
 The session's time ended before the last step, the derivative's release
 bar, so ``make release`` was stopped as that step began, after the seven
-other whole runs had passed. Started again on the same commit and build
-folder, it finds every other step's marker and runs that bar alone.
+other whole runs had passed. Started again in the next session on the
+same commit and build folder, it found every other step's marker and ran
+that bar alone (the second block of log lines below).
 
 A first ``make release`` on commit f82e4f3 was stopped ten minutes in,
 before any whole run had started: the builds of the
@@ -368,6 +369,14 @@ prefixes 3c40032e, b2cb177c, 880fd6ba and 56b33616), both patches of
    SIGNOFF PASS kirkwall_auth_eco: 31 passed; not applicable: rebuilt, levels, faults
    21:29:58 start release.lanes8
 
+.. code-block:: text
+
+   release: commit fff6d3a7b139, markers in build/release/fff6d3a7b139
+   21:42:05 start release.lanes8
+   22:09:26 done  release.lanes8, 27 min
+   SIGNOFF PASS kirkwall_auth_lanes8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   release: every configuration signed off, checked, delivered and through the release bars
+
 7.2 Verdicts
 ------------
 
@@ -395,7 +404,7 @@ prefixes 3c40032e, b2cb177c, 880fd6ba and 56b33616), both patches of
    ``signoff run signoff/kirkwall_auth_eco_c.toml --release``   SIGNOFF PASS, 31 passed, record compared
    ``signoff run signoff/kirkwall_auth.toml --release``         SIGNOFF PASS, 30 passed, record compared
    ``signoff run signoff/kirkwall_auth_eco.toml --release``     SIGNOFF PASS, 31 passed, record compared
-   ``signoff run signoff/kirkwall_auth_lanes8.toml --release``  stopped as it began, to run on resuming
+   ``signoff run signoff/kirkwall_auth_lanes8.toml --release``  SIGNOFF PASS, 30 passed, record compared
    ===========================================================  ============================================================
 
 The recorded runs' figures stand in runs/signoff.csv and in Sign-off runs,

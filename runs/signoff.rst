@@ -356,10 +356,11 @@ them and none in its own logic.
 9. Release 1.2 bars
 ===================
 
-``signoff run --release`` then ran on ECO C, the base and the ECO revision,
+``signoff run --release`` then ran on each of the four configurations,
 each in a run of its own after the four recorded runs, and compared the
-figures with the record. The derivative's bar had not run when the
-session's time ended (Release 1.0, 1.1 and 1.2, section 7.1):
+figures with the record. The derivative's bar ran when ``make release``
+was started again in the next session (Release 1.0, 1.1 and 1.2, section
+7.1):
 
 .. code-block:: text
 
@@ -380,6 +381,12 @@ session's time ended (Release 1.0, 1.1 and 1.2, section 7.1):
    PASS  goals        6 of 6 items passed, 0 s
    PASS  record       25 of 25 items passed, 0 s
    SIGNOFF PASS kirkwall_auth_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff run signoff/kirkwall_auth_lanes8.toml -j 12 --release --out build/signoff/kirkwall_auth_lanes8.release
+   PASS  drc          3 of 3 items passed, 1129 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_lanes8: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 As in releases 1.0 and 1.1, the release bars' DRC ran 590 of the deck's
 rules and left the kit's extra rules out, since the design has over 10,000
