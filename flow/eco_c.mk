@@ -70,6 +70,17 @@ eco-c-layout-picture: $(ECO_C_FIGURE)
 # netlist equal to that one.
 $(eval $(call eco_equivalence,eco-c-equivalence,$(ECO_C),$(ECO_C_SYNTH),$(ECO_C_FLOW),$$(ECO_C_RTL)))
 
+# The same proof tried on the routed ECO C netlist itself, against the
+# twice-patched RTL with the hints of its synthesis. It is no part of the
+# release or CI: on the ECO revision's routed netlist it gave no answer, and
+# an answer other than equivalent fails this target. RTL is private, so
+# that the routed database and its synthesis keep their own sources.
+.PHONY: eco-c-equivalence-routed
+eco-c-equivalence-routed: $(ECO_C_DB) $(ECO_C_SYNTH)/$(DESIGN).v
+	$(call equivalence,$(ECO_C)/equivalence_routed,$(ECO_C_DB),$(ECO_C_SYNTH))
+
+eco-c-equivalence-routed: private RTL = $(ECO_C_RTL)
+
 eco-c: eco-c-gds eco-c-synth eco-c-layout-picture
 
 # ---------------------------------------------------------------------------

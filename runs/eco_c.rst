@@ -160,6 +160,16 @@ scan shift through 8 chains of 6,090 flops, the four-state runs, ``clk``
 insertion 1.810 ns and skew 0.363 ns at the slow corner over every sink
 (limits 2.7 and 0.6 ns), the outline (46.26%, aspect 1.4929), no
 TopMetal2, and the equivalence proof of the twice-patched RTL's
-synthesized netlist (``make eco-c-equivalence``). As for the ECO revision,
-the equivalence tool is not run on the routed netlist itself, which the
-sign-off command's ``equiv`` check proves equal to that synthesized netlist.
+synthesized netlist (``make eco-c-equivalence``). The sign-off command's
+``equiv`` check proves the routed netlist equal to that synthesized
+netlist.
+
+After release 1.2, ``make eco-c-equivalence-routed`` tried the same proof
+on the routed ECO C netlist itself, against the twice-patched RTL with the
+hints of its synthesis, on the layout of release 1.2 (final DEF 56b33616).
+As on the ECO revision's routed netlist, the equivalence tool gave no
+answer within its 1,800 s budget: 735 registers had no partner (the clock
+tree's copies of the clock gates and the register duplicates of timing
+repair), and 53 compare points of one wide sum stayed open (Kirkwall-AUTH
+build tools, section 3.3). The target fails on that answer, and the proof
+of the routed netlist stays the two-step one above.

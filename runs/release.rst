@@ -466,9 +466,10 @@ manifest (``build/handoff_eco_c/manifest.txt``)::
   same machine. Its longest step was the base's benches with mutants and
   coverage (677 s); the other benches took 283 to 361 s, the unit benches
   264 to 278 s and the flow with equivalence and early sign-off 238 s.
-- The equivalence tool was not run on ECO C's routed netlist. On the ECO
-  revision's it gave no answer (ECO revision, section 2), and both proofs
-  run through the synthesized netlist.
+- The equivalence tool was not run on ECO C's routed netlist in the
+  release. On the ECO revision's it gave no answer (ECO revision, section
+  2), and both proofs run through the synthesized netlist. Tried after the
+  release, it gave no answer on ECO C's either (ECO C, section 3).
 - The release bars' DRC left the kit's extra rules out, as in releases 1.0
   and 1.1; the recorded runs ran them with no marker. No run checked metal
   or active density.
