@@ -129,6 +129,7 @@ include flow/eco.mk
 include flow/eco_c.mk
 include flow/handoff.mk
 include flow/lanes8.mk
+include flow/gds_checks.mk
 
 # ---------------------------------------------------------------------------
 # Checks and pictures
