@@ -699,7 +699,10 @@ The following must be checked in the chip's own flow:
 - The port budgets of section 4 in both modes at every corner, with hold
   at the fast corner.
 - The chip's wires to the block's pins against the antenna data of
-  section 8.3, which the block's own antenna check does not cover.
+  section 8.3, which the block's own antenna checks do not cover. Inside
+  the block, a stricter run of the kit's antenna deck, which takes no
+  diode as the sole protection of a net that only a higher metal joins,
+  found no marker on any revision (Density and antennas, section 2).
 - The chip grid of section 7.3 over the block, with TM2.bR between its
   TopMetal2 straps and rings, and the chip's drop up to the crossings
   added to the block's against 3% per rail.
@@ -708,8 +711,13 @@ The following must be checked in the chip's own flow:
 - DRC and LVS of the chip with the block's GDS in place. The block's
   sign-off ran the kit's deck with its extra rules in the recorded runs,
   and without them in the release bars, but checked no metal or active
-  density. The block holds filler cells and no metal fill, so the chip's
-  fill and density checks must cover its area.
+  density. The block holds filler cells and no metal or active fill: the
+  kit's density deck finds it below the global minimums of Activ (29%
+  against 35%), Metal1 to Metal5 (9 to 23% against 35%), TopMetal1 (19.6%
+  against 25%) and TopMetal2 (empty, the chip grid's layer), and below
+  the 25% window minimum on Metal1 to Metal5, with no maximum exceeded
+  (Density and antennas, section 3). The chip's fill and density checks
+  must cover its area.
 - The scan chains joined to the chip's test access, and a shift at 25 MHz
   through each of them.
 - Reset pulses at least as long as section 5 gives.

@@ -471,8 +471,9 @@ manifest (``build/handoff_eco_c/manifest.txt``)::
   2), and both proofs run through the synthesized netlist. Tried after the
   release, it gave no answer on ECO C's either (ECO C, section 3).
 - The release bars' DRC left the kit's extra rules out, as in releases 1.0
-  and 1.1; the recorded runs ran them with no marker. No run checked metal
-  or active density.
+  and 1.1; the recorded runs ran them with no marker. No run of the
+  release checked metal or active density; the kit's density deck ran on
+  the released layouts afterwards (Density and antennas).
 - The open items of the README stand: design review E5 in the base and ECO
   revisions and the derivative, the chip's own drop, the routed ECO
   netlists' equivalence through their synthesized netlists, and the
