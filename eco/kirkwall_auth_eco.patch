@@ -187,7 +187,7 @@
        REG_PASS_CYCLES:    register_data = pass_cycles;
 --- a/tb/kirkwall_auth_tb.sv
 +++ b/tb/kirkwall_auth_tb.sv
-@@ -97,10 +97,59 @@
+@@ -112,10 +112,59 @@
    // -------------------------------------------------------------------------
    // errors
    // -------------------------------------------------------------------------
@@ -247,7 +247,7 @@
  
      prepare("workload");
  
-@@ -114,16 +163,47 @@
+@@ -129,16 +178,47 @@
        apb_expect(REG_MSG_HEADER, message.words[0]);
      end
  
@@ -297,7 +297,7 @@
  
      // In-range boundaries reach the verifier. The first ends as a wrong
      // signature, the second is stopped by a core reset. With s = n - 1 the
-@@ -191,6 +271,8 @@
+@@ -206,6 +286,8 @@
      expect_status(ST_MSG_BUSY | ST_VERIFYING | ST_EXPANDING | ST_SNAPSHOT, ST_BUSY_MASK, "verifying");
      refused_during_processing("during the failing verify");
      write_ignoring_error(REG_CTRL, 32'h1);
@@ -306,7 +306,7 @@
  
      // A second message during the verify waits for the finish
      hold_after_first = 1'b1;
-@@ -206,6 +288,10 @@
+@@ -221,6 +303,10 @@
      expect_status(ST_MSG_BUSY | (OUTCOME_SIGNATURE << 8),
                    '1,
                    "after the failed verify, with the waiting message started");
@@ -317,7 +317,7 @@
      expect_irq(IRQ_MSG_DONE);
      clear_irq(IRQ_MSG_DONE);
      hold_after_first = 1'b0;
-@@ -234,6 +320,7 @@
+@@ -249,6 +335,7 @@
      join_none
      refused_during_processing("during the pass");
      write_ignoring_error(REG_CTRL, 32'h1);
@@ -325,7 +325,7 @@
  
      // Results wait on res_ready, and the message stays in processing
      wait_status(ST_DRAIN, ST_DRAIN, 1000.0, status);
-@@ -242,6 +329,8 @@
+@@ -257,6 +344,8 @@
                    '1,
                    "while results wait");
      check(res_valid === 1'b1 && results_taken == 0, "the first result waits on res_ready");
@@ -334,7 +334,7 @@
      ready_mode = READY_RANDOM;
      wait_results();
      ready_mode = READY_HIGH;
-@@ -254,6 +343,10 @@
+@@ -269,6 +358,10 @@
      expect_status(ST_MSG_BUSY | (OUTCOME_OK << 8),
                    '1,
                    "after the pass, with the waiting message started");
@@ -345,7 +345,7 @@
      expect_irq(IRQ_MSG_DONE);
      clear_irq(IRQ_MSG_DONE);
      hold_after_first = 1'b0;
-@@ -379,6 +472,7 @@
+@@ -394,6 +487,7 @@
      first = pulses_taken;
      stream_samples(0, 1000);
      write_ignoring_error(REG_CTRL, 32'h1);
@@ -353,7 +353,7 @@
      stream_samples(1000, SAMPLES - 1001);
      settle_core(20);
      expect_status(ST_CAPTURING, '1, "one sample before the end of the capture");
-@@ -397,6 +491,8 @@
+@@ -412,6 +506,8 @@
      stop_filler();
      expect_status(ST_SNAPSHOT, '1, "request while held");
      apb_expect(REG_CAPTURE_FIRST, 32'(first));
@@ -362,7 +362,7 @@
      apb_expect(REG_IRQ_STATUS, 32'h0);
      apb_expect(REG_SAMPLE_COUNT, 32'(pulses_taken));
      send_message(message);
-@@ -467,6 +563,77 @@
+@@ -482,6 +578,77 @@
    // -------------------------------------------------------------------------
    // registers
    // -------------------------------------------------------------------------
@@ -440,7 +440,7 @@
    task automatic run_registers();
      KeyMessage   message;
      logic [13:0] refused [$];
-@@ -492,7 +659,7 @@
+@@ -507,7 +674,7 @@
      foreach (refused[index]) begin
        apb_refused_write(refused[index], 32'hFFFF_FFFF);
      end
@@ -449,7 +449,7 @@
      apb_expect(REG_STATUS, 32'h0);
      apb_expect(REG_SAMPLE_COUNT, 32'h0);
      apb_expect(REG_MSG_HEADER, 32'h0);
-@@ -561,7 +728,11 @@
+@@ -576,7 +743,11 @@
  
      // IRQ_ENABLE fields
      apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -462,7 +462,7 @@
      apb_write(REG_IRQ_ENABLE, 32'h2);
      apb_expect(REG_IRQ_ENABLE, 32'h2);
  
-@@ -589,6 +760,37 @@
+@@ -604,6 +775,37 @@
      apb_expect(REG_STATUS, ST_SNAPSHOT | (OUTCOME_NO_SNAPSHOT << 8));
      apb_read(REG_CAPTURE_FIRST, value);
      check(value == 32'h0, "CAPTURE_FIRST of a capture from the first sample");
@@ -500,7 +500,7 @@
    endtask
  
    // -------------------------------------------------------------------------
-@@ -717,7 +919,7 @@
+@@ -732,7 +934,7 @@
      apb_access(1'b0, LEGENDRE_BASE + 14'h300, '0, rdata, error);
      check(!error && rdata == data, {label, ": the write has no effect"});
      apb_access(1'b0, REG_ID, '0, rdata, error);
@@ -509,7 +509,7 @@
      if (!core) begin
        apb_expect(REG_STATUS, status);
        core_reset();
-@@ -785,6 +987,18 @@
+@@ -800,6 +1002,18 @@
      apb_expect(REG_CAPTURE_FIRST, 32'h0);
      apb_expect(REG_SAMPLE_COUNT, 32'(pulses_taken));
  
@@ -528,7 +528,7 @@
      // Core reset during a message, and the samples during the reset are
      // dropped
      set_pulses(1, 3);
-@@ -803,6 +1017,8 @@
+@@ -818,6 +1032,8 @@
      expect_status(32'h0, '1, "after a core reset during a message");
      apb_expect(REG_SAMPLE_COUNT, 32'h0);
      apb_expect(REG_IRQ_ENABLE, 32'h0);
@@ -537,7 +537,7 @@
      check(msg_ready === 1'b1, "msg_ready rises after the core reset");
  
      // Minimum lengths, each reset alone and both together
-@@ -825,22 +1041,45 @@
+@@ -840,22 +1056,45 @@
    // -------------------------------------------------------------------------
  
    // A valid signature whose sum has its x between n and p, under a key of
@@ -585,7 +585,7 @@
    endtask
  
    // -------------------------------------------------------------------------
-@@ -865,6 +1104,7 @@
+@@ -880,6 +1119,7 @@
        "fail_then_pass": return 30.0;
        "errors":         return 20.0;
        "capture":        return 15.0;
@@ -617,9 +617,9 @@
 +localparam string CASES = "tests/cases_eco/";
 +
  localparam real PCLK_PERIOD    = 20.0;
+ localparam real FRONT_END_NS   = 1000.0 / 20.46;
  localparam real PCLK_PHASE     = 7.0710678;
- localparam real RST_MIN_NS     = 100.0;
-@@ -196,7 +202,7 @@
+@@ -197,7 +203,7 @@
  function automatic KeyMessage load_message(string name);
    KeyMessage message;
    message = new();
@@ -628,7 +628,7 @@
    message.name = name;
    message.outcome = int'(message_file[0]);
    message.count = int'(message_file[1]);
-@@ -215,9 +221,9 @@
+@@ -216,9 +222,9 @@
  endfunction
  
  task automatic load_case(string name);
@@ -641,7 +641,7 @@
  endtask
  
  function automatic logic [3:0] snapshot_sample(int k);
-@@ -465,12 +471,16 @@
+@@ -474,12 +480,16 @@
    end
  endtask
  
@@ -660,7 +660,7 @@
      if (gaps && $urandom_range(2) == 0) begin
        msg_valid = 1'b0;
        msg_data  = $urandom;
-@@ -495,6 +505,20 @@
+@@ -504,6 +514,20 @@
    message_senders--;
  endtask
  
@@ -681,7 +681,7 @@
  task automatic abort_messages();
    message_abort = 1'b1;
    while (message_senders != 0) begin
-@@ -668,19 +692,19 @@
+@@ -685,19 +709,19 @@
    monitor_armed = 1'b1;
    check(msg_ready === 1'b1, "msg_ready is high after reset");
    check(res_valid === 1'b0 && irq === 1'b0, "res_valid and irq are low after reset");
@@ -704,7 +704,7 @@
    for (int word = 0; word < 16; word++) begin
      apb_write(KEY_X_BASE + 14'(4 * word), key_words[word]);
    end
-@@ -814,6 +838,26 @@
+@@ -852,6 +876,26 @@
    clear_irq(IRQ_CAPTURE_DONE);
  endtask
  

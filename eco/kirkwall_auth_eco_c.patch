@@ -166,7 +166,7 @@
        end
 --- a/tb/kirkwall_auth_tb.sv
 +++ b/tb/kirkwall_auth_tb.sv
-@@ -22,7 +22,7 @@
+@@ -28,7 +28,7 @@
      apb_refused_write(lane_address(0, OFFSET_CODE_PHASE), 32'd1000);
      apb_refused_write(lane_address(1, OFFSET_CODE_FREQ), 32'h4000_8000);
      apb_refused_write(lane_address(2, OFFSET_CARR_FREQ), 32'h1234_5678);
@@ -175,7 +175,7 @@
      apb_refused_write(LEGENDRE_BASE + 14'h014, 32'hFFFF_0000);
      apb_refused_write(LEGENDRE_BASE + 14'h4FC, 32'h0000_FFFF);
      apb_refused_read(LEGENDRE_BASE + 14'h014);
-@@ -706,7 +706,7 @@
+@@ -721,7 +721,7 @@
        apb_expect(lane_address(lane, OFFSET_CODE_PHASE), 32'h0000_3FFF);
        apb_expect(lane_address(lane, OFFSET_CODE_PERIOD), 32'hA5A5_0000 | 32'(lane));
        apb_expect(lane_address(lane, OFFSET_WEIL), 32'h3FFF_3FFF);
@@ -184,7 +184,7 @@
      end
      for (int lane = 0; lane < LANES; lane++) begin
        write_lane(lane, LANES - 1 - lane);
-@@ -1083,6 +1083,58 @@
+@@ -1098,6 +1098,58 @@
    endtask
  
    // -------------------------------------------------------------------------
@@ -243,7 +243,7 @@
    // reset_access
    // -------------------------------------------------------------------------
    task automatic run_reset_access();
-@@ -1105,6 +1157,7 @@
+@@ -1120,6 +1172,7 @@
        "errors":         return 20.0;
        "capture":        return 15.0;
        "high_x":         return 20.0;
@@ -251,7 +251,7 @@
        default:          return 10.0;
      endcase
    endfunction
-@@ -1123,6 +1176,7 @@
+@@ -1138,6 +1191,7 @@
        "resets":         run_resets();
        "reset_access":   run_reset_access();
        "high_x":         run_high_x();
@@ -279,8 +279,8 @@
 +localparam string CASES_ECO_C = "tests/cases_eco_c/";
  
  localparam real PCLK_PERIOD    = 20.0;
- localparam real PCLK_PHASE     = 7.0710678;
-@@ -220,10 +221,10 @@
+ localparam real FRONT_END_NS   = 1000.0 / 20.46;
+@@ -221,10 +222,10 @@
    return message;
  endfunction
  
@@ -295,16 +295,16 @@
  endtask
  
  function automatic logic [3:0] snapshot_sample(int k);
-@@ -681,7 +682,7 @@
- // ---------------------------------------------------------------------------
- // Sequences
- // ---------------------------------------------------------------------------
+@@ -694,7 +695,7 @@
+ // time zero gives no falling edge, and registers behind stopped clock gates
+ // would keep their start values. Both resets are therefore asserted only
+ // after each synchronizer has released once.
 -task automatic bench_start();
 +task automatic bench_start(input bit check_id = 1'b1);
-   rst_n = 1'b0;
-   presetn = 1'b0;
-   #(200.0);
-@@ -692,7 +693,9 @@
+   realtime release_time;
+   release_time = $realtime + 200.0;
+   repeat (3) @(posedge clk);
+@@ -709,7 +710,9 @@
    monitor_armed = 1'b1;
    check(msg_ready === 1'b1, "msg_ready is high after reset");
    check(res_valid === 1'b0 && irq === 1'b0, "res_valid and irq are low after reset");
@@ -315,8 +315,8 @@
    apb_expect(REG_STATUS, 32'h0);
  endtask
  
-@@ -821,9 +824,9 @@
-   expect_outcome(OUTCOME_OK, message.name);
+@@ -859,9 +862,9 @@
+   end
  endtask
  
 -task automatic prepare(input string case_name);
@@ -327,7 +327,7 @@
    load_legendre();
    load_key();
    for (int lane = 0; lane < LANES; lane++) begin
-@@ -840,10 +843,10 @@
+@@ -878,10 +881,10 @@
  
  // A new capture of another case and a valid message over it, with every
  // lane set from that case

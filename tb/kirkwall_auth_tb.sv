@@ -53,7 +53,7 @@ module kirkwall_auth_tb;
     fixed_latency = FIXED_LATENCY + 2 * (LANES - 6);
 
     // Front end running before the capture
-    set_pulses(5, 20);
+    set_front_end_pulses();
     filler_on = 1'b1;
     repeat (2000) clk_edge();
     capture_checked(1'b1);
@@ -91,8 +91,9 @@ module kirkwall_auth_tb;
     check(modmul_cycles >= modmuls && modmul_cycles < verify_cycles, "MODMUL_CYCLES lies within the verify");
     expect_verify_counts(message);
 
-    // Latency outside the verify and the pass. The fixed part is given at
-    // six and eight lanes, and the drain adds a cycle for each result.
+    // Latency outside the verify and the pass. The workload's accesses since
+    // the reset leave the replica port's slot counter at the same phase at
+    // any clock period, which gives the lower figure at six lanes.
     if (LANES == 6 || LANES == 8) begin
       check(ready_mode == READY_HIGH, "res_ready stays high through the workload");
       check(latency == longint'(verify_cycles) + longint'(pass_cycles) + fixed_latency,

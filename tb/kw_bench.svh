@@ -61,6 +61,7 @@ localparam int LATENCY_BOUND  = 1000000;
 localparam int FIXED_LATENCY  = 44;
 
 localparam real PCLK_PERIOD    = 20.0;
+localparam real FRONT_END_NS   = 1000.0 / 20.46;
 localparam real PCLK_PHASE     = 7.0710678;
 localparam real RST_MIN_NS     = 100.0;
 localparam real PRESET_MIN_NS  = 40.0;
@@ -70,7 +71,7 @@ localparam int  APB_TIMEOUT    = 4000;
 // Ports
 // ---------------------------------------------------------------------------
 logic        clk        = 1'b0;
-logic        rst_n      = 1'b0;
+logic        rst_n      = 1'b1;
 logic        smp_valid  = 1'b0;
 logic [1:0]  smp_i      = '0;
 logic [1:0]  smp_q      = '0;
@@ -84,7 +85,7 @@ logic [4:0]  res_tag;
 logic        res_ready  = 1'b0;
 logic        irq;
 logic        pclk       = 1'b0;
-logic        presetn    = 1'b0;
+logic        presetn    = 1'b1;
 logic        psel       = 1'b0;
 logic        penable    = 1'b0;
 logic        pwrite     = 1'b0;
@@ -436,6 +437,14 @@ task automatic set_pulses(input int width, input int gap);
   pulse_gap   = gap;
 endtask
 
+// The front end's pacing: a pulse one front-end cycle wide in every fifth
+// front-end cycle, counted in core cycles of the period under test
+task automatic set_front_end_pulses();
+  int width;
+  width = int'(FRONT_END_NS / clk_period);
+  set_pulses(width, 4 * width);
+endtask
+
 task automatic stop_filler();
   filler_on = 1'b0;
   while (!source_idle) begin
@@ -657,10 +666,18 @@ endtask
 // ---------------------------------------------------------------------------
 // Sequences
 // ---------------------------------------------------------------------------
+// The reset synchronizers start low in simulation, so a reset asserted at
+// time zero gives no falling edge, and registers behind stopped clock gates
+// would keep their start values. Both resets are therefore asserted only
+// after each synchronizer has released once.
 task automatic bench_start();
+  realtime release_time;
+  release_time = $realtime + 200.0;
+  repeat (3) @(posedge clk);
+  repeat (2) @(posedge pclk);
   rst_n = 1'b0;
   presetn = 1'b0;
-  #(200.0);
+  #(release_time - $realtime);
   presetn = 1'b1;
   #(13.3);
   rst_n = 1'b1;
@@ -749,7 +766,7 @@ task automatic capture(input bit sustained, input int count = SAMPLES);
 
   stop_filler();
   if (sustained) begin
-    set_pulses(5, 20);
+    set_front_end_pulses();
   end else begin
     set_pulses(1, 1);
   end
@@ -782,10 +799,23 @@ task automatic expect_outcome(input int outcome, input string when_text);
   end
 endtask
 
+// Latency outside the verify and the pass with res_ready high. At six
+// lanes it is one cycle longer when the lanes' first replica requests meet
+// the replica port's idle third slot, whose phase the bench cannot see.
+function automatic bit fixed_latency_allowed(input longint fixed);
+  if (LANES == 6) begin
+    return fixed == FIXED_LATENCY || fixed == FIXED_LATENCY + 1;
+  end
+  return fixed == FIXED_LATENCY + 2 * (LANES - 6);
+endfunction
+
 // A valid message on a fresh snapshot, through the verify and the pass
 task automatic authenticate(input KeyMessage message, input int lanes, input bit gaps,
                             output longint latency);
   logic [31:0] status;
+  logic [31:0] verify_cycles;
+  logic [31:0] pass_cycles;
+  longint      fixed;
 
   expect_lane_results(lanes);
   send_message(message, gaps);
@@ -795,6 +825,14 @@ task automatic authenticate(input KeyMessage message, input int lanes, input bit
   wait_results();
   latency = last_result_cycle - last_word_cycle;
   expect_outcome(OUTCOME_OK, message.name);
+
+  if (ready_mode == READY_HIGH && (LANES == 6 || LANES == 8)) begin
+    apb_read(REG_VERIFY_CYCLES, verify_cycles);
+    apb_read(REG_PASS_CYCLES, pass_cycles);
+    fixed = latency - longint'(verify_cycles) - longint'(pass_cycles);
+    check(fixed_latency_allowed(fixed), $sformatf("%s: %0d cycles outside the verify and the pass with %0d lanes",
+                                                  message.name, fixed, LANES));
+  end
 endtask
 
 task automatic prepare(input string case_name);
