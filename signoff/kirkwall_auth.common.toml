@@ -1,5 +1,5 @@
 # ===========================================================================
-# kirkwall_auth.common.toml  Sign-off settings shared by both revisions
+# kirkwall_auth.common.toml  Sign-off settings shared by every configuration
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
@@ -13,17 +13,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/kirkwall_auth_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/kirkwall_auth_shift.sdc"]
 
 # ---------------------------------------------------------------------------
 # Scan and crossings

@@ -2,7 +2,8 @@
 # kirkwall_auth.toml  Sign-off configuration of the base revision
 # ===========================================================================
 
-include = ["signoff/kirkwall_auth.limits.toml", "signoff/kirkwall_auth.common.toml", "signoff/kirkwall_auth.sources.toml"]
+include = ["signoff/kirkwall_auth.limits.toml", "signoff/kirkwall_auth.common.toml", "signoff/kirkwall_auth.modes.toml",
+           "signoff/kirkwall_auth.sources.toml"]
 design  = "design.json"
 
 # ---------------------------------------------------------------------------

@@ -2,7 +2,8 @@
 # kirkwall_auth_eco.toml  Sign-off configuration of the ECO revision
 # ===========================================================================
 
-include = ["signoff/kirkwall_auth.limits.toml", "signoff/kirkwall_auth.common.toml", "signoff/kirkwall_auth.sources.toml"]
+include = ["signoff/kirkwall_auth.limits.toml", "signoff/kirkwall_auth.common.toml", "signoff/kirkwall_auth.modes.toml",
+           "signoff/kirkwall_auth.sources.toml"]
 name    = "kirkwall_auth_eco"
 design  = "eco/design.json"
 

@@ -2,7 +2,8 @@
 # kirkwall_auth_lanes8.toml  Sign-off configuration of the eight-lane derivative
 # ===========================================================================
 
-include = ["signoff/kirkwall_auth_lanes8.limits.toml", "signoff/kirkwall_auth.common.toml", "signoff/kirkwall_auth_lanes8.sources.toml"]
+include = ["signoff/kirkwall_auth_lanes8.limits.toml", "signoff/kirkwall_auth.common.toml", "signoff/kirkwall_auth.modes.toml",
+           "signoff/kirkwall_auth_lanes8.sources.toml"]
 name    = "kirkwall_auth_lanes8"
 design  = "lanes8/design.json"
 
