@@ -130,6 +130,7 @@ include flow/eco_c.mk
 include flow/handoff.mk
 include flow/lanes8.mk
 include flow/gds_checks.mk
+include flow/fast.mk
 
 # ---------------------------------------------------------------------------
 # Checks and pictures

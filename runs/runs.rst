@@ -21,9 +21,12 @@ eight-lane derivative, built from the same RTL with ``LANES = 8`` by the
 base's scripts, and its figures come from its sign-off run 1. Run 9 is
 ECO C, made by a script on the database of run 7; its cells are run 7's
 with the 31 that the script adds and the one it removes, and its figures
-come from the layout and timing checks of the sign-off command. The records
-of the runs (Placement runs 1 to 3, Routed run 4, ECO revision, Eight-lane
-derivative, ECO C) give the reports, causes and fixes.
+come from the layout and timing checks of the sign-off command. Run 10 is
+a trial of the 122.76 MHz speed grade, ECO C's RTL synthesized and placed
+at 8.145 ns by the base's scripts, and its cells are those of its
+synthesis. The records of the runs (Placement runs 1 to 3, Routed run 4,
+ECO revision, Eight-lane derivative, ECO C, 122.76 MHz speed grade, trial
+placement) give the reports, causes and fixes.
 
 .. table:: Runs
 
@@ -48,4 +51,6 @@ derivative, ECO C) give the reports, causes and fixes.
         scripts, its own outline
    9    ECO C on the routed run 7,        final      34,203  +1.37     0.0       +0.098     0         0    0.746
         31 cells added, 1 removed
+   10   122.76 MHz trial, ECO C's RTL     placement  32,723  -0.164    -61.1     -0.52      --        --   0.684
+        at 8.145 ns
    ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========
