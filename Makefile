@@ -37,7 +37,7 @@ FLOW  := $(BUILD)/flow
 include tools/tools.mk
 
 .PHONY: all synth floorplan place picture layout-picture eco-layout-picture power-sources ci-flow equivalence early check-floorplan survivors units eco-units signoff release clean FORCE
-.PHONY: release-markers signoff-steps release-steps
+.PHONY: release-markers signoff-steps release-steps latency-phases eco-c-latency-phases
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -194,6 +194,27 @@ ci-flow: place check-floorplan
 # Mutants that once survived the bench, each against the test that answers it
 survivors:
 	python3 tests/survivors/survivors.py --build $(BUILD)/survivors
+
+# Fixed latency at each phase of the replica port, at the periods of both
+# grades, on the frozen RTL and on ECO C's
+PERIODS := 9.775 8.145
+
+# $(call latency_phases,SOURCE,BUILD,RUNS)
+define latency_phases
+@cd $(1) && reuse=no && for period in $(PERIODS); do \
+  echo "period $$period ns"; \
+  PERIOD_NS=$$period BUILD=$(2) REUSE=$$reuse sh tb/run.sh $(3) || exit 1; \
+  reuse=yes; \
+done
+endef
+
+latency-phases:
+	$(call latency_phases,$(CURDIR),$(abspath $(BUILD))/phases,phases6 phases8)
+
+eco-c-latency-phases: eco-c-source
+	@ln -sfn $(CURDIR)/model $(ECO_C_SRC)/model
+	@for cases in cases cases_eco cases_eco_c; do ln -sfn $(CURDIR)/tests/$$cases $(ECO_C_SRC)/tests/$$cases; done
+	$(call latency_phases,$(ECO_C_SRC),$(abspath $(ECO_C))/phases,phases6)
 
 # Feed points of the IR drop at the chip grid's crossings with the pins
 POWER_SOURCES ?= signoff/$(DESIGN).sources.toml

@@ -584,8 +584,8 @@
 +    pass_on_case("doppler_top", load_message("workload"));
    endtask
  
-   // -------------------------------------------------------------------------
-@@ -880,6 +1119,7 @@
+   // The bridge sees the end of a core reset three to four pclk periods
+@@ -933,6 +1172,7 @@
        "fail_then_pass": return 30.0;
        "errors":         return 20.0;
        "capture":        return 15.0;

@@ -184,10 +184,11 @@
      end
      for (int lane = 0; lane < LANES; lane++) begin
        write_lane(lane, LANES - 1 - lane);
-@@ -1098,6 +1098,58 @@
+@@ -1097,6 +1097,58 @@
+     pass_on_case("doppler_top", load_message("workload"));
    endtask
  
-   // -------------------------------------------------------------------------
++  // -------------------------------------------------------------------------
 +  // overlay
 +  // -------------------------------------------------------------------------
 +
@@ -239,11 +240,10 @@
 +    apb_expect(REG_ID, ID_VALUE);
 +  endtask
 +
-+  // -------------------------------------------------------------------------
-   // reset_access
-   // -------------------------------------------------------------------------
-   task automatic run_reset_access();
-@@ -1120,6 +1172,7 @@
+   // The bridge sees the end of a core reset three to four pclk periods
+   // after the core's own release, 60 to 100 ns after rst_n rises. An access
+   // that it samples less than 60 ns after the rise is refused, one sampled
+@@ -1173,6 +1225,7 @@
        "errors":         return 20.0;
        "capture":        return 15.0;
        "high_x":         return 20.0;
@@ -251,7 +251,7 @@
        default:          return 10.0;
      endcase
    endfunction
-@@ -1138,6 +1191,7 @@
+@@ -1191,6 +1244,7 @@
        "resets":         run_resets();
        "reset_access":   run_reset_access();
        "high_x":         run_high_x();
@@ -342,7 +342,7 @@
      write_lane(lane, lane);
 --- a/tb/run.sh
 +++ b/tb/run.sh
-@@ -9,7 +9,7 @@
+@@ -11,7 +11,7 @@
  
  BUILD=${BUILD:-build/bench}
  PERIOD_NS=${PERIOD_NS:-9.775}

@@ -716,7 +716,7 @@ module kirkwall_auth_tb;
       label = {label, core ? "core reset" : "APB reset"};
     end
 
-    // The bridge sees the core's release up to 150 ns late and refuses
+    // The bridge sees the core's release 60 to 100 ns late and refuses
     // transfers until then. With presetn ending as well, its view starts
     // afresh and the access may wait and complete instead.
     if (core && !apb && immediate) begin
@@ -858,6 +858,56 @@ module kirkwall_auth_tb;
     apb_expect(REG_PASS_CYCLES, PASS_LENGTH);
   endtask
 
+  // The bridge sees the end of a core reset three to four pclk periods
+  // after the core's own release, 60 to 100 ns after rst_n rises. An access
+  // that it samples less than 60 ns after the rise is refused, one sampled
+  // 100 ns or more after it completes, and one in between may do either,
+  // with its effect matching its pslverr.
+  realtime psel_rise_time = 0;
+  bit      psel_was       = 1'b0;
+
+  always @(posedge pclk) begin
+    if (psel && !psel_was) begin
+      psel_rise_time = $realtime;
+    end
+    psel_was = psel;
+  end
+
+  task automatic access_at_release(input real delay_ns);
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit          error;
+    bit          read_error;
+    realtime     released;
+    real         sampled;
+    string       label;
+
+    apb_access(1'b0, LEGENDRE_BASE + 14'h304, '0, previous, error);
+    check(!error, "Legendre read before the reset fails");
+    pclk_edge();
+    #($urandom_range(19000) / 1000.0);
+    rst_n = 1'b0;
+    #(RST_MIN_NS);
+    rst_n = 1'b1;
+    released = $realtime;
+    #(delay_ns);
+    data = previous ^ 32'h2468_ACE0 ^ 32'($urandom_range(1023));
+    apb_access(1'b1, LEGENDRE_BASE + 14'h304, data, rdata, error);
+    sampled = psel_rise_time - released;
+    label = $sformatf("access sampled %0.1f ns after rst_n rises", sampled);
+    after_reset();
+    apb_access(1'b0, LEGENDRE_BASE + 14'h304, '0, rdata, read_error);
+    check(!read_error, {label, ": the read after it fails"});
+    if (sampled < 60.0) begin
+      check(error && rdata == previous, {label, ": pslverr and no effect expected"});
+    end else if (sampled >= 100.0) begin
+      check(!error && rdata == data, {label, ": a normal completion expected"});
+    end else begin
+      check(error ? rdata == previous : rdata == data, {label, ": its effect does not match its pslverr"});
+    end
+  endtask
+
   // -------------------------------------------------------------------------
   // reset_access
   // -------------------------------------------------------------------------
@@ -868,6 +918,9 @@ module kirkwall_auth_tb;
       access_after_reset(1'b1, 1'b0, 0.0, 1'b1);
       access_after_reset(1'b1, 1'b1, 0.0, 1'b1);
       access_after_reset(1'b1, 1'b1, 3.0 + round * 7.0, 1'b1);
+    end
+    for (int step = 0; step < 29; step++) begin
+      access_at_release(step * 5.0);
     end
   endtask
 

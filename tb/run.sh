@@ -2,8 +2,10 @@
 # ===========================================================================
 # run.sh  Build and run the top-level testbench in Verilator
 # ===========================================================================
-# From the repository root: tb/run.sh [run ...], runs taken from RUNS below
-# and lanes8, lanes9 for the bench at other lane counts.
+# From the repository root: tb/run.sh [run ...], runs taken from RUNS below,
+# lanes8, lanes9 for the bench at other lane counts, and phases6, phases8 for
+# the fixed latency at each replica port phase. REUSE=yes runs the benches
+# already built in BUILD, for instance at another PERIOD_NS.
 
 set -eu
 
@@ -42,21 +44,29 @@ build() {
 
 needs_main=no
 needs_lanes=no
+phases=
 for run in $SELECTED; do
   case $run in
-    lanes*) needs_lanes=yes ;;
-    *)      needs_main=yes ;;
+    lanes*)  needs_lanes=yes ;;
+    phases*) phases="$phases ${run#phases}" ;;
+    *)       needs_main=yes ;;
   esac
 done
 
-if [ $needs_main = yes ]; then
-  echo "building kirkwall_auth_tb"
-  build kirkwall_auth_tb "$BUILD/main" tb/kirkwall_auth_tb.sv
-fi
-if [ $needs_lanes = yes ]; then
-  for lanes in 8 9; do
-    echo "building kirkwall_lanes_tb with LANES = $lanes"
-    build kirkwall_lanes_tb "$BUILD/lanes$lanes" -GLANES=$lanes tests/lanes/kirkwall_lanes_tb.sv
+if [ "${REUSE:-no}" != yes ]; then
+  if [ $needs_main = yes ]; then
+    echo "building kirkwall_auth_tb"
+    build kirkwall_auth_tb "$BUILD/main" tb/kirkwall_auth_tb.sv
+  fi
+  if [ $needs_lanes = yes ]; then
+    for lanes in 8 9; do
+      echo "building kirkwall_lanes_tb with LANES = $lanes"
+      build kirkwall_lanes_tb "$BUILD/lanes$lanes" -GLANES=$lanes tests/lanes/kirkwall_lanes_tb.sv
+    done
+  fi
+  for lanes in $phases; do
+    echo "building kirkwall_phases_tb with LANES = $lanes"
+    build kirkwall_phases_tb "$BUILD/phases$lanes" -GLANES=$lanes tests/lanes/kirkwall_phases_tb.sv
   done
 fi
 
@@ -67,10 +77,10 @@ failed=0
 printf '%-16s %-8s %s\n' run seconds verdict
 for run in $SELECTED; do
   case $run in
-    lanes*) program=$BUILD/$run/bench; arguments="" ;;
-    *)      program=$BUILD/main/bench; arguments="+test=$run" ;;
+    lanes*|phases*) program=$BUILD/$run/bench; arguments="" ;;
+    *)              program=$BUILD/main/bench; arguments="+test=$run" ;;
   esac
-  log=$BUILD/$run.log
+  log=$BUILD/$run-$PERIOD_NS.log
   start=$(date +%s.%N)
   "$program" +verilator+seed+1 $arguments +period_ns=$PERIOD_NS > "$log" 2>&1 || true
   end=$(date +%s.%N)
