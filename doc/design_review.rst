@@ -276,3 +276,88 @@ extra block), bit 9 at 0 giving the ECO revision's results, the three
 ``ID`` values, reset and read-back of bit 9, the ``PRN`` write rule during
 processing, and about 120 instances against the cap of 400. It showed no
 hold or scan fault.
+
+6. 122.76 MHz speed grade
+=========================
+
+The speed grade's plan (specification, sections 6 and 14, and the interface
+specification) was reviewed from the specification alone, before the
+grade's bench was locked and before its layout. The review worked the fixed
+latency at both periods and both lane counts, the APB crossing and each
+reset at the new clock ratio, an access in the first cycle after each
+reset, the capture at one pulse every 30 cycles, the port budgets at
+8.145 ns, hold with a larger SRAM lead, the clock gate enables, scan shift,
+the skew and insertion limits, and the power and IR drop. Its findings are
+given below, with the fix made to the plan and the check that covers it.
+
+.. list-table:: Speed grade review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG1
+     - high
+     - the plan sized the SRAM clock lead (0.35 to 0.45 ns) from the ideal-clock trial, but the 102.3 MHz grade's worst read signs off at +1.367 ns with its routed lead of up to 0.249 ns already in it, so the same tree at 8.145 ns gives -0.263 ns and the plan's lead still misses by 0.06 to 0.16 ns
+     - the lead is counted at the slow corner with the setup derates from each 1024x64 clock pin to its own arrival registers, at least 0.55 ns, aimed at 0.6 ns, at most 1.0 ns (section 14.4)
+     - not yet covered: the grade's clock tree, own clock check and sign-off come with its layout
+   * - SG2
+     - medium
+     - the rule for the fixed part F named the idle third slot but gave no figure per phase, left open which Legendre accesses move the phase and whether one can overlap an expansion, and so could not be checked from outside; a model in which each lane's second request waits whole slot periods gave six-lane figures that contradict the eight-lane one
+     - section 6 gives F for each phase as measured on the RTL (44, 44, 45 at six lanes, 48 at eight), counts only accesses that the core performs, and names the one overlap, a Legendre access in the three cycles before an expansion starts
+     - ``make latency-phases`` and ``make eco-c-latency-phases`` (each phase at both periods, six and eight lanes); the workload's exact check and the rule on every message with ``res_ready`` high in every bench; a Legendre write swept around the last word is not covered
+   * - SG3
+     - medium
+     - the ordering rule refused every access started within 150 ns after ``rst_n`` rises, but the bridge sees the release through two synchronizers after the core's own, under 100 ns after it, so an access at 120 ns completes normally
+     - the interface specification gives less than 60 ns refused, 100 ns or more normal, either in between with its effect matching its ``pslverr``
+     - ``reset_access`` run: 29 accesses started 5 ns apart from 0 to 140 ns after the release, at both periods
+   * - SG4
+     - medium
+     - "an access in the next pclk cycle after ``presetn`` completes normally" rests on ``pready`` resetting low and on the bridge starting a transfer from its setup phase, neither of which was stated
+     - the interface specification states both, and that such an access waits two pclk edges and then completes
+     - ``reset_access`` run (first access after ``presetn``, four random phases); bridge unit bench (every handshake phase under each reset)
+   * - SG5
+     - medium
+     - "write within three cycles of the last word's handshake" also reads as a write during processing, and the cycle in which the core performs an APB write moves with the crossing
+     - the rule names the core's cycle (up to two cycles after the handshake's cycle) and says that an APB write near the handshake may fall either side, with ``pslverr`` telling which
+     - register unit bench (the lock checked in the cycle of the effect); an APB write swept around the handshake is not covered
+   * - SG6
+     - medium
+     - the timing plan left out the clock gate enables, which lose the gate's lead over its flops, about 1.0 ns for a lane gate, once the tree is built
+     - section 14.4 adds the class and requires the first clock tree to report every gate's check, with sizing or a lower gate as the fix
+     - not yet covered: the grade's clock tree and sign-off
+   * - SG7
+     - low
+     - section 4.1 allowed pulses of one to five cycles where the grade's are six, the ``HELD`` latency had no reference cycle, and a pulse at the reset's release was not ruled
+     - section 4.1 allows any width with a low cycle between pulses, sets ``HELD`` 11 cycles after the first cycle of the last pulse, and allows a pulse at the release to be counted or not
+     - workload at 8.145 ns (six-cycle pulses every 30 cycles); ``capture`` run; a pulse at the release is not covered
+   * - SG8
+     - low
+     - the ``rst_n`` race was one pclk period short: the request can rise at the second pclk edge and fall at the third, so the bound is 60 - 2 T, not 40 - 2 T
+     - 40.5 ns at 102.3 MHz and 43.7 ns at 122.76 MHz, about 50 and 52 ns with a metastable stage, inside the 100 ns minimum
+     - ``resets`` run at the 100 ns minimum, at both periods
+   * - SG9
+     - low
+     - "every figure in cycles is as in the 102.3 MHz grade" is false for the capture (1,227,600 cycles against 1,023,000) and for figures set in ns
+     - section 14.2 limits the statement to figures counted from a message's last word
+     - none needed
+   * - SG10
+     - low
+     - with the die fixed at the 102.3 MHz grade's, the die area goal passes whatever the cell area, so nothing holds the utilization
+     - section 14.3 caps the utilization at 46.5% (at most 759,287 um2 of cells), and the sign-off configuration holds the outline, ports and pins to ECO C's layout
+     - floorplan check (45.1% in the trial on the fixed core); the final layout's figure comes with the grade's layout
+
+For the speed grade the review found these sound: the times of the pass
+(166.6 us), the verify (4.145 ms) and the workload's message (4.312 ms),
+the 10 ms capture, the handshake through two flops in each direction, the
+``presetn`` and ``rst_n`` minimum lengths, the internal time of every port
+budget at 8.145 ns (results and ``res_ready`` keep 2.845 ns), hold of the
+SRAM reads at the fast corner with the lead (about 2 ns), the L and VA/VB
+reads, the multiplier and AES paths as within reach of sizing, recovery,
+scan shift at 40 ns (the longest chain loads in 34.3 us), the skew and
+insertion limits with the lead outside the register skew, the power of
+about 28.3 mW and a drop of about 0.029%, the die of 5.526 mm2 and the
+``ID`` value.

@@ -357,10 +357,10 @@ generator.
    Reset        Minimum  Effect when asserted alone           First access after release
    ===========  =======  ===================================  =========================================
    ``rst_n``    100 ns   clears the whole core, a held        message words once ``msg_ready`` is
-                         snapshot, a message in progress and  high; APB accesses that start within
-                         the result stream included; the      150 ns after ``rst_n`` rises complete
+                         snapshot, a message in progress and  high; APB accesses sampled less than
+                         the result stream included; the      60 ns after ``rst_n`` rises complete
                          Legendre SRAM, VA, VB and the        with ``pslverr``, no effect and read
-                         replica keep their contents          zero, later ones complete normally
+                         replica keep their contents          zero, from 100 ns on normally
    ``presetn``  40 ns    clears the bridge's pclk half; a     an access in the next pclk cycle
                          transfer cut by it may or may not    completes normally
                          have reached the core

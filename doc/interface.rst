@@ -18,7 +18,7 @@ arrival at the registers.
    ==================  ====  =====  ========  =========================================
    Port                Dir   Width  Clock     Function
    ==================  ====  =====  ========  =========================================
-   ``clk``             in    1      --        core clock, 102.3 MHz
+   ``clk``             in    1      --        core clock, 102.3 MHz (122.76 MHz grade)
    ``rst_n``           in    1      async     core reset, active low
    ``smp_valid``       in    1      clk       sample pulse, input budget 3.5 ns
    ``smp_i``           in    2      clk       sample I, sign and magnitude
@@ -187,13 +187,19 @@ word until the message is finished.
    First message word before ``STATUS.HELD`` is set    the capture counts as unfinished, it is
    (up to ten cycles after the last sample's pulse)    discarded and the message ends ``NO_SNAPSHOT``
    Second message during a verify or a pass            ``msg_ready`` is low, the message waits
-   Lane, key, digest or Legendre write within three    accepted and used by that message
-   cycles of the last word's handshake
+   Lane, key, digest or Legendre write that the core   accepted and used by that message; the core
+   performs up to two cycles after the cycle of the    performs an APB write two or three ``clk``
+   last word's handshake                               cycles after its request rises, so an APB write
+                                                       near the handshake may fall on either side, and
+                                                       ``pslverr`` tells which
    Key or digest write during processing               ``pslverr``, no effect
    Legendre access during processing                   ``pslverr``, no effect
    Lane settings write during processing               ``pslverr``, no effect
    Lane settings or digest written after capture,      used by that message
    before the message's last word
+   Lanes' first replica requests meet the replica      the pass starts a cycle later, and the fixed
+   port's third slot, which serves no lane at six      part of the latency is 45 cycles instead of 44
+   lanes                                               (specification, section 6)
    ``res_ready`` low at the end of a pass              results wait, the message stays in processing
    ``IRQ_STATUS`` bit set and cleared in one cycle     stays set
    ``rst_n`` low during an APB transfer                completes with ``pslverr`` once the bridge sees
@@ -202,8 +208,10 @@ word until the message is finished.
                                                        the transfer completes normally, else with
                                                        ``pslverr``, and the effect may or may not
                                                        be kept
-   Access started within 150 ns after ``rst_n`` rises  ``pslverr``, no effect, because the bridge
-                                                       sees the core's release late
+   Access whose setup phase the bridge samples less    ``pslverr``, no effect, because the bridge
+   than 60 ns after ``rst_n`` rises                    sees the core's release late; from 100 ns on it
+                                                       completes normally, and in between either, with
+                                                       its effect matching its ``pslverr``
    Access right after ``rst_n`` and ``presetn`` rise    ``pslverr`` and no effect, or it waits and
    together                                            completes normally with its effect
    ``presetn`` low during an APB transfer              the transfer is abandoned, the core may or may
@@ -219,12 +227,14 @@ through two synchronizer flops in their own domain.
 
 The limit on ``rst_n`` is a race in the bridge. The pclk half keeps its view
 of the core as running for up to two pclk periods after ``rst_n`` falls and
-can raise a request in that time. The core samples the request two clk
-periods after ``rst_n`` rises. A request raised before the reset must be
-seen low by the core, so ``rst_n`` must be low longer than
-2 x 20 - 2 x 9.775 = 20.5 ns, about 30 ns with one clk period for a
-metastable first stage. ``presetn`` needs no more than the flops' reset
-pulse width. The lengths in the table keep a wide margin over both.
+can raise a request at the second edge, which it drops at the next one, up
+to 60 ns after the fall. The core samples the request two clk periods after
+``rst_n`` rises. A request raised before the reset must be seen low by the
+core, so ``rst_n`` must be low longer than 3 x 20 - 2 x 9.775 = 40.5 ns,
+about 50 ns with one clk period for a metastable first stage. In the
+122.76 MHz grade the same sum is 3 x 20 - 2 x 8.145 = 43.7 ns, about
+52 ns. ``presetn`` needs no more than the flops' reset pulse width. The
+lengths in the table hold for both grades.
 
 .. table:: Minimum reset lengths
 
@@ -235,9 +245,15 @@ pulse width. The lengths in the table keep a wide margin over both.
    ``presetn``  40 ns
    ===========  =========
 
-After ``presetn`` alone, an access may start in the next pclk cycle and
-completes normally. After ``rst_n``, the bridge sees the core's release up
-to 150 ns late and completes accesses in that time with ``pslverr`` and no
-effect. A read refused for either reason returns zero. ``msg_ready`` rises
+``pready`` and ``pslverr`` are low while ``presetn`` is asserted, and the
+bridge starts a transfer on ``psel`` in its setup phase, whatever
+``penable``. After ``presetn`` alone, an access may start in the next pclk
+cycle. It waits two pclk edges, while the bridge's synchronizers settle, and
+then completes normally. After ``rst_n`` the core leaves its reset one to
+two clk periods after the rise, and the bridge sees that release three to
+four pclk periods later, through its own reset synchronizer and a second
+synchronizer. It therefore refuses with ``pslverr`` and no effect every
+access that it samples less than 60 ns after ``rst_n`` rises, and completes
+normally every one sampled 100 ns or more after it, at both grades. A read refused for either reason returns zero. ``msg_ready`` rises
 once the core's reset has passed its synchronizer, and the message port
 takes words from then on.

@@ -23,7 +23,9 @@ asynchronous to ``clk``. The top module is ``kirkwall_auth``. Its parameter
 planned. The base and ECO revisions use ``LANES = 6``, the count nearest
 the planned size of about 31,000 cells. The eight-lane derivative (section
 13) is the same RTL built with ``LANES = 8`` on an outline of its own, and
-its sign-off carries the sustained run with eight lanes.
+its sign-off carries the sustained run with eight lanes. A speed grade
+runs ECO C's function with ``clk`` at 122.76 MHz on the same outline
+(section 14).
 
 The ports, registers and the outcome of colliding requests are given in the
 interface specification, and the views delivered to the chip with their use
@@ -151,14 +153,21 @@ takes the values -3, -1, +1 and +3. A sample is stored as the nibble
 
 The capture unit takes one sample per ``smp_valid`` pulse, in the first
 ``clk`` cycle of the pulse (``smp_valid`` high now and low in the cycle
-before). Pulses of one to five cycles work the same way. Sample k of the
+before). A pulse may be any number of cycles wide, with at least one low
+cycle between pulses, so the front end's pulses of five cycles at
+102.3 MHz and six at 122.76 MHz work the same way. Sample k of the
 snapshot (k = 0 to 40,919) is stored in snapshot word k div 16, bits
 4 (k mod 16) + 3 down to 4 (k mod 16). Snapshot words 0 to 1,023 are in S0,
 1,024 to 2,047 in S1 and 2,048 to 2,557 in S2. The upper half of word 2,557
 is zero.
 
 ``SAMPLE_COUNT`` is a free-running 32-bit count of sample pulses since the
-end of the core reset. It counts while no capture runs too.
+end of the core reset. It counts while no capture runs too. The core leaves
+its reset one or two cycles after ``rst_n`` rises, so a pulse that starts
+in those cycles may or may not be counted.
+
+After the pulse of sample 40,919 the capture unit fills the last word and
+sets ``STATUS.HELD`` 11 cycles after the first cycle of that pulse.
 
 4.2 Key message
 ---------------
@@ -440,13 +449,43 @@ model, which equals the RTL's count cycle for cycle. The dense case sets
 u1 = u2 = 2^256 - 1 - 2^224. Both stay well inside 900,000 cycles, the 10%
 margin under the bound.
 
-Outside the verify and the pass, the sequence takes a fixed number of
-cycles. At six lanes and with ``res_ready`` held high, the last result is
-taken exactly ``VERIFY_CYCLES`` + ``PASS_CYCLES`` + 44 cycles after the
-message's last word, and 48 cycles after it at eight lanes (section 13.1).
-The 44 cycles cover the start of the verify, the first
-replica fetch in every lane, the flush of the lane pipelines and the result
-drain. The workload's message takes 508,926 + 20,460 + 44 = 529,430 cycles.
+Outside the verify and the pass, the sequence takes a fixed part F. With
+``res_ready`` held high, the last result is taken ``VERIFY_CYCLES`` +
+``PASS_CYCLES`` + F cycles after the message's last word. F covers the
+start of the verify, the first replica fetch in every lane, the flush of
+the lane pipelines and the result drain.
+
+F depends on the phase of the replica port alone. The code expander serves
+lane l in slot l div 3 of a three-slot counter, which advances in every
+cycle in which the expander's clock runs. The lanes raise their first
+requests two cycles after the prepare, and each lane fetches two words
+before the pass. At six lanes the third slot serves no lane. F for each
+value of the counter in the cycle of the first requests is given below, as
+measured on the RTL at both clock periods.
+
+.. table:: Fixed part F by the replica port's phase (cycles)
+
+   ================================  ==========  ===========
+   Slot counter at the first         Six lanes   Eight lanes
+   requests
+   ================================  ==========  ===========
+   0                                 44          48
+   1                                 44          48
+   2                                 45          48
+   ================================  ==========  ===========
+
+The counter's phase is set by what the code expander has done since the
+core reset: four cycles for each Legendre access that the core performs,
+and the cycles of each expansion and each pass. A refused access does not
+reach the expander. The phase does not depend on the clock periods, the
+APB crossing or the sample pulses, with one exception: a Legendre access
+that the core performs in the three cycles before an expansion starts
+overlaps it, and F may then take either value. The same sequence of
+accesses after a core reset therefore gives the same F at any clock
+period. The workload's sequence gives 44 at six lanes and at both grades,
+and one, two or three extra Legendre reads before its message give 44, 45
+and 44. Its message takes 508,926 + 20,460 + 44 = 529,430 cycles. Firmware
+that times a message at six lanes must allow 45.
 
 The marker generator and the code expander run beside the verifier. At
 most 322 blocks of 41 cycles per lane stay well inside the verify time. The
@@ -785,7 +824,8 @@ column therefore fill more of its fence, which reaches to the middles of
 the macro gaps. The pass takes 20,460 cycles at any
 lane count. The result drain takes 16 results, so the fixed part of the
 latency of section 6 grows from 44 to 48 cycles, one for each added
-result. The workload's message then takes 508,926 + 20,460 + 48 = 529,434
+result, and every slot of the replica port serves lanes, so it does not
+vary. The workload's message then takes 508,926 + 20,460 + 48 = 529,434
 cycles against the bound of 1,000,000. The code expander measured
 108,184 cycles for eight lanes in its unit testbench, well inside the
 verify.
@@ -833,3 +873,174 @@ extracted wires, as in the base. The chip grid of section 9 feeds the
 derivative at the crossings of its straps with the TopMetal1 pins over the
 derivative's own outline, and the drop is measured at the workload's power
 with eight lanes.
+
+14. 122.76 MHz speed grade
+==========================
+
+14.1 Function and clocks
+------------------------
+
+The speed grade runs ECO C's function with ``clk`` at 122.76 MHz, six times
+the front end's 20.46 MHz sample clock. Its RTL is ECO C's, both patches
+applied, with six lanes and no change of its own. It is implemented from
+synthesis on the outline and pins of the 102.3 MHz grade, so that the chip
+can take its views in place of ECO C's without a new floorplan.
+
+``ID`` reads 0x4B410306, as in ECO C. The register identifies the function
+and the lane count, and both grades have the same function, registers and
+cycle counts. A different value would need an RTL change, which would end
+the grade's equivalence with ECO C and its reuse of ECO C's tests and
+proofs. Firmware learns the clock rate from the chip's clock set-up, as it
+does for the front end.
+
+The clocks are given below.
+
+.. table:: Clocks of the speed grade
+
+   ========  ===========  ===========  =================================================
+   Clock     Frequency    Period       Mode and relation
+   ========  ===========  ===========  =================================================
+   ``clk``   122.76 MHz   8.145 ns     ``func``, six cycles per front-end cycle
+   ``pclk``  50 MHz       20 ns        ``func``, asynchronous to ``clk``
+   both      25 MHz       40 ns        ``shift``
+   ========  ===========  ===========  =================================================
+
+Everything else is as in the 102.3 MHz grade: the ports and their budgets
+in ns (interface specification, section 1), the register map, the reset
+rules and minimum lengths, the corners, the 5% OCV, the clock uncertainty,
+the 0.6 ns skew and 2.7 ns insertion limits, the 3% IR drop limit, the
+power grid and the scan plan. Its functional constraints differ from the
+102.3 MHz grade's only in the ``clk`` period and in the settling bound of
+the APB request's held address and data, which is one ``clk`` period.
+
+14.2 Cycle figures and times
+----------------------------
+
+Every figure counted in cycles from a message's last word is as in the
+102.3 MHz grade, and its time falls by the ratio of the periods. Figures
+set by the front end, by ``pclk`` or in ns keep their times and change in
+cycles. The figures are given below, with the workload's message of
+section 6.
+
+.. table:: Cycle figures and their times at both grades
+
+   ===========================================  ===========  ============  =============
+   Figure                                       Cycles       102.3 MHz     122.76 MHz
+   ===========================================  ===========  ============  =============
+   Pass                                         20,460       200.0 us      166.6 us
+   Verify, workload                             508,926      4.975 ms      4.145 ms
+   Verify, dense scalars                        622,628      6.086 ms      5.071 ms
+   Last message word to last result, workload   529,430      5.175 ms      4.312 ms
+   Bound, last word to last result              1,000,000    9.775 ms      8.145 ms
+   ===========================================  ===========  ============  =============
+
+The fixed part F of section 6 is 44 or 45 cycles at six lanes at either
+grade, and the workload's sequence gives 44 at both.
+
+The front end delivers a sample every fifth front-end cycle (4.092 MHz),
+as a pulse one front-end cycle wide. At 122.76 MHz a pulse is six ``clk``
+cycles wide and one starts every 30 cycles, against five and 25 at
+102.3 MHz. The capture unit takes a sample in the first cycle of each
+pulse, so a snapshot of 40,920 samples spans 1,227,600 cycles, still one
+code period of 10 ms.
+
+14.3 Outline and pins
+---------------------
+
+The die is that of the 102.3 MHz grade, 2,872.32 x 1,924.02 um
+(5.526 mm2), with the same macro positions, regions and pins. The
+floorplan of section 8.1 sizes the core from the synthesized netlist, which
+for the speed grade's netlist gives a core six sites narrower. The grade
+therefore takes its die, macro placement and pins from ECO C's final layout
+instead of from the netlist, and the sign-off configuration holds its
+outline, ports and pins to that layout.
+
+With the die fixed, the die area goal no longer follows the cell area, so
+the utilization is held instead. Counting the SRAMs and cells over the core
+of 5,422,926 um2, it must not exceed 46.5%, the top of the 102.3 MHz
+grade's band, which leaves at most 759,287 um2 for the cells after repair.
+The trial's 684,341 um2 would give 45.1%. The floorplan check reports the
+figure at every run.
+
+14.4 Timing plan
+----------------
+
+Three classes of path bind at 8.145 ns: the SRAM reads, the multiplier
+and the AES column step. Each stays within one cycle, as sections 5.1 and
+5.2 require, and no cycle or second block is added. The figures come from
+a trial synthesis and placement at 8.145 ns with ideal clocks at the slow
+corner (122.76 MHz speed grade, trial placement, sections 2 and 3). The
+clock gate enables of section 7.3 are a fourth class, which only a built
+clock tree times.
+
+.. table:: Binding paths at placement, ideal clocks, slow corner (ns)
+
+   ===================================  ==========  ===========  =============================
+   Class                                Slack       Slack        Plan
+                                        8.145 ns    9.775 ns
+   ===================================  ==========  ===========  =============================
+   Read of a 1024x64 SRAM (S0 to S2,    -0.164      +1.467       SRAM clock lead of 0.55 to
+   R0 to R2) into its arrival register                            1.0 ns
+   Read of L (512x32)                   +0.767      +2.399       none
+   Read of VA and VB (256x32)           +2.094      +3.722       none
+   Multiplier accumulate add            +0.570      +1.784       timing repair
+   Multiplier 32 x 32 multiply stage    -0.002      +1.426       timing repair
+   AES column step                      +0.285      +1.463       timing repair
+   ===================================  ==========  ===========  =============================
+
+The 1024x64 macro's clock to output is 7.35 ns at the slow corner in its
+Liberty, 7.71 ns with the late derate. With the capture flop's setup of
+0.338 ns and the 0.3 ns uncertainty, the read needs 8.35 ns, so no
+placement meets it with the SRAM clocked with its arrival registers. The
+lead is therefore sized from the signed-off path rather than from the
+trial. In the 102.3 MHz grade the worst read (R1) signs off at +1.367 ns
+with the routed tree's lead of up to 0.249 ns already in it. The same tree
+at 8.145 ns would leave 1.367 - 1.630 = -0.263 ns, so the lead must grow by
+at least 0.263 ns, and by some 0.04 ns more for the clock slew at the SRAM
+pin and the 5% OCV on its own clock branch.
+
+The lead is counted at the slow corner, with the derates of the setup
+check, from the clock pin of each 1024x64 SRAM to the clock pins of its own
+arrival registers. It must be at least 0.55 ns, and the clock tree aims at
+0.6 ns. It is taken from the paths into the SRAMs, which keep at least
+4.45 ns of slack at placement, so up to 1.0 ns is allowed, against the
+0.4 ns bound of the 102.3 MHz grade's own clock check. The arrival registers
+stay within 60 um of their SRAM's pin edge, with no logic before them. The
+0.6 ns skew limit applies to the registers, which the lead does not move,
+and their insertion delay stays near the 102.3 MHz grade's 1.6 ns, under
+2.7 ns.
+
+At the fast corner the 1024x64 macro's clock to output is 2.64 ns, 2.51 ns
+with the early derate, and a lead of 1.0 ns at the slow corner shrinks to
+about half there, so the read paths keep about 2 ns over their hold
+requirement. The lead adds to the hold slack of the paths into the SRAMs,
+which the 102.3 MHz grade repairs with buffers.
+
+After the clock tree is built, each clock gate's clock pin leads its flops
+by the gate's own delay and the leaf levels below it, about 1.0 ns for a
+lane gate at the slow corner, so its enable must arrive about 1.0 ns
+before the period's end less the uncertainty and the gate's setup. The
+102.3 MHz grade's worst path had +1.367 ns, so the enables kept at least
+that much, and at 8.145 ns they may keep none. The first clock tree of the
+grade must report the gating check of every ``kw_clock_gate``, and an
+enable that misses is met by sizing its logic or by moving the gate down to
+the leaf level of its flops.
+
+The multiplier's accumulate add keeps 0.57 ns at placement because
+synthesis built a prefix carry chain at the shorter period. The multiply
+stage misses by 0.002 ns through one ``nand2b`` of high fanout and its
+buffer, and the AES column step keeps 0.285 ns. The placement and
+post-clock-tree repair stages size and buffer these paths, with the
+multiplier and marker generator placed as compactly as in the 102.3 MHz
+grade.
+
+14.5 Power and IR drop
+----------------------
+
+At the same activity per cycle, the dynamic power grows with the clock
+rate. ECO C's workload takes 23.6 mW at 102.3 MHz, so the grade is
+expected near 28.3 mW, and the leakage does not grow. The static drop
+grows with the current, from 0.024% to about 0.029% at the chip's feed
+points (section 12), against the limit of 3%. At the flow's default
+activity the block would draw about 8.3 mA in each TopMetal2 strap of the
+chip grid, far below the 160 mA that a 10 um strap can carry.

@@ -26,9 +26,11 @@ of them in Verilator, on the RTL and on both netlists.
    ==================  ============================================================
    Run                 Content
    ==================  ============================================================
-   ``workload``        capture at one sample per 25 cycles with five-cycle pulses,
-                       a valid message, verify, markers, one pass, every result
-                       checked, the figures for the goals and the power window
+   ``workload``        capture at the front end's pacing (one sample per 25 cycles
+                       with five-cycle pulses at 9.775 ns, per 30 with six-cycle
+                       pulses at 8.145 ns), a valid message, verify, markers, one
+                       pass, every result checked, the figures for the goals and
+                       the power window
    ``errors``          r and s at 0, n and n+1, a replayed r with s = 0, short and
                        long messages, ``NO_SNAPSHOT``, one-cycle sample pulses
    ``fail_then_pass``  a failed signature, a new capture and a valid message, with
@@ -41,7 +43,8 @@ of them in Verilator, on the RTL and on both netlists.
                        together, in each phase of an APB transfer
    ``high_x``          a valid signature whose x lies between n and p, a digest
                        above n, a sum at infinity
-   ``reset_access``    an access in the first cycle after each reset ends
+   ``reset_access``    an access in the first cycle after each reset ends, and 29
+                       writes across the bridge's view of a core release
    ==================  ============================================================
 
 The bench takes its lane count from the define ``KW_LANES``, 6 unless the
@@ -49,7 +52,9 @@ design description sets it. The eight-lane derivative's sets 8, and the
 sign-off command then runs every run above on the derivative's RTL and
 netlists. The workload reads the lane count back from ``ID`` and prints it
 as ``FIGURE lanes``, and it checks the exact latency outside the verify and
-the pass at six lanes (44 cycles) and at eight (48). Each check was seen to
+the pass at six lanes (44 cycles) and at eight (48). Every other valid
+message with ``res_ready`` high is held to the rule of the specification,
+section 6 (44 or 45 cycles at six lanes, 48 at eight). Each check was seen to
 fail once on a bad input. The bench built for eight lanes against the
 six-lane RTL stopped at the first ``ID`` read (expected 0x4B410108, seen
 0x4B410106), and a fixed part of 46 cycles at eight lanes stopped the
@@ -58,6 +63,8 @@ PASS_CYCLES 20460 + 46``).
 
 ``tests/lanes/kirkwall_lanes_tb.sv`` reuses the bench's tasks and runs the
 workload at eight and nine lanes with ``res_ready`` toggling at random.
+``tests/lanes/kirkwall_phases_tb.sv`` runs the workload's message at each
+phase of the replica port (section 7).
 
 2. Unit benches
 ===============
@@ -357,3 +364,158 @@ utilization and outline, and the TopMetal2 checks. ``make own-faults``
 shows each of them failing on a generated bad input. One flat level needs
 no flat timing across a hierarchy. ``make eco-own-checks`` runs the same
 scripts on the ECO layout, and ``make eco-c-own-checks`` on ECO C's.
+
+7. 122.76 MHz speed grade
+=========================
+
+7.1 First run
+-------------
+
+The speed grade's bench is ECO C's bench, run with the design description's
+``clk`` period at 8.145 ns (``fast/design.json``). It was first run that way,
+with ECO C's bench and cases unchanged, through the sign-off command's
+lock, design and bench groups. Twelve of the 13 runs passed, and the
+workload stopped at its exact latency check:
+
+.. code-block:: text
+
+   MISMATCH  auth latency 529431, expected VERIFY_CYCLES 508926 + PASS_CYCLES 20460 + 44
+
+The base revision's bench failed the same way at 8.145 ns.
+
+7.2 Cause
+---------
+
+Probes on the sequencer and the replica port, in a copy of the bench, gave
+the same verify and pass lengths at both periods, but the lanes became
+ready 16 cycles after the prepare at 9.775 ns and 17 at 8.145 ns. Every lane
+already had a replica request pending when the prepare came.
+
+The bench asserted both resets at time zero. The core's reset synchronizer
+starts low in simulation, so the core reset never fell, and registers with
+an asynchronous reset behind a clock gate that stayed stopped during the
+reset kept their start values. The lanes' word pointers started at 0
+instead of resting at 320, so each lane raised a request at its first
+settings write. The code expander, whose clock runs while any request is
+pending, then served these requests over and over from the settings writes
+until the pass, about 1.5 million cycles. Its slot counter therefore stood
+at a phase set by when the settings writes crossed from ``pclk``, which
+moves with the clock period, and at 8.145 ns the lanes' first requests met
+the idle third slot.
+
+In silicon the asynchronous reset acts on its level and clears these
+registers, so the design is not at fault. The fault was the bench's and
+touched every configuration: in each earlier run on the RTL, the code
+expander and the replica SRAMs were clocked from the lane settings to the
+pass. The results and the sign-off's power window (the pass) were not
+affected. The sign-off's gate-level runs start from random and all-ones
+states, in which the synchronizer can start high, so that the reset falls.
+
+The specification's exact figure of 44 cycles also left out a real
+dependence. With the reset fixed, one, two or three extra Legendre reads
+before the workload's message (each runs the code expander for four
+cycles) gave 44, 45 and 44 cycles at six lanes, and 48 at eight, at both
+periods. The specification now gives the fixed part for each phase of the
+replica port (section 6), and the review of the speed grade's plan checked
+the rest (design review, section 6).
+
+7.3 Changes
+-----------
+
+The bench changes are listed below. Each also runs in the ECO revision's
+and ECO C's benches, through the patches.
+
+.. table:: Bench changes for both grades
+
+   ==========================  ============================================================
+   Change                      Content
+   ==========================  ============================================================
+   resets                      both asserted after three ``clk`` and two ``pclk`` edges, so
+                               that every synchronizer has released once, and released at
+                               the same times as before
+   front-end pacing            the sustained capture's pulses are one front-end cycle wide
+                               in every fifth front-end cycle, rounded from the period:
+                               five and 20 cycles at 9.775 ns, six and 24 at 8.145 ns
+   fixed-part rule             every valid message with ``res_ready`` high has a fixed part
+                               of 44 or 45 cycles at six lanes and 48 at eight; the
+                               workload exactly 44 or 48
+   ``phases6``, ``phases8``    ``tests/lanes/kirkwall_phases_tb.sv``: the workload's message
+                               three times, each after fresh resets, with 0, 1 and 2 extra
+                               Legendre reads; at six lanes the first gives 44 and exactly
+                               one of the three gives 45, at eight each gives 48
+   ``reset_access``            29 writes started 5 ns apart from 0 to 140 ns after
+                               ``rst_n`` rises: refused with no effect if sampled below
+                               60 ns, completed from 100 ns, either in between with the
+                               effect matching ``pslverr``
+   ==========================  ============================================================
+
+``make latency-phases`` runs ``phases6`` and ``phases8`` on the frozen RTL,
+and ``make eco-c-latency-phases`` runs ``phases6`` on ECO C's, each at
+9.775 and 8.145 ns. They stay out of the sign-off runs, whose 40 s budget
+the three verifies would break.
+
+The patches in ``eco/`` were refreshed for the moved context. Only line
+numbers and context lines changed, and the patched RTL stays byte-identical:
+the SHA-256 of the concatenated ``rtl/*.sv`` and ``rtl/*.svh`` files is
+85ff3a1d...aaefbaf4 for the ECO revision and 56196332...681478b8 for ECO C,
+before and after.
+
+7.4 Runs after the change
+-------------------------
+
+Each configuration's bench was run through the sign-off command's lock,
+design and bench groups on commit a123877. The four released
+configurations gave every bench figure of their release 1.2 records, and
+the speed grade the same cycle figures at 8.145 ns.
+
+.. table:: Bench runs after the change
+
+   =====================  ==========  ======  ================  =================
+   Configuration          Period      Runs    Last word to      Fixed part
+                          (ns)        passed  last result       (cycles)
+   =====================  ==========  ======  ================  =================
+   base                   9.775       12/12   529,430           44
+   ECO revision           9.775       12/12   529,430           44
+   ECO C                  9.775       13/13   529,430           44
+   eight-lane derivative  9.775       12/12   529,434           48
+   speed grade            8.145       13/13   529,430           44
+   =====================  ==========  ======  ================  =================
+
+The fixed part at each phase of the replica port came out as follows, the
+same at both periods.
+
+.. table:: Fixed part by extra Legendre reads (cycles)
+
+   ==================================  ======  ======  ======
+   Run                                 0       1       2
+   ==================================  ======  ======  ======
+   ``phases6``, frozen RTL             44      44      45
+   ``phases8``, frozen RTL             48      48      48
+   ``phases6``, ECO C's RTL            44      44      45
+   ==================================  ======  ======  ======
+
+7.5 Checks seen to fail
+-----------------------
+
+Each added check was seen to fail on a design made to break it, in a copy
+of the sources:
+
+- The workload's exact check failed in the first run above, at 8.145 ns
+  with the old reset.
+- The rule on every message failed on RTL whose sequencer reads the lanes'
+  ready flag a cycle late and flushes a cycle longer:
+  ``workload: 46 cycles outside the verify and the pass with 6 lanes``.
+- ``phases6`` failed on RTL whose replica port skips the idle third slot at
+  six lanes, so that every phase gives 44: ``0 of the three phases give
+  45``.
+- ``reset_access`` failed on a bridge without the synchronizer after its
+  core reset synchronizer: ``access sampled 52.0 ns after rst_n rises:
+  pslverr and no effect expected`` at 8.145 ns, and at 51.2 ns at
+  9.775 ns.
+
+The sweep's first version expected a normal completion after 80 ns, as the
+first fix of the interface specification said, and failed on the
+derivative at ``access sampled 80.5 ns after rst_n rises: a normal
+completion expected``. The bridge's two synchronizers start from the core's
+own release, one to two ``clk`` periods after ``rst_n`` rises, which that
+count left out. The specification and the sweep now give 100 ns.
