@@ -913,6 +913,26 @@ power grid and the scan plan. Its functional constraints differ from the
 102.3 MHz grade's only in the ``clk`` period and in the settling bound of
 the APB request's held address and data, which is one ``clk`` period.
 
+The port budgets are the chip's share of the period, so the block keeps
+1.63 ns less of each ``clk`` path at 122.76 MHz. The time left inside the
+block is given below.
+
+.. table:: Time inside the block on the clk ports (ns)
+
+   ==============================  ======  ===========  ============
+   Ports                           Budget  102.3 MHz    122.76 MHz
+   ==============================  ======  ===========  ============
+   ``smp_*``                       3.5     6.275        4.645
+   ``msg_*``, in and out           4.4     5.375        3.745
+   ``res_*`` and ``res_ready``     5.3     4.475        2.845
+   ``irq``                         4.9     4.875        3.245
+   ==============================  ======  ===========  ============
+
+The outputs come straight from registers, and each input passes only the
+few gates of its handshake or its own register on the way to flops placed
+near its pins. The trial placement met every one of these budgets
+(section 14.4), and the APB ports run on ``pclk`` and keep their time.
+
 14.2 Cycle figures and times
 ----------------------------
 

@@ -481,6 +481,13 @@ the speed grade the same cycle figures at 8.145 ns.
    speed grade            8.145       13/13   529,430           44
    =====================  ==========  ======  ================  =================
 
+The layouts do not read the bench, and the patched RTL is unchanged, so no
+layout stage saw a new input. A fresh clone of commit ce7003f with an empty
+build folder rebuilt the four released layouts (``make gds eco-gds
+eco-c-gds`` and ``make lanes8``, four threads each) to the final DEFs of
+layout runs 5, 7, 9 and 8 (SHA-256 prefixes 3c40032e, b2cb177c, 56b33616
+and 880fd6ba), and the clone's checkout stayed clean.
+
 The fixed part at each phase of the replica port came out as follows, the
 same at both periods.
 
