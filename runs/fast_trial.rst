@@ -62,11 +62,8 @@ Timing was read from ``build/fast/flow/3_3_place.odb`` at the slow corner
 with ideal clocks, 5% OCV, the SDC's uncertainty and placement
 parasitics. The base's placed database was read in the same way with the
 102.3 MHz constraints. The flow's placement report gives the same worst
-slack and total, after timing repair had given up on the SRAM reads::
-
-   worst slack max -0.164
-   tns max -61.091
-   [WARNING RSZ-0062] Unable to repair all setup violations.
+slack (-0.164 ns) and total (-61.091 ns), after timing repair had given up
+on the SRAM reads (tool log lines in the build tools' notes).
 
 The slack of every path group is given below.
 
