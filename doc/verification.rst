@@ -526,3 +526,21 @@ derivative at ``access sampled 80.5 ns after rst_n rises: a normal
 completion expected``. The bridge's two synchronizers start from the core's
 own release, one to two ``clk`` periods after ``rst_n`` rises, which that
 count left out. The specification and the sweep now give 100 ns.
+
+7.6 Coverage and mutants
+------------------------
+
+The sign-off command's coverage and mutant checks ran in the speed grade's
+configuration on the bench of commit a123877 (``--only
+lock,design,bench,coverage,mutants``, eight threads, 15 minutes). All runs
+together reached 99.0% of the lines (1,694 of 1,711) and 99.1% of the
+branches (865 of 873). The bench caught 26 of 30 drawn mutants and 18 of 20
+in control logic, with one set aside by rule, the figures of ECO C at
+release 1.2. The six survivors are the same mutants as ECO C's, all of the
+base's first drawing, and each is caught by the unit bench that section 3
+names: ``expand_ok`` in ``kw_control.sv`` three times (sequencer unit
+bench), ``signature_word`` stuck at 1 in ``kw_msg_rx.sv`` (message receiver
+unit bench), ``rep_req`` raised at ``prepare`` in one lane (lane unit
+bench), and ``we`` stuck at 0 in the read enable of VB's wrapper,
+``kw_sram_256x32.sv``, so that it reads during writes (wrapper unit
+bench).
