@@ -544,3 +544,12 @@ unit bench), ``rep_req`` raised at ``prepare`` in one lane (lane unit
 bench), and ``we`` stuck at 0 in the read enable of VB's wrapper,
 ``kw_sram_256x32.sv``, so that it reads during writes (wrapper unit
 bench).
+
+CI on commit eb41e99 ran the base configuration's coverage and mutant
+checks on the changed bench. Coverage stayed at 99.0% of lines and 99.1% of
+branches, and the draw caught 26 of 30 mutants, as at release 1.2, and 17
+of 20 in control logic, against 18 of 20 there. The difference is
+``kw_marker_gen.sv:68`` (``!req`` stuck at 1 in ``done``), which the
+command's rule set aside in the release run and now counts as a survivor.
+The marker generator unit bench catches it (section 3), and
+``survivors.py`` runs it.
