@@ -553,3 +553,10 @@ of 20 in control logic, against 18 of 20 there. The difference is
 command's rule set aside in the release run and now counts as a survivor.
 The marker generator unit bench catches it (section 3), and
 ``survivors.py`` runs it.
+
+``make survivors`` ran every mutant of section 3 against its test on the
+changed bench: each test passed on the unchanged copy and caught its
+mutant (survivors: PASS). Its first try failed on every unchanged copy,
+because the make target passes a relative build folder that the unit
+benches' makefiles resolved from their own folders. The script now
+resolves the folder first.

@@ -102,7 +102,7 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build" / "survivors"))
     parser.add_argument("--only", type=int, nargs="*", help="draw numbers to run")
     arguments = parser.parse_args()
-    build = Path(arguments.build)
+    build = Path(arguments.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
 
     selected = [entry for entry in SURVIVORS if not arguments.only or entry[0] in arguments.only]
