@@ -195,8 +195,9 @@ ci-flow: place check-floorplan
 survivors:
 	python3 tests/survivors/survivors.py --build $(BUILD)/survivors
 
-# Fixed latency at each phase of the replica port, at the periods of both
-# grades, on the frozen RTL and on ECO C's
+# Fixed latency at each phase of the replica port and digest writes around
+# a message's last word, at the periods of both grades, on the frozen RTL and
+# on ECO C's
 PERIODS := 9.775 8.145
 
 # $(call latency_phases,SOURCE,BUILD,RUNS)
@@ -209,12 +210,12 @@ done
 endef
 
 latency-phases:
-	$(call latency_phases,$(CURDIR),$(abspath $(BUILD))/phases,phases6 phases8)
+	$(call latency_phases,$(CURDIR),$(abspath $(BUILD))/phases,phases6 phases8 handshake6)
 
 eco-c-latency-phases: eco-c-source
 	@ln -sfn $(CURDIR)/model $(ECO_C_SRC)/model
 	@for cases in cases cases_eco cases_eco_c; do ln -sfn $(CURDIR)/tests/$$cases $(ECO_C_SRC)/tests/$$cases; done
-	$(call latency_phases,$(ECO_C_SRC),$(abspath $(ECO_C))/phases,phases6)
+	$(call latency_phases,$(ECO_C_SRC),$(abspath $(ECO_C))/phases,phases6 handshake6)
 
 # Feed points of the IR drop at the chip grid's crossings with the pins
 POWER_SOURCES ?= signoff/$(DESIGN).sources.toml

@@ -342,7 +342,7 @@
      write_lane(lane, lane);
 --- a/tb/run.sh
 +++ b/tb/run.sh
-@@ -11,7 +11,7 @@
+@@ -12,7 +12,7 @@
  
  BUILD=${BUILD:-build/bench}
  PERIOD_NS=${PERIOD_NS:-9.775}

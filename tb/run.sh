@@ -3,9 +3,10 @@
 # run.sh  Build and run the top-level testbench in Verilator
 # ===========================================================================
 # From the repository root: tb/run.sh [run ...], runs taken from RUNS below,
-# lanes8, lanes9 for the bench at other lane counts, and phases6, phases8 for
-# the fixed latency at each replica port phase. REUSE=yes runs the benches
-# already built in BUILD, for instance at another PERIOD_NS.
+# lanes8, lanes9 for the bench at other lane counts, phases6, phases8 for
+# the fixed latency at each replica port phase, and handshake6 for digest
+# writes around a message's last word. REUSE=yes runs the benches already
+# built in BUILD, for instance at another PERIOD_NS.
 
 set -eu
 
@@ -44,12 +45,12 @@ build() {
 
 needs_main=no
 needs_lanes=no
-phases=
+reduced=
 for run in $SELECTED; do
   case $run in
-    lanes*)  needs_lanes=yes ;;
-    phases*) phases="$phases ${run#phases}" ;;
-    *)       needs_main=yes ;;
+    lanes*)              needs_lanes=yes ;;
+    phases*|handshake*)  reduced="$reduced $run" ;;
+    *)                   needs_main=yes ;;
   esac
 done
 
@@ -64,9 +65,11 @@ if [ "${REUSE:-no}" != yes ]; then
       build kirkwall_lanes_tb "$BUILD/lanes$lanes" -GLANES=$lanes tests/lanes/kirkwall_lanes_tb.sv
     done
   fi
-  for lanes in $phases; do
-    echo "building kirkwall_phases_tb with LANES = $lanes"
-    build kirkwall_phases_tb "$BUILD/phases$lanes" -GLANES=$lanes tests/lanes/kirkwall_phases_tb.sv
+  for run in $reduced; do
+    bench=${run%%[0-9]*}
+    lanes=${run#$bench}
+    echo "building kirkwall_${bench}_tb with LANES = $lanes"
+    build kirkwall_${bench}_tb "$BUILD/$run" -GLANES=$lanes tests/lanes/kirkwall_${bench}_tb.sv
   done
 fi
 
@@ -77,8 +80,8 @@ failed=0
 printf '%-16s %-8s %s\n' run seconds verdict
 for run in $SELECTED; do
   case $run in
-    lanes*|phases*) program=$BUILD/$run/bench; arguments="" ;;
-    *)              program=$BUILD/main/bench; arguments="+test=$run" ;;
+    lanes*|phases*|handshake*) program=$BUILD/$run/bench; arguments="" ;;
+    *)                         program=$BUILD/main/bench; arguments="+test=$run" ;;
   esac
   log=$BUILD/$run-$PERIOD_NS.log
   start=$(date +%s.%N)
