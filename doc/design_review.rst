@@ -308,7 +308,7 @@ given below, with the fix made to the plan and the check that covers it.
      - medium
      - the rule for the fixed part F named the idle third slot but gave no figure per phase, left open which Legendre accesses move the phase and whether one can overlap an expansion, and so could not be checked from outside; a model in which each lane's second request waits whole slot periods gave six-lane figures that contradict the eight-lane one
      - section 6 gives F for each phase as measured on the RTL (44, 44, 45 at six lanes, 48 at eight), counts only accesses that the core performs, and names the one overlap, a Legendre access in the three cycles before an expansion starts
-     - ``make latency-phases`` and ``make eco-c-latency-phases`` (each phase at both periods, six and eight lanes); the workload's exact check and the rule on every message with ``res_ready`` high in every bench; a Legendre write swept around the last word is not covered
+     - ``make latency-phases`` and ``make eco-c-latency-phases`` (each phase at both periods, six and eight lanes); the workload's exact check and the rule on every message with ``res_ready`` high in every bench; a Legendre write overlapping the start of an expansion is not covered
    * - SG3
      - medium
      - the ordering rule refused every access started within 150 ns after ``rst_n`` rises, but the bridge sees the release through two synchronizers after the core's own, under 100 ns after it, so an access at 120 ns completes normally
@@ -323,7 +323,7 @@ given below, with the fix made to the plan and the check that covers it.
      - medium
      - "write within three cycles of the last word's handshake" also reads as a write during processing, and the cycle in which the core performs an APB write moves with the crossing
      - the rule names the core's cycle (up to two cycles after the handshake's cycle) and says that an APB write near the handshake may fall either side, with ``pslverr`` telling which
-     - register unit bench (the lock checked in the cycle of the effect); an APB write swept around the handshake is not covered
+     - ``handshake6`` (``make latency-phases``, ``make eco-c-latency-phases``): 13 digest writes around the last word at both periods, each refused one leaving the message valid and each accepted one failing it; register unit bench (the lock checked in the cycle of the effect)
    * - SG6
      - medium
      - the timing plan left out the clock gate enables, which lose the gate's lead over its flops, about 1.0 ns for a lane gate, once the tree is built

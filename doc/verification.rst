@@ -64,7 +64,8 @@ PASS_CYCLES 20460 + 46``).
 ``tests/lanes/kirkwall_lanes_tb.sv`` reuses the bench's tasks and runs the
 workload at eight and nine lanes with ``res_ready`` toggling at random.
 ``tests/lanes/kirkwall_phases_tb.sv`` runs the workload's message at each
-phase of the replica port (section 7).
+phase of the replica port, and ``tests/lanes/kirkwall_handshake_tb.sv``
+sweeps digest writes around a message's last word (section 7).
 
 2. Unit benches
 ===============
@@ -447,12 +448,18 @@ and ECO C's benches, through the patches.
                                ``rst_n`` rises: refused with no effect if sampled below
                                60 ns, completed from 100 ns, either in between with the
                                effect matching ``pslverr``
+   ``handshake6``              ``tests/lanes/kirkwall_handshake_tb.sv``: 13 messages, each
+                               with a wrong digest word written 0 to 12 cycles ahead of its
+                               last word; a write refused with ``pslverr`` leaves the
+                               message valid and its results exact, an accepted one fails
+                               the signature, and both outcomes must occur
    ==========================  ============================================================
 
-``make latency-phases`` runs ``phases6`` and ``phases8`` on the frozen RTL,
-and ``make eco-c-latency-phases`` runs ``phases6`` on ECO C's, each at
-9.775 and 8.145 ns. They stay out of the sign-off runs, whose 40 s budget
-the three verifies would break.
+``make latency-phases`` runs ``phases6``, ``phases8`` and ``handshake6`` on
+the frozen RTL, and ``make eco-c-latency-phases`` runs ``phases6`` and
+``handshake6`` on ECO C's, each at 9.775 and 8.145 ns. They stay out of the
+sign-off runs, whose 40 s budget their many verifies would break, and CI
+runs ECO C's.
 
 The patches in ``eco/`` were refreshed for the moved context. Only line
 numbers and context lines changed, and the patched RTL stays byte-identical:
@@ -501,6 +508,13 @@ same at both periods.
    ``phases6``, ECO C's RTL            44      44      45
    ==================================  ======  ======  ======
 
+``handshake6`` saw both outcomes at both periods, on the frozen RTL and on
+ECO C's: two of the 13 writes refused and 11 accepted at 9.775 ns, four
+refused and nine accepted at 8.145 ns, every refused write with its message
+valid and its results exact, every accepted one with the signature failed.
+Because each write starts at another ``pclk`` phase, the outcomes do not
+change at one step only.
+
 7.5 Checks seen to fail
 -----------------------
 
@@ -515,6 +529,10 @@ of the sources:
 - ``phases6`` failed on RTL whose replica port skips the idle third slot at
   six lanes, so that every phase gives 44: ``0 of the three phases give
   45``.
+- ``handshake6`` failed on a register block that performs digest writes
+  during processing despite their ``pslverr``: the message of a refused
+  write failed its signature, and the bench stopped at ``msg_ready is high
+  while a message is processed`` as it waited for results.
 - ``reset_access`` failed on a bridge without the synchronizer after its
   core reset synchronizer: ``access sampled 52.0 ns after rst_n rises:
   pslverr and no effect expected`` at 8.145 ns, and at 51.2 ns at
