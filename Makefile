@@ -91,15 +91,32 @@ PLACE_DEF    := $(FLOW)/3_3_place.def
 LAYOUT_COMMON := flow/open.tcl $(SDC_FUNC) tools/tools.mk tools/layout_hook.tcl
 LAYOUT_KIT    := $(KIT_FILES) $(TOOL_VERSIONS)
 
-$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
+# Settings that a configuration gives global placement, such as padding
+GLOBAL_PLACE_ENV ?=
+
+# A drop-in layout, named by REFERENCE_DEF, takes its die, macros and pins
+# from that layout, read into a file of facts that the floorplan sources
+ifneq ($(REFERENCE_DEF),)
+REFERENCE_FACTS  := $(FLOW)/reference_floorplan.tcl
+FLOORPLAN_INPUTS := $(REFERENCE_FACTS)
+FLOORPLAN_ENV    := REFERENCE_FACTS=$(REFERENCE_FACTS)
+
+$(eval $(call stamp,reference,$(REFERENCE_DEF) flow/reference_floorplan.tcl tools/tools.mk,$(TECH_LEF) $(CELL_LEFS) $(TOOL_VERSIONS)))
+
+$(REFERENCE_FACTS): $(STAMPS)/reference.sum
+	$(call layout_view,flow/reference_floorplan.tcl,,reference_floorplan,REFERENCE_DEF=$(REFERENCE_DEF) FACTS_OUT=$@)
+	@grep '^reference floorplan:' $(FLOW)/logs/reference_floorplan.log
+endif
+
+$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOORPLAN_INPUTS) $(LAYOUT_COMMON),$(LAYOUT_KIT)))
 $(eval $(call stamp,scan_swap,$(FLOORPLAN_DB) flow/scan_swap.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
 $(eval $(call stamp,power,$(SCAN_SWAP_DB) flow/power.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
-$(eval $(call stamp,global_place,$(POWER_DB) flow/global_place.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
+$(eval $(call stamp,global_place,$(POWER_DB) flow/global_place.tcl $(LAYOUT_COMMON),$(strip $(LAYOUT_KIT) $(GLOBAL_PLACE_ENV))))
 $(eval $(call stamp,scan_stitch,$(GLOBAL_DB) flow/scan_stitch.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
 $(eval $(call stamp,place,$(STITCH_DB) flow/place.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sum
-	$(call layout,flow/floorplan.tcl,$(NETLIST),$@)
+	$(call layout,flow/floorplan.tcl,$(NETLIST),$@,$(FLOORPLAN_ENV))
 
 $(SCAN_SWAP_DB): $(STAMPS)/scan_swap.sum
 	$(call layout,flow/scan_swap.tcl,$(FLOORPLAN_DB),$@)
@@ -108,7 +125,7 @@ $(POWER_DB): $(STAMPS)/power.sum
 	$(call layout,flow/power.tcl,$(SCAN_SWAP_DB),$@)
 
 $(GLOBAL_DB): $(STAMPS)/global_place.sum
-	$(call layout,flow/global_place.tcl,$(POWER_DB),$@)
+	$(call layout,flow/global_place.tcl,$(POWER_DB),$@,$(GLOBAL_PLACE_ENV))
 
 $(STITCH_DB): $(STAMPS)/scan_stitch.sum
 	$(call layout,flow/scan_stitch.tcl,$(GLOBAL_DB),$@)

@@ -134,6 +134,29 @@ puts "clock gates: [llength $gates], copies added: $copies"
 detailed_placement
 
 # ---------------------------------------------------------------------------
+# SRAMs that lead their arrival registers
+# ---------------------------------------------------------------------------
+# Where SRAM_LEAD gives a window (least, aim and most, in ns), the clock
+# pin of each 1024x64 SRAM must lead its own arrival registers by that
+# much, so that the SRAM's read fits the period. The pins are taken off
+# the clock before the tree is built, so that the builder neither balances
+# them with the registers nor gives them a tree of their own, and each is
+# hung on its registers' branch once the tree stands (below).
+set lead_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+set lead_srams  {}
+if {[info exists ::env(SRAM_LEAD)]} {
+  lassign $::env(SRAM_LEAD) lead_least lead_aim lead_most
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lead_master} {
+      set clock_pin [$inst findITerm A_CLK]
+      lappend lead_srams $inst [$clock_pin getNet]
+      $clock_pin disconnect
+    }
+  }
+  puts "SRAM lead: [expr {[llength $lead_srams] / 2}] clock pins of $lead_master taken off for the tree"
+}
+
+# ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
 # Leaves of eight sinks at most, since IHP's fanout limit of 8 binds the
@@ -202,10 +225,198 @@ proc late_arrival {pin scene} {
   return $late
 }
 
+# Early and late arrival at a pin, with the derates of the setup check
+proc arrival_pair {pin scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising arrival at [get_full_name $pin]: $text"
+  }
+  list $early $late
+}
+
+# Lead of an SRAM's clock pin over its own arrival registers: the earliest
+# register's early arrival less the SRAM pin's late arrival, at the slow
+# corner, as the setup check of the read counts them
+proc sram_lead {sram registers} {
+  set pin   [get_pins [$sram getName]/A_CLK]
+  set late  [lindex [arrival_pair $pin func_slow] 1]
+  set early [tcl::mathfunc::min {*}[lmap register $registers {lindex [arrival_pair $register func_slow] 0}]]
+  expr {$early - $late}
+}
+
+# Clock pins of the registers whose data input an SRAM's read data drives
+# directly
+proc arrival_registers {sram} {
+  set registers {}
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $sram || [[$load getMTerm] getName] ne "D"} {
+        continue
+      }
+      set cell [get_cells [$inst getName]]
+      lappend registers {*}[get_pins -of_objects $cell -filter "is_register_clock==1"]
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "no arrival registers at [$sram getName]"
+  }
+  return $registers
+}
+
+# Clock nets from a register's clock pin up to the port, through buffers,
+# inverters and clock gates
+proc clock_path_nets {pin} {
+  set nets {}
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    lappend nets $net
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell  [get_cells -of_objects $driver]
+    set input [get_pins -quiet -of_objects $cell -filter "direction==input&&is_clock==1"]
+    if {[llength $input] != 1} {
+      set input [get_pins -quiet -of_objects $cell -filter "direction==input"]
+    }
+    if {[llength $input] != 1} {
+      error "clock path of [get_full_name $pin] passes [get_full_name $cell] with [llength $input] inputs"
+    }
+    set net [get_nets -of_objects $input]
+  }
+  lmap net $nets {get_full_name $net}
+}
+
+# The tree reaches the registers through some seven levels, in about
+# 1.3 ns at the slow corner. Each SRAM gets a branch of its own instead,
+# from a root buffer beside the clock port: a chain of large buffers, the
+# first beside the root and the others along the way to its clock pin,
+# one every CHAIN_STEP um, which reaches the farthest SRAM in about 1 ns. That alone leads the registers
+# by 0.4 to 0.6 ns, less the derates, so buffers go in front of the
+# register tree's root, each delaying every register, the small SRAMs and
+# the clock gates alike, until the least lead reaches the aim. Skew and
+# port timing, which count from the registers' own arrivals, do not move.
+# A lead then above the aim is cut by buffers in series at that SRAM's
+# pin, as long as it stays at the aim or above.
+set chain_step 1200.0
+set chain_cell sg13g2_buf_16
+set lead_report {}
+
+proc place_cell {inst x y} {
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc sram_leads {} {
+  set leads {}
+  foreach {sram net} $::lead_srams {
+    lappend leads [sram_lead $sram [arrival_registers $sram]]
+  }
+  return $leads
+}
+
+if {[llength $lead_srams]} {
+  # SRAM root beside the clock port
+  set port_net   [lindex [clock_path_nets [lindex [arrival_registers [lindex $lead_srams 0]] 0]] end]
+  set tree_loads [get_pins -of_objects [get_nets $port_net] -filter "direction==input"]
+  set port       [lindex [[$block findNet $port_net] getBTerms] 0]
+  set port_box   [[lindex [$port getBPins] 0] getBBox]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set root_x     [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set root_y     [expr {min(([$port_box yMin] + [$port_box yMax]) / 2, [[$block getCoreArea] yMax] - 2 * $row_height)}]
+  set root       [odb::dbInst_create $block [[ord::get_db] findMaster $chain_cell] sram_clock_root]
+  set root_net   [odb::dbNet_create $block sram_clock_root]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect [$block findNet $port_net]
+  [$root findITerm X] connect $root_net
+  place_cell $root $root_x $root_y
+
+  # Chains to the SRAM pins
+  foreach {sram old_net} $lead_srams {
+    set name      [string map {\\ {}} [$sram getName]]
+    set clock_pin [$sram findITerm A_CLK]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set length [expr {(abs($pin_x - $root_x) + abs($pin_y - $root_y)) / double($dbu)}]
+    set steps  [expr {max(1, int(ceil($length / $chain_step)))}]
+    set net    $root_net
+    for {set step 0} {$step <= $steps} {incr step} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_cell] "${name}_lead$step"]
+      set next   [odb::dbNet_create $block "${name}_lead$step"]
+      $next setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $next
+      place_cell $buffer [expr {$root_x + ($pin_x - $root_x) * $step / double($steps)}] \
+                         [expr {$root_y + ($pin_y - $root_y) * $step / double($steps)}]
+      set net $next
+    }
+    $clock_pin connect $net
+    dict set chain_length $name [list $length $steps]
+  }
+  estimate_parasitics -placement
+  set chain_leads [sram_leads]
+
+  # Delay in front of the register tree
+  set root_delays 0
+  set tree_net    $port_net
+  while {[tcl::mathfunc::min {*}[sram_leads]] < $lead_aim && $root_delays < 8} {
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $tree_net -load_pins $tree_loads \
+      -buffer_name clock_tree_delay$root_delays -net_name clock_tree_delay$root_delays
+    set tree_net [get_name [get_nets -of_objects [lindex $tree_loads 0]]]
+    estimate_parasitics -placement
+    incr root_delays
+  }
+  set tree_leads [sram_leads]
+
+  # Series buffers at the SRAMs that lead by more
+  foreach {sram old_net} $lead_srams chain_lead $chain_leads tree_lead $tree_leads {
+    set name      [string map {\\ {}} [$sram getName]]
+    set registers [arrival_registers $sram]
+    set lead      $tree_lead
+    set series    0
+    while {$lead > $lead_aim && $series < 8} {
+      set clock_pin [$sram findITerm A_CLK]
+      set feed      [$clock_pin getNet]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$sram getName]/A_CLK] \
+        -buffer_name ${name}_lead_delay$series -net_name ${name}_lead_delay$series
+      estimate_parasitics -placement
+      set trial [sram_lead $sram $registers]
+      if {$trial < $lead_aim} {
+        # One buffer too many: the pin goes back on the net before it
+        set delay_net [$clock_pin getNet]
+        foreach iterm [$delay_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set delay [$iterm getInst]
+          }
+        }
+        $clock_pin disconnect
+        $clock_pin connect $feed
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        estimate_parasitics -placement
+        break
+      }
+      set lead $trial
+      incr series
+    }
+    lassign [dict get $chain_length $name] length steps
+    lappend lead_report [format "%-32s %4.0f um, %d chain buffers, lead %.3f ns, %.3f with %d root delays, %.3f with %d in series" \
+                           $name $length [expr {$steps + 1}] $chain_lead $tree_lead $root_delays $lead $series]
+  }
+}
+foreach line $lead_report {
+  puts "SRAM lead: $line"
+}
+
 # The builder lets an SRAM clock pin lead the registers by up to its skew
 # bound, and routing adds some 60 ps to the lead. A pin that leads the
 # registers' mean by over 0.15 ns at the slow corner gets buffers in front
-# of it, one at a time.
+# of it, one at a time. SRAMs hung on a lead above are left as they are.
 set sinks     [clock_sinks clk]
 set registers {}
 foreach {kind pin} $sinks {
@@ -214,8 +425,9 @@ foreach {kind pin} $sinks {
   }
 }
 set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+set lead_names [lmap {sram net} $lead_srams {get_name [get_cells [$sram getName]]}]
 foreach {kind pin} $sinks {
-  if {$kind ne "sram"} {
+  if {$kind ne "sram" || [get_name [get_cells -of_objects $pin]] in $lead_names} {
     continue
   }
   for {set round 0} {$round < 4 && $mean - [late_arrival $pin func_slow] > 0.15} {incr round} {
@@ -283,6 +495,38 @@ foreach port {clk pclk} {
   }
 }
 close $file
+
+# Lead of each SRAM hung on its registers' branch, and the gating check
+# of every clock gate, whose enable must settle before the gate's clock
+# pin, which leads its registers by the leaf levels below it
+if {[llength $lead_srams]} {
+  set file [open $::env(REPORTS)/cts_sram_lead.rpt w]
+  puts $file [format "# window %s to %s ns, aim %s ns, slow corner, setup derates" $lead_least $lead_most $lead_aim]
+  foreach {sram net} $lead_srams {
+    puts $file [format "%-36s %8.3f" [string map {\\ {}} [$sram getName]] [sram_lead $sram [arrival_registers $sram]]]
+  }
+  close $file
+}
+
+set file [open $::env(REPORTS)/cts_gating.rpt w]
+set gating {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $gate_master} {
+    set pin   [get_pins [$inst getName]/GATE]
+    set slack [get_property $pin slack_max]
+    set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+    lappend gating [list $slack [string map {\\ {}} [$inst getName]] [expr {$loads - 1}]]
+  }
+}
+set gating [lsort -real -index 0 $gating]
+puts $file [format "%-60s %6s %9s" "clock gate" loads "slack ns"]
+foreach entry $gating {
+  lassign $entry slack name loads
+  puts $file [format "%-60s %6d %9.3f" $name $loads $slack]
+}
+close $file
+puts [format "clock gates: %d timed, worst gating slack %.3f ns at %s" [llength $gating] \
+        [lindex $gating 0 0] [lindex $gating 0 1]]
 
 set delay_cells 0
 foreach inst [$block getInsts] {

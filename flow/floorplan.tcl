@@ -88,19 +88,36 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-set utilization 0.46
-set core_area   [expr {($macro_area + $cell_area) / $utilization}]
-set core_width  [expr {round(sqrt(1.5 * $core_area) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / 1.5 / $row_height) * $row_height}]
-set x_margin    [expr {21 * $site_width}]
-set y_margin    [expr {3 * $row_height}]
+if {[info exists ::env(REFERENCE_FACTS)]} {
+  # A drop-in layout takes die and core from a reference layout, written
+  # by reference_floorplan.tcl, instead of sizing them from the netlist
+  source $::env(REFERENCE_FACTS)
+  proc reference_um {values} {
+    lmap value $values {expr {$value / double($::reference_dbu)}}
+  }
+  lassign [reference_um $reference_core] x0 y0 x1 y1
+  lassign [reference_um $reference_die] die_x0 die_y0 die_x1 die_y1
+  set core_width  [expr {$x1 - $x0}]
+  set core_height [expr {$y1 - $y0}]
+} else {
+  set utilization 0.46
+  set core_area   [expr {($macro_area + $cell_area) / $utilization}]
+  set core_width  [expr {round(sqrt(1.5 * $core_area) / $site_width) * $site_width}]
+  set core_height [expr {round($core_width / 1.5 / $row_height) * $row_height}]
+  set x_margin    [expr {21 * $site_width}]
+  set y_margin    [expr {3 * $row_height}]
 
-set x0 $x_margin
-set y0 $y_margin
-set x1 [expr {$x0 + $core_width}]
-set y1 [expr {$y0 + $core_height}]
+  set x0 $x_margin
+  set y0 $y_margin
+  set x1 [expr {$x0 + $core_width}]
+  set y1 [expr {$y0 + $core_height}]
+  set die_x0 0
+  set die_y0 0
+  set die_x1 [expr {$x1 + $x_margin}]
+  set die_y1 [expr {$y1 + $y_margin}]
+}
 initialize_floorplan -site [$site getName] \
-  -die_area  [list 0 0 [expr {$x1 + $x_margin}] [expr {$y1 + $y_margin}]] \
+  -die_area  [list $die_x0 $die_y0 $die_x1 $die_y1] \
   -core_area [list $x0 $y0 $x1 $y1]
 
 # Signal tracks on the site and row grid, so that cell pins sit on them
@@ -160,48 +177,71 @@ proc snap_up {value step} {
   expr {ceil($value / $step - 1e-6) * $step}
 }
 
-# Columns: the outer macros flush with the core's sides, the middle one
-# centred, so the spare width goes into the two gaps and no narrow strip
-# is left beside a macro. Row B stands over Row A column for column.
-set columns [list $x0 \
-                  [expr {$x0 + [snap [expr {($core_width - $macro_width) / 2}] $site_width]}] \
-                  [expr {$x0 + [snap [expr {$core_width - $macro_width}] $site_width]}]]
-set gap [expr {[lindex $columns 1] - [lindex $columns 0] - $macro_width}]
-if {$gap < $min_gap} {
-  error "macro gap of [format %.1f $gap] um is under $min_gap um"
+if {[info exists ::env(REFERENCE_FACTS)]} {
+  # A drop-in layout puts each macro where the reference layout has it.
+  # The columns, Row B and the north band's places that the fences and
+  # pins follow are then read back from the placed macros.
+  foreach entry $reference_macros {
+    lassign $entry path master x y orient
+    set inst [find_macro $master $path]
+    place_macro -macro_name [$inst getName] -location [reference_um [list $x $y]] -orientation $orient -exact
+  }
+  proc placed_at {inst axis} {
+    um [lindex [$inst getLocation] $axis]
+  }
+  set columns [lmap inst $snapshot_macros {placed_at $inst 0}]
+  set gap     [expr {[lindex $columns 1] - [lindex $columns 0] - $macro_width}]
+  set row_b_y [placed_at [lindex $replica_macros 0] 1]
+  set vb_x    [placed_at $vb_macro 0]
+  set l_x     [placed_at $l_macro 0]
+  set free_height  [expr {$core_height - 2 * $macro_height - 3 * $halo}]
+  set north_macros [expr {2 * ($small_width + 2 * $halo) * ($small_height + $halo) \
+                          + ($long_width + 2 * $halo) * ($long_height + $halo)}]
+  set density      [expr {$cell_area / ($core_width * $free_height - $north_macros)}]
+} else {
+  # Columns: the outer macros flush with the core's sides, the middle one
+  # centred, so the spare width goes into the two gaps and no narrow strip
+  # is left beside a macro. Row B stands over Row A column for column.
+  set columns [list $x0 \
+                    [expr {$x0 + [snap [expr {($core_width - $macro_width) / 2}] $site_width]}] \
+                    [expr {$x0 + [snap [expr {$core_width - $macro_width}] $site_width]}]]
+  set gap [expr {[lindex $columns 1] - [lindex $columns 0] - $macro_width}]
+  if {$gap < $min_gap} {
+    error "macro gap of [format %.1f $gap] um is under $min_gap um"
+  }
+
+  # Lane band: its share of the free core follows its share of the cell
+  # area, so the two bands are equally full. The north band loses the area
+  # of VA, VB and L with their halos, and the halo above Row B.
+  set north_macros [expr {2 * ($small_width + 2 * $halo) * ($small_height + $halo) \
+                          + ($long_width + 2 * $halo) * ($long_height + $halo)}]
+  set free_height  [expr {$core_height - 2 * $macro_height - 3 * $halo}]
+  set density      [expr {$cell_area / ($core_width * $free_height - $north_macros)}]
+  set lane_band    [expr {$lane_band_area * $growth / ($core_width * $density)}]
+  set row_b_y      [expr {$y0 + [snap [expr {$macro_height + 2 * $halo + $lane_band}] $row_height]}]
+
+  # Row A on the south edge, flipped so its pins face north into the band
+  foreach inst $snapshot_macros x $columns {
+    place_macro -macro_name [$inst getName] -location [list $x $y0] -orientation MX -exact
+  }
+
+  # Row B, pins facing south into the band
+  foreach inst $replica_macros x $columns {
+    place_macro -macro_name [$inst getName] -location [list $x $row_b_y] -orientation R0 -exact
+  }
+
+  # North band: VA and VB at the west, with the message pins in the gap
+  # between them, and L just east of the middle, so the clock pin in the
+  # middle has a free way down to Row B. All hang from the north edge, pins
+  # facing south.
+  set north_y_small [expr {$y0 + [snap [expr {$core_height - $small_height}] $row_height]}]
+  set north_y_long  [expr {$y0 + [snap [expr {$core_height - $long_height}] $row_height]}]
+  set vb_x [expr {$x0 + [snap_up [expr {$small_width + $min_gap}] $site_width]}]
+  set l_x  [expr {$x0 + [snap [expr {$core_width / 2 + $min_gap / 2}] $site_width]}]
+  place_macro -macro_name [$va_macro getName] -location [list $x0 $north_y_small] -orientation R0 -exact
+  place_macro -macro_name [$vb_macro getName] -location [list $vb_x $north_y_small] -orientation R0 -exact
+  place_macro -macro_name [$l_macro getName] -location [list $l_x $north_y_long] -orientation R0 -exact
 }
-
-# Lane band: its share of the free core follows its share of the cell
-# area, so the two bands are equally full. The north band loses the area
-# of VA, VB and L with their halos, and the halo above Row B.
-set north_macros [expr {2 * ($small_width + 2 * $halo) * ($small_height + $halo) \
-                        + ($long_width + 2 * $halo) * ($long_height + $halo)}]
-set free_height  [expr {$core_height - 2 * $macro_height - 3 * $halo}]
-set density      [expr {$cell_area / ($core_width * $free_height - $north_macros)}]
-set lane_band    [expr {$lane_band_area * $growth / ($core_width * $density)}]
-set row_b_y      [expr {$y0 + [snap [expr {$macro_height + 2 * $halo + $lane_band}] $row_height]}]
-
-# Row A on the south edge, flipped so its pins face north into the band
-foreach inst $snapshot_macros x $columns {
-  place_macro -macro_name [$inst getName] -location [list $x $y0] -orientation MX -exact
-}
-
-# Row B, pins facing south into the band
-foreach inst $replica_macros x $columns {
-  place_macro -macro_name [$inst getName] -location [list $x $row_b_y] -orientation R0 -exact
-}
-
-# North band: VA and VB at the west, with the message pins in the gap
-# between them, and L just east of the middle, so the clock pin in the
-# middle has a free way down to Row B. All hang from the north edge, pins
-# facing south.
-set north_y_small [expr {$y0 + [snap [expr {$core_height - $small_height}] $row_height]}]
-set north_y_long  [expr {$y0 + [snap [expr {$core_height - $long_height}] $row_height]}]
-set vb_x [expr {$x0 + [snap_up [expr {$small_width + $min_gap}] $site_width]}]
-set l_x  [expr {$x0 + [snap [expr {$core_width / 2 + $min_gap / 2}] $site_width]}]
-place_macro -macro_name [$va_macro getName] -location [list $x0 $north_y_small] -orientation R0 -exact
-place_macro -macro_name [$vb_macro getName] -location [list $vb_x $north_y_small] -orientation R0 -exact
-place_macro -macro_name [$l_macro getName] -location [list $l_x $north_y_long] -orientation R0 -exact
 
 # Halos are kept free of cells by cutting the rows around each macro
 foreach inst [concat $snapshot_macros $replica_macros $va_macro $vb_macro $l_macro] {
@@ -318,33 +358,45 @@ dict for {inst index} $fence_of {
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
-# Samples on the west edge, level with the lane band
-set_io_pin_constraint -region left:$band_bottom-$band_top -pin_names {smp_valid smp_i[*] smp_q[*]}
+if {[info exists ::env(REFERENCE_FACTS)]} {
+  # A drop-in layout puts every pin on the reference layout's layer, with
+  # its shape and centre
+  foreach entry $reference_pins {
+    lassign $entry name layer x_low y_low x_high y_high
+    lassign [reference_um [list $x_low $y_low $x_high $y_high]] x_low y_low x_high y_high
+    place_pin -pin_name $name -layer $layer -placed_status \
+      -location [list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]] \
+      -pin_size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+  }
+} else {
+  # Samples on the west edge, level with the lane band
+  set_io_pin_constraint -region left:$band_bottom-$band_top -pin_names {smp_valid smp_i[*] smp_q[*]}
 
-# Messages on the north edge, in the gap between VA and VB
-set_io_pin_constraint -region top:[expr {$x0 + $small_width}]-$vb_x \
-  -pin_names {msg_valid msg_data[*] msg_last msg_ready}
+  # Messages on the north edge, in the gap between VA and VB
+  set_io_pin_constraint -region top:[expr {$x0 + $small_width}]-$vb_x \
+    -pin_names {msg_valid msg_data[*] msg_last msg_ready}
 
-# Clock and core reset at the middle of the north edge
-set_io_pin_constraint -region top:[expr {$middle - 20}]-[expr {$middle + 20}] -pin_names {clk rst_n}
+  # Clock and core reset at the middle of the north edge
+  set_io_pin_constraint -region top:[expr {$middle - 20}]-[expr {$middle + 20}] -pin_names {clk rst_n}
 
-# APB on the north edge east of L, over the registers and the bridge
-set_io_pin_constraint -region top:[expr {$l_x + $long_width + $halo}]-[expr {$x1 - $halo}] \
-  -pin_names {pclk presetn psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr}
+  # APB on the north edge east of L, over the registers and the bridge
+  set_io_pin_constraint -region top:[expr {$l_x + $long_width + $halo}]-[expr {$x1 - $halo}] \
+    -pin_names {pclk presetn psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr}
 
-# Results on the east edge, level with the lane band, and the interrupt
-# level with the north band
-set_io_pin_constraint -region right:$band_bottom-$band_top \
-  -pin_names {res_valid res_data[*] res_tag[*] res_ready}
-set_io_pin_constraint -region right:$north_low-$y1 -pin_names {irq}
+  # Results on the east edge, level with the lane band, and the interrupt
+  # level with the north band
+  set_io_pin_constraint -region right:$band_bottom-$band_top \
+    -pin_names {res_valid res_data[*] res_tag[*] res_ready}
+  set_io_pin_constraint -region right:$north_low-$y1 -pin_names {irq}
 
-# Test pins on the south edge, in the two gaps of Row A
-set_io_pin_constraint -region bottom:[expr {[lindex $columns 0] + $macro_width}]-[lindex $columns 1] \
-  -pin_names {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
-set_io_pin_constraint -region bottom:[expr {[lindex $columns 1] + $macro_width}]-[lindex $columns 2] \
-  -pin_names {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+  # Test pins on the south edge, in the two gaps of Row A
+  set_io_pin_constraint -region bottom:[expr {[lindex $columns 0] + $macro_width}]-[lindex $columns 1] \
+    -pin_names {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+  set_io_pin_constraint -region bottom:[expr {[lindex $columns 1] + $macro_width}]-[lindex $columns 2] \
+    -pin_names {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
 
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
+  place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
+}
 
 # ---------------------------------------------------------------------------
 # Report

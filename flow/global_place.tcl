@@ -8,6 +8,14 @@ source flow/open.tcl
 # unit compact, with room left for the tree and the repair buffers. The
 # netlist stays as it is here, since buffers made now would belong to no
 # fence, and repair follows once the fences are gone.
+# PLACEMENT_PADDING pairs an instance pattern with a padding in sites on
+# each side, for a unit whose pins crowd the routing layers at the target
+# density. The padding stays for every later legalization.
+if {[info exists ::env(PLACEMENT_PADDING)]} {
+  foreach {pattern sites} $::env(PLACEMENT_PADDING) {
+    set_placement_padding -instances [get_cells $pattern] -left $sites -right $sites
+  }
+}
 global_placement -timing_driven -density 0.50 -keep_resize_below_overflow 0
 
 set block [ord::get_db_block]
