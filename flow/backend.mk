@@ -24,8 +24,9 @@ BACKEND_ENV := FAST_LIBS='$(FAST_LIBS)' SDC_SHIFT=$(SDC_SHIFT) RCX_RULES=$(RCX_R
 # Stages
 # ---------------------------------------------------------------------------
 # From the clock tree on, both modes are timed at both corners. A grade
-# whose SRAMs lead their registers gives the window in CLOCK_TREE_ENV.
-CLOCK_TREE_ENV ?=
+# whose SRAMs lead their registers gives the window in SRAM_LEAD_ENV, which
+# the tree, global route and routing stages read.
+SRAM_LEAD_ENV ?=
 CTS_DB    := $(FLOW)/4_1_cts.odb
 GRT_DB    := $(FLOW)/5_1_grt.odb
 ROUTE_DB  := $(FLOW)/5_2_route.odb
@@ -34,21 +35,21 @@ FINAL_DEF := $(FLOW)/6_final.def
 FINAL_V   := $(FLOW)/6_final.v
 FINAL_GDS := $(FLOW)/6_final.gds
 
-BACKEND_COMMON := $(LAYOUT_COMMON) $(SDC_SHIFT) flow/timing_report.tcl flow/scenes.tcl
+BACKEND_COMMON := $(LAYOUT_COMMON) $(SDC_SHIFT) flow/timing_report.tcl flow/scenes.tcl flow/sram_lead.tcl
 
-$(eval $(call stamp,clock_tree,$(PLACE_DB) flow/clock_tree.tcl $(BACKEND_COMMON),$(strip $(BACKEND_KIT) $(CLOCK_TREE_ENV))))
-$(eval $(call stamp,grt,$(CTS_DB) flow/grt.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
-$(eval $(call stamp,route,$(GRT_DB) flow/route.tcl $(BACKEND_COMMON),$(BACKEND_KIT)))
+$(eval $(call stamp,clock_tree,$(PLACE_DB) flow/clock_tree.tcl $(BACKEND_COMMON),$(strip $(BACKEND_KIT) $(SRAM_LEAD_ENV))))
+$(eval $(call stamp,grt,$(CTS_DB) flow/grt.tcl $(BACKEND_COMMON),$(strip $(BACKEND_KIT) $(SRAM_LEAD_ENV))))
+$(eval $(call stamp,route,$(GRT_DB) flow/route.tcl $(BACKEND_COMMON),$(strip $(BACKEND_KIT) $(SRAM_LEAD_ENV))))
 $(eval $(call stamp,finish,$(ROUTE_DB) flow/finish.tcl flow/final_checks.tcl $(LAYOUT_COMMON),$(BACKEND_KIT)))
 
 $(CTS_DB): $(STAMPS)/clock_tree.sum
-	$(call layout,flow/clock_tree.tcl,$(PLACE_DB),$@,$(BACKEND_ENV) $(CLOCK_TREE_ENV))
+	$(call layout,flow/clock_tree.tcl,$(PLACE_DB),$@,$(BACKEND_ENV) $(SRAM_LEAD_ENV))
 
 $(GRT_DB): $(STAMPS)/grt.sum
-	$(call layout,flow/grt.tcl,$(CTS_DB),$@,$(BACKEND_ENV))
+	$(call layout,flow/grt.tcl,$(CTS_DB),$@,$(BACKEND_ENV) $(SRAM_LEAD_ENV))
 
 $(ROUTE_DB): $(STAMPS)/route.sum
-	$(call layout,flow/route.tcl,$(GRT_DB),$@,$(BACKEND_ENV))
+	$(call layout,flow/route.tcl,$(GRT_DB),$@,$(BACKEND_ENV) $(SRAM_LEAD_ENV))
 
 $(FINAL_DB): $(STAMPS)/finish.sum
 	$(call layout,flow/finish.tcl,$(ROUTE_DB),$@,RCX_RULES=$(RCX_RULES))

@@ -225,49 +225,7 @@ proc late_arrival {pin scene} {
   return $late
 }
 
-# Early and late arrival at a pin, with the derates of the setup check
-proc arrival_pair {pin scene} {
-  sta::redirect_string_begin
-  report_arrival -scene $scene -digits 3 $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    error "no rising arrival at [get_full_name $pin]: $text"
-  }
-  list $early $late
-}
-
-# Lead of an SRAM's clock pin over its own arrival registers: the earliest
-# register's early arrival less the SRAM pin's late arrival, at the slow
-# corner, as the setup check of the read counts them
-proc sram_lead {sram registers} {
-  set pin   [get_pins [$sram getName]/A_CLK]
-  set late  [lindex [arrival_pair $pin func_slow] 1]
-  set early [tcl::mathfunc::min {*}[lmap register $registers {lindex [arrival_pair $register func_slow] 0}]]
-  expr {$early - $late}
-}
-
-# Clock pins of the registers whose data input an SRAM's read data drives
-# directly
-proc arrival_registers {sram} {
-  set registers {}
-  foreach iterm [$sram getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set inst [$load getInst]
-      if {$inst eq $sram || [[$load getMTerm] getName] ne "D"} {
-        continue
-      }
-      set cell [get_cells [$inst getName]]
-      lappend registers {*}[get_pins -of_objects $cell -filter "is_register_clock==1"]
-    }
-  }
-  if {[llength $registers] == 0} {
-    error "no arrival registers at [$sram getName]"
-  }
-  return $registers
-}
+source flow/sram_lead.tcl
 
 # Clock nets from a register's clock pin up to the port, through buffers,
 # inverters and clock gates
@@ -346,8 +304,8 @@ if {[llength $lead_srams]} {
     set steps  [expr {max(1, int(ceil($length / $chain_step)))}]
     set net    $root_net
     for {set step 0} {$step <= $steps} {incr step} {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_cell] "${name}_lead$step"]
-      set next   [odb::dbNet_create $block "${name}_lead$step"]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_cell] "[sram_label $sram]_clock$step"]
+      set next   [odb::dbNet_create $block "[sram_label $sram]_clock$step"]
       $next setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $next
@@ -375,35 +333,8 @@ if {[llength $lead_srams]} {
 
   # Series buffers at the SRAMs that lead by more
   foreach {sram old_net} $lead_srams chain_lead $chain_leads tree_lead $tree_leads {
-    set name      [string map {\\ {}} [$sram getName]]
-    set registers [arrival_registers $sram]
-    set lead      $tree_lead
-    set series    0
-    while {$lead > $lead_aim && $series < 8} {
-      set clock_pin [$sram findITerm A_CLK]
-      set feed      [$clock_pin getNet]
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$sram getName]/A_CLK] \
-        -buffer_name ${name}_lead_delay$series -net_name ${name}_lead_delay$series
-      estimate_parasitics -placement
-      set trial [sram_lead $sram $registers]
-      if {$trial < $lead_aim} {
-        # One buffer too many: the pin goes back on the net before it
-        set delay_net [$clock_pin getNet]
-        foreach iterm [$delay_net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set delay [$iterm getInst]
-          }
-        }
-        $clock_pin disconnect
-        $clock_pin connect $feed
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $delay_net
-        estimate_parasitics -placement
-        break
-      }
-      set lead $trial
-      incr series
-    }
+    set name [string map {\\ {}} [$sram getName]]
+    lassign [trim_sram_lead $sram $lead_aim -placement] lead series nets
     lassign [dict get $chain_length $name] length steps
     lappend lead_report [format "%-32s %4.0f um, %d chain buffers, lead %.3f ns, %.3f with %d root delays, %.3f with %d in series" \
                            $name $length [expr {$steps + 1}] $chain_lead $tree_lead $root_delays $lead $series]

@@ -10,9 +10,12 @@
 FAST_GRADE     := $(BUILD)/fast
 FAST_GRADE_SDC := constraints/$(DESIGN)_fast_func.sdc
 
-# Lead of each 1024x64 SRAM's clock pin over its arrival registers in ns:
-# least, aim and most (specification, section 14.4)
-FAST_SRAM_LEAD := 0.55 0.6 1.0
+# Lead of each 1024x64 SRAM's clock pin over its arrival registers in ns,
+# least, aim and most, as the router's timer reads it. Sign-off's timer,
+# on its own extraction at maximum RC, reads the same layout's leads 0.27
+# to 0.32 ns higher, mostly on the long chains of the SRAM branches. The
+# window of 0.55 to 1.0 ns and the aim of 0.6 ns therefore become these.
+FAST_SRAM_LEAD := 0.25 0.32 0.70
 
 # The Montgomery multiplier, resized for the shorter period, crowds
 # Metal2 and Metal4 at the placer's target density, so its cells get a
@@ -25,7 +28,7 @@ FAST_PADDING := u_verifier.u_mont_mul.* 1
 FAST_GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_GRADE) SDC_FUNC=$(FAST_GRADE_SDC) \
                   RTL='$(ECO_C_RTL)' RTL_ALL='$(ECO_C_RTL) $(wildcard $(ECO_C_SRC)/rtl/*.svh)' \
                   CHECK_RTL='$(ECO_C_RTL)' REFERENCE_DEF=$(ECO_C_DEF) \
-                  CLOCK_TREE_ENV="SRAM_LEAD='$(FAST_SRAM_LEAD)'" \
+                  SRAM_LEAD_ENV="SRAM_LEAD='$(FAST_SRAM_LEAD)'" \
                   GLOBAL_PLACE_ENV="PLACEMENT_PADDING='$(FAST_PADDING)'"
 
 # ---------------------------------------------------------------------------

@@ -62,6 +62,24 @@ check_overflow $congestion
 estimate_parasitics -global_routing
 
 global_route -start_incremental
+
+# The tree stage set each 1024x64 SRAM's lead on placement estimates,
+# which make the long clock chains slower than their routes. The lead is
+# trimmed again here on the global routes, ahead of timing repair.
+if {[info exists ::env(SRAM_LEAD)]} {
+  source flow/sram_lead.tcl
+  lassign $::env(SRAM_LEAD) lead_least lead_aim lead_most
+  foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
+      continue
+    }
+    set before [sram_lead $sram [arrival_registers $sram]]
+    lassign [trim_sram_lead $sram $lead_aim -global_routing] lead series nets
+    puts [format "SRAM lead: %-32s %.3f ns on global routes, %.3f with %d more in series" \
+            [string map {\\ {}} [$sram getName]] $before $lead $series]
+  }
+}
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1

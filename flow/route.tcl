@@ -47,6 +47,28 @@ proc cell_places {} {
 
 set before [cell_places]
 global_route -start_incremental
+
+# Each 1024x64 SRAM's lead is trimmed once more on the extraction, which
+# reads the long clock chains faster than the estimates of the earlier
+# stages. The nets of the chains' ends are routed again with the rest.
+set lead_nets {}
+if {[info exists ::env(SRAM_LEAD)]} {
+  source flow/sram_lead.tcl
+  lassign $::env(SRAM_LEAD) lead_least lead_aim lead_most
+  foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
+      continue
+    }
+    set before_trim [sram_lead $sram [arrival_registers $sram]]
+    lassign [trim_sram_lead $sram $lead_aim ""] lead series nets
+    foreach net $nets {
+      dict set lead_nets $net 1
+    }
+    puts [format "SRAM lead: %-32s %.3f ns extracted, %.3f with %d more in series" \
+            [string map {\\ {}} [$sram getName]] $before_trim $lead $series]
+  }
+}
+
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -58,10 +80,13 @@ dict for {inst place} [cell_places] {
   }
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && ([$net getSigType] eq "SIGNAL" || [dict exists $lead_nets $net])} {
       dict set touched $net 1
     }
   }
+}
+dict for {net flag} $lead_nets {
+  dict set touched $net 1
 }
 puts "nets routed again after repair: [dict size $touched]"
 route_again [dict keys $touched] $::env(REPORTS)/route_drc.rpt
