@@ -289,7 +289,7 @@ if {[llength $lead_srams]} {
   set root_x     [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set root_y     [expr {min(([$port_box yMin] + [$port_box yMax]) / 2, [[$block getCoreArea] yMax] - 2 * $row_height)}]
   set root       [odb::dbInst_create $block [[ord::get_db] findMaster $chain_cell] sram_clock_root]
-  set root_net   [odb::dbNet_create $block sram_clock_root]
+  set root_net   [odb::dbNet_create $block sram_clock_branch]
   $root_net setSigType CLOCK
   [$root findITerm A] connect [$block findNet $port_net]
   [$root findITerm X] connect $root_net
@@ -304,7 +304,7 @@ if {[llength $lead_srams]} {
     set steps  [expr {max(1, int(ceil($length / $chain_step)))}]
     set net    $root_net
     for {set step 0} {$step <= $steps} {incr step} {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_cell] "[sram_label $sram]_clock$step"]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_cell] "[sram_label $sram]_clock_buffer$step"]
       set next   [odb::dbNet_create $block "[sram_label $sram]_clock$step"]
       $next setSigType CLOCK
       [$buffer findITerm A] connect $net
@@ -324,7 +324,7 @@ if {[llength $lead_srams]} {
   set tree_net    $port_net
   while {[tcl::mathfunc::min {*}[sram_leads]] < $lead_aim && $root_delays < 8} {
     insert_buffer -buffer_cell sg13g2_buf_16 -net $tree_net -load_pins $tree_loads \
-      -buffer_name clock_tree_delay$root_delays -net_name clock_tree_delay$root_delays
+      -buffer_name clock_tree_delay$root_delays -net_name clock_tree_delay_net$root_delays
     set tree_net [get_name [get_nets -of_objects [lindex $tree_loads 0]]]
     estimate_parasitics -placement
     incr root_delays

@@ -5,7 +5,7 @@
 # twice-patched RTL under its own functional constraints, built by the
 # layout scripts of the 102.3 MHz grade in a build folder of its own.
 
-.PHONY: fast-place fast-clock-tree
+.PHONY: fast fast-place fast-clock-tree
 
 FAST_GRADE     := $(BUILD)/fast
 FAST_GRADE_SDC := constraints/$(DESIGN)_fast_func.sdc
@@ -28,6 +28,7 @@ FAST_PADDING := u_verifier.u_mont_mul.* 1
 FAST_GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_GRADE) SDC_FUNC=$(FAST_GRADE_SDC) \
                   RTL='$(ECO_C_RTL)' RTL_ALL='$(ECO_C_RTL) $(wildcard $(ECO_C_SRC)/rtl/*.svh)' \
                   CHECK_RTL='$(ECO_C_RTL)' REFERENCE_DEF=$(ECO_C_DEF) \
+                  LAYOUT_FIGURE=doc/figures/layout_fast.png LAYOUT_REVISION=fast \
                   SRAM_LEAD_ENV="SRAM_LEAD='$(FAST_SRAM_LEAD)'" \
                   GLOBAL_PLACE_ENV="PLACEMENT_PADDING='$(FAST_PADDING)'"
 
@@ -39,3 +40,9 @@ fast-place: eco-c-source $(ECO_C_DEF)
 
 fast-clock-tree: eco-c-source $(ECO_C_DEF)
 	$(FAST_GRADE_MAKE) clock-tree
+
+# ---------------------------------------------------------------------------
+# Layout to GDS, picture and floorplan check
+# ---------------------------------------------------------------------------
+fast: eco-c-source $(ECO_C_DEF)
+	$(FAST_GRADE_MAKE) gds layout-picture check-floorplan CHECKED_DEF=$(FAST_GRADE)/flow/6_final.def

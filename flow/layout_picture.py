@@ -4,7 +4,7 @@
 # Run by KLayout with Qt off screen, for its fonts:
 #   QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_picture.py
 # with its inputs given by -rd: def_in, lefs, image_out and revision (base,
-# eco, eco_c or lanes8).
+# eco, eco_c, lanes8 or fast).
 
 import hashlib
 import os
@@ -44,15 +44,18 @@ UNITS = [
     ("u_control, reset synchronizers", r"u_(control|core_reset|apb_reset)\.",   "#3b3f8f"),
     ("u_regs",                         r"u_regs\.",                             "#7b4173"),
     ("u_apb_bridge",                   r"u_apb_bridge\.",                       "#6b7d2f"),
-    ("clock tree",                     r"clkbuf_|sram_clock",                   "#4d4d4d"),
+    ("clock tree",                     r"clkbuf_|sram_clock|(replica|snapshot)\d_clock|clock_tree_delay", "#4d4d4d"),
     ("repair cells, glue",             r"(load_slew|rebuffer|remap|fanout|hold|max_cap|input|output)\d+$|_\d+_|eco_", "#a3a3a3"),
     ("filler",                         r"FILLER_",                              "#e3e3e3"),
 ]
 
-# Cells added by the ECO revision and by ECO C, each ringed in its picture
+# Cells added by the ECO revision and by ECO C, and the speed grade's SRAM
+# clock branches, each ringed in its picture
+SRAM_BRANCH_CELL = re.compile(r"^sram_clock_root$|^(replica|snapshot)\d_clock_(buffer|delay)")
 ECO_CELL = re.compile(r"(^|\.)eco_|chip_km1|near_|guard_block|guard_pending|irq_status\[2\]|irq_enable\[2\]")
 ECO_C_CELL = re.compile(r"late_flip|(^|\.)eco_(exp_late|prn_|setting_read|flip_by_period|late_|copy_)")
-RINGED = {"eco": ECO_CELL, "eco_c": ECO_C_CELL}
+RINGED = {"eco": ECO_CELL, "eco_c": ECO_C_CELL, "fast": SRAM_BRANCH_CELL}
+RINGED_NAMES = {"eco": "ECO cells", "eco_c": "ECO C cells", "fast": "SRAM clock branch cells"}
 ECO_COLOUR = "#e6007e"
 
 # Signal pins by interface
@@ -351,7 +354,8 @@ for cell in eco_cells:
 # ---------------------------------------------------------------------------
 # Title, scale bar and legend
 # ---------------------------------------------------------------------------
-BUILD_NAMES = {"base": "base revision", "eco": "ECO revision", "eco_c": "ECO C", "lanes8": "eight-lane derivative"}
+BUILD_NAMES = {"base": "base revision", "eco": "ECO revision", "eco_c": "ECO C", "lanes8": "eight-lane derivative",
+               "fast": "122.76 MHz speed grade"}
 title = (f"{design}, {BUILD_NAMES[revision]}, routed ({os.path.basename(def_in)}), "
          f"die {die_right - die_left:,.2f} x {die_top - die_bottom:,.2f} um")
 label(title, pya.QPointF(margin_left, 22), 18, bold=True)
@@ -369,7 +373,7 @@ label("500 um", pya.QPointF(bar_left.x + bar_length + 10, bar_y), 14)
 column_width = (width - margin_left - margin_right) / legend_columns
 swatch = 14
 if eco_cells:
-    legend_entries.append((f"{'ECO C' if revision == 'eco_c' else 'ECO'} cells ({len(eco_cells)}), ringed", None))
+    legend_entries.append((f"{RINGED_NAMES[revision]} ({len(eco_cells)}), ringed", None))
 for index, (name, colour) in enumerate(legend_entries):
     column, row = divmod(index, legend_rows)
     x = margin_left + column * column_width

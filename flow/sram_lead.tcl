@@ -70,7 +70,7 @@ proc trim_sram_lead {sram aim estimate} {
   while {$lead > $aim && $series < 8} {
     set feed [$clock_pin getNet]
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$sram getName]/A_CLK] \
-      -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay
+      -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay_net
     if {$estimate ne ""} {
       estimate_parasitics $estimate
     }
