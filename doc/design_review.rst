@@ -308,7 +308,7 @@ given below, with the fix made to the plan and the check that covers it.
      - medium
      - the rule for the fixed part F named the idle third slot but gave no figure per phase, left open which Legendre accesses move the phase and whether one can overlap an expansion, and so could not be checked from outside; a model in which each lane's second request waits whole slot periods gave six-lane figures that contradict the eight-lane one
      - section 6 gives F for each phase as measured on the RTL (44, 44, 45 at six lanes, 48 at eight), counts only accesses that the core performs, and names the one overlap, a Legendre access in the three cycles before an expansion starts
-     - ``make latency-phases`` and ``make eco-c-latency-phases`` (each phase at both periods, six and eight lanes); the workload's exact check and the rule on every message with ``res_ready`` high in every bench; a Legendre write overlapping the start of an expansion is not covered
+     - ``make latency-phases`` and ``make eco-c-latency-phases`` (each phase at both periods, six and eight lanes); the workload's exact check and the rule on every message with ``res_ready`` high in every bench; code expander unit bench on all three revisions at six, eight and nine lanes (``replica port phase, Legendre access and expansion alone``, ``Legendre write N cycles before an expansion starts`` for N = 1 to 4 and ``Legendre read`` for N = 1 to 3), in which the slot counter moves by exactly the cycles in which the expander's clock runs, the access is acknowledged three cycles after its request, a read returns its word and a written word is used by the expansion
    * - SG3
      - medium
      - the ordering rule refused every access started within 150 ns after ``rst_n`` rises, but the bridge sees the release through two synchronizers after the core's own, under 100 ns after it, so an access at 120 ns completes normally
@@ -333,7 +333,7 @@ given below, with the fix made to the plan and the check that covers it.
      - low
      - section 4.1 allowed pulses of one to five cycles where the grade's are six, the ``HELD`` latency had no reference cycle, and a pulse at the reset's release was not ruled
      - section 4.1 allows any width with a low cycle between pulses, sets ``HELD`` 11 cycles after the first cycle of the last pulse, and allows a pulse at the release to be counted or not
-     - workload at 8.145 ns (six-cycle pulses every 30 cycles); ``capture`` run; a pulse at the release is not covered
+     - workload at 8.145 ns (six-cycle pulses every 30 cycles); ``capture`` run; capture unit bench ``release`` (``make -C tests/units/snapshot release``, kept out of the unit benches' default run) at 9.775 and 8.145 ns, with the core's reset synchronizer and front-end pulses starting from eight cycles before to five cycles after ``rst_n`` rises, which fails on all three revisions as an open miss: a pulse that starts before ``rst_n`` rises and is still high when the core leaves its reset is counted (one starting less than three cycles before the rise at 9.775 ns, or four at 8.145 ns)
    * - SG8
      - low
      - the ``rst_n`` race was one pclk period short: the request can rise at the second pclk edge and fall at the third, so the bound is 60 - 2 T, not 40 - 2 T

@@ -521,11 +521,110 @@ module tb_code_expander #(
     end
     score("clock gated while idle", baseline);
 
+    begin
+      int    slot;
+      int    word;
+      string ahead;
+
+      // Replica port phase, Legendre access and expansion alone
+      baseline = errors;
+      slot_probe(slot);
+      check_slot("probe", 0);
+      legendre_access(1'b0, 0, '0, data);
+      check_slot("one Legendre access", 4);
+      legendre_access(1'b0, 1, '0, data);
+      legendre_access(1'b1, 1, data, data);
+      check_slot("two Legendre accesses", 8);
+      expand(-1, cycles);
+      check_slot("expansion", cycles + 1);
+      score("replica port phase, Legendre access and expansion alone", baseline);
+
+      // An access one to three cycles ahead of the start shares 4 - lead
+      // cycles with the expansion, and at four it shares none. The write
+      // restores a spoiled word, so the replica is exact only if the
+      // expansion reads the new value.
+      word = 5;
+      for (int lead = 1; lead <= 4; lead++) begin
+        baseline = errors;
+        ahead    = lead == 1 ? "1 cycle" : $sformatf("%0d cycles", lead);
+        legendre_access(1'b1, word, ~case_memory[LEGENDRE + word][31:0], data);
+        scramble_replica();
+        slot_probe(slot);
+        access_before_start(lead, 1'b1, word, case_memory[LEGENDRE + word][31:0], data, cycles);
+        check_slot({"write ", ahead, " ahead"}, lead + cycles + 1);
+        read_all_lanes(0);
+        score({"Legendre write ", ahead, " before an expansion starts"}, baseline);
+      end
+
+      for (int lead = 1; lead <= 3; lead++) begin
+        baseline = errors;
+        ahead    = lead == 1 ? "1 cycle" : $sformatf("%0d cycles", lead);
+        word     = 100 * lead + 17;
+        slot_probe(slot);
+        access_before_start(lead, 1'b0, word, '0, data, cycles);
+        if (data !== case_memory[LEGENDRE + word][31:0]) begin
+          fail($sformatf("Legendre word %0d reads %h %s ahead of the start", word, data, ahead));
+        end
+        check_slot({"read ", ahead, " ahead"}, lead + cycles + 1);
+        score({"Legendre read ", ahead, " before an expansion starts"}, baseline);
+      end
+    end
+
     $display("expander: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("code expander test failed");
     end
     $finish;
   end
+
+  // -------------------------------------------------------------------------
+  // Replica port phase
+  // -------------------------------------------------------------------------
+  // Lane 0 is served in slot 0, so its wait for a grant gives the slot
+  // counter in the cycle of its request. The probe's own cycles leave the
+  // counter at 1 for the next clocked cycle.
+  task automatic slot_probe(output int slot_now);
+    int latency;
+    rep_req[0]    = 1'b1;
+    rep_word[8:0] = '0;
+    expect_ack[0] = 1'b1;
+    latency       = 0;
+    do begin
+      step();
+      latency++;
+    end while (!rep_ack[0] && latency < 10);
+    rep_req[0] = 1'b0;
+    step();
+    expect_ack[0] = 1'b0;
+    if (latency < 3 || latency > 5) begin
+      fail($sformatf("lane 0 acknowledged %0d cycles after its request", latency));
+      slot_now = -1;
+    end else begin
+      slot_now = (6 - latency) % 3;
+    end
+  endtask
+
+  task automatic check_slot(input string name, input int clocked);
+    int slot_now;
+    slot_probe(slot_now);
+    if (slot_now != (1 + clocked) % 3) begin
+      fail($sformatf("%s: slot counter %0d after %0d clocked cycles, expected %0d", name, slot_now,
+                     clocked, (1 + clocked) % 3));
+    end
+  endtask
+
+  // The access is requested in the current cycle and the expansion starts
+  // lead cycles later
+  task automatic access_before_start(input int lead, input logic write, input int word,
+                                     input logic [31:0] wdata, output logic [31:0] result,
+                                     output int cycles);
+    fork
+      legendre_access(write, word, wdata, result);
+      begin
+        repeat (lead) step();
+        expand(-1, cycles);
+      end
+    join
+  endtask
 
 endmodule

@@ -4,6 +4,7 @@
 
 REPO  ?= $(abspath ../../..)
 BUILD ?= $(REPO)/build/units/snapshot
+CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SEED  ?= 1
 
 SOURCES := \
@@ -12,7 +13,7 @@ SOURCES := \
 
 WAIVERS := -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: test bench negative clean
+.PHONY: test bench negative release clean
 
 test: bench negative
 
@@ -31,6 +32,32 @@ negative: $(BUILD)/tb_snapshot
 	fi
 	grep -m 3 FAIL $(BUILD)/negative.log
 	tail -n 2 $(BUILD)/negative.log
+
+# Sample pulses around the core reset's release, behind the core's reset
+# synchronizer, at the clock periods of both grades. Both periods run even
+# when the first one fails. This run is a listed miss, since a pulse that
+# is still high when the core leaves its reset is counted, so it stays out
+# of the default target.
+PERIODS := 9.775 8.145
+
+RELEASE_SOURCES := \
+  $(CELLS)/sg13g2_udp.v \
+  $(CELLS)/sg13g2_stdcell.v \
+  $(REPO)/rtl/kw_reset_sync.sv \
+  $(REPO)/rtl/kw_snapshot.sv \
+  tb_snapshot_release.sv
+
+$(BUILD)/release/tb_snapshot_release: $(RELEASE_SOURCES)
+	mkdir -p $(dir $@)
+	verilator --binary --timing -j 4 --top-module tb_snapshot_release +define+FUNCTIONAL \
+	  $(WAIVERS) -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Mdir $(dir $@) -o tb_snapshot_release $(RELEASE_SOURCES)
+
+release: $(BUILD)/release/tb_snapshot_release
+	@status=0; \
+	for period in $(PERIODS); do \
+	  $(BUILD)/release/tb_snapshot_release +verilator+seed+$(SEED) +period_ns=$$period || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
