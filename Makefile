@@ -148,6 +148,7 @@ include flow/handoff.mk
 include flow/lanes8.mk
 include flow/gds_checks.mk
 include flow/fast.mk
+include flow/fast_checks.mk
 
 # ---------------------------------------------------------------------------
 # Checks and pictures
@@ -293,8 +294,8 @@ eco-units: eco-source
 # ---------------------------------------------------------------------------
 # Sign-off and release
 # ---------------------------------------------------------------------------
-# Four configurations: the base revision, the ECO revision, ECO C and the
-# eight-lane derivative. make signoff runs each one's whole sign-off with
+# Five configurations: the base revision, the ECO revision, ECO C, the
+# eight-lane derivative and the 122.76 MHz speed grade. make signoff runs each one's whole sign-off with
 # --record, which writes its figures to runs/signoff.csv, and the project's
 # own checks with the unit benches. make release adds the hand-off views
 # and then the release bars, each configuration in a run of its own.
@@ -311,31 +312,37 @@ RELEASE_JOBS    ?= 3
 BUILD_THREADS   ?= 8
 CHECK_THREADS   ?= 2
 
-CONFIGS := eco_c base eco lanes8
+CONFIGS := eco_c base eco lanes8 fast
 
 CONFIG_base   := signoff/$(DESIGN).toml
 CONFIG_eco    := signoff/$(DESIGN)_eco.toml
 CONFIG_eco_c  := signoff/$(DESIGN)_eco_c.toml
 CONFIG_lanes8 := signoff/$(DESIGN)_lanes8.toml
+CONFIG_fast   := signoff/$(DESIGN)_fast.toml
 
 # What each configuration's sign-off reads, its own checks, and its views
 VIEWS_base    := gds layout-picture power-sources
 VIEWS_eco     := eco
 VIEWS_eco_c   := eco-c
 VIEWS_lanes8  := lanes8
+VIEWS_fast    := fast
 OWN_base      := own-checks own-faults units
 OWN_eco       := eco-equivalence eco-own-checks eco-units
 OWN_eco_c     := eco-c-equivalence eco-c-own-checks eco-c-units
 OWN_lanes8    := lanes8-own-checks
+OWN_fast      := fast-equivalence fast-own-checks
 HANDOFF_base  := handoff
 HANDOFF_eco   := eco-handoff
 HANDOFF_eco_c := eco-c-handoff
 HANDOFF_lanes8 := lanes8-handoff
+HANDOFF_fast   := fast-handoff
 
-# The ECO revision builds on the base's layout and ECO C on the ECO
-# revision's, so their builds wait on those
+# The ECO revision builds on the base's layout, ECO C on the ECO
+# revision's and the speed grade on ECO C's outline, so their builds wait
+# on those
 AFTER_eco   := base
 AFTER_eco_c := eco
+AFTER_fast  := eco_c
 
 COMMIT  := $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unversioned)
 CHANGED := $(shell git status --porcelain 2>/dev/null | grep -v ' runs/signoff.csv$$' | head -1)

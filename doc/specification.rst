@@ -1036,6 +1036,24 @@ about half there, so the read paths keep about 2 ns over their hold
 requirement. The lead adds to the hold slack of the paths into the SRAMs,
 which the 102.3 MHz grade repairs with buffers.
 
+The tree builder would balance an SRAM's clock pin with the registers, so
+the six 1024x64 clock pins are taken off the clock before the tree is
+built. The register tree then reaches its sinks through eight to ten
+levels of buffers and clock gates, about 1.6 ns at the slow corner with
+the early derate. Each 1024x64 SRAM instead gets a branch of its own, no
+tree level of the register tree: a root buffer beside the ``clk`` pin
+drives, for each SRAM, a chain of ``sg13g2_buf_16`` cells, the first
+beside the root and one every 1,200 um along the way to the SRAM's pin.
+A chain passes two to four buffers where the registers pass eight or
+more, so its SRAM's clock arrives about 0.5 ns earlier. Buffers in front
+of the register tree's root then delay every register, the small SRAMs
+and the clock gates alike until the least lead reaches the aim, and each
+SRAM's lead is trimmed with small buffers in series at its pin, first on
+placement estimates, then on the global routes and last on the routed
+extraction. Skew and port timing count from the registers' own arrivals
+and do not move. The speed grade's tree takes two root buffers, and its
+mean register clock arrival is 1.74 ns at the slow corner.
+
 After the clock tree is built, each clock gate's clock pin leads its flops
 by the gate's own delay and the leaf levels below it, about 1.0 ns for a
 lane gate at the slow corner, so its enable must arrive about 1.0 ns
@@ -1044,7 +1062,8 @@ before the period's end less the uncertainty and the gate's setup. The
 that much, and at 8.145 ns they may keep none. The first clock tree of the
 grade must report the gating check of every ``kw_clock_gate``, and an
 enable that misses is met by sizing its logic or by moving the gate down to
-the leaf level of its flops.
+the leaf level of its flops. The grade's tree left every enable at least
+1.6 ns in hand at the slow corner, so no gate was moved.
 
 The multiplier's accumulate add keeps 0.57 ns at placement because
 synthesis built a prefix carry chain at the shorter period. The multiply

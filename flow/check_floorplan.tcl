@@ -44,7 +44,12 @@ foreach inst [$block getInsts] {
 # Outline and utilization
 # ---------------------------------------------------------------------------
 # 46% of the core for macros and cells, with the tree and repairs of later
-# stages still to come, and a 1.5:1 core
+# stages still to come, and a 1.5:1 core. A grade on a fixed die gives its
+# own upper bound in UTILIZATION_MOST.
+set most 47
+if {[info exists ::env(UTILIZATION_MOST)] && $::env(UTILIZATION_MOST) ne ""} {
+  set most $::env(UTILIZATION_MOST)
+}
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
@@ -57,8 +62,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100 * $used / $core_area}]
 set aspect      [expr {double([$core dx]) / [$core dy]}]
 set faults {}
-if {$utilization < 43.0 || $utilization > 47.0} {
-  lappend faults [format "utilization %.1f%% outside 43 to 47%%" $utilization]
+if {$utilization < 43.0 || $utilization > $most} {
+  lappend faults [format "utilization %.1f%% outside 43 to %s%%" $utilization $most]
 }
 if {abs($aspect - 1.5) > 0.015} {
   lappend faults [format "aspect %.3f" $aspect]

@@ -5,17 +5,14 @@
 # twice-patched RTL under its own functional constraints, built by the
 # layout scripts of the 102.3 MHz grade in a build folder of its own.
 
-.PHONY: fast fast-place fast-clock-tree
+.PHONY: fast fast-place fast-clock-tree fast-equivalence
 
 FAST_GRADE     := $(BUILD)/fast
 FAST_GRADE_SDC := constraints/$(DESIGN)_fast_func.sdc
 
-# Lead of each 1024x64 SRAM's clock pin over its arrival registers in ns,
-# least, aim and most, as the router's timer reads it. Sign-off's timer,
-# on its own extraction at maximum RC, reads the same layout's leads 0.27
-# to 0.32 ns higher, mostly on the long chains of the SRAM branches. The
-# window of 0.55 to 1.0 ns and the aim of 0.6 ns therefore become these.
-FAST_SRAM_LEAD := 0.25 0.32 0.70
+# Lead of each 1024x64 SRAM's clock pin over its arrival registers in ns:
+# least, aim and most (specification, section 14.4)
+FAST_SRAM_LEAD := 0.55 0.6 1.0
 
 # The Montgomery multiplier, resized for the shorter period, crowds
 # Metal2 and Metal4 at the placer's target density, so its cells get a
@@ -28,7 +25,7 @@ FAST_PADDING := u_verifier.u_mont_mul.* 1
 FAST_GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_GRADE) SDC_FUNC=$(FAST_GRADE_SDC) \
                   RTL='$(ECO_C_RTL)' RTL_ALL='$(ECO_C_RTL) $(wildcard $(ECO_C_SRC)/rtl/*.svh)' \
                   CHECK_RTL='$(ECO_C_RTL)' REFERENCE_DEF=$(ECO_C_DEF) \
-                  LAYOUT_FIGURE=doc/figures/layout_fast.png LAYOUT_REVISION=fast \
+                  LAYOUT_FIGURE=doc/figures/layout_fast.png LAYOUT_REVISION=fast UTILIZATION_MOST=$(FAST_UTILIZATION) \
                   SRAM_LEAD_ENV="SRAM_LEAD='$(FAST_SRAM_LEAD)'" \
                   GLOBAL_PLACE_ENV="PLACEMENT_PADDING='$(FAST_PADDING)'"
 
@@ -46,3 +43,12 @@ fast-clock-tree: eco-c-source $(ECO_C_DEF)
 # ---------------------------------------------------------------------------
 fast: eco-c-source $(ECO_C_DEF)
 	$(FAST_GRADE_MAKE) gds layout-picture check-floorplan CHECKED_DEF=$(FAST_GRADE)/flow/6_final.def
+
+# ---------------------------------------------------------------------------
+# Equivalence of the placed netlist with ECO C's RTL
+# ---------------------------------------------------------------------------
+# As the base's: the scan-stitched placement against the RTL, with the
+# synthesis's stages as hints. Sign-off proves the routed netlist equal to
+# the synthesized one.
+fast-equivalence: eco-c-source $(ECO_C_DEF)
+	$(FAST_GRADE_MAKE) equivalence

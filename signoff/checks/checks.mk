@@ -85,6 +85,15 @@ UTILIZATION_POINTS     := 2
 OUTLINE_ASPECT         := 1.5
 OUTLINE_ASPECT_SHARE   := 0.01
 
+# Limits of a grade that needs them, off when empty. With a lead window in
+# ns, each SRAM of the lead master is judged at the slow corner by the lead
+# of its clock pin over its own arrival registers, and skew and insertion
+# count over register sinks alone. UTILIZATION_MOST bounds the utilization
+# from above, in percent.
+CLOCK_SRAM_LEAD_WINDOW ?=
+CLOCK_SRAM_LEAD_MASTER ?= RM_IHPSG13_1P_1024x64_c2_bm_bist
+UTILIZATION_MOST       ?=
+
 OWN_CHECKS := own-scan-shift own-xcheck own-clock-tree own-clock-slew own-outline own-topmetal2
 
 # Every check runs, and the target fails if one of them does
@@ -164,6 +173,7 @@ $(CHECK_SPEF): $(CHECK_DEF) $(CHECK_SCRIPTS)/extract.tcl
 define clock_view
 	@mkdir -p $(dir $(3))
 	@$(CHECK_LEF_ENV) LIBS='$(CHECK_LIBS_$(2))' LAYOUT=$(CHECK_DEF) SDC=$(4) SPEF=$(5) MODE=$(1) CORNER=$(2) OUT=$(3).new \
+	  $(if $(CLOCK_SRAM_LEAD_WINDOW),LEAD_MASTER=$(CLOCK_SRAM_LEAD_MASTER)) \
 	  timeout $(CHECK_TIMEOUT) openroad -threads $(THREADS) -no_splash -exit $(CHECK_SCRIPTS)/clock_tree.tcl \
 	  > $(basename $(3)).log 2>&1 || { echo "FAIL  clock_tree  no measurement at $(1) $(2), see $(basename $(3)).log"; false; }
 	@mv $(3).new $(3)
@@ -176,7 +186,8 @@ endef
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_rule,$(mode),$(corner)))))
 
 CLOCK_REPORT = timeout $(CHECK_TIMEOUT) $(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_report.py --clock clk \
-  --max-insertion $(CLOCK_MAX_INSERTION_NS) --max-skew $(CLOCK_MAX_SKEW_NS) --max-lead $(CLOCK_MAX_SRAM_LEAD_NS)
+  --max-insertion $(CLOCK_MAX_INSERTION_NS) --max-skew $(CLOCK_MAX_SKEW_NS) --max-lead $(CLOCK_MAX_SRAM_LEAD_NS) \
+  $(if $(CLOCK_SRAM_LEAD_WINDOW),--lead-window $(CLOCK_SRAM_LEAD_WINDOW))
 
 own-clock-tree: $(CLOCK_VIEWS)
 	@$(CLOCK_REPORT) insertion $(CLOCK_VIEWS) > $(CLOCK)/insertion.txt; status=$$?; tail -1 $(CLOCK)/insertion.txt; exit $$status
@@ -189,6 +200,7 @@ own-clock-slew: $(CLOCK_VIEWS)
 # ---------------------------------------------------------------------------
 # $(call outline,LAYOUT)
 outline = $(CHECK_LEF_ENV) LAYOUT=$(1) UTILIZATION=$(UTILIZATION_PCT) UTILIZATION_POINTS=$(UTILIZATION_POINTS) \
+  $(if $(UTILIZATION_MOST),UTILIZATION_MOST=$(UTILIZATION_MOST)) \
   ASPECT=$(OUTLINE_ASPECT) ASPECT_SHARE=$(OUTLINE_ASPECT_SHARE) \
   timeout $(CHECK_TIMEOUT) openroad -no_splash -exit $(CHECK_SCRIPTS)/outline.tcl
 
@@ -255,11 +267,21 @@ own-fault-clock: $(CHECK_SPEF_slow) $(CHECK_SDC_func)
 	$(call clock_view,func,slow,$(FAULTS)/clock/tight_slew.tsv,$(FAULTS)/clock/tight_slew.sdc,$(CHECK_SPEF_slow))
 	$(call expect_fail,clock_loaded_leaf,$(CLOCK_REPORT) insertion $(FAULTS)/clock/loaded_leaf.tsv,skew [0-9.]+ ns over)
 	$(call expect_fail,clock_tight_slew,$(CLOCK_REPORT) slew $(FAULTS)/clock/tight_slew.tsv,pins of clk over 50 ps)
+ifneq ($(CLOCK_SRAM_LEAD_WINDOW),)
+	@$(CHECK_PYTHON) $(FAULT_SCRIPTS)/clock_faults.py spef $(CHECK_SPEF_slow) $(FAULTS)/clock/late_sram.spef \
+	  --sram $(CLOCK_SRAM_LEAD_MASTER) > $(FAULTS)/clock/late_sram.txt
+	$(call clock_view,func,slow,$(FAULTS)/clock/late_sram.tsv,$(CHECK_SDC_func),$(FAULTS)/clock/late_sram.spef)
+	$(call expect_fail,clock_late_sram,$(CLOCK_REPORT) insertion $(FAULTS)/clock/late_sram.tsv,lead of [0-9]+ SRAMs? outside)
+endif
 
 own-fault-outline: $(CHECK_DEF)
-	@$(CHECK_PYTHON) $(FAULT_SCRIPTS)/outline_faults.py --def $(CHECK_DEF) --folder $(FAULTS)/outline > /dev/null
+	@$(CHECK_PYTHON) $(FAULT_SCRIPTS)/outline_faults.py --def $(CHECK_DEF) --folder $(FAULTS)/outline \
+	  $(if $(UTILIZATION_MOST),--lefs $(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) --over $(UTILIZATION_MOST)) > /dev/null
 	$(call expect_fail,outline_wide,$(call outline,$(FAULTS)/outline/outline_wide.def),aspect off by more than)
 	$(call expect_fail,outline_short_core,$(call outline,$(FAULTS)/outline/outline_short_core.def),utilization off by more than)
+ifneq ($(UTILIZATION_MOST),)
+	$(call expect_fail,outline_over_bound,$(call outline,$(FAULTS)/outline/outline_over_bound.def),utilization [0-9.]+% over)
+endif
 
 # Each case fails on its shapes, and the count of TM2.bR pairs must be right
 own-fault-topmetal2:

@@ -12,7 +12,7 @@ SINKS = ('sink_register', 'sink_macro')
 
 def read_view(path):
     """Rows and header facts of one mode and corner written by clock_tree.tcl."""
-    facts = {'limits': {}}
+    facts = {'limits': {}, 'lead_srams': [], 'reads': {}}
     rows = []
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -27,6 +27,13 @@ def read_view(path):
             facts['limits'][clock] = min(float(value), facts['limits'].get(clock, float('inf')))
         elif line.startswith('# unannotated_clock_nets '):
             facts['unannotated'] = int(line.split()[-1])
+        elif line.startswith('# lead_master '):
+            facts['lead_master'] = line.split()[-1]
+        elif line.startswith('# lead_sram '):
+            facts['lead_srams'].append(line.split()[-1])
+        elif line.startswith('# read '):
+            _, _, sram, _, early = line.split()
+            facts['reads'].setdefault(sram, []).append(float(early))
         elif line.startswith('#') or line.startswith('clock\t'):
             continue
         else:
@@ -70,6 +77,101 @@ def insertion(views, clock, limits):
     return problems, figures
 
 
+def sram_name(pin):
+    return pin.rsplit('/', 1)[0]
+
+
+def insertion_with_window(views, clock, limits, window):
+    """Register insertion and skew, the window at the slow corner, the max lead elsewhere."""
+    least, most = window
+    problems = []
+    worst = {'insertion': (0.0, ''), 'skew': (0.0, ''), 'lead': (float('-inf'), '')}
+    leads = {}
+    misses = []
+    print(f'{"view":<16}{"registers":>10}{"insertion":>11}{"skew":>8}{"lead":>8}  ns, late arrivals over register sinks')
+    for facts, rows in views:
+        view = facts['view']
+        source = [arrival for name, _, kind, arrival, _ in rows if name == clock and kind == 'source']
+        registers = [arrival for name, _, kind, arrival, _ in rows if name == clock and kind == 'sink_register']
+        macros = {pin: arrival for name, pin, kind, arrival, _ in rows if name == clock and kind == 'sink_macro'}
+        if len(source) != 1 or not registers:
+            problems.append(f'{view} has no tree of {clock}')
+            continue
+        if 'lead_master' not in facts or not facts['lead_srams']:
+            problems.append(f'{view} was measured without the reads of a lead master')
+            continue
+        latest = max(registers) - source[0]
+        skew = max(registers) - min(registers)
+        mean = sum(registers) / len(registers)
+
+        # Lead over the registers' mean
+        view_lead = float('-inf')
+        for pin, arrival in macros.items():
+            if pin in facts['lead_srams']:
+                continue
+            lead = mean - arrival
+            leads.setdefault(sram_name(pin), {'rule': 'most'})[view] = lead
+            view_lead = max(view_lead, lead)
+            if lead > limits['lead']:
+                problems.append(f'{sram_name(pin)} lead {lead:.3f} ns over {limits["lead"]} at {view}')
+        if view_lead > worst['lead'][0]:
+            worst['lead'] = (view_lead, view)
+
+        # Lead over the SRAM's own arrival registers, with the setup derates
+        for pin in facts['lead_srams']:
+            entry = leads.setdefault(sram_name(pin), {'rule': 'window'})
+            if pin not in macros or not facts['reads'].get(pin):
+                problems.append(f'{sram_name(pin)} has no clock arrival or no arrival register at {view}')
+            elif view.endswith(' slow'):
+                lead = min(facts['reads'][pin]) - macros[pin]
+                entry[view] = lead
+                if not least <= lead <= most:
+                    misses.append((max(least - lead, lead - most), lead, sram_name(pin), view))
+
+        lead_text = f'{view_lead:.3f}' if view_lead > float('-inf') else '--'
+        print(f'{view:<16}{len(registers):>10}{latest:>11.3f}{skew:>8.3f}{lead_text:>8}')
+        for name, value in (('insertion', latest), ('skew', skew)):
+            if value > worst[name][0]:
+                worst[name] = (value, view)
+            if value > limits[name]:
+                problems.append(f'{name} {value:.3f} ns over {limits[name]} at {view}')
+        if facts['unannotated']:
+            problems.append(f'{facts["unannotated"]} clock nets without parasitics at {view}')
+
+    # One line per SRAM
+    names = [facts['view'] for facts, _ in views]
+    print()
+    print(f'{"SRAM":<34}{"lead rule":<14}' + ''.join(f'{name:>15}' for name in names) + '  ns')
+    windowed = []
+    for sram in sorted(leads):
+        entry = leads[sram]
+        judged = [entry[name] for name in names if name in entry]
+        if entry['rule'] == 'window':
+            rule = f'{least} to {most}'
+            passed = bool(judged) and all(least <= lead <= most for lead in judged)
+            windowed.extend(judged)
+        else:
+            rule = f'at most {limits["lead"]}'
+            passed = all(lead <= limits['lead'] for lead in judged)
+        cells = ''.join(f'{entry[name]:>15.3f}' if name in entry else f'{"--":>15}' for name in names)
+        print(f'{sram:<34}{rule:<14}{cells}  {"PASS" if passed else "FAIL"}')
+    print()
+
+    if misses:
+        _, lead, sram, view = max(misses)
+        count = len({miss[2] for miss in misses})
+        problems.append(f'lead of {count} SRAM{"s" if count > 1 else ""} outside {least} to {most} ns, '
+                        f'worst {sram} {lead:.3f} ns at {view}')
+    if not windowed:
+        problems.append('no SRAM lead judged against the window at the slow corner')
+    lead = f'{worst["lead"][0]:.3f} ns' if worst['lead'][1] else 'no SRAM'
+    window_text = f'{min(windowed):.3f} to {max(windowed):.3f} ns' if windowed else 'none'
+    figures = (f'register insertion {worst["insertion"][0]:.3f} ns ({worst["insertion"][1]}), '
+               f'register skew {worst["skew"][0]:.3f} ns ({worst["skew"][1]}), other SRAMs lead {lead}, '
+               f'window SRAMs lead {window_text} (window {least} to {most} ns)')
+    return problems, figures
+
+
 def slew(views):
     problems = []
     worst = (0.0, '', '')
@@ -102,6 +204,7 @@ def main():
     parser.add_argument('--max-insertion', type=float, default=2.7)
     parser.add_argument('--max-skew', type=float, default=0.6)
     parser.add_argument('--max-lead', type=float, default=0.4)
+    parser.add_argument('--lead-window', type=float, nargs=2, metavar=('LEAST', 'MOST'))
     args = parser.parse_args()
 
     name = f'clock_{args.check}'
@@ -113,7 +216,10 @@ def main():
 
     if args.check == 'insertion':
         limits = {'insertion': args.max_insertion, 'skew': args.max_skew, 'lead': args.max_lead}
-        problems, figures = insertion(views, args.clock, limits)
+        if args.lead_window:
+            problems, figures = insertion_with_window(views, args.clock, limits, args.lead_window)
+        else:
+            problems, figures = insertion(views, args.clock, limits)
         if problems:
             print(f'FAIL  {name}  {"; ".join(problems)}')
             sys.exit(1)

@@ -125,6 +125,46 @@ foreach clock [all_clocks] {
   }
 }
 
+# ---------------------------------------------------------------------------
+# SRAM reads
+# ---------------------------------------------------------------------------
+# Only with LEAD_MASTER set. Each SRAM of that master is listed with the
+# early arrival at the clock pin of every register whose D pin its read data
+# drives. The early arrival carries the SDC's early derate, as the setup
+# check of the read counts it.
+if {[info exists ::env(LEAD_MASTER)] && $::env(LEAD_MASTER) ne ""} {
+  puts $table "# lead_master $::env(LEAD_MASTER)"
+  set srams [get_cells -quiet -filter "ref_name==$::env(LEAD_MASTER)" *]
+  if {![llength $srams]} {
+    error "no instance of $::env(LEAD_MASTER)"
+  }
+  foreach sram $srams {
+    set clock_pin [get_full_name [get_pins -of_objects $sram -filter "lib_pin_name==A_CLK"]]
+    puts $table "# lead_sram $clock_pin"
+    set registers [dict create]
+    foreach output [get_pins -of_objects $sram -filter "direction==output"] {
+      set net [get_nets -quiet -of_objects $output]
+      if {![string match A_DOUT* [get_property $output lib_pin_name]] || $net eq "" || $net eq "NULL"} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {[get_property $load lib_pin_name] ne "D"} {
+          continue
+        }
+        foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "is_register_clock==1"] {
+          dict set registers [get_full_name $pin] [figure $pin arrival_min_rise]
+        }
+      }
+    }
+    if {![dict size $registers]} {
+      error "no arrival register at $clock_pin"
+    }
+    dict for {pin early} $registers {
+      puts $table "# read $clock_pin $pin $early"
+    }
+  }
+}
+
 puts $table "# unannotated_clock_nets $unannotated_clock_nets"
 puts $table "# end"
 close $table

@@ -40,16 +40,23 @@ set aspect [expr {$width / $height}]
 set target_utilization $::env(UTILIZATION)
 set target_aspect $::env(ASPECT)
 
+# A grade with a fixed die may also bound the utilization from above
+set most [expr {[info exists ::env(UTILIZATION_MOST)] ? $::env(UTILIZATION_MOST) : ""}]
+set target_text [expr {$most eq "" ? $target_utilization : "$target_utilization, at most $most"}]
+
 set problems {}
 if {abs($utilization - $target_utilization) > $::env(UTILIZATION_POINTS)} {
   lappend problems "utilization off by more than $::env(UTILIZATION_POINTS) points"
+}
+if {$most ne "" && $utilization > $most} {
+  lappend problems [format "utilization %.2f%% over %s%%" $utilization $most]
 }
 if {abs($aspect / $target_aspect - 1.0) > $::env(ASPECT_SHARE)} {
   lappend problems "aspect off by more than [expr {100.0 * $::env(ASPECT_SHARE)}]%"
 }
 
 set figures [format "utilization %.2f%% (target %s), aspect %.4f (target %s), die %.2f x %.2f um, macros %.0f um2, cells %.0f um2, core %.0f um2" \
-  $utilization $target_utilization $aspect $target_aspect $width $height $macro_area $cell_area $core_area]
+  $utilization $target_text $aspect $target_aspect $width $height $macro_area $cell_area $core_area]
 if {[llength $problems]} {
   puts "FAIL  outline  [join $problems {, }]: $figures"
   exit 1
