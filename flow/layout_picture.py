@@ -45,7 +45,7 @@ UNITS = [
     ("u_regs",                         r"u_regs\.",                             "#7b4173"),
     ("u_apb_bridge",                   r"u_apb_bridge\.",                       "#6b7d2f"),
     ("clock tree",                     r"clkbuf_|sram_clock|(replica|snapshot)\d_clock|clock_tree_delay", "#4d4d4d"),
-    ("repair cells, glue",             r"(load_slew|rebuffer|remap|fanout|hold|max_cap|input|output)\d+$|_\d+_|eco_", "#a3a3a3"),
+    ("repair cells, glue",             r"(load_slew|rebuffer|remap|fanout|hold|max_cap|input|output)\d+$|_\d+_|eco_|^ANTENNA_\d+$", "#a3a3a3"),
     ("filler",                         r"FILLER_",                              "#e3e3e3"),
 ]
 
