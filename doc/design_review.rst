@@ -303,7 +303,7 @@ given below, with the fix made to the plan and the check that covers it.
      - high
      - the plan sized the SRAM clock lead (0.35 to 0.45 ns) from the ideal-clock trial, but the 102.3 MHz grade's worst read signs off at +1.367 ns with its routed lead of up to 0.249 ns already in it, so the same tree at 8.145 ns gives -0.263 ns and the plan's lead still misses by 0.06 to 0.16 ns
      - the lead is counted at the slow corner with the setup derates from each 1024x64 clock pin to its own arrival registers, at least 0.55 ns, aimed at 0.6 ns, at most 1.0 ns (section 14.4)
-     - layout run 13 (122.76 MHz speed grade, layout runs, section 3): each SRAM gets its own clock branch from the ``clk`` pin, trimmed on the extraction; 0.597 to 0.662 ns on sign-off's parasitics, 1024x64 reads +0.430 ns at sign-off; the own clock check judges every SRAM against the window
+     - layout run 13 (122.76 MHz speed grade, layout runs, section 3): each SRAM gets its own clock branch from the ``clk`` pin, trimmed on the extraction; 0.616 to 0.699 ns on sign-off's parasitics, 1024x64 reads +0.446 ns at sign-off; the own clock check judges every SRAM against the window
    * - SG2
      - medium
      - the rule for the fixed part F named the idle third slot but gave no figure per phase, left open which Legendre accesses move the phase and whether one can overlap an expansion, and so could not be checked from outside; a model in which each lane's second request waits whole slot periods gave six-lane figures that contradict the eight-lane one
@@ -328,7 +328,7 @@ given below, with the fix made to the plan and the check that covers it.
      - medium
      - the timing plan left out the clock gate enables, which lose the gate's lead over its flops, about 1.0 ns for a lane gate, once the tree is built
      - section 14.4 adds the class and requires the first clock tree to report every gate's check, with sizing or a lower gate as the fix
-     - the tree stage's gating report of every gate (``cts_gating.rpt``); worst enable +1.62 ns after the tree and +1.86 ns at sign-off in layout run 13, so no gate was moved
+     - the tree stage's gating report of every gate (``cts_gating.rpt``); worst enable +1.40 ns after the tree and +1.90 ns at sign-off in layout run 13, so no gate was moved
    * - SG7
      - low
      - section 4.1 allowed pulses of one to five cycles where the grade's are six, the ``HELD`` latency had no reference cycle, and a pulse at the reset's release was not ruled

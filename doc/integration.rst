@@ -20,7 +20,8 @@ TopMetal1. TopMetal2 belongs to the chip.
 
 Three six-lane revisions ship, base, ECO and ECO C (section 9). They
 share one abstract and one pin list. An eight-lane derivative of the base
-is delivered beside them with its own abstract (section 11). Figures in this document name the run that made them. Layout
+is delivered beside them with its own abstract (section 11), and a
+122.76 MHz speed grade of ECO C on ECO C's abstract and pins (section 12). Figures in this document name the run that made them. Layout
 run 5 is the base layout, signed off by sign-off run 3 and again by the
 release's sign-off, which rebuilt the same DEF and gave the same timing,
 clock and power figures (Sign-off runs, section 4). Only the IR drop
@@ -764,3 +765,68 @@ delivered views assume (slow corner). Taken off every port slack of
 hand-off run 2, it leaves each of them positive, as for the base. The
 chip grid of section 7.3 feeds the derivative at the crossings of its
 straps with the derivative's own TopMetal1 pins.
+
+12. 122.76 MHz speed grade
+==========================
+
+The speed grade runs ECO C's function with ``clk`` at 122.76 MHz (8.145 ns)
+and is a drop-in replacement for ECO C (specification, section 14). It is
+layout run 13 (122.76 MHz speed grade, layout runs), signed off by its own
+configuration, and delivered as the same 16 views and manifest by
+``make fast-handoff`` into ``build/fast/handoff``. Every view of ECO C is
+replaced together, as for the revisions of section 9.
+
+The chip changes the following for the grade:
+
+- ``clk`` at 122.76 MHz, six times the front end's 20.46 MHz sample clock
+  instead of five;
+- sample pulses six ``clk`` cycles wide, one every 30 cycles, from the
+  same front end;
+- the supply's share for the block, 28.7 mW on the workload against
+  ECO C's 23.6 mW.
+
+The die, every pin's name, layer, shape and position, the supply pins and
+the chip grid's feed points are ECO C's. ``make fast-dropin`` compares the
+grade's DEF and hand-off LEF with ECO C's and finds them equal (217 signal
+pins, 2 supply pins, 3,610 feed points); only the obstructions and the
+pins' antenna figures differ, on 116 pins, since the cells under them
+differ. The chip's floorplan, grid and top constraints therefore stand,
+with the clock period changed. The port budgets keep their values in ns
+(section 4.1), so the block keeps 1.63 ns less of each ``clk`` path, and
+``pclk`` and the APB budgets are unchanged. ``ID`` reads 0x4B41_0306, as
+in ECO C.
+
+The views carry the grade's own clock arrival, given below with sign-off's
+figure for the same layout.
+
+.. table:: Mean ``clk`` arrival at the registers, speed grade
+
+   ========  ===========  ===========  ==========
+   Corner    Delivered    Sign-off     Difference
+             (ns)         (ns)         (ns)
+   ========  ===========  ===========  ==========
+   slow      1.651        1.743        0.092
+   typ       1.059        1.112        0.053
+   fast      0.724        0.760        0.036
+   ========  ===========  ===========  ==========
+
+The arrival is about 0.15 ns later than ECO C's at the slow corner,
+because two buffers stand in front of the register tree's root (below).
+The chip's tree is balanced to the delivered arrival, as in section 3.2.
+The read-back of the views in isolation passed in both modes at the three
+corners. Its worst port slacks at 8.145 ns are 0.661 ns of setup on the
+results at the slow corner and 0.136 ns of hold on the messages at the
+fast corner. Sign-off reads the clock up to 0.092 ns later (slow corner).
+Taken off every port slack of the read-back, that leaves each of them
+positive, the smallest being 0.100 ns of hold on the messages at the fast
+corner.
+
+Each 1024x64 SRAM's clock pin leads its own arrival registers by 0.62 to
+0.70 ns at the slow corner (section 3.3 allows 0.4 ns in the 102.3 MHz
+grade). The lead is built inside the block: each of the six SRAMs has a
+branch of its own from a buffer beside the ``clk`` pin, and the register
+tree starts two buffers later. The lead is held in the models' arcs, and
+the chip neither balances to it nor sees it at the ports.
+
+The static drop at the chip grid's crossings is 0.078% on VDD and 0.061% on VSS, worst beside the ``clk`` pin, where the SRAM branches' root and the first buffer of each chain stand together at the grade's rate,
+against the 3% limit.

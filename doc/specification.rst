@@ -1063,7 +1063,7 @@ that much, and at 8.145 ns they may keep none. The first clock tree of the
 grade must report the gating check of every ``kw_clock_gate``, and an
 enable that misses is met by sizing its logic or by moving the gate down to
 the leaf level of its flops. The grade's tree left every enable at least
-1.6 ns in hand at the slow corner, so no gate was moved.
+1.4 ns in hand at the slow corner, so no gate was moved.
 
 The multiplier's accumulate add keeps 0.57 ns at placement because
 synthesis built a prefix carry chain at the shorter period. The multiply
@@ -1083,3 +1083,9 @@ grows with the current, from 0.024% to about 0.029% at the chip's feed
 points (section 12), against the limit of 3%. At the flow's default
 activity the block would draw about 8.3 mA in each TopMetal2 strap of the
 chip grid, far below the 160 mA that a 10 um strap can carry.
+
+The grade's sign-off measured 28.7 mW on the workload, and a static drop
+of 0.078% on VDD and 0.061% on VSS at the chip's feed points. The drop is
+higher than expected because its worst place is beside the ``clk`` pin,
+where the root of the SRAM branches and the first buffer of each of the
+six chains stand together (section 14.4). It stays far below the 3% limit.

@@ -578,3 +578,38 @@ mutant (survivors: PASS). Its first try failed on every unchanged copy,
 because the make target passes a relative build folder that the unit
 benches' makefiles resolved from their own folders. The script now
 resolves the folder first.
+
+7.7 Unit benches for review findings SG2 and SG7
+------------------------------------------------
+
+The code expander's unit bench reads the replica port's slot counter from
+lane 0's wait for its grant. It checks that a lone Legendre access moves
+the counter by four, that an expansion moves it by its cycles from start
+to done, and that a Legendre write one to four cycles, or a read one to
+three cycles, before an expansion starts moves it by exactly the cycles in
+which the expander's clock runs. A read returns its word, and a written
+word is used by the expansion. The bench passes on all three revisions,
+with the marker stand-in and the real marker generator, at six, eight and
+nine lanes (17 checks on the frozen RTL, 20 on ECO C). It failed on six
+copies of the RTL broken for it, among them the slot counter held while an
+access overlaps an expansion::
+
+   FAIL ...: write 1 cycle ahead: slot counter 2 after 108186 clocked cycles, expected 1
+
+The capture unit's bench ``release`` puts the core's reset synchronizer in
+front of the capture unit and sends front-end pulses that start from eight
+cycles before to five cycles after ``rst_n`` rises, eight times at each
+place, at 9.775 and 8.145 ns. It checks that the core leaves its reset one
+or two cycles after the rise and that later pulses are counted once each,
+which pass, and that a pulse that starts before the rise is not counted,
+which fails on all three revisions::
+
+   FAIL 9.775 ns: pulse starting before rst_n rises counted in 24 of 72 trials
+   FAIL 8.145 ns: pulse starting before rst_n rises counted in 32 of 72 trials
+
+The capture unit's registers of the last sample pulse are reset to zero,
+so a pulse still high when the core leaves its reset looks new. The run is
+a listed miss (README, section 3), kept out of the unit bench's default
+run so that ``make units`` stays a pass or fail on the rest. A copy of the
+RTL whose two pulse registers have no reset passes it, and copies with a
+three-stage synchronizer or a count that starts late fail it.

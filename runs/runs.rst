@@ -24,9 +24,12 @@ with the 31 that the script adds and the one it removes, and its figures
 come from the layout and timing checks of the sign-off command. Run 10 is
 a trial of the 122.76 MHz speed grade, ECO C's RTL synthesized and placed
 at 8.145 ns by the base's scripts, and its cells are those of its
-synthesis. The records of the runs (Placement runs 1 to 3, Routed run 4,
+synthesis. Runs 11 to 13 lay the speed grade out on ECO C's die and pins,
+with cells counted after synthesis and timing from sign-off's extraction;
+run 12's timing was not read, and run 13 is the one signed off. The records of the runs (Placement runs 1 to 3, Routed run 4,
 ECO revision, Eight-lane derivative, ECO C, 122.76 MHz speed grade, trial
-placement) give the reports, causes and fixes.
+placement, 122.76 MHz speed grade, layout runs) give the reports, causes
+and fixes.
 
 .. table:: Runs
 
@@ -53,4 +56,9 @@ placement) give the reports, causes and fixes.
         31 cells added, 1 removed
    10   122.76 MHz trial, ECO C's RTL     placement  32,723  -0.164    -61.1     -0.52      --        --   0.684
         at 8.145 ns
+   11   122.76 MHz grade on ECO C's       final      32,714  +0.407    0.0       +0.122     0         0    0.740
+        outline, SRAM clock branches
+   12   lead trimmed on global routes     final      32,714  --        --        --         0         0    0.740
+        and extraction, aim 0.32 ns
+   13   aim 0.6 ns, whole sign-off        final      32,714  +0.369    0.0       +0.116     0         0    0.740
    ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========

@@ -1,0 +1,227 @@
+.. ===========================================================================
+.. fast.rst  122.76 MHz speed grade: layout runs 11 to 13
+.. ===========================================================================
+
+=========================================
+122.76 MHz speed grade, layout runs 11-13
+=========================================
+
+1. Build
+========
+
+The speed grade is ECO C's twice-patched RTL synthesized at 8.145 ns and
+laid out by the base's stage scripts in ``build/fast`` (``make fast``).
+Three settings of its own are given to those scripts by ``flow/fast.mk``:
+
+- ``REFERENCE_DEF``, ECO C's final layout. ``flow/reference_floorplan.tcl``
+  reads its die, core, macro places and the layer and shape of each signal
+  pin into a file that the floorplan sources in place of its own sizing.
+  The rows, the supply pins and the power grid of the floorplan come out
+  equal to ECO C's, line for line in the DEF.
+- ``PLACEMENT_PADDING``, one site on each side of every cell of the
+  Montgomery multiplier (section 3).
+- ``SRAM_LEAD``, the window in which each 1024x64 SRAM's clock pin must
+  lead its own arrival registers (section 4).
+
+The runs are numbered on from the trial placement (run 10). Each one went
+from synthesis to GDS in about two and a half minutes with eight threads.
+Their timing below is sign-off's: its extraction at each corner and its
+timer, run as ``signoff run signoff/kirkwall_auth_fast.toml --only
+slack,clocks,electrical`` on the run's final DEF, with the worst path of
+each class and the leads read from the same parasitics by
+``flow/path_classes.tcl``.
+
+.. table:: Layout runs of the speed grade
+
+   ===  =======  ==================================  =========  =========  ==============
+   Run  Commit   Change                              Setup ns   Hold ns    SRAM lead ns
+   ===  =======  ==================================  =========  =========  ==============
+   11   8bea7e0  drop-in floorplan, SRAM branches,   +0.407     +0.122     not read
+                 lead set on placement estimates
+   12   03caebe  lead trimmed again on global        --         --         0.301 - 0.390
+                 routes and on the extraction,
+                 flow aim 0.32 ns
+   13   cbed07c  flow aim 0.6 ns, names of the       +0.369     +0.116     0.616 - 0.699
+                 branches apart (a336c8e)
+   ===  =======  ==================================  =========  =========  ==============
+
+In runs 11 and 12 each chain buffer and its output net had the same name.
+Sign-off's netlist reader stopped on that, and the partial runs that read
+the DEF left the chain nets without parasitics, so their leads read 0.3 ns
+too high there. Run 12's leads above were read on its renamed layout
+(a336c8e), with sign-off's extraction, after the project's own clock check
+had failed it at 0.26 to 0.35 ns. Run 13 is the layout signed off
+(section 6).
+
+2. Global routing
+=================
+
+The first attempt of run 11 stopped at global route with six g-cells
+over by one track::
+
+   overflow in 6 g-cells, the worst of them:
+     Vertical     1 tracks over,  11 used, at (583.2000, 1382.4000) - (590.4000, 1389.6000) um
+     Vertical     1 tracks over,  11 used, at (568.8000, 1404.0000) - (576.0000, 1411.2000) um
+
+Every net in them belongs to ``u_verifier.u_mont_mul`` or to a repair
+buffer beside it. Synthesis at 8.145 ns gives the multiplier more and
+larger cells, which the timing-driven placer packs to its target density
+of 50%, and the pins then need more Metal2 and Metal4 tracks than the
+g-cells have. With a site of padding on each side of the multiplier's
+cells the route had no overflow, and the 102.3 MHz grade's placement is
+unchanged.
+
+3. Clock tree and SRAM lead
+===========================
+
+A 1024x64 read needs 8.35 ns at the slow corner (Specification, section
+14.4), so each of the six SRAMs must be clocked at least 0.55 ns ahead of
+its arrival registers. Two ways of building that lead were measured on
+run 11's placed tree before the flow was written, on placement estimates:
+
+- tapping the register tree above the arrival registers' common net, with
+  a buffer at the tapped net's driver, gave at most 0.49 ns for five of
+  the SRAMs and 0.73 ns for R0, since the upper levels are long wires
+  whose delay the tap then pays in full;
+- a branch of its own from the ``clk`` pin with ``sg13g2_buf_8`` cells
+  every 400 um gave 0.02 to 0.43 ns, and with ``sg13g2_buf_16`` cells
+  every 1,200 um 0.37 to 0.59 ns.
+
+The flow takes the second way. The 1024x64 clock pins are taken off the
+clock before the tree is built, a root buffer beside the ``clk`` pin
+drives one chain for each SRAM, buffers in front of the register tree's
+root would be added where the least lead stays under the aim, and each
+SRAM is then trimmed with small buffers in series at its pin.
+
+In run 11 the tree stage set the leads at 0.60 to 0.69 ns on placement
+estimates, with two buffers in front of the register tree. Run 12 added a
+trim on the global routes and on the routing stage's extraction, and
+took the flow's aim down to 0.32 ns on a reading of run 11 that the
+shared names had spoiled (section 1). Its own clock check read 0.26 to
+0.35 ns, and sign-off's extraction 0.30 to 0.39 ns, under the 0.55 ns
+bound. Run 13 aims at the specification's 0.6 ns again. The routing
+stage then reads 0.58 to 0.66 ns and sign-off 0.62 to 0.70 ns, so the
+flow's own reading is within 0.04 ns of sign-off's.
+
+.. table:: SRAM lead at the slow corner with the setup derates, sign-off's parasitics, run 13
+
+   ================================  ==========  ==============  ========
+   SRAM                              Pin, late   Registers,      Lead ns
+                                     ns          earliest ns
+   ================================  ==========  ==============  ========
+   ``g_replica[0].u_sram_r``         0.952       1.629           0.676
+   ``g_replica[1].u_sram_r``         0.912       1.582           0.670
+   ``g_replica[2].u_sram_r``         0.969       1.619           0.650
+   ``g_snapshot[0].u_sram_s``        0.977       1.631           0.654
+   ``g_snapshot[1].u_sram_s``        0.914       1.613           0.699
+   ``g_snapshot[2].u_sram_s``        1.003       1.618           0.616
+   ================================  ==========  ==============  ========
+
+Every clock gate's gating check is reported after the tree
+(``reports/cts_gating.rpt``). The worst enable kept 1.40 ns at placement
+parasitics in run 13 and 1.90 ns at sign-off, so no gate was moved
+(Design review, SG6).
+
+4. Paths by class
+=================
+
+The worst setup path of each class at the slow corner is given below,
+before (the trial placement, ideal clocks and estimated wires) and after
+(run 13, sign-off's parasitics and propagated clocks).
+
+.. table:: Worst setup slack by class (ns)
+
+   ================================  ========  ========  ========
+   Class                             Run 10    Run 11    Run 13
+   ================================  ========  ========  ========
+   1024x64 SRAM reads                -0.164    --        +0.446
+   512x32 SRAM read (L)              +0.767    +0.730    +0.721
+   256x32 SRAM reads (VA, VB)        +2.094    +2.026    +2.033
+   Multiply stage                    -0.002    +0.407    +0.369
+   Accumulate add                    +0.570    +0.541    +0.569
+   AES column step                   +0.285    +0.428    +0.447
+   AES key schedule                  +1.124    +1.245    +1.250
+   Clock gate enables                --        +1.951    +1.902
+   ``clk`` inputs                    --        +0.606    +0.610
+   ``clk`` outputs                   --        +1.214    +1.208
+   ================================  ========  ========  ========
+
+Run 11's SRAM reads are left out, since their launch clock ran on chain
+nets without parasitics. The SRAM reads met once the lead stood. The
+multiplier and AES classes were met by the placement and post-tree repair
+stages without a change of their own, and the clock gate enables keep
+1.9 ns. The worst path of run 13 is a multiply path::
+
+   u_verifier.u_mont_mul.operand_a[6] -> u_verifier.u_mont_mul.product[39]   slack +0.369
+
+The results and ``res_ready`` keep their 2.845 ns inside the block with
+1.21 ns and 0.61 ns to spare.
+
+Hold at the fast corner is worst at the ``msg_data`` inputs, +0.125 ns,
+and at the SRAM inputs, +0.129 ns into ``A_DIN[0]`` of VA. The 1024x64
+reads keep 2.12 ns over their hold requirement with the lead in.
+
+5. Picture
+==========
+
+The routed layout of run 13 is drawn by unit in
+``doc/figures/layout_fast.png`` (``make fast``). The 29 cells of the SRAM
+clock branches are ringed: the root below the ``clk`` pin, the chains
+down the middle of the north band and the macro gaps, and the last
+buffers at the SRAMs' pin edges.
+
+6. Sign-off
+===========
+
+``signoff run signoff/kirkwall_auth_fast.toml --record -j 10`` on commit
+cbed07c, with run 13's layout, gave::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed, 2266 s
+   figures: ... power_mw=28.72 period_ns=8.145 setup_slack_ns=0.36861 hold_slack_ns=0.11581 ...
+   SIGNOFF PASS kirkwall_auth_fast: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures went into ``runs/signoff.csv``. The run took 57 minutes with
+ten threads. A first run on commit a336c8e was stopped during its DRC,
+once run 12's leads were found under the bound. The sign-off's clock
+figures are a mean ``clk`` arrival of 1.743 ns at the slow corner, 0.195 ns
+of skew and 64 ps of clock slew at the typical corner.
+
+The static drop is 0.078% on VDD and 0.061% on VSS at the chip grid's
+crossings, against 0.024% and 0.021% in ECO C. The worst place on both
+rails is beside the ``clk`` pin, where the SRAM branches' root and the
+first buffer of each chain stand in one row, and the workload's power is
+28.7 mW against ECO C's 23.6 mW.
+
+The project's own checks passed on the same layout (``make
+fast-own-checks``)::
+
+   PASS  scan_shift  8 chains, 6090 flops, lengths 90 to 858, 65 to 833 bits out of each chain as shifted in
+   PASS  clock_insertion  register insertion 1.889 ns (func slow), register skew 0.198 ns (func slow), other SRAMs lead 0.105 ns, window SRAMs lead 0.564 to 0.652 ns (window 0.55 to 1.0 ns), 6 views
+   N/A   clock_slew  the SDC sets no set_max_transition -clock_path in any of 6 views
+   PASS  outline  utilization 46.15% (target 46, at most 46.5), aspect 1.4929 (target 1.5), die 2872.32 x 1924.02 um, macros 1762374 um2, cells 740382 um2, core 5422926 um2
+   PASS  topmetal2  0 shapes on TopMetal2 (layer 134), 0 TM2.bR pairs, in kirkwall_auth
+
+The three four-state runs passed as well. The own clock check reads the
+leads on its own extraction and the kit's timing views, 0.04 to 0.05 ns
+below sign-off's reading. Each of the own checks and the new ones of the
+grade (the lead window, the utilization bound, the drop-in comparison)
+failed on its bad input (``make fast-own-faults``), among them::
+
+   PASS  fault clock_late_sram  FAIL  clock_insertion  lead of 1 SRAM outside 0.55 to 1.0 ns, worst g_replica[0].u_sram_r.u_macro -3.989 ns at func slow
+   PASS  fault outline_over_bound  FAIL  outline  utilization 47.00% over 46.5%
+   PASS  fault floorplan_over_bound  FAIL  outline 2852 x 1901 um, utilization 47.0%: 1, such as utilization 47.0% outside 43 to 46.5%
+   PASS  fault dropin_pin_moved  FAIL  dropin  1 difference, first: signal pin clk differs in shapes
+
+``make fast-dropin`` found the die, the 217 signal pins, both supply pins
+and the 3,610 feed points equal to ECO C's in the DEF and the hand-off LEF,
+with the antenna figures of 116 pins differing. ``make
+fast-antenna-strict`` found no marker. ``make fast-density`` gives the kit's
+density markers of an unfilled block, as for the other configurations
+(Density and antennas, section 3). On run 12's layout it gave 145
+markers in 13 rules, against ECO C's 147, and no maximum was exceeded. ``make fast-equivalence`` proved the
+placed netlist equal to ECO C's RTL, and ``make fast-handoff`` read all
+six views of the grade back in isolation.
