@@ -196,6 +196,13 @@ rails is beside the ``clk`` pin, where the SRAM branches' root and the
 first buffer of each chain stand in one row, and the workload's power is
 28.7 mW against ECO C's 23.6 mW.
 
+The release bar, ``signoff run signoff/kirkwall_auth_fast.toml --release``
+on commit 170a09c with the same layout, passed and compared the run's
+figures with the recorded ones::
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_fast: 31 passed; not applicable: rebuilt, levels, faults
+
 The project's own checks passed on the same layout (``make
 fast-own-checks``)::
 
