@@ -773,8 +773,10 @@ The speed grade runs ECO C's function with ``clk`` at 122.76 MHz (8.145 ns)
 and is a drop-in replacement for ECO C (specification, section 14). It is
 layout run 13 (122.76 MHz speed grade, layout runs), signed off by its own
 configuration, and delivered as the same 16 views and manifest by
-``make fast-handoff`` into ``build/fast/handoff``. Every view of ECO C is
-replaced together, as for the revisions of section 9.
+``make fast-handoff`` into ``build/fast/handoff``; release 1.3 delivered
+them, with the manifest given in the release record (Releases 1.0 to 1.3,
+section 8.3). Every view of ECO C is replaced together, as for the
+revisions of section 9.
 
 The chip changes the following for the grade:
 

@@ -105,7 +105,7 @@ reports them, are given below. No net exceeds the fanout limit of 8.
 
 ECO C's whole sign-off ran as the first recorded run of release 1.2
 (``signoff run signoff/kirkwall_auth_eco_c.toml -j 12 --record``, commit
-fff6d3a, from a clean checkout; Release 1.0, 1.1 and 1.2, section 7) on the
+fff6d3a, from a clean checkout; Releases 1.0 to 1.3, section 7) on the
 rebuilt layout run 9, whose final DEF equals the one of section 2 (SHA-256
 prefix 56b33616). It passed every check in 48 minutes, with the base's
 limits and a [frozen] table against the base's final DEF (layout run 5):

@@ -203,6 +203,11 @@ figures with the recorded ones::
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS kirkwall_auth_fast: 31 passed; not applicable: rebuilt, levels, faults
 
+Release 1.3 ran both again on commit 109ec84 with the same layout, the
+recorded run (SIGNOFF PASS, 30 passed, the same figures) and the release
+bar (SIGNOFF PASS, 31 passed), among the five configurations' runs (Sign-off
+runs, sections 10 and 11).
+
 The project's own checks passed on the same layout (``make
 fast-own-checks``)::
 

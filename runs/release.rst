@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. release.rst  Releases 1.0, 1.1 and 1.2
+.. release.rst  Releases 1.0 to 1.3
 .. ===========================================================================
 
-===========================
-Release 1.0, 1.1 and 1.2
-===========================
+===================
+Releases 1.0 to 1.3
+===================
 
 1. Build
 ========
@@ -478,3 +478,226 @@ manifest (``build/handoff_eco_c/manifest.txt``)::
   revisions and the derivative, the chip's own drop, the routed ECO
   netlists' equivalence through their synthesized netlists, and the
   chip-level reading of the views.
+
+8. Release 1.3
+==============
+
+8.1 Build
+---------
+
+Release 1.3 is commit 109ec84 (tag v1.3). It adds the 122.76 MHz speed
+grade, ``kirkwall_auth_fast``, beside the unchanged base and ECO
+revisions, ECO C and the eight-lane derivative, so ``make release`` now
+covers five configurations: the five whole sign-offs with ``--record``
+(ECO C, base, ECO, derivative, speed grade), then the five release bars in
+the same order, one at a time with 12 threads each, and beside them the
+builds (8 threads) and the own checks, unit benches, equivalence proofs and
+hand-off views of each configuration (2 threads). The speed grade's build
+waits on ECO C's, whose final DEF gives its die, macro places and pins.
+
+The release was made by ``make release`` in the project's working
+checkout, clean at that commit, with its build folder from the speed
+grade's layout work. Every stage there redoes itself when the content of
+its inputs changes, so the builds found their results current and took
+under three minutes. A fresh clone of the same commit with an empty build
+folder (``make gds eco eco-c lanes8 fast THREADS=4``, about 15 minutes)
+gave the same five final DEFs, beginning with these SHA-256 prefixes, and
+left every committed picture unchanged:
+
+.. table:: Final DEFs of release 1.3
+
+   ==================  ===========  ========  ==================================
+   Configuration       Layout run   DEF       File
+   ==================  ===========  ========  ==================================
+   Base                5            3c40032e  ``build/flow/6_final.def``
+   ECO                 7            b2cb177c  ``build/eco/flow/7_eco.def``
+   ECO C               9            56b33616  ``build/eco_c/flow/8_eco_c.def``
+   Eight lanes         8            880fd6ba  ``build/lanes8/flow/6_final.def``
+   Speed grade         13           087b147f  ``build/fast/flow/6_final.def``
+   ==================  ===========  ========  ==================================
+
+The release ran over two sessions. The first ran the builds, own checks,
+hand-off views and the recorded runs of ECO C and the base, and ended
+between runs; the same command, started again on the same clean commit,
+found their markers under ``build/release/109ec842baf3`` and ran the rest.
+The log lines of ``make release`` follow.
+
+.. code-block:: text
+
+   release: commit 109ec842baf3, markers in build/release/109ec842baf3
+   07:55:14 start views.base
+   07:55:14 start views.lanes8
+   07:55:25 done  views.base, 0 min
+   07:55:25 start views.eco
+   07:56:14 done  views.eco, 0 min
+   07:56:14 start views.eco_c
+   07:57:02 done  views.eco_c, 0 min
+   07:57:02 start views.fast
+   07:57:02 start record.eco_c
+   07:57:31 done  views.lanes8, 2 min
+   07:57:46 done  views.fast, 0 min
+   07:57:46 start handoff.eco_c
+   07:57:46 start own.eco_c
+   08:03:08 done  handoff.eco_c, 5 min
+   08:03:41 start own.base
+   08:04:06 done  own.eco_c, 6 min
+   08:04:06 start handoff.base
+   08:09:06 done  handoff.base, 5 min
+   08:10:19 start own.eco
+   08:14:00 done  own.base, 10 min
+   08:14:08 start handoff.eco
+   08:19:57 done  handoff.eco, 5 min
+   08:19:57 start own.lanes8
+   08:20:00 done  own.eco, 9 min
+   08:20:00 start handoff.lanes8
+   08:26:57 done  own.lanes8, 7 min
+   08:26:57 start own.fast
+   08:27:17 done  handoff.lanes8, 7 min
+   08:27:17 start handoff.fast
+   08:27:20 done  handoff.fast, 0 min
+   08:28:42 done  own.fast, 1 min
+   08:55:17 done  record.eco_c, 58 min
+   SIGNOFF PASS kirkwall_auth_eco_c: 30 passed; not applicable: rebuilt, levels, faults, record
+   08:55:17 start record.base
+   09:54:09 done  record.base, 58 min
+   SIGNOFF PASS kirkwall_auth: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   release: commit 109ec842baf3, markers in build/release/109ec842baf3
+   10:06:36 start record.eco
+   11:02:44 done  record.eco, 56 min
+   SIGNOFF PASS kirkwall_auth_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   11:02:44 start record.lanes8
+   12:00:14 done  record.lanes8, 57 min
+   SIGNOFF PASS kirkwall_auth_lanes8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   12:00:14 start record.fast
+   12:51:46 done  record.fast, 51 min
+   SIGNOFF PASS kirkwall_auth_fast: 30 passed; not applicable: rebuilt, levels, faults, record
+   12:51:46 start release.eco_c
+   13:21:06 done  release.eco_c, 29 min
+   SIGNOFF PASS kirkwall_auth_eco_c: 31 passed; not applicable: rebuilt, levels, faults
+   13:21:06 start release.base
+   13:46:58 done  release.base, 25 min
+   SIGNOFF PASS kirkwall_auth: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   13:46:58 start release.eco
+   14:13:27 done  release.eco, 26 min
+   SIGNOFF PASS kirkwall_auth_eco: 31 passed; not applicable: rebuilt, levels, faults
+   14:13:27 start release.lanes8
+   14:38:09 done  release.lanes8, 24 min
+   SIGNOFF PASS kirkwall_auth_lanes8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   14:38:09 start release.fast
+   15:05:30 done  release.fast, 27 min
+   SIGNOFF PASS kirkwall_auth_fast: 31 passed; not applicable: rebuilt, levels, faults
+   release: every configuration signed off, checked, delivered and through the release bars
+
+8.2 Verdicts
+------------
+
+.. table:: Steps of release 1.3
+
+   ===========================================================  ============================================================
+   Command                                                      Verdict
+   ===========================================================  ============================================================
+   ``make gds layout-picture power-sources``                    built
+   ``make lanes8``                                              built
+   ``make eco``                                                 built
+   ``make eco-c``                                               built
+   ``make fast``                                                built
+   ``signoff run signoff/kirkwall_auth_eco_c.toml --record``    SIGNOFF PASS, 30 passed
+   ``signoff run signoff/kirkwall_auth.toml --record``          SIGNOFF PASS, 29 passed
+   ``signoff run signoff/kirkwall_auth_eco.toml --record``      SIGNOFF PASS, 30 passed
+   ``signoff run signoff/kirkwall_auth_lanes8.toml --record``   SIGNOFF PASS, 29 passed
+   ``signoff run signoff/kirkwall_auth_fast.toml --record``     SIGNOFF PASS, 30 passed
+   ``make eco-c-equivalence eco-c-own-checks eco-c-units``      equivalent, 7 passed, 1 not applicable, units 8 passed
+   ``make own-checks own-faults units``                         7 passed, 1 not applicable, 15 faults caught, units 8 passed
+   ``make eco-equivalence eco-own-checks eco-units``            equivalent, 7 passed, 1 not applicable, units 8 passed
+   ``make lanes8-own-checks``                                   7 passed, 1 not applicable
+   ``make fast-equivalence fast-own-checks``                    equivalent, 7 passed, 1 not applicable
+   ``make eco-c-handoff``                                       16 views, 6 of 6 reads passed
+   ``make handoff``                                             16 views, 6 of 6 reads passed
+   ``make eco-handoff``                                         16 views, 6 of 6 reads passed
+   ``make lanes8-handoff``                                      16 views, 6 of 6 reads passed
+   ``make fast-handoff``                                        16 views, 6 of 6 reads passed
+   ``signoff run signoff/kirkwall_auth_eco_c.toml --release``   SIGNOFF PASS, 31 passed, record compared
+   ``signoff run signoff/kirkwall_auth.toml --release``         SIGNOFF PASS, 30 passed, record compared
+   ``signoff run signoff/kirkwall_auth_eco.toml --release``     SIGNOFF PASS, 31 passed, record compared
+   ``signoff run signoff/kirkwall_auth_lanes8.toml --release``  SIGNOFF PASS, 30 passed, record compared
+   ``signoff run signoff/kirkwall_auth_fast.toml --release``    SIGNOFF PASS, 31 passed, record compared
+   ===========================================================  ============================================================
+
+The recorded runs' figures stand in runs/signoff.csv, which the five
+recorded runs left unchanged: each wrote the figures it had recorded before
+(Sign-off runs, sections 8 and 9; ECO C, section 3; 122.76 MHz speed
+grade, layout runs, section 6).
+
+8.3 Own checks and hand-off
+---------------------------
+
+The own checks, unit benches and equivalence proofs of every
+configuration passed. The base, ECO revision, ECO C and the derivative
+gave the figures of release 1.2. On the speed grade they gave:
+
+.. code-block:: text
+
+   PASS  scan_shift  8 chains, 6090 flops, lengths 90 to 858, 65 to 833 bits out of each chain as shifted in
+   PASS  xcheck_rtl  2978 samples over 2000 clk cycles after release, ID read answered
+   PASS  xcheck_netlist  2978 samples over 2000 clk cycles after release, ID read answered
+   PASS  xcheck_netlist_random  2978 samples over 2000 clk cycles after release, ID read answered
+   PASS  clock_insertion  register insertion 1.889 ns (func slow), register skew 0.198 ns (func slow), other SRAMs lead 0.105 ns, window SRAMs lead 0.564 to 0.652 ns (window 0.55 to 1.0 ns), 6 views
+   N/A   clock_slew  the SDC sets no set_max_transition -clock_path in any of 6 views
+   PASS  outline  utilization 46.15% (target 46, at most 46.5), aspect 1.4929 (target 1.5), die 2872.32 x 1924.02 um, macros 1762374 um2, cells 740382 um2, core 5422926 um2
+   PASS  topmetal2  0 shapes on TopMetal2 (layer 134), 0 TM2.bR pairs, in kirkwall_auth
+
+and ``make fast-equivalence`` proved the grade's placed netlist equal to
+ECO C's RTL (scan enable held at 0, the nine SRAMs compared at their
+pins). The grade has no unit benches of its own: its RTL is ECO C's, whose
+unit benches ran in ECO C's step.
+
+Every view of the base, ECO revision, ECO C and the derivative equals
+that of release 1.2, but the GDS files of the ECO revision, ECO C and the
+derivative, whose records differ only in the dates of the library and
+structure headers. All six reads of each of the five deliveries passed.
+The speed grade's delivery has ECO C's 217 signal pins in its abstract and
+in every model, no unread SDC line and no unconstrained port; its worst
+model port slack is 0.661 ns of setup on the results (``func`` slow) and
+0.136 ns of hold on the messages at the fast corner, in both modes. Its manifest
+(``build/fast/handoff/manifest.txt``)::
+
+   62b92a915b343d0e64e3845c251ceaaa8d9c6eec2d1df895a4e2552c1ecb1b0e  kirkwall_auth.gds
+   6ad88ab47824242e6818ba5a464d7532672c264dddd1dfa5543126be6119066c  kirkwall_auth.lef
+   223c33e18ef3a7fcfffd5e67537a6201cf946f8992aa1836c2bcaefc26aa3706  kirkwall_auth.v
+   a3415a0624f12199cd6aa3eb03ed1c72a26953f3de8c0b3b2b9c688ed80f7162  kirkwall_auth.spef
+   86692ad5f2b4f0f2b2f609a47165957c8755aad5e2d9ea9f3f5227f8b5341743  kirkwall_auth_func_slow.lib
+   0449705b9cd4a6389e5b00b6884b7153488ebf41451d508dbc51375feb5cf67f  kirkwall_auth_func_typ.lib
+   68fd1331dc6eb28d51291347595318eee41d9a79b66890da1d0ddabf6d392ccd  kirkwall_auth_func_fast.lib
+   462edc932ad4ff8960a5a3a0e3515f62e52f95029ca4d2a1f34c234c6f707033  kirkwall_auth_shift_slow.lib
+   8eb21997b3be9e143cc0dfbdbfd562a0dbe2760900bfb2fc14532824024bd3cd  kirkwall_auth_shift_typ.lib
+   f8b1856aec17250432df099634aa0402029b8ff1a36f2488d1d1bcb7437e6e0f  kirkwall_auth_shift_fast.lib
+   be56da639ee7a9d616fb26420830f605a6eae9f9d0e32c03e37b1c3888b0b4c3  kirkwall_auth_func_slow.sdc
+   4e7ba7009183e6b47fbcc694e955f71f3515755c6144e690d6f395f81cb9a276  kirkwall_auth_func_typ.sdc
+   717802fa0dcaf939b2d66822edad0c43d906ce2bc849a893fab7038ec79e5ad0  kirkwall_auth_func_fast.sdc
+   e5798fc7462fa72aeb705aeecc1dafa999cda54bab83b4dd9e8d5456610d1d68  kirkwall_auth_shift_slow.sdc
+   df792df12a31333a21346e0ee8359cd1bcf90729f517b20e5271f44640366ab2  kirkwall_auth_shift_typ.sdc
+   86b24d361ee63d5054a33dbef841cd49efdc69e7e70352b775ce4430b3869d43  kirkwall_auth_shift_fast.sdc
+
+8.4 Not run or open
+-------------------
+
+- ``make survivors`` is not part of the release, as in release 1.2.
+- CI (``.ci/run``) is no part of the release. It passed on commit 68feb5a,
+  which holds the release's code and differs from it in the README only,
+  from a fresh clone with an empty ``HOME`` in 12.4 minutes.
+- The equivalence tool was not run on the routed netlists of the ECO
+  revision, ECO C or the speed grade in the release; the proofs run
+  through the synthesized (speed grade: placed) netlists, as before.
+- The release bars' DRC left the kit's extra rules out, as in the earlier
+  releases; the recorded runs ran them with no marker. No run of the
+  release checked density; the kit's density deck ran on the layouts
+  outside it (Density and antennas; 122.76 MHz speed grade, layout runs,
+  section 6).
+- The open items of the README stand: design review SG7 (a listed miss of
+  the capture unit bench), design review E5 in the base and ECO revisions
+  and the derivative, the speed grade's drop beside the ``clk`` pin, the
+  chip's own drop, density, the routed ECO netlists' equivalence through
+  their synthesized netlists, and the chip-level reading of the views.

@@ -280,7 +280,7 @@ the same GDS files with no marker.
 ===================
 
 Release 1.2 (commit fff6d3a) was built by ``make release`` from a clean
-checkout with an empty build folder (Release 1.0, 1.1 and 1.2, section 7).
+checkout with an empty build folder (Releases 1.0 to 1.3, section 7).
 It rebuilt the base, ECO, ECO C and derivative layouts to the final DEFs of
 layout runs 5, 7, 9 and 8 (SHA-256 prefixes 3c40032e, b2cb177c, 56b33616
 and 880fd6ba). Each configuration's whole sign-off ran with ``--record``,
@@ -359,7 +359,7 @@ them and none in its own logic.
 ``signoff run --release`` then ran on each of the four configurations,
 each in a run of its own after the four recorded runs, and compared the
 figures with the record. The derivative's bar ran when ``make release``
-was started again in the next session (Release 1.0, 1.1 and 1.2, section
+was started again in the next session (Releases 1.0 to 1.3, section
 7.1):
 
 .. code-block:: text
@@ -392,3 +392,138 @@ As in releases 1.0 and 1.1, the release bars' DRC ran 590 of the deck's
 rules and left the kit's extra rules out, since the design has over 10,000
 cells, and did not check density. The recorded runs of section 8 ran all
 862 rules on the same GDS files with no marker.
+
+10. Release 1.3 runs
+====================
+
+Release 1.3 (commit 109ec84) was made by ``make release`` from a clean
+checkout (Releases 1.0 to 1.3, section 8), on the final DEFs of layout
+runs 5, 7, 9, 8 and 13 (SHA-256 prefixes 3c40032e, b2cb177c, 56b33616,
+880fd6ba and 087b147f). Each configuration's whole sign-off ran with
+``--record``, one after the other, ECO C first and the speed grade last,
+and passed:
+
+.. code-block:: text
+
+   signoff run signoff/kirkwall_auth_eco_c.toml -j 12 --record
+   PASS  frozen       7 of 7 items passed, 220 s
+   PASS  bench        13 of 13 items passed, 402 s
+   PASS  mutants      2 of 2 items passed, 1762 s
+   PASS  drc          3 of 3 items passed, 3486 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kirkwall_auth_eco_c: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   signoff run signoff/kirkwall_auth.toml -j 12 --record
+   N/A   frozen       the configuration freezes nothing
+   PASS  bench        12 of 12 items passed, 214 s
+   PASS  mutants      2 of 2 items passed, 1250 s
+   PASS  drc          3 of 3 items passed, 3522 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kirkwall_auth: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   signoff run signoff/kirkwall_auth_eco.toml -j 12 --record
+   PASS  frozen       7 of 7 items passed, 230 s
+   PASS  bench        12 of 12 items passed, 348 s
+   PASS  mutants      2 of 2 items passed, 1488 s
+   PASS  drc          3 of 3 items passed, 3359 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kirkwall_auth_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   signoff run signoff/kirkwall_auth_lanes8.toml -j 12 --record
+   N/A   frozen       the configuration freezes nothing
+   PASS  bench        12 of 12 items passed, 210 s
+   PASS  mutants      2 of 2 items passed, 1402 s
+   PASS  drc          3 of 3 items passed, 3442 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kirkwall_auth_lanes8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   signoff run signoff/kirkwall_auth_fast.toml -j 12 --record
+   PASS  frozen       4 of 4 items passed, 234 s
+   PASS  bench        13 of 13 items passed, 434 s
+   PASS  mutants      2 of 2 items passed, 1733 s
+   PASS  drc          3 of 3 items passed, 3083 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kirkwall_auth_fast: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Each recorded run wrote the figures that its configuration had recorded
+before, so ``runs/signoff.csv`` came out unchanged: the base, ECO revision,
+ECO C and derivative figures of release 1.2 (section 8) and the speed
+grade's of its own sign-off on commit cbed07c (122.76 MHz speed grade,
+layout runs, section 6). The main ones, read off the runs' logs:
+
+.. table:: Figures of release 1.3's recorded runs
+
+   ===============================  ==========  ==========  ==========  ===========  ===========
+   Figure                           Base        ECO         ECO C       Eight lanes  Speed grade
+   ===============================  ==========  ==========  ==========  ===========  ===========
+   Clock period (ns)                9.775       9.775       9.775       9.775        8.145
+   Setup slack, slow (ns)           +1.367      +1.366      +1.366      +1.254       +0.369
+   Hold slack, fast (ns)            +0.098      +0.098      +0.098      +0.099       +0.116
+   Power, workload (mW)             23.62       23.57       23.57       26.47        28.72
+   Timed endpoints                  36,813      36,869      36,916      42,964       37,009
+   Pass (cycles)                    20,460      20,460      20,460      20,460       20,460
+   ===============================  ==========  ==========  ==========  ===========  ===========
+
+11. Release 1.3 bars
+====================
+
+``signoff run --release`` then ran on each of the five configurations, each
+in a run of its own after the five recorded runs, and compared the figures
+with the record:
+
+.. code-block:: text
+
+   signoff run signoff/kirkwall_auth_eco_c.toml -j 12 --release --out build/signoff/kirkwall_auth_eco_c.release
+   PASS  frozen       7 of 7 items passed, 226 s
+   PASS  bench        13 of 13 items passed, 387 s
+   PASS  drc          3 of 3 items passed, 912 s
+   PASS  mutants      2 of 2 items passed, 1452 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_eco_c: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff run signoff/kirkwall_auth.toml -j 12 --release --out build/signoff/kirkwall_auth.release
+   N/A   frozen       the configuration freezes nothing
+   PASS  bench        12 of 12 items passed, 244 s
+   PASS  mutants      2 of 2 items passed, 1101 s
+   PASS  drc          3 of 3 items passed, 1147 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/kirkwall_auth_eco.toml -j 12 --release --out build/signoff/kirkwall_auth_eco.release
+   PASS  frozen       7 of 7 items passed, 233 s
+   PASS  bench        12 of 12 items passed, 351 s
+   PASS  drc          3 of 3 items passed, 1200 s
+   PASS  mutants      2 of 2 items passed, 1260 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff run signoff/kirkwall_auth_lanes8.toml -j 12 --release --out build/signoff/kirkwall_auth_lanes8.release
+   N/A   frozen       the configuration freezes nothing
+   PASS  bench        12 of 12 items passed, 263 s
+   PASS  mutants      2 of 2 items passed, 1093 s
+   PASS  drc          3 of 3 items passed, 1122 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_lanes8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/kirkwall_auth_fast.toml -j 12 --release --out build/signoff/kirkwall_auth_fast.release
+   PASS  frozen       4 of 4 items passed, 186 s
+   PASS  bench        13 of 13 items passed, 294 s
+   PASS  drc          3 of 3 items passed, 972 s
+   PASS  mutants      2 of 2 items passed, 1257 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_fast: 31 passed; not applicable: rebuilt, levels, faults
+
+As in the earlier releases, the release bars' DRC left the kit's extra
+rules out, since the design has over 10,000 cells, and did not check
+density. The recorded runs above ran all of the deck's rules on the same
+GDS files with no marker.
