@@ -74,6 +74,7 @@ register, the lane settings and the counters.
    0x00C      ``IRQ_STATUS``      RW1C    [0] CAPTURE_DONE, [1] MSG_DONE, [2] CAPTURE_OVERRUN
    0x010      ``IRQ_ENABLE``      RW      [0] CAPTURE_DONE, [1] MSG_DONE, [2] CAPTURE_OVERRUN
    0x014      ``SAMPLE_COUNT``    RO      sample pulses since the end of the core reset
+                                          (specification, section 4.1)
    0x018      ``CAPTURE_FIRST``   RO      sample pulses before sample 0 of the latest capture
    0x01C      ``PASS_CYCLES``     RO      length of the latest pass in cycles
    0x020      ``VERIFY_CYCLES``   RO      length of the latest verify in cycles
@@ -83,7 +84,8 @@ register, the lane settings and the counters.
    =========  ==================  ======  ======================================================
 
 The revision in ``ID`` is 0x01 in the base revision, 0x02 in the ECO
-revision and 0x03 in ECO C. Bit 2 of ``IRQ_STATUS`` and of ``IRQ_ENABLE``
+revision, 0x03 in ECO C and the 122.76 MHz speed grade, and 0x04 in the
+speed grade with ECO D. Bit 2 of ``IRQ_STATUS`` and of ``IRQ_ENABLE``
 exists in the ECO revision and ECO C, and is reserved in the base.
 ``CAPTURE_OVERRUN`` is set by a
 ``CTRL.CAPTURE`` request that the core takes while ``STATUS.HELD`` is set,
@@ -93,6 +95,14 @@ registered and is high from the cycle after any bit of ``IRQ_STATUS`` and
 the same bit of ``IRQ_ENABLE`` are both set. A status bit
 that is set and cleared in the same cycle stays set. ``CAPTURE_DONE`` is not
 raised for a capture that is discarded.
+
+``SAMPLE_COUNT`` starts from 0 at the end of the core reset. In the speed
+grade with ECO D, a sample pulse that is high in the first ``clk`` cycle
+after the core leaves its reset is not counted, and the first pulse counted
+is one whose low cycle is seen after the reset ends, so its first cycle is
+the second cycle after the release or later. In the other configurations
+such a pulse may be counted, which design review finding SG7 lists as a
+miss.
 
 .. table:: STATUS fields
 

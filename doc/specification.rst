@@ -164,7 +164,24 @@ is zero.
 ``SAMPLE_COUNT`` is a free-running 32-bit count of sample pulses since the
 end of the core reset. It counts while no capture runs too. The core leaves
 its reset one or two cycles after ``rst_n`` rises, so a pulse that starts
-in those cycles may or may not be counted.
+in those cycles may or may not be counted. In the base and ECO revisions,
+ECO C, the eight-lane derivative and the speed grade without ECO D, a
+pulse that starts before ``rst_n`` rises and is still high when the core
+leaves its reset is counted too. Design review finding SG7 lists this as a
+miss in those configurations.
+
+The speed grade with ECO D (section 11) counts by a fixed rule at the
+release. Cycle 1 is the first ``clk`` cycle after the core's reset
+synchronizer releases the core, and the capture unit takes ``smp_valid`` as
+high in the cycle before it. A pulse that is high in cycle 1 is therefore
+not counted, whether it started before the release or in cycle 1 itself.
+The first pulse counted is the first one whose first cycle is cycle 2 or
+later, which is a pulse whose low cycle is seen after the reset ends. A
+pulse whose first cycle is cycle c is included in ``SAMPLE_COUNT`` from
+cycle c + 2 on, so the count is 0 in cycles 1 to 3. A read of
+``SAMPLE_COUNT`` in the first cycle after the reset returns 0 in either
+case, since the bridge refuses it with ``pslverr`` (interface
+specification, section 5).
 
 After the pulse of sample 40,919 the capture unit fills the last word and
 sets ``STATUS.HELD`` 11 cycles after the first cycle of that pulse.
@@ -653,11 +670,14 @@ as a tree within the fanout limit of 8.
 11. Revisions
 =============
 
-Three revisions of the block ship. The base revision is the RTL frozen at
-its sign-off. The ECO revision adds two functional changes (ECO A and B) to
-the routed base database. ECO C, a revision of its own for the next
-stepping, adds a third change to the routed database of the ECO revision.
-``ID[15:8]`` gives the revision: 0x01 base, 0x02 ECO, 0x03 ECO C.
+Three revisions of the block ship at 102.3 MHz. The base revision is the
+RTL frozen at its sign-off. The ECO revision adds two functional changes
+(ECO A and B) to the routed base database. ECO C, a revision of its own for
+the next stepping, adds a third change to the routed database of the ECO
+revision. The 122.76 MHz speed grade (section 14) takes ECO C's function,
+and ECO D is its fix in metal only, made on the grade's routed database.
+``ID[15:8]`` gives the revision: 0x01 base, 0x02 ECO, 0x03 ECO C and the
+speed grade, 0x04 the speed grade with ECO D.
 
 .. table:: Changes of the ECO revision
 
@@ -689,17 +709,34 @@ stepping, adds a third change to the routed database of the ECO revision.
           no-effect rule. ``ID`` reads revision 0x03.
    =====  ==============================================  ===============================
 
+ECO D closes design review finding SG7 in the speed grade. Its change is
+given below.
+
+.. table:: Change of ECO D
+
+   =====  ==============================================  ===============================
+   ECO    Change                                          Logic changed
+   =====  ==============================================  ===============================
+   D      a sample pulse that is high in the first cycle  the reset value of the capture
+          after the core reset is not counted in          unit's two registers of
+          ``SAMPLE_COUNT`` (section 4.1). ``ID`` reads    ``smp_valid`` (``valid_in`` and
+          revision 0x04.                                  ``valid_before``), 0 to 1, and
+                                                          three bits of the ``ID`` read
+                                                          value
+   =====  ==============================================  ===============================
+
 The ECO revision's RTL and test changes stand as one patch in ``eco/``,
 applied to a copy of the frozen sources; those of ECO C stand as a second
-patch, applied after the first. Each layout change is a script on a routed
-database, the base's for the ECO revision and the ECO revision's for
-ECO C. It adds the new cells beside the logic they change, joins the new
-registers to existing clock leaves of their units and to the scan chains
-of their neighbours, and routes only the nets it touches. SRAM placement,
-the power grid and the clock tree are kept: no tree cell is added or moved.
-Counted from the base's final layout, the three changes together add or
-move at most 400 instances. Each ECO netlist is proved equivalent to its
-patched RTL.
+patch, applied after the first, and those of ECO D as a third, applied
+after both. Each layout change is a script on a routed database, the base's
+for the ECO revision, the ECO revision's for ECO C and the speed grade's
+for ECO D. It adds the new cells beside the logic they change, joins the
+new registers to existing clock leaves of their units and to the scan
+chains of their neighbours, and routes only the nets it touches. SRAM
+placement, the power grid and the clock tree are kept: no tree cell is
+added or moved. Counted from the base's final layout, the three changes
+together add or move at most 400 instances. Each ECO netlist is proved
+equivalent to its patched RTL.
 
 ECO C contains every change of the ECO revision, and where this
 specification names the ECO revision's behaviour, ECO C has it too.
@@ -891,7 +928,8 @@ and the lane count, and both grades have the same function, registers and
 cycle counts. A different value would need an RTL change, which would end
 the grade's equivalence with ECO C and its reuse of ECO C's tests and
 proofs. Firmware learns the clock rate from the chip's clock set-up, as it
-does for the front end.
+does for the front end. ECO D is such a change, the grade's own fix, and
+with it ``ID`` reads 0x4B410406 (section 11).
 
 The clocks are given below.
 

@@ -29,6 +29,12 @@ RANGE       = 3
 SIGNATURE   = 4
 NO_SNAPSHOT = 5
 
+# ID[15:8] of each revision
+REVISION_BASE  = 1
+REVISION_ECO   = 2
+REVISION_ECO_C = 3
+REVISION_ECO_D = 4
+
 CARRIER_COS = (2, 1, -1, -2, -2, -1, 1, 2)
 CARRIER_SIN = (1, 2, 2, 1, -1, -2, -2, -1)
 
@@ -221,6 +227,25 @@ def snapshot_location(word):
     return word // SNAPSHOT_MACRO, word % SNAPSHOT_MACRO
 
 
+def sample_counts(valid, revision):
+    # valid[n] is smp_valid in cycle n + 1 after the core reset's release.
+    # Returns SAMPLE_COUNT in each of those cycles. A pulse is taken in its
+    # first cycle and counted two cycles later. ECO D takes smp_valid as
+    # high in the cycle before cycle 1, the other revisions as low.
+    levels = [1 if revision == REVISION_ECO_D else 0] + list(valid)
+    firsts = [cycle for cycle in range(1, len(levels)) if levels[cycle] and not levels[cycle - 1]]
+    return [sum(first + 2 <= cycle for first in firsts) for cycle in range(1, len(levels))]
+
+
+# ---------------------------------------------------------------------------
+# Registers
+# ---------------------------------------------------------------------------
+
+
+def id_value(revision, lanes):
+    return (0x4B41 << 16) | (revision << 8) | lanes
+
+
 # ---------------------------------------------------------------------------
 # Lane correlation
 # ---------------------------------------------------------------------------
@@ -367,6 +392,17 @@ def self_test():
         failures.append("chain order")
     if [sample_value(n) for n in (0b0000, 0b0111, 0b1110)] != [(1, 1), (3, -3), (-3, -1)]:
         failures.append("sample format")
+
+    # A pulse high in cycle 1 after the release, then one from cycle 5
+    pulses = [1, 1, 0, 0, 1, 1, 0]
+    if sample_counts(pulses, REVISION_ECO_C) != [0, 0, 1, 1, 1, 1, 2]:
+        failures.append("sample count at the release")
+    if sample_counts(pulses, REVISION_ECO_D) != [0, 0, 0, 0, 0, 0, 1]:
+        failures.append("sample count at the release, ECO D")
+    if sample_counts([0, 1, 1], REVISION_ECO_D) != [0, 0, 0] or sample_counts([0, 1, 1, 0], REVISION_ECO_D)[-1] != 1:
+        failures.append("first pulse counted, ECO D")
+    if id_value(REVISION_ECO_C, 6) != 0x4B410306 or id_value(REVISION_ECO_D, 6) != 0x4B410406:
+        failures.append("ID")
 
     # One sample a chip on chips 1 to 6, with chip 3 marked
     probe = Lane(0, 1 << 32, 0, 0, 0, 1, 1, 1, 0)
