@@ -149,6 +149,7 @@ include flow/lanes8.mk
 include flow/gds_checks.mk
 include flow/fast.mk
 include flow/fast_checks.mk
+include flow/fast_eco.mk
 
 # ---------------------------------------------------------------------------
 # Checks and pictures
