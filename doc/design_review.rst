@@ -333,7 +333,7 @@ given below, with the fix made to the plan and the check that covers it.
      - low
      - section 4.1 allowed pulses of one to five cycles where the grade's are six, the ``HELD`` latency had no reference cycle, and a pulse at the reset's release was not ruled
      - section 4.1 allows any width with a low cycle between pulses, sets ``HELD`` 11 cycles after the first cycle of the last pulse, and allows a pulse at the release to be counted or not
-     - workload at 8.145 ns (six-cycle pulses every 30 cycles); ``capture`` run; capture unit bench ``release`` (``make -C tests/units/snapshot release``, kept out of the unit benches' default run) at 9.775 and 8.145 ns, with the core's reset synchronizer and front-end pulses starting from eight cycles before to five cycles after ``rst_n`` rises, which fails on all three revisions as an open miss: a pulse that starts before ``rst_n`` rises and is still high when the core leaves its reset is counted (one starting less than three cycles before the rise at 9.775 ns, or four at 8.145 ns)
+     - workload at 8.145 ns (six-cycle pulses every 30 cycles); ``capture`` run; capture unit bench ``release`` (``make -C tests/units/snapshot release``, kept out of the unit benches' default run) at 9.775 and 8.145 ns, with the core's reset synchronizer and front-end pulses starting from eight cycles before to five cycles after ``rst_n`` rises, which fails on all three revisions as an open miss: a pulse that starts before ``rst_n`` rises and is still high when the core leaves its reset is counted (one starting less than three cycles before the rise at 9.775 ns, or four at 8.145 ns); in the speed grade with ECO D a pulse high in the first cycle after the release is not counted (section 4.1), and the run, with expectations taken from the core's release in every cycle, passes there in the unit bench's default run and fails on ECO C's RTL (Kirkwall-AUTH verification, section 8)
    * - SG8
      - low
      - the ``rst_n`` race was one pclk period short: the request can rise at the second pclk edge and fall at the third, so the bound is 60 - 2 T, not 40 - 2 T

@@ -612,4 +612,168 @@ so a pulse still high when the core leaves its reset looks new. The run is
 a listed miss (README, section 3), kept out of the unit bench's default
 run so that ``make units`` stays a pass or fail on the rest. A copy of the
 RTL whose two pulse registers have no reset passes it, and copies with a
-three-stage synchronizer or a count that starts late fail it.
+three-stage synchronizer or a count that starts late fail it. ECO D fixes
+the speed grade, where the run checks the fixed rule in every cycle and
+joins the default run (section 8).
+
+8. ECO D
+========
+
+8.1 Sources and benches
+-----------------------
+
+ECO D is the speed grade's fix for design review finding SG7. Its RTL and
+test changes stand as a third patch in ``eco/``, applied after those of the
+ECO revision and ECO C (``make fast-eco-source`` writes the copy to
+``build/fast_eco/src``). The capture unit's two registers of ``smp_valid``
+reset to 1 instead of 0, and ``ID`` reads revision 0x04. The sign-off
+command runs the locked bench on it through ``fast_eco/design.json``, with
+``clk`` at 8.145 ns and ECO C's runs and cases. The changes to the patched
+benches are listed below.
+
+.. table:: Bench changes of ECO D
+
+   ==========================  ============================================================
+   Bench                       Change
+   ==========================  ============================================================
+   top-level bench             ``ID`` expected as 0x4B410406, in every run that reads it
+   register unit bench         ``ID`` read value with revision 0x04
+   capture unit bench          the first sample pulse starts one cycle after the reset
+                               ends, because a pulse that is high in the first cycle is no
+                               longer counted and the bench numbers samples from the first
+                               pulse it sends
+   capture unit ``release``    expectations taken from the core's release, checked in every
+                               cycle, and the run joins the default target
+   ==========================  ============================================================
+
+The ``release`` run keeps its stimulus: the core's reset synchronizer in
+front of the capture unit, front-end pulses starting from eight cycles
+before to five cycles after ``rst_n`` rises, eight trials at each place,
+at 9.775 and 8.145 ns. Cycle 1 is the first cycle in which the core reset
+is high. From the levels of ``smp_valid`` the bench finds each pulse's
+first cycle c, counting a pulse only where c is 2 or more, and compares
+``SAMPLE_COUNT`` in every cycle of the trial with the number of pulses for
+which c + 2 is not later than that cycle (specification, section 4.1). Each
+trial is classed by the level of ``smp_valid`` in cycle 1, and the run
+fails unless all three classes occur at the period.
+
+8.2 Runs
+--------
+
+The ``release`` run passes on ECO D's RTL and fails on ECO C's
+(``make -C tests/units/snapshot release`` in the patched copy, with
+``REPO`` set to ``build/eco_c/src`` for ECO C). The trials are given below.
+
+.. table:: Release run by trial class (trials failed of trials run)
+
+   ==========================================  ========  ========  ========  ========
+   Level of ``smp_valid`` in cycle 1           ECO D     ECO D     ECO C     ECO C
+                                               9.775 ns  8.145 ns  9.775 ns  8.145 ns
+   ==========================================  ========  ========  ========  ========
+   high, pulse risen before the release        0 of 32   0 of 40   32 of 32  40 of 40
+   high, pulse rising in cycle 1               0 of 8    0 of 8    8 of 8    8 of 8
+   low                                         0 of 72   0 of 64   0 of 72   0 of 64
+   ==========================================  ========  ========  ========  ========
+
+On ECO C's RTL each failing trial counts the pulse of cycle 1 in cycle 3.
+The bench prints the first failure at each place of the pulse:
+
+.. code-block:: text
+
+   FAIL 9.775 ns: SAMPLE_COUNT 1 in cycle 3 after the core's release, expected 0, pulse high in cycle 1, rising 38.100 ns before the release
+   FAIL 9.775 ns: SAMPLE_COUNT 1 in cycle 3 after the core's release, expected 0, pulse rising in cycle 1
+   FAIL 9.775 ns: pulse high in cycle 1 after the release, risen before it, not counted, wrong in 32 of 32 trials
+   FAIL 9.775 ns: pulse rising in cycle 1 after the release not counted, wrong in 8 of 8 trials
+   snapshot release 9.775 ns: 185 passed, 40 failed
+   FAIL 8.145 ns: pulse high in cycle 1 after the release, risen before it, not counted, wrong in 40 of 40 trials
+   FAIL 8.145 ns: pulse rising in cycle 1 after the release not counted, wrong in 8 of 8 trials
+   snapshot release 8.145 ns: 177 passed, 48 failed
+
+The eight trials per period whose pulse rises in cycle 1 fail only by
+ECO D's rule, since the earlier rule allows such a pulse to be counted.
+
+``make fast-eco-units`` ran every unit bench on ECO D's copy from an empty
+build folder in 118 s at four threads, eight passed and none failed, with
+``release`` in the capture unit bench's default run. Its first run failed
+on the capture unit bench, whose first pulse was high in the first cycle
+after the reset, until the bench's change above::
+
+   FAIL cycle 1023190: five-cycle pulses: capture_first 7, expected 8
+
+The sign-off command's lock, design, bench, coverage and mutant checks
+passed on ECO D (``--only lock,design,bench,mutants,coverage``, four
+threads, 17 minutes). The figures are given below with those of the speed
+grade without ECO D (section 7.6).
+
+.. table:: Function checks of the speed grade at 8.145 ns
+
+   ===============================  ========================  ========================
+   Figure                           Without ECO D             ECO D
+   ===============================  ========================  ========================
+   bench runs passed                13 of 13                  13 of 13
+   lines covered                    99.0% (1,694 of 1,711)    99.0% (1,694 of 1,711)
+   branches covered                 99.1% (865 of 873)        99.1% (865 of 873)
+   mutants caught                   26 of 30                  26 of 30
+   control mutants caught           18 of 20, one set aside   18 of 20, one set aside
+   last word to last result         529,430 cycles            529,430 cycles
+   ===============================  ========================  ========================
+
+The six survivors are the same as ECO C's (numbers 6, 9, 22, 28, 99 and
+103 of the draw), each caught by its unit bench (section 3), so there is
+no new survivor, and mutant 101 is set aside by the same rule. The draw put
+one mutant into the capture unit, ``!valid_before`` inverted in ``take``,
+which the ``registers`` run caught. The locked bench
+never holds ``smp_valid`` high across a core release, as it passes on
+ECO C's RTL as well, so a mutant that puts either reset value back to 0
+would survive it. The ``release`` run catches both.
+
+8.3 Synthesis and equivalence
+-----------------------------
+
+``make fast-eco-synth`` synthesizes ECO D's RTL at 8.145 ns with the
+grade's functional constraints, and ``make fast-eco-equivalence`` proves
+the netlist equal to that RTL. The figures are given below. The slack is
+synthesis's ideal-clock estimate before any repair.
+
+.. table:: Synthesis at 8.145 ns
+
+   ===============================  ==================  ==================
+   Figure                           Without ECO D       ECO D
+   ===============================  ==================  ==================
+   cells                            32,723              32,812
+   registers                        6,090               6,090
+   worst slack, estimate            -1.944 ns           -2.009 ns
+   equivalence with its RTL         equivalent          equivalent
+   ===============================  ==================  ==================
+
+Synthesis maps the two registers as flops with reset and inverted data,
+since the kit's flop with set is not chosen, and names them
+``valid_in$_DFF_PN1_`` and ``valid_before$_DFF_PN1_``. The ECO layout will
+use flops of its own, and this netlist serves only the proof.
+
+8.4 Checks seen to fail
+-----------------------
+
+Each new check was seen to fail on a bad input:
+
+- ``release`` on ECO C's RTL, as above, and on copies of ECO D's RTL with
+  ``valid_in`` alone reset to 0 (the same failures as ECO C), with
+  ``valid_before`` alone reset to 0 (``SAMPLE_COUNT 1 in cycle 2 after the
+  core's release, expected 0, pulse low in cycle 1``) and with ``take``
+  registered a cycle late (``SAMPLE_COUNT 0 in cycle 4 after the core's
+  release, expected 1, pulse low in cycle 1``).
+- The class check, on a copy of the bench whose sweep starts two cycles
+  after ``rst_n`` rises: ``a case of the release not reached (0, 8 and 24
+  trials)``.
+- The capture unit bench's default target, run against ECO C's RTL, stops
+  at ``release``.
+- ``make fast-eco-equivalence`` on a netlist synthesized from ECO D's RTL
+  without the reset change, against ECO D's RTL: not equivalent, with
+  ``u_snapshot.valid_in$_DFF_PN0_`` and ``u_snapshot.valid_before$_DFF_PN0_``
+  named as suspects at their clear pins.
+- The model's self-test, with ECO D's level before cycle 1 set low:
+  ``FAIL sample count at the release, ECO D``.
+
+Not run on ECO D: the layout, gate-level simulation, the whole sign-off and
+the whole CI. ECO D's layout will be made by its own ECO script on the
+speed grade's routed database.
