@@ -36,7 +36,7 @@ FLOW  := $(BUILD)/flow
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture layout-picture eco-layout-picture power-sources ci-flow equivalence early check-floorplan survivors units eco-units signoff release clean FORCE
+.PHONY: all synth floorplan place picture layout-picture eco-layout-picture power-sources ci-flow equivalence early check-floorplan check-spares survivors units eco-units signoff release clean FORCE
 .PHONY: release-markers signoff-steps release-steps latency-phases eco-c-latency-phases
 .DELETE_ON_ERROR:
 
@@ -196,6 +196,13 @@ eco-layout-picture: $(ECO_LAYOUT_FIGURE)
 check-floorplan: $(CHECKED_DEF)
 	@$(OPENROAD_ENV) DEF_IN=$(CHECKED_DEF) openroad -no_splash -exit flow/check_floorplan.tcl > $(FLOW)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|floorplan check)' $(FLOW)/logs/check_floorplan.log || tail -20 $(FLOW)/logs/check_floorplan.log; \
+	  exit $$status
+
+# Spare cells of a configuration that names a SPARE_PLAN
+check-spares: $(CHECKED_DEF)
+	@$(OPENROAD_ENV) DEF_IN=$(CHECKED_DEF) SPARE_PLAN=$(SPARE_PLAN) openroad -no_splash -exit flow/check_spares.tcl \
+	  > $(FLOW)/logs/check_spares.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |spare check)' $(FLOW)/logs/check_spares.log || tail -20 $(FLOW)/logs/check_spares.log; \
 	  exit $$status
 
 early: $(PLACE_DEF)

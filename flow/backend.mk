@@ -3,7 +3,7 @@
 # ===========================================================================
 # Included by the Makefile, after the placement stages
 
-.PHONY: clock-tree grt detail-route finish gds
+.PHONY: clock-tree spares grt detail-route finish gds
 
 # ---------------------------------------------------------------------------
 # Views of the later stages
@@ -37,16 +37,39 @@ FINAL_GDS := $(FLOW)/6_final.gds
 
 BACKEND_COMMON := $(LAYOUT_COMMON) $(SDC_SHIFT) flow/timing_report.tcl flow/scenes.tcl flow/sram_lead.tcl
 
+# A configuration that names a SPARE_PLAN gets its spare clusters after the
+# clock tree, and global route starts from that database. Tied spare flops
+# in the placement gave the tree 1,873 buffers in place of 1,113.
+ifneq ($(SPARE_PLAN),)
+SPARE_DB  := $(FLOW)/4_2_spares.odb
+SPARE_DEF := $(FLOW)/4_2_spares.def
+GRT_INPUT := $(SPARE_DB)
+else
+GRT_INPUT := $(CTS_DB)
+endif
+
 $(eval $(call stamp,clock_tree,$(PLACE_DB) flow/clock_tree.tcl $(BACKEND_COMMON),$(strip $(BACKEND_KIT) $(SRAM_LEAD_ENV))))
-$(eval $(call stamp,grt,$(CTS_DB) flow/grt.tcl $(BACKEND_COMMON),$(strip $(BACKEND_KIT) $(SRAM_LEAD_ENV))))
+$(eval $(call stamp,grt,$(GRT_INPUT) flow/grt.tcl $(BACKEND_COMMON),$(strip $(BACKEND_KIT) $(SRAM_LEAD_ENV))))
 $(eval $(call stamp,route,$(GRT_DB) flow/route.tcl $(BACKEND_COMMON),$(strip $(BACKEND_KIT) $(SRAM_LEAD_ENV))))
 $(eval $(call stamp,finish,$(ROUTE_DB) flow/finish.tcl flow/final_checks.tcl $(LAYOUT_COMMON),$(BACKEND_KIT)))
 
 $(CTS_DB): $(STAMPS)/clock_tree.sum
 	$(call layout,flow/clock_tree.tcl,$(PLACE_DB),$@,$(BACKEND_ENV) $(SRAM_LEAD_ENV))
 
+ifneq ($(SPARE_PLAN),)
+$(eval $(call stamp,spares,$(CTS_DB) flow/spares.tcl $(SPARE_PLAN) $(LAYOUT_COMMON),$(LAYOUT_KIT)))
+
+$(SPARE_DB): $(STAMPS)/spares.sum
+	$(call layout,flow/spares.tcl,$(CTS_DB),$@,SPARE_PLAN=$(SPARE_PLAN) DEF_OUT=$(SPARE_DEF))
+	@grep '^spares:' $(FLOW)/logs/4_2_spares.log
+
+$(SPARE_DEF): $(SPARE_DB)
+
+spares: $(SPARE_DB)
+endif
+
 $(GRT_DB): $(STAMPS)/grt.sum
-	$(call layout,flow/grt.tcl,$(CTS_DB),$@,$(BACKEND_ENV) $(SRAM_LEAD_ENV))
+	$(call layout,flow/grt.tcl,$(GRT_INPUT),$@,$(BACKEND_ENV) $(SRAM_LEAD_ENV))
 
 $(ROUTE_DB): $(STAMPS)/route.sum
 	$(call layout,flow/route.tcl,$(GRT_DB),$@,$(BACKEND_ENV) $(SRAM_LEAD_ENV))

@@ -68,7 +68,7 @@ if {$utilization < 43.0 || $utilization > $most} {
 if {abs($aspect - 1.5) > 0.015} {
   lappend faults [format "aspect %.3f" $aspect]
 }
-verdict [format "outline %.0f x %.0f um, utilization %.1f%%" [um [$core dx]] [um [$core dy]] $utilization] $faults
+verdict [format "outline %.0f x %.0f um, utilization %.2f%%" [um [$core dx]] [um [$core dy]] $utilization] $faults
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -370,12 +370,29 @@ proc scan_loads {net} {
   return $found
 }
 
+# A scan flop whose clock pin a tie cell holds is a spare, off every chain
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set faults {}
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[string match sg13g2_sdf* $master] && [tied_clock $inst]} {
+    incr spare_flops
+  } elseif {[string match sg13g2_sdf* $master]} {
     incr scan_flops
   } elseif {[regexp {^sg13g2_(dfrbp|dlh|dll)} $master]} {
     lappend plain_flops [plain_name $inst]
@@ -434,7 +451,7 @@ set clk_lengths [lrange $lengths 0 6]
 if {[llength $clk_lengths] == 7 && [tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 1} {
   lappend faults "clk chains of $clk_lengths flops"
 }
-verdict "scan chains of [join $lengths /] flops" $faults
+verdict "scan chains of [join $lengths /] flops[expr {$spare_flops ? ", $spare_flops spare flops off them" : ""}]" $faults
 
 if {$failures > 0} {
   puts "floorplan check: $failures failed"

@@ -140,8 +140,9 @@ detailed_placement
 # pin of each 1024x64 SRAM must lead its own arrival registers by that
 # much, so that the SRAM's read fits the period. The pins are taken off
 # the clock before the tree is built, so that the builder neither balances
-# them with the registers nor gives them a tree of their own, and each is
-# hung on its registers' branch once the tree stands (below).
+# them with the registers nor gives them a tree of their own. Once the tree
+# stands, each pin gets a chain of its own from a root buffer at the clock
+# port (below).
 set lead_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set lead_srams  {}
 if {[info exists ::env(SRAM_LEAD)]} {
@@ -253,15 +254,17 @@ proc clock_path_nets {pin} {
 
 # The tree reaches the registers through some seven levels, in about
 # 1.3 ns at the slow corner. Each SRAM gets a branch of its own instead,
-# from a root buffer beside the clock port: a chain of large buffers, the
-# first beside the root and the others along the way to its clock pin,
-# one every CHAIN_STEP um, which reaches the farthest SRAM in about 1 ns. That alone leads the registers
-# by 0.4 to 0.6 ns, less the derates, so buffers go in front of the
-# register tree's root, each delaying every register, the small SRAMs and
-# the clock gates alike, until the least lead reaches the aim. Skew and
-# port timing, which count from the registers' own arrivals, do not move.
-# A lead then above the aim is cut by buffers in series at that SRAM's
-# pin, as long as it stays at the aim or above.
+# from a root buffer beside the clock port: a chain of large buffers along
+# the way to its clock pin, one every CHAIN_STEP um, which reaches the
+# farthest SRAM in about 1 ns. The first buffer of each chain stands a
+# twentieth of the way out, so that the root and the six first buffers do
+# not share one row beside the port. That alone leads the registers by 0.4
+# to 0.6 ns, less the derates, so buffers go in front of the register
+# tree's root, each delaying every register, the small SRAMs and the clock
+# gates alike, until the least lead reaches the aim. Skew and port timing,
+# which count from the registers' own arrivals, do not move. A lead then
+# above the aim is cut by buffers in series at that SRAM's pin, as long as
+# it stays at the aim or above.
 set chain_step 1200.0
 set chain_cell sg13g2_buf_16
 set lead_report {}
@@ -309,8 +312,8 @@ if {[llength $lead_srams]} {
       $next setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $next
-      place_cell $buffer [expr {$root_x + ($pin_x - $root_x) * $step / double($steps)}] \
-                         [expr {$root_y + ($pin_y - $root_y) * $step / double($steps)}]
+      set along  [expr {max($step, 0.05 * $steps) / double($steps)}]
+      place_cell $buffer [expr {$root_x + ($pin_x - $root_x) * $along}] [expr {$root_y + ($pin_y - $root_y) * $along}]
       set net $next
     }
     $clock_pin connect $net

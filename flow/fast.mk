@@ -5,7 +5,7 @@
 # twice-patched RTL under its own functional constraints, built by the
 # layout scripts of the 102.3 MHz grade in a build folder of its own.
 
-.PHONY: fast fast-place fast-clock-tree fast-equivalence
+.PHONY: fast fast-place fast-spares fast-clock-tree fast-equivalence
 
 FAST_GRADE     := $(BUILD)/fast
 FAST_GRADE_SDC := constraints/$(DESIGN)_fast_func.sdc
@@ -27,13 +27,16 @@ FAST_GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_GRADE) SDC_FUNC=$(FA
                   CHECK_RTL='$(ECO_C_RTL)' REFERENCE_DEF=$(ECO_C_DEF) \
                   LAYOUT_FIGURE=doc/figures/layout_fast.png LAYOUT_REVISION=fast UTILIZATION_MOST=$(FAST_UTILIZATION) \
                   SRAM_LEAD_ENV="SRAM_LEAD='$(FAST_SRAM_LEAD)'" \
-                  GLOBAL_PLACE_ENV="PLACEMENT_PADDING='$(FAST_PADDING)'"
+                  GLOBAL_PLACE_ENV="PLACEMENT_PADDING='$(FAST_PADDING)'" SPARE_PLAN=fast/spare_plan.tcl
 
 # ---------------------------------------------------------------------------
 # Synthesis, floorplan, scan and placement
 # ---------------------------------------------------------------------------
 fast-place: eco-c-source $(ECO_C_DEF)
 	$(FAST_GRADE_MAKE) place picture check-floorplan
+
+fast-spares: eco-c-source $(ECO_C_DEF)
+	$(FAST_GRADE_MAKE) spares
 
 fast-clock-tree: eco-c-source $(ECO_C_DEF)
 	$(FAST_GRADE_MAKE) clock-tree
@@ -42,7 +45,7 @@ fast-clock-tree: eco-c-source $(ECO_C_DEF)
 # Layout to GDS, picture and floorplan check
 # ---------------------------------------------------------------------------
 fast: eco-c-source $(ECO_C_DEF)
-	$(FAST_GRADE_MAKE) gds layout-picture check-floorplan CHECKED_DEF=$(FAST_GRADE)/flow/6_final.def
+	$(FAST_GRADE_MAKE) gds layout-picture check-floorplan check-spares CHECKED_DEF=$(FAST_GRADE)/flow/6_final.def
 
 # ---------------------------------------------------------------------------
 # Equivalence of the placed netlist with ECO C's RTL

@@ -6,7 +6,7 @@
 # other configurations.
 
 .PHONY: fast-own-checks fast-own-faults fast-dropin fast-density fast-antenna-strict fast-handoff
-.PHONY: fast-fault-own fast-fault-floorplan fast-fault-dropin
+.PHONY: fast-fault-own fast-fault-floorplan fast-fault-dropin fast-fault-spares
 
 # ---------------------------------------------------------------------------
 # Settings of the grade's checks
@@ -39,7 +39,7 @@ fast-own-checks: eco-c-source $(ECO_C_DEF)
 
 # Every fault runs, and the target fails if one of them does
 fast-own-faults:
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k fast-fault-own fast-fault-floorplan fast-fault-dropin
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k fast-fault-own fast-fault-floorplan fast-fault-dropin fast-fault-spares
 
 fast-fault-own: eco-c-source $(ECO_C_DEF)
 	$(FAST_GRADE_MAKE) own-faults $(FAST_CHECK_SETTINGS)
@@ -55,6 +55,20 @@ fast-fault-floorplan: eco-c-source $(ECO_C_DEF)
 	@python3 tests/faults/outline_faults.py --def $(FAST_FINAL_DEF) --folder $(FAST_FAULTS)/floorplan \
 	  --lefs $(TECH_LEF) $(CELL_LEFS) --over $(FAST_UTILIZATION) > /dev/null
 	$(call expect_fail,floorplan_over_bound,$(FLOORPLAN_OVER_BOUND),utilization [0-9.]+% outside 43 to $(FAST_UTILIZATION)%)
+
+# The spare check on a copy of the final DEF without one cluster
+SPARES_WITHOUT_CLUSTER = $(OPENROAD_ENV) DEF_IN=$(FAST_FAULTS)/spares/cluster_out.def \
+  SPARE_PLAN=fast/spare_plan.tcl openroad -no_splash -exit flow/check_spares.tcl
+
+fast-fault-spares: FAULTS = $(FAST_FAULTS)
+fast-fault-spares: eco-c-source $(ECO_C_DEF)
+	$(FAST_GRADE_MAKE) $(FAST_FINAL_DEF)
+	@mkdir -p $(FAST_FAULTS)/spares
+	@$(OPENROAD_ENV) DEF_IN=$(FAST_FINAL_DEF) DEF_OUT=$(FAST_FAULTS)/spares/cluster_out.def \
+	  openroad -no_splash -exit tests/faults/spare_faults.tcl > $(FAST_FAULTS)/spares/cluster_out.log 2>&1 \
+	  || { tail -20 $(FAST_FAULTS)/spares/cluster_out.log; false; }
+	@grep '^spare faults:' $(FAST_FAULTS)/spares/cluster_out.log
+	$(call expect_fail,spares_cluster_out,$(SPARES_WITHOUT_CLUSTER),^FAIL  (spares of|reach of))
 
 # ---------------------------------------------------------------------------
 # Drop-in outline and pins

@@ -4,7 +4,8 @@
 # Run by KLayout with Qt off screen, for its fonts:
 #   QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_picture.py
 # with its inputs given by -rd: def_in, lefs, image_out and revision (base,
-# eco, eco_c, lanes8 or fast).
+# eco, eco_c, lanes8, fast or fast_eco), and for fast_eco the used spares
+# in ringed.
 
 import hashlib
 import os
@@ -45,6 +46,7 @@ UNITS = [
     ("u_regs",                         r"u_regs\.",                             "#7b4173"),
     ("u_apb_bridge",                   r"u_apb_bridge\.",                       "#6b7d2f"),
     ("clock tree",                     r"clkbuf_|sram_clock|(replica|snapshot)\d_clock|clock_tree_delay", "#4d4d4d"),
+    ("spare cells",                    r"spare_\d+_",                           "#17becf"),
     ("repair cells, glue",             r"(load_slew|rebuffer|remap|fanout|hold|max_cap|input|output)\d+$|_\d+_|eco_|^ANTENNA_\d+$", "#a3a3a3"),
     ("filler",                         r"FILLER_",                              "#e3e3e3"),
 ]
@@ -55,7 +57,15 @@ SRAM_BRANCH_CELL = re.compile(r"^sram_clock_root$|^(replica|snapshot)\d_clock_(b
 ECO_CELL = re.compile(r"(^|\.)eco_|chip_km1|near_|guard_block|guard_pending|irq_status\[2\]|irq_enable\[2\]")
 ECO_C_CELL = re.compile(r"late_flip|(^|\.)eco_(exp_late|prn_|setting_read|flip_by_period|late_|copy_)")
 RINGED = {"eco": ECO_CELL, "eco_c": ECO_C_CELL, "fast": SRAM_BRANCH_CELL}
-RINGED_NAMES = {"eco": "ECO cells", "eco_c": "ECO C cells", "fast": "SRAM clock branch cells"}
+RINGED_NAMES = {"eco": "ECO cells", "eco_c": "ECO C cells", "fast": "SRAM clock branch cells",
+                "fast_eco": "spare cells used by ECO D"}
+
+# ECO D is made of spare cells, named by the caller in ringed
+if revision == "fast_eco":
+    used = globals().get("ringed", "").split()
+    if not used:
+        fail("no used spare cells named in ringed")
+    RINGED["fast_eco"] = re.compile("^(" + "|".join(re.escape(name) for name in used) + ")$")
 ECO_COLOUR = "#e6007e"
 
 # Signal pins by interface
@@ -355,7 +365,7 @@ for cell in eco_cells:
 # Title, scale bar and legend
 # ---------------------------------------------------------------------------
 BUILD_NAMES = {"base": "base revision", "eco": "ECO revision", "eco_c": "ECO C", "lanes8": "eight-lane derivative",
-               "fast": "122.76 MHz speed grade"}
+               "fast": "122.76 MHz speed grade", "fast_eco": "122.76 MHz speed grade with ECO D"}
 title = (f"{design}, {BUILD_NAMES[revision]}, routed ({os.path.basename(def_in)}), "
          f"die {die_right - die_left:,.2f} x {die_top - die_bottom:,.2f} um")
 label(title, pya.QPointF(margin_left, 22), 18, bold=True)
