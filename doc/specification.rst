@@ -730,9 +730,10 @@ applied to a copy of the frozen sources; those of ECO C stand as a second
 patch, applied after the first, and those of ECO D as a third, applied
 after both. Each layout change is a script on a routed database, the base's
 for the ECO revision, the ECO revision's for ECO C and the speed grade's
-for ECO D. It adds the new cells beside the logic they change, joins the
-new registers to existing clock leaves of their units and to the scan
-chains of their neighbours, and routes only the nets it touches. SRAM
+for ECO D. The first two add new cells beside the logic they change, and
+ECO D uses the grade's spare cells in their places (section 14.7). Each
+joins its new registers to existing clock leaves of their units and to the
+scan chains of their neighbours, and routes only the nets it touches. SRAM
 placement, the power grid and the clock tree are kept: no tree cell is
 added or moved. Counted from the base's final layout, the three changes
 together add or move at most 400 instances. Each ECO netlist is proved
@@ -1127,3 +1128,106 @@ of 0.078% on VDD and 0.061% on VSS at the chip's feed points. The drop is
 higher than expected because its worst place is beside the ``clk`` pin,
 where the root of the SRAM branches and the first buffer of each of the
 six chains stand together (section 14.4). It stays far below the 3% limit.
+
+14.6 Spare cells
+----------------
+
+The grade carries spare cells, so that a fix found after tape-out can be
+made in metal alone. They stand in 48 clusters, each of the 18 cells in
+the table below and of the tie cells that hold their inputs. The mix
+follows the functions that the grade's netlist uses most (a22oi, o21ai,
+inverters, nand2, nor2, a21oi and xor2 make up 17,000 of its 32,700
+cells) and the cells that ECO A, B and C needed (26 mux2, 20 nor2b, 17 scan
+flops with reset, 17 or2 and 11 and2 among their 120). The and2 and or2 of
+those changes are a nand2 or nor2 with an inverter, buffers and delay
+cells mend hold on a rewired net, and a flop with set takes the place of a
+register whose reset value changes.
+
+.. table:: Spare cluster
+
+   ==========  ========================  =====  =====================================
+   Kind        Cell                      Count  Use
+   ==========  ========================  =====  =====================================
+   inv         ``sg13g2_inv_1``          2      inversion, and with nand2 or nor2 an
+                                                and2 or or2
+   nand2       ``sg13g2_nand2_1``        2      gating and decode terms
+   nor2        ``sg13g2_nor2_1``         2      gating and decode terms
+   nand3       ``sg13g2_nand3_1``        1      three-input terms
+   nor2b       ``sg13g2_nor2b_1``        1      a term with one input inverted
+   a21oi       ``sg13g2_a21oi_1``        1      and-or terms of read and next-state
+                                                logic
+   o21ai       ``sg13g2_o21ai_1``        1      or-and terms
+   a22oi       ``sg13g2_a22oi_1``        1      two-way selects and read terms
+   mux2        ``sg13g2_mux2_1``         2      load and select paths
+   xor2        ``sg13g2_xor2_1``         1      inversions by a control bit
+   buf         ``sg13g2_buf_2``          1      a long rewired net
+   delay       ``sg13g2_dlygate4sd3_1``  1      hold on a rewired net
+   flop_reset  ``sg13g2_sdfrbpq_1``      1      a new register that resets to 0
+   flop_set    ``sg13g2_sdfbbp_1``       1      a register that sets to 1
+   ==========  ========================  =====  =====================================
+
+Every input of a spare is held by a tie cell of its cluster, the reset and
+set pins high and every other pin low, so that a spare has a fixed output
+and a spare flop neither toggles nor loads the clock. A tie cell holds at
+most eight inputs, the fanout limit, which takes six ``sg13g2_tielo`` and
+one ``sg13g2_tiehi`` a cluster. Spare flops are on no scan chain. When a
+spare flop is used, its clock pin joins an existing leaf net of the clock
+tree, that of the register it replaces or of a neighbouring register of
+the same unit, so that no tree cell is added, and it takes the chain
+position of the register it replaces or joins a chain after a neighbour,
+as the new registers of ECO C did. The leaf then keeps at most eight loads,
+and the chain lengths stay within one of each other.
+
+The clusters are placed after the clock tree, in free space only, so that
+no cell of the grade moves. With spare flops in the placement, the tree
+builder gave the clock a deeper tree of 1,873 buffers in place of 1,113.
+Each cluster's cells stand within 40 um of its centre. The centres are
+chosen by a greedy cover: every standard cell has a spare of each kind
+within 450 um, measured as the Manhattan distance between cell centres,
+and every cell of the control unit, the register block, the capture unit
+and the results unit within 225 um, since late changes are likeliest
+there. A wire of 450 um carries about 78 fF at the platform's 0.17 fF/um,
+which a spare of unit drive (``sg13g2_inv_1``) charges in about 0.45 ns at
+the slow corner, and 225 um in about 0.25 ns. The paths of those units
+keep at least 1 ns of slack at 8.145 ns, and a longer or critical wire
+takes the cluster's ``sg13g2_buf_2``. Each standard-cell region (the north band, the lane band and the two
+channels between the SRAMs of each row) has one cluster at least.
+
+The 48 clusters hold 1,200 cells and 16,373 um2, 0.30% of the core, which
+brings the grade's utilization to 46.43% against its cap of 46.5% (section
+14.3). The spare check counts the spares by kind and region on the routed
+layout and measures the two distances.
+
+14.7 ECO D in metal
+-------------------
+
+ECO D (section 11) is made on the grade's routed database with three
+spares, and no cell is added, removed, moved or resized. The cells listed
+below lose their loads and keep their places, with their inputs moved to
+tie nets, so that the nets they loaded keep their fanout.
+
+.. table:: Cells of ECO D
+
+   ==========================  ======================================  ====================================
+   Change                      Spare used                              Cell left without loads
+   ==========================  ======================================  ====================================
+   ``valid_in`` sets to 1      a flop_set with the old flop's D, scan  ``u_snapshot.valid_in`` flop
+                               input, scan enable and clock leaf, set
+                               by the core reset
+   ``valid_before`` sets to 1  a flop_set, as above                    ``u_snapshot.valid_before`` flop
+   ``ID[8]``, ``ID[9]`` to 0   none: the ``ID`` term's pin of each     none
+                               bit's read logic is tied high
+   ``ID[10]`` to 1             an a22oi that stands for the nand2 of   the nand2 of that term
+                               one term of bit 10 and adds the ``ID``
+                               term
+   ==========================  ======================================  ====================================
+
+The two flops keep the clock leaf and the chain positions of the
+registers they replace, so the leaf keeps its loads, the chains keep their
+lengths and the tree is unchanged but for its two sinks. Only the touched
+nets are routed again. The masks that may change are Metal1 to Metal5 and
+the vias between them. TopVia1, TopMetal1, TopVia2 and TopMetal2, which
+carry only the power grid, are held, and no layer below Metal1 changes.
+The grade's timing, hold at the fast corner and antenna rules must hold
+with the spares' longer wires, and antennas are mended by routing alone,
+since a diode cell would be a new cell.
