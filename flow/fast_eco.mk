@@ -60,3 +60,51 @@ fast-eco-units: fast-eco-source
 	@ln -sfn $(CURDIR)/model $(FAST_ECO_SRC)/model
 	@for cases in cases cases_eco cases_eco_c; do ln -sfn $(CURDIR)/tests/$$cases $(FAST_ECO_SRC)/tests/$$cases; done
 	$(call run_units,fast-eco-units,$(abspath $(FAST_ECO_SRC)),$(abspath $(FAST_ECO))/units)
+
+# ---------------------------------------------------------------------------
+# Layout: ECO D in metal on the routed speed grade
+# ---------------------------------------------------------------------------
+# The script reads the grade's final database, which the grade's own make
+# builds, and uses only its spare cells
+FAST_ECO_START  := $(BUILD)/fast/flow/6_final.odb
+FAST_ECO_DB     := $(FAST_ECO_FLOW)/7_fast_eco.odb
+FAST_ECO_DEF    := $(FAST_ECO_FLOW)/7_fast_eco.def
+FAST_ECO_GDS    := $(FAST_ECO_FLOW)/7_fast_eco.gds
+FAST_ECO_FIGURE := doc/figures/layout_fast_eco.png
+
+.PHONY: fast-eco fast-eco-layout fast-eco-gds fast-eco-layout-picture fast-eco-check-spares
+
+$(eval $(call stamp,fast_eco_layout,$(FAST_ECO_START) flow/fast_eco.tcl flow/eco_edit.tcl flow/final_checks.tcl $(FAST_ECO_SDC) $(BACKEND_COMMON),$(BACKEND_KIT)))
+
+$(FAST_ECO_DB): $(STAMPS)/fast_eco_layout.sum
+	$(call layout,flow/fast_eco.tcl,$(FAST_ECO_START),$@,$(BACKEND_ENV))
+	@grep -E '^eco' $(FAST_ECO_FLOW)/logs/7_fast_eco.log
+
+$(FAST_ECO_DB): FLOW = $(FAST_ECO_FLOW)
+$(FAST_ECO_DB): SDC_FUNC = $(FAST_ECO_SDC)
+
+$(FAST_ECO_DEF): $(FAST_ECO_DB)
+
+$(FAST_ECO_GDS): $(FAST_ECO_DEF) flow/stream.py
+	$(call stream,$(FAST_ECO_DEF),$(FAST_ECO_FLOW)/logs/7_fast_eco_gds.log)
+
+fast-eco-layout: $(FAST_ECO_DB)
+fast-eco-gds: $(FAST_ECO_GDS)
+
+# The used spares, ringed, are those the script names
+$(FAST_ECO_FIGURE): $(FAST_ECO_DEF) flow/layout_picture.py
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_picture.py -rd def_in=$(FAST_ECO_DEF) -rd revision=fast_eco \
+	  -rd ringed="$$(sed -n 's/^eco_d: \(spare_[0-9a-z_]*\) for .*/\1/p' $(FAST_ECO_FLOW)/logs/7_fast_eco.log)" \
+	  -rd lefs='$(TECH_LEF) $(CELL_LEFS)' -rd image_out=$@ > $(FAST_ECO_FLOW)/logs/layout_picture.log 2>&1 \
+	  || { tail -20 $(FAST_ECO_FLOW)/logs/layout_picture.log; rm -f $@; false; }
+	@grep '^layout picture:' $(FAST_ECO_FLOW)/logs/layout_picture.log
+
+fast-eco-layout-picture: $(FAST_ECO_FIGURE)
+
+fast-eco-check-spares: $(FAST_ECO_DEF)
+	$(MAKE) --no-print-directory check-spares CHECKED_DEF=$(FAST_ECO_DEF) FLOW=$(FAST_ECO_FLOW) SPARE_PLAN=fast/spare_plan.tcl
+
+# The grade is built first by its own make, then ECO D on its database
+fast-eco: fast fast-eco-synth
+	$(MAKE) --no-print-directory fast-eco-gds fast-eco-layout-picture fast-eco-check-spares

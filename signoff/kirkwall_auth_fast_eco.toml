@@ -16,3 +16,15 @@ design  = "fast_eco/design.json"
 synth = "build/fast_eco/synth/kirkwall_auth.v"
 def   = "build/fast_eco/flow/7_fast_eco.def"
 gds   = "build/fast_eco/flow/7_fast_eco.gds"
+
+# ---------------------------------------------------------------------------
+# Metal only
+# ---------------------------------------------------------------------------
+# Counted from the grade's final layout: every cell in its place, fill too,
+# and the power grid's own layers untouched
+[frozen]
+start  = "build/fast/flow/6_final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["u_snapshot.valid_in$_DFF_PN0_", "u_snapshot.valid_before$_DFF_PN0_", "spare_39_flop_set", "spare_05_flop_set"]
+reason = "the registers valid_in and valid_before move to two spare flops with set on the same clock leaf, and the old flops leave it"
