@@ -361,3 +361,85 @@ scan shift at 40 ns (the longest chain loads in 34.3 us), the skew and
 insertion limits with the lead outside the register skew, the power of
 about 28.3 mW and a drop of about 0.029%, the die of 5.526 mm2 and the
 ``ID`` value.
+
+7. ECO D and the spare cells
+============================
+
+ECO D and the spare cells that it uses (specification, sections 4.1, 7.2,
+7.3, 11, 14.3, 14.4, 14.6 and 14.7, and ``SAMPLE_COUNT``, ``ID``, the
+resets and the ``pslverr`` rules of the interface specification) were
+reviewed from the documents alone. The review worked sample pulses that
+start from eight cycles before to five cycles after ``rst_n`` rises, at
+9.775 and 8.145 ns, through the core reset synchronizer. It also worked a
+capture and a ``SAMPLE_COUNT`` read at the release, scan shift and capture
+through the changed chain positions, hold and antennas on the rewired nets,
+the masks, and the spare cluster's count, mix, reach, ties and area. Its
+findings are given below.
+
+.. list-table:: ECO D review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - medium
+     - cycle 1 is "the first ``clk`` cycle after the core's reset synchronizer releases the core", but the synchronizer's output rises just after the edge that begins a cycle. Taken as that cycle, in which the capture unit's two registers still hold their reset values, a pulse first high in the next cycle is counted and shows from cycle 4. Taken as the first cycle that begins after the release, the same pulse is high in cycle 1 and must not be counted, and the patched RTL shows it in what is then cycle 3, where the count must be 0. The interface specification's "first ``clk`` cycle after the core leaves its reset" has the same two readings, and neither document says which pulse, counted from the ``rst_n`` pin, is in doubt
+     - section 4.1 and the interface specification define cycle 1 as the cycle that begins at the ``clk`` edge at which the synchronizer's second stage goes high. That is the second edge after ``rst_n`` rises, or the third when the first stage misses the first edge. Counted from the pin at either period, a pulse first high in the first or second cycle after the rise is then never counted, one first high in the third is counted only when the release comes at the second edge, and a later one is always counted
+     - capture unit bench ``release`` at 9.775 and 8.145 ns, with its expectations taken from the edge at which the second stage rises and checked against the rule from the pin for every start from eight cycles before to five after the rise
+   * - D2
+     - medium
+     - ECO D replaces ``valid_in`` and ``valid_before`` with two flop_set spares, but a cluster holds one, and the cover promises one spare of each kind within 225 um of the capture unit. With a single cluster in reach, which the rule allows, the second flop comes from another cluster at a distance that neither the 225 um nor the 450 um rule bounds. The registers' one clock leaf then runs out to both clusters (about 77 fF for each 450 um of wire), the ``valid_in`` to ``valid_before`` path and both outputs into the take logic cross between them, and the 0.25 ns wire estimate against which the capture unit's slack was judged no longer applies
+     - ``valid_before`` uses the flop_reset of ``valid_in``'s cluster between that cluster's two inverters, one on its D and one on its output to the take logic, with the chain taken straight from its Q. Both registers then come from one cluster within 225 um, and the equivalence proof matches that register inverted. Otherwise the plan names both clusters and the cover keeps two flop_set spares within 225 um of the capture unit
+     - spare check with the distance from each capture unit register to the second-nearest flop_set; ECO D sign-off (setup, hold at the fast corner, skew and slew on the changed leaf)
+   * - D3
+     - low
+     - the plan fixes the gates and the tie value before reading the grade's netlist. A high on the ``ID`` term's pin removes the term only where it enters a NAND-type input active low. If synthesis put the ``ID`` decode on the B1 input of an a21oi, one of the grade's most used functions, a high forces that gate's output low and bit 8 reads 1 at every address. The a22oi of bit 10 needs the ``ID`` select active high, while a pin that is neutral when high carries it active low, so the table may ask for both forms of one net where the netlist holds one. Bit 10's read logic need not hold a nand2 for a single term either
+     - section 14.7 names each gate and pin from the grade's netlist, ties each pin to the value that removes the ``ID`` term, and allows an inverter of the same cluster where the select exists only in the other polarity
+     - equivalence of the ECO D netlist with the patched RTL; register unit bench and the locked bench at 8.145 ns reading ``ID`` as 0x4B410406 and bits 8 to 10 of every other register
+   * - D4
+     - low
+     - section 14.6 places the clusters after the clock tree, yet says that with spare flops in the placement the tree builder gave 1,873 buffers in place of 1,113, so it is not clear which tree the signed-off grade holds and section 14.7 keeps. The utilization cannot be checked from the documents either. With the SRAMs' 1,762,374 um2, the trial and the spares of sections 14.3 and 14.6 give 45.42%, and the plan's 46.43% implies about 739,100 um2 of cells before the spares, which no section states. At 46.43% the cap leaves 3,796 um2, less than 760 added buffers take even as ``sg13g2_buf_1`` (5,516 um2)
+     - section 14.6 states which tree the signed-off grade holds and leaves the other to the run records, and section 14.3 gives the grade's routed cell area before the spares, so that 46.43% follows from the document
+     - floorplan check (utilization on the routed grade) and the own clock tree check (buffer count) of the grade's sign-off run
+   * - D5
+     - low
+     - section 14.7 holds TopVia1, TopMetal1, TopVia2 and TopMetal2 "which carry only the power grid", but section 9 draws nothing on TopMetal2, where the chip's straps run. The list of held masks is right, and its reason contradicts section 9
+     - TopVia1 and TopMetal1 carry only the power grid, and the block draws nothing on TopVia2 and TopMetal2
+     - a layer-by-layer comparison of ECO D's GDS with the grade's, with shapes changed on Metal1 to Metal5 and Via1 to Via4 only
+
+For ECO D the review found these sound, once cycle 1 is fixed as in D1.
+A pulse high in cycle 1 is not counted, whether it started in reset or in
+cycle 1, a pulse whose low cycle is cycle 1 is counted and shows from cycle
+4, and the count is 0 in cycles 1 to 3 at both periods. No capture can
+start at the release, because an access sampled less than 60 ns after
+``rst_n`` rises is refused and the core takes a request only after seeing
+it low, so sample 0 is always a counted pulse and ``CAPTURE_FIRST`` holds
+the count before it. A ``SAMPLE_COUNT`` read in the first cycle after the
+reset ends with ``pslverr`` and reads 0. The used flops take the old flops'
+scan input, scan enable, clock leaf and output net, so chain order, chain
+lengths and the loads of the leaf, ``scan_en`` and the core reset are
+unchanged. In test mode the bypass puts ``rst_n`` on the set pin, which must
+be high in shift as for every reset flop, and a capture with ``rst_n`` low
+sets the two registers as the patched RTL does. No hold path could be
+shown to fail, since the longer data wires of the chain and of ``valid_in``
+to ``valid_before`` outweigh the leaf's added wire. A jumper to Metal5
+beside the gate mends an antenna, because the driver's diffusion joins the
+net on that layer, and ECO D's nets stand away from the macros' Metal5.
+Tie connections and spare pins change only in Metal1 to Metal5 and Via1 to
+Via4, and no layer below Metal1 changes. A cluster holds 18 cells with 43
+inputs tied low and 3 tied high, so six ``sg13g2_tielo`` and one
+``sg13g2_tiehi``, 25 cells and 341.07 um2 from the kit's cell areas, which
+gives 1,200 cells, 16,371 um2 against the plan's 16,373 um2, and 0.30% of
+the core. The wire figures (78 fF, 0.45 ns and 0.25 ns through an
+``sg13g2_inv_1`` at the slow corner) hold, and a spare that lengthens both
+its input and its output net by 225 um stays within the 1 ns of the four
+units. The eight low and two high inputs of the two flops left without
+loads fit the free places of a cluster's tie cells together with what the
+used flop frees.
+Every region has a cluster, the leaf keeps its loads, and the ``ID`` change
+from 0x4B410306 to 0x4B410406 clears bits 8 and 9 and sets bit 10, exactly
+the three bits of the table in section 14.7.
