@@ -65,10 +65,13 @@ global_route -start_incremental
 
 # The tree stage set each 1024x64 SRAM's lead on placement estimates,
 # which make the long clock chains slower than their routes. The lead is
-# trimmed again here on the global routes, ahead of timing repair.
+# trimmed again here on the global routes, ahead of timing repair, but only
+# down to 0.1 ns above the aim: the routed and extracted lead came out up to
+# 0.11 ns below the global-route estimate (layout run 14).
 if {[info exists ::env(SRAM_LEAD)]} {
   source flow/sram_lead.tcl
   lassign $::env(SRAM_LEAD) lead_least lead_aim lead_most
+  set lead_aim [expr {$lead_aim + 0.1}]
   foreach sram [$block getInsts] {
     if {[[$sram getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
       continue

@@ -101,6 +101,12 @@ def clock_root(graph, instance, input_ports):
     return 'too deep'
 
 
+def tied_clock(graph, instance):
+    net = graph.net_of(instance, graph.cells[instance.cell].clock)
+    driver = graph.driver.get(net) if net else None
+    return driver is not None and re.match(r'sg13g2_tie', driver[0].cell) is not None
+
+
 def first_stage_pattern(rtl_files, modules, register):
     """Flops that are the first stage of a synchronizer, by instance name."""
     names = set()
@@ -298,9 +304,11 @@ def main():
     os.makedirs(args.folder, exist_ok=True)
     with open(os.path.join(args.folder, 'chains.txt'), 'w') as handle:
         handle.write('\n'.join(report) + '\n')
+    # A flop whose clock a tie cell holds is a spare, off every chain
     flops = [name for name, instance in design.instances.items()
              if instance.cell in cells and cells[instance.cell].is_flop]
-    unchained = len(flops) - len(chained)
+    spares = [name for name in flops if name not in chained and tied_clock(graph, design.instances[name])]
+    unchained = len(flops) - len(spares) - len(chained)
     if unchained:
         problems.append(f'{unchained} flops on no chain')
     if graph.unknown_cells:
@@ -341,7 +349,8 @@ def main():
         fail('; '.join(wrong))
     checked = [checked for checked, _ in results.values()]
     print(f'PASS  scan_shift  {args.chains} chains, {sum(lengths)} flops, lengths {min(lengths)} to '
-          f'{max(lengths)}, {min(checked)} to {max(checked)} bits out of each chain as shifted in')
+          f'{max(lengths)}, {min(checked)} to {max(checked)} bits out of each chain as shifted in'
+          + (f', {len(spares)} tied spare flops off the chains' if spares else ''))
 
 
 if __name__ == '__main__':
