@@ -332,7 +332,7 @@ given below, with the fix made to the plan and the check that covers it.
    * - SG7
      - low
      - section 4.1 allowed pulses of one to five cycles where the grade's are six, the ``HELD`` latency had no reference cycle, and a pulse at the reset's release was not ruled
-     - section 4.1 allows any width with a low cycle between pulses, sets ``HELD`` 11 cycles after the first cycle of the last pulse, and allows a pulse at the release to be counted or not
+     - section 4.1 allows any width with a low cycle between pulses, sets ``HELD`` 11 cycles after the first cycle of the last pulse, and allows a pulse at the release to be counted or not. ECO D, a metal-only fix of the speed grade with spare cells (sections 4.1, 14.6 and 14.7), counts no pulse that is high in the first cycle after the release. The other five configurations keep the miss
      - workload at 8.145 ns (six-cycle pulses every 30 cycles); ``capture`` run; capture unit bench ``release`` (``make -C tests/units/snapshot release``, kept out of the unit benches' default run) at 9.775 and 8.145 ns, with the core's reset synchronizer and front-end pulses starting from eight cycles before to five cycles after ``rst_n`` rises, which fails on all three revisions as an open miss: a pulse that starts before ``rst_n`` rises and is still high when the core leaves its reset is counted (one starting less than three cycles before the rise at 9.775 ns, or four at 8.145 ns); in the speed grade with ECO D a pulse high in the first cycle after the release is not counted (section 4.1), and the run, with expectations taken from the core's release in every cycle, passes there in the unit bench's default run and fails on ECO C's RTL (Kirkwall-AUTH verification, section 8)
    * - SG8
      - low
@@ -388,28 +388,28 @@ findings are given below.
    * - D1
      - medium
      - cycle 1 is "the first ``clk`` cycle after the core's reset synchronizer releases the core", but the synchronizer's output rises just after the edge that begins a cycle. Taken as that cycle, in which the capture unit's two registers still hold their reset values, a pulse first high in the next cycle is counted and shows from cycle 4. Taken as the first cycle that begins after the release, the same pulse is high in cycle 1 and must not be counted, and the patched RTL shows it in what is then cycle 3, where the count must be 0. The interface specification's "first ``clk`` cycle after the core leaves its reset" has the same two readings, and neither document says which pulse, counted from the ``rst_n`` pin, is in doubt
-     - section 4.1 and the interface specification define cycle 1 as the cycle that begins at the ``clk`` edge at which the synchronizer's second stage goes high. That is the second edge after ``rst_n`` rises, or the third when the first stage misses the first edge. Counted from the pin at either period, a pulse first high in the first or second cycle after the rise is then never counted, one first high in the third is counted only when the release comes at the second edge, and a later one is always counted
-     - capture unit bench ``release`` at 9.775 and 8.145 ns, with its expectations taken from the edge at which the second stage rises and checked against the rule from the pin for every start from eight cycles before to five after the rise
+     - section 4.1 and the interface specification define cycle 1 as the cycle that begins at the ``clk`` edge at which the synchronizer's second stage goes high, the second edge after ``rst_n`` rises or the third when the first stage misses the first, and section 4.1 gives the rule counted from the pin
+     - capture unit bench ``release`` at 9.775 and 8.145 ns, whose expectations are taken from the edge at which the second stage rises, for every start from eight cycles before to five after the rise
    * - D2
      - medium
      - ECO D replaces ``valid_in`` and ``valid_before`` with two flop_set spares, but a cluster holds one, and the cover promises one spare of each kind within 225 um of the capture unit. With a single cluster in reach, which the rule allows, the second flop comes from another cluster at a distance that neither the 225 um nor the 450 um rule bounds. The registers' one clock leaf then runs out to both clusters (about 77 fF for each 450 um of wire), the ``valid_in`` to ``valid_before`` path and both outputs into the take logic cross between them, and the 0.25 ns wire estimate against which the capture unit's slack was judged no longer applies
-     - ``valid_before`` uses the flop_reset of ``valid_in``'s cluster between that cluster's two inverters, one on its D and one on its output to the take logic, with the chain taken straight from its Q. Both registers then come from one cluster within 225 um, and the equivalence proof matches that register inverted. Otherwise the plan names both clusters and the cover keeps two flop_set spares within 225 um of the capture unit
-     - spare check with the distance from each capture unit register to the second-nearest flop_set; ECO D sign-off (setup, hold at the fast corner, skew and slew on the changed leaf)
+     - section 14.6 states that a change needing two spares of one kind takes the second from the next cluster and is timed on the changed layout. ECO D's second flop stands 286 um from the register it replaces. The inverted reset flop was not taken, so that both registers keep their polarity in the register-by-register proof and in scan patterns
+     - ECO D sign-off (setup and hold in both modes at both corners, clocks, slew and capacitance on the changed leaf) and the own clock check on ECO D's layout
    * - D3
      - low
      - the plan fixes the gates and the tie value before reading the grade's netlist. A high on the ``ID`` term's pin removes the term only where it enters a NAND-type input active low. If synthesis put the ``ID`` decode on the B1 input of an a21oi, one of the grade's most used functions, a high forces that gate's output low and bit 8 reads 1 at every address. The a22oi of bit 10 needs the ``ID`` select active high, while a pin that is neutral when high carries it active low, so the table may ask for both forms of one net where the netlist holds one. Bit 10's read logic need not hold a nand2 for a single term either
-     - section 14.7 names each gate and pin from the grade's netlist, ties each pin to the value that removes the ``ID`` term, and allows an inverter of the same cluster where the select exists only in the other polarity
+     - section 14.7 names each gate and pin from the grade's netlist: the term is one active-low nand2 output, which enters bits 8 and 9 at an o21ai's B1 and a nand2's B, and the a22oi of bit 10 takes that nand2's two active-high inputs. The script checks each cell and net by name before it changes them
      - equivalence of the ECO D netlist with the patched RTL; register unit bench and the locked bench at 8.145 ns reading ``ID`` as 0x4B410406 and bits 8 to 10 of every other register
    * - D4
      - low
      - section 14.6 places the clusters after the clock tree, yet says that with spare flops in the placement the tree builder gave 1,873 buffers in place of 1,113, so it is not clear which tree the signed-off grade holds and section 14.7 keeps. The utilization cannot be checked from the documents either. With the SRAMs' 1,762,374 um2, the trial and the spares of sections 14.3 and 14.6 give 45.42%, and the plan's 46.43% implies about 739,100 um2 of cells before the spares, which no section states. At 46.43% the cap leaves 3,796 um2, less than 760 added buffers take even as ``sg13g2_buf_1`` (5,516 um2)
-     - section 14.6 states which tree the signed-off grade holds and leaves the other to the run records, and section 14.3 gives the grade's routed cell area before the spares, so that 46.43% follows from the document
-     - floorplan check (utilization on the routed grade) and the own clock tree check (buffer count) of the grade's sign-off run
+     - section 14.6 states that the grade keeps the tree built without spares (1,113 buffers on ``clk``) and that the deeper tree came from a first try with the spares placed before the tree, and gives the routed cell area without spares (739,265 um2), from which 46.13% and 46.43% follow
+     - floorplan check (utilization 46.43% on the routed grade) and the tree stage's log of layout run 14
    * - D5
      - low
      - section 14.7 holds TopVia1, TopMetal1, TopVia2 and TopMetal2 "which carry only the power grid", but section 9 draws nothing on TopMetal2, where the chip's straps run. The list of held masks is right, and its reason contradicts section 9
-     - TopVia1 and TopMetal1 carry only the power grid, and the block draws nothing on TopVia2 and TopMetal2
-     - a layer-by-layer comparison of ECO D's GDS with the grade's, with shapes changed on Metal1 to Metal5 and Via1 to Via4 only
+     - section 14.7 says that TopVia1 and TopMetal1 carry only the power grid and that the block draws nothing on TopVia2 and TopMetal2
+     - sign-off's frozen check with these four layers held, and the layer-by-layer comparison of ECO D's GDS with the grade's (mask list)
 
 For ECO D the review found these sound, once cycle 1 is fixed as in D1.
 A pulse high in cycle 1 is not counted, whether it started in reset or in

@@ -100,7 +100,9 @@ raised for a capture that is discarded.
 grade with ECO D, a sample pulse that is high in the first ``clk`` cycle
 after the core leaves its reset is not counted, and the first pulse counted
 is one whose low cycle is seen after the reset ends, so its first cycle is
-the second cycle after the release or later. In the other configurations
+the second cycle after the release or later. The first cycle after the
+release begins at the edge at which the core reset synchronizer's second
+stage goes high (specification, section 4.1). In the other configurations
 such a pulse may be counted, which design review finding SG7 lists as a
 miss.
 

@@ -171,14 +171,19 @@ leaves its reset is counted too. Design review finding SG7 lists this as a
 miss in those configurations.
 
 The speed grade with ECO D (section 11) counts by a fixed rule at the
-release. Cycle 1 is the first ``clk`` cycle after the core's reset
-synchronizer releases the core, and the capture unit takes ``smp_valid`` as
-high in the cycle before it. A pulse that is high in cycle 1 is therefore
+release. Cycle 1 is the ``clk`` cycle that begins at the edge at which the
+second stage of the core's reset synchronizer goes high, which is the
+second edge after ``rst_n`` rises, or the third when the first stage misses
+the first. The capture unit's registers still hold their reset value at
+that edge and take ``smp_valid`` as high in the cycle before cycle 1. A pulse that is high in cycle 1 is therefore
 not counted, whether it started before the release or in cycle 1 itself.
 The first pulse counted is the first one whose first cycle is cycle 2 or
 later, which is a pulse whose low cycle is seen after the reset ends. A
 pulse whose first cycle is cycle c is included in ``SAMPLE_COUNT`` from
-cycle c + 2 on, so the count is 0 in cycles 1 to 3. A read of
+cycle c + 2 on, so the count is 0 in cycles 1 to 3. Counted from the
+pin, a pulse first high in the first or second cycle after ``rst_n`` rises
+is never counted, one first high in the third is counted only when the
+release comes at the second edge, and every later one is counted. A read of
 ``SAMPLE_COUNT`` in the first cycle after the reset returns 0 in either
 case, since the bridge refuses it with ``pslverr`` (interface
 specification, section 5).
@@ -1179,8 +1184,10 @@ as the new registers of ECO C did. The leaf then keeps at most eight loads,
 and the chain lengths stay within one of each other.
 
 The clusters are placed after the clock tree, in free space only, so that
-no cell of the grade moves. With spare flops in the placement, the tree
-builder gave the clock a deeper tree of 1,873 buffers in place of 1,113.
+no cell of the grade moves, and the grade keeps the tree built without
+them (1,113 buffers on ``clk``). A first try placed them before the tree,
+and with the tied spare flops in the placement the tree builder gave the
+clock a deeper tree of 1,873 buffers.
 Each cluster's cells stand within 40 um of its centre. The centres are
 chosen by a greedy cover: every standard cell has a spare of each kind
 within 450 um, measured as the Manhattan distance between cell centres,
@@ -1190,12 +1197,16 @@ there. A wire of 450 um carries about 78 fF at the platform's 0.17 fF/um,
 which a spare of unit drive (``sg13g2_inv_1``) charges in about 0.45 ns at
 the slow corner, and 225 um in about 0.25 ns. The paths of those units
 keep at least 1 ns of slack at 8.145 ns, and a longer or critical wire
-takes the cluster's ``sg13g2_buf_2``. Each standard-cell region (the north band, the lane band and the two
-channels between the SRAMs of each row) has one cluster at least.
+takes the cluster's ``sg13g2_buf_2``. Each standard-cell region (the north
+band, the lane band and the two channels between the SRAMs of each row)
+has one cluster at least. The cover promises one spare of each kind in
+reach, so a change that needs two of a kind takes the second from the next
+cluster, and its wires are timed on the changed layout.
 
-The 48 clusters hold 1,200 cells and 16,373 um2, 0.30% of the core, which
-brings the grade's utilization to 46.43% against its cap of 46.5% (section
-14.3). The spare check counts the spares by kind and region on the routed
+The 48 clusters hold 1,200 cells and 16,373 um2, 0.30% of the core. The
+grade's routed cells take 739,265 um2 without them, so with the SRAMs'
+1,762,374 um2 the utilization of the 5,422,926 um2 core rises from 46.13% to
+46.43%, against the cap of 46.5% (section 14.3), which leaves 3,796 um2. The spare check counts the spares by kind and region on the routed
 layout and measures the two distances.
 
 14.7 ECO D in metal
@@ -1222,12 +1233,24 @@ tie nets, so that the nets they loaded keep their fanout.
                                term
    ==========================  ======================================  ====================================
 
+The grade's netlist holds the ``ID`` term of bits 1, 2, 8 and 9 as one
+active-low net, the output of the nand2 ``u_apb_bridge._1210_`` of the
+register decode and its qualifier. It enters bit 8 at the B1 pin of the
+o21ai ``u_apb_bridge._1463_`` and bit 9 at the B pin of the nand2
+``u_apb_bridge._1489_``, where a high removes it. Bit 10's read logic holds
+the nand2 ``u_apb_bridge._1516_`` of one term into the C pin of the nand3
+``u_apb_bridge._1517_``. The a22oi takes that nand2's two inputs and the
+two inputs of ``u_apb_bridge._1210_``, all active high, and drives the C
+pin, so that bit 10 gains the term. The script checks each of these cells
+and nets by name before it changes them.
+
 The two flops keep the clock leaf and the chain positions of the
 registers they replace, so the leaf keeps its loads, the chains keep their
 lengths and the tree is unchanged but for its two sinks. Only the touched
 nets are routed again. The masks that may change are Metal1 to Metal5 and
-the vias between them. TopVia1, TopMetal1, TopVia2 and TopMetal2, which
-carry only the power grid, are held, and no layer below Metal1 changes.
+the vias between them. TopVia1 and TopMetal1, which carry only the power
+grid, and TopVia2 and TopMetal2, on which the block draws nothing, are
+held, and no layer below Metal1 changes.
 The grade's timing, hold at the fast corner and antenna rules must hold
 with the spares' longer wires, and antennas are mended by routing alone,
 since a diode cell would be a new cell.
