@@ -108,3 +108,106 @@ fast-eco-check-spares: $(FAST_ECO_DEF)
 # The grade is built first by its own make, then ECO D on its database
 fast-eco: fast fast-eco-synth
 	$(MAKE) --no-print-directory fast-eco-gds fast-eco-layout-picture fast-eco-check-spares
+
+# ---------------------------------------------------------------------------
+# Mask list against the grade
+# ---------------------------------------------------------------------------
+# Metal1 to Metal5 and their vias may change. The layers above them carry
+# only the power grid and are held like every layer below Metal1
+# (specification, section 14.7).
+.PHONY: fast-eco-masks fast-eco-fault-masks
+
+FAST_ECO_MASKS := $(FAST_ECO)/masks
+
+MASKS = timeout $(CHECK_TIMEOUT) $(CHECK_PYTHON) signoff/checks/masks.py --layers $(CHECK_LAYERS) --top $(DESIGN) \
+  --hold TopVia1 TopMetal1 TopVia2 TopMetal2 --before $(FAST_GDS)
+
+fast-eco-masks: $(FAST_GDS) $(FAST_ECO_GDS)
+	@mkdir -p $(FAST_ECO_MASKS)
+	@$(MASKS) --after $(FAST_ECO_GDS) > $(FAST_ECO_MASKS)/masks.txt; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(FAST_ECO_MASKS)/masks.txt || echo "FAIL  masks  no result, see $(FAST_ECO_MASKS)/masks.txt"; \
+	  exit $$status
+
+# ECO D's GDS with one inverter moved a site
+fast-eco-fault-masks: FAULTS = $(FAST_ECO_MASKS)/faults
+fast-eco-fault-masks: $(FAST_GDS) $(FAST_ECO_GDS)
+	@mkdir -p $(FAST_ECO_MASKS)/faults
+	@$(CHECK_PYTHON) tests/gds/moved_cell.py $(FAST_ECO_GDS) $(FAST_ECO_MASKS)/faults/moved_cell.gds
+	$(call expect_fail,masks_moved_cell,$(MASKS) --after $(FAST_ECO_MASKS)/faults/moved_cell.gds,held layers changed: Activ\.drawing)
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+# On the routed netlist, DEF and GDS of ECO D, with the grade's constraints,
+# SRAM lead window and utilization bound
+.PHONY: fast-eco-own-checks
+
+FAST_ECO_V    := $(FAST_ECO_FLOW)/7_fast_eco.v
+FAST_ECO_SPEF := $(FAST_ECO_FLOW)/7_fast_eco.spef
+
+$(FAST_ECO_V) $(FAST_ECO_SPEF): $(FAST_ECO_DB)
+
+FAST_ECO_CHECK_VIEWS = CHECKS=$(FAST_ECO)/checks CHECK_NETLIST=$(FAST_ECO_V) CHECK_SYNTH=$(FAST_ECO_SYNTH)/$(DESIGN).v \
+                       CHECK_DEF=$(FAST_ECO_DEF) CHECK_GDS=$(FAST_ECO_GDS) CHECK_RTL='$(FAST_ECO_RTL)'
+
+fast-eco-own-checks: fast-eco-source $(FAST_ECO_SYNTH)/$(DESIGN).v $(FAST_ECO_V) $(FAST_ECO_GDS)
+	$(MAKE) --no-print-directory own-checks $(FAST_ECO_CHECK_VIEWS) $(FAST_CHECK_SETTINGS)
+
+# ---------------------------------------------------------------------------
+# Density and strict antenna decks on the GDS
+# ---------------------------------------------------------------------------
+# As for the other configurations: the density deck fails on the unfilled
+# block by design, and antenna-probe shows the strict deck failing
+.PHONY: fast-eco-density fast-eco-antenna-strict
+
+$(eval $(call gds_deck,fast-eco-density,density,$(KIT_DECKS)/density.drc,$(FAST_ECO_GDS),$(DESIGN),$(FAST_ECO)/density))
+$(eval $(call gds_deck,fast-eco-antenna-strict,antenna,$(STRICT_DECK),$(FAST_ECO_GDS),$(DESIGN),$(FAST_ECO)/antenna))
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The rules take the constraints of each mode when they are made, so the
+# grade's stand in for the func mode around this call alone. The sessions
+# log into the hand-off's own folder.
+.PHONY: fast-eco-handoff fast-eco-fault-lef fast-eco-lef-run
+
+FAST_ECO_HANDOFF := $(FAST_ECO)/handoff
+FAST_ECO_LEF     := $(FAST_ECO_HANDOFF)/$(DESIGN).lef
+SDC_FUNC_SAVED   := $(SDC_FUNC)
+
+SDC_FUNC      := $(FAST_ECO_SDC)
+MODE_SDC_func := $(FAST_ECO_SDC)
+$(eval $(call views,fast_eco,$(FAST_ECO_HANDOFF),$(FAST_ECO_DB),$(FAST_ECO_SPEF),$(FAST_ECO_DEF),$(FAST_ECO_GDS),$(FAST_ECO_V)))
+SDC_FUNC      := $(SDC_FUNC_SAVED)
+MODE_SDC_func := $(SDC_FUNC)
+
+$(FAST_ECO_HANDOFF)/%: FLOW = $(FAST_ECO_HANDOFF)_logs
+
+# ECO D changes no pin or obstruction, so its abstract must equal the
+# grade's, and the grade's must be newer than the grade's final database
+# $(call same_lef,LEF)
+define same_lef
+	@test -s $(FAST_HANDOFF_LEF) && test $(FAST_HANDOFF_LEF) -nt $(FAST_ECO_START) \
+	  || { echo "FAIL  lef  $(FAST_HANDOFF_LEF) is missing or older than $(FAST_ECO_START)"; false; }
+	@if cmp -s $(FAST_HANDOFF_LEF) $(1); then \
+	  echo "PASS  lef  $(1) equals $(FAST_HANDOFF_LEF), $$(wc -l < $(1)) lines"; \
+	else \
+	  echo "FAIL  lef  $(1) differs from $(FAST_HANDOFF_LEF) in $$(diff $(FAST_HANDOFF_LEF) $(1) | grep -c '^[<>]') lines"; false; \
+	fi
+endef
+
+fast-eco-handoff: $(FAST_ECO_HANDOFF)_logs/read_back.txt
+	$(call same_lef,$(FAST_ECO_LEF))
+
+# ECO D's abstract against a copy of itself with the first rectangle of
+# its first pin moved a site east
+fast-eco-fault-lef: FAULTS = $(FAST_ECO_HANDOFF)_logs/faults
+fast-eco-fault-lef: $(FAST_ECO_LEF)
+	@mkdir -p $(FAULTS)
+	@awk '!moved && /^ *RECT / { $$2 += 0.48; $$4 += 0.48; moved = 1 } { print }' $< > $(FAULTS)/pin_moved.lef
+	$(call expect_fail,lef_pin_moved,$(MAKE) --no-print-directory fast-eco-lef-run LEF=$(FAULTS)/pin_moved.lef \
+	  FAST_HANDOFF_LEF=$(FAST_ECO_LEF),differs from .* in 2 lines)
+
+# One comparison of a given abstract, for the fault above
+fast-eco-lef-run:
+	$(call same_lef,$(LEF))
