@@ -1,9 +1,9 @@
 # ===========================================================================
 # fast_checks.mk  Checks and hand-off views of the 122.76 MHz grade
 # ===========================================================================
-# Included by the Makefile, after fast.mk. The own checks, GDS checks and
-# views run in the grade's sub-make, on build/fast, by the rules of the
-# other configurations.
+# Included by the Makefile, after fast.mk. The own checks and views run in
+# the grade's sub-make, on build/fast, by the rules of the other
+# configurations.
 
 .PHONY: fast-own-checks fast-own-faults fast-dropin fast-density fast-antenna-strict fast-handoff
 .PHONY: fast-fault-own fast-fault-floorplan fast-fault-dropin fast-fault-spares
@@ -92,13 +92,15 @@ fast-fault-dropin: eco-c-source $(FAST_REFERENCE_DEF) $(FAST_REFERENCE_LEF)
 # ---------------------------------------------------------------------------
 # GDS checks and hand-off views
 # ---------------------------------------------------------------------------
+# The decks read the grade's GDS as make fast left it, without the
+# sub-make, because the sub-make would first bring ECO C and the grade's
+# whole layout up to date
+FAST_GDS := $(FAST_GRADE)/flow/6_final.gds
+
+$(eval $(call gds_deck,fast-density,density,$(KIT_DECKS)/density.drc,$(FAST_GDS),$(DESIGN),$(FAST_GRADE)/density))
+$(eval $(call gds_deck,fast-antenna-strict,antenna,$(STRICT_DECK),$(FAST_GDS),$(DESIGN),$(FAST_GRADE)/antenna))
+
 # The sub-make's SDC_FUNC is the grade's, so the delivered models and
 # constraints of the func mode come from its constraints
-fast-density: eco-c-source $(ECO_C_DEF)
-	$(FAST_GRADE_MAKE) density
-
-fast-antenna-strict: eco-c-source $(ECO_C_DEF)
-	$(FAST_GRADE_MAKE) antenna-strict
-
 fast-handoff: eco-c-source $(ECO_C_DEF)
 	$(FAST_GRADE_MAKE) handoff
