@@ -302,11 +302,14 @@ eco-units: eco-source
 # ---------------------------------------------------------------------------
 # Sign-off and release
 # ---------------------------------------------------------------------------
-# Five configurations: the base revision, the ECO revision, ECO C, the
-# eight-lane derivative and the 122.76 MHz speed grade. make signoff runs each one's whole sign-off with
-# --record, which writes its figures to runs/signoff.csv, and the project's
-# own checks with the unit benches. make release adds the hand-off views
-# and then the release bars, each configuration in a run of its own.
+# Six configurations: the base revision, the ECO revision, ECO C, the
+# eight-lane derivative, the 122.76 MHz speed grade and ECO D on it. make
+# signoff runs each one's whole sign-off with --record, which writes its
+# figures to runs/signoff.csv, and the project's own checks with the unit
+# benches and the strict antenna run. The density deck, which fails on the
+# unfilled block, runs on its own (make density and the like). make release
+# adds the hand-off views and then the release bars, each configuration in
+# a run of its own.
 #
 # Whole sign-off runs go one at a time, each with SIGNOFF_THREADS; the
 # builds, own checks, equivalence and hand-off run beside them, at most
@@ -320,37 +323,44 @@ RELEASE_JOBS    ?= 3
 BUILD_THREADS   ?= 8
 CHECK_THREADS   ?= 2
 
-CONFIGS := eco_c base eco lanes8 fast
+# The whole runs go in this order, the configurations changed last first
+CONFIGS := fast_eco fast eco_c base eco lanes8
 
-CONFIG_base   := signoff/$(DESIGN).toml
-CONFIG_eco    := signoff/$(DESIGN)_eco.toml
-CONFIG_eco_c  := signoff/$(DESIGN)_eco_c.toml
-CONFIG_lanes8 := signoff/$(DESIGN)_lanes8.toml
-CONFIG_fast   := signoff/$(DESIGN)_fast.toml
+CONFIG_base     := signoff/$(DESIGN).toml
+CONFIG_eco      := signoff/$(DESIGN)_eco.toml
+CONFIG_eco_c    := signoff/$(DESIGN)_eco_c.toml
+CONFIG_lanes8   := signoff/$(DESIGN)_lanes8.toml
+CONFIG_fast     := signoff/$(DESIGN)_fast.toml
+CONFIG_fast_eco := signoff/$(DESIGN)_fast_eco.toml
 
 # What each configuration's sign-off reads, its own checks, and its views
-VIEWS_base    := gds layout-picture power-sources
-VIEWS_eco     := eco
-VIEWS_eco_c   := eco-c
-VIEWS_lanes8  := lanes8
-VIEWS_fast    := fast
-OWN_base      := own-checks own-faults units
-OWN_eco       := eco-equivalence eco-own-checks eco-units
-OWN_eco_c     := eco-c-equivalence eco-c-own-checks eco-c-units
-OWN_lanes8    := lanes8-own-checks
-OWN_fast      := fast-equivalence fast-own-checks
-HANDOFF_base  := handoff
-HANDOFF_eco   := eco-handoff
-HANDOFF_eco_c := eco-c-handoff
-HANDOFF_lanes8 := lanes8-handoff
-HANDOFF_fast   := fast-handoff
+VIEWS_base     := gds layout-picture power-sources
+VIEWS_eco      := eco
+VIEWS_eco_c    := eco-c
+VIEWS_lanes8   := lanes8
+VIEWS_fast     := fast
+VIEWS_fast_eco := fast-eco
+OWN_base       := own-checks own-faults units antenna-strict
+OWN_eco        := eco-equivalence eco-own-checks eco-units eco-antenna-strict
+OWN_eco_c      := eco-c-equivalence eco-c-own-checks eco-c-units eco-c-antenna-strict
+OWN_lanes8     := lanes8-own-checks lanes8-antenna-strict
+OWN_fast       := fast-equivalence fast-own-checks fast-own-faults fast-antenna-strict
+OWN_fast_eco   := fast-eco-equivalence fast-eco-own-checks fast-eco-units fast-eco-masks fast-eco-fault-masks \
+                  fast-eco-antenna-strict
+HANDOFF_base     := handoff
+HANDOFF_eco      := eco-handoff
+HANDOFF_eco_c    := eco-c-handoff
+HANDOFF_lanes8   := lanes8-handoff
+HANDOFF_fast     := fast-handoff
+HANDOFF_fast_eco := fast-eco-handoff
 
 # The ECO revision builds on the base's layout, ECO C on the ECO
-# revision's and the speed grade on ECO C's outline, so their builds wait
-# on those
-AFTER_eco   := base
-AFTER_eco_c := eco
-AFTER_fast  := eco_c
+# revision's, the speed grade on ECO C's outline and ECO D on the grade's
+# layout, so their builds wait on those
+AFTER_eco      := base
+AFTER_eco_c    := eco
+AFTER_fast     := eco_c
+AFTER_fast_eco := fast
 
 COMMIT  := $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unversioned)
 CHANGED := $(shell git status --porcelain 2>/dev/null | grep -v ' runs/signoff.csv$$' | head -1)
@@ -407,6 +417,9 @@ $(MARKERS)/release.$(1): $(MARKERS)/record.$(1) $(MARKERS)/own.$(1) $(MARKERS)/h
 endef
 
 $(foreach config,$(CONFIGS),$(eval $(call release_steps,$(config))))
+
+# ECO D's LEF is compared with the grade's, which its hand-off writes
+$(MARKERS)/handoff.fast_eco: $(MARKERS)/handoff.fast
 
 # Markers of a changed checkout are dropped, so nothing is taken as done
 release-markers:
