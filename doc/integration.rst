@@ -832,3 +832,66 @@ the chip neither balances to it nor sees it at the ports.
 
 The static drop at the chip grid's crossings is 0.078% on VDD and 0.061% on VSS, worst beside the ``clk`` pin, where the SRAM branches' root and the first buffer of each chain stand together at the grade's rate,
 against the 3% limit.
+
+13. ECO D on the speed grade
+============================
+
+ECO D is a fix of the 122.76 MHz speed grade made in metal only, with the
+grade's spare cells (specification, sections 14.6 and 14.7). It is made on
+the grade's routed layout run 14 and delivered by ``make fast-eco-handoff``
+into ``build/fast_eco/handoff``, as the same 16 views and manifest. A chip
+that takes ECO D replaces every view of the grade together. The changes
+seen by the chip are given below.
+
+.. table:: Speed grade and ECO D
+
+   ===========================  =======================  ==========================
+   Item                         Speed grade              ECO D
+   ===========================  =======================  ==========================
+   ``ID``                       0x4B41_0306              0x4B41_0406
+   ``SAMPLE_COUNT`` at the      a pulse still high when  a pulse high in the first
+   core reset's release         the core leaves its      cycle after the release is
+                                reset may be counted     not counted; the first
+                                (design review SG7)      pulse counted has its low
+                                                         cycle after the release
+   Abstract (LEF)               own                      the grade's, equal line for
+                                                         line
+   Pins, budgets, clocks,       ECO C's                  the grade's
+   supply pins, feed points
+   GDS, netlist, SPEF,          own                      own, the grade's cells in
+   models, SDC                                           their places with three
+                                                         spares rewired
+   ===========================  =======================  ==========================
+
+Firmware tells ECO D from the grade by ``ID[15:8]`` = 0x04. A front end
+that may send a sample pulse across the core reset's release sees one
+count fewer in ``SAMPLE_COUNT`` than on the grade for such a pulse, and
+the count then follows specification section 4.1 exactly. Nothing else in
+the register map, the ordering rules or the cycle figures changes.
+
+No cell is added, removed, moved or resized, and the fill is unchanged,
+so the masks below Metal1 are the grade's. A layer-by-layer comparison of
+the two GDS files (``make fast-eco-masks``) finds nine layers changed and
+every other one equal, with these shapes only in the grade or only in
+ECO D.
+
+.. table:: Masks changed by ECO D
+
+   ==============  ============  ============
+   Layer           Grade only    ECO D only
+   ==============  ============  ============
+   Metal1          17            17
+   Via1            17            17
+   Metal2          181           172
+   Via2            56            67
+   Metal3          137           210
+   Via3            18            54
+   Metal4          61            176
+   Via4            19            42
+   Metal5          39            72
+   ==============  ============  ============
+
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, so the chip grid's
+connection to the block stands. The delivered timing models, netlist and
+SPEF are ECO D's own and read back in isolation in both modes at the three
+corners.

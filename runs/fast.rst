@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. fast.rst  122.76 MHz speed grade: layout runs 11 to 13
+.. fast.rst  122.76 MHz speed grade: layout runs 11 to 14
 .. ===========================================================================
 
 =========================================
-122.76 MHz speed grade, layout runs 11-13
+122.76 MHz speed grade, layout runs 11-14
 =========================================
 
 1. Build
@@ -237,3 +237,113 @@ density markers of an unfilled block, as for the other configurations
 markers in 13 rules, against ECO C's 147, and no maximum was exceeded. ``make fast-equivalence`` proved the
 placed netlist equal to ECO C's RTL, and ``make fast-handoff`` read all
 six views of the grade back in isolation.
+
+7. Layout run 14, spare cells
+=============================
+
+Run 14 lays the grade out again with the spare cells of specification
+section 14.6, on commit bc974ac, and replaces run 13 as the grade's
+released layout. Run 13 stays reproducible from its own commit (cbed07c,
+release 1.3). The synthesis, floorplan, placement and clock tree of run 13
+are unchanged, and ``make fast`` adds one stage after the tree
+(``flow/spares.tcl``, ``build/fast/flow/4_2_spares.odb``). It places 48
+clusters in free space by a greedy cover and ties their inputs::
+
+   spares: 48 clusters, 30 over every cell, 17 more for u_control u_regs u_snapshot u_results and 1 for regions without one
+   spares: 18 cells and 7 tie cells a cluster, for 43 low and 3 high inputs
+   spares: cells within 32.1 um of their cluster's centre
+   spares: 1200 cells, 16373 um2, 0.302% of the core
+
+The spare check (``make fast`` and ``make check-spares``) counts them by
+kind in each region and measures the reach on the routed DEF::
+
+   PASS  spares of 14 kinds in 6 regions
+     north band            24427 cells, spares 44/44/44/22/22/22/22/22/44/22/22/22/22/22
+     lane band             15503 cells, spares 42/42/42/21/21/21/21/21/42/21/21/21/21/21
+     replica channel 1       549 cells, spares 2/2/2/1/1/1/1/1/2/1/1/1/1/1
+     replica channel 2       560 cells, spares 2/2/2/1/1/1/1/1/2/1/1/1/1/1
+     snapshot channel 1      469 cells, spares 4/4/4/2/2/2/2/2/4/2/2/2/2/2
+     snapshot channel 2       42 cells, spares 2/2/2/1/1/1/1/1/2/1/1/1/1/1
+   PASS  reach of every cell within 450 um: farthest 408 um
+   PASS  reach of u_control, u_regs, u_snapshot, u_results within 225 um: farthest 186 um
+
+The cover alone left replica channel 1 without a cluster, since clusters in
+the bands reached its cells, so every region of cells without a cluster
+gets one at its cells' middle. With a cluster taken out of snapshot
+channel 2 the check fails (``make fast-fault-spares``)::
+
+   PASS  fault spares_cluster_out  FAIL  spares of 14 kinds in 6 regions: 14, such as no inv in the snapshot channel 2, ...
+
+Three tries led to the run. The first placed the clusters before the
+tree: with the tied spare flops in the placement the tree builder made
+1,873 clock buffers in place of 1,113 and 13 levels in place of 10, and
+the utilization came out at 46.49%. A tree built on the same placement
+with the spare flops taken out had 1,147 buffers, so the stage moved
+behind the tree. The first tie plan held every input of a cluster on one
+tie cell each way, about 40 loads against the fanout limit of 8, and was
+replaced by tie cells of at most eight inputs. The second try (commit
+f401eda) passed the floorplan and spare checks, but the own clock check
+read two SRAM leads under the window::
+
+   FAIL  clock_insertion  lead of 2 SRAMs outside 0.55 to 1.0 ns, worst g_replica[1].u_sram_r.u_macro 0.512 ns at shift slow
+
+The global-route stage had trimmed R1 and S1 from 0.723 and 0.736 ns to
+0.621 and 0.617 ns, and the routed and extracted lead came out about
+0.11 ns below the global-route figure. The first chain buffers now stand
+a twentieth of the way out from the root (below), which lengthens the
+root's wires, and run 13 had needed no trim there but for S2. The stage
+now trims only down to 0.1 ns above the aim, so no SRAM was trimmed at
+global route in run 14.
+
+.. table:: SRAM lead in run 14 at the slow corner, ns
+
+   ================================  ===========  ==========  ==========
+   SRAM                              Global       Routing     Own clock
+                                     route        stage       check
+   ================================  ===========  ==========  ==========
+   ``g_replica[0].u_sram_r``         0.700        0.647       0.627
+   ``g_replica[1].u_sram_r``         0.723        0.664       0.612
+   ``g_replica[2].u_sram_r``         0.670        0.617       0.610
+   ``g_snapshot[0].u_sram_s``        0.704        0.655       0.621
+   ``g_snapshot[1].u_sram_s``        0.736        0.686       0.668
+   ``g_snapshot[2].u_sram_s``        0.660        0.613       0.592
+   ================================  ===========  ==========  ==========
+
+The root of the SRAM branches and the first buffer of each of the six
+chains stood in one row beside the ``clk`` pin in run 13, where both
+rails' worst drop was. The first buffers now stand a twentieth of the
+way from the root to their SRAM, 52 to 131 um from the root, and the tree
+stage needed one buffer in front of the register tree instead of two.
+
+.. table:: Run 13 and run 14
+
+   ==============================  ==============  ==============
+   Figure                          Run 13          Run 14
+   ==============================  ==============  ==============
+   Cells (spares and ties)         0               1,200
+   Utilization, own check          46.15%          46.43%
+   Setup, routing stage, ns        +0.37           +0.45
+   Hold, routing stage, ns         +0.12           +0.14
+   Register insertion, slow, ns    1.889           1.795
+   Register skew, slow, ns         0.198           0.199
+   1024x64 SRAM lead, ns           0.564 - 0.652   0.592 - 0.668
+   Antenna, DRC (flow)             0, 0            0, 0
+   ==============================  ==============  ==============
+
+The own checks passed on run 14 (``make fast-own-checks``)::
+
+   PASS  scan_shift  8 chains, 6090 flops, lengths 90 to 858, 65 to 833 bits out of each chain as shifted in, 96 tied spare flops off the chains
+   PASS  clock_insertion  register insertion 1.795 ns (func slow), register skew 0.199 ns (func slow), other SRAMs lead 0.108 ns, window SRAMs lead 0.592 to 0.668 ns (window 0.55 to 1.0 ns), 6 views
+   PASS  outline  utilization 46.43% (target 46, at most 46.5), aspect 1.4929 (target 1.5), die 2872.32 x 1924.02 um, macros 1762374 um2, cells 755638 um2, core 5422926 um2
+   PASS  topmetal2  0 shapes on TopMetal2 (layer 134), 0 TM2.bR pairs, in kirkwall_auth
+
+The three four-state runs passed. The floorplan check and the own scan
+check count a scan flop whose clock pin a tie cell holds as a spare, off
+every chain. ``make fast-antenna-strict`` found no marker, and ``make
+fast-density`` gives 145 markers in 13 rules, the same as run 12, since
+the block carries no fill (Density and antennas, section 3). ``make
+fast-handoff`` wrote the 16 views and read all six back in isolation,
+with the worst model port slacks 0.748 ns of setup on the results at the
+slow corner and 0.138 ns of hold on the APB at the fast corner. A fresh clone of bc974ac with an empty build folder rebuilt
+run 14's final DEF (6f501d8f) and the four 102.3 MHz layouts unchanged
+(3c40032e, b2cb177c, 56b33616, 880fd6ba).

@@ -26,7 +26,10 @@ a trial of the 122.76 MHz speed grade, ECO C's RTL synthesized and placed
 at 8.145 ns by the base's scripts, and its cells are those of its
 synthesis. Runs 11 to 13 lay the speed grade out on ECO C's die and pins,
 with cells counted after synthesis and timing from sign-off's extraction;
-run 12's timing was not read, and run 13 is the one signed off. The records of the runs (Placement runs 1 to 3, Routed run 4,
+run 12's timing was not read, and run 13 is the one signed off in release
+1.3. Run 14 lays the grade out again with spare cells, counted apart from
+the cells of its synthesis, and replaces run 13; its timing is the routing
+stage's until its sign-off is recorded. The records of the runs (Placement runs 1 to 3, Routed run 4,
 ECO revision, Eight-lane derivative, ECO C, 122.76 MHz speed grade, trial
 placement, 122.76 MHz speed grade, layout runs) give the reports, causes
 and fixes.
@@ -61,4 +64,7 @@ and fixes.
    12   lead trimmed on global routes     final      32,714  --        --        --         0         0    0.740
         and extraction, aim 0.32 ns
    13   aim 0.6 ns, whole sign-off        final      32,714  +0.369    0.0       +0.116     0         0    0.740
+   14   48 spare clusters (1,200 cells)   final      32,714  +0.45     0.0       +0.14      0         0    0.756
+        after the tree, lead trimmed
+        to 0.1 ns above the aim
    ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========
