@@ -771,12 +771,13 @@ straps with the derivative's own TopMetal1 pins.
 
 The speed grade runs ECO C's function with ``clk`` at 122.76 MHz (8.145 ns)
 and is a drop-in replacement for ECO C (specification, section 14). It is
-layout run 13 (122.76 MHz speed grade, layout runs), signed off by its own
-configuration, and delivered as the same 16 views and manifest by
-``make fast-handoff`` into ``build/fast/handoff``; release 1.3 delivered
-them, with the manifest given in the release record (Releases 1.0 to 1.3,
-section 8.3). Every view of ECO C is replaced together, as for the
-revisions of section 9.
+layout run 14 (122.76 MHz speed grade, layout runs, section 7), which holds
+the grade's spare cells, signed off by its own configuration, and
+delivered as the same 16 views and manifest by ``make fast-handoff`` into
+``build/fast/handoff``. Release 1.3 delivered run 13, without spares, with
+the manifest given in the release record (Releases 1.0 to 1.3, section
+8.3). Every view of ECO C is replaced together, as for the revisions of
+section 9.
 
 The chip changes the following for the grade:
 
@@ -807,30 +808,31 @@ figure for the same layout.
    Corner    Delivered    Sign-off     Difference
              (ns)         (ns)         (ns)
    ========  ===========  ===========  ==========
-   slow      1.651        1.743        0.092
-   typ       1.059        1.112        0.053
-   fast      0.724        0.760        0.036
+   slow      1.559        1.648        0.089
+   typ       1.000        1.050        0.050
+   fast      0.682        0.717        0.035
    ========  ===========  ===========  ==========
 
-The arrival is about 0.15 ns later than ECO C's at the slow corner,
-because two buffers stand in front of the register tree's root (below).
+The arrival is about 0.05 ns later than ECO C's at the slow corner,
+because one buffer stands in front of the register tree's root (below).
 The chip's tree is balanced to the delivered arrival, as in section 3.2.
 The read-back of the views in isolation passed in both modes at the three
-corners. Its worst port slacks at 8.145 ns are 0.661 ns of setup on the
-results at the slow corner and 0.136 ns of hold on the messages at the
-fast corner. Sign-off reads the clock up to 0.092 ns later (slow corner).
+corners. Its worst port slacks at 8.145 ns are 0.748 ns of setup on the
+results at the slow corner and 0.138 ns of hold on the APB at the fast
+corner. Sign-off reads the clock up to 0.089 ns later (slow corner).
 Taken off every port slack of the read-back, that leaves each of them
-positive, the smallest being 0.100 ns of hold on the messages at the fast
+positive, the smallest being 0.103 ns of hold on the APB at the fast
 corner.
 
-Each 1024x64 SRAM's clock pin leads its own arrival registers by 0.62 to
-0.70 ns at the slow corner (section 3.3 allows 0.4 ns in the 102.3 MHz
-grade). The lead is built inside the block: each of the six SRAMs has a
-branch of its own from a buffer beside the ``clk`` pin, and the register
-tree starts two buffers later. The lead is held in the models' arcs, and
+Each 1024x64 SRAM's clock pin leads its own arrival registers by 0.59 to
+0.67 ns at the slow corner on the own clock check (section 3.3 allows
+0.4 ns in the 102.3 MHz grade). The lead is built inside the block: each
+of the six SRAMs has a branch of its own from a buffer beside the ``clk``
+pin, and the register tree starts one buffer later. The lead is held in the models' arcs, and
 the chip neither balances to it nor sees it at the ports.
 
-The static drop at the chip grid's crossings is 0.078% on VDD and 0.061% on VSS, worst beside the ``clk`` pin, where the SRAM branches' root and the first buffer of each chain stand together at the grade's rate,
+The static drop at the chip grid's crossings is 0.064% on VDD and 0.048%
+on VSS, worst at the first buffer of one SRAM chain near the ``clk`` pin,
 against the 3% limit.
 
 13. ECO D on the speed grade

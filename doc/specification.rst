@@ -1129,10 +1129,12 @@ activity the block would draw about 8.3 mA in each TopMetal2 strap of the
 chip grid, far below the 160 mA that a 10 um strap can carry.
 
 The grade's sign-off measured 28.7 mW on the workload, and a static drop
-of 0.078% on VDD and 0.061% on VSS at the chip's feed points. The drop is
-higher than expected because its worst place is beside the ``clk`` pin,
-where the root of the SRAM branches and the first buffer of each of the
-six chains stand together (section 14.4). It stays far below the 3% limit.
+of 0.078% on VDD and 0.061% on VSS at the chip's feed points in layout run
+13. The drop was higher than expected because its worst place was beside
+the ``clk`` pin, where the root of the SRAM branches and the first buffer
+of each of the six chains stood together. With the first buffers a
+twentieth of the way out (section 14.4), layout run 14 measured 0.064% and
+0.048%, worst at the first buffer of one chain, far below the 3% limit.
 
 14.6 Spare cells
 ----------------

@@ -347,3 +347,41 @@ with the worst model port slacks 0.748 ns of setup on the results at the
 slow corner and 0.138 ns of hold on the APB at the fast corner. A fresh clone of bc974ac with an empty build folder rebuilt
 run 14's final DEF (6f501d8f) and the four 102.3 MHz layouts unchanged
 (3c40032e, b2cb177c, 56b33616, 880fd6ba).
+
+``signoff run signoff/kirkwall_auth_fast.toml --record -j 10`` on commit
+bc974ac, with run 14's layout, gave::
+
+   PASS  frozen       4 of 4 items passed, 363 s
+   PASS  clocks       16 of 16 items passed, 994 s
+   PASS  ir           2 of 2 items passed, 2019 s
+   PASS  drc          3 of 3 items passed, 2563 s
+   figures: ... power_mw=28.685 period_ns=8.145 setup_slack_ns=0.4385 hold_slack_ns=0.11716 ...
+   SIGNOFF PASS kirkwall_auth_fast: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The run took 43 minutes with ten threads and wrote its figures to
+``runs/signoff.csv`` in place of run 13's. Setup slack rose from +0.369 to
++0.439 ns, and hold is +0.117 ns at the fast corner. The static drop fell
+from 0.078% to 0.064% on VDD and from 0.061% to 0.048% on VSS, and its worst
+place is now the first buffer of R2's chain (``replica2_clock_buffer0``, at
+1464.7, 1852.7 um), 71 um below the ``clk`` pin, instead of the row beside
+it. Sign-off's mean ``clk`` arrival is 1.648 ns at the slow corner, one
+root buffer earlier than run 13's 1.743 ns, with 0.188 ns of skew and
+64 ps of clock slew.
+
+.. table:: Sign-off of run 13 and run 14
+
+   ==============================  ==============  ==============
+   Figure                          Run 13          Run 14
+   ==============================  ==============  ==============
+   Setup slack, slow corner, ns    +0.369          +0.439
+   Hold slack, fast corner, ns     +0.116          +0.117
+   Power on the workload, mW       28.72           28.69
+   Static drop VDD, VSS            0.078%, 0.061%  0.064%, 0.048%
+   Mean ``clk`` arrival, slow, ns  1.743           1.648
+   Cell area, um2                  740,382         755,638
+   ==============================  ==============  ==============
+
+During the run the machine's used memory peaked at 23.4 GB of 47 GB, with
+the ten threads of the sign-off, the CI run and the own checks beside it.
+A second whole sign-off would need about as much again and another ten
+threads on the 15 cores, so the release keeps running them one at a time.

@@ -75,20 +75,20 @@ kirkwall_auth_fast,bench_pass_end_ns,1.43952e+07
 kirkwall_auth_fast,bench_pass_start_ns,1.42286e+07
 kirkwall_auth_fast,bench_verify_cycles,508926
 kirkwall_auth_fast,bench_verify_modmuls,4758
-kirkwall_auth_fast,cell_area_um2,740382
+kirkwall_auth_fast,cell_area_um2,755638
 kirkwall_auth_fast,core_area_um2,5.42293e+06
 kirkwall_auth_fast,die_area_um2,5.5264e+06
 kirkwall_auth_fast,excepted_endpoints,3014
 kirkwall_auth_fast,exceptions,30
-kirkwall_auth_fast,hold_slack_ns,0.115814
+kirkwall_auth_fast,hold_slack_ns,0.117162
 kirkwall_auth_fast,max_delays_ns,56.92
 kirkwall_auth_fast,period_ns,8.145
-kirkwall_auth_fast,power_mw,28.7198
-kirkwall_auth_fast,setup_slack_ns,0.368605
+kirkwall_auth_fast,power_mw,28.6847
+kirkwall_auth_fast,setup_slack_ns,0.438497
 kirkwall_auth_fast,synth_cells,32714
 kirkwall_auth_fast,timed_endpoints,37009
 kirkwall_auth_fast,verify_bound_cycles,418704
-kirkwall_auth_fast,wire_length_um,3.06048e+06
+kirkwall_auth_fast,wire_length_um,3.06995e+06
 kirkwall_auth_lanes8,bench_auth_latency_cycles,529434
 kirkwall_auth_lanes8,bench_lanes,8
 kirkwall_auth_lanes8,bench_modmul_cycles,88
