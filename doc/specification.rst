@@ -1246,8 +1246,10 @@ two inputs of ``u_apb_bridge._1210_``, all active high, and drives the C
 pin, so that bit 10 gains the term. The script checks each of these cells
 and nets by name before it changes them.
 
-The two flops keep the clock leaf and the chain positions of the
-registers they replace, so the leaf keeps its loads, the chains keep their
+The two spare flops take the names of the registers they replace, and the
+old flops names of their own, so that the netlist's registers keep the
+RTL's names. The two flops keep the clock leaf and the chain positions of
+the registers they replace, so the leaf keeps its loads, the chains keep their
 lengths and the tree is unchanged but for its two sinks. Only the touched
 nets are routed again. The masks that may change are Metal1 to Metal5 and
 the vias between them. TopVia1 and TopMetal1, which carry only the power

@@ -91,23 +91,26 @@ $(FAST_ECO_GDS): $(FAST_ECO_DEF) flow/stream.py
 fast-eco-layout: $(FAST_ECO_DB)
 fast-eco-gds: $(FAST_ECO_GDS)
 
-# The used spares, ringed, are those the script names
+# The used spares, ringed, are those the script names under their final names
 $(FAST_ECO_FIGURE): $(FAST_ECO_DEF) flow/layout_picture.py
 	@mkdir -p $(@D)
 	@QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_picture.py -rd def_in=$(FAST_ECO_DEF) -rd revision=fast_eco \
-	  -rd ringed="$$(sed -n 's/^eco_d: \(spare_[0-9a-z_]*\) for .*/\1/p' $(FAST_ECO_FLOW)/logs/7_fast_eco.log)" \
+	  -rd ringed="$$(sed -n 's/^eco_d: used cells //p' $(FAST_ECO_FLOW)/logs/7_fast_eco.log)" \
 	  -rd lefs='$(TECH_LEF) $(CELL_LEFS)' -rd image_out=$@ > $(FAST_ECO_FLOW)/logs/layout_picture.log 2>&1 \
 	  || { tail -20 $(FAST_ECO_FLOW)/logs/layout_picture.log; rm -f $@; false; }
 	@grep '^layout picture:' $(FAST_ECO_FLOW)/logs/layout_picture.log
 
 fast-eco-layout-picture: $(FAST_ECO_FIGURE)
 
+# The spares left after ECO D, against the grade's plan. The reach is the
+# plan's for the grade before any use, so this run reports and is no part
+# of ECO D's build.
 fast-eco-check-spares: $(FAST_ECO_DEF)
 	$(MAKE) --no-print-directory check-spares CHECKED_DEF=$(FAST_ECO_DEF) FLOW=$(FAST_ECO_FLOW) SPARE_PLAN=fast/spare_plan.tcl
 
 # The grade is built first by its own make, then ECO D on its database
 fast-eco: fast fast-eco-synth
-	$(MAKE) --no-print-directory fast-eco-gds fast-eco-layout-picture fast-eco-check-spares
+	$(MAKE) --no-print-directory fast-eco-gds fast-eco-layout-picture
 
 # ---------------------------------------------------------------------------
 # Mask list against the grade

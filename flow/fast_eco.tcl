@@ -123,6 +123,9 @@ proc with_room {net} {
 # set, which takes its D, scan input, scan enable and clock leaf, and sets
 # on the core reset that cleared the old flop. The old flop keeps its
 # inputs but its clock, which goes to a tie net, and drives nothing.
+# The register's name goes with its function to the spare, and the old
+# flop takes a name of its own, so that the netlist's registers keep the
+# names of the RTL's
 set snapshot_flops {}
 foreach name {valid_in valid_before} {
   set old [instance "u_snapshot.${name}\$_DFF_PN0_"]
@@ -136,6 +139,11 @@ foreach name {valid_in valid_before} {
   [$old findITerm Q] disconnect
   retire $old
   wire_spare $flop $connections
+
+  set spare_name [$flop getName]
+  $old rename "eco_d_old_$name"
+  $flop rename "u_snapshot.${name}\$_DFF_PN1_"
+  puts "eco_d: $spare_name renamed [$flop getName], the old flop [$old getName]"
   lappend snapshot_flops $flop
 }
 puts "eco_d: valid_in and valid_before set at reset on [join [lmap flop $snapshot_flops {$flop getName}] {, }]"
@@ -171,6 +179,7 @@ puts "eco_d: revision 0x04, ID bits 8 and 9 tied off and bit 10 through [$gate g
 # ---------------------------------------------------------------------------
 puts "eco_d: [dict size $::used] spares used, $::spare_inputs spare pins connected, cells left without loads and tied: [join $::retired {, }]"
 puts "eco_d: [dict size $::touched] nets routed again"
+puts "eco_d: used cells [join [lmap flop $snapshot_flops {$flop getName}]] [$gate getName]"
 route_again [dict keys $::touched] $::env(REPORTS)/eco_d_route_drc.rpt
 global_connect
 

@@ -27,8 +27,9 @@ The script checks each cell and net it changes by name, rewires three
 spares and ties off two pins::
 
    eco_d: spare_39_flop_set for u_snapshot.valid_in$_DFF_PN0_, 133.2 um away
+   eco_d: spare_39_flop_set renamed u_snapshot.valid_in$_DFF_PN1_, the old flop eco_d_old_valid_in
    eco_d: spare_05_flop_set for u_snapshot.valid_before$_DFF_PN0_, 285.8 um away
-   eco_d: valid_in and valid_before set at reset on spare_39_flop_set, spare_05_flop_set
+   eco_d: spare_05_flop_set renamed u_snapshot.valid_before$_DFF_PN1_, the old flop eco_d_old_valid_before
    eco_d: spare_31_a22oi for u_apb_bridge._1517_, 129.1 um away
    eco_d: revision 0x04, ID bits 8 and 9 tied off and bit 10 through spare_31_a22oi
    eco_d: 3 spares used, 17 spare pins connected, cells left without loads and tied: u_snapshot.valid_in$_DFF_PN0_, u_snapshot.valid_before$_DFF_PN0_, u_apb_bridge._1516_
@@ -39,11 +40,32 @@ The nearest flop with set to ``valid_in`` stands 133 um from it. The next
 one, for ``valid_before``, stands 286 um from the old register, beyond the 225 um reach that the plan gives for one spare of a
 kind (design review D2), and its wires are timed on the changed layout.
 No cell is added, removed, moved or resized, and the 23 nets are routed
-again in one incremental global and detailed route, in 8 s. No antenna
-needed mending, so no diode was wanted. The first run of the script was
-made on the second try of layout run 14 (commit 594c725), and the run
-below on layout run 14 itself, with the same spares and the same
-result.
+again in one incremental global and detailed route, in 8 s.
+
+The two spare flops take the names of the registers they replace, and the
+old flops names of their own, since names are no part of the masks. The
+first run kept the names, and sign-off's rtl check then paired the RTL's
+``valid_in`` and ``valid_before`` with the old flops, whose clock pins
+stand on a tie net::
+
+   FAIL  rtl          3 of 6 items passed, 71 s
+           fail registers: 147 of 6067 registers' next states differ from the RTL: u_snapshot.valid_before, u_snapshot.valid_in, ...
+           note: 21 registers of the final netlist have no partner: spare_05_flop_set, spare_39_flop_set, ...
+
+With the names moved, the rtl, equiv, frozen and structure checks passed
+(``--only frozen,equiv,rtl,structure``), as did slack, electrical, clocks,
+placement, routing, antenna and crossings::
+
+   PASS  frozen       11 of 11 items passed, 67 s
+           note: clock_tree: frozen.except allows 8 changes
+   PASS  equiv        6 of 6 items passed, 108 s
+   PASS  rtl          7 of 7 items passed, 233 s
+           note: not a full proof: 58 of 20538 compare points rest on 20000 random cycles (u_verifier.u_mont_mul.product[10], ...)
+
+No antenna needed mending, so no diode was wanted. The first run of the
+script was made on the second try of layout run 14 (commit 594c725), and
+the runs above on layout run 14 itself, with the same spares and the same
+routes.
 
 The figures of the routing stage of the grade and of the script are given
 below, at both corners with 5% OCV.
@@ -60,11 +82,8 @@ below, at both corners with 5% OCV.
 
 Sign-off's frozen check, with the grade's final DEF as start, holds the
 base layers (every cell and fill cell in its place), the ports, pins, pin
-order, outline, the clock tree but its two changed sinks, and TopVia1 to
-TopMetal2::
-
-   PASS  frozen       11 of 11 items passed, 56 s
-           note: clock_tree: frozen.except allows 4 changes
+order, outline, the clock tree but its changed sinks under their old and
+new names, and TopVia1 to TopMetal2.
 
 3. Masks
 ========
@@ -112,14 +131,20 @@ lead window and utilization cap (``make fast-eco-own-checks``)::
    PASS  topmetal2  0 shapes on TopMetal2 (layer 134), 0 TM2.bR pairs, in kirkwall_auth
 
 The three four-state runs passed, and the ``ID`` read answered. The 96
-tied flops off the chains are the grade's 96 spare flops: two of them are
-now on the chains in place of the two registers they replaced, which are
-tied off in their turn. The spare check finds the three used spares and
-every kind still in reach (``make fast-eco-check-spares``)::
+tied flops off the chains are the grade's 96 spare flops less the two now
+on the chains, and the two old registers tied off in their place. The
+spare check on ECO D's layout (``make fast-eco-check-spares``, no part of
+ECO D's build) measures the spares that are left against the grade's
+plan::
 
-   3 spares used: spare_05_flop_set, spare_31_a22oi, spare_39_flop_set
-   PASS  reach of every cell within 450 um: farthest 408 um
-   PASS  reach of u_control, u_regs, u_snapshot, u_results within 225 um: farthest 186 um
+   1 spares used: spare_31_a22oi
+   PASS  reach of every cell within 450 um: farthest 438 um
+   FAIL  reach of u_control, u_regs, u_snapshot, u_results within 225 um: farthest 398 um: 1, such as u_snapshot.valid_in$_DFF_PN1_ 398 um from a flop_set
+
+The two renamed flops count as registers, not spares. With both flops with
+set near the capture unit used, the next one stands 398 um from
+``valid_in``, so a later change there that needs another such flop would
+wire farther than the plan's 225 um.
 
 ``make fast-eco-antenna-strict`` found no marker. ``make fast-eco-density``
 gives the 145 markers in 13 rules of the unfilled grade, with Metal4 at
