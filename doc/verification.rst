@@ -748,8 +748,9 @@ synthesis's ideal-clock estimate before any repair.
 
 Synthesis maps the two registers as flops with reset and inverted data,
 since the kit's flop with set is not chosen, and names them
-``valid_in$_DFF_PN1_`` and ``valid_before$_DFF_PN1_``. The ECO layout will
-use flops of its own, and this netlist serves only the proof.
+``valid_in$_DFF_PN1_`` and ``valid_before$_DFF_PN1_``. The ECO layout uses
+two spare flops with set under those names, and this netlist is the
+reference of the sign-off command's equiv check of the routed netlist.
 
 8.4 Checks seen to fail
 -----------------------
@@ -774,6 +775,9 @@ Each new check was seen to fail on a bad input:
 - The model's self-test, with ECO D's level before cycle 1 set low:
   ``FAIL sample count at the release, ECO D``.
 
-Not run on ECO D: the layout, gate-level simulation, the whole sign-off and
-the whole CI. ECO D's layout will be made by its own ECO script on the
-speed grade's routed database.
+ECO D's layout is made by its own script on the speed grade's routed
+database with spare cells (ECO D, metal-only fix of the speed grade). Its
+gate-level runs are those of the sign-off command's gatesim check, in its
+whole sign-off of release 1.4. CI runs ECO D's bench and unit benches; it
+passed on commit 82c0ecd from a fresh clone with an empty ``HOME`` in
+710 s.
