@@ -339,8 +339,13 @@ The own checks passed on run 14 (``make fast-own-checks``)::
 
 The three four-state runs passed. The floorplan check and the own scan
 check count a scan flop whose clock pin a tie cell holds as a spare, off
-every chain. ``make fast-antenna-strict`` found no marker, and ``make
-fast-density`` gives 145 markers in 13 rules, the same as run 12, since
+every chain. The drop-in comparison with ECO C's DEF and hand-off LEF
+passed (``make fast-dropin``)::
+
+   PASS  dropin  die 2872.32 x 1924.02 um, 217 signal pins, 2 supply pins, 3610 feed points, LEF 219 pins, equal to the reference; antenna figures differ on 110 pins
+
+``make fast-antenna-strict`` found no marker, and ``make fast-density``
+gives 145 markers in 13 rules, the same as run 12, since
 the block carries no fill (Density and antennas, section 3). ``make
 fast-handoff`` wrote the 16 views and read all six back in isolation,
 with the worst model port slacks 0.748 ns of setup on the results at the
