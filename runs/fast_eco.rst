@@ -141,6 +141,14 @@ plan::
    PASS  reach of every cell within 450 um: farthest 438 um
    FAIL  reach of u_control, u_regs, u_snapshot, u_results within 225 um: farthest 398 um: 1, such as u_snapshot.valid_in$_DFF_PN1_ 398 um from a flop_set
 
+The floorplan check passed on ECO D's DEF (``make check-floorplan
+CHECKED_DEF=build/fast_eco/flow/7_fast_eco.def UTILIZATION_MOST=46.5``),
+its routing layers among the rest::
+
+   PASS  outline 2852 x 1901 um, utilization 46.43%
+   PASS  routing layers
+   PASS  scan chains of 857/857/857/857/857/857/858/90 flops, 96 spare flops off them
+
 The two renamed flops count as registers, not spares. With both flops with
 set near the capture unit used, the next one stands 398 um from
 ``valid_in``, so a later change there that needs another such flop would
