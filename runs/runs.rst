@@ -28,8 +28,11 @@ synthesis. Runs 11 to 13 lay the speed grade out on ECO C's die and pins,
 with cells counted after synthesis and timing from sign-off's extraction;
 run 12's timing was not read, and run 13 is the one signed off in release
 1.3. Run 14 lays the grade out again with spare cells, counted apart from
-the cells of its synthesis, and replaces run 13; its timing is the routing
-stage's until its sign-off is recorded. The records of the runs (Placement runs 1 to 3, Routed run 4,
+the cells of its synthesis, and replaces run 13. Run 15 is ECO D, made by
+a script on the database of run 14 with its spare cells, so its cells and
+area are run 14's. The timing of runs 14 and 15 is the routing stage's;
+their sign-offs are recorded in their own records (122.76 MHz speed grade,
+layout runs, section 7; ECO D, metal-only fix of the speed grade). The records of the runs (Placement runs 1 to 3, Routed run 4,
 ECO revision, Eight-lane derivative, ECO C, 122.76 MHz speed grade, trial
 placement, 122.76 MHz speed grade, layout runs) give the reports, causes
 and fixes.
@@ -67,4 +70,6 @@ and fixes.
    14   48 spare clusters (1,200 cells)   final      32,714  +0.45     0.0       +0.14      0         0    0.756
         after the tree, lead trimmed
         to 0.1 ns above the aim
+   15   ECO D in metal on the routed      final      32,714  +0.45     0.0       +0.14      0         0    0.756
+        run 14, 3 spares rewired
    ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========
