@@ -167,3 +167,52 @@ and its abstract equals the grade's line for line.
 shows ECO D by unit, with the spare clusters in their own colour and the
 three used spares ringed: the two flops with set near the capture unit's
 registers in the lane band and the a22oi beside the bridge's read logic.
+
+6. Sign-off
+===========
+
+Release 1.4 ran ECO D's whole sign-off with ``--record`` first among its
+recorded runs, on commit 152fe27 in a clean clone with its own build
+folder (``make release``)::
+
+   PASS  frozen       11 of 11 items passed, 264 s
+   PASS  slack        42 of 42 items passed, 423 s
+   PASS  clocks       16 of 16 items passed, 582 s
+   PASS  rtl          7 of 7 items passed, 945 s
+   PASS  gatesim      18 of 18 items passed, 959 s
+   PASS  equiv        6 of 6 items passed, 1012 s
+   PASS  ir           2 of 2 items passed, 1187 s
+   PASS  drc          3 of 3 items passed, 2135 s
+   figures: ... power_mw=28.692 period_ns=8.145 setup_slack_ns=0.43925 hold_slack_ns=0.11071 ...
+   SIGNOFF PASS kirkwall_auth_fast_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The run took 35 minutes with twelve threads. Its lock check found no lock
+folder beside the clone and compared nothing; the clone was given one for
+the later runs, and ECO D's release bar compares the lock. The frozen
+check found no change in the base layers, ports, pins, pin order, outline
+or the four held layers, and none in the clock tree but the changes that
+its ``except`` list names. The gate-level runs passed on the synthesized
+and the routed netlists from three random starts and from all ones. The
+clock slew is largest at ``u_snapshot.valid_before$_DFF_PN1_``, 82.8 ps at
+the typical corner against 150 ps, since its leaf now runs to the spare's
+place.
+
+.. table:: Sign-off of the speed grade and of ECO D
+
+   ==============================  ==============  ==============
+   Figure                          Run 14          ECO D
+   ==============================  ==============  ==============
+   Setup slack, slow corner, ns    +0.439          +0.439
+   Hold slack, fast corner, ns     +0.117          +0.111
+   Power on the workload, mW       28.69           28.69
+   Static drop VDD, VSS            0.064%, 0.048%  0.064%, 0.048%
+   Mean ``clk`` arrival, slow, ns  1.648           1.648
+   Clock slew, typical, ps         63.6            82.8
+   Synthesized cells (reference)   32,714          32,803
+   Cell area, um2                  755,638         755,638
+   ==============================  ==============  ==============
+
+The synthesized cells are those of each configuration's reference
+netlist: the grade's from ECO C's RTL, ECO D's from its patched RTL, which
+the equiv check proves the routed netlist equal to. The routed netlists
+hold the same cells.
