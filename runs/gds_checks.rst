@@ -86,3 +86,39 @@ TopMetal2 is empty by design: it is the chip grid's layer over the block
 left to the chip's fill after its merge, and the chip's density run must
 cover the block's area (integration notes, section 10.2). The block's own
 sign-off ran no density rule and no fill was tried on it.
+
+4. Release 1.4
+==============
+
+Both decks ran again on every layout of release 1.4. The strict antenna
+run is now one of each configuration's own steps in ``make release``, and
+on commit 152fe27 it found no marker on any of the six GDS files, all nine
+antenna rules run in each. The density deck, which fails on an unfilled
+block, stays out of the release and ran beside it in the development
+build folder, on the same final DEFs (``make density eco-density
+eco-c-density lanes8-density fast-density fast-eco-density``, two threads
+each). The four 102.3 MHz layouts gave the figures of section 3 again, 147
+markers in 13 rules in the base, the ECO revision and ECO C and 144 in the
+derivative. The speed grade of layout run 14, with its spare cells, and
+ECO D gave 145 markers in the same 13 rules, with the global figures below.
+
+.. table:: Global density in percent, speed grade and ECO D
+
+   ==========  ===========  ======  ===========
+   Layer       Speed grade  ECO D   Deck limits
+   ==========  ===========  ======  ===========
+   Activ       29.07        29.07   35 to 55
+   GatPoly     24.04        24.04   15 or more
+   Metal1      22.86        22.86   35 to 60
+   Metal2      15.03        15.03   35 to 60
+   Metal3      17.22        17.22   35 to 60
+   Metal4      18.12        18.13   35 to 60
+   Metal5       9.69         9.69   35 to 60
+   TopMetal1   19.62        19.62   25 to 70
+   TopMetal2    0.00         0.00   25 to 70
+   ==========  ===========  ======  ===========
+
+The spare cells add Activ and GatPoly but not enough to move the global
+figures by more than a few hundredths of a percent, and ECO D's rerouted
+nets add 0.01% of Metal4. The window markers are 25 on Metal1 and 28 on
+each of Metal2 to Metal5 in both. The fill stays with the chip.
