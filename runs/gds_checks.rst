@@ -118,7 +118,5 @@ ECO D gave 145 markers in the same 13 rules, with the global figures below.
    TopMetal2    0.00         0.00   25 to 70
    ==========  ===========  ======  ===========
 
-The spare cells add Activ and GatPoly but not enough to move the global
-figures by more than a few hundredths of a percent, and ECO D's rerouted
-nets add 0.01% of Metal4. The window markers are 25 on Metal1 and 28 on
+ECO D's rerouted nets add 0.01% of Metal4 to the grade's figures. The window markers are 25 on Metal1 and 28 on
 each of Metal2 to Metal5 in both. The fill stays with the chip.
