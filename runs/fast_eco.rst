@@ -186,7 +186,10 @@ folder (``make release``)::
    figures: ... power_mw=28.692 period_ns=8.145 setup_slack_ns=0.43925 hold_slack_ns=0.11071 ...
    SIGNOFF PASS kirkwall_auth_fast_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-The run took 35 minutes with twelve threads. Its lock check found no lock
+The release's clone rebuilt the grade's final DEF of layout run 14
+(SHA-256 prefix 6f501d8f) and ECO D's (391ec4eb) from an empty build
+folder, the same as the development build's. The run took 35 minutes with
+twelve threads. Its lock check found no lock
 folder beside the clone and compared nothing; the clone was given one for
 the later runs, and ECO D's release bar compares the lock. The frozen
 check found no change in the base layers, ports, pins, pin order, outline
