@@ -1197,9 +1197,10 @@ and every cell of the control unit, the register block, the capture unit
 and the results unit within 225 um, since late changes are likeliest
 there. A wire of 450 um carries about 78 fF at the platform's 0.17 fF/um,
 which a spare of unit drive (``sg13g2_inv_1``) charges in about 0.45 ns at
-the slow corner, and 225 um in about 0.25 ns. The paths of those units
-keep at least 1 ns of slack at 8.145 ns, and a longer or critical wire
-takes the cluster's ``sg13g2_buf_2``. Each standard-cell region (the north
+the slow corner, and 225 um in about 0.25 ns. The paths into those units
+keep at least 1 ns of slack at 8.145 ns (1.02 ns into the capture unit
+and 2.06 to 3.46 ns into the other three in layout run 14), and a longer
+or critical wire takes the cluster's ``sg13g2_buf_2``. Each standard-cell region (the north
 band, the lane band and the two channels between the SRAMs of each row)
 has one cluster at least. The cover promises one spare of each kind in
 reach, so a change that needs two of a kind takes the second from the next
