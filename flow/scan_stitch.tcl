@@ -94,9 +94,10 @@ lappend chains [along_curve [dict get $flops pclk]]
 
 # A chain must not end on the first stage of a synchronizer, where the
 # tester would read a flop that can go metastable in capture. kw_sync and
-# kw_reset_sync call that flop stage1.
+# kw_reset_sync call that flop stage1, and the units whose SRAM request
+# flops clear in step with clk call it request_stage1.
 proc first_stage {inst} {
-  regexp {(^|\.)stage1(\$|$)} [$inst getName]
+  regexp {(^|\.)(request_)?stage1(\$|$)} [$inst getName]
 }
 
 for {set chain 0} {$chain < 8} {incr chain} {

@@ -46,10 +46,11 @@ module kw_snapshot (
   logic [3:0] sample_in;
   logic       take;
 
+  // Reset high, so a pulse that is high when the reset ends is not counted
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_in     <= 1'b0;
-      valid_before <= 1'b0;
+      valid_in     <= 1'b1;
+      valid_before <= 1'b1;
     end else begin
       valid_in     <= smp_valid;
       valid_before <= valid_in;
@@ -162,8 +163,22 @@ module kw_snapshot (
   // -------------------------------------------------------------------------
   // SRAM access
   // -------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The macros run on clk, so their request flops must never change between
+  // its edges. They clear in step with clk once the core reset has passed a
+  // synchronizer, and leave the reset with the rest of the unit.
+  logic request_stage1;
+  logic request_stage2;
+  logic request_clear;
+
+  always_ff @(posedge clk) begin
+    request_stage1 <= rst_n;
+    request_stage2 <= request_stage1;
+  end
+
+  assign request_clear = !request_stage2 && !rst_n;
+
+  always_ff @(posedge clk) begin
+    if (request_clear) begin
       s_en   <= 3'b000;
       s_we   <= 1'b0;
       s_addr <= 10'd0;

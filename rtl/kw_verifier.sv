@@ -65,13 +65,31 @@ module kw_verifier (
   localparam logic [1:0] STATE_BITS   = 2'd3;
 
   // -------------------------------------------------------------------------
+  // SRAM request reset
+  // -------------------------------------------------------------------------
+  // VA and VB run on the free clk, so their request flops must never change
+  // between its edges. They clear in step with clk once the core reset has
+  // passed a synchronizer, and leave the reset with the rest of the unit.
+  logic request_stage1;
+  logic request_stage2;
+  logic request_clear;
+
+  always_ff @(posedge clk) begin
+    request_stage1 <= rst_n;
+    request_stage2 <= request_stage1;
+  end
+
+  assign request_clear = !request_stage2 && !rst_n;
+
+  // -------------------------------------------------------------------------
   // Clock gate
   // -------------------------------------------------------------------------
   logic gclk;
   logic gate_enable;
 
-  // The request flops stay clocked one cycle after a port write to clear
-  assign gate_enable = start | busy | done | key_we | sig_we | va_en | vb_en;
+  // The request flops stay clocked one cycle after a port write to clear,
+  // and while their reset holds
+  assign gate_enable = start | busy | done | key_we | sig_we | va_en | vb_en | request_clear;
 
   kw_clock_gate u_clock_gate (
     .clk         (clk),
@@ -370,8 +388,8 @@ module kw_verifier (
 
   // Port words arrive most significant first and are stored least
   // significant first, slot 0 to 2 of VA and slot 0 to 1 of VB
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gclk) begin
+    if (request_clear) begin
       va_en   <= 1'b0;
       va_we   <= 1'b0;
       va_addr <= '0;

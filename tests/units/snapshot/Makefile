@@ -15,7 +15,7 @@ WAIVERS := -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: test bench negative release clean
 
-test: bench negative
+test: bench negative release
 
 $(BUILD)/tb_snapshot: $(SOURCES)
 	mkdir -p $(BUILD)
@@ -35,9 +35,7 @@ negative: $(BUILD)/tb_snapshot
 
 # Sample pulses around the core reset's release, behind the core's reset
 # synchronizer, at the clock periods of both grades. Both periods run even
-# when the first one fails. This run is a listed miss, since a pulse that
-# is still high when the core leaves its reset is counted, so it stays out
-# of the default target.
+# when the first one fails.
 PERIODS := 9.775 8.145
 
 RELEASE_SOURCES := \

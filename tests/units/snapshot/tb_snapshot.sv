@@ -291,6 +291,10 @@ module tb_snapshot;
     check(!capturing && !capture_done && s_en == 3'b000 && bus_valid == 3'b000 && !pass_done,
           "outputs active in reset");
     rst_n = 1'b1;
+
+    // A pulse that is high in the first cycle after the reset is not
+    // counted, so the first one starts a cycle later to keep its index
+    @(negedge clk);
     sampling = 1'b1;
     repeat (200) @(negedge clk);
 
