@@ -91,8 +91,10 @@ PLACE_DEF    := $(FLOW)/3_3_place.def
 LAYOUT_COMMON := flow/open.tcl $(SDC_FUNC) tools/tools.mk tools/layout_hook.tcl
 LAYOUT_KIT    := $(KIT_FILES) $(TOOL_VERSIONS)
 
-# Settings that a configuration gives global placement, such as padding
-GLOBAL_PLACE_ENV ?=
+# Settings that a configuration gives global placement, such as padding.
+# The Montgomery multiplier crowds Metal2 and Metal4 at the placer's target
+# density, so its cells get a site of room on each side.
+GLOBAL_PLACE_ENV ?= PLACEMENT_PADDING='u_verifier.u_mont_mul.* 1'
 
 # A drop-in layout, named by REFERENCE_DEF, takes its die, macros and pins
 # from that layout, read into a file of facts that the floorplan sources
