@@ -32,12 +32,14 @@ reason = "test_mode takes each reset from its pin and the chains shift through e
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_apb_reset.stage1", "u_apb_reset.stage2"]
 modes  = ["func"]
 reason = "asynchronous resets, released through kw_reset_sync in their own domain"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_reset.stage2"]
+to     = ["u_apb_bridge.u_core_reset_pclk.stage1", "u_apb_bridge.u_core_reset_pclk.stage2"]
 reason = "the core reset state enters pclk through kw_reset_sync and then kw_sync, so the bridge sees it only at pclk edges"
 
 [[crossing]]
@@ -71,7 +73,7 @@ reason = "registers are word wide and the byte offset is ignored"
 [[allow]]
 what   = "unread_input"
 names  = ["penable"]
-reason = "a transfer starts on psel in the setup phase, and ready is raised at the earliest in the access phase, four pclk cycles later"
+reason = "a transfer starts on psel in the setup phase, and pready is registered, so it never rises in a setup phase"
 
 # ---------------------------------------------------------------------------
 # Port budgets beyond the specification's
