@@ -261,7 +261,7 @@ power-sources: $(POWER_SOURCES)
 # Every bench runs to its end, even after another has failed, with its log
 # beside its build folder. A bench passes on a zero exit together with at
 # least one verdict line of its own.
-UNITS := control expander lane marker_gen results snapshot verifier wrappers
+UNITS := control expander lane marker_gen reset results snapshot verifier wrappers
 
 # The sub-make starts with empty MAKEFLAGS, so that a setting given to this
 # make (RTL in the derivative's sub-make) does not reach the bench.

@@ -12,6 +12,7 @@
     "rtl/kw_mont_mul.sv",
     "rtl/kw_msg_rx.sv",
     "rtl/kw_regs.sv",
+    "rtl/kw_request_reg.sv",
     "rtl/kw_reset_sync.sv",
     "rtl/kw_results.sv",
     "rtl/kw_snapshot.sv",

@@ -12,6 +12,7 @@
     "build/eco_c/src/rtl/kw_mont_mul.sv",
     "build/eco_c/src/rtl/kw_msg_rx.sv",
     "build/eco_c/src/rtl/kw_regs.sv",
+    "build/eco_c/src/rtl/kw_request_reg.sv",
     "build/eco_c/src/rtl/kw_reset_sync.sv",
     "build/eco_c/src/rtl/kw_results.sv",
     "build/eco_c/src/rtl/kw_snapshot.sv",

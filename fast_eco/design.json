@@ -12,6 +12,7 @@
     "build/fast_eco/src/rtl/kw_mont_mul.sv",
     "build/fast_eco/src/rtl/kw_msg_rx.sv",
     "build/fast_eco/src/rtl/kw_regs.sv",
+    "build/fast_eco/src/rtl/kw_request_reg.sv",
     "build/fast_eco/src/rtl/kw_reset_sync.sv",
     "build/fast_eco/src/rtl/kw_results.sv",
     "build/fast_eco/src/rtl/kw_snapshot.sv",

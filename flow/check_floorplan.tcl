@@ -438,7 +438,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set last $next
     set net  [[$next findITerm Q] getNet]
   }
-  if {$last ne "" && [regexp {(^|\.)(request_)?stage1(\$|$)} [plain_name $last]]} {
+  if {$last ne "" && [regexp {(^|\.)stage1(\$|$)} [plain_name $last]]} {
     lappend faults "chain $chain ends on the synchronizer stage [plain_name $last]"
   }
   incr on_chain $length

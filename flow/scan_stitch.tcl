@@ -93,11 +93,10 @@ for {set chain 0} {$chain < 7} {incr chain} {
 lappend chains [along_curve [dict get $flops pclk]]
 
 # A chain must not end on the first stage of a synchronizer, where the
-# tester would read a flop that can go metastable in capture. kw_sync and
-# kw_reset_sync call that flop stage1, and the units whose SRAM request
-# flops clear in step with clk call it request_stage1.
+# tester would read a flop that can go metastable in capture. kw_sync,
+# kw_reset_sync and kw_request_reg call that flop stage1.
 proc first_stage {inst} {
-  regexp {(^|\.)(request_)?stage1(\$|$)} [$inst getName]
+  regexp {(^|\.)stage1(\$|$)} [$inst getName]
 }
 
 for {set chain 0} {$chain < 8} {incr chain} {

@@ -155,31 +155,11 @@ module kw_code_expander #(
   logic [2:0]       serve;
 
   // -------------------------------------------------------------------------
-  // SRAM request reset
-  // -------------------------------------------------------------------------
-  // The Legendre and replica macros run on the free clk, so their request
-  // flops must never change between its edges. They clear in step with clk
-  // once the core reset has passed a synchronizer, and leave the reset with
-  // the rest of the unit.
-  logic request_stage1;
-  logic request_stage2;
-  logic request_clear;
-
-  always_ff @(posedge clk) begin
-    request_stage1 <= rst_n;
-    request_stage2 <= request_stage1;
-  end
-
-  assign request_clear = !request_stage2 && !rst_n;
-
-  // -------------------------------------------------------------------------
   // Clock gate
   // -------------------------------------------------------------------------
-  // A registered request keeps the gate open for the edge that drops it
   assign clock_enable = busy | start | done | mk_outstanding
                       | leg_req | leg_stage1 | leg_stage2 | leg_ack
-                      | (|rep_req) | (|read_stage1) | (|read_stage2) | (|rep_ack)
-                      | l_en | (|r_en) | request_clear;
+                      | (|rep_req) | (|read_stage1) | (|read_stage2) | (|rep_ack);
 
   kw_clock_gate u_clock_gate (
     .clk         (clk),
@@ -400,16 +380,6 @@ module kw_code_expander #(
   assign fetch_go[1] = fetch_want[1] & !leg_req & !fetch_want[0];
   assign leg_rdata   = l_rdata;
 
-  always_ff @(posedge gclk) begin
-    if (request_clear) begin
-      l_en <= 1'b0;
-      l_we <= 1'b0;
-    end else begin
-      l_en <= leg_req | (|fetch_go);
-      l_we <= leg_req & leg_write;
-    end
-  end
-
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       leg_stage1  <= 1'b0;
@@ -574,19 +544,6 @@ module kw_code_expander #(
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (request_clear) begin
-      r_en <= '0;
-      r_we <= '0;
-    end else if (busy) begin
-      r_en <= write_word ? lane_macro : 3'b000;
-      r_we <= lane_macro;
-    end else begin
-      r_en <= serve;
-      r_we <= 3'b000;
-    end
-  end
-
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       slot        <= '0;
@@ -600,5 +557,31 @@ module kw_code_expander #(
       rep_ack     <= read_stage2;
     end
   end
+
+  // -------------------------------------------------------------------------
+  // SRAM requests
+  // -------------------------------------------------------------------------
+  logic [1:0] legendre_next;
+  logic [5:0] replica_next;
+
+  assign legendre_next = {leg_req | (|fetch_go), leg_req & leg_write};
+
+  always_comb begin
+    if (busy) begin
+      replica_next = {write_word ? lane_macro : 3'b000, lane_macro};
+    end else begin
+      replica_next = {serve, 3'b000};
+    end
+  end
+
+  kw_request_reg #(
+    .WIDTH (8)
+  ) u_request (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (clock_enable),
+    .d      ({legendre_next, replica_next}),
+    .q      ({l_en, l_we, r_en, r_we})
+  );
 
 endmodule

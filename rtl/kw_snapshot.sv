@@ -163,38 +163,27 @@ module kw_snapshot (
   // -------------------------------------------------------------------------
   // SRAM access
   // -------------------------------------------------------------------------
-  // The macros run on clk, so their request flops must never change between
-  // its edges. They clear in step with clk once the core reset has passed a
-  // synchronizer, and leave the reset with the rest of the unit.
-  logic request_stage1;
-  logic request_stage2;
-  logic request_clear;
+  logic [13:0] request_next;
 
-  always_ff @(posedge clk) begin
-    request_stage1 <= rst_n;
-    request_stage2 <= request_stage1;
-  end
-
-  assign request_clear = !request_stage2 && !rst_n;
-
-  always_ff @(posedge clk) begin
-    if (request_clear) begin
-      s_en   <= 3'b000;
-      s_we   <= 1'b0;
-      s_addr <= 10'd0;
-    end else if (word_end && !capture_abort) begin
-      s_en   <= macro_enable(sample_index[15:14]);
-      s_we   <= 1'b1;
-      s_addr <= sample_index[13:4];
+  always_comb begin
+    if (word_end && !capture_abort) begin
+      request_next = {macro_enable(sample_index[15:14]), 1'b1, sample_index[13:4]};
     end else if (read_issue) begin
-      s_en   <= macro_enable(pair_index[14:13]);
-      s_we   <= 1'b0;
-      s_addr <= pair_index[12:3];
+      request_next = {macro_enable(pair_index[14:13]), 1'b0, pair_index[12:3]};
     end else begin
-      s_en <= 3'b000;
-      s_we <= 1'b0;
+      request_next = {3'b000, 1'b0, s_addr};
     end
   end
+
+  kw_request_reg #(
+    .WIDTH (14)
+  ) u_request (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      (request_next),
+    .q      ({s_en, s_we, s_addr})
+  );
 
   // -------------------------------------------------------------------------
   // Read data alignment

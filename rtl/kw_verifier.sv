@@ -65,31 +65,13 @@ module kw_verifier (
   localparam logic [1:0] STATE_BITS   = 2'd3;
 
   // -------------------------------------------------------------------------
-  // SRAM request reset
-  // -------------------------------------------------------------------------
-  // VA and VB run on the free clk, so their request flops must never change
-  // between its edges. They clear in step with clk once the core reset has
-  // passed a synchronizer, and leave the reset with the rest of the unit.
-  logic request_stage1;
-  logic request_stage2;
-  logic request_clear;
-
-  always_ff @(posedge clk) begin
-    request_stage1 <= rst_n;
-    request_stage2 <= request_stage1;
-  end
-
-  assign request_clear = !request_stage2 && !rst_n;
-
-  // -------------------------------------------------------------------------
   // Clock gate
   // -------------------------------------------------------------------------
   logic gclk;
   logic gate_enable;
 
-  // The request flops stay clocked one cycle after a port write to clear,
-  // and while their reset holds
-  assign gate_enable = start | busy | done | key_we | sig_we | va_en | vb_en | request_clear;
+  // The request flops stay clocked one cycle after a port write to clear
+  assign gate_enable = start | busy | done | key_we | sig_we | va_en | vb_en;
 
   kw_clock_gate u_clock_gate (
     .clk         (clk),
@@ -388,44 +370,36 @@ module kw_verifier (
 
   // Port words arrive most significant first and are stored least
   // significant first, slot 0 to 2 of VA and slot 0 to 1 of VB
-  always_ff @(posedge gclk) begin
-    if (request_clear) begin
-      va_en   <= 1'b0;
-      va_we   <= 1'b0;
-      va_addr <= '0;
-      vb_en   <= 1'b0;
-      vb_we   <= 1'b0;
-      vb_addr <= '0;
-    end else begin
-      if (key_write) begin
-        va_en   <= 1'b1;
-        va_we   <= 1'b1;
-        va_addr <= {3'b000, key_addr[4:3], ~key_addr[2:0]};
-      end else if (bits_read) begin
-        va_en   <= 1'b1;
-        va_we   <= 1'b0;
-        va_addr <= {instruction[11:7], k[7:5]};
-      end else begin
-        va_en   <= engine_va_request;
-        va_we   <= engine_va_write;
-        va_addr <= engine_va_address;
-      end
+  logic [9:0] va_next;
+  logic [9:0] vb_next;
 
-      if (sig_write) begin
-        vb_en   <= 1'b1;
-        vb_we   <= 1'b1;
-        vb_addr <= {4'b0000, sig_addr[3], ~sig_addr[2:0]};
-      end else if (bits_read) begin
-        vb_en   <= 1'b1;
-        vb_we   <= 1'b0;
-        vb_addr <= {instruction[4:0], k[7:5]};
-      end else begin
-        vb_en   <= engine_vb_request;
-        vb_we   <= engine_vb_write;
-        vb_addr <= engine_vb_address;
-      end
+  always_comb begin
+    if (key_write) begin
+      va_next = {2'b11, 3'b000, key_addr[4:3], ~key_addr[2:0]};
+    end else if (bits_read) begin
+      va_next = {2'b10, instruction[11:7], k[7:5]};
+    end else begin
+      va_next = {engine_va_request, engine_va_write, engine_va_address};
+    end
+
+    if (sig_write) begin
+      vb_next = {2'b11, 4'b0000, sig_addr[3], ~sig_addr[2:0]};
+    end else if (bits_read) begin
+      vb_next = {2'b10, instruction[4:0], k[7:5]};
+    end else begin
+      vb_next = {engine_vb_request, engine_vb_write, engine_vb_address};
     end
   end
+
+  kw_request_reg #(
+    .WIDTH (20)
+  ) u_request (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (gate_enable),
+    .d      ({va_next, vb_next}),
+    .q      ({va_en, va_we, va_addr, vb_en, vb_we, vb_addr})
+  );
 
   always_ff @(posedge gclk) begin
     va_wdata <= key_write ? key_wdata : engine_write_data;

@@ -244,10 +244,8 @@ def main():
     parser.add_argument('--primitives', required=True)
     parser.add_argument('--macro-models', nargs='*', default=[])
     parser.add_argument('--rtl', nargs='+', required=True)
-    parser.add_argument('--synchronizers', default='kw_sync,kw_reset_sync')
+    parser.add_argument('--synchronizers', default='kw_sync,kw_reset_sync,kw_request_reg')
     parser.add_argument('--first-stage', default='stage1')
-    parser.add_argument('--unit-first-stage', default='request_stage1',
-                        help='first stage of a synchronizer written inside a unit')
     parser.add_argument('--clocks', default='clk,pclk')
     parser.add_argument('--high', default='scan_en,test_mode,rst_n,presetn')
     parser.add_argument('--scan-in', dest='scan_in', default='scan_in')
@@ -296,7 +294,7 @@ def main():
         if len(roots) > 1:
             problems.append(f'chain {index} mixes clocks {" ".join(roots)}')
         last = members[-1][0].name
-        if first_stage.search(last) or re.search(r'(^|\.)' + args.unit_first_stage + r'\b', last):
+        if first_stage.search(last):
             problems.append(f'chain {index} ends on synchronizer first stage {last}')
         chains.append((len(members), int(inverted)))
         chained.update(instance.name for instance, _ in members)

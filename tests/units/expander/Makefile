@@ -22,6 +22,7 @@ SOURCES := \
   $(REPO)/rtl/kw_aes_sbox.sv \
   $(REPO)/rtl/kw_marker_gen.sv \
   $(REPO)/rtl/kw_code_expander.sv \
+  $(REPO)/rtl/kw_request_reg.sv \
   tb_code_expander.sv
 
 # The kit models carry timing checks that Verilator ignores

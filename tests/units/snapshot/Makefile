@@ -9,6 +9,7 @@ SEED  ?= 1
 
 SOURCES := \
   $(REPO)/rtl/kw_snapshot.sv \
+  $(REPO)/rtl/kw_request_reg.sv \
   tb_snapshot.sv
 
 WAIVERS := -Wno-fatal -Wno-lint -Wno-style
@@ -43,6 +44,7 @@ RELEASE_SOURCES := \
   $(CELLS)/sg13g2_stdcell.v \
   $(REPO)/rtl/kw_reset_sync.sv \
   $(REPO)/rtl/kw_snapshot.sv \
+  $(REPO)/rtl/kw_request_reg.sv \
   tb_snapshot_release.sv
 
 $(BUILD)/release/tb_snapshot_release: $(RELEASE_SOURCES)

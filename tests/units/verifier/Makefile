@@ -16,6 +16,7 @@ CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 SOURCES := tb_kw_verifier.sv \
            $(RTL)/kw_verifier.sv \
+           $(RTL)/kw_request_reg.sv \
            $(RTL)/kw_mont_mul.sv \
            $(RTL)/kw_sram_256x32.sv \
            $(RTL)/kw_clock_gate.sv \
