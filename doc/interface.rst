@@ -76,6 +76,7 @@ register, the lane settings and the counters.
    0x014      ``SAMPLE_COUNT``    RO      sample pulses since the end of the core reset
                                           (specification, section 4.1)
    0x018      ``CAPTURE_FIRST``   RO      sample pulses before sample 0 of the latest capture
+                                          that took a sample, completed or discarded
    0x01C      ``PASS_CYCLES``     RO      length of the latest pass in cycles
    0x020      ``VERIFY_CYCLES``   RO      length of the latest verify in cycles
    0x024      ``VERIFY_MODMULS``  RO      modular products in the latest verify
@@ -83,18 +84,24 @@ register, the lane settings and the counters.
    0x02C      ``MSG_HEADER``      RO      word 0 of the latest message
    =========  ==================  ======  ======================================================
 
+``VERIFY_CYCLES``, ``VERIFY_MODMULS``, ``MODMUL_CYCLES`` and
+``PASS_CYCLES`` are cleared when their verify or pass starts and count
+while it runs.
+
 The revision in ``ID`` is 0x01 in the base revision, 0x02 in the ECO
 revision, 0x03 in ECO C and the 122.76 MHz speed grade, and 0x04 in the
 speed grade with ECO D. Bit 2 of ``IRQ_STATUS`` and of ``IRQ_ENABLE``
 exists in the ECO revision and ECO C, and is reserved in the base.
 ``CAPTURE_OVERRUN`` is set by a
 ``CTRL.CAPTURE`` request that the core takes while ``STATUS.HELD`` is set,
-including one in the cycle of a release. A request refused only because a
+including one taken at the ``clk`` edge before ``msg_ready`` rises at a
+finish (section 4). A request refused only because a
 capture runs or a message is in progress does not set it. ``irq`` is
 registered and is high from the cycle after any bit of ``IRQ_STATUS`` and
 the same bit of ``IRQ_ENABLE`` are both set. A status bit
-that is set and cleared in the same cycle stays set. ``CAPTURE_DONE`` is not
-raised for a capture that is discarded.
+that is set and cleared in the same cycle stays set. ``CAPTURE_DONE`` is set
+one cycle after ``STATUS.HELD``, and is not raised for a capture that is
+discarded.
 
 ``SAMPLE_COUNT`` starts from 0 at the end of the core reset. In the speed
 grade with ECO D, a sample pulse that is high in the first ``clk`` cycle
@@ -152,7 +159,8 @@ writes it as 0 gets the ECO revision's results exactly. Like the rest of
    0x08    ``CODE_FRAC``     WO      code phase fraction at sample 0
    0x0C    ``CODE_PHASE``    RW      [13:0] phi, chip of sample 0 (0 to 10,229)
    0x10    ``CODE_PERIOD``   RW      m, code period number of sample 0
-   0x14    ``WEIL``          RW      [13:0] Weil index w, [29:16] insertion index p
+   0x14    ``WEIL``          RW      [13:0] Weil index w (0 to 10,222), [29:16]
+                                     insertion index p
    0x18    ``PRN``           RW      [7:0] PRN, [8] overlay flip, [9] overlay
                                      change after period m + 1 (ECO C only)
    0x1C    --                --      reserved
@@ -187,6 +195,18 @@ The table gives the outcome wherever two requests meet on one address or
 resource. "Processing" is the time from the handshake of a message's last
 word until the message is finished.
 
+The core takes an APB access at a ``clk`` edge, which orders it against the
+other ports. The bridge raises its request at the later of two ``pclk``
+edges: the one that samples the access's setup phase, and the second or
+third after the one at which the previous access's ``pready`` was sampled
+high (the fourth if a synchronizer stage goes metastable), by which the
+previous acknowledge is seen low. The core takes the access, and checks it
+against processing, at the fourth ``clk`` edge after the request rises, or
+the fifth when the request's synchronizer misses the first. An access falls
+in processing if the core takes it from the third ``clk`` edge after the
+edge that takes the message's last word up to the edge before ``msg_ready``
+rises at the finish.
+
 .. table:: Ordering rules
 
    ==================================================  ===============================================
@@ -195,17 +215,19 @@ word until the message is finished.
    Capture request while a snapshot is held, a         ignored; in the ECO revision and ECO C a
    capture runs or a message is in progress            request that finds a snapshot held sets
                                                        ``IRQ_STATUS.CAPTURE_OVERRUN``
-   Capture request in the cycle of a release           ignored, the request sees the snapshot held
-   First message word before ``STATUS.HELD`` is set    the capture counts as unfinished, it is
-   (up to ten cycles after the last sample's pulse)    discarded and the message ends ``NO_SNAPSHOT``
+   Capture request at a message's finish               one that the core takes at the ``clk`` edge at
+                                                       which ``msg_ready`` rises, or later, starts a
+                                                       capture, and one taken at the edge before is
+                                                       ignored and sees the snapshot held, if the
+                                                       message had one
+   First message word up to eight cycles after the     the capture counts as unfinished, it is
+   first cycle of the last sample's pulse              discarded and the message ends ``NO_SNAPSHOT``
    Second message during a verify or a pass            ``msg_ready`` is low, the message waits
-   Lane, key, digest or Legendre write that the core   accepted and used by that message; the core
-   performs up to two cycles after the cycle of the    performs an APB write two or three ``clk``
-   last word's handshake                               cycles after its request rises, so an APB write
-                                                       near the handshake may fall on either side, and
-                                                       ``pslverr`` tells which
+   Lane, key, digest or Legendre write that the core   used by that message, and a later one up to
+   takes at or before the second ``clk`` edge after    the finish falls in processing, with
+   the edge that takes the last word                   ``pslverr`` and no effect
    Key or digest write during processing               ``pslverr``, no effect
-   Legendre access during processing                   ``pslverr``, no effect
+   Legendre access during processing                   ``pslverr``, no effect, a read returns zero
    Lane settings write during processing               ``pslverr``, no effect
    Lane settings or digest written after capture,      used by that message
    before the message's last word

@@ -78,10 +78,13 @@ pclk half of the APB bridge.
 
 Firmware loads the Legendre sequence and the root public key over APB. It
 then requests a capture. The capture unit stores the next 40,920 samples,
-exactly one code period, and marks the snapshot held and fresh. The sample
-counter value of the first stored sample is latched in ``CAPTURE_FIRST``,
-so firmware can compute each satellite's code phase at sample 0. Firmware
-then writes the lane settings and the digest of the key message.
+exactly one code period, and marks the snapshot held and fresh. Sample 0 is
+the first pulse whose first cycle begins at or after the ``clk`` edge at
+which the core takes the capture request (interface specification, section
+4). The sample counter value of the first stored sample is latched in
+``CAPTURE_FIRST``, so firmware can compute each satellite's code phase at
+sample 0. Firmware then writes the lane settings and the digest of the key
+message.
 
 The key message arrives on the message port. Its first word needs a fresh
 held snapshot (see 3.3). When its last word is taken, the verifier starts,
@@ -116,8 +119,25 @@ so a pass never runs on samples taken before an earlier message. Codes 2,
 Code 4 finishes it when the verifier ends.
 
 ``msg_ready`` is low from the handshake of a message's last word until that
-message is finished. No second message can therefore overwrite VA, VB or
-the replica under a running verify or pass.
+message is finished, and high at every other time except in the core reset
+and the first cycle after it. No second message can therefore overwrite VA,
+VB or the replica under a running verify or pass.
+
+At the finish, ``msg_ready`` rises at the time given below.
+``IRQ_STATUS.MSG_DONE`` is set in the same cycle, so ``irq`` follows one
+cycle after ``msg_ready`` when the bit is enabled.
+
+.. table:: Rise of msg_ready at the finish
+
+   ======================================  ==========================================================
+   Outcome                                 ``msg_ready`` high from
+   ======================================  ==========================================================
+   ``LENGTH``, ``RANGE``, ``NO_SNAPSHOT``  4 cycles after the last word's handshake
+   ``SIGNATURE``                           ``VERIFY_CYCLES`` + 5 cycles after the last word's
+                                           handshake, or ``VERIFY_CYCLES`` + 7 when the verify ends
+                                           before the replica is written
+   ``OK``                                  2 cycles after the last result's handshake
+   ======================================  ==========================================================
 
 3.3 Snapshot freshness
 ----------------------
@@ -126,7 +146,10 @@ Chimera's protection needs samples received before the seed is disclosed.
 At the handshake of a message's first word, any unfinished capture is
 discarded. If no complete fresh snapshot is held at that moment, the
 message is taken to its last word and finished with ``NO_SNAPSHOT``. A
-capture request is ignored while a snapshot is held or a capture runs.
+first word finds the capture complete from the ninth cycle after the first
+cycle of the pulse of sample 40,919, two cycles before ``STATUS.HELD``
+shows it (section 4.1). A capture request is ignored while
+a snapshot is held or a capture runs.
 
 3.4 Pass
 --------
@@ -260,10 +283,13 @@ The L1C code of a lane follows IS-GPS-800, Navstar GPS Space Segment/User
 Segment L1C Interface, section 3.2.2.1. The Legendre sequence L(t),
 t = 0 to 10,222, is loaded by firmware into the Legendre SRAM, bit t in word
 t div 32, bit t mod 32. The Weil code is W(k) = L(k) xor L((k + w) mod 10,223)
-with the lane's Weil index w. The 10,230-chip code c(n) is W(n) for
-n < p - 1, the expansion sequence 0, 1, 1, 0, 1, 0, 0 for n = p - 1 to p + 5,
-and W(n - 7) for n >= p + 6, where p is the lane's insertion index
-(1 to 10,223). A code bit of 0 is +1 and a bit of 1 is -1.
+with the lane's Weil index w, which must lie in 0 to 10,222. The
+definition holds for any w, and the code expander, which reduces k + w by a
+single subtraction of 10,223, follows it for w in that range. The Weil
+indices of IS-GPS-800, table 3.2-2, go up to 5,111. The 10,230-chip code
+c(n) is W(n) for n < p - 1, the expansion sequence 0, 1, 1, 0, 1, 0, 0 for
+n = p - 1 to p + 5, and W(n - 7) for n >= p + 6, where p is the lane's
+insertion index (1 to 10,223). A code bit of 0 is +1 and a bit of 1 is -1.
 
 4.6 Replica
 -----------
@@ -471,7 +497,8 @@ model, which equals the RTL's count cycle for cycle. The dense case sets
 u1 = u2 = 2^256 - 1 - 2^224. Both stay well inside 900,000 cycles, the 10%
 margin under the bound.
 
-Outside the verify and the pass, the sequence takes a fixed part F. With
+Outside the verify and the pass, the sequence takes a fixed part F. When
+the verify outlasts the marker generator and code expander, and with
 ``res_ready`` held high, the last result is taken ``VERIFY_CYCLES`` +
 ``PASS_CYCLES`` + F cycles after the message's last word. F covers the
 start of the verify, the first replica fetch in every lane, the flush of
@@ -509,11 +536,19 @@ and one, two or three extra Legendre reads before its message give 44, 45
 and 44. Its message takes 508,926 + 20,460 + 44 = 529,430 cycles. Firmware
 that times a message at six lanes must allow 45.
 
-The marker generator and the code expander run beside the verifier. At
-most 322 blocks of 41 cycles per lane stay well inside the verify time. The
+The marker generator and the code expander run beside the verifier and
+start with it. Each marker block takes 42 cycles, 41 in the generator and
+one to request the next, and a lane takes at most 322 blocks in either
+revision (section 4.6). With each lane's setup and last chips, the two
+units take up to about 81,250 cycles at six lanes and 108,350 at eight. The
 code expander unit bench measured 108,184 cycles for eight lanes on the
-base revision. The third guard chip of the ECO revision adds at most one
-block per lane (section 4.6) and leaves the maximum of 322 unchanged.
+base revision.
+
+A verify outlasts these units unless its scalars u1 and u2 both have many
+leading zero bits (u1 = u2 = 1 gives 67,998 cycles). After such a shorter
+verify the pass starts when the replica is written, and the time of the
+marker generator and code expander takes the place of ``VERIFY_CYCLES`` in
+the sum above.
 
 7. Clocks, resets and test
 ==========================
@@ -869,9 +904,9 @@ lane count. The result drain takes 16 results, so the fixed part of the
 latency of section 6 grows from 44 to 48 cycles, one for each added
 result, and every slot of the replica port serves lanes, so it does not
 vary. The workload's message then takes 508,926 + 20,460 + 48 = 529,434
-cycles against the bound of 1,000,000. The code expander measured
-108,184 cycles for eight lanes in its unit testbench, well inside the
-verify.
+cycles against the bound of 1,000,000. The marker generator and code
+expander finish well inside the workload's verify at eight lanes too, and
+after a shorter verify the pass waits for the replica (section 6).
 
 13.2 Outline and regions
 ------------------------
