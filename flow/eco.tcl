@@ -37,14 +37,35 @@ foreach k0 [$block getInsts] {
   set k2_marked [pin_net $k2 Q]
   set odd_net   [pin_net $odd Q]
 
-  # chip k's D pin is inv(a22oi(shift & k1, k0 & !shift))
-  set load [driver [pin_net $k0 D]]
-  set mux  [driver [pin_net $load A]]
-  if {[[$load getMaster] getName] ne "sg13g2_inv_1" || [[$mux getMaster] getName] ne "sg13g2_a22oi_1"
-      || [pin_net $mux A2] ne $k1_marked || [pin_net $mux B1] ne $k0_marked} {
+  # chip k's D pin is shift ? k1 : k0, as inv(a22oi(shift & k1, k0 &
+  # !shift)) or as a21o(shift & k1, nor2b(shift, k0)). Synthesis and repair
+  # order the pins freely, so the shift is the net paired with k1.
+  set load  [driver [pin_net $k0 D]]
+  set shift ""
+  switch -regexp -- [[$load getMaster] getName] {
+    {^sg13g2_inv_1$} {
+      set mux [driver [pin_net $load A]]
+      if {[[$mux getMaster] getName] eq "sg13g2_a22oi_1"} {
+        foreach {pin partner others} {A1 A2 {B1 B2} A2 A1 {B1 B2} B1 B2 {A1 A2} B2 B1 {A1 A2}} {
+          if {[pin_net $mux $pin] eq $k1_marked && $k0_marked in [lmap other $others {pin_net $mux $other}]} {
+            set shift [pin_net $mux $partner]
+          }
+        }
+      }
+    }
+    {^sg13g2_a21o_1$} {
+      set hold [driver [pin_net $load B1]]
+      foreach {pin partner} {A1 A2 A2 A1} {
+        if {[pin_net $load $pin] eq $k1_marked && [[$hold getMaster] getName] eq "sg13g2_nor2b_1"
+            && [pin_net $hold B_N] eq $k0_marked && [pin_net $hold A] eq [pin_net $load $partner]} {
+          set shift [pin_net $load $partner]
+        }
+      }
+    }
+  }
+  if {$shift eq ""} {
     error "chip k's load mux of $prefix is not as expected"
   }
-  set shift [pin_net $mux A1]
   touch $shift
 
   # Register of chip k-1, on a clock leaf and scan enable of its neighbours
@@ -207,13 +228,17 @@ foreach bit {0 1 2 3 4} {
   lappend word_chip [q_of "$expander.word_chip\\\[$bit\\\]\$_DFFE_PP_"]
 }
 
-# Zero-chip decode: word chips 1 to 7 of word 319 become 2 to 7
-set low_zero [expect_cell "$expander._2694_" sg13g2_nor2_1 \
-  [list A [[lindex $word_chip 1] getName] B [[lindex $word_chip 0] getName]]]
-set zero_term [expect_cell "$expander._2704_" sg13g2_a21oi_1 \
-  [list A2 [[pin_net $low_zero Y] getName]]]
-expect_cell "$expander._2705_" sg13g2_nand3_1 \
-  [list A [[lindex $word_chip 3] getName] B [[lindex $word_chip 4] getName] C [[pin_net $zero_term Y] getName]]
+# Zero-chip decode: word chips 1 to 7 of word 319 become 2 to 7. The
+# decode is a21o(!word_chip[2] & !(word_chip[1] | word_chip[0]), term of
+# word 319 and chips 24 to 31), which gives !zero_chip.
+set low_zero [expect_gate "$expander._2407_" sg13g2_nor2 \
+  [list [lindex $word_chip 0] [lindex $word_chip 1]]]
+set zero_term [expect_gate "$expander._2415_" sg13g2_a21o [list [pin_net $low_zero Y]]]
+set high_term [expect_gate "$expander._2414_" sg13g2_nand4 \
+  [list [lindex $word_chip 3] [lindex $word_chip 4]]]
+if {[pin_net $zero_term B1] ne [pin_net $high_term Y] || [pin_net $zero_term A2] ne [pin_net $low_zero Y]} {
+  error "the zero-chip decode is not as expected"
+}
 set chip1_low [new_net "$expander.eco_word_chip_1_n"]
 new_cell sg13g2_inv_1 "$expander.eco_zero_chip" $zero_term [list A [lindex $word_chip 1] Y $chip1_low]
 touch [pin_net $zero_term A2]
@@ -222,27 +247,35 @@ touch [pin_net $zero_term A2]
 
 # Lane settings decode: phi mod 32 = 30 or phi = 10,228, taken at LOAD.
 # The phi bits are the lane select's outputs, and the three match terms of
-# bits 2 to 13 are those of the phi = 10,229 compare.
+# bits 2 to 13 are those of the phi = 10,229 compare, whose fourth input is
+# the term of bits 0 and 1.
 set last_period [instance "$expander.last_period\$_DFFE_PP_"]
 set phi {}
-foreach name {_0111_ _0115_ _0092_ _0097_ _0105_} {
-  lappend phi [net_named "$expander.$name"]
+foreach name {_2521_ _2526_ _2534_ _2545_ _2538_} {
+  lappend phi [pin_net [expect_gate "$expander.$name" sg13g2_nand3 {}] Y]
 }
-expect_cell "$expander._2586_" sg13g2_or4_1 \
-  [list B "$expander._0134_" C "$expander._0139_" D "$expander._0158_"]
-expect_cell "$expander._2560_" sg13g2_nand2b_1 [list A_N "$expander._0115_" B "$expander._0111_"]
+set low_bits [expect_gate "$expander._2653_" sg13g2_nand2b {}]
+if {[pin_net $low_bits A_N] ne [lindex $phi 1] || [pin_net $low_bits B] ne [lindex $phi 0]} {
+  error "the phi = 10,229 compare of bits 0 and 1 is not as expected"
+}
+set compare [expect_gate "$expander._2676_" sg13g2_nor4 [list [pin_net $low_bits Y]]]
+set terms {}
+foreach pin {A B C D} {
+  set net [pin_net $compare $pin]
+  if {$net ne [pin_net $low_bits Y]} {
+    lappend terms $net
+  }
+}
 set match_low  [gate sg13g2_nor4_1 guard_match_10228 $last_period \
-  [list A [net_named "$expander._0134_"] B [net_named "$expander._0139_"] \
-        C [net_named "$expander._0158_"] D [lindex $phi 1]]]
+  [list A [lindex $terms 0] B [lindex $terms 1] C [lindex $terms 2] D [lindex $phi 1]]]
 set ones_1_4   [gate sg13g2_and4_1 guard_phi_ones $last_period \
   [list A [lindex $phi 1] B [lindex $phi 2] C [lindex $phi 3] D [lindex $phi 4]]]
 set either     [gate sg13g2_or2_1 guard_either $last_period [list A $match_low B $ones_1_4]]
 set new_block  [gate sg13g2_nor2b_1 guard_new_block $last_period [list A [lindex $phi 0] B_N $either]]
 
-# LOAD is the inverted select of last_period's load mux
-set load_mux [expect_cell "$expander._4853_" sg13g2_a22oi_1 [list B1 "$expander.last_period"]]
-set load [net_named "$expander._0027_"]
-expect_cell "$expander._2454_" sg13g2_inv_1 [list Y "$expander._0027_" A "$expander._0026_"]
+# LOAD is the inverter of the phase decode that holds last_period
+set load_inverter [expect_gate "$expander._2575_" sg13g2_inv {}]
+set load [pin_net $load_inverter Y]
 
 set expander_flops {}
 foreach pin [[pin_net $last_period CLK] getITerms] {
@@ -258,25 +291,25 @@ set guard_block [load_register "$expander." guard_block $last_period $new_block 
 set block_net [pin_net $guard_block Q]
 
 # Final request: the second guard chip's block unless a third block follows,
-# then the request after it. The old term already holds phase != SETUP.
-set old_final [expect_cell "$expander._4850_" sg13g2_nor3_1 {}]
-set final_use [expect_cell "$expander._4851_" sg13g2_nand3b_1 [list A_N "$expander._2423_"]]
-set guard_final [pin_net $old_final Y]
-set not_setup [net_named "$expander._0385_"]
-expect_cell "$expander._2812_" sg13g2_inv_1 [list Y "$expander._0385_"]
-set active_net [pin_net $request_active Q]
-set mk_req_net [pin_net $mk_req Q]
+# then the request after it. The old term is the nand4 of the compare and
+# phase != SETUP, active low, and its one load is request_active's hold mux.
+set old_final_n [pin_net [expect_gate "$expander._2736_" sg13g2_nand4 {}] Y]
+set not_setup   [pin_net [expect_gate "$expander._2733_" {} {}] X]
+set final_use   [expect_gate "$expander._2956_" sg13g2_a22oi [list $old_final_n]]
+set final_pin   [pin_on $final_use $old_final_n]
+set active_net  [pin_net $request_active Q]
+set mk_req_net  [pin_net $mk_req Q]
 
 set pending_net [new_net "$expander.guard_pending"]
-set ends_early  [gate sg13g2_nor2b_1 guard_ends_early $request_active [list A $block_net B_N $guard_final]]
-set final_new   [new_net "$expander.eco_final_request_y"]
-new_cell sg13g2_a21o_1 "$expander.eco_final_request" $request_active \
-  [list A1 $pending_net A2 $not_setup B1 $ends_early X $final_new]
-touch $guard_final
-[$final_use findITerm A_N] disconnect
-[$final_use findITerm A_N] connect $final_new
+set ends_early  [gate sg13g2_nor2_1 guard_ends_early $request_active [list A $block_net B $old_final_n]]
+set final_new   [new_net "$expander.eco_final_request_n"]
+new_cell sg13g2_a21oi_1 "$expander.eco_final_request" $request_active \
+  [list A1 $pending_net A2 $not_setup B1 $ends_early Y $final_new]
+touch $old_final_n
+[$final_use findITerm $final_pin] disconnect
+[$final_use findITerm $final_pin] connect $final_new
 
-set pending_set  [gate sg13g2_and2_1 guard_pending_set $request_active [list A $guard_final B $block_net]]
+set pending_set  [gate sg13g2_nor2b_1 guard_pending_set $request_active [list A $old_final_n B_N $block_net]]
 set pending_hold [gate sg13g2_mux2_1 guard_pending_hold $request_active \
   [list A0 $pending_net A1 $pending_set S $mk_req_net]]
 set pending_next [gate sg13g2_and3_1 guard_pending_next $request_active \

@@ -163,18 +163,19 @@ set expander u_code_expander
 set flip     [instance "$expander.flip\$_DFFE_PP_"]
 set flip_net [pin_net $flip Q]
 set step1    [q_of "$expander.period_step\\\[1\\\]\$_DFFE_PP_"]
-set term     [expect_cell "$expander._4238_" sg13g2_nand2_1 [list A [$step1 getName] B [$flip_net getName]]]
-expect_cell "$expander._4830_" sg13g2_a22oi_1 [list B1 [$flip_net getName]]
+set term     [expect_gate "$expander._4165_" sg13g2_nand2 [list $step1 $flip_net]]
+set flip_pin [pin_on $term $flip_net]
+expect_gate "$expander._4643_" sg13g2_nor2b [list $flip_net]
 foreach pin [$flip_net getITerms] {
   set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-  if {[$pin isInputSignal] && ![regexp {/SCD$|_4238_/B$|_4830_/B1$} $name]} {
+  if {[$pin isInputSignal] && ![regexp {/SCD$|_4165_/[AB]$|_4643_/B_N$} $name]} {
     error "flip has an unexpected load $name"
   }
 }
 
-# LOAD, as ECO A found it: the inverted select of last_period's load mux
-set load [net_named "$expander._0027_"]
-expect_cell "$expander._2454_" sg13g2_inv_1 [list Y "$expander._0027_" A "$expander._0026_"]
+# LOAD, as ECO A found it: the inverter of the phase decode that holds
+# last_period
+set load [pin_net [expect_gate "$expander._2575_" sg13g2_inv {}] Y]
 
 set lane_bits {}
 for {set bit 0} {$bit < 4} {incr bit} {
@@ -182,10 +183,14 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 set selected [lane_select exp_late_flip $late_nets $lane_bits $flip]
 
+# The register joins the nearest leaf of the code expander's gated clock
+# with room for one more sink. Flip's own leaf comes first, and the request
+# register of kw_request_reg runs on the free clk, so it is left out.
 set expander_flops [list $flip]
-foreach pin [[pin_net $flip CLK] getITerms] {
-  if {[[$pin getMTerm] getName] eq "CLK"} {
-    lappend expander_flops [$pin getInst]
+foreach inst [$block getInsts] {
+  if {[string match "$expander.*" [$inst getName]] && ![string match "$expander.u_request.*" [$inst getName]]
+      && [string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+    lappend expander_flops $inst
   }
 }
 set late [load_register "$expander." late_flip $flip $selected $load $expander_flops]
@@ -196,8 +201,8 @@ set step0     [source_near "$expander.period_step\\\[0\\\]\$_DFFE_PP_" $term]
 set late_step [gate sg13g2_and2_1 late_step $term [list A $late_net B $step0]]
 set flip_by_period [gate sg13g2_xor2_1 flip_by_period $term [list A $flip_net B $late_step]]
 touch $flip_net
-[$term findITerm B] disconnect
-[$term findITerm B] connect $flip_by_period
+[$term findITerm $flip_pin] disconnect
+[$term findITerm $flip_pin] connect $flip_by_period
 puts "eco_c: period m + 2 in $expander, [llength $::added] cells added"
 
 # ---------------------------------------------------------------------------

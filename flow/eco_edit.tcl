@@ -146,6 +146,38 @@ proc expect_cell {name master pins} {
   return $inst
 }
 
+# A gate of a kind at any drive strength, with each given net on one of its
+# inputs, since repair resizes gates and swaps like pins
+proc expect_gate {name kind nets} {
+  set inst [instance $name]
+  set master [[$inst getMaster] getName]
+  if {$kind ne "" && ![regexp "^${kind}_\[0-9\]+\$" $master]} {
+    error "$name is $master, expected $kind"
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  foreach net $nets {
+    if {$net ni $inputs} {
+      error "$name has no input on [$net getName]"
+    }
+  }
+  return $inst
+}
+
+# The input pin of a gate on a net
+proc pin_on {inst net} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $net} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+  error "[$inst getName] has no input on [$net getName]"
+}
+
 proc net_named {name} {
   return [must [$::block findNet $name] "net $name"]
 }
