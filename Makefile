@@ -96,6 +96,10 @@ LAYOUT_KIT    := $(KIT_FILES) $(TOOL_VERSIONS)
 # density, so its cells get a site of room on each side.
 GLOBAL_PLACE_ENV ?= PLACEMENT_PADDING='u_verifier.u_mont_mul.* 1'
 
+# The core of the outline fixed at RTL freeze (specification, section 8.1)
+CORE_SIZE     ?= 2852.16 1901.34
+FLOORPLAN_ENV := CORE_SIZE='$(CORE_SIZE)'
+
 # A drop-in layout, named by REFERENCE_DEF, takes its die, macros and pins
 # from that layout, read into a file of facts that the floorplan sources
 ifneq ($(REFERENCE_DEF),)
@@ -110,7 +114,7 @@ $(REFERENCE_FACTS): $(STAMPS)/reference.sum
 	@grep '^reference floorplan:' $(FLOW)/logs/reference_floorplan.log
 endif
 
-$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOORPLAN_INPUTS) $(LAYOUT_COMMON),$(LAYOUT_KIT)))
+$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOORPLAN_INPUTS) $(LAYOUT_COMMON),$(LAYOUT_KIT) $(CORE_SIZE)))
 $(eval $(call stamp,scan_swap,$(FLOORPLAN_DB) flow/scan_swap.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
 $(eval $(call stamp,power,$(SCAN_SWAP_DB) flow/power.tcl $(LAYOUT_COMMON),$(LAYOUT_KIT)))
 $(eval $(call stamp,global_place,$(POWER_DB) flow/global_place.tcl $(LAYOUT_COMMON),$(strip $(LAYOUT_KIT) $(GLOBAL_PLACE_ENV))))

@@ -100,10 +100,19 @@ if {[info exists ::env(REFERENCE_FACTS)]} {
   set core_width  [expr {$x1 - $x0}]
   set core_height [expr {$y1 - $y0}]
 } else {
+  # The core was sized at RTL freeze by this rule, and CORE_SIZE holds that
+  # outline for a later netlist, so the block keeps the outline that the
+  # chip plans with
   set utilization 0.46
   set core_area   [expr {($macro_area + $cell_area) / $utilization}]
   set core_width  [expr {round(sqrt(1.5 * $core_area) / $site_width) * $site_width}]
   set core_height [expr {round($core_width / 1.5 / $row_height) * $row_height}]
+  if {[info exists ::env(CORE_SIZE)]} {
+    lassign $::env(CORE_SIZE) core_width core_height
+    puts [format "floorplan: core held at %.2f x %.2f um, %.2f x %.2f um from this netlist" \
+      $core_width $core_height [expr {round(sqrt(1.5 * $core_area) / $site_width) * $site_width}] \
+      [expr {round(sqrt(1.5 * $core_area) / $site_width) * $site_width / 1.5}]]
+  }
   set x_margin    [expr {21 * $site_width}]
   set y_margin    [expr {3 * $row_height}]
 

@@ -11,8 +11,10 @@ LANES8_TOP := $(LANES8)/src/$(DESIGN).sv
 LANES8_RTL := $(LANES8_TOP) $(filter-out rtl/$(DESIGN).sv,$(RTL))
 
 # Sub-make of the derivative. Its views, stamps and checks stand under
-# build/lanes8, and its picture and feed points beside the base's.
+# build/lanes8, and its picture and feed points beside the base's. Its core
+# is the one fixed at its RTL freeze (specification, section 13.2).
 LANES8_MAKE = $(MAKE) --no-print-directory BUILD=$(LANES8) RTL='$(LANES8_RTL)' CHECK_RTL='$(LANES8_RTL)' \
+              CORE_SIZE='2911.68 1942.92' \
               LAYOUT_FIGURE=doc/figures/layout_lanes8.png LAYOUT_REVISION=lanes8 \
               POWER_SOURCES=signoff/$(DESIGN)_lanes8.sources.toml
 
