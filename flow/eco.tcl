@@ -277,15 +277,9 @@ set new_block  [gate sg13g2_nor2b_1 guard_new_block $last_period [list A [lindex
 set load_inverter [expect_gate "$expander._2575_" sg13g2_inv {}]
 set load [pin_net $load_inverter Y]
 
-set expander_flops {}
-foreach pin [[pin_net $last_period CLK] getITerms] {
-  if {[[$pin getMTerm] getName] eq "CLK"} {
-    lappend expander_flops [$pin getInst]
-  }
-}
 set request_active [instance "$expander.request_active\$_DFFE_PN0P_"]
 set mk_req         [instance "$expander.mk_req\$_DFF_PN0_"]
-lappend expander_flops $last_period $request_active $mk_req
+set expander_flops [gated_flops $expander]
 
 set guard_block [load_register "$expander." guard_block $last_period $new_block $load $expander_flops]
 set block_net [pin_net $guard_block Q]
@@ -294,7 +288,7 @@ set block_net [pin_net $guard_block Q]
 # then the request after it. The old term is the nand4 of the compare and
 # phase != SETUP, active low, and its one load is request_active's hold mux.
 set old_final_n [pin_net [expect_gate "$expander._2736_" sg13g2_nand4 {}] Y]
-set not_setup   [pin_net [expect_gate "$expander._2733_" {} {}] X]
+set not_setup   [pin_net [expect_gate "$expander._2460_" sg13g2_and3 {}] X]
 set final_use   [expect_gate "$expander._2956_" sg13g2_a22oi [list $old_final_n]]
 set final_pin   [pin_on $final_use $old_final_n]
 set active_net  [pin_net $request_active Q]

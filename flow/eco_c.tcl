@@ -184,15 +184,8 @@ for {set bit 0} {$bit < 4} {incr bit} {
 set selected [lane_select exp_late_flip $late_nets $lane_bits $flip]
 
 # The register joins the nearest leaf of the code expander's gated clock
-# with room for one more sink. Flip's own leaf comes first, and the request
-# register of kw_request_reg runs on the free clk, so it is left out.
-set expander_flops [list $flip]
-foreach inst [$block getInsts] {
-  if {[string match "$expander.*" [$inst getName]] && ![string match "$expander.u_request.*" [$inst getName]]
-      && [string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
-    lappend expander_flops $inst
-  }
-}
+# with room for one more sink
+set expander_flops [gated_flops $expander]
 set late [load_register "$expander." late_flip $flip $selected $load $expander_flops]
 set late_net [pin_net $late Q]
 report_loads $late

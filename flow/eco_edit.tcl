@@ -182,6 +182,21 @@ proc net_named {name} {
   return [must [$::block findNet $name] "net $name"]
 }
 
+# The scan flops of a unit on its gated clock, for a new register to join
+# the nearest leaf with room. kw_request_reg runs on the free clk, so its
+# flops are left out.
+proc gated_flops {unit} {
+  set flops {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[string match "$unit.*" $name] && ![string match "$unit.u_request.*" $name]
+        && [string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
 # A register without reset that takes value while load is high, on a clock
 # leaf and scan enable of the given flops with room, after the anchor in
 # its scan chain
