@@ -332,8 +332,8 @@ given below, with the fix made to the plan and the check that covers it.
    * - SG7
      - low
      - section 4.1 allowed pulses of one to five cycles where the grade's are six, the ``HELD`` latency had no reference cycle, and a pulse at the reset's release was not ruled
-     - section 4.1 allows any width with a low cycle between pulses, sets ``HELD`` 11 cycles after the first cycle of the last pulse, and allows a pulse at the release to be counted or not. ECO D, a metal-only fix of the speed grade with spare cells (sections 4.1, 14.6 and 14.7), counts no pulse that is high in the first cycle after the release. The other five configurations keep the miss
-     - workload at 8.145 ns (six-cycle pulses every 30 cycles); ``capture`` run; capture unit bench ``release`` (``make -C tests/units/snapshot release``, kept out of the unit benches' default run) at 9.775 and 8.145 ns, with the core's reset synchronizer and front-end pulses starting from eight cycles before to five cycles after ``rst_n`` rises, which fails on all three revisions as an open miss: a pulse that starts before ``rst_n`` rises and is still high when the core leaves its reset is counted (one starting less than three cycles before the rise at 9.775 ns, or four at 8.145 ns); in the speed grade with ECO D a pulse high in the first cycle after the release is not counted (section 4.1), and the run, with expectations taken from the core's release in every cycle, passes there in the unit bench's default run and fails on ECO C's RTL (Kirkwall-AUTH verification, section 8)
+     - section 4.1 allows any width with a low cycle between pulses, sets ``HELD`` 11 cycles after the first cycle of the last pulse, and counts no pulse that is high in the first cycle after the release, because the capture unit's two registers of ``smp_valid`` reset to 1. This holds in the RTL of every configuration, so the finding is closed in all six
+     - workload at 8.145 ns (six-cycle pulses every 30 cycles); ``capture`` run; the capture unit bench's ``release`` run at 9.775 and 8.145 ns, part of the unit bench's default run in every configuration, with the core's reset synchronizer and front-end pulses starting from eight cycles before to five cycles after ``rst_n`` rises, and ``SAMPLE_COUNT`` checked in every cycle against the rule of section 4.1 (Kirkwall-AUTH verification, section 7.7)
    * - SG8
      - low
      - the ``rst_n`` race was one pclk period short: the request can rise at the second pclk edge and fall at the third, so the bound is 60 - 2 T, not 40 - 2 T
@@ -393,8 +393,8 @@ findings are given below.
    * - D2
      - medium
      - ECO D replaces ``valid_in`` and ``valid_before`` with two flop_set spares, but a cluster holds one, and the cover promises one spare of each kind within 225 um of the capture unit. With a single cluster in reach, which the rule allows, the second flop comes from another cluster at a distance that neither the 225 um nor the 450 um rule bounds. The registers' one clock leaf then runs out to both clusters (about 77 fF for each 450 um of wire), the ``valid_in`` to ``valid_before`` path and both outputs into the take logic cross between them, and the 0.25 ns wire estimate against which the capture unit's slack was judged no longer applies
-     - section 14.6 states that a change needing two spares of one kind takes the second from the next cluster and is timed on the changed layout. ECO D's second flop stands 286 um from the register it replaces. The inverted reset flop was not taken, so that both registers keep their polarity in the register-by-register proof and in scan patterns
-     - ECO D sign-off (setup and hold in both modes at both corners, clocks, slew and capacitance on the changed leaf) and the own clock check on ECO D's layout
+     - section 14.6 states that a change needing two spares of one kind takes the second from the next cluster and is timed on the changed layout
+     - does not apply to ECO D, which uses no spare flop
    * - D3
      - low
      - the plan fixes the gates and the tie value before reading the grade's netlist. A high on the ``ID`` term's pin removes the term only where it enters a NAND-type input active low. If synthesis put the ``ID`` decode on the B1 input of an a21oi, one of the grade's most used functions, a high forces that gate's output low and bit 8 reads 1 at every address. The a22oi of bit 10 needs the ``ID`` select active high, while a pin that is neutral when high carries it active low, so the table may ask for both forms of one net where the netlist holds one. Bit 10's read logic need not hold a nand2 for a single term either
@@ -411,35 +411,29 @@ findings are given below.
      - section 14.7 says that TopVia1 and TopMetal1 carry only the power grid and that the block draws nothing on TopVia2 and TopMetal2
      - sign-off's frozen check with these four layers held, and the layer-by-layer comparison of ECO D's GDS with the grade's (mask list)
 
-For ECO D the review found these sound, once cycle 1 is fixed as in D1.
-A pulse high in cycle 1 is not counted, whether it started in reset or in
+ECO D uses no spare flop, so D2 does not apply to it, and neither do the
+review's checks of the two flops' chain positions, clock leaf, set pin in
+test mode, hold paths and ties.
+
+For the pulse rule of section 4.1, which holds in every configuration, and
+for ECO D, the review found these sound, once cycle 1 is fixed as in D1. A
+pulse high in cycle 1 is not counted, whether it started in reset or in
 cycle 1, a pulse whose low cycle is cycle 1 is counted and shows from cycle
 4, and the count is 0 in cycles 1 to 3 at both periods. No capture can
 start at the release, because an access sampled less than 60 ns after
 ``rst_n`` rises is refused and the core takes a request only after seeing
 it low, so sample 0 is always a counted pulse and ``CAPTURE_FIRST`` holds
 the count before it. A ``SAMPLE_COUNT`` read in the first cycle after the
-reset ends with ``pslverr`` and reads 0. The used flops take the old flops'
-scan input, scan enable, clock leaf and output net, so chain order, chain
-lengths and the loads of the leaf, ``scan_en`` and the core reset are
-unchanged. In test mode the bypass puts ``rst_n`` on the set pin, which must
-be high in shift as for every reset flop, and a capture with ``rst_n`` low
-sets the two registers as the patched RTL does. No hold path could be
-shown to fail, since the longer data wires of the chain and of ``valid_in``
-to ``valid_before`` outweigh the leaf's added wire. A jumper to Metal5
-beside the gate mends an antenna, because the driver's diffusion joins the
-net on that layer, and ECO D's nets stand away from the macros' Metal5.
-Tie connections and spare pins change only in Metal1 to Metal5 and Via1 to
-Via4, and no layer below Metal1 changes. A cluster holds 18 cells with 43
-inputs tied low and 3 tied high, so six ``sg13g2_tielo`` and one
-``sg13g2_tiehi``, 25 cells and 341.07 um2 from the kit's cell areas, which
-gives 1,200 cells, 16,371 um2 against the plan's 16,373 um2, and 0.30% of
-the core. The wire figures (78 fF, 0.45 ns and 0.25 ns through an
-``sg13g2_inv_1`` at the slow corner) hold, and a spare that lengthens both
-its input and its output net by 225 um stays within the 1 ns of the four
-units. The eight low and two high inputs of the two flops left without
-loads fit the free places of a cluster's tie cells together with what the
-used flop frees.
-Every region has a cluster, the leaf keeps its loads, and the ``ID`` change
-from 0x4B410306 to 0x4B410406 clears bits 8 and 9 and sets bit 10, exactly
-the three bits of the table in section 14.7.
+reset ends with ``pslverr`` and reads 0. A jumper to Metal5 beside the gate
+mends an antenna, because the driver's diffusion joins the net on that
+layer, and ECO D's nets stand away from the macros' Metal5. Tie connections
+and spare pins change only in Metal1 to Metal5 and Via1 to Via4, and no
+layer below Metal1 changes. A cluster holds 18 cells with 43 inputs tied
+low and 3 tied high, so six ``sg13g2_tielo`` and one ``sg13g2_tiehi``, 25
+cells and 341.07 um2 from the kit's cell areas, which gives 1,200 cells,
+16,371 um2 against the plan's 16,373 um2, and 0.30% of the core. The wire
+figures (78 fF, 0.45 ns and 0.25 ns through an ``sg13g2_inv_1`` at the slow
+corner) hold, and a spare that lengthens both its input and its output net
+by 225 um stays within the 1 ns of the four units. Every region has a
+cluster, and the ``ID`` change from 0x4B410306 to 0x4B410406 clears bits 8
+and 9 and sets bit 10, exactly the three bits of the table in section 14.7.

@@ -361,7 +361,8 @@ generator.
                          snapshot, a message in progress and  high; APB accesses sampled less than
                          the result stream included; the      60 ns after ``rst_n`` rises complete
                          Legendre SRAM, VA, VB and the        with ``pslverr``, no effect and read
-                         replica keep their contents          zero, from 100 ns on normally
+                         replica keep their contents,         zero, from 100 ns on normally
+                         whenever it falls
    ``presetn``  40 ns    clears the bridge's pclk half; a     an access in the next pclk cycle
                          transfer cut by it may or may not    completes normally
                          have reached the core
@@ -373,11 +374,19 @@ generator.
 While the core is in reset, ``msg_ready`` and ``res_valid`` are low,
 samples are dropped and every APB transfer completes with ``pslverr``.
 
+``rst_n`` may fall at any moment while ``clk`` runs. The enables, write
+enables and addresses of the nine SRAMs change only at ``clk`` edges and
+go low by the third edge after the fall, so the root key and the
+Legendre sequence need not be loaded again after a core reset
+(specification, section 7.2).
+
 The testbench's ``resets`` run applies each reset alone in mid-traffic at
 its minimum length, in each ``clk`` cycle of an APB transfer, and both
 together. Its ``reset_access`` run starts an access in the first pclk cycle
 after each reset ends. Both runs passed on the RTL and on the synthesized
-and routed netlists in sign-off run 3.
+and routed netlists in sign-off run 3. The reset unit bench makes ``rst_n``
+fall between ``clk`` edges while an access of each SRAM is registered
+(Kirkwall-AUTH verification, section 2.1).
 
 6. Test
 =======
@@ -838,12 +847,13 @@ against the 3% limit.
 13. ECO D on the speed grade
 ============================
 
-ECO D is a fix of the 122.76 MHz speed grade made in metal only, with the
-grade's spare cells (specification, sections 14.6 and 14.7). It is made on
-the grade's routed layout run 14 and delivered by ``make fast-eco-handoff``
-into ``build/fast_eco/handoff``, as the same 16 views and manifest. A chip
-that takes ECO D replaces every view of the grade together. The changes
-seen by the chip are given below.
+ECO D changes the revision in ``ID`` of the 122.76 MHz speed grade and
+nothing else. It is made in metal only on the grade's routed database,
+with one of the grade's spare cells (specification, sections 14.6 and
+14.7), and delivered by ``make fast-eco-handoff`` into
+``build/fast_eco/handoff``, as the same 16 views and manifest. A chip that
+takes ECO D replaces every view of the grade together. The changes seen by
+the chip are given below.
 
 .. table:: Speed grade and ECO D
 
@@ -851,24 +861,16 @@ seen by the chip are given below.
    Item                         Speed grade              ECO D
    ===========================  =======================  ==========================
    ``ID``                       0x4B41_0306              0x4B41_0406
-   ``SAMPLE_COUNT`` at the      a pulse still high when  a pulse high in the first
-   core reset's release         the core leaves its      cycle after the release is
-                                reset may be counted     not counted; the first
-                                (design review SG7)      pulse counted has its low
-                                                         cycle after the release
    Abstract (LEF)               own                      the grade's, equal line for
                                                          line
    Pins, budgets, clocks,       ECO C's                  the grade's
    supply pins, feed points
    GDS, netlist, SPEF,          own                      own, the grade's cells in
-   models, SDC                                           their places with three
-                                                         spares rewired
+   models, SDC                                           their places with one
+                                                         spare a22oi wired in
    ===========================  =======================  ==========================
 
-Firmware tells ECO D from the grade by ``ID[15:8]`` = 0x04. A front end
-that may send a sample pulse across the core reset's release sees one
-count fewer in ``SAMPLE_COUNT`` than on the grade for such a pulse, and
-the count then follows specification section 4.1 exactly. Nothing else in
+Firmware tells ECO D from the grade by ``ID[15:8]`` = 0x04. Nothing else in
 the register map, the ordering rules or the cycle figures changes.
 
 No cell is added, removed, moved or resized, and the fill is unchanged,

@@ -61,7 +61,8 @@ ignored. An access to an address not listed, to a lane window above
 read-only register, complete with ``pslverr`` and no effect, and read
 zero. A read of a write-only location returns zero without ``pslverr``.
 Reserved bits read zero and ignore writes. A core reset clears every
-register, the lane settings and the counters.
+register, the lane settings and the counters, and keeps the root key, the
+digest and the Legendre sequence (section 5).
 
 .. table:: Registers
 
@@ -103,15 +104,13 @@ that is set and cleared in the same cycle stays set. ``CAPTURE_DONE`` is set
 one cycle after ``STATUS.HELD``, and is not raised for a capture that is
 discarded.
 
-``SAMPLE_COUNT`` starts from 0 at the end of the core reset. In the speed
-grade with ECO D, a sample pulse that is high in the first ``clk`` cycle
-after the core leaves its reset is not counted, and the first pulse counted
-is one whose low cycle is seen after the reset ends, so its first cycle is
-the second cycle after the release or later. The first cycle after the
-release begins at the edge at which the core reset synchronizer's second
-stage goes high (specification, section 4.1). In the other configurations
-such a pulse may be counted, which design review finding SG7 lists as a
-miss.
+``SAMPLE_COUNT`` starts from 0 at the end of the core reset. A sample pulse
+that is high in the first ``clk`` cycle after the core leaves its reset is
+not counted, and the first pulse counted is one whose low cycle is seen
+after the reset ends, so its first cycle is the second cycle after the
+release or later. The first cycle after the release begins at the edge at
+which the core reset synchronizer's second stage goes high (specification,
+section 4.1).
 
 .. table:: STATUS fields
 
@@ -267,8 +266,11 @@ to 60 ns after the fall. The core samples the request two clk periods after
 core, so ``rst_n`` must be low longer than 3 x 20 - 2 x 9.775 = 40.5 ns,
 about 50 ns with one clk period for a metastable first stage. In the
 122.76 MHz grade the same sum is 3 x 20 - 2 x 8.145 = 43.7 ns, about
-52 ns. ``presetn`` needs no more than the flops' reset pulse width. The
-lengths in the table hold for both grades.
+52 ns. The SRAM request registers clear by the third clk edge after
+``rst_n`` falls (specification, section 7.2), which takes ``rst_n`` low
+for up to 3 x 9.775 = 29.3 ns, or 24.4 ns at 122.76 MHz. ``presetn`` needs
+no more than the flops' reset pulse width. The lengths in the table hold for
+both grades.
 
 .. table:: Minimum reset lengths
 
@@ -291,3 +293,10 @@ access that it samples less than 60 ns after ``rst_n`` rises, and completes
 normally every one sampled 100 ns or more after it, at both grades. A read refused for either reason returns zero. ``msg_ready`` rises
 once the core's reset has passed its synchronizer, and the message port
 takes words from then on.
+
+``rst_n`` may fall at any moment. The SRAMs' pins change only at ``clk``
+edges (specification, section 7.2), so a core reset leaves the root key,
+the digest and the Legendre sequence as they were, and firmware need not
+load the key or the Legendre sequence again after it. A key, digest or
+Legendre write cut by the reset takes effect on its whole word or not at
+all, as the ordering rules of section 4 give.

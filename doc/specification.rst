@@ -185,22 +185,17 @@ snapshot (k = 0 to 40,919) is stored in snapshot word k div 16, bits
 is zero.
 
 ``SAMPLE_COUNT`` is a free-running 32-bit count of sample pulses since the
-end of the core reset. It counts while no capture runs too. The core leaves
-its reset one or two cycles after ``rst_n`` rises, so a pulse that starts
-in those cycles may or may not be counted. In the base and ECO revisions,
-ECO C, the eight-lane derivative and the speed grade without ECO D, a
-pulse that starts before ``rst_n`` rises and is still high when the core
-leaves its reset is counted too. Design review finding SG7 lists this as a
-miss in those configurations.
+end of the core reset. It counts while no capture runs too.
 
-The speed grade with ECO D (section 11) counts by a fixed rule at the
-release. Cycle 1 is the ``clk`` cycle that begins at the edge at which the
-second stage of the core's reset synchronizer goes high, which is the
-second edge after ``rst_n`` rises, or the third when the first stage misses
-the first. The capture unit's registers still hold their reset value at
-that edge and take ``smp_valid`` as high in the cycle before cycle 1. A pulse that is high in cycle 1 is therefore
-not counted, whether it started before the release or in cycle 1 itself.
-The first pulse counted is the first one whose first cycle is cycle 2 or
+The count follows a fixed rule at the release. Cycle 1 is the ``clk`` cycle
+that begins at the edge at which the second stage of the core's reset
+synchronizer goes high, which is the second edge after ``rst_n`` rises, or
+the third when the first stage misses the first. The capture unit's two
+registers of ``smp_valid`` (``valid_in`` and ``valid_before``) reset to 1,
+so they still hold 1 at that edge and take ``smp_valid`` as high in the
+cycle before cycle 1. A pulse that is high in cycle 1 is therefore not
+counted, whether it started before the release or in cycle 1 itself. The
+first pulse counted is the first one whose first cycle is cycle 2 or
 later, which is a pulse whose low cycle is seen after the reset ends. A
 pulse whose first cycle is cycle c is included in ``SAMPLE_COUNT`` from
 cycle c + 2 on, so the count is 0 in cycles 1 to 3. Counted from the
@@ -209,7 +204,7 @@ is never counted, one first high in the third is counted only when the
 release comes at the second edge, and every later one is counted. A read of
 ``SAMPLE_COUNT`` in the first cycle after the reset returns 0 in either
 case, since the bridge refuses it with ``pslverr`` (interface
-specification, section 5).
+specification, section 5). The rule holds in every configuration.
 
 After the pulse of sample 40,919 the capture unit fills the last word and
 sets ``STATUS.HELD`` 11 cycles after the first cycle of that pulse.
@@ -581,8 +576,47 @@ in its own domain, two flops long.
 While the core is in reset, the bridge completes every transfer with
 ``pslverr`` and no effect, ``msg_ready`` and ``res_valid`` are low and
 samples are dropped. A core reset alone clears the whole core, including a
-held snapshot, a message in progress and the result stream. The
-Legendre SRAM, VA, VB and the replica keep their contents.
+held snapshot, a message in progress and the result stream.
+
+The SRAMs take their pins at every edge of the ungated ``clk``, which can
+keep running through a core reset, so the flops that drive their enables,
+write enables and addresses have no asynchronous reset. Each owning unit
+holds them in one ``kw_request_reg`` on ``clk``, as the table below gives.
+
+.. table:: SRAM request registers
+
+   =============  ===========  =================================================  =====  ======================
+   Unit           SRAMs        Bits                                               Width  Loads with
+   =============  ===========  =================================================  =====  ======================
+   Verifier       VA, VB       enable, write enable and 8-bit address of each     20     the unit's clock gate
+                                                                                          enable
+   Code expander  L, R0 to R2  enable and write enable of each                    8      the unit's clock gate
+                                                                                          enable
+   Capture        S0 to S2     three enables, write enable and 10-bit address     14     every cycle
+   =============  ===========  =================================================  =====  ======================
+
+A register that loads with its unit's clock gate enable changes in the
+cycles in which that unit's gated clock runs. The code expander's SRAM
+addresses and write data stay on its gated clock and have no reset. Each
+register passes the core reset through a two-flop synchronizer of its own
+on ``clk`` (``stage1``, ``stage2``) and clears at every ``clk`` edge at
+which ``stage2`` and the core reset are both low. The pins that it drives
+go to zero at the third ``clk`` edge after ``rst_n`` falls at the latest,
+and it leaves the reset at the same edge as the rest of its unit. No SRAM
+pin changes between ``clk`` edges.
+
+An access registered before the core reset is asserted is completed at the
+next edge. The code expander's gate enable drops as soon as the reset is
+asserted, so its register holds until the clear, and the Legendre SRAM or
+replica SRAM repeats that access, with the same address and data, at up
+to two more edges. This leaves the contents as that access left them. A
+core reset asserted at any moment therefore leaves the Legendre SRAM, VA,
+VB and the replica holding what they held.
+
+These registers have no asynchronous reset, so the rule of section 7.3
+that ``test_mode`` takes each reset straight from its pin is unchanged.
+Their ``stage1`` is a synchronizer's first stage, on which no scan chain
+ends.
 
 An APB reset alone clears the bridge's pclk half. After ``presetn`` the
 bridge raises a request only once the synchronized acknowledge reads low,
@@ -715,9 +749,9 @@ RTL frozen at its sign-off. The ECO revision adds two functional changes
 (ECO A and B) to the routed base database. ECO C, a revision of its own for
 the next stepping, adds a third change to the routed database of the ECO
 revision. The 122.76 MHz speed grade (section 14) takes ECO C's function,
-and ECO D is its fix in metal only, made on the grade's routed database.
-``ID[15:8]`` gives the revision: 0x01 base, 0x02 ECO, 0x03 ECO C and the
-speed grade, 0x04 the speed grade with ECO D.
+and ECO D changes only its revision in ``ID``, in metal on the grade's
+routed database. ``ID[15:8]`` gives the revision: 0x01 base, 0x02 ECO,
+0x03 ECO C and the speed grade, 0x04 the speed grade with ECO D.
 
 .. table:: Changes of the ECO revision
 
@@ -749,20 +783,16 @@ speed grade, 0x04 the speed grade with ECO D.
           no-effect rule. ``ID`` reads revision 0x03.
    =====  ==============================================  ===============================
 
-ECO D closes design review finding SG7 in the speed grade. Its change is
-given below.
+ECO D's change is given below.
 
 .. table:: Change of ECO D
 
    =====  ==============================================  ===============================
    ECO    Change                                          Logic changed
    =====  ==============================================  ===============================
-   D      a sample pulse that is high in the first cycle  the reset value of the capture
-          after the core reset is not counted in          unit's two registers of
-          ``SAMPLE_COUNT`` (section 4.1). ``ID`` reads    ``smp_valid`` (``valid_in`` and
-          revision 0x04.                                  ``valid_before``), 0 to 1, and
-                                                          three bits of the ``ID`` read
-                                                          value
+   D      ``ID`` reads revision 0x04 (0x4B410406).        three bits of the ``ID`` read
+          Nothing else changes.                           value: bits 8 and 9 to 0, bit
+                                                          10 to 1
    =====  ==============================================  ===============================
 
 The ECO revision's RTL and test changes stand as one patch in ``eco/``,
@@ -771,11 +801,11 @@ patch, applied after the first, and those of ECO D as a third, applied
 after both. Each layout change is a script on a routed database, the base's
 for the ECO revision, the ECO revision's for ECO C and the speed grade's
 for ECO D. The first two add new cells beside the logic they change, and
-ECO D uses the grade's spare cells in their places (section 14.7). Each
-joins its new registers to existing clock leaves of their units and to the
-scan chains of their neighbours, and routes only the nets it touches. SRAM
-placement, the power grid and the clock tree are kept: no tree cell is
-added or moved. Counted from the base's final layout, the three changes
+ECO D uses one of the grade's spare cells in its place (section 14.7). The
+first two join their new registers to existing clock leaves of their units
+and to the scan chains of their neighbours, and each change routes only
+the nets it touches. SRAM placement, the power grid and the clock tree are
+kept: no tree cell is added or moved. Counted from the base's final layout, the three changes
 together add or move at most 400 instances. Each ECO netlist is proved
 equivalent to its patched RTL.
 
@@ -969,8 +999,8 @@ and the lane count, and both grades have the same function, registers and
 cycle counts. A different value would need an RTL change, which would end
 the grade's equivalence with ECO C and its reuse of ECO C's tests and
 proofs. Firmware learns the clock rate from the chip's clock set-up, as it
-does for the front end. ECO D is such a change, the grade's own fix, and
-with it ``ID`` reads 0x4B410406 (section 11).
+does for the front end. ECO D makes that change alone, and with it ``ID``
+reads 0x4B410406 (section 11).
 
 The clocks are given below.
 
@@ -1250,22 +1280,20 @@ layout and measures the two distances.
 14.7 ECO D in metal
 -------------------
 
-ECO D (section 11) is made on the grade's routed database with three
-spares, and no cell is added, removed, moved or resized. The cells listed
-below lose their loads and keep their places, with their inputs moved to
-tie nets, so that the nets they loaded keep their fanout.
+ECO D (section 11) is made on the grade's routed database with one spare
+a22oi and two tie connections, and no cell is added, removed, moved or
+resized. The nand2 that the a22oi stands for loses its loads and keeps its
+place, with its inputs moved to tie nets, so that the nets it loaded keep
+their fanout.
 
 .. table:: Cells of ECO D
 
    ==========================  ======================================  ====================================
    Change                      Spare used                              Cell left without loads
    ==========================  ======================================  ====================================
-   ``valid_in`` sets to 1      a flop_set with the old flop's D, scan  ``u_snapshot.valid_in`` flop
-                               input, scan enable and clock leaf, set
-                               by the core reset
-   ``valid_before`` sets to 1  a flop_set, as above                    ``u_snapshot.valid_before`` flop
    ``ID[8]``, ``ID[9]`` to 0   none: the ``ID`` term's pin of each     none
-                               bit's read logic is tied high
+                               bit's read logic is tied high by a
+                               spare cluster's tie cell
    ``ID[10]`` to 1             an a22oi that stands for the nand2 of   the nand2 of that term
                                one term of bit 10 and adds the ``ID``
                                term
@@ -1282,15 +1310,11 @@ two inputs of ``u_apb_bridge._1210_``, all active high, and drives the C
 pin, so that bit 10 gains the term. The script checks each of these cells
 and nets by name before it changes them.
 
-The two spare flops take the names of the registers they replace, and the
-old flops names of their own, so that the netlist's registers keep the
-RTL's names. The two flops keep the clock leaf and the chain positions of
-the registers they replace, so the leaf keeps its loads, the chains keep their
-lengths and the tree is unchanged but for its two sinks. Only the touched
-nets are routed again. The masks that may change are Metal1 to Metal5 and
-the vias between them. TopVia1 and TopMetal1, which carry only the power
-grid, and TopVia2 and TopMetal2, on which the block draws nothing, are
-held, and no layer below Metal1 changes.
+ECO D adds no register, so the clock tree and the scan chains are the
+grade's. Only the touched nets are routed again. The masks that may change
+are Metal1 to Metal5 and the vias between them. TopVia1 and TopMetal1,
+which carry only the power grid, and TopVia2 and TopMetal2, on which the
+block draws nothing, are held, and no layer below Metal1 changes.
 The grade's timing, hold at the fast corner and antenna rules must hold
-with the spares' longer wires, and antennas are mended by routing alone,
+with the spare's longer wires, and antennas are mended by routing alone,
 since a diode cell would be a new cell.

@@ -90,16 +90,59 @@ folder and the survivors of section 3 that only it catches.
    ============  ========  =======  ===========================================
    Bench         Base (s)  ECO (s)  Survivors caught
    ============  ========  =======  ===========================================
-   control       45        48       ``expand_ok`` (three mutants), ``sig_we``
-   expander      31        28
-   lane          12        11       ``rep_req`` raised at ``prepare``
-   marker_gen    7         8        ``kw_marker_gen.sv:68``
-   results       20        18
-   snapshot      9         10
-   verifier      15        12
-   wrappers      6         6        ``kw_sram_256x32.sv`` read enable
-   total         145       141
+   control       43        45       ``expand_ok`` (three mutants), ``sig_we``
+   expander      49        40
+   lane          11        11       ``rep_req`` raised at ``prepare``
+   marker_gen    9         8        ``kw_marker_gen.sv:68``
+   reset         66        66
+   results       17        20
+   snapshot      16        18
+   verifier      17        17
+   wrappers      6         7        ``kw_sram_256x32.sv`` read enable
+   total         234       232
    ============  ========  =======  ===========================================
+
+2.1 Core reset bench
+--------------------
+
+The reset bench (``tests/units/reset``) runs the whole block at six lanes
+with the kit's SRAM models and asserts the core reset 30 times, each while
+an access of one of the nine SRAMs is registered at its pins. The accesses
+are Legendre reads and writes and digest writes over APB, words of a
+message on the message port, a write of each snapshot SRAM in a capture, a
+write of each replica SRAM and a Legendre read in an expansion, a VA write
+and a VB read in a verify, and a read of each replica and snapshot SRAM in
+a pass. ``rst_n`` falls 0.5 to 9.3 ns after a ``clk`` edge, in five steps
+across the period, and stays low for 100 to 118.6 ns.
+
+The bench checks the following:
+
+- ``A_MEN``, ``A_WEN``, ``A_REN`` and ``A_ADDR`` of every SRAM change only
+  at ``clk`` edges, from the fall of ``rst_n`` to six edges after its rise,
+  and every enable is low at the end of the reset;
+- the root key in VA and the Legendre sequence are intact after every
+  reset, and a Legendre word that a reset cuts reads its old or its new
+  value;
+- the workload's message authenticates after the 30 resets, with every
+  result as expected.
+
+It has no wrong-expectation run. On RTL whose request flops are cleared
+asynchronously by the core reset it fails for all nine SRAMs, whose pins
+change the moment ``rst_n`` falls. A digest write in VA, for example, has
+its address cleared to 0, in the key's slot:
+
+.. code-block:: text
+
+   74729.875 ns  u_sram_va pins change 4.888 ns after a clk edge, 0.000 ns after rst_n falls: MEN 1 WEN 1 REN 0 ADDR 16 to MEN 0 WEN 0 REN 0 ADDR 0
+   FAIL  u_sram_va              resets in registered writes 6, reads 0, 17 of 30 runs failed on its pins
+   FAIL  g_snapshot[0].u_sram_s resets in registered writes 1, reads 1, 11 of 30 runs failed on its pins
+   BENCH FAIL
+
+The contents checks pass on that RTL as well, because the SRAM model
+takes its pins only at ``clk`` edges and cannot show a write corrupted in
+its setup and hold window. The pin check is the one that finds the fault.
+With the request registers of the specification, section 7.2, every check
+passes, in the unit run of every configuration.
 
 3. Coverage and mutants
 =======================
@@ -596,78 +639,33 @@ access overlaps an expansion::
 
    FAIL ...: write 1 cycle ahead: slot counter 2 after 108186 clocked cycles, expected 1
 
-The capture unit's bench ``release`` puts the core's reset synchronizer in
-front of the capture unit and sends front-end pulses that start from eight
-cycles before to five cycles after ``rst_n`` rises, eight times at each
-place, at 9.775 and 8.145 ns. It checks that the core leaves its reset one
-or two cycles after the rise and that later pulses are counted once each,
-which pass, and that a pulse that starts before the rise is not counted,
-which fails on all three revisions::
+The capture unit bench's ``release`` run puts the core's reset
+synchronizer (``kw_reset_sync``) in front of the capture unit and sends
+front-end pulses that start from eight cycles before to five cycles
+after ``rst_n`` rises, eight trials at each place, at 9.775 and 8.145 ns.
+It checks that the core leaves its reset one or two cycles after the rise.
+Cycle 1 is the first cycle in which the core reset is high. From the
+levels of ``smp_valid`` the bench finds each pulse's first cycle c,
+counting a pulse only where c is 2 or more, and compares ``SAMPLE_COUNT``
+in every cycle of the trial with the number of pulses for which c + 2 is
+not later than that cycle (specification, section 4.1). Each trial is
+classed by the level of ``smp_valid`` in cycle 1, and the run fails unless
+all three classes occur at the period.
 
-   FAIL 9.775 ns: pulse starting before rst_n rises counted in 24 of 72 trials
-   FAIL 8.145 ns: pulse starting before rst_n rises counted in 32 of 72 trials
+The run is part of the capture unit bench's default run, so ``make units``
+and the unit run of every configuration include it. The bench's main run
+sends its first pulse one cycle after the reset ends, because a pulse that
+is high in the first cycle is not counted and the bench numbers samples
+from the first pulse it sends.
 
-The capture unit's registers of the last sample pulse are reset to zero,
-so a pulse still high when the core leaves its reset looks new. The run is
-a listed miss (README, section 3), kept out of the unit bench's default
-run so that ``make units`` stays a pass or fail on the rest. A copy of the
-RTL whose two pulse registers have no reset passes it, and copies with a
-three-stage synchronizer or a count that starts late fail it. ECO D fixes
-the speed grade, where the run checks the fixed rule in every cycle and
-joins the default run (section 8).
-
-8. ECO D
-========
-
-8.1 Sources and benches
------------------------
-
-ECO D is the speed grade's fix for design review finding SG7. Its RTL and
-test changes stand as a third patch in ``eco/``, applied after those of the
-ECO revision and ECO C (``make fast-eco-source`` writes the copy to
-``build/fast_eco/src``). The capture unit's two registers of ``smp_valid``
-reset to 1 instead of 0, and ``ID`` reads revision 0x04. The sign-off
-command runs the locked bench on it through ``fast_eco/design.json``, with
-``clk`` at 8.145 ns and ECO C's runs and cases. The changes to the patched
-benches are listed below.
-
-.. table:: Bench changes of ECO D
-
-   ==========================  ============================================================
-   Bench                       Change
-   ==========================  ============================================================
-   top-level bench             ``ID`` expected as 0x4B410406, in every run that reads it
-   register unit bench         ``ID`` read value with revision 0x04
-   capture unit bench          the first sample pulse starts one cycle after the reset
-                               ends, because a pulse that is high in the first cycle is no
-                               longer counted and the bench numbers samples from the first
-                               pulse it sends
-   capture unit ``release``    expectations taken from the core's release, checked in every
-                               cycle, and the run joins the default target
-   ==========================  ============================================================
-
-The ``release`` run keeps its stimulus: the core's reset synchronizer in
-front of the capture unit, front-end pulses starting from eight cycles
-before to five cycles after ``rst_n`` rises, eight trials at each place,
-at 9.775 and 8.145 ns. Cycle 1 is the first cycle in which the core reset
-is high. From the levels of ``smp_valid`` the bench finds each pulse's
-first cycle c, counting a pulse only where c is 2 or more, and compares
-``SAMPLE_COUNT`` in every cycle of the trial with the number of pulses for
-which c + 2 is not later than that cycle (specification, section 4.1). Each
-trial is classed by the level of ``smp_valid`` in cycle 1, and the run
-fails unless all three classes occur at the period.
-
-8.2 Runs
---------
-
-The ``release`` run passes on ECO D's RTL and fails on ECO C's
-(``make -C tests/units/snapshot release`` in the patched copy, with
-``REPO`` set to ``build/eco_c/src`` for ECO C). The trials are given below.
+The run passes on the RTL and fails on RTL whose two registers of
+``smp_valid`` reset to 0. The table below gives the trials by class, with
+the registers' reset value and the period over each column.
 
 .. table:: Release run by trial class (trials failed of trials run)
 
    ==========================================  ========  ========  ========  ========
-   Level of ``smp_valid`` in cycle 1           ECO D     ECO D     ECO C     ECO C
+   Level of ``smp_valid`` in cycle 1           Reset 1   Reset 1   Reset 0   Reset 0
                                                9.775 ns  8.145 ns  9.775 ns  8.145 ns
    ==========================================  ========  ========  ========  ========
    high, pulse risen before the release        0 of 32   0 of 40   32 of 32  40 of 40
@@ -675,8 +673,9 @@ The ``release`` run passes on ECO D's RTL and fails on ECO C's
    low                                         0 of 72   0 of 64   0 of 72   0 of 64
    ==========================================  ========  ========  ========  ========
 
-On ECO C's RTL each failing trial counts the pulse of cycle 1 in cycle 3.
-The bench prints the first failure at each place of the pulse:
+With the registers reset to 0, each failing trial counts the pulse of
+cycle 1 in cycle 3. The bench prints the first failure at each place of
+the pulse:
 
 .. code-block:: text
 
@@ -689,21 +688,52 @@ The bench prints the first failure at each place of the pulse:
    FAIL 8.145 ns: pulse rising in cycle 1 after the release not counted, wrong in 8 of 8 trials
    snapshot release 8.145 ns: 177 passed, 48 failed
 
-The eight trials per period whose pulse rises in cycle 1 fail only by
-ECO D's rule, since the earlier rule allows such a pulse to be counted.
+The run also failed on copies of the RTL with ``valid_in`` alone reset to
+0 (the same failures), with ``valid_before`` alone reset to 0
+(``SAMPLE_COUNT 1 in cycle 2 after the core's release, expected 0, pulse
+low in cycle 1``) and with ``take`` registered a cycle late
+(``SAMPLE_COUNT 0 in cycle 4 after the core's release, expected 1, pulse
+low in cycle 1``). Its class check failed on a copy of the bench whose
+sweep starts two cycles after ``rst_n`` rises (``a case of the release not
+reached (0, 8 and 24 trials)``). The top-level bench never holds
+``smp_valid`` high across a core release, so a mutant that puts either
+reset value back to 0 would survive it. The ``release`` run catches both.
 
-``make fast-eco-units`` ran every unit bench on ECO D's copy from an empty
-build folder in 118 s at four threads, eight passed and none failed, with
-``release`` in the capture unit bench's default run. Its first run failed
-on the capture unit bench, whose first pulse was high in the first cycle
-after the reset, until the bench's change above::
+8. ECO D
+========
 
-   FAIL cycle 1023190: five-cycle pulses: capture_first 7, expected 8
+8.1 Sources and benches
+-----------------------
 
-The sign-off command's lock, design, bench, coverage and mutant checks
-passed on ECO D (``--only lock,design,bench,mutants,coverage``, four
-threads, 17 minutes). The figures are given below with those of the speed
-grade without ECO D (section 7.6).
+ECO D changes the speed grade's revision in ``ID`` to 0x04 and nothing
+else. Its RTL and test changes stand as a third patch in ``eco/``, applied
+after those of the ECO revision and ECO C (``make fast-eco-source`` writes
+the copy to ``build/fast_eco/src``). The sign-off command runs the locked
+bench on it through ``fast_eco/design.json``, with ``clk`` at 8.145 ns and
+ECO C's runs and cases. The changes to the patched benches are listed
+below.
+
+.. table:: Bench changes of ECO D
+
+   ==========================  ============================================================
+   Bench                       Change
+   ==========================  ============================================================
+   top-level bench             ``ID`` expected as 0x4B410406, in every run that reads it
+   register unit bench         ``ID`` read value with revision 0x04
+   ==========================  ============================================================
+
+8.2 Runs
+--------
+
+``make fast-eco-units`` runs every unit bench on ECO D's copy. From an
+empty build folder at four threads, nine benches passed and none failed,
+the reset bench and the capture unit's ``release`` run included.
+
+No run of the sign-off command on ECO D's RTL of section 8.1 is recorded,
+neither its function checks nor its gate-level runs. The figures below
+were recorded on the earlier RTL, whose SRAM request flops were cleared
+asynchronously and whose two registers of ``smp_valid`` reset to 0 in the
+speed grade and to 1 in ECO D.
 
 .. table:: Function checks of the speed grade at 8.145 ns
 
@@ -718,22 +748,20 @@ grade without ECO D (section 7.6).
    last word to last result         529,430 cycles            529,430 cycles
    ===============================  ========================  ========================
 
-The six survivors are the same as ECO C's (numbers 6, 9, 22, 28, 99 and
-103 of the draw), each caught by its unit bench (section 3), so there is
-no new survivor, and mutant 101 is set aside by the same rule. The draw put
-one mutant into the capture unit, ``!valid_before`` inverted in ``take``,
-which the ``registers`` run caught. The locked bench
-never holds ``smp_valid`` high across a core release, as it passes on
-ECO C's RTL as well, so a mutant that puts either reset value back to 0
-would survive it. The ``release`` run catches both.
+In that run the six survivors were the same as ECO C's (numbers 6, 9, 22,
+28, 99 and 103 of the draw), each caught by its unit bench (section 3), and
+mutant 101 was set aside by the same rule.
 
 8.3 Synthesis and equivalence
 -----------------------------
 
 ``make fast-eco-synth`` synthesizes ECO D's RTL at 8.145 ns with the
 grade's functional constraints, and ``make fast-eco-equivalence`` proves
-the netlist equal to that RTL. The figures are given below. The slack is
-synthesis's ideal-clock estimate before any repair.
+the netlist equal to that RTL. This netlist is the reference of the
+sign-off command's equivalence check of ECO D's routed netlist. The figures
+below come from the same earlier RTL as those of section 8.2 and have not
+been taken again. The slack is synthesis's ideal-clock estimate before any
+repair.
 
 .. table:: Synthesis at 8.145 ns
 
@@ -746,38 +774,13 @@ synthesis's ideal-clock estimate before any repair.
    equivalence with its RTL         equivalent          equivalent
    ===============================  ==================  ==================
 
-Synthesis maps the two registers as flops with reset and inverted data,
-since the kit's flop with set is not chosen, and names them
-``valid_in$_DFF_PN1_`` and ``valid_before$_DFF_PN1_``. The ECO layout uses
-two spare flops with set under those names, and this netlist is the
-reference of the sign-off command's equiv check of the routed netlist.
-
 8.4 Checks seen to fail
 -----------------------
 
-Each new check was seen to fail on a bad input:
+The register unit bench failed on a copy of ECO D's sources whose RTL
+keeps revision 0x03, at its first ``ID`` read::
 
-- ``release`` on ECO C's RTL, as above, and on copies of ECO D's RTL with
-  ``valid_in`` alone reset to 0 (the same failures as ECO C), with
-  ``valid_before`` alone reset to 0 (``SAMPLE_COUNT 1 in cycle 2 after the
-  core's release, expected 0, pulse low in cycle 1``) and with ``take``
-  registered a cycle late (``SAMPLE_COUNT 0 in cycle 4 after the core's
-  release, expected 1, pulse low in cycle 1``).
-- The class check, on a copy of the bench whose sweep starts two cycles
-  after ``rst_n`` rises: ``a case of the release not reached (0, 8 and 24
-  trials)``.
-- The capture unit bench's default target, run against ECO C's RTL, stops
-  at ``release``.
-- ``make fast-eco-equivalence`` on a netlist synthesized from ECO D's RTL
-  without the reset change, against ECO D's RTL: not equivalent, with
-  ``u_snapshot.valid_in$_DFF_PN0_`` and ``u_snapshot.valid_before$_DFF_PN0_``
-  named as suspects at their clear pins.
-- The model's self-test, with ECO D's level before cycle 1 set low:
-  ``FAIL sample count at the release, ECO D``.
+   ERROR cycle 8: read 0000: 4b410308, expected 4b410408
 
 ECO D's layout is made by its own script on the speed grade's routed
-database with spare cells (ECO D, metal-only fix of the speed grade). Its
-gate-level runs are those of the sign-off command's gatesim check, in its
-whole sign-off of release 1.4. CI runs ECO D's bench and unit benches; it
-passed on commit 82c0ecd from a fresh clone with an empty ``HOME`` in
-710 s.
+database with spare cells (ECO D, metal-only fix of the speed grade).

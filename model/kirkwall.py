@@ -227,12 +227,12 @@ def snapshot_location(word):
     return word // SNAPSHOT_MACRO, word % SNAPSHOT_MACRO
 
 
-def sample_counts(valid, revision):
+def sample_counts(valid):
     # valid[n] is smp_valid in cycle n + 1 after the core reset's release.
     # Returns SAMPLE_COUNT in each of those cycles. A pulse is taken in its
-    # first cycle and counted two cycles later. ECO D takes smp_valid as
-    # high in the cycle before cycle 1, the other revisions as low.
-    levels = [1 if revision == REVISION_ECO_D else 0] + list(valid)
+    # first cycle and counted two cycles later. smp_valid counts as high in
+    # the cycle before cycle 1, so a pulse high at the release is not taken.
+    levels = [1] + list(valid)
     firsts = [cycle for cycle in range(1, len(levels)) if levels[cycle] and not levels[cycle - 1]]
     return [sum(first + 2 <= cycle for first in firsts) for cycle in range(1, len(levels))]
 
@@ -395,12 +395,10 @@ def self_test():
 
     # A pulse high in cycle 1 after the release, then one from cycle 5
     pulses = [1, 1, 0, 0, 1, 1, 0]
-    if sample_counts(pulses, REVISION_ECO_C) != [0, 0, 1, 1, 1, 1, 2]:
+    if sample_counts(pulses) != [0, 0, 0, 0, 0, 0, 1]:
         failures.append("sample count at the release")
-    if sample_counts(pulses, REVISION_ECO_D) != [0, 0, 0, 0, 0, 0, 1]:
-        failures.append("sample count at the release, ECO D")
-    if sample_counts([0, 1, 1], REVISION_ECO_D) != [0, 0, 0] or sample_counts([0, 1, 1, 0], REVISION_ECO_D)[-1] != 1:
-        failures.append("first pulse counted, ECO D")
+    if sample_counts([0, 1, 1]) != [0, 0, 0] or sample_counts([0, 1, 1, 0])[-1] != 1:
+        failures.append("first pulse counted")
     if id_value(REVISION_ECO_C, 6) != 0x4B410306 or id_value(REVISION_ECO_D, 6) != 0x4B410406:
         failures.append("ID")
 
