@@ -288,7 +288,8 @@ set block_net [pin_net $guard_block Q]
 # then the request after it. The old term is the nand4 of the compare and
 # phase != SETUP, active low, and its one load is request_active's hold mux.
 set old_final_n [pin_net [expect_gate "$expander._2736_" sg13g2_nand4 {}] Y]
-set not_setup   [pin_net [expect_gate "$expander._2460_" sg13g2_and3 {}] X]
+set setup_term  [pin_net [expect_gate "$expander._2460_" sg13g2_and3 {}] X]
+set not_setup   [pin_net [expect_gate "$expander._2606_" sg13g2_inv [list $setup_term]] Y]
 set final_use   [expect_gate "$expander._2956_" sg13g2_a22oi [list $old_final_n]]
 set final_pin   [pin_on $final_use $old_final_n]
 set active_net  [pin_net $request_active Q]
