@@ -57,7 +57,7 @@ $(CTS_DB): $(STAMPS)/clock_tree.sum
 	$(call layout,flow/clock_tree.tcl,$(PLACE_DB),$@,$(BACKEND_ENV) $(SRAM_LEAD_ENV))
 
 ifneq ($(SPARE_PLAN),)
-$(eval $(call stamp,spares,$(CTS_DB) flow/spares.tcl $(SPARE_PLAN) $(LAYOUT_COMMON),$(LAYOUT_KIT)))
+$(eval $(call stamp,spares,$(CTS_DB) flow/spares.tcl flow/spare_regions.tcl $(SPARE_PLAN) $(LAYOUT_COMMON),$(LAYOUT_KIT)))
 
 $(SPARE_DB): $(STAMPS)/spares.sum
 	$(call layout,flow/spares.tcl,$(CTS_DB),$@,SPARE_PLAN=$(SPARE_PLAN) DEF_OUT=$(SPARE_DEF))

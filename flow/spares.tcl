@@ -66,11 +66,14 @@ proc gaps {y} {
   return $result
 }
 
-# Nearest free place for a cell of the given width, centred near (tx, ty)
+# Nearest free place for a cell of the given width, centred near (tx, ty),
+# in the spare region of that point, so that a cluster near a region's edge
+# keeps every kind in its region
 proc free_place {width tx ty} {
   set best {}
   set best_cost 1e18
   set core [$::block getCoreArea]
+  set region [spare_region $tx $ty]
   foreach y $::row_ys {
     set dy [expr {abs($y + $::row_height / 2 - $ty)}]
     if {$dy >= $best_cost} {
@@ -84,6 +87,9 @@ proc free_place {width tx ty} {
       set x [expr {$tx - $width / 2}]
       set x [expr {min(max($x, $left), $right - $width)}]
       set x [expr {$left + (($x - $left) / $::site_width) * $::site_width}]
+      if {[spare_region [expr {$x + $width / 2}] [expr {$y + $::row_height / 2}]] ne $region} {
+        continue
+      }
       set cost [expr {abs($x + $width / 2 - $tx) + $dy}]
       if {$cost < $best_cost} {
         set best [list $x $y]
