@@ -74,7 +74,7 @@ FAST_ECO_FIGURE := doc/figures/layout_fast_eco.png
 
 .PHONY: fast-eco fast-eco-layout fast-eco-gds fast-eco-layout-picture fast-eco-check-spares
 
-$(eval $(call stamp,fast_eco_layout,$(FAST_ECO_START) flow/fast_eco.tcl flow/eco_edit.tcl flow/final_checks.tcl $(FAST_ECO_SDC) $(BACKEND_COMMON),$(BACKEND_KIT)))
+$(eval $(call stamp,fast_eco_layout,$(FAST_ECO_START) flow/fast_eco.tcl flow/eco_edit.tcl flow/spare_edit.tcl flow/final_checks.tcl $(FAST_ECO_SDC) $(BACKEND_COMMON),$(BACKEND_KIT)))
 
 $(FAST_ECO_DB): $(STAMPS)/fast_eco_layout.sum
 	$(call layout,flow/fast_eco.tcl,$(FAST_ECO_START),$@,$(BACKEND_ENV))

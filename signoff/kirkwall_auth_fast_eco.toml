@@ -26,6 +26,3 @@ gds   = "build/fast_eco/flow/7_fast_eco.gds"
 start  = "build/fast/flow/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["u_snapshot.valid_in$_DFF_PN0_", "u_snapshot.valid_before$_DFF_PN0_", "spare_39_flop_set", "spare_05_flop_set",
-          "u_snapshot.valid_in$_DFF_PN1_", "u_snapshot.valid_before$_DFF_PN1_", "eco_d_old_valid_in", "eco_d_old_valid_before"]
-reason = "the registers valid_in and valid_before move to two spare flops with set on the same clock leaf and take their names, and the old flops leave the leaf under names of their own; the cells stay in their places"
