@@ -435,7 +435,8 @@ during the write-back, and additions and subtractions share the adder.
    ====================================  ======
    Product mod p, operands apart         78
    Product mod p, one memory or square   86
-   Product mod n                         150
+   Product mod n, operands apart         150
+   Product mod n, one memory or square   151
    Addition or subtraction               18
    ====================================  ======
 

@@ -83,7 +83,9 @@ patched RTL in ``build/eco/src``. CI runs both after the ECO bench. Each
 target prints a PASS or FAIL line for every bench and fails when a bench
 fails or prints no verdict line, after the other benches have run. The
 table below gives each bench's time at four threads from an empty build
-folder and the survivors of section 3 that only it catches.
+folder and the survivors of section 3 that only it catches. The verifier
+folder's time, with the multiplier bench, is the base's, since the ECO
+patch leaves that folder and the RTL it reads unchanged.
 
 .. table:: Unit bench times and the survivors they catch
 
@@ -97,9 +99,9 @@ folder and the survivors of section 3 that only it catches.
    reset         66        66
    results       17        20
    snapshot      16        18
-   verifier      17        17
+   verifier      28        28       ``kw_mont_mul.sv`` ``d_memory`` load
    wrappers      6         7        ``kw_sram_256x32.sv`` read enable
-   total         234       232
+   total         245       243
    ============  ========  =======  ===========================================
 
 2.1 Core reset bench
@@ -152,11 +154,13 @@ catches 26 of 30 drawn mutants and 18 of 20 in control logic. These
 figures come from the sign-off command's function checks on the frozen RTL
 (runs/rtl_freeze.rst).
 
-Eight mutants survived the first drawing. Each now has a better test, and
+Eight mutants survived the first drawing, and the draw on the RTL with
+the SRAM request registers left one more (``kw_mont_mul.sv:112``). Each now
+has a better test, and
 ``tests/survivors/survivors.py`` applies each of them to a copy of the RTL
 and runs that test, which must fail on the mutant and pass without it.
 
-.. table:: Survivors of the first drawing and the tests that answer them
+.. table:: Survivors and the tests that answer them
 
    =====================================  =====================================  ========================================
    Mutant                                 Why the first bench missed it          Test that catches it
@@ -180,6 +184,10 @@ and runs that test, which must fail on the mutant and pass without it.
    ``kw_verifier.sv``, ``product``        ``MODMUL_CYCLES`` was only held        every verify, which checks
    inverted                               within the verify                      ``MODMUL_CYCLES`` exactly against the
                                                                                  model's count
+   ``kw_mont_mul.sv``, ``d_memory``       the verifier holds ``d_memory`` from   multiplier unit bench, which changes the
+   taken in every cycle but the start     start to done, and the register        command in every cycle after start and
+                                          ends with the same value               checks the memory, slot and data of
+                                                                                 every result word
    =====================================  =====================================  ========================================
 
 The ECO revision's draw also left ``kw_marker_gen.sv:68`` (``!req`` stuck at

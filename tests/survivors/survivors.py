@@ -22,6 +22,7 @@ UNIT_MSG_RX = ("tests/units/control", ("make", "-s", "msg_rx", "RTL={rtl}", "BUI
 UNIT_WRAPPERS = ("tests/units/wrappers", ("make", "-s", "test", "REPO={copy}", "BUILD={build}"))
 UNIT_LANE = ("tests/units/lane", ("make", "-s", "bench", "REPO={copy}", "BUILD={build}"))
 UNIT_MARKER_GEN = ("tests/units/marker_gen", ("make", "-s", "bench", "REPO={copy}", "BUILD={build}"))
+UNIT_MONT_MUL = ("tests/units/verifier", ("make", "-s", "mont_mul", "RTL={rtl}", "BUILD={build}"))
 TOP_WORKLOAD = (".", ("sh", "tb/run.sh", "workload"))
 TOP_CAPTURE = (".", ("sh", "tb/run.sh", "capture"))
 
@@ -63,6 +64,10 @@ SURVIVORS = [
      "assign product = engine_active & ~instruction[21];",
      "assign product = ~(engine_active & ~instruction[21]);",
      TOP_WORKLOAD),
+    (106, "kw_mont_mul.sv",
+     "      command_d_memory <= d_memory;\n      command_d_slot   <= d_slot;\n    end\n",
+     "      command_d_slot   <= d_slot;\n    end\n    if (rst_n && !start) begin\n      command_d_memory <= d_memory;\n    end\n",
+     UNIT_MONT_MUL),
 ]
 
 

@@ -1,5 +1,5 @@
 # ===========================================================================
-# Makefile  Verifier unit testbench
+# Makefile  Verifier and multiplier unit testbenches
 # ===========================================================================
 
 BUILD    ?= /var/cache/kirkwall/verifier/unit
@@ -28,7 +28,9 @@ SOURCES := tb_kw_verifier.sv \
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-.PHONY: run program model check-program clean
+.PHONY: all run mont_mul program model check-program clean
+
+all: run mont_mul
 
 run: check-program $(BUILD)/vectors.hex $(BUILD)/obj_dir/Vtb_kw_verifier
 	$(BUILD)/obj_dir/Vtb_kw_verifier +vectors=$(BUILD)/vectors.hex
@@ -55,6 +57,30 @@ $(BUILD)/obj_dir/Vtb_kw_verifier: $(SOURCES) $(RTL)/kw_verifier_program.svh
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL -I$(RTL) --top-module tb_kw_verifier \
 	  --Mdir $(BUILD)/obj_dir $(SOURCES)
+
+# ---------------------------------------------------------------------------
+# Multiplier alone, with its command changed in every cycle after start
+# ---------------------------------------------------------------------------
+MONT_MUL := $(BUILD)/mont_mul
+
+$(MONT_MUL)/operations.hex: operations.py $(MODEL)/p256.py $(MODEL)/verify_program.py
+	mkdir -p $(MONT_MUL)
+	python3 operations.py $@
+
+$(MONT_MUL)/obj_dir/Vtb_mont_mul: tb_mont_mul.sv $(RTL)/kw_mont_mul.sv
+	mkdir -p $(MONT_MUL)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module tb_mont_mul --Mdir $(MONT_MUL)/obj_dir tb_mont_mul.sv $(RTL)/kw_mont_mul.sv \
+	  > $(MONT_MUL)/build.log 2>&1
+
+# One flipped result bit must fail the bench
+mont_mul: $(MONT_MUL)/operations.hex $(MONT_MUL)/obj_dir/Vtb_mont_mul
+	$(MONT_MUL)/obj_dir/Vtb_mont_mul +operations=$(MONT_MUL)/operations.hex
+	if $(MONT_MUL)/obj_dir/Vtb_mont_mul +operations=$(MONT_MUL)/operations.hex +wrong_expectation \
+	    > $(MONT_MUL)/negative.log 2>&1; then \
+	  echo "multiplier bench passed a wrong expectation"; exit 1; \
+	fi
+	grep -m 1 '^FAIL' $(MONT_MUL)/negative.log | sed 's/^/wrong expectation: /'
 
 clean:
 	rm -rf $(BUILD)
