@@ -168,6 +168,16 @@ foreach pin [[pin_net $status1 CLK] getITerms] {
     lappend core_clock_flops [$pin getInst]
   }
 }
+
+# Any leaf of the ungated clk may take the two registers, so that the
+# nearest one with room is found even when the leaves of the registers
+# beside them are full
+foreach inst [$block getInsts] {
+  if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]
+      && [regexp {^clknet_leaf_[0-9]+_clk$} [[pin_net $inst CLK] getName]]} {
+    lappend core_clock_flops $inst
+  }
+}
 foreach {flop_name next net anchor reset_from} [list \
     {u_regs.irq_status\[2\]$_DFF_PN0_}   $status2_next $status2_net $status1 $status1 \
     {u_regs.irq_enable\[2\]$_DFFE_PN0P_} $enable2_next $enable2_net $enable1 $enable1] {
