@@ -55,17 +55,33 @@ set lead_nets {}
 if {[info exists ::env(SRAM_LEAD)]} {
   source flow/sram_lead.tcl
   lassign $::env(SRAM_LEAD) lead_least lead_aim lead_most
-  foreach sram [$block getInsts] {
-    if {[[$sram getMaster] getName] ne "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
-      continue
+  set lead_srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
+      lappend lead_srams $inst
     }
+  }
+  foreach sram $lead_srams {
     set before_trim [sram_lead $sram [arrival_registers $sram]]
     lassign [trim_sram_lead $sram $lead_aim ""] lead series nets
     foreach net $nets {
       dict set lead_nets $net 1
     }
-    puts [format "SRAM lead: %-32s %.3f ns extracted, %.3f with %d more in series" \
-            [string map {\\ {}} [$sram getName]] $before_trim $lead $series]
+
+    # The own clock check on the signed-off extraction has read up to
+    # 0.05 ns less lead than this one, so a lead under the least plus
+    # 0.06 ns gives back series buffers of the earlier stages
+    lassign [untrim_sram_lead $sram [expr {$lead_least + 0.06}]] lead removed untrimmed
+    if {$removed > 0} {
+      foreach net $nets {
+        dict unset lead_nets $net
+      }
+    }
+    foreach net $untrimmed {
+      dict set lead_nets $net 1
+    }
+    puts [format "SRAM lead: %-32s %.3f ns extracted, %.3f with %d more in series, %d taken out" \
+            [string map {\\ {}} [$sram getName]] $before_trim $lead $series $removed]
   }
 }
 

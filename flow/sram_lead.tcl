@@ -97,3 +97,36 @@ proc trim_sram_lead {sram aim estimate} {
   }
   list $lead $series $nets
 }
+
+# Series buffers at an SRAM's clock pin taken out again, the one at the pin
+# first, while the lead stays under a floor. Returns the lead, the count
+# of buffers taken out and the nets whose pins changed.
+proc untrim_sram_lead {sram floor} {
+  set registers [arrival_registers $sram]
+  set clock_pin [$sram findITerm A_CLK]
+  set lead      [sram_lead $sram $registers]
+  set removed   0
+  set nets      {}
+  while {$lead < $floor} {
+    set net [$clock_pin getNet]
+    set delay ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match *_clock_delay* [[$iterm getInst] getName]]} {
+        set delay [$iterm getInst]
+      }
+    }
+    if {$delay eq ""} {
+      break
+    }
+    set feed [[$delay findITerm A] getNet]
+    $clock_pin disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $clock_pin connect $feed
+    lappend nets $feed
+    incr removed
+    set lead [sram_lead $sram $registers]
+  }
+  list $lead $removed $nets
+}
+
