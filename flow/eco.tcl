@@ -326,5 +326,6 @@ set guard_pending [new_cell sg13g2_sdfrbpq_1 "$expander.guard_pending\$_DFF_PN0_
 join_chain $guard_pending $request_active
 puts "eco: third guard chip in $expander, [llength $::added] cells added"
 
+relieve_fanout
 place_added
 finish_eco eco

@@ -32,62 +32,6 @@ proc net_root {net} {
   return [expr {$inverted ? "NULL" : $inst}]
 }
 
-# A flop's output, or a buffered copy of it, near an anchor and with room
-# for one more load under the fanout limit of 8
-proc copy_with_room {net anchor} {
-  set copies [list $net]
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue current]
-    foreach pin [$current getITerms] {
-      set inst [$pin getInst]
-      if {[$pin isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-        set out [pin_net $inst X]
-        lappend copies $out
-        lappend queue $out
-      }
-    }
-  }
-  set best ""
-  set best_distance 1e12
-  lassign [$anchor getLocation] ax ay
-  foreach copy $copies {
-    if {[count_loads $copy] >= 8} {
-      continue
-    }
-    lassign [[driver $copy] getLocation] x y
-    set distance [expr {abs($x - $ax) + abs($y - $ay)}]
-    if {$distance < $best_distance} {
-      set best $copy
-      set best_distance $distance
-    }
-  }
-  if {$best ne ""} {
-    return $best
-  }
-
-  # Every copy is full: a new buffer beside the anchor takes over the load
-  # of the root net nearest to it, and serves the new load too
-  set loads {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      lassign [[$pin getInst] getLocation] x y
-      lappend loads [list [expr {abs($x - $ax) + abs($y - $ay)}] $pin]
-    }
-  }
-  set moved [lindex [lsort -real -index 0 $loads] 0 1]
-  set name "eco_copy_[llength $::added]"
-  set copy [new_net "${name}_x"]
-  new_cell sg13g2_buf_1 $name $anchor [list A $net X $copy]
-  $moved disconnect
-  $moved connect $copy
-  puts "eco_c: [$net getName] full, [[$moved getInst] getName] moved to buffer $name"
-  return $copy
-}
-
-proc source_near {flop_name anchor} {
-  return [copy_with_room [q_of $flop_name] $anchor]
-}
 
 # The loads that a new register's nets carry with it, for the record
 proc report_loads {flop} {
@@ -246,5 +190,6 @@ odb::dbNet_destroy $dead
 [$hold8 findITerm D] connect $old8
 puts "eco_c: read-back and revision 0x03, [llength $::added] cells added, 1 removed"
 
+relieve_fanout
 place_added
 finish_eco eco_c

@@ -146,6 +146,63 @@ proc expect_cell {name master pins} {
   return $inst
 }
 
+# A flop's output, or a buffered copy of it, near an anchor and with room
+# for one more load under the fanout limit of 8
+proc copy_with_room {net anchor} {
+  set copies [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach pin [$current getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set out [pin_net $inst X]
+        lappend copies $out
+        lappend queue $out
+      }
+    }
+  }
+  set best ""
+  set best_distance 1e12
+  lassign [$anchor getLocation] ax ay
+  foreach copy $copies {
+    if {[count_loads $copy] >= 8} {
+      continue
+    }
+    lassign [[driver $copy] getLocation] x y
+    set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+    if {$distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+
+  # Every copy is full: a new buffer beside the anchor takes over the load
+  # of the root net nearest to it, and serves the new load too
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend loads [list [expr {abs($x - $ax) + abs($y - $ay)}] $pin]
+    }
+  }
+  set moved [lindex [lsort -real -index 0 $loads] 0 1]
+  set name "eco_copy_[llength $::added]"
+  set copy [new_net "${name}_x"]
+  new_cell sg13g2_buf_1 $name $anchor [list A $net X $copy]
+  $moved disconnect
+  $moved connect $copy
+  puts "eco: [$net getName] full, [[$moved getInst] getName] moved to buffer $name"
+  return $copy
+}
+
+proc source_near {flop_name anchor} {
+  return [copy_with_room [q_of $flop_name] $anchor]
+}
+
 # A gate of a kind at any drive strength, with each given net on one of its
 # inputs, since repair resizes gates and swaps like pins
 proc expect_gate {name kind nets} {
@@ -256,6 +313,57 @@ proc take_run {anchor width} {
   }
   dict set ::fillers $y [lreplace $list $start [expr {$stop - 1}]]
   return [list $begin $y]
+}
+
+# A net that the change takes over the fanout limit of 8 hands the loads of
+# the new cells to a buffer beside its driver, since a start cell's net
+# may already carry eight
+proc relieve_fanout {} {
+  set added_insts [lmap entry $::added {lindex $entry 0}]
+  foreach net [dict keys $::touched] {
+    if {[count_loads $net] <= 8} {
+      continue
+    }
+    set moved {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && [$pin getInst] in $added_insts} {
+        lappend moved $pin
+      }
+    }
+    if {[llength $moved] == 0} {
+      continue
+    }
+
+    # Where the new loads alone leave the net full, the old loads nearest
+    # the driver go with them, scan inputs last
+    set driver_inst [driver $net]
+    lassign [$driver_inst getLocation] dx dy
+    set old {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && $pin ni $moved} {
+        lassign [[$pin getInst] getLocation] x y
+        set scan [expr {[[$pin getMTerm] getName] eq "SCD"}]
+        lappend old [list $scan [expr {abs($x - $dx) + abs($y - $dy)}] $pin]
+      }
+    }
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $old]] {
+      if {[count_loads $net] - [llength $moved] + 1 <= 8} {
+        break
+      }
+      lappend moved [lindex $entry 2]
+    }
+    if {[count_loads $net] - [llength $moved] + 1 > 8 || [llength $moved] > 8} {
+      error "[$net getName] stays over the fanout limit of 8"
+    }
+    set name "eco_fanout_[llength $::added]"
+    set copy [new_net "${name}_x"]
+    foreach pin $moved {
+      $pin disconnect
+      $pin connect $copy
+    }
+    new_cell sg13g2_buf_1 $name $driver_inst [list A $net X $copy]
+    puts "eco: [$net getName] over the fanout limit, [llength $moved] loads moved to buffer $name"
+  }
 }
 
 proc place_added {} {
