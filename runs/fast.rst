@@ -390,3 +390,14 @@ During the run the machine's used memory peaked at 23.4 GB of 47 GB, with
 the ten threads of the sign-off, the CI run and the own checks beside it.
 A second whole sign-off would need about as much again and another ten
 threads on the 15 cores, so the release keeps running them one at a time.
+
+8. Layout run 20, fixed RTL
+===========================
+
+Layout run 20 lays the grade out again on the RTL with the SRAM request
+registers and the sample pulse rule, on ECO C's die of layout run 18,
+and replaces run 14. Its utilization is 46.49% under the 46.5% cap, with
+44 spare clusters from the same cover, and its failed tries (a core sized
+from the new netlist, a spare across a region's edge) and their fixes are
+recorded with the other configurations' runs (Core reset fix, layout runs
+16 to 21). Run 14 stays reproducible from commit 58cec1f.

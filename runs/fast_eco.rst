@@ -219,3 +219,16 @@ The synthesized cells are those of each configuration's reference
 netlist: the grade's from ECO C's RTL, ECO D's from its patched RTL, which
 the equiv check proves the routed netlist equal to. The routed netlists
 hold the same cells.
+
+7. ECO D on layout run 20
+=========================
+
+On the grade of layout run 20, whose RTL resets ``valid_in`` and
+``valid_before`` to 1, ECO D is the revision change alone: one spare a22oi
+(``spare_34_a22oi``, 68.5 um from the gate it serves) and two tie
+connections, 10 nets routed again, no cell added, removed, moved or
+resized (layout run 21). The metal change of the two sample flops is kept
+in ``flow/fast_eco_sample_pulse.tcl`` and made ECO D's layout of run 15 at
+commit 58cec1f. Sign-off's equivalence (6 of 6) and frozen check (10 of
+10) pass on run 21; its mask list and whole sign-off are recorded with the
+other configurations' runs (Core reset fix, layout runs 16 to 21).

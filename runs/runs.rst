@@ -32,7 +32,11 @@ the cells of its synthesis, and replaces run 13. Run 15 is ECO D, made by
 a script on the database of run 14 with its spare cells, so its cells and
 area are run 14's. The timing of runs 14 and 15 is the routing stage's;
 their sign-offs are recorded in their own records (122.76 MHz speed grade,
-layout runs, section 7; ECO D, metal-only fix of the speed grade). The records of the runs (Placement runs 1 to 3, Routed run 4,
+layout runs, section 7; ECO D, metal-only fix of the speed grade). Runs 16
+to 21 lay every configuration out again on the RTL with the core reset
+fix, each made as before; their cells are those of the new synthesis with
+the cells that the ECO scripts add and remove, and their timing is the
+routing stage's (Core reset fix, layout runs 16 to 21). The records of the runs (Placement runs 1 to 3, Routed run 4,
 ECO revision, Eight-lane derivative, ECO C, 122.76 MHz speed grade, trial
 placement, 122.76 MHz speed grade, layout runs) give the reports, causes
 and fixes.
@@ -72,4 +76,14 @@ and fixes.
         to 0.1 ns above the aim
    15   ECO D in metal on the routed      final      32,714  +0.45     0.0       +0.14      0         0    0.756
         run 14, 3 spares rewired
+   16   base on the fixed RTL, core       final      32,584  +1.34     0.0       +0.13      0         0    0.743
+        held at RTL freeze
+   17   ECO revision on run 16            final      32,675  +1.34     0.0       +0.05      0         0    0.744
+   18   ECO C on run 17, 30 added,        final      32,704  +1.34     0.0       +0.05      0         0    --
+        1 removed
+   19   eight lanes on the fixed RTL      final      36,834  +1.34     0.0       +0.11      0         0    0.844
+   20   speed grade on the fixed RTL,     final      32,726  +0.46     0.0       +0.13      0         0    --
+        44 spare clusters
+   21   ECO D in metal on run 20,         final      32,726  +0.46     0.0       +0.13      0         0    --
+        1 spare rewired
    ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========

@@ -7,20 +7,20 @@ kirkwall_auth,bench_pass_end_ns,1.52703e+07
 kirkwall_auth,bench_pass_start_ns,1.50703e+07
 kirkwall_auth,bench_verify_cycles,508926
 kirkwall_auth,bench_verify_modmuls,4758
-kirkwall_auth,cell_area_um2,743793
+kirkwall_auth,cell_area_um2,742781
 kirkwall_auth,core_area_um2,5.42293e+06
 kirkwall_auth,die_area_um2,5.5264e+06
-kirkwall_auth,excepted_endpoints,2996
+kirkwall_auth,excepted_endpoints,3002
 kirkwall_auth,exceptions,30
-kirkwall_auth,hold_slack_ns,0.098249
+kirkwall_auth,hold_slack_ns,0.084179
 kirkwall_auth,max_delays_ns,48.775
 kirkwall_auth,period_ns,9.775
-kirkwall_auth,power_mw,23.6218
-kirkwall_auth,setup_slack_ns,1.36717
-kirkwall_auth,synth_cells,34083
-kirkwall_auth,timed_endpoints,36813
+kirkwall_auth,power_mw,22.9137
+kirkwall_auth,setup_slack_ns,1.34201
+kirkwall_auth,synth_cells,32575
+kirkwall_auth,timed_endpoints,36780
 kirkwall_auth,verify_bound_cycles,418704
-kirkwall_auth,wire_length_um,2.99079e+06
+kirkwall_auth,wire_length_um,2.98817e+06
 kirkwall_auth_eco,bench_auth_latency_cycles,529430
 kirkwall_auth_eco,bench_lanes,6
 kirkwall_auth_eco,bench_modmul_cycles,88
@@ -29,21 +29,21 @@ kirkwall_auth_eco,bench_pass_end_ns,1.52703e+07
 kirkwall_auth_eco,bench_pass_start_ns,1.50703e+07
 kirkwall_auth_eco,bench_verify_cycles,508926
 kirkwall_auth_eco,bench_verify_modmuls,4758
-kirkwall_auth_eco,cell_area_um2,745312
+kirkwall_auth_eco,cell_area_um2,744301
 kirkwall_auth_eco,core_area_um2,5.42293e+06
 kirkwall_auth_eco,die_area_um2,5.5264e+06
-kirkwall_auth_eco,eco_instances,90
-kirkwall_auth_eco,excepted_endpoints,3002
+kirkwall_auth_eco,eco_instances,91
+kirkwall_auth_eco,excepted_endpoints,3008
 kirkwall_auth_eco,exceptions,30
-kirkwall_auth_eco,hold_slack_ns,0.098102
+kirkwall_auth_eco,hold_slack_ns,0.0836
 kirkwall_auth_eco,max_delays_ns,48.775
 kirkwall_auth_eco,period_ns,9.775
-kirkwall_auth_eco,power_mw,23.569
-kirkwall_auth_eco,setup_slack_ns,1.36622
-kirkwall_auth_eco,synth_cells,32945
-kirkwall_auth_eco,timed_endpoints,36869
+kirkwall_auth_eco,power_mw,22.8548
+kirkwall_auth_eco,setup_slack_ns,1.342
+kirkwall_auth_eco,synth_cells,32650
+kirkwall_auth_eco,timed_endpoints,36836
 kirkwall_auth_eco,verify_bound_cycles,418704
-kirkwall_auth_eco,wire_length_um,3.00623e+06
+kirkwall_auth_eco,wire_length_um,3.00494e+06
 kirkwall_auth_eco_c,bench_auth_latency_cycles,529430
 kirkwall_auth_eco_c,bench_lanes,6
 kirkwall_auth_eco_c,bench_modmul_cycles,88

@@ -527,3 +527,69 @@ As in the earlier releases, the release bars' DRC left the kit's extra
 rules out, since the design has over 10,000 cells, and did not check
 density. The recorded runs above ran all of the deck's rules on the same
 GDS files with no marker.
+
+12. Runs on the core reset fix
+==============================
+
+Each configuration laid out again on the RTL with the SRAM request
+registers (layout runs 16 to 21) gets a whole sign-off with ``--record``,
+one at a time with ten threads. The base's passed on commit 2e80d96, which
+holds its RTL, scripts and layout, in 65 minutes, most of them in the
+kit's DRC deck::
+
+   signoff run signoff/kirkwall_auth.toml --record -j 10
+   PASS  equiv        6 of 6 items passed, 130 s
+   PASS  crossings    10 of 10 items passed, 174 s
+   PASS  slack        42 of 42 items passed, 436 s
+   PASS  bench        12 of 12 items passed, 666 s
+   PASS  clocks       16 of 16 items passed, 726 s
+   PASS  rtl          7 of 7 items passed, 729 s
+   PASS  mutants      2 of 2 items passed, 1621 s
+   PASS  ir           2 of 2 items passed, 1780 s
+   PASS  drc          3 of 3 items passed, 3899 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kirkwall_auth: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The crossing check passed with the two reset entries narrowed to the
+flops their reasons name. Its list holds, in ``func``, only the reset
+synchronizers' flops, the bridge's handshake and its held data; the search
+does not follow asynchronous clear pins, so the SRAM pins' behaviour at a
+core reset rests on the reset bench, not on this check.
+
+.. table:: Base sign-off figures before and after the fix
+
+   ==============================  ===================  ===================
+   Figure                          Release 1.3, run 5   Run 16
+   ==============================  ===================  ===================
+   Setup slack, slow corner        +1.367 ns            +1.342 ns
+   Hold slack, fast corner         +0.098 ns            +0.084 ns
+   Power on the workload           23.62 mW             22.91 mW
+   Static IR drop, VDD             0.024%               0.025%
+   Cell area                       743,793 um2          742,781 um2
+   ==============================  ===================  ===================
+
+The bench caught 26 of the 30 drawn mutants and 16 of the 20 in control
+logic. The draw left ``kw_mont_mul.sv:112`` uncaught beside the known
+survivors, and the multiplier unit bench now catches it (Kirkwall-AUTH
+verification, section 3).
+
+The ECO revision's first whole run on the new base was stopped after its
+clock check failed at the typical corner::
+
+   FAIL  clocks       14 of 16 items passed, 805 s
+           fail slew/func/typ_1p20V_25C: 203.63 ps (at most 150), u_regs.irq_status[2]$_DFF_PN0_/CLK; 6 of 6089 pins over
+
+ECO B's two registers had joined a clock leaf of the bridge about 500 um
+away, and they now take the nearest leaf of the ungated clock with room
+(commit b06a7c2, layout run 17 redone).
+
+The second whole run of the ECO revision, after the slew fix, failed the
+fanout check (``u_control.state[1]`` 9 pins, at most 8, in every view)
+with 29 other checks passing. With the fanout relief (commit d3e644a,
+layout run 17 again) it passed in 63 minutes::
+
+   signoff run signoff/kirkwall_auth_eco.toml --record -j 10
+   PASS  ir           2 of 2 items passed, 1716 s
+   PASS  drc          3 of 3 items passed, 3013 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS kirkwall_auth_eco: 30 passed; not applicable: rebuilt, levels, faults, record
