@@ -1206,10 +1206,10 @@ twentieth of the way out (section 14.4), layout run 14 measured 0.064% and
 ----------------
 
 The grade carries spare cells, so that a fix found after tape-out can be
-made in metal alone. They stand in 48 clusters, each of the 18 cells in
+made in metal alone. They stand in 44 clusters, each of the 18 cells in
 the table below and of the tie cells that hold their inputs. The mix
 follows the functions that the grade's netlist uses most (a22oi, o21ai,
-inverters, nand2, nor2, a21oi and xor2 make up 17,000 of its 32,700
+inverters, nand2, nor2, a21oi and xor2 make up 17,500 of its 32,700
 cells) and the cells that ECO A, B and C needed (26 mux2, 20 nor2b, 17 scan
 flops with reset, 17 or2 and 11 and2 among their 120). The and2 and or2 of
 those changes are a nand2 or nor2 with an inverter, buffers and delay
@@ -1253,10 +1253,11 @@ and the chain lengths stay within one of each other.
 
 The clusters are placed after the clock tree, in free space only, so that
 no cell of the grade moves, and the grade keeps the tree built without
-them (1,113 buffers on ``clk``). A first try placed them before the tree,
-and with the tied spare flops in the placement the tree builder gave the
-clock a deeper tree of 1,873 buffers.
-Each cluster's cells stand within 40 um of its centre. The centres are
+them (1,929 buffers on ``clk`` in 11 levels in layout run 20). Spares
+placed before the tree would put their tied flops into the placement,
+and the tree builder then gives the clock a deeper tree.
+Each cluster's cells stand within 40 um of its centre, in the region of
+that centre. The centres are
 chosen by a greedy cover: every standard cell has a spare of each kind
 within 450 um, measured as the Manhattan distance between cell centres,
 and every cell of the control unit, the register block, the capture unit
@@ -1264,18 +1265,18 @@ and the results unit within 225 um, since late changes are likeliest
 there. A wire of 450 um carries about 78 fF at the platform's 0.17 fF/um,
 which a spare of unit drive (``sg13g2_inv_1``) charges in about 0.45 ns at
 the slow corner, and 225 um in about 0.25 ns. The paths into those units
-keep at least 1 ns of slack at 8.145 ns (1.02 ns into the capture unit
-and 2.06 to 3.46 ns into the other three in layout run 14), and a longer
+keep at least 0.9 ns of slack at 8.145 ns (0.93 ns into the capture unit
+and 2.05 to 2.63 ns into the other three in layout run 20, slow corner), and a longer
 or critical wire takes the cluster's ``sg13g2_buf_2``. Each standard-cell region (the north
 band, the lane band and the two channels between the SRAMs of each row)
 has one cluster at least. The cover promises one spare of each kind in
 reach, so a change that needs two of a kind takes the second from the next
 cluster, and its wires are timed on the changed layout.
 
-The 48 clusters hold 1,200 cells and 16,373 um2, 0.30% of the core. The
-grade's routed cells take 739,265 um2 without them, so with the SRAMs'
-1,762,374 um2 the utilization of the 5,422,926 um2 core rises from 46.13% to
-46.43%, against the cap of 46.5% (section 14.3), which leaves 3,796 um2. The spare check counts the spares by kind and region on the routed
+The 44 clusters hold 1,100 cells and 15,009 um2, 0.28% of the core. The
+grade's routed cells take 743,749 um2 without them, so with the SRAMs'
+1,762,374 um2 the utilization of the 5,422,926 um2 core rises from 46.21% to
+46.49%, against the cap of 46.5% (section 14.3), which leaves 529 um2. The spare check counts the spares by kind and region on the routed
 layout and measures the two distances.
 
 14.7 ECO D in metal
@@ -1301,13 +1302,13 @@ their fanout.
    ==========================  ======================================  ====================================
 
 The grade's netlist holds the ``ID`` term of bits 1, 2, 8 and 9 as one
-active-low net, the output of the nand2 ``u_apb_bridge._1210_`` of the
+active-low net, the output of the nand2 ``u_apb_bridge._1177_`` of the
 register decode and its qualifier. It enters bit 8 at the B1 pin of the
-o21ai ``u_apb_bridge._1463_`` and bit 9 at the B pin of the nand2
-``u_apb_bridge._1489_``, where a high removes it. Bit 10's read logic holds
-the nand2 ``u_apb_bridge._1516_`` of one term into the C pin of the nand3
-``u_apb_bridge._1517_``. The a22oi takes that nand2's two inputs and the
-two inputs of ``u_apb_bridge._1210_``, all active high, and drives the C
+o21ai ``u_apb_bridge._1438_`` and bit 9 at the B1 pin of the o21ai
+``u_apb_bridge._1464_``, where a high removes it. Bit 10's read logic holds
+the nand2 ``u_apb_bridge._1492_`` of one term into the C pin of the nand3
+``u_apb_bridge._1493_``. The a22oi takes that nand2's two inputs and the
+two inputs of ``u_apb_bridge._1177_``, all active high, and drives the C
 pin, so that bit 10 gains the term. The script checks each of these cells
 and nets by name before it changes them.
 
