@@ -101,13 +101,13 @@ layout; the figures are those of the routing stage at the slow corner
    16   base                base's scripts, held core   +1.34      +0.13       0       46.20%        715c1eb5
    17   ECO revision        ECO script on run 16,       +1.34      +0.05       0       46.22%        243ce2d9
                             91 cells added
-   18   ECO C               ECO C script on run 17,     +1.34      +0.05       0       --            1040ad54
+   18   ECO C               ECO C script on run 17,     +1.34      +0.05       0       46.24%        1040ad54
                             30 added, 1 removed
    19   eight lanes         base's scripts, its own     +1.34      +0.11       0       46.08%        ae1f3f2d
                             held core
    20   speed grade         on ECO C's die, 44 spare    +0.46      +0.13       0       46.49%        206cf612
                             clusters
-   21   ECO D               metal only on run 20,       --         --          0       46.49%        --
+   21   ECO D               metal only on run 20,       +0.46      +0.13       0       46.49%        dbf0cceb
                             1 spare used
    ===  ==================  ==========================  =========  ==========  ======  ============  ==========
 
@@ -155,4 +155,4 @@ Not yet run on the final layouts: the whole sign-offs of ECO C, the
 derivative, the speed grade and ECO D, ECO C's and ECO D's own checks and
 mask list on layouts 18 and 21 as last built, the hand-off views of all
 but the base, the density runs, and a fresh-clone rebuild of the final
-commit. ECO D's routing-stage timing of run 21 was not read.
+commit.

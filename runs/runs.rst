@@ -79,11 +79,11 @@ and fixes.
    16   base on the fixed RTL, core       final      32,584  +1.34     0.0       +0.13      0         0    0.743
         held at RTL freeze
    17   ECO revision on run 16            final      32,675  +1.34     0.0       +0.05      0         0    0.744
-   18   ECO C on run 17, 30 added,        final      32,704  +1.34     0.0       +0.05      0         0    --
+   18   ECO C on run 17, 30 added,        final      32,704  +1.34     0.0       +0.05      0         0    0.745
         1 removed
    19   eight lanes on the fixed RTL      final      36,834  +1.34     0.0       +0.11      0         0    0.844
-   20   speed grade on the fixed RTL,     final      32,726  +0.46     0.0       +0.13      0         0    --
+   20   speed grade on the fixed RTL,     final      32,726  +0.46     0.0       +0.13      0         0    0.759
         44 spare clusters
-   21   ECO D in metal on run 20,         final      32,726  +0.46     0.0       +0.13      0         0    --
+   21   ECO D in metal on run 20,         final      32,726  +0.46     0.0       +0.13      0         0    0.759
         1 spare rewired
    ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========
