@@ -52,21 +52,21 @@ kirkwall_auth_eco_c,bench_pass_end_ns,1.52703e+07
 kirkwall_auth_eco_c,bench_pass_start_ns,1.50703e+07
 kirkwall_auth_eco_c,bench_verify_cycles,508926
 kirkwall_auth_eco_c,bench_verify_modmuls,4758
-kirkwall_auth_eco_c,cell_area_um2,746076
+kirkwall_auth_eco_c,cell_area_um2,745058
 kirkwall_auth_eco_c,core_area_um2,5.42293e+06
 kirkwall_auth_eco_c,die_area_um2,5.5264e+06
 kirkwall_auth_eco_c,eco_instances,120
-kirkwall_auth_eco_c,excepted_endpoints,3014
+kirkwall_auth_eco_c,excepted_endpoints,3020
 kirkwall_auth_eco_c,exceptions,30
-kirkwall_auth_eco_c,hold_slack_ns,0.098082
+kirkwall_auth_eco_c,hold_slack_ns,0.084225
 kirkwall_auth_eco_c,max_delays_ns,48.775
 kirkwall_auth_eco_c,period_ns,9.775
-kirkwall_auth_eco_c,power_mw,23.5723
-kirkwall_auth_eco_c,setup_slack_ns,1.36622
-kirkwall_auth_eco_c,synth_cells,33020
-kirkwall_auth_eco_c,timed_endpoints,36916
+kirkwall_auth_eco_c,power_mw,22.8567
+kirkwall_auth_eco_c,setup_slack_ns,1.342
+kirkwall_auth_eco_c,synth_cells,32504
+kirkwall_auth_eco_c,timed_endpoints,36883
 kirkwall_auth_eco_c,verify_bound_cycles,418704
-kirkwall_auth_eco_c,wire_length_um,3.01212e+06
+kirkwall_auth_eco_c,wire_length_um,3.01246e+06
 kirkwall_auth_fast,bench_auth_latency_cycles,529430
 kirkwall_auth_fast,bench_lanes,6
 kirkwall_auth_fast,bench_modmul_cycles,88
