@@ -593,3 +593,19 @@ layout run 17 again) it passed in 63 minutes::
    PASS  drc          3 of 3 items passed, 3013 s
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS kirkwall_auth_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+ECO C's whole run on layout run 18 passed on commit 1fffafc in 49
+minutes, with 120 instances counted against the base and its [frozen]
+table against the ECO revision::
+
+   signoff run signoff/kirkwall_auth_eco_c.toml --record -j 10
+   PASS  equiv        6 of 6 items passed, 232 s
+   PASS  frozen       7 of 7 items passed, 634 s
+   PASS  slack        42 of 42 items passed, 990 s
+   PASS  power        4 of 4 items passed, 1823 s
+   PASS  ir           2 of 2 items passed, 2077 s
+   PASS  drc          3 of 3 items passed, 2911 s
+   SIGNOFF PASS kirkwall_auth_eco_c: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures are setup +1.342 ns at the slow corner, hold +0.084 ns at the
+fast corner, 22.86 mW on the workload and 0.025% static drop on VDD.
