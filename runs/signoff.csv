@@ -119,17 +119,17 @@ kirkwall_auth_lanes8,bench_pass_end_ns,1.52726e+07
 kirkwall_auth_lanes8,bench_pass_start_ns,1.50726e+07
 kirkwall_auth_lanes8,bench_verify_cycles,508926
 kirkwall_auth_lanes8,bench_verify_modmuls,4758
-kirkwall_auth_lanes8,cell_area_um2,846993
+kirkwall_auth_lanes8,cell_area_um2,844289
 kirkwall_auth_lanes8,core_area_um2,5.65716e+06
 kirkwall_auth_lanes8,die_area_um2,5.76282e+06
-kirkwall_auth_lanes8,excepted_endpoints,3420
+kirkwall_auth_lanes8,excepted_endpoints,3426
 kirkwall_auth_lanes8,exceptions,30
-kirkwall_auth_lanes8,hold_slack_ns,0.099218
+kirkwall_auth_lanes8,hold_slack_ns,0.078941
 kirkwall_auth_lanes8,max_delays_ns,48.775
 kirkwall_auth_lanes8,period_ns,9.775
-kirkwall_auth_lanes8,power_mw,26.4691
-kirkwall_auth_lanes8,setup_slack_ns,1.25406
-kirkwall_auth_lanes8,synth_cells,36909
-kirkwall_auth_lanes8,timed_endpoints,42964
+kirkwall_auth_lanes8,power_mw,26.9212
+kirkwall_auth_lanes8,setup_slack_ns,1.32398
+kirkwall_auth_lanes8,synth_cells,36825
+kirkwall_auth_lanes8,timed_endpoints,42832
 kirkwall_auth_lanes8,verify_bound_cycles,418704
-kirkwall_auth_lanes8,wire_length_um,3.20777e+06
+kirkwall_auth_lanes8,wire_length_um,3.28904e+06

@@ -609,3 +609,19 @@ table against the ECO revision::
 
 Its figures are setup +1.342 ns at the slow corner, hold +0.084 ns at the
 fast corner, 22.86 mW on the workload and 0.025% static drop on VDD.
+
+The eight-lane derivative's whole run on layout run 19 passed on commit
+bb5d460 in 49 minutes::
+
+   signoff run signoff/kirkwall_auth_lanes8.toml --record -j 10
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  slack        42 of 42 items passed, 467 s
+   PASS  power        4 of 4 items passed, 1362 s
+   PASS  ir           2 of 2 items passed, 1688 s
+   PASS  drc          3 of 3 items passed, 2955 s
+   SIGNOFF PASS kirkwall_auth_lanes8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are setup +1.324 ns, hold +0.079 ns at the fast corner,
+26.92 mW, 0.024% static drop on VDD, a 20,460-cycle pass at eight lanes
+and 529,434 cycles from the last message word to the last result, on a
+die of 5.763 mm2 at 46.08% utilization.
