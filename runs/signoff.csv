@@ -75,20 +75,20 @@ kirkwall_auth_fast,bench_pass_end_ns,1.43952e+07
 kirkwall_auth_fast,bench_pass_start_ns,1.42286e+07
 kirkwall_auth_fast,bench_verify_cycles,508926
 kirkwall_auth_fast,bench_verify_modmuls,4758
-kirkwall_auth_fast,cell_area_um2,755638
+kirkwall_auth_fast,cell_area_um2,758758
 kirkwall_auth_fast,core_area_um2,5.42293e+06
 kirkwall_auth_fast,die_area_um2,5.5264e+06
-kirkwall_auth_fast,excepted_endpoints,3014
+kirkwall_auth_fast,excepted_endpoints,3020
 kirkwall_auth_fast,exceptions,30
-kirkwall_auth_fast,hold_slack_ns,0.117162
+kirkwall_auth_fast,hold_slack_ns,0.113305
 kirkwall_auth_fast,max_delays_ns,56.92
 kirkwall_auth_fast,period_ns,8.145
-kirkwall_auth_fast,power_mw,28.6847
-kirkwall_auth_fast,setup_slack_ns,0.438497
-kirkwall_auth_fast,synth_cells,32714
-kirkwall_auth_fast,timed_endpoints,37009
+kirkwall_auth_fast,power_mw,28.2738
+kirkwall_auth_fast,setup_slack_ns,0.361491
+kirkwall_auth_fast,synth_cells,32717
+kirkwall_auth_fast,timed_endpoints,36925
 kirkwall_auth_fast,verify_bound_cycles,418704
-kirkwall_auth_fast,wire_length_um,3.06995e+06
+kirkwall_auth_fast,wire_length_um,3.01279e+06
 kirkwall_auth_fast_eco,bench_auth_latency_cycles,529430
 kirkwall_auth_fast_eco,bench_lanes,6
 kirkwall_auth_fast_eco,bench_modmul_cycles,88
@@ -97,20 +97,20 @@ kirkwall_auth_fast_eco,bench_pass_end_ns,1.43952e+07
 kirkwall_auth_fast_eco,bench_pass_start_ns,1.42286e+07
 kirkwall_auth_fast_eco,bench_verify_cycles,508926
 kirkwall_auth_fast_eco,bench_verify_modmuls,4758
-kirkwall_auth_fast_eco,cell_area_um2,755638
+kirkwall_auth_fast_eco,cell_area_um2,758758
 kirkwall_auth_fast_eco,core_area_um2,5.42293e+06
 kirkwall_auth_fast_eco,die_area_um2,5.5264e+06
-kirkwall_auth_fast_eco,excepted_endpoints,3014
+kirkwall_auth_fast_eco,excepted_endpoints,3020
 kirkwall_auth_fast_eco,exceptions,30
-kirkwall_auth_fast_eco,hold_slack_ns,0.110706
+kirkwall_auth_fast_eco,hold_slack_ns,0.113305
 kirkwall_auth_fast_eco,max_delays_ns,56.92
 kirkwall_auth_fast_eco,period_ns,8.145
-kirkwall_auth_fast_eco,power_mw,28.692
-kirkwall_auth_fast_eco,setup_slack_ns,0.439249
-kirkwall_auth_fast_eco,synth_cells,32803
-kirkwall_auth_fast_eco,timed_endpoints,37009
+kirkwall_auth_fast_eco,power_mw,28.2742
+kirkwall_auth_fast_eco,setup_slack_ns,0.361491
+kirkwall_auth_fast_eco,synth_cells,33159
+kirkwall_auth_fast_eco,timed_endpoints,36925
 kirkwall_auth_fast_eco,verify_bound_cycles,418704
-kirkwall_auth_fast_eco,wire_length_um,3.07269e+06
+kirkwall_auth_fast_eco,wire_length_um,3.01347e+06
 kirkwall_auth_lanes8,bench_auth_latency_cycles,529434
 kirkwall_auth_lanes8,bench_lanes,8
 kirkwall_auth_lanes8,bench_modmul_cycles,88

@@ -625,3 +625,43 @@ Its figures are setup +1.324 ns, hold +0.079 ns at the fast corner,
 26.92 mW, 0.024% static drop on VDD, a 20,460-cycle pass at eight lanes
 and 529,434 cycles from the last message word to the last result, on a
 die of 5.763 mm2 at 46.08% utilization.
+
+The speed grade's whole run on layout run 20 passed on commit 93cc947 in
+43 minutes, with its outline and pins held to ECO C's layout::
+
+   signoff run signoff/kirkwall_auth_fast.toml --record -j 10
+   PASS  frozen       4 of 4 items passed, 192 s
+   PASS  equiv        6 of 6 items passed, 256 s
+   PASS  slack        42 of 42 items passed, 368 s
+   PASS  clocks       16 of 16 items passed, 486 s
+   PASS  ir           2 of 2 items passed, 1654 s
+   PASS  drc          3 of 3 items passed, 2590 s
+   SIGNOFF PASS kirkwall_auth_fast: 30 passed; not applicable: rebuilt, levels, faults, record
+
+ECO D's whole run on layout run 21 passed on commit 7a58d58 in 51
+minutes, with its [frozen] table against the grade (every layer below
+Metal1 held)::
+
+   signoff run signoff/kirkwall_auth_fast_eco.toml --record -j 10
+   PASS  equiv        6 of 6 items passed, 230 s
+   PASS  frozen       10 of 10 items passed, 316 s
+   PASS  slack        42 of 42 items passed, 500 s
+   PASS  drc          3 of 3 items passed, 3054 s
+   SIGNOFF PASS kirkwall_auth_fast_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. table:: Speed grade sign-off figures, 8.145 ns
+
+   ==============================  ===================  ===================
+   Figure                          Run 20, grade        Run 21, ECO D
+   ==============================  ===================  ===================
+   Setup slack, slow corner        +0.361 ns            +0.361 ns
+   Hold slack, fast corner         +0.113 ns            +0.113 ns
+   Power on the workload           28.27 mW             28.27 mW
+   Static IR drop, VDD             0.066%               0.066%
+   Utilization                     46.49%               46.49%
+   ==============================  ===================  ===================
+
+Every configuration on the fixed RTL is now signed off with ``--record``.
+The mutant draws of ECO C, the derivative, the grade and ECO D left the
+same survivors as the base's draw, each answered by the test that
+Kirkwall-AUTH verification, section 3 gives.
