@@ -1148,12 +1148,13 @@ which the 102.3 MHz grade repairs with buffers.
 
 The tree builder would balance an SRAM's clock pin with the registers, so
 the six 1024x64 clock pins are taken off the clock before the tree is
-built. The register tree then reaches its sinks through eight to ten
+built. The register tree then reaches its sinks through eight to eleven
 levels of buffers and clock gates, about 1.6 ns at the slow corner with
 the early derate. Each 1024x64 SRAM instead gets a branch of its own, no
 tree level of the register tree: a root buffer beside the ``clk`` pin
-drives, for each SRAM, a chain of ``sg13g2_buf_16`` cells, the first
-beside the root and one every 1,200 um along the way to the SRAM's pin.
+drives, for each SRAM, a chain of ``sg13g2_buf_16`` cells, the first a
+twentieth of the way out and the rest evenly spaced, at most 1,200 um
+apart, up to the SRAM's pin.
 A chain passes two to four buffers where the registers pass eight or
 more, so its SRAM's clock arrives about 0.5 ns earlier. Buffers in front
 of the register tree's root then delay every register, the small SRAMs
@@ -1161,8 +1162,9 @@ and the clock gates alike until the least lead reaches the aim, and each
 SRAM's lead is trimmed with small buffers in series at its pin, first on
 placement estimates, then on the global routes and last on the routed
 extraction. Skew and port timing count from the registers' own arrivals
-and do not move. The speed grade's tree takes two root buffers, and its
-mean register clock arrival is 1.74 ns at the slow corner.
+and do not move. The speed grade's tree takes four root buffers, and its
+mean register clock arrival is 1.65 ns at the slow corner in the delivered
+views of layout run 20.
 
 After the clock tree is built, each clock gate's clock pin leads its flops
 by the gate's own delay and the leaf levels below it, about 1.0 ns for a
@@ -1187,20 +1189,20 @@ grade.
 ----------------------
 
 At the same activity per cycle, the dynamic power grows with the clock
-rate. ECO C's workload takes 23.6 mW at 102.3 MHz, so the grade is
-expected near 28.3 mW, and the leakage does not grow. The static drop
-grows with the current, from 0.024% to about 0.029% at the chip's feed
+rate. ECO C's workload takes 22.9 mW at 102.3 MHz, so the grade is
+expected near 27.4 mW, and the leakage does not grow. The static drop
+grows with the current, from 0.025% to about 0.030% at the chip's feed
 points (section 12), against the limit of 3%. At the flow's default
 activity the block would draw about 8.3 mA in each TopMetal2 strap of the
 chip grid, far below the 160 mA that a 10 um strap can carry.
 
-The grade's sign-off measured 28.7 mW on the workload, and a static drop
-of 0.078% on VDD and 0.061% on VSS at the chip's feed points in layout run
-13. The drop was higher than expected because its worst place was beside
-the ``clk`` pin, where the root of the SRAM branches and the first buffer
-of each of the six chains stood together. With the first buffers a
-twentieth of the way out (section 14.4), layout run 14 measured 0.064% and
-0.048%, worst at the first buffer of one chain, far below the 3% limit.
+The grade's sign-off of layout run 20 measured 28.3 mW on the workload,
+and a static drop of 0.066% on VDD and 0.050% on VSS at the chip's feed
+points, worst at the first buffer of one SRAM chain beside the ``clk``
+pin, far below the 3% limit. The drop is higher than the current alone
+explains because the root of the SRAM branches and the first buffer of
+each chain stand near one another, which is why the first buffers are a
+twentieth of the way out (section 14.4).
 
 14.6 Spare cells
 ----------------
