@@ -1123,10 +1123,10 @@ Liberty, 7.71 ns with the late derate. With the capture flop's setup of
 0.338 ns and the 0.3 ns uncertainty, the read needs 8.35 ns, so no
 placement meets it with the SRAM clocked with its arrival registers. The
 lead is therefore sized from the signed-off path rather than from the
-trial. In the 102.3 MHz grade the worst read (R1) signs off at +1.367 ns
-with the routed tree's lead of up to 0.249 ns already in it. The same tree
-at 8.145 ns would leave 1.367 - 1.630 = -0.263 ns, so the lead must grow by
-at least 0.263 ns, and by some 0.04 ns more for the clock slew at the SRAM
+trial. In the 102.3 MHz grade the worst read (R0) signs off at +1.342 ns
+(layout run 16) with the routed tree's lead of up to 0.180 ns already in
+it. The same tree at 8.145 ns would leave 1.342 - 1.630 = -0.288 ns, so the
+lead must grow by at least 0.288 ns, and by some 0.04 ns more for the clock slew at the SRAM
 pin and the 5% OCV on its own clock branch.
 
 The lead is counted at the slow corner, with the derates of the setup
@@ -1170,12 +1170,12 @@ After the clock tree is built, each clock gate's clock pin leads its flops
 by the gate's own delay and the leaf levels below it, about 1.0 ns for a
 lane gate at the slow corner, so its enable must arrive about 1.0 ns
 before the period's end less the uncertainty and the gate's setup. The
-102.3 MHz grade's worst path had +1.367 ns, so the enables kept at least
+102.3 MHz grade's worst path has +1.342 ns, so the enables keep at least
 that much, and at 8.145 ns they may keep none. The first clock tree of the
 grade must report the gating check of every ``kw_clock_gate``, and an
 enable that misses is met by sizing its logic or by moving the gate down to
-the leaf level of its flops. The grade's tree left every enable at least
-1.4 ns in hand at the slow corner, so no gate was moved.
+the leaf level of its flops. The grade's tree leaves every enable at least
+1.29 ns in hand at the slow corner (layout run 20), so no gate is moved.
 
 The multiplier's accumulate add keeps 0.57 ns at placement because
 synthesis built a prefix carry chain at the shorter period. The multiply
