@@ -120,3 +120,38 @@ ECO D gave 145 markers in the same 13 rules, with the global figures below.
 
 ECO D's rerouted nets add 0.01% of Metal4 to the grade's figures. The window markers are 25 on Metal1 and 28 on
 each of Metal2 to Metal5 in both. The fill stays with the chip.
+
+5. Layouts on the fixed RTL
+===========================
+
+Both decks ran again on the six layouts of runs 16 to 21 (Core reset fix),
+in the development build folder on the final DEFs that the whole
+sign-offs read, with two threads a density run. The density runs and the
+antenna runs of the ECO revision, ECO C, the grade and ECO D ran at
+commits 1fffafc to 93cc947, those of the base and the derivative in the
+session before, on the same DEFs. The strict
+antenna run found no marker on any of the six GDS files, with all nine
+antenna rules run in each. The density deck fails every one of them on the
+minimums, as before, and reaches no maximum.
+
+.. table:: Global density in percent on the fixed RTL
+
+   ==========  ======  ======  ======  ==========  ===========  ======  ===========
+   Layer       Base    ECO     ECO C   Derivative  Speed grade  ECO D   Deck limits
+   ==========  ======  ======  ======  ==========  ===========  ======  ===========
+   Activ       29.03   29.04   29.04   29.24       29.07        29.07   35 to 55
+   GatPoly     24.10   24.09   24.09   24.19       24.03        24.03   15 or more
+   Metal1      22.79   22.80   22.80   22.86       22.88        22.88   35 to 60
+   Metal2      15.00   15.00   15.01   14.70       15.04        15.04   35 to 60
+   Metal3      17.26   17.27   17.27   16.99       17.15        17.15   35 to 60
+   Metal4      18.06   18.09   18.11   17.50       18.13        18.13   35 to 60
+   Metal5       9.64    9.65    9.66    9.55        9.74         9.74   35 to 60
+   TopMetal1   19.62   19.62   19.62   19.63       19.62        19.62   25 to 70
+   TopMetal2    0.00    0.00    0.00    0.00        0.00         0.00   25 to 70
+   Markers     147     147     147     143         146          146     --
+   ==========  ======  ======  ======  ==========  ===========  ======  ===========
+
+The markers fall in the same 13 rules as in section 3. The window
+minimums on Metal2 to Metal5 give 28 markers each everywhere, and on
+Metal1 27 in the base, the ECO revision and ECO C, 23 in the derivative
+and 26 in the grade and ECO D. The fill stays with the chip.
