@@ -136,23 +136,52 @@ buffers where an extracted lead is under 0.61 ns, and the grade holds
 4. Checks and sign-off
 ======================
 
-The base's whole sign-off passed on commit 2e80d96 (29 passed) and the
-ECO revision's on commit d3e644a (30 passed, 91 cells added and none
-moved from the base, setup +1.342 ns, hold +0.084 ns at the fast corner,
-22.85 mW), both with ``--record`` (Sign-off runs, section 12). The own
-checks passed on the base, the ECO revision, the derivative and the speed
-grade::
+Every configuration passed its whole sign-off with ``--record``, one at a
+time with ten threads (Sign-off runs, section 12).
+
+.. table:: Whole sign-offs on the fixed RTL
+
+   ==============  ===  =======  =======  ==========  ==========  ========  ======
+   Configuration   Run  Commit   Checks   Setup (ns)  Hold, fast  Power     IR VDD
+                                 passed               (ns)        (mW)
+   ==============  ===  =======  =======  ==========  ==========  ========  ======
+   base            16   2e80d96  29       +1.342      +0.084      22.91     0.025%
+   ECO revision    17   d3e644a  30       +1.342      +0.084      22.85     0.025%
+   ECO C           18   1fffafc  30       +1.342      +0.084      22.86     0.025%
+   eight lanes     19   bb5d460  29       +1.324      +0.079      26.92     0.024%
+   speed grade     20   93cc947  30       +0.361      +0.113      28.27     0.066%
+   ECO D           21   7a58d58  30       +0.361      +0.113      28.27     0.066%
+   ==============  ===  =======  =======  ==========  ==========  ========  ======
+
+The own checks passed on all six layouts, among them the grade's clock
+check and outline::
 
    PASS  clock_insertion  register insertion 1.974 ns (func slow), register skew 0.214 ns (func slow), other SRAMs lead 0.133 ns, window SRAMs lead 0.560 to 0.646 ns (window 0.55 to 1.0 ns), 6 views
    PASS  outline  utilization 46.49% (target 46, at most 46.5), aspect 1.4929 (target 1.5), die 2872.32 x 1924.02 um, macros 1762374 um2, cells 758758 um2, core 5422926 um2
 
-The unit benches passed on the base and the ECO revision (9 of 9 each),
-the equivalence proof of the ECO revision's synthesized netlist passed,
-and the base's hand-off views were written and read back. A fresh clone of
-commit 080907d rebuilt all six final DEFs of that commit unchanged.
+ECO C's own checks read 46.24% utilization and a 0.181 ns SRAM lead. The
+unit benches passed on the RTL of the base, the ECO revision, ECO C and
+ECO D (9 of 9 each; the derivative and the grade build the base's and
+ECO C's RTL), and the
+equivalence proofs of the ECO revision, ECO C, the grade and ECO D passed
+on their synthesized netlists. The grade's 20 own faults each failed their
+check, its drop-in comparison found ECO C's die, 217 signal pins, 2 supply
+pins and 3,610 feed points, with the pins' antenna figures differing on
+138 pins. ECO D's mask list changed Metal1 to Metal5 and Via1 to Via4 and
+no other layer, and the same check failed, as it must, on a copy with
+one cell moved 0.48 um. The
+strict antenna runs found no marker, and the density runs gave the
+figures of Density and antennas, section 5.
 
-Not yet run on the final layouts: the whole sign-offs of ECO C, the
-derivative, the speed grade and ECO D, ECO C's and ECO D's own checks and
-mask list on layouts 18 and 21 as last built, the hand-off views of all
-but the base, the density runs, and a fresh-clone rebuild of the final
-commit.
+The hand-off views of all six were written and read back in isolation,
+every mode and corner passing (Hand-off views, hand-off run 4).
+
+A fresh clone of commit 93cc947 in a folder of its own, with an empty
+build folder, ran ``make gds eco eco-c lanes8 fast fast-eco THREADS=4``
+in 12.9 minutes and rebuilt the six final DEFs of the table in section 3
+(715c1eb5, 243ce2d9, 1040ad54, ae1f3f2d, 206cf612, dbf0cceb),
+with every committed layout picture unchanged.
+
+The equivalence proof on ECO C's routed netlist itself was started again
+and stopped after 12 minutes without an answer, as before; ECO C's routed
+netlist reaches its RTL through the sign-off command's equiv check.
