@@ -141,17 +141,17 @@ time with ten threads (Sign-off runs, section 12).
 
 .. table:: Whole sign-offs on the fixed RTL
 
-   ==============  ===  =======  =======  ==========  ==========  ========  ======
-   Configuration   Run  Commit   Checks   Setup (ns)  Hold, fast  Power     IR VDD
-                                 passed               (ns)        (mW)
-   ==============  ===  =======  =======  ==========  ==========  ========  ======
+   ==============  ===  =======  =======  ==========  ==========  ========  =======
+   Configuration   Run  Commit   Checks   Setup (ns)  Hold, fast  Power     IR drop
+                                 passed               (ns)        (mW)      worst
+   ==============  ===  =======  =======  ==========  ==========  ========  =======
    base            16   2e80d96  29       +1.342      +0.084      22.91     0.025%
    ECO revision    17   d3e644a  30       +1.342      +0.084      22.85     0.025%
    ECO C           18   1fffafc  30       +1.342      +0.084      22.86     0.025%
    eight lanes     19   bb5d460  29       +1.324      +0.079      26.92     0.024%
    speed grade     20   93cc947  30       +0.361      +0.113      28.27     0.066%
    ECO D           21   7a58d58  30       +0.361      +0.113      28.27     0.066%
-   ==============  ===  =======  =======  ==========  ==========  ========  ======
+   ==============  ===  =======  =======  ==========  ==========  ========  =======
 
 The own checks passed on all six layouts, among them the grade's clock
 check and outline::

@@ -564,7 +564,7 @@ core reset rests on the reset bench, not on this check.
    Setup slack, slow corner        +1.367 ns            +1.342 ns
    Hold slack, fast corner         +0.098 ns            +0.084 ns
    Power on the workload           23.62 mW             22.91 mW
-   Static IR drop, VDD             0.024%               0.025%
+   Static IR drop, VDD             0.024%               0.020%
    Cell area                       743,793 um2          742,781 um2
    ==============================  ===================  ===================
 
@@ -596,7 +596,7 @@ layout run 17 again) it passed in 63 minutes::
 
 ECO C's whole run on layout run 18 passed on commit 1fffafc in 49
 minutes, with 120 instances counted against the base and its [frozen]
-table against the ECO revision::
+table against the base::
 
    signoff run signoff/kirkwall_auth_eco_c.toml --record -j 10
    PASS  equiv        6 of 6 items passed, 232 s
@@ -608,7 +608,8 @@ table against the ECO revision::
    SIGNOFF PASS kirkwall_auth_eco_c: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Its figures are setup +1.342 ns at the slow corner, hold +0.084 ns at the
-fast corner, 22.86 mW on the workload and 0.025% static drop on VDD.
+fast corner, 22.86 mW on the workload and a static drop of 0.020% on VDD
+and 0.025% on VSS.
 
 The eight-lane derivative's whole run on layout run 19 passed on commit
 bb5d460 in 49 minutes::
@@ -622,7 +623,8 @@ bb5d460 in 49 minutes::
    SIGNOFF PASS kirkwall_auth_lanes8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Its figures are setup +1.324 ns, hold +0.079 ns at the fast corner,
-26.92 mW, 0.024% static drop on VDD, a 20,460-cycle pass at eight lanes
+26.92 mW, a static drop of 0.021% on VDD and 0.024% on VSS, a 20,460-cycle
+pass at eight lanes
 and 529,434 cycles from the last message word to the last result, on a
 die of 5.763 mm2 at 46.08% utilization.
 
