@@ -321,3 +321,77 @@ below in ns, as setup / hold.
 The worst setup slack at a port is 1.860 ns, on the results at the slow
 corner, and the worst hold slack 0.139 ns, on APB at the fast corner. The
 points of section 6 hold for ECO C as well.
+
+9. Hand-off run 4, fixed RTL
+============================
+
+Hand-off run 4 delivers the layouts of the RTL with the SRAM request
+registers (Core reset fix, layout runs 16 to 21). It ran ``make
+eco-handoff eco-c-handoff lanes8-handoff fast-handoff fast-eco-handoff``
+with ``THREADS=4`` at commit bb5d460, one target after the other, on
+layout runs 17, 18, 20 and 21. Each target took 9 to 10 minutes. The
+base's views are those that ``make handoff`` wrote and read back earlier
+on 2026-12-28 (07:38 to 07:53 UTC) on the same final DEF of layout run 16
+(715c1eb5). ``lanes8-handoff`` found the derivative's views, written and
+read back earlier that day on layout run 19 (ae1f3f2d), up to date and
+made none of them again. The hand-off scripts did not change in between.
+The sums of the GDS, netlist and SPEF in each of the six manifests are
+those of the files of its layout run.
+
+All 12 reads of every configuration passed, the model read and the
+netlist read of both modes at the three corners, each with 217 signal
+pins in the LEF and in every model::
+
+   func slow: pass
+     read back: 217 LEF signal pins, 217 Liberty pins
+     read back: model func slow, 44 commands read, 10 inside the block, 0 unread, 0 ports unconstrained
+     read back: netlist func slow, 54 commands read, 0 unread, 0 ports unconstrained
+     read back: netlist port slack is within 2 ps of the project's constraints; model port slack:
+
+The lines above are the speed grade's. Every functional read gives the
+same counts, and every shift read two commands more. The netlist reads matched the project's constraints to
+within 2 ps everywhere. The base, the ECO revision and ECO C deliver one
+abstract, with the SHA-256 prefix fa204a17 in all three manifests, and
+ECO D delivers the speed grade's (40005146). The grade's abstract has ECO
+C's size, pins and obstructions, and differs from it only in the antenna
+figures of 138 pins.
+
+The worst port slack of the model reads over both modes and the three
+corners is given below in ns, with the mean ``clk`` arrival at the
+registers that the delivered SDC headers state. The worst hold slack is
+the same in both modes.
+
+.. table:: Hand-off run 4, worst model port slack and delivered ``clk`` arrival
+
+   ==============  ======  ===========================  ==================  =======================
+   Configuration   Layout  Worst setup                  Worst hold          Mean ``clk`` arrival,
+                   run                                                      slow, typ, fast
+   ==============  ======  ===========================  ==================  =======================
+   base            16      1.925, results, func slow    0.137, APB, fast    1.315, 0.869, 0.607
+   ECO revision    17      1.920, results, func slow    0.137, APB, fast    1.315, 0.869, 0.607
+   ECO C           18      1.921, results, func slow    0.137, APB, fast    1.316, 0.869, 0.607
+   eight lanes     19      1.750, results, func slow    0.135, APB, fast    1.366, 0.881, 0.602
+   speed grade     20      0.780, results, func slow    0.134, APB, fast    1.650, 1.070, 0.741
+   ECO D           21      0.780, results, func slow    0.134, APB, fast    1.650, 1.070, 0.741
+   ==============  ======  ===========================  ==================  =======================
+
+Against hand-off run 1, the base's mean ``clk`` arrival at the slow
+corner is 0.191 ns earlier (1.315 against 1.506 ns), its worst setup
+slack 0.057 ns larger and its worst hold slack 2 ps smaller. The speed
+grade's arrival is 0.334 ns later than ECO C's at the slow corner,
+because layout run 20 puts four buffers in front of the register tree's
+root to give the 1024x64 SRAMs their lead.
+
+The reset bounds are judged on the netlist read, as in section 5. The
+base gives 4.075, 4.429 and 4.620 ns in ``func`` and 2.221, 5.092 and
+6.790 ns in ``shift`` at the slow, typical and fast corners. The ECO
+revision and ECO C give the same in ``func`` and 2.181 ns in ``shift`` at
+the slow corner, the derivative 3.583 ns and the speed grade and ECO D
+3.644 ns. Every bound is met, but the base's ``shift`` slack at the slow
+corner is 4.101 ns smaller than the 6.322 ns of hand-off run 1, and the
+cause was not traced.
+
+Not checked in this run: the drop-in comparison of the grade with ECO C
+(``make fast-dropin``), in whose place the pins of the two abstracts and
+final DEFs were compared one by one, and any read by a chip-level flow. The points
+of section 6 hold for every configuration.
