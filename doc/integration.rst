@@ -21,21 +21,34 @@ TopMetal1. TopMetal2 belongs to the chip.
 Three six-lane revisions ship, base, ECO and ECO C (section 9). They
 share one abstract and one pin list. An eight-lane derivative of the base
 is delivered beside them with its own abstract (section 11), and a
-122.76 MHz speed grade of ECO C on ECO C's abstract and pins (section 12). Figures in this document name the run that made them. Layout
-run 5 is the base layout, signed off by sign-off run 3 and again by the
-release's sign-off, which rebuilt the same DEF and gave the same timing,
-clock and power figures (Sign-off runs, section 4). Only the IR drop
-changed, since the release feeds the grid at the chip's crossings.
+122.76 MHz speed grade of ECO C on ECO C's abstract and pins (section 12),
+with ECO D on the grade (section 13). Every configuration is laid out from
+the RTL with the SRAM request registers, and figures in this document name
+the run that made them. The layout runs are listed below.
 
-The ECO layout is layout run 7, made by the ECO script on the routed base
-database, with the third guard chip (specification, section 11). Release
-1.0 signed both revisions off and read both deliveries back (Release 1.0).
-Hand-off run 1 and the release built the same base and ECO DEFs (SHA-256
-prefixes 3c40032e and b2cb177c), so the hand-off figures below hold for
-both. ECO C is layout run 9, made by the ECO C script on the routed ECO
-database. Its views (hand-off run 3) keep the ECO revision's abstract byte
-for byte and its mean ``clk`` arrival, so the figures below hold for it
-as well, except the port slacks of Hand-off views, section 8.
+.. table:: Layout runs of the delivered configurations
+
+   ==============  ==========  ===========================================  ==========
+   Configuration   Layout run  Made by                                      Final DEF
+   ==============  ==========  ===========================================  ==========
+   base            16          the base's scripts                           715c1eb5
+   ECO revision    17          the ECO script on the routed database of     243ce2d9
+                               run 16
+   ECO C           18          the ECO C script on the routed database of   1040ad54
+                               run 17
+   eight lanes     19          the base's scripts with ``LANES = 8``        ae1f3f2d
+   speed grade     20          the grade's scripts on ECO C's die and pins  206cf612
+   ECO D           21          metal only on the routed database of run 20  dbf0cceb
+   ==============  ==========  ===========================================  ==========
+
+The views of every configuration come from hand-off run 4 (Hand-off
+views, section 9). The whole sign-offs with ``--record`` passed for the
+base on commit 2e80d96 and for the ECO revision on commit d3e644a (Sign-off
+runs, section 12), and for ECO C on commit 1fffafc, each on the final DEF
+above. The whole sign-offs of the derivative, the speed grade and ECO D
+(layout runs 19 to 21) had not ended when these notes were written.
+Release 1.3 delivered the earlier layouts, made from the RTL before
+the core reset fix, and they stay reproducible from commit 109ec84.
 
 2. Views
 ========
@@ -112,15 +125,16 @@ delay adds to the model once.
 3.1 Clock ports
 ---------------
 
-Both clock pins are on the north edge, on Metal4.
+Both clock pins are on the north edge, on Metal4, at the positions below
+in the final DEFs of layout runs 16, 17, 18, 20 and 21 alike.
 
-.. table:: Clock ports (abstract of layout run 5)
+.. table:: Clock ports
 
    ========  ==========================  ==========  ===========================
    Port      ``func``                    ``shift``   Pin, x from the left edge
    ========  ==========================  ==========  ===========================
    ``clk``   102.3 MHz                   25 MHz      1,453.92 um
-   ``pclk``  50 MHz, asynchronous to     25 MHz      2,065.92 um
+   ``pclk``  50 MHz, asynchronous to     25 MHz      2,063.52 um
              ``clk``
    ========  ==========================  ==========  ===========================
 
@@ -136,10 +150,10 @@ the corner.
 
 Two figures exist for that arrival. The delivered SDC, models and SPEF rest
 on the flow's extraction of the routed layout, and the header of each
-delivered SDC states the arrival that its delays assume (hand-off run 1).
-Sign-off extracts each corner afresh and reads the clock 6 to 8% later
-(sign-off run 3, on the same layout). Both are given below for the base
-revision.
+delivered SDC states the arrival that its delays assume (hand-off run 4).
+Sign-off extracts each corner afresh and reads ``clk`` 6 to 8% later and
+``pclk`` 5 to 9% later (the base's whole sign-off on commit 2e80d96, on the same layout run 16).
+Both are given below for the base revision.
 
 .. table:: Mean clock arrival at the registers, base revision
 
@@ -148,29 +162,33 @@ revision.
              delivered    sign-off     difference  delivered    sign-off     difference
              (ns)         (ns)         (ns)        (ns)         (ns)         (ns)
    ========  ===========  ===========  ==========  ===========  ===========  ==========
-   slow      1.506        1.621        0.115       0.315        0.332        0.017
-   typ       0.987        1.053        0.066       0.203        0.215        0.012
-   fast      0.693        0.735        0.042       0.139        0.151        0.012
+   slow      1.315        1.417        0.102       0.291        0.305        0.014
+   typ       0.869        0.928        0.059       0.187        0.198        0.011
+   fast      0.607        0.646        0.039       0.129        0.140        0.011
    ========  ===========  ===========  ==========  ===========  ===========  ==========
 
 The chip's clock tree should be balanced to the delivered arrival, because
 the chip's timing reads the delivered views and checks the interfaces
 against that arrival. The block's registers can then see the clock up to
-0.115 ns later than the chip's timing assumes (``clk``, slow corner). A
+0.102 ns later than the chip's timing assumes (``clk``, slow corner). A
 later clock takes the difference of its corner off the setup slack of an
-output and the hold slack of an input. Taken off every port slack of
-hand-off run 1 (section 4.4), it leaves each of them positive, the
-smallest being 0.114 ns of hold on the messages at the fast corner.
+output and the hold slack of an input. Taken off every port slack of the
+model reads of hand-off run 4 (section 4.4), it leaves each of them
+positive, the smallest being 0.106 ns of hold on the messages at the fast
+corner.
 
-The ECO revision's delivered SDC gives the same mean arrivals in hand-off
-run 1. Its early or late arrival differs from the base by 1 ps at three
-places, and its registers nearest the mean of ``clk`` are others (Hand-off
-views, hand-off run 1, section 2.2). The release's sign-off of layout run 7
-read 1.622 ns for ``clk`` at the slow corner (Sign-off runs, section 4).
+The ECO revision's delivered SDC states the base's mean arrivals, and ECO
+C's states 1.316 ns for ``clk`` at the slow corner and the base's
+elsewhere. Their registers nearest the mean of ``clk`` are others.
+Sign-off reads 1.417 ns (ECO revision, commit d3e644a) and 1.418 ns (ECO
+C, commit 1fffafc) for ``clk`` at the slow corner, and every difference
+of the two revisions is within 1 ps of the base's. The smallest port slack
+after taking off the difference is 0.106 ns of hold on the messages at
+the fast corner in both.
 
 The specification limits the insertion delay of ``clk`` to 2.7 ns and its
-skew to 0.6 ns. Sign-off run 3 measured 0.187 ns of skew over the
-registers, and 0.069 ns over the 120 registers at the ``clk`` ports at the
+skew to 0.6 ns. The base's sign-off measured 0.207 ns of skew over the
+registers, and 0.107 ns over the 117 registers at the ``clk`` ports at the
 slow corner.
 
 The project's own clock check counts the SRAM clock pins as sinks as well.
@@ -178,21 +196,24 @@ Its figures for the latest sink and the skew over every sink are given
 below, with the figures that the timing models hold for ``clk`` at an
 ideal input edge.
 
-.. table:: Clock tree of ``clk`` by corner
+.. table:: Clock tree of ``clk`` by corner, base revision
 
    ========  ===========  ===========  ==============  ===========================
    Corner    Latest sink  Skew, every  SRAM clock      Model clock tree path,
              (ns)         sink (ns)    lead (ns)       min to max, rise (ns)
    ========  ===========  ===========  ==============  ===========================
-   slow      1.810        0.363        0.249           1.243 to 1.577
-   typ       1.219        0.243        0.175           0.811 to 1.031
-   fast      0.905        0.188        0.127           0.571 to 0.724
+   slow      1.604        0.289        0.180           1.080 to 1.349
+   typ       1.101        0.193        0.121           0.710 to 0.900
+   fast      0.806        0.137        0.087           0.503 to 0.630
    ========  ===========  ===========  ==============  ===========================
 
-The first three columns come from the own checks on layout run 5, and the
-last from the functional models of hand-off run 1 for the base revision.
-The model's figures grow with the transition at the ``clk`` pin, as its
-tables give.
+The first three columns come from the own checks on layout run 16, and the
+last from the functional models of hand-off run 4. The model's figures
+grow with the transition at the ``clk`` pin, as its tables give. The own
+checks give the ECO revision (layout run 17) a latest sink of 1.607 ns, a
+skew of 0.292 ns and a lead of 0.180 ns at the slow corner, and ECO C
+(layout run 18) 1.609, 0.294 and 0.181 ns. The models of both reach
+1.355 ns at most at the slow corner.
 
 3.3 SRAM clock lead
 -------------------
@@ -200,10 +221,10 @@ tables give.
 The clock reaches the SRAM clock pins earlier than the registers. The
 clock tree stage puts buffers in front of an SRAM clock pin that leads the
 registers' mean by more than 0.15 ns at the slow corner, and routing then
-adds to the lead. The routed block keeps a lead of up to 0.249 ns (own
-checks, layout run 5), under the 0.4 ns that the own check allows. The
-lead lies inside the block and is held in the models' arcs, so it needs no
-action at the chip.
+adds to the lead. The routed block keeps a lead of up to 0.180 ns (own
+checks, layout runs 16 and 17) or 0.181 ns (layout run 18), under the
+0.4 ns that the own check allows. The lead lies inside the block and is
+held in the models' arcs, so it needs no action at the chip.
 
 4. Port budgets
 ===============
@@ -257,10 +278,11 @@ procedures of the sign-off command that a chip flow does not have.
 against the clock port. The late arrival at that register is added to a
 ``-max`` input delay and the early arrival to a ``-min`` one, and both are
 taken from output delays in the same way. The samples at the slow corner,
-for example, get ``-max 5.081`` (3.5 ns plus the late arrival of 1.581 ns)
-and ``-min 1.430``. Because the arrival differs by corner, each file holds
-one mode at one corner, and its header states the mean, early and late
-arrival of both clocks with the register nearest the mean.
+for example, get ``-max 4.881`` (3.5 ns plus the late arrival of 1.381 ns)
+and ``-min 1.249`` in the base revision. Because the arrival differs by
+corner, each file holds one mode at one corner, and its header states the
+mean, early and late arrival of both clocks with the register nearest the
+mean.
 
 The exceptions of the project's SDC are kept, each with the comment that
 gives its reason. They are listed below.
@@ -308,38 +330,43 @@ at the chip with the models' tables.
 4.4 Results
 -----------
 
-Sign-off run 3 met every budget in both modes at the three corners. Its
-worst port figures are given below.
+The base's whole sign-off on commit 2e80d96 met every budget in both modes
+at the three corners. Its worst port figures are given below.
 
-.. table:: Worst port slack (sign-off run 3)
+.. table:: Worst port slack, base sign-off on commit 2e80d96
 
    ==============  ======  =========  =================  ============
    Check           Mode    Corner     Pin                Slack (ns)
    ==============  ======  =========  =================  ============
-   Output setup    func    slow       ``res_data[42]``   2.822
-   Output hold     func    fast       ``prdata[16]``     0.147
+   Output setup    func    slow       ``res_valid``      2.701
+   Output hold     both    fast       ``prdata[9]``      0.144
    ==============  ======  =========  =================  ============
 
-Hand-off run 1 timed the delivered SDC of every mode and corner on the
+The ECO revision's sign-off (commit d3e644a) gave 2.699 ns and ECO C's
+(commit 1fffafc) 2.696 ns of output setup at the same pin, and both
+0.144 ns of output hold at ``prdata[9]``.
+
+Hand-off run 4 timed the delivered SDC of every mode and corner on the
 model. Its worst port slack over both modes and the three corners is given
-below (Hand-off views, hand-off run 1, section 5).
+below (Hand-off views, section 9).
 
-.. table:: Worst port slack on the model (hand-off run 1)
+.. table:: Worst port slack on the model (hand-off run 4)
 
-   ========  ==================================  ======================================
-   Revision  Setup                               Hold
-   ========  ==================================  ======================================
-   Base      1.868 ns, results, ``func`` slow    0.139 ns, APB, fast, both modes
-   ECO       1.861 ns, results, ``func`` slow    0.139 ns, APB, fast, both modes
-   ========  ==================================  ======================================
+   ============  ==================================  ======================================
+   Revision      Setup                               Hold
+   ============  ==================================  ======================================
+   Base          1.925 ns, results, ``func`` slow    0.137 ns, APB, fast, both modes
+   ECO           1.920 ns, results, ``func`` slow    0.137 ns, APB, fast, both modes
+   ECO C         1.921 ns, results, ``func`` slow    0.137 ns, APB, fast, both modes
+   ============  ==================================  ======================================
 
 The reset bounds are judged on the netlist read, since a model can only
 approximate a ``set_max_delay -ignore_clock_latency`` from a pin and reads
-them 0.31 to 1.41 ns looser. On the base netlist the reset slack is
-4.219, 4.510 and 4.669 ns in ``func`` and 6.322, 7.689 and 8.468 ns in
-``shift`` at the slow, typical and fast corners (hand-off run 1).
-
-The ECO netlist gives the same reset slack to within 3 ps (hand-off run 1).
+them looser. On the base netlist the reset slack is 4.075, 4.429 and
+4.620 ns in ``func`` and 2.221, 5.092 and 6.790 ns in ``shift`` at the
+slow, typical and fast corners (hand-off run 4). The ECO revision and ECO
+C give the same in ``func`` and 2.181, 5.066 and 6.773 ns in ``shift``
+(ECO revision 5.067 ns at the typical corner).
 
 5. Resets
 =========
