@@ -411,7 +411,7 @@ The testbench's ``resets`` run applies each reset alone in mid-traffic at
 its minimum length, in each ``clk`` cycle of an APB transfer, and both
 together. Its ``reset_access`` run starts an access in the first pclk cycle
 after each reset ends. Both runs passed on the RTL and on the synthesized
-and routed netlists in sign-off run 3. The reset unit bench makes ``rst_n``
+and routed netlists in the base's whole sign-off on commit 2e80d96. The reset unit bench makes ``rst_n``
 fall between ``clk`` edges while an access of each SRAM is registered
 (Kirkwall-AUTH verification, section 2.1).
 
@@ -425,25 +425,26 @@ Every flop is a scan flop, and the clock gates take ``scan_en`` as their
 test enable. ``test_mode`` takes each reset straight from its pin. The
 test pins are on the south edge. The chains are stitched by location after
 global placement and do not invert. No chain ends on a synchronizer's first
-stage, and no chain crosses between the two clocks. The chains of both
-revisions are given below, as traced from ``scan_in`` to ``scan_out`` in
-the delivered netlists of hand-off run 1.
+stage, and no chain crosses between the two clocks. The chains of the
+three revisions are given below, as the own scan check traces them from
+``scan_in`` to ``scan_out`` in the routed netlists of layout runs 16, 17
+and 18.
 
-.. table:: Scan chains (hand-off run 1, layout runs 5 and 7)
+.. table:: Scan chains (own checks, layout runs 16 to 18)
 
-   =====  ========  ===========  ===========
-   Chain  Clock     Flops, base  Flops, ECO
-   =====  ========  ===========  ===========
-   0      ``clk``   854          856
-   1      ``clk``   855          855
-   2      ``clk``   855          855
-   3      ``clk``   854          856
-   4      ``clk``   855          857
-   5      ``clk``   855          855
-   6      ``clk``   855          859
-   7      ``pclk``  90           90
-   All              6,073        6,083
-   =====  ========  ===========  ===========
+   =====  ========  ===========  ===========  ============
+   Chain  Clock     Flops, base  Flops, ECO   Flops, ECO C
+   =====  ========  ===========  ===========  ============
+   0      ``clk``   855          857          857
+   1      ``clk``   856          856          856
+   2      ``clk``   855          855          855
+   3      ``clk``   856          858          859
+   4      ``clk``   855          857          863
+   5      ``clk``   856          856          856
+   6      ``clk``   856          860          860
+   7      ``pclk``  90           90           90
+   All              6,079        6,089        6,096
+   =====  ========  ===========  ===========  ============
 
 6.2 Shift
 ---------
@@ -452,11 +453,10 @@ A shift holds ``test_mode`` and ``scan_en`` high and both resets inactive,
 and runs ``clk`` and ``pclk`` at 40 ns. The chain inputs are set before the
 rising edge within the budget of section 4, and the chain outputs change
 after it. The own scan shift simulation drives both clocks on the same
-edges, shifts a pattern through every chain and compares every bit at
-``scan_out``. It passed on layout run 5.
-
-On the ECO revision the shift simulation passed on layout run 7 in the
-release's own checks, through 8 chains of 6,083 flops.
+edges for 920 cycles, shifts a pattern into every chain and compares every
+pattern bit that reaches ``scan_out`` (65 to 831 bits a chain in the base
+revision). It passed on layout runs 16, 17 and 18, through 8 chains of
+6,079, 6,089 and 6,096 flops.
 
 The ``shift`` mode leaves ``scan_en`` and ``test_mode`` free, so capture
 cycles at 25 MHz with ``test_mode`` high are timed in that mode as well.
@@ -471,9 +471,11 @@ flow from the netlist.
 
 The block has one supply pair, ``VDD`` at 1.2 V nominal and ``VSS``, on
 vertical TopMetal1 straps that are also its supply pins. The SRAM supplies are
-joined to them inside the block. The straps are given below.
+joined to them inside the block. The straps are given below. They are the
+same in the final DEFs of layout runs 16, 17, 18, 20 and 21 and in the
+abstract of hand-off run 4, and unchanged from release 1.3.
 
-.. table:: Supply pins (abstract of layout run 5)
+.. table:: Supply pins
 
    =======  ======  =========  =======  =============================  ==================
    Net      Straps  Width      Pitch    First strap, x                 Extent in y
@@ -482,20 +484,18 @@ joined to them inside the block. The straps are given below.
    ``VDD``  95      3 um       30 um    31.08 um                       11.12 to 1,913.31
    =======  ======  =========  =======  =============================  ==================
 
-Nothing is drawn on TopMetal2 in layout run 5 (own checks).
-
-Nothing is drawn on TopMetal2 in layout run 7 either (the release's own
-checks), and the ECO script leaves the power grid as it is.
+Nothing is drawn on TopMetal2 in any of layout runs 16 to 21 (own
+checks), and the ECO scripts leave the power grid as it is.
 
 7.2 Drop in the block
 ---------------------
 
-The block draws 23.6 mW under the testbench's workload at the typical
-corner (sign-off run 3). With every point of the 95 pin shapes of each net
-held at an ideal supply, the same run found a static drop of 0.284 mV
-(0.024%) on ``VDD`` and 0.256 mV (0.021%) on ``VSS``. The chip feeds the
-pins only where its straps cross them, and the drop with that feed is
-given in section 7.3.
+The block draws 22.91 mW under the testbench's workload at the typical
+corner in the base's whole sign-off on commit 2e80d96, 22.85 mW in the ECO
+revision's (commit d3e644a) and 22.86 mW in ECO C's (commit 1fffafc). The
+chip feeds the pins only where its straps cross them, and the drop with
+that feed is given in section 7.3. The drop with every point of the pin
+shapes held at an ideal supply was not run on these layouts.
 
 7.3 Chip grid
 -------------
@@ -516,15 +516,16 @@ across its TopMetal1 pins, as given below.
    ``VSS`` strap centres               y = 100 + 100 k um from the die origin
    Space between straps                40 um
    Share of TopMetal2 over the block   20%
-   Current per strap                   at most about 7 mA
+   Current per strap                   at most about 6 mA
    ==================================  ==========================================
 
 The 40 um spaces keep the kit's TM2.bR rule, which asks for 5 um between
 TopMetal2 lines where one is wider than 5 um and they run side by side for
 over 50 um. The chip must keep it in its straps and rings over and beside
 the block alike. The current per strap is taken at the flow's
-default-activity estimate of 141 mW at 1.08 V, and is about 1.0 mA at the
-workload's power. Both lie far below the 160 mA that the kit's technology
+default-activity estimate of 112 mW at 1.08 V (final stage of layout run
+16), shared by 18 straps of a net, and is about 1 mA at the workload's
+power. Both lie far below the 160 mA that the kit's technology
 LEF allows a 10 um strap. The pins span 1,902 um, so any vertical offset of
 the grid crosses every pin with 18 or 19 straps of its net, and the drop
 below does not rest on the chosen offset. The block can be placed in any
@@ -532,23 +533,21 @@ orientation that keeps its TopMetal1 pins vertical.
 
 Sign-off feeds each rail at the crossings of these straps with the pins of
 the same net, 1,805 points per net, which ``flow/power_sources.py`` takes
-from the final DEF. The run of ``signoff run signoff/kirkwall_auth.toml
---only power,ir`` on 2026-12-26 gave the drop below at the workload's power
-and 1.2 V (Static IR drop at the chip's feed points, section 3), and the
-release's whole sign-off gave the same figures (Sign-off runs, section 4).
+from the final DEF. The base's whole sign-off on commit 2e80d96 gave the
+drop below at the workload's power and 1.2 V.
 
-.. table:: Static drop at the crossings, base revision (layout run 5, release 1.0)
+.. table:: Static drop at the crossings, base revision (layout run 16)
 
    =======  ===========  ========  ==========  ===========
    Net      Feed points  Drop      Drop (%)    Limit (%)
    =======  ===========  ========  ==========  ===========
-   ``VDD``  1,805        0.286 mV  0.0238      3
-   ``VSS``  1,805        0.258 mV  0.0215      3
+   ``VDD``  1,805        0.241 mV  0.0201      3
+   ``VSS``  1,805        0.299 mV  0.0249      3
    =======  ===========  ========  ==========  ===========
 
-Layout run 7, the ECO layout, has the same 1,805 feed points per net. The
-release's sign-off of it gave 0.286 mV (0.0238%) on ``VDD`` and 0.257 mV
-(0.0214%) on ``VSS``.
+The worst points are the clock buffers ``clkbuf_3_1_0_clk`` (``VDD``) and
+``clkbuf_leaf_44_clk`` (``VSS``). The sign-offs of the ECO revision and of
+ECO C feed the same 1,805 points per net and gave the same figures.
 
 The chip's own drop up to the crossings, along its TopMetal2 straps,
 through TopVia2 and in the package, is not known and is not part of these
@@ -563,26 +562,32 @@ within the specification's limit of 3% per rail.
 
 The abstract is written in LEF 5.8 with class BLOCK.
 
-The abstract is the same file in both revisions, with one SHA-256 sum in
-both manifests of hand-off run 1 and of the release.
+The abstract is the same file in the three revisions, with one SHA-256 sum
+in their manifests of hand-off run 4.
 
 Its 217 signal pins are 0.2 um wide and 0.72 um deep at the die edge, at a
-pitch of at least 2.1 um. They are placed by edge as given below.
+pitch of at least 2.1 um. They are placed by edge as given below, in the
+final DEFs of layout runs 16, 17, 18, 20 and 21 alike.
 
-.. table:: Signal pins (abstract of layout run 5)
+.. table:: Signal pins
 
    ========  =========  =====  =====================================  =====================
    Edge      Layer      Pins   Ports                                  Along the edge (um)
    ========  =========  =====  =====================================  =====================
    North     Metal4     122    messages                               493.9 to 575.5
-                               ``rst_n``, ``clk``                     1,441.9 and 1,453.9
+                               ``rst_n``, ``clk``                     1,429.9 and 1,453.9
                                APB, ``pclk``, ``presetn``             1,969.9 to 2,809.9
-   East      Metal3     72     results                                495.2 to 839.6
-                               ``irq``                                1,331.0
-   South     Metal4     18     ``scan_in``, ``scan_out``,             796.3 to 1,849.9
+   East      Metal3     72     results                                495.2 to 843.8
+                               ``irq``                                1,333.1
+   South     Metal4     18     ``scan_in``, ``scan_out``,             796.3 to 1,943.5
                                ``scan_en``, ``test_mode``
-   West      Metal3     5      samples                                388.1 to 839.6
+   West      Metal3     5      samples                                392.3 to 843.8
    ========  =========  =====  =====================================  =====================
+
+The edges, layers and counts are those of release 1.3, but not every
+position is. ``rst_n``, ``pclk``, ``irq`` and the ends of the result,
+sample and scan groups moved, so a chip floorplan drawn on release 1.3's
+abstract must take the new one.
 
 8.2 Obstructions
 ----------------
@@ -596,11 +601,11 @@ outside the die edge.
 
 Every input that drives a gate carries its gate area and the maximum
 area and side-area ratios, and every output carries its diffusion area.
-In the abstract of layout run 5, 214 pins carry the partial metal area of
-the block's own wire to the pin.
-``paddr[0]``, ``paddr[1]`` and ``penable`` carry none, because no logic
-reads them. The block's own nets pass the antenna check (sign-off run 3),
-and the chip's router must count the partial areas given.
+In the abstract of hand-off run 4, 214 pins carry the partial metal area
+of the block's own wire to the pin. ``paddr[0]``, ``paddr[1]`` and
+``penable`` carry none, because no logic reads them. The block's own nets
+pass the antenna check (the base's whole sign-off on commit 2e80d96), and
+the chip's router must count the partial areas given.
 
 9. Revisions
 ============
