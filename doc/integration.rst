@@ -43,10 +43,11 @@ the run that made them. The layout runs are listed below.
 
 The views of every configuration come from hand-off run 4 (Hand-off
 views, section 9). The whole sign-offs with ``--record`` passed for the
-base on commit 2e80d96 and for the ECO revision on commit d3e644a (Sign-off
-runs, section 12), and for ECO C on commit 1fffafc, each on the final DEF
-above. The whole sign-offs of the derivative, the speed grade and ECO D
-(layout runs 19 to 21) had not ended when these notes were written.
+base on commit 2e80d96, the ECO revision on commit d3e644a, ECO C on
+commit 1fffafc and the derivative on commit bb5d460, each on the final DEF
+above (Sign-off runs, section 12). The whole sign-offs of the speed grade
+and ECO D (layout runs 20 and 21) had not ended when these notes were
+written.
 Release 1.3 delivered the earlier layouts, made from the RTL before
 the core reset fix, and they stay reproducible from commit 109ec84.
 
@@ -637,25 +638,29 @@ below.
                                                  guard chip
    Design review E5             open             open                    closed by ``PRN[9]``
    Abstract, pins, budgets      same             same                    same
-   Flops                        6,073            6,083                   6,090
-   GDS, netlist, SPEF,          own              own, 90 instances       own, 31 instances
+   Flops                        6,079            6,089                   6,096
+   GDS, netlist, SPEF,          own              own, 91 instances       own, 30 instances
    models, SDC                                   added to the routed     added to the routed
                                                  base                    ECO revision and one
                                                                          removed
    ===========================  ===============  ======================  ======================
 
-The ECO revision adds 90 instances to the routed base database: 76 for ECO
-A's lane logic and ECO B, and 14 in the code expander for the third guard
-chip, two of them registers. None is moved. The release's sign-off of
-layout run 7 passed with its [frozen] table against the base (Sign-off
-runs, section 4).
+The flops are those that the own scan check finds on the chains of layout
+runs 16, 17 and 18 (section 6.1). The ECO revision adds 91 instances to the
+routed base database (layout run 17): 76 for ECO A's lane logic and ECO B,
+14 in the code expander for the third guard chip, two of them registers,
+and one buffer that takes two loads of a net that the change put over the
+fanout limit. None is moved. Its whole sign-off on commit d3e644a passed
+with its [frozen] table against the base (Sign-off runs, section 12).
 
-ECO C adds 31 instances to the routed ECO revision (layout run 9): seven
-registers, six for ``PRN[9]`` of the lanes and one in the code expander,
-with their selects, the inversion of period m + 2, the read-back of bit 9
-and one buffer. It removes the gate that ECO B put before bit 8 of the
+ECO C adds 30 instances to the routed ECO revision (layout run 18): six
+registers for ``PRN[9]`` of the lanes, 12 cells in the code expander for
+period m + 2, one of them a register, and 12 for the read-back of bit 9
+and the revision. It removes the gate that ECO B put before bit 8 of the
 bridge's read data, so that ``ID`` reads revision 0x03. Counted against
-the base, the three changes add 120 instances and move none.
+the base, the three changes add 121 instances, remove one and move none,
+and ECO C's whole sign-off on commit 1fffafc passed with its [frozen]
+table against the base.
 
 E1 concerns the neighbour rule of ECO A, which the base revision does not
 have. E5 holds in the base and ECO revisions. With a code phase of 10,229
@@ -711,16 +716,16 @@ on a model that leaves other ports untimed than the netlist. Both leave
 ``paddr[1:0]`` and ``penable`` untimed, which no logic reads, and
 ``res_tag[4]``, which a tie cell drives.
 
-In hand-off run 1 and again in the release all 12 reads of each revision
-passed, both modes at the three corners, with 217 signal pins in the
-abstract and in every model.
+In hand-off run 4 all 12 reads of every configuration passed, both modes
+at the three corners, with 217 signal pins in the abstract and in every
+model (Hand-off views, section 9).
 
 The isolation hides only the repository, the build folder and the sign-off
 installation. The rest of the machine stays visible to the sessions,
 although nothing in the delivery names it. The read-back uses OpenROAD and
-the kit, not the tools of a chip flow. The sign-off runs compared the base
-GDS with the netlist (219 ports in sign-off run 3) and found no DRC marker
-on it.
+the kit, not the tools of a chip flow. The base's whole sign-off on commit
+2e80d96 compared the GDS of layout run 16 with its netlist (231,529
+instances, 43,237 nets and 219 ports) and found no DRC marker on it.
 
 No chip-level flow has read the views yet, and the integrator's acceptance
 of the abstracts is outstanding.
@@ -737,7 +742,7 @@ The following must be checked in the chip's own flow:
   commands left out where the model stands in for the block and kept where
   the netlist does (section 4.2).
 - The chip's clock tree against the delivered arrival of section 3.2 at
-  every corner, allowing for sign-off's arrival up to 0.115 ns later.
+  every corner, allowing for sign-off's arrival up to 0.102 ns later.
 - The port budgets of section 4 in both modes at every corner, with hold
   at the fast corner.
 - The chip's wires to the block's pins against the antenna data of
@@ -770,11 +775,11 @@ The following must be checked in the chip's own flow:
 The eight-lane derivative is the base revision's RTL built with
 ``LANES = 8`` on an outline of its own (specification, section 13). It is
 delivered as the same 16 views and manifest by ``make lanes8-handoff``
-into ``build/lanes8/handoff``, and read back in the same way (hand-off run
-2). Everything in sections 2 to 8 holds for it except the figures below,
-which come from layout run 8, its sign-off run 1 and hand-off run 2. The
-pins keep the base's names, sides and layers, at positions that follow
-the derivative's outline.
+into ``build/lanes8/handoff``, and read back in the same way. Everything
+in sections 2 to 8 holds for it except the figures below, which come from
+layout run 19, its whole sign-off on commit bb5d460 (Sign-off runs,
+section 12) and hand-off run 4. The pins keep the base's names, sides and
+layers, at positions that follow the derivative's outline.
 
 .. table:: Derivative against the base revision
 
@@ -785,27 +790,28 @@ the derivative's outline.
    Lanes, ``res_tag`` lane numbers       8, 0 to 7                 6, 0 to 5
    Die                                   2,931.84 x 1,965.60 um    2,872.32 x 1,924.02 um
    Pin names, sides and layers           as the base               section 8
-   Flops                                 7,105                     6,073
-   Scan chains 0 to 6, chain 7           1,002 or 1,003, 90        854 or 855, 90
-   Mean ``clk`` arrival, delivered,      1.338, 0.886, 0.625 ns    1.506, 0.987, 0.693 ns
+   Flops                                 7,111                     6,079
+   Scan chains 0 to 6, chain 7           1,003, 90                 855 or 856, 90
+   Mean ``clk`` arrival, delivered,      1.366, 0.881, 0.602 ns    1.315, 0.869, 0.607 ns
    slow, typ, fast
-   Mean ``clk`` arrival, sign-off,       1.460, 0.961, 0.675 ns    1.621, 1.053, 0.735 ns
+   Mean ``clk`` arrival, sign-off,       1.451, 0.928, 0.633 ns    1.417, 0.928, 0.646 ns
    slow, typ, fast
-   Mean ``pclk`` arrival, delivered,     0.304, 0.194, 0.133 ns    0.315, 0.203, 0.139 ns
+   Mean ``pclk`` arrival, delivered,     0.287, 0.186, 0.129 ns    0.291, 0.187, 0.129 ns
    slow, typ, fast
-   Worst port slack, model read          1.954 ns setup (results,  1.868 ns setup (results,
-                                         slow), 0.135 ns hold      slow), 0.139 ns hold
+   Worst port slack, model read          1.750 ns setup (results,  1.925 ns setup (results,
+                                         slow), 0.135 ns hold      slow), 0.137 ns hold
                                          (APB, fast)               (APB, fast)
-   Power, workload                       26.5 mW                   23.6 mW
-   Static drop at the chip's crossings   0.018% VDD, 0.021% VSS,   0.024% VDD, 0.022% VSS,
-                                         1,843 points a net        1,805 points a net
+   Power, workload                       26.92 mW                  22.91 mW
+   Static drop at the chip's crossings   0.0205% VDD, 0.0243%      0.0201% VDD, 0.0249%
+                                         VSS, 1,843 points a net   VSS, 1,805 points a net
    ====================================  ========================  ========================
 
-Sign-off reads the derivative's ``clk`` up to 0.122 ns later than its
+Sign-off reads the derivative's ``clk`` up to 0.085 ns later than its
 delivered views assume (slow corner). Taken off every port slack of
-hand-off run 2, it leaves each of them positive, as for the base. The
-chip grid of section 7.3 feeds the derivative at the crossings of its
-straps with the derivative's own TopMetal1 pins.
+hand-off run 4, it leaves each of them positive, the smallest being
+0.122 ns of hold on the APB at the fast corner. The chip grid of section
+7.3 feeds the derivative at the crossings of its straps with the
+derivative's own TopMetal1 pins.
 
 12. 122.76 MHz speed grade
 ==========================
