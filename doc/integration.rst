@@ -886,9 +886,9 @@ against the 3% limit.
 ============================
 
 ECO D changes the revision in ``ID`` of the 122.76 MHz speed grade and
-nothing else. It is made in metal only on the grade's routed database,
-with one of the grade's spare cells (specification, sections 14.6 and
-14.7), and delivered by ``make fast-eco-handoff`` into
+nothing else. It is layout run 21, made in metal only on the grade's
+routed database of layout run 20 with one of the grade's spare cells, an
+a22oi (specification, sections 14.6 and 14.7), and delivered by ``make fast-eco-handoff`` into
 ``build/fast_eco/handoff``, as the same 16 views and manifest. A chip that
 takes ECO D replaces every view of the grade together. The changes seen by
 the chip are given below.
@@ -913,27 +913,29 @@ the register map, the ordering rules or the cycle figures changes.
 
 No cell is added, removed, moved or resized, and the fill is unchanged,
 so the masks below Metal1 are the grade's. A layer-by-layer comparison of
-the two GDS files (``make fast-eco-masks``) finds nine layers changed and
-every other one equal, with these shapes only in the grade or only in
-ECO D.
+the GDS files of layout runs 20 and 21 (``make fast-eco-masks``) finds nine
+layers changed and every other one equal, with these shapes only in the
+grade or only in ECO D.
 
 .. table:: Masks changed by ECO D
 
    ==============  ============  ============
    Layer           Grade only    ECO D only
    ==============  ============  ============
-   Metal1          17            17
-   Via1            17            17
-   Metal2          181           172
-   Via2            56            67
-   Metal3          137           210
-   Via3            18            54
-   Metal4          61            176
-   Via4            19            42
-   Metal5          39            72
+   Metal1          3             3
+   Via1            3             3
+   Metal2          37            42
+   Via2            13            16
+   Metal3          42            69
+   Via3            11            23
+   Metal4          21            61
+   Via4            0             9
+   Metal5          0             20
    ==============  ============  ============
 
 TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, so the chip grid's
-connection to the block stands. The delivered timing models, netlist and
-SPEF are ECO D's own and read back in isolation in both modes at the three
-corners.
+connection to the block stands. ECO D's abstract in hand-off run 4 is the
+grade's, equal byte for byte. Its timing models, netlist and SPEF are its
+own and read back in isolation in both modes at the three corners, with
+the grade's worst port slack and clock arrival (Hand-off views, section
+9).
