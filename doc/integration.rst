@@ -153,8 +153,8 @@ Two figures exist for that arrival. The delivered SDC, models and SPEF rest
 on the flow's extraction of the routed layout, and the header of each
 delivered SDC states the arrival that its delays assume (hand-off run 4).
 Sign-off extracts each corner afresh and reads ``clk`` 6 to 8% later and
-``pclk`` 5 to 9% later (the base's whole sign-off on commit 2e80d96, on the same layout run 16).
-Both are given below for the base revision.
+``pclk`` 5 to 9% later (the base's whole sign-off on commit 2e80d96, on
+the same layout run 16). Both are given below for the base revision.
 
 .. table:: Mean clock arrival at the registers, base revision
 
@@ -818,12 +818,10 @@ derivative's own TopMetal1 pins.
 
 The speed grade runs ECO C's function with ``clk`` at 122.76 MHz (8.145 ns)
 and is a drop-in replacement for ECO C (specification, section 14). It is
-layout run 14 (122.76 MHz speed grade, layout runs, section 7), which holds
-the grade's spare cells, signed off by its own configuration, and
-delivered as the same 16 views and manifest by ``make fast-handoff`` into
-``build/fast/handoff``. Release 1.3 delivered run 13, without spares, with
-the manifest given in the release record (Releases 1.0 to 1.3, section
-8.3). Every view of ECO C is replaced together, as for the revisions of
+layout run 20, laid out on ECO C's die with 44 clusters of spare cells
+(Core reset fix, layout runs 16 to 21), and delivered as the same 16 views
+and manifest by ``make fast-handoff`` into ``build/fast/handoff`` (hand-off
+run 4). Every view of ECO C is replaced together, as for the revisions of
 section 9.
 
 The chip changes the following for the grade:
@@ -832,55 +830,47 @@ The chip changes the following for the grade:
   instead of five;
 - sample pulses six ``clk`` cycles wide, one every 30 cycles, from the
   same front end;
-- the supply's share for the block, 28.7 mW on the workload against
-  ECO C's 23.6 mW.
+- the supply's share for the block, which the grade's whole sign-off on
+  layout run 20 measures on the workload (not yet ended).
 
 The die, every pin's name, layer, shape and position, the supply pins and
-the chip grid's feed points are ECO C's. ``make fast-dropin`` compares the
-grade's DEF and hand-off LEF with ECO C's and finds them equal (217 signal
-pins, 2 supply pins, 3,610 feed points); only the obstructions and the
-pins' antenna figures differ, on 116 pins, since the cells under them
-differ. The chip's floorplan, grid and top constraints therefore stand,
-with the clock period changed. The port budgets keep their values in ns
-(section 4.1), so the block keeps 1.63 ns less of each ``clk`` path, and
-``pclk`` and the APB budgets are unchanged. ``ID`` reads 0x4B41_0306, as
-in ECO C.
+the chip grid's feed points are ECO C's. The final DEFs of layout runs 18
+and 20 hold the same 219 pins (217 signal, 2 supply), and the two
+abstracts of hand-off run 4 have the same size, pins and obstructions.
+Only the pins' antenna figures differ, on 138 pins, since the cells under
+them differ. ``make fast-dropin``, which makes the same comparison with
+the feed points, was not run on these layouts. The chip's floorplan, grid
+and top constraints therefore stand, with the clock period changed. The
+port budgets keep their values in ns (section 4.1), so the block keeps
+1.63 ns less of each ``clk`` path, and ``pclk`` and the APB budgets are
+unchanged. ``ID`` reads 0x4B41_0306, as in ECO C.
 
-The views carry the grade's own clock arrival, given below with sign-off's
-figure for the same layout.
+The views carry the grade's own mean ``clk`` arrival at the registers,
+1.650, 1.070 and 0.741 ns at the slow, typical and fast corners. Sign-off's
+figure for the same layout was not yet available when these notes were
+written.
 
-.. table:: Mean ``clk`` arrival at the registers, speed grade
+The arrival is 0.334 ns later than ECO C's at the slow corner, because
+four buffers stand in front of the register tree's root (below). The
+chip's tree is balanced to the delivered arrival, as in section 3.2. The
+read-back of the views in isolation passed in both modes at the three
+corners. Its worst port slacks at 8.145 ns are 0.780 ns of setup on the
+results at the slow corner and 0.134 ns of hold on the APB at the fast
+corner. FAST_AFTER
 
-   ========  ===========  ===========  ==========
-   Corner    Delivered    Sign-off     Difference
-             (ns)         (ns)         (ns)
-   ========  ===========  ===========  ==========
-   slow      1.559        1.648        0.089
-   typ       1.000        1.050        0.050
-   fast      0.682        0.717        0.035
-   ========  ===========  ===========  ==========
+Each 1024x64 SRAM's clock pin leads its own arrival registers by 0.560 to
+0.646 ns at the slow corner on the own clock check of layout run 20, inside
+the grade's window of 0.55 to 1.0 ns (section 3.3 allows 0.4 ns in the
+102.3 MHz grade). The lead is built inside the block. Each of the six
+SRAMs has a branch of its own from a buffer beside the ``clk`` pin, and
+the register tree starts four buffers later. The register tree's latest
+sink is at 1.974 ns and its skew 0.214 ns (slow corner). The lead is held
+in the models' arcs, and the chip neither balances to it nor sees it at
+the ports.
 
-The arrival is about 0.05 ns later than ECO C's at the slow corner,
-because one buffer stands in front of the register tree's root (below).
-The chip's tree is balanced to the delivered arrival, as in section 3.2.
-The read-back of the views in isolation passed in both modes at the three
-corners. Its worst port slacks at 8.145 ns are 0.748 ns of setup on the
-results at the slow corner and 0.138 ns of hold on the APB at the fast
-corner. Sign-off reads the clock up to 0.089 ns later (slow corner).
-Taken off every port slack of the read-back, that leaves each of them
-positive, the smallest being 0.103 ns of hold on the APB at the fast
-corner.
-
-Each 1024x64 SRAM's clock pin leads its own arrival registers by 0.59 to
-0.67 ns at the slow corner on the own clock check (section 3.3 allows
-0.4 ns in the 102.3 MHz grade). The lead is built inside the block: each
-of the six SRAMs has a branch of its own from a buffer beside the ``clk``
-pin, and the register tree starts one buffer later. The lead is held in the models' arcs, and
-the chip neither balances to it nor sees it at the ports.
-
-The static drop at the chip grid's crossings is 0.064% on VDD and 0.048%
-on VSS, worst at the first buffer of one SRAM chain near the ``clk`` pin,
-against the 3% limit.
+The static drop at the chip grid's crossings on layout run 20 comes from
+the grade's whole sign-off, which had not ended when these notes were
+written.
 
 13. ECO D on the speed grade
 ============================
