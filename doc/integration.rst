@@ -856,7 +856,7 @@ chip's tree is balanced to the delivered arrival, as in section 3.2. The
 read-back of the views in isolation passed in both modes at the three
 corners. Its worst port slacks at 8.145 ns are 0.780 ns of setup on the
 results at the slow corner and 0.134 ns of hold on the APB at the fast
-corner. FAST_AFTER
+corner.
 
 Each 1024x64 SRAM's clock pin leads its own arrival registers by 0.560 to
 0.646 ns at the slow corner on the own clock check of layout run 20, inside
