@@ -44,10 +44,10 @@ the run that made them. The layout runs are listed below.
 The views of every configuration come from hand-off run 4 (Hand-off
 views, section 9). The whole sign-offs with ``--record`` passed for the
 base on commit 2e80d96, the ECO revision on commit d3e644a, ECO C on
-commit 1fffafc and the derivative on commit bb5d460, each on the final DEF
-above (Sign-off runs, section 12). The whole sign-offs of the speed grade
-and ECO D (layout runs 20 and 21) had not ended when these notes were
-written.
+commit 1fffafc and the derivative on commit bb5d460 (Sign-off runs,
+section 12), and for the speed grade on commit 93cc947, each on the final
+DEF above. ECO D's whole sign-off (layout run 21) had not ended when these
+notes were written.
 Release 1.3 delivered the earlier layouts, made from the RTL before
 the core reset fix, and they stay reproducible from commit 109ec84.
 
@@ -830,8 +830,8 @@ The chip changes the following for the grade:
   instead of five;
 - sample pulses six ``clk`` cycles wide, one every 30 cycles, from the
   same front end;
-- the supply's share for the block, which the grade's whole sign-off on
-  layout run 20 measures on the workload (not yet ended).
+- the supply's share for the block, 28.27 mW on the workload against ECO
+  C's 22.86 mW (the whole sign-offs on commits 93cc947 and 1fffafc).
 
 The die, every pin's name, layer, shape and position, the supply pins and
 the chip grid's feed points are ECO C's. The final DEFs of layout runs 18
@@ -845,10 +845,20 @@ port budgets keep their values in ns (section 4.1), so the block keeps
 1.63 ns less of each ``clk`` path, and ``pclk`` and the APB budgets are
 unchanged. ``ID`` reads 0x4B41_0306, as in ECO C.
 
-The views carry the grade's own mean ``clk`` arrival at the registers,
-1.650, 1.070 and 0.741 ns at the slow, typical and fast corners. Sign-off's
-figure for the same layout was not yet available when these notes were
-written.
+The views carry the grade's own clock arrival, given below with the
+figure of the grade's whole sign-off on commit 93cc947 for the same
+layout.
+
+.. table:: Mean ``clk`` arrival at the registers, speed grade
+
+   ========  ===========  ===========  ==========
+   Corner    Delivered    Sign-off     Difference
+             (ns)         (ns)         (ns)
+   ========  ===========  ===========  ==========
+   slow      1.650        1.746        0.096
+   typ       1.070        1.135        0.065
+   fast      0.741        0.794        0.053
+   ========  ===========  ===========  ==========
 
 The arrival is 0.334 ns later than ECO C's at the slow corner, because
 four buffers stand in front of the register tree's root (below). The
@@ -856,7 +866,9 @@ chip's tree is balanced to the delivered arrival, as in section 3.2. The
 read-back of the views in isolation passed in both modes at the three
 corners. Its worst port slacks at 8.145 ns are 0.780 ns of setup on the
 results at the slow corner and 0.134 ns of hold on the APB at the fast
-corner.
+corner. Sign-off reads the clock up to 0.096 ns later (slow corner). Taken
+off every port slack of the read-back, that leaves each of them positive,
+the smallest being 0.100 ns of hold on the messages at the fast corner.
 
 Each 1024x64 SRAM's clock pin leads its own arrival registers by 0.560 to
 0.646 ns at the slow corner on the own clock check of layout run 20, inside
@@ -868,9 +880,11 @@ sink is at 1.974 ns and its skew 0.214 ns (slow corner). The lead is held
 in the models' arcs, and the chip neither balances to it nor sees it at
 the ports.
 
-The static drop at the chip grid's crossings on layout run 20 comes from
-the grade's whole sign-off, which had not ended when these notes were
-written.
+The static drop at the chip grid's crossings is 0.795 mV (0.066%) on VDD
+and 0.597 mV (0.050%) on VSS in the grade's whole sign-off, against the 3%
+limit. Both are worst at the first buffer of the ``g_replica[2]`` SRAM's
+clock chain, near the ``clk`` pin, with the same 1,805 feed points per
+net as ECO C.
 
 13. ECO D on the speed grade
 ============================
