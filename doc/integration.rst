@@ -742,14 +742,16 @@ The following must be checked in the chip's own flow:
   commands left out where the model stands in for the block and kept where
   the netlist does (section 4.2).
 - The chip's clock tree against the delivered arrival of section 3.2 at
-  every corner, allowing for sign-off's arrival up to 0.102 ns later.
+  every corner, allowing for sign-off's arrival up to 0.102 ns later
+  (0.085 ns in the derivative and 0.096 ns in the speed grade).
 - The port budgets of section 4 in both modes at every corner, with hold
   at the fast corner.
 - The chip's wires to the block's pins against the antenna data of
   section 8.3, which the block's own antenna checks do not cover. Inside
   the block, a stricter run of the kit's antenna deck, which takes no
   diode as the sole protection of a net that only a higher metal joins,
-  found no marker on any revision (Density and antennas, section 2).
+  found no marker on the GDS of any of layout runs 16 to 21
+  (``make antenna-strict`` and the same target of each configuration).
 - The chip grid of section 7.3 over the block, with TM2.bR between its
   TopMetal2 straps and rings, and the chip's drop up to the crossings
   added to the block's against 3% per rail.
