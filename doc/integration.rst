@@ -46,8 +46,7 @@ views, section 9). The whole sign-offs with ``--record`` passed for the
 base on commit 2e80d96, the ECO revision on commit d3e644a, ECO C on
 commit 1fffafc and the derivative on commit bb5d460 (Sign-off runs,
 section 12), and for the speed grade on commit 93cc947, each on the final
-DEF above. ECO D's whole sign-off (layout run 21) had not ended when these
-notes were written.
+DEF above, and for ECO D on commit 7a58d58.
 Release 1.3 delivered the earlier layouts, made from the RTL before
 the core reset fix, and they stay reproducible from commit 109ec84.
 
@@ -758,15 +757,15 @@ The following must be checked in the chip's own flow:
 - The router's access to every signal pin from outside the die edge,
   since the obstructions cover the pins' layers up to the edge.
 - DRC and LVS of the chip with the block's GDS in place. The block's
-  sign-off ran the kit's deck with its extra rules in the recorded runs,
-  and without them in the release bars, but checked no metal or active
-  density. The block holds filler cells and no metal or active fill: the
-  kit's density deck finds it below the global minimums of Activ (29%
-  against 35%), Metal1 to Metal5 (9 to 23% against 35%), TopMetal1 (19.6%
+  whole sign-offs ran the kit's DRC deck (862 rules) but checked no metal
+  or active density. The block holds filler cells and no metal or active
+  fill. On the GDS of every one of layout runs 16 to 21 the kit's density
+  deck finds it below the global minimums of Activ (29.0 to 29.2% against
+  35%), Metal1 to Metal5 (9.5 to 22.9% against 35%), TopMetal1 (19.6%
   against 25%) and TopMetal2 (empty, the chip grid's layer), and below
-  the 25% window minimum on Metal1 to Metal5, with no maximum exceeded
-  (Density and antennas, section 3). The chip's fill and density checks
-  must cover its area.
+  the 25% window minimum on Metal1 to Metal5 (143 to 147 markers), with
+  no maximum exceeded. The chip's fill and density checks must cover its
+  area.
 - The scan chains joined to the chip's test access, and a shift at 25 MHz
   through each of them.
 - Reset pulses at least as long as section 5 gives.
@@ -940,7 +939,9 @@ grade or only in ECO D.
    ==============  ============  ============
 
 TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, so the chip grid's
-connection to the block stands. ECO D's abstract in hand-off run 4 is the
+connection to the block stands. ECO D's whole sign-off on commit 7a58d58
+passed with the grade's setup and hold slack (+0.361 and +0.113 ns),
+28.27 mW on the workload and a static drop of 0.066% on VDD. ECO D's abstract in hand-off run 4 is the
 grade's, equal byte for byte. Its timing models, netlist and SPEF are its
 own and read back in isolation in both modes at the three corners, with
 the grade's worst port slack and clock arrival (Hand-off views, section
