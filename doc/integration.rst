@@ -941,8 +941,8 @@ grade or only in ECO D.
 TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, so the chip grid's
 connection to the block stands. ECO D's whole sign-off on commit 7a58d58
 passed with the grade's setup and hold slack (+0.361 and +0.113 ns),
-28.27 mW on the workload and a static drop of 0.066% on VDD. ECO D's abstract in hand-off run 4 is the
-grade's, equal byte for byte. Its timing models, netlist and SPEF are its
+28.27 mW on the workload and a static drop of 0.066% on VDD. ECO D's
+abstract in hand-off run 4 is the grade's, equal byte for byte. Its timing models, netlist and SPEF are its
 own and read back in isolation in both modes at the three corners, with
 the grade's worst port slack and clock arrival (Hand-off views, section
 9).
