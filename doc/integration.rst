@@ -524,7 +524,7 @@ TopMetal2 lines where one is wider than 5 um and they run side by side for
 over 50 um. The chip must keep it in its straps and rings over and beside
 the block alike. The current per strap is taken at the flow's
 default-activity estimate of 112 mW at 1.08 V (final stage of layout run
-16), shared by 18 straps of a net, and is about 1 mA at the workload's
+16), carried by 18 straps of a net, and is about 1 mA at the workload's
 power. Both lie far below the 160 mA that the kit's technology
 LEF allows a 10 um strap. The pins span 1,902 um, so any vertical offset of
 the grid crosses every pin with 18 or 19 straps of its net, and the drop
