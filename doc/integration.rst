@@ -21,21 +21,34 @@ TopMetal1. TopMetal2 belongs to the chip.
 Three six-lane revisions ship, base, ECO and ECO C (section 9). They
 share one abstract and one pin list. An eight-lane derivative of the base
 is delivered beside them with its own abstract (section 11), and a
-122.76 MHz speed grade of ECO C on ECO C's abstract and pins (section 12). Figures in this document name the run that made them. Layout
-run 5 is the base layout, signed off by sign-off run 3 and again by the
-release's sign-off, which rebuilt the same DEF and gave the same timing,
-clock and power figures (Sign-off runs, section 4). Only the IR drop
-changed, since the release feeds the grid at the chip's crossings.
+122.76 MHz speed grade of ECO C on ECO C's abstract and pins (section 12),
+with ECO D on the grade (section 13). Every configuration is laid out from
+the RTL with the SRAM request registers, and figures in this document name
+the run that made them. The layout runs are listed below.
 
-The ECO layout is layout run 7, made by the ECO script on the routed base
-database, with the third guard chip (specification, section 11). Release
-1.0 signed both revisions off and read both deliveries back (Release 1.0).
-Hand-off run 1 and the release built the same base and ECO DEFs (SHA-256
-prefixes 3c40032e and b2cb177c), so the hand-off figures below hold for
-both. ECO C is layout run 9, made by the ECO C script on the routed ECO
-database. Its views (hand-off run 3) keep the ECO revision's abstract byte
-for byte and its mean ``clk`` arrival, so the figures below hold for it
-as well, except the port slacks of Hand-off views, section 8.
+.. table:: Layout runs of the delivered configurations
+
+   ==============  ==========  ===========================================  ==========
+   Configuration   Layout run  Made by                                      Final DEF
+   ==============  ==========  ===========================================  ==========
+   base            16          the base's scripts                           715c1eb5
+   ECO revision    17          the ECO script on the routed database of     243ce2d9
+                               run 16
+   ECO C           18          the ECO C script on the routed database of   1040ad54
+                               run 17
+   eight lanes     19          the base's scripts with ``LANES = 8``        ae1f3f2d
+   speed grade     20          the grade's scripts on ECO C's die and pins  206cf612
+   ECO D           21          metal only on the routed database of run 20  dbf0cceb
+   ==============  ==========  ===========================================  ==========
+
+The views of every configuration come from hand-off run 4 (Hand-off
+views, section 9). The whole sign-offs with ``--record`` passed for the
+base on commit 2e80d96, the ECO revision on commit d3e644a, ECO C on
+commit 1fffafc and the derivative on commit bb5d460 (Sign-off runs,
+section 12), and for the speed grade on commit 93cc947, each on the final
+DEF above, and for ECO D on commit 7a58d58.
+Release 1.3 delivered the earlier layouts, made from the RTL before
+the core reset fix, and they stay reproducible from commit 109ec84.
 
 2. Views
 ========
@@ -112,15 +125,16 @@ delay adds to the model once.
 3.1 Clock ports
 ---------------
 
-Both clock pins are on the north edge, on Metal4.
+Both clock pins are on the north edge, on Metal4, at the positions below
+in the final DEFs of layout runs 16, 17, 18, 20 and 21 alike.
 
-.. table:: Clock ports (abstract of layout run 5)
+.. table:: Clock ports
 
    ========  ==========================  ==========  ===========================
    Port      ``func``                    ``shift``   Pin, x from the left edge
    ========  ==========================  ==========  ===========================
    ``clk``   102.3 MHz                   25 MHz      1,453.92 um
-   ``pclk``  50 MHz, asynchronous to     25 MHz      2,065.92 um
+   ``pclk``  50 MHz, asynchronous to     25 MHz      2,063.52 um
              ``clk``
    ========  ==========================  ==========  ===========================
 
@@ -136,10 +150,10 @@ the corner.
 
 Two figures exist for that arrival. The delivered SDC, models and SPEF rest
 on the flow's extraction of the routed layout, and the header of each
-delivered SDC states the arrival that its delays assume (hand-off run 1).
-Sign-off extracts each corner afresh and reads the clock 6 to 8% later
-(sign-off run 3, on the same layout). Both are given below for the base
-revision.
+delivered SDC states the arrival that its delays assume (hand-off run 4).
+Sign-off extracts each corner afresh and reads ``clk`` 6 to 8% later and
+``pclk`` 5 to 9% later (the base's whole sign-off on commit 2e80d96, on
+the same layout run 16). Both are given below for the base revision.
 
 .. table:: Mean clock arrival at the registers, base revision
 
@@ -148,29 +162,33 @@ revision.
              delivered    sign-off     difference  delivered    sign-off     difference
              (ns)         (ns)         (ns)        (ns)         (ns)         (ns)
    ========  ===========  ===========  ==========  ===========  ===========  ==========
-   slow      1.506        1.621        0.115       0.315        0.332        0.017
-   typ       0.987        1.053        0.066       0.203        0.215        0.012
-   fast      0.693        0.735        0.042       0.139        0.151        0.012
+   slow      1.315        1.417        0.102       0.291        0.305        0.014
+   typ       0.869        0.928        0.059       0.187        0.198        0.011
+   fast      0.607        0.646        0.039       0.129        0.140        0.011
    ========  ===========  ===========  ==========  ===========  ===========  ==========
 
 The chip's clock tree should be balanced to the delivered arrival, because
 the chip's timing reads the delivered views and checks the interfaces
 against that arrival. The block's registers can then see the clock up to
-0.115 ns later than the chip's timing assumes (``clk``, slow corner). A
+0.102 ns later than the chip's timing assumes (``clk``, slow corner). A
 later clock takes the difference of its corner off the setup slack of an
-output and the hold slack of an input. Taken off every port slack of
-hand-off run 1 (section 4.4), it leaves each of them positive, the
-smallest being 0.114 ns of hold on the messages at the fast corner.
+output and the hold slack of an input. Taken off every port slack of the
+model reads of hand-off run 4 (section 4.4), it leaves each of them
+positive, the smallest being 0.106 ns of hold on the messages at the fast
+corner.
 
-The ECO revision's delivered SDC gives the same mean arrivals in hand-off
-run 1. Its early or late arrival differs from the base by 1 ps at three
-places, and its registers nearest the mean of ``clk`` are others (Hand-off
-views, hand-off run 1, section 2.2). The release's sign-off of layout run 7
-read 1.622 ns for ``clk`` at the slow corner (Sign-off runs, section 4).
+The ECO revision's delivered SDC states the base's mean arrivals, and ECO
+C's states 1.316 ns for ``clk`` at the slow corner and the base's
+elsewhere. Their registers nearest the mean of ``clk`` are others.
+Sign-off reads 1.417 ns (ECO revision, commit d3e644a) and 1.418 ns (ECO
+C, commit 1fffafc) for ``clk`` at the slow corner, and every difference
+of the two revisions is within 1 ps of the base's. The smallest port slack
+after taking off the difference is 0.106 ns of hold on the messages at
+the fast corner in both.
 
 The specification limits the insertion delay of ``clk`` to 2.7 ns and its
-skew to 0.6 ns. Sign-off run 3 measured 0.187 ns of skew over the
-registers, and 0.069 ns over the 120 registers at the ``clk`` ports at the
+skew to 0.6 ns. The base's sign-off measured 0.207 ns of skew over the
+registers, and 0.107 ns over the 117 registers at the ``clk`` ports at the
 slow corner.
 
 The project's own clock check counts the SRAM clock pins as sinks as well.
@@ -178,21 +196,24 @@ Its figures for the latest sink and the skew over every sink are given
 below, with the figures that the timing models hold for ``clk`` at an
 ideal input edge.
 
-.. table:: Clock tree of ``clk`` by corner
+.. table:: Clock tree of ``clk`` by corner, base revision
 
    ========  ===========  ===========  ==============  ===========================
    Corner    Latest sink  Skew, every  SRAM clock      Model clock tree path,
              (ns)         sink (ns)    lead (ns)       min to max, rise (ns)
    ========  ===========  ===========  ==============  ===========================
-   slow      1.810        0.363        0.249           1.243 to 1.577
-   typ       1.219        0.243        0.175           0.811 to 1.031
-   fast      0.905        0.188        0.127           0.571 to 0.724
+   slow      1.604        0.289        0.180           1.080 to 1.349
+   typ       1.101        0.193        0.121           0.710 to 0.900
+   fast      0.806        0.137        0.087           0.503 to 0.630
    ========  ===========  ===========  ==============  ===========================
 
-The first three columns come from the own checks on layout run 5, and the
-last from the functional models of hand-off run 1 for the base revision.
-The model's figures grow with the transition at the ``clk`` pin, as its
-tables give.
+The first three columns come from the own checks on layout run 16, and the
+last from the functional models of hand-off run 4. The model's figures
+grow with the transition at the ``clk`` pin, as its tables give. The own
+checks give the ECO revision (layout run 17) a latest sink of 1.607 ns, a
+skew of 0.292 ns and a lead of 0.180 ns at the slow corner, and ECO C
+(layout run 18) 1.609, 0.294 and 0.181 ns. The models of both reach
+1.355 ns at most at the slow corner.
 
 3.3 SRAM clock lead
 -------------------
@@ -200,10 +221,10 @@ tables give.
 The clock reaches the SRAM clock pins earlier than the registers. The
 clock tree stage puts buffers in front of an SRAM clock pin that leads the
 registers' mean by more than 0.15 ns at the slow corner, and routing then
-adds to the lead. The routed block keeps a lead of up to 0.249 ns (own
-checks, layout run 5), under the 0.4 ns that the own check allows. The
-lead lies inside the block and is held in the models' arcs, so it needs no
-action at the chip.
+adds to the lead. The routed block keeps a lead of up to 0.180 ns (own
+checks, layout runs 16 and 17) or 0.181 ns (layout run 18), under the
+0.4 ns that the own check allows. The lead lies inside the block and is
+held in the models' arcs, so it needs no action at the chip.
 
 4. Port budgets
 ===============
@@ -257,10 +278,11 @@ procedures of the sign-off command that a chip flow does not have.
 against the clock port. The late arrival at that register is added to a
 ``-max`` input delay and the early arrival to a ``-min`` one, and both are
 taken from output delays in the same way. The samples at the slow corner,
-for example, get ``-max 5.081`` (3.5 ns plus the late arrival of 1.581 ns)
-and ``-min 1.430``. Because the arrival differs by corner, each file holds
-one mode at one corner, and its header states the mean, early and late
-arrival of both clocks with the register nearest the mean.
+for example, get ``-max 4.881`` (3.5 ns plus the late arrival of 1.381 ns)
+and ``-min 1.249`` in the base revision. Because the arrival differs by
+corner, each file holds one mode at one corner, and its header states the
+mean, early and late arrival of both clocks with the register nearest the
+mean.
 
 The exceptions of the project's SDC are kept, each with the comment that
 gives its reason. They are listed below.
@@ -308,38 +330,43 @@ at the chip with the models' tables.
 4.4 Results
 -----------
 
-Sign-off run 3 met every budget in both modes at the three corners. Its
-worst port figures are given below.
+The base's whole sign-off on commit 2e80d96 met every budget in both modes
+at the three corners. Its worst port figures are given below.
 
-.. table:: Worst port slack (sign-off run 3)
+.. table:: Worst port slack, base sign-off on commit 2e80d96
 
    ==============  ======  =========  =================  ============
    Check           Mode    Corner     Pin                Slack (ns)
    ==============  ======  =========  =================  ============
-   Output setup    func    slow       ``res_data[42]``   2.822
-   Output hold     func    fast       ``prdata[16]``     0.147
+   Output setup    func    slow       ``res_valid``      2.701
+   Output hold     both    fast       ``prdata[9]``      0.144
    ==============  ======  =========  =================  ============
 
-Hand-off run 1 timed the delivered SDC of every mode and corner on the
+The ECO revision's sign-off (commit d3e644a) gave 2.699 ns and ECO C's
+(commit 1fffafc) 2.696 ns of output setup at the same pin, and both
+0.144 ns of output hold at ``prdata[9]``.
+
+Hand-off run 4 timed the delivered SDC of every mode and corner on the
 model. Its worst port slack over both modes and the three corners is given
-below (Hand-off views, hand-off run 1, section 5).
+below (Hand-off views, section 9).
 
-.. table:: Worst port slack on the model (hand-off run 1)
+.. table:: Worst port slack on the model (hand-off run 4)
 
-   ========  ==================================  ======================================
-   Revision  Setup                               Hold
-   ========  ==================================  ======================================
-   Base      1.868 ns, results, ``func`` slow    0.139 ns, APB, fast, both modes
-   ECO       1.861 ns, results, ``func`` slow    0.139 ns, APB, fast, both modes
-   ========  ==================================  ======================================
+   ============  ==================================  ======================================
+   Revision      Setup                               Hold
+   ============  ==================================  ======================================
+   Base          1.925 ns, results, ``func`` slow    0.137 ns, APB, fast, both modes
+   ECO           1.920 ns, results, ``func`` slow    0.137 ns, APB, fast, both modes
+   ECO C         1.921 ns, results, ``func`` slow    0.137 ns, APB, fast, both modes
+   ============  ==================================  ======================================
 
 The reset bounds are judged on the netlist read, since a model can only
 approximate a ``set_max_delay -ignore_clock_latency`` from a pin and reads
-them 0.31 to 1.41 ns looser. On the base netlist the reset slack is
-4.219, 4.510 and 4.669 ns in ``func`` and 6.322, 7.689 and 8.468 ns in
-``shift`` at the slow, typical and fast corners (hand-off run 1).
-
-The ECO netlist gives the same reset slack to within 3 ps (hand-off run 1).
+them looser. On the base netlist the reset slack is 4.075, 4.429 and
+4.620 ns in ``func`` and 2.221, 5.092 and 6.790 ns in ``shift`` at the
+slow, typical and fast corners (hand-off run 4). The ECO revision and ECO
+C give the same in ``func`` and 2.181, 5.066 and 6.773 ns in ``shift``
+(ECO revision 5.067 ns at the typical corner).
 
 5. Resets
 =========
@@ -384,7 +411,7 @@ The testbench's ``resets`` run applies each reset alone in mid-traffic at
 its minimum length, in each ``clk`` cycle of an APB transfer, and both
 together. Its ``reset_access`` run starts an access in the first pclk cycle
 after each reset ends. Both runs passed on the RTL and on the synthesized
-and routed netlists in sign-off run 3. The reset unit bench makes ``rst_n``
+and routed netlists in the base's whole sign-off on commit 2e80d96. The reset unit bench makes ``rst_n``
 fall between ``clk`` edges while an access of each SRAM is registered
 (Kirkwall-AUTH verification, section 2.1).
 
@@ -398,25 +425,26 @@ Every flop is a scan flop, and the clock gates take ``scan_en`` as their
 test enable. ``test_mode`` takes each reset straight from its pin. The
 test pins are on the south edge. The chains are stitched by location after
 global placement and do not invert. No chain ends on a synchronizer's first
-stage, and no chain crosses between the two clocks. The chains of both
-revisions are given below, as traced from ``scan_in`` to ``scan_out`` in
-the delivered netlists of hand-off run 1.
+stage, and no chain crosses between the two clocks. The chains of the
+three revisions are given below, as the own scan check traces them from
+``scan_in`` to ``scan_out`` in the routed netlists of layout runs 16, 17
+and 18.
 
-.. table:: Scan chains (hand-off run 1, layout runs 5 and 7)
+.. table:: Scan chains (own checks, layout runs 16 to 18)
 
-   =====  ========  ===========  ===========
-   Chain  Clock     Flops, base  Flops, ECO
-   =====  ========  ===========  ===========
-   0      ``clk``   854          856
-   1      ``clk``   855          855
-   2      ``clk``   855          855
-   3      ``clk``   854          856
-   4      ``clk``   855          857
-   5      ``clk``   855          855
-   6      ``clk``   855          859
-   7      ``pclk``  90           90
-   All              6,073        6,083
-   =====  ========  ===========  ===========
+   =====  ========  ===========  ===========  ============
+   Chain  Clock     Flops, base  Flops, ECO   Flops, ECO C
+   =====  ========  ===========  ===========  ============
+   0      ``clk``   855          857          857
+   1      ``clk``   856          856          856
+   2      ``clk``   855          855          855
+   3      ``clk``   856          858          859
+   4      ``clk``   855          857          863
+   5      ``clk``   856          856          856
+   6      ``clk``   856          860          860
+   7      ``pclk``  90           90           90
+   All              6,079        6,089        6,096
+   =====  ========  ===========  ===========  ============
 
 6.2 Shift
 ---------
@@ -425,11 +453,10 @@ A shift holds ``test_mode`` and ``scan_en`` high and both resets inactive,
 and runs ``clk`` and ``pclk`` at 40 ns. The chain inputs are set before the
 rising edge within the budget of section 4, and the chain outputs change
 after it. The own scan shift simulation drives both clocks on the same
-edges, shifts a pattern through every chain and compares every bit at
-``scan_out``. It passed on layout run 5.
-
-On the ECO revision the shift simulation passed on layout run 7 in the
-release's own checks, through 8 chains of 6,083 flops.
+edges for 920 cycles, shifts a pattern into every chain and compares every
+pattern bit that reaches ``scan_out`` (65 to 831 bits a chain in the base
+revision). It passed on layout runs 16, 17 and 18, through 8 chains of
+6,079, 6,089 and 6,096 flops.
 
 The ``shift`` mode leaves ``scan_en`` and ``test_mode`` free, so capture
 cycles at 25 MHz with ``test_mode`` high are timed in that mode as well.
@@ -444,9 +471,11 @@ flow from the netlist.
 
 The block has one supply pair, ``VDD`` at 1.2 V nominal and ``VSS``, on
 vertical TopMetal1 straps that are also its supply pins. The SRAM supplies are
-joined to them inside the block. The straps are given below.
+joined to them inside the block. The straps are given below. They are the
+same in the final DEFs of layout runs 16, 17, 18, 20 and 21 and in the
+abstract of hand-off run 4, and unchanged from release 1.3.
 
-.. table:: Supply pins (abstract of layout run 5)
+.. table:: Supply pins
 
    =======  ======  =========  =======  =============================  ==================
    Net      Straps  Width      Pitch    First strap, x                 Extent in y
@@ -455,20 +484,18 @@ joined to them inside the block. The straps are given below.
    ``VDD``  95      3 um       30 um    31.08 um                       11.12 to 1,913.31
    =======  ======  =========  =======  =============================  ==================
 
-Nothing is drawn on TopMetal2 in layout run 5 (own checks).
-
-Nothing is drawn on TopMetal2 in layout run 7 either (the release's own
-checks), and the ECO script leaves the power grid as it is.
+Nothing is drawn on TopMetal2 in any of layout runs 16 to 21 (own
+checks), and the ECO scripts leave the power grid as it is.
 
 7.2 Drop in the block
 ---------------------
 
-The block draws 23.6 mW under the testbench's workload at the typical
-corner (sign-off run 3). With every point of the 95 pin shapes of each net
-held at an ideal supply, the same run found a static drop of 0.284 mV
-(0.024%) on ``VDD`` and 0.256 mV (0.021%) on ``VSS``. The chip feeds the
-pins only where its straps cross them, and the drop with that feed is
-given in section 7.3.
+The block draws 22.91 mW under the testbench's workload at the typical
+corner in the base's whole sign-off on commit 2e80d96, 22.85 mW in the ECO
+revision's (commit d3e644a) and 22.86 mW in ECO C's (commit 1fffafc). The
+chip feeds the pins only where its straps cross them, and the drop with
+that feed is given in section 7.3. The drop with every point of the pin
+shapes held at an ideal supply was not run on these layouts.
 
 7.3 Chip grid
 -------------
@@ -489,15 +516,16 @@ across its TopMetal1 pins, as given below.
    ``VSS`` strap centres               y = 100 + 100 k um from the die origin
    Space between straps                40 um
    Share of TopMetal2 over the block   20%
-   Current per strap                   at most about 7 mA
+   Current per strap                   at most about 6 mA
    ==================================  ==========================================
 
 The 40 um spaces keep the kit's TM2.bR rule, which asks for 5 um between
 TopMetal2 lines where one is wider than 5 um and they run side by side for
 over 50 um. The chip must keep it in its straps and rings over and beside
 the block alike. The current per strap is taken at the flow's
-default-activity estimate of 141 mW at 1.08 V, and is about 1.0 mA at the
-workload's power. Both lie far below the 160 mA that the kit's technology
+default-activity estimate of 112 mW at 1.08 V (final stage of layout run
+16), carried by 18 straps of a net, and is about 1 mA at the workload's
+power. Both lie far below the 160 mA that the kit's technology
 LEF allows a 10 um strap. The pins span 1,902 um, so any vertical offset of
 the grid crosses every pin with 18 or 19 straps of its net, and the drop
 below does not rest on the chosen offset. The block can be placed in any
@@ -505,23 +533,21 @@ orientation that keeps its TopMetal1 pins vertical.
 
 Sign-off feeds each rail at the crossings of these straps with the pins of
 the same net, 1,805 points per net, which ``flow/power_sources.py`` takes
-from the final DEF. The run of ``signoff run signoff/kirkwall_auth.toml
---only power,ir`` on 2026-12-26 gave the drop below at the workload's power
-and 1.2 V (Static IR drop at the chip's feed points, section 3), and the
-release's whole sign-off gave the same figures (Sign-off runs, section 4).
+from the final DEF. The base's whole sign-off on commit 2e80d96 gave the
+drop below at the workload's power and 1.2 V.
 
-.. table:: Static drop at the crossings, base revision (layout run 5, release 1.0)
+.. table:: Static drop at the crossings, base revision (layout run 16)
 
    =======  ===========  ========  ==========  ===========
    Net      Feed points  Drop      Drop (%)    Limit (%)
    =======  ===========  ========  ==========  ===========
-   ``VDD``  1,805        0.286 mV  0.0238      3
-   ``VSS``  1,805        0.258 mV  0.0215      3
+   ``VDD``  1,805        0.241 mV  0.0201      3
+   ``VSS``  1,805        0.299 mV  0.0249      3
    =======  ===========  ========  ==========  ===========
 
-Layout run 7, the ECO layout, has the same 1,805 feed points per net. The
-release's sign-off of it gave 0.286 mV (0.0238%) on ``VDD`` and 0.257 mV
-(0.0214%) on ``VSS``.
+The worst points are the clock buffers ``clkbuf_3_1_0_clk`` (``VDD``) and
+``clkbuf_leaf_44_clk`` (``VSS``). The sign-offs of the ECO revision and of
+ECO C feed the same 1,805 points per net and gave the same figures.
 
 The chip's own drop up to the crossings, along its TopMetal2 straps,
 through TopVia2 and in the package, is not known and is not part of these
@@ -536,26 +562,32 @@ within the specification's limit of 3% per rail.
 
 The abstract is written in LEF 5.8 with class BLOCK.
 
-The abstract is the same file in both revisions, with one SHA-256 sum in
-both manifests of hand-off run 1 and of the release.
+The abstract is the same file in the three revisions, with one SHA-256 sum
+in their manifests of hand-off run 4.
 
 Its 217 signal pins are 0.2 um wide and 0.72 um deep at the die edge, at a
-pitch of at least 2.1 um. They are placed by edge as given below.
+pitch of at least 2.1 um. They are placed by edge as given below, in the
+final DEFs of layout runs 16, 17, 18, 20 and 21 alike.
 
-.. table:: Signal pins (abstract of layout run 5)
+.. table:: Signal pins
 
    ========  =========  =====  =====================================  =====================
    Edge      Layer      Pins   Ports                                  Along the edge (um)
    ========  =========  =====  =====================================  =====================
    North     Metal4     122    messages                               493.9 to 575.5
-                               ``rst_n``, ``clk``                     1,441.9 and 1,453.9
+                               ``rst_n``, ``clk``                     1,429.9 and 1,453.9
                                APB, ``pclk``, ``presetn``             1,969.9 to 2,809.9
-   East      Metal3     72     results                                495.2 to 839.6
-                               ``irq``                                1,331.0
-   South     Metal4     18     ``scan_in``, ``scan_out``,             796.3 to 1,849.9
+   East      Metal3     72     results                                495.2 to 843.8
+                               ``irq``                                1,333.1
+   South     Metal4     18     ``scan_in``, ``scan_out``,             796.3 to 1,943.5
                                ``scan_en``, ``test_mode``
-   West      Metal3     5      samples                                388.1 to 839.6
+   West      Metal3     5      samples                                392.3 to 843.8
    ========  =========  =====  =====================================  =====================
+
+The edges, layers and counts are those of release 1.3, but not every
+position is. ``rst_n``, ``pclk``, ``irq`` and the ends of the result,
+sample and scan groups moved, so a chip floorplan drawn on release 1.3's
+abstract must take the new one.
 
 8.2 Obstructions
 ----------------
@@ -569,11 +601,11 @@ outside the die edge.
 
 Every input that drives a gate carries its gate area and the maximum
 area and side-area ratios, and every output carries its diffusion area.
-In the abstract of layout run 5, 214 pins carry the partial metal area of
-the block's own wire to the pin.
-``paddr[0]``, ``paddr[1]`` and ``penable`` carry none, because no logic
-reads them. The block's own nets pass the antenna check (sign-off run 3),
-and the chip's router must count the partial areas given.
+In the abstract of hand-off run 4, 214 pins carry the partial metal area
+of the block's own wire to the pin. ``paddr[0]``, ``paddr[1]`` and
+``penable`` carry none, because no logic reads them. The block's own nets
+pass the antenna check (the base's whole sign-off on commit 2e80d96), and
+the chip's router must count the partial areas given.
 
 9. Revisions
 ============
@@ -605,25 +637,29 @@ below.
                                                  guard chip
    Design review E5             open             open                    closed by ``PRN[9]``
    Abstract, pins, budgets      same             same                    same
-   Flops                        6,073            6,083                   6,090
-   GDS, netlist, SPEF,          own              own, 90 instances       own, 31 instances
+   Flops                        6,079            6,089                   6,096
+   GDS, netlist, SPEF,          own              own, 91 instances       own, 30 instances
    models, SDC                                   added to the routed     added to the routed
                                                  base                    ECO revision and one
                                                                          removed
    ===========================  ===============  ======================  ======================
 
-The ECO revision adds 90 instances to the routed base database: 76 for ECO
-A's lane logic and ECO B, and 14 in the code expander for the third guard
-chip, two of them registers. None is moved. The release's sign-off of
-layout run 7 passed with its [frozen] table against the base (Sign-off
-runs, section 4).
+The flops are those that the own scan check finds on the chains of layout
+runs 16, 17 and 18 (section 6.1). The ECO revision adds 91 instances to the
+routed base database (layout run 17): 76 for ECO A's lane logic and ECO B,
+14 in the code expander for the third guard chip, two of them registers,
+and one buffer that takes two loads of a net that the change put over the
+fanout limit. None is moved. Its whole sign-off on commit d3e644a passed
+with its [frozen] table against the base (Sign-off runs, section 12).
 
-ECO C adds 31 instances to the routed ECO revision (layout run 9): seven
-registers, six for ``PRN[9]`` of the lanes and one in the code expander,
-with their selects, the inversion of period m + 2, the read-back of bit 9
-and one buffer. It removes the gate that ECO B put before bit 8 of the
+ECO C adds 30 instances to the routed ECO revision (layout run 18): six
+registers for ``PRN[9]`` of the lanes, 12 cells in the code expander for
+period m + 2, one of them a register, and 12 for the read-back of bit 9
+and the revision. It removes the gate that ECO B put before bit 8 of the
 bridge's read data, so that ``ID`` reads revision 0x03. Counted against
-the base, the three changes add 120 instances and move none.
+the base, the three changes add 121 instances, remove one and move none,
+and ECO C's whole sign-off on commit 1fffafc passed with its [frozen]
+table against the base.
 
 E1 concerns the neighbour rule of ECO A, which the base revision does not
 have. E5 holds in the base and ECO revisions. With a code phase of 10,229
@@ -679,16 +715,16 @@ on a model that leaves other ports untimed than the netlist. Both leave
 ``paddr[1:0]`` and ``penable`` untimed, which no logic reads, and
 ``res_tag[4]``, which a tie cell drives.
 
-In hand-off run 1 and again in the release all 12 reads of each revision
-passed, both modes at the three corners, with 217 signal pins in the
-abstract and in every model.
+In hand-off run 4 all 12 reads of every configuration passed, both modes
+at the three corners, with 217 signal pins in the abstract and in every
+model (Hand-off views, section 9).
 
 The isolation hides only the repository, the build folder and the sign-off
 installation. The rest of the machine stays visible to the sessions,
 although nothing in the delivery names it. The read-back uses OpenROAD and
-the kit, not the tools of a chip flow. The sign-off runs compared the base
-GDS with the netlist (219 ports in sign-off run 3) and found no DRC marker
-on it.
+the kit, not the tools of a chip flow. The base's whole sign-off on commit
+2e80d96 compared the GDS of layout run 16 with its netlist (231,529
+instances, 43,237 nets and 219 ports) and found no DRC marker on it.
 
 No chip-level flow has read the views yet, and the integrator's acceptance
 of the abstracts is outstanding.
@@ -705,29 +741,31 @@ The following must be checked in the chip's own flow:
   commands left out where the model stands in for the block and kept where
   the netlist does (section 4.2).
 - The chip's clock tree against the delivered arrival of section 3.2 at
-  every corner, allowing for sign-off's arrival up to 0.115 ns later.
+  every corner, allowing for sign-off's arrival up to 0.102 ns later
+  (0.085 ns in the derivative and 0.096 ns in the speed grade).
 - The port budgets of section 4 in both modes at every corner, with hold
   at the fast corner.
 - The chip's wires to the block's pins against the antenna data of
   section 8.3, which the block's own antenna checks do not cover. Inside
   the block, a stricter run of the kit's antenna deck, which takes no
   diode as the sole protection of a net that only a higher metal joins,
-  found no marker on any revision (Density and antennas, section 2).
+  found no marker on the GDS of any of layout runs 16 to 21
+  (``make antenna-strict`` and the same target of each configuration).
 - The chip grid of section 7.3 over the block, with TM2.bR between its
   TopMetal2 straps and rings, and the chip's drop up to the crossings
   added to the block's against 3% per rail.
 - The router's access to every signal pin from outside the die edge,
   since the obstructions cover the pins' layers up to the edge.
 - DRC and LVS of the chip with the block's GDS in place. The block's
-  sign-off ran the kit's deck with its extra rules in the recorded runs,
-  and without them in the release bars, but checked no metal or active
-  density. The block holds filler cells and no metal or active fill: the
-  kit's density deck finds it below the global minimums of Activ (29%
-  against 35%), Metal1 to Metal5 (9 to 23% against 35%), TopMetal1 (19.6%
+  whole sign-offs ran the kit's DRC deck (862 rules) but checked no metal
+  or active density. The block holds filler cells and no metal or active
+  fill. On the GDS of every one of layout runs 16 to 21 the kit's density
+  deck finds it below the global minimums of Activ (29.0 to 29.2% against
+  35%), Metal1 to Metal5 (9.5 to 22.9% against 35%), TopMetal1 (19.6%
   against 25%) and TopMetal2 (empty, the chip grid's layer), and below
-  the 25% window minimum on Metal1 to Metal5, with no maximum exceeded
-  (Density and antennas, section 3). The chip's fill and density checks
-  must cover its area.
+  the 25% window minimum on Metal1 to Metal5 (143 to 147 markers), with
+  no maximum exceeded. The chip's fill and density checks must cover its
+  area.
 - The scan chains joined to the chip's test access, and a shift at 25 MHz
   through each of them.
 - Reset pulses at least as long as section 5 gives.
@@ -738,11 +776,11 @@ The following must be checked in the chip's own flow:
 The eight-lane derivative is the base revision's RTL built with
 ``LANES = 8`` on an outline of its own (specification, section 13). It is
 delivered as the same 16 views and manifest by ``make lanes8-handoff``
-into ``build/lanes8/handoff``, and read back in the same way (hand-off run
-2). Everything in sections 2 to 8 holds for it except the figures below,
-which come from layout run 8, its sign-off run 1 and hand-off run 2. The
-pins keep the base's names, sides and layers, at positions that follow
-the derivative's outline.
+into ``build/lanes8/handoff``, and read back in the same way. Everything
+in sections 2 to 8 holds for it except the figures below, which come from
+layout run 19, its whole sign-off on commit bb5d460 (Sign-off runs,
+section 12) and hand-off run 4. The pins keep the base's names, sides and
+layers, at positions that follow the derivative's outline.
 
 .. table:: Derivative against the base revision
 
@@ -753,39 +791,38 @@ the derivative's outline.
    Lanes, ``res_tag`` lane numbers       8, 0 to 7                 6, 0 to 5
    Die                                   2,931.84 x 1,965.60 um    2,872.32 x 1,924.02 um
    Pin names, sides and layers           as the base               section 8
-   Flops                                 7,105                     6,073
-   Scan chains 0 to 6, chain 7           1,002 or 1,003, 90        854 or 855, 90
-   Mean ``clk`` arrival, delivered,      1.338, 0.886, 0.625 ns    1.506, 0.987, 0.693 ns
+   Flops                                 7,111                     6,079
+   Scan chains 0 to 6, chain 7           1,003, 90                 855 or 856, 90
+   Mean ``clk`` arrival, delivered,      1.366, 0.881, 0.602 ns    1.315, 0.869, 0.607 ns
    slow, typ, fast
-   Mean ``clk`` arrival, sign-off,       1.460, 0.961, 0.675 ns    1.621, 1.053, 0.735 ns
+   Mean ``clk`` arrival, sign-off,       1.451, 0.928, 0.633 ns    1.417, 0.928, 0.646 ns
    slow, typ, fast
-   Mean ``pclk`` arrival, delivered,     0.304, 0.194, 0.133 ns    0.315, 0.203, 0.139 ns
+   Mean ``pclk`` arrival, delivered,     0.287, 0.186, 0.129 ns    0.291, 0.187, 0.129 ns
    slow, typ, fast
-   Worst port slack, model read          1.954 ns setup (results,  1.868 ns setup (results,
-                                         slow), 0.135 ns hold      slow), 0.139 ns hold
+   Worst port slack, model read          1.750 ns setup (results,  1.925 ns setup (results,
+                                         slow), 0.135 ns hold      slow), 0.137 ns hold
                                          (APB, fast)               (APB, fast)
-   Power, workload                       26.5 mW                   23.6 mW
-   Static drop at the chip's crossings   0.018% VDD, 0.021% VSS,   0.024% VDD, 0.022% VSS,
-                                         1,843 points a net        1,805 points a net
+   Power, workload                       26.92 mW                  22.91 mW
+   Static drop at the chip's crossings   0.0205% VDD, 0.0243%      0.0201% VDD, 0.0249%
+                                         VSS, 1,843 points a net   VSS, 1,805 points a net
    ====================================  ========================  ========================
 
-Sign-off reads the derivative's ``clk`` up to 0.122 ns later than its
+Sign-off reads the derivative's ``clk`` up to 0.085 ns later than its
 delivered views assume (slow corner). Taken off every port slack of
-hand-off run 2, it leaves each of them positive, as for the base. The
-chip grid of section 7.3 feeds the derivative at the crossings of its
-straps with the derivative's own TopMetal1 pins.
+hand-off run 4, it leaves each of them positive, the smallest being
+0.122 ns of hold on the APB at the fast corner. The chip grid of section
+7.3 feeds the derivative at the crossings of its straps with the
+derivative's own TopMetal1 pins.
 
 12. 122.76 MHz speed grade
 ==========================
 
 The speed grade runs ECO C's function with ``clk`` at 122.76 MHz (8.145 ns)
 and is a drop-in replacement for ECO C (specification, section 14). It is
-layout run 14 (122.76 MHz speed grade, layout runs, section 7), which holds
-the grade's spare cells, signed off by its own configuration, and
-delivered as the same 16 views and manifest by ``make fast-handoff`` into
-``build/fast/handoff``. Release 1.3 delivered run 13, without spares, with
-the manifest given in the release record (Releases 1.0 to 1.3, section
-8.3). Every view of ECO C is replaced together, as for the revisions of
+layout run 20, laid out on ECO C's die with 44 clusters of spare cells
+(Core reset fix, layout runs 16 to 21), and delivered as the same 16 views
+and manifest by ``make fast-handoff`` into ``build/fast/handoff`` (hand-off
+run 4). Every view of ECO C is replaced together, as for the revisions of
 section 9.
 
 The chip changes the following for the grade:
@@ -794,22 +831,25 @@ The chip changes the following for the grade:
   instead of five;
 - sample pulses six ``clk`` cycles wide, one every 30 cycles, from the
   same front end;
-- the supply's share for the block, 28.7 mW on the workload against
-  ECO C's 23.6 mW.
+- the supply's share for the block, 28.27 mW on the workload against ECO
+  C's 22.86 mW (the whole sign-offs on commits 93cc947 and 1fffafc).
 
 The die, every pin's name, layer, shape and position, the supply pins and
-the chip grid's feed points are ECO C's. ``make fast-dropin`` compares the
-grade's DEF and hand-off LEF with ECO C's and finds them equal (217 signal
-pins, 2 supply pins, 3,610 feed points); only the obstructions and the
-pins' antenna figures differ, on 116 pins, since the cells under them
-differ. The chip's floorplan, grid and top constraints therefore stand,
-with the clock period changed. The port budgets keep their values in ns
-(section 4.1), so the block keeps 1.63 ns less of each ``clk`` path, and
-``pclk`` and the APB budgets are unchanged. ``ID`` reads 0x4B41_0306, as
-in ECO C.
+the chip grid's feed points are ECO C's. The final DEFs of layout runs 18
+and 20 hold the same 219 pins (217 signal, 2 supply), and the two
+abstracts of hand-off run 4 have the same size, pins and obstructions.
+Only the pins' antenna figures differ, on 138 pins, since the cells under
+them differ. ``make fast-dropin`` makes the same comparison with the
+feed points on these layouts and passes (3,610 feed points equal). The
+chip's floorplan, grid and top constraints therefore stand, with the clock
+period changed. The
+port budgets keep their values in ns (section 4.1), so the block keeps
+1.63 ns less of each ``clk`` path, and ``pclk`` and the APB budgets are
+unchanged. ``ID`` reads 0x4B41_0306, as in ECO C.
 
-The views carry the grade's own clock arrival, given below with sign-off's
-figure for the same layout.
+The views carry the grade's own clock arrival, given below with the
+figure of the grade's whole sign-off on commit 93cc947 for the same
+layout.
 
 .. table:: Mean ``clk`` arrival at the registers, speed grade
 
@@ -817,40 +857,44 @@ figure for the same layout.
    Corner    Delivered    Sign-off     Difference
              (ns)         (ns)         (ns)
    ========  ===========  ===========  ==========
-   slow      1.559        1.648        0.089
-   typ       1.000        1.050        0.050
-   fast      0.682        0.717        0.035
+   slow      1.650        1.746        0.096
+   typ       1.070        1.135        0.065
+   fast      0.741        0.794        0.053
    ========  ===========  ===========  ==========
 
-The arrival is about 0.05 ns later than ECO C's at the slow corner,
-because one buffer stands in front of the register tree's root (below).
-The chip's tree is balanced to the delivered arrival, as in section 3.2.
-The read-back of the views in isolation passed in both modes at the three
-corners. Its worst port slacks at 8.145 ns are 0.748 ns of setup on the
-results at the slow corner and 0.138 ns of hold on the APB at the fast
-corner. Sign-off reads the clock up to 0.089 ns later (slow corner).
-Taken off every port slack of the read-back, that leaves each of them
-positive, the smallest being 0.103 ns of hold on the APB at the fast
-corner.
+The arrival is 0.334 ns later than ECO C's at the slow corner, because
+four buffers stand in front of the register tree's root (below). The
+chip's tree is balanced to the delivered arrival, as in section 3.2. The
+read-back of the views in isolation passed in both modes at the three
+corners. Its worst port slacks at 8.145 ns are 0.780 ns of setup on the
+results at the slow corner and 0.134 ns of hold on the APB at the fast
+corner. Sign-off reads the clock up to 0.096 ns later (slow corner). Taken
+off every port slack of the read-back, that leaves each of them positive,
+the smallest being 0.100 ns of hold on the messages at the fast corner.
 
-Each 1024x64 SRAM's clock pin leads its own arrival registers by 0.59 to
-0.67 ns at the slow corner on the own clock check (section 3.3 allows
-0.4 ns in the 102.3 MHz grade). The lead is built inside the block: each
-of the six SRAMs has a branch of its own from a buffer beside the ``clk``
-pin, and the register tree starts one buffer later. The lead is held in the models' arcs, and
-the chip neither balances to it nor sees it at the ports.
+Each 1024x64 SRAM's clock pin leads its own arrival registers by 0.560 to
+0.646 ns at the slow corner on the own clock check of layout run 20, inside
+the grade's window of 0.55 to 1.0 ns (section 3.3 allows 0.4 ns in the
+102.3 MHz grade). The lead is built inside the block. Each of the six
+SRAMs has a branch of its own from a buffer beside the ``clk`` pin, and
+the register tree starts four buffers later. The register tree's latest
+sink is at 1.974 ns and its skew 0.214 ns (slow corner). The lead is held
+in the models' arcs, and the chip neither balances to it nor sees it at
+the ports.
 
-The static drop at the chip grid's crossings is 0.064% on VDD and 0.048%
-on VSS, worst at the first buffer of one SRAM chain near the ``clk`` pin,
-against the 3% limit.
+The static drop at the chip grid's crossings is 0.795 mV (0.066%) on VDD
+and 0.597 mV (0.050%) on VSS in the grade's whole sign-off, against the 3%
+limit. Both are worst at the first buffer of the ``g_replica[2]`` SRAM's
+clock chain, near the ``clk`` pin, with the same 1,805 feed points per
+net as ECO C.
 
 13. ECO D on the speed grade
 ============================
 
 ECO D changes the revision in ``ID`` of the 122.76 MHz speed grade and
-nothing else. It is made in metal only on the grade's routed database,
-with one of the grade's spare cells (specification, sections 14.6 and
-14.7), and delivered by ``make fast-eco-handoff`` into
+nothing else. It is layout run 21, made in metal only on the grade's
+routed database of layout run 20 with one of the grade's spare cells, an
+a22oi (specification, sections 14.6 and 14.7), and delivered by ``make fast-eco-handoff`` into
 ``build/fast_eco/handoff``, as the same 16 views and manifest. A chip that
 takes ECO D replaces every view of the grade together. The changes seen by
 the chip are given below.
@@ -875,27 +919,31 @@ the register map, the ordering rules or the cycle figures changes.
 
 No cell is added, removed, moved or resized, and the fill is unchanged,
 so the masks below Metal1 are the grade's. A layer-by-layer comparison of
-the two GDS files (``make fast-eco-masks``) finds nine layers changed and
-every other one equal, with these shapes only in the grade or only in
-ECO D.
+the GDS files of layout runs 20 and 21 (``make fast-eco-masks``) finds nine
+layers changed and every other one equal, with these shapes only in the
+grade or only in ECO D.
 
 .. table:: Masks changed by ECO D
 
    ==============  ============  ============
    Layer           Grade only    ECO D only
    ==============  ============  ============
-   Metal1          17            17
-   Via1            17            17
-   Metal2          181           172
-   Via2            56            67
-   Metal3          137           210
-   Via3            18            54
-   Metal4          61            176
-   Via4            19            42
-   Metal5          39            72
+   Metal1          3             3
+   Via1            3             3
+   Metal2          37            42
+   Via2            13            16
+   Metal3          42            69
+   Via3            11            23
+   Metal4          21            61
+   Via4            0             9
+   Metal5          0             20
    ==============  ============  ============
 
 TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, so the chip grid's
-connection to the block stands. The delivered timing models, netlist and
-SPEF are ECO D's own and read back in isolation in both modes at the three
-corners.
+connection to the block stands. ECO D's whole sign-off on commit 7a58d58
+passed with the grade's setup and hold slack (+0.361 and +0.113 ns),
+28.27 mW on the workload and a static drop of 0.066% on VDD. ECO D's
+abstract in hand-off run 4 is the grade's, equal byte for byte. Its timing models, netlist and SPEF are its
+own and read back in isolation in both modes at the three corners, with
+the grade's worst port slack and clock arrival (Hand-off views, section
+9).
