@@ -430,15 +430,15 @@ during the write-back, and additions and subtractions share the adder.
 
 .. table:: Cycles per operation, first SRAM access to last write
 
-   ====================================  ======
-   Operation                             Cycles
-   ====================================  ======
-   Product mod p, operands apart         78
-   Product mod p, one memory or square   86
-   Product mod n, operands apart         150
-   Product mod n, one memory or square   151
-   Addition or subtraction               18
-   ====================================  ======
+   ==========================================  ======
+   Operation                                   Cycles
+   ==========================================  ======
+   Product mod p, operands apart               78
+   Product mod p, one memory or square         86
+   Product mod n, operands apart or square     150
+   Product mod n, one memory                   151
+   Addition or subtraction                     18
+   ==========================================  ======
 
 5.2 Marker generator
 --------------------
