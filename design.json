@@ -7,6 +7,7 @@
     "rtl/kw_clock_gate.sv",
     "rtl/kw_code_expander.sv",
     "rtl/kw_control.sv",
+    "rtl/kw_core_reset.sv",
     "rtl/kw_lane.sv",
     "rtl/kw_marker_gen.sv",
     "rtl/kw_mont_mul.sv",

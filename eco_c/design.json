@@ -7,6 +7,7 @@
     "build/eco_c/src/rtl/kw_clock_gate.sv",
     "build/eco_c/src/rtl/kw_code_expander.sv",
     "build/eco_c/src/rtl/kw_control.sv",
+    "build/eco_c/src/rtl/kw_core_reset.sv",
     "build/eco_c/src/rtl/kw_lane.sv",
     "build/eco_c/src/rtl/kw_marker_gen.sv",
     "build/eco_c/src/rtl/kw_mont_mul.sv",

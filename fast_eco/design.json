@@ -7,6 +7,7 @@
     "build/fast_eco/src/rtl/kw_clock_gate.sv",
     "build/fast_eco/src/rtl/kw_code_expander.sv",
     "build/fast_eco/src/rtl/kw_control.sv",
+    "build/fast_eco/src/rtl/kw_core_reset.sv",
     "build/fast_eco/src/rtl/kw_lane.sv",
     "build/fast_eco/src/rtl/kw_marker_gen.sv",
     "build/fast_eco/src/rtl/kw_mont_mul.sv",

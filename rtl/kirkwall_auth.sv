@@ -64,13 +64,15 @@ module kirkwall_auth #(
   // Resets
   // -------------------------------------------------------------------------
   logic core_rst_n;
+  logic port_rst_n;
   logic apb_rst_n;
 
-  kw_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+  kw_core_reset u_core_reset (
+    .clk            (clk),
+    .rst_n_in       (rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (core_rst_n),
+    .port_rst_n_out (port_rst_n)
   );
 
   kw_reset_sync u_apb_reset (
@@ -280,22 +282,23 @@ module kirkwall_auth #(
   logic [31:0]  sig_wdata;
 
   kw_msg_rx u_msg_rx (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .msg_valid (msg_valid),
-    .msg_data  (msg_data),
-    .msg_last  (msg_last),
-    .msg_ready (msg_ready),
-    .finish    (msg_finish),
-    .first     (msg_first),
-    .last      (msg_end),
-    .error     (msg_error),
-    .seed      (seed),
-    .epoch     (epoch),
-    .header    (msg_header),
-    .sig_we    (sig_we),
-    .sig_addr  (sig_addr),
-    .sig_wdata (sig_wdata)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .port_rst_n (port_rst_n),
+    .msg_valid  (msg_valid),
+    .msg_data   (msg_data),
+    .msg_last   (msg_last),
+    .msg_ready  (msg_ready),
+    .finish     (msg_finish),
+    .first      (msg_first),
+    .last       (msg_end),
+    .error      (msg_error),
+    .seed       (seed),
+    .epoch      (epoch),
+    .header     (msg_header),
+    .sig_we     (sig_we),
+    .sig_addr   (sig_addr),
+    .sig_wdata  (sig_wdata)
   );
 
   // -------------------------------------------------------------------------
@@ -557,6 +560,7 @@ module kirkwall_auth #(
   ) u_results (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .port_rst_n  (port_rst_n),
     .start       (drain_start),
     .done        (drain_done),
     .chain_data  (chain[LANES]),

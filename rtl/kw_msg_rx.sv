@@ -5,6 +5,7 @@
 module kw_msg_rx (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   input  logic         msg_valid,
   input  logic [31:0]  msg_data,
@@ -56,16 +57,19 @@ module kw_msg_rx (
   logic [31:0] word;
   logic        word_last;
   logic        waiting;
+  logic        ready;
+  logic        ready_next;
   logic        handshake_last;
 
-  assign handshake_last = msg_valid && msg_ready && msg_last;
+  assign handshake_last = msg_valid && ready && msg_last;
+  assign ready_next     = !(handshake_last || (waiting && !finish));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       take      <= 1'b0;
       word_last <= 1'b0;
     end else begin
-      take      <= msg_valid && msg_ready;
+      take      <= msg_valid && ready;
       word_last <= msg_last;
     end
   end
@@ -77,11 +81,21 @@ module kw_msg_rx (
   // Ready stays low from a last word until the message is finished
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting   <= 1'b0;
+      waiting <= 1'b0;
+      ready   <= 1'b0;
+    end else begin
+      waiting <= handshake_last || (waiting && !finish);
+      ready   <= ready_next;
+    end
+  end
+
+  // msg_ready is a copy of ready that drops as soon as rst_n falls. Nothing
+  // inside reads it, because its clear arrives between clk edges.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       msg_ready <= 1'b0;
     end else begin
-      waiting   <= handshake_last || (waiting && !finish);
-      msg_ready <= !(handshake_last || (waiting && !finish));
+      msg_ready <= ready_next;
     end
   end
 

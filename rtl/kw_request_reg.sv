@@ -1,5 +1,5 @@
 // ===========================================================================
-// kw_request_reg.sv  SRAM request register with synchronized clear
+// kw_request_reg.sv  SRAM request register with synchronous clear
 // ===========================================================================
 
 module kw_request_reg #(
@@ -13,24 +13,13 @@ module kw_request_reg #(
 );
 
   // The macros run on the free clk, so their enables, write enables and
-  // addresses must never change between its edges. The register clears in
-  // step with clk once the reset has passed stage1 and stage2, and leaves
-  // it at the same edge as the unit's other flops. enable is the owning
-  // unit's clock gate enable, so the register loads in the cycles that the
-  // unit's gated clock runs.
-  logic stage1;
-  logic stage2;
-  logic clear;
-
+  // addresses change only at its edges. rst_n is the core reset, which
+  // kw_core_reset asserts and releases at clk edges, so it clears the
+  // register through its data input. enable is the owning unit's clock gate
+  // enable, so the register loads in the cycles that the unit's gated clock
+  // runs.
   always_ff @(posedge clk) begin
-    stage1 <= rst_n;
-    stage2 <= stage1;
-  end
-
-  assign clear = !stage2 && !rst_n;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
+    if (!rst_n) begin
       q <= '0;
     end else if (enable) begin
       q <= d;

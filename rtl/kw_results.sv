@@ -7,6 +7,7 @@ module kw_results #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   input  logic        start,
   output logic        done,
@@ -61,8 +62,8 @@ module kw_results #(
   // The chain leaves from its east end, unmarked before marked
   assign position = 4'(LANES - 1) - index[4:1];
 
-  assign taken       = res_valid && res_ready;
-  assign free        = !res_valid || res_ready;
+  assign taken       = valid && res_ready;
+  assign free        = !valid || res_ready;
   assign load_output = free && (held || chain_shift);
   assign held_next   = free ? held && chain_shift : held || chain_shift;
   assign index_next  = start ? 5'd0 : index + 5'(chain_shift);
@@ -96,18 +97,22 @@ module kw_results #(
   // -------------------------------------------------------------------------
   // Output register
   // -------------------------------------------------------------------------
+  logic                 valid;
+  logic                 valid_next;
   logic [39:0]          sums;
   logic [LANE_BITS-1:0] tag_lane;
   logic                 tag_marked;
 
+  assign valid_next = load_output || (valid && !res_ready);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid  <= 1'b0;
+      valid      <= 1'b0;
       sums       <= 40'd0;
       tag_lane   <= '0;
       tag_marked <= 1'b0;
     end else if (load_output) begin
-      res_valid <= 1'b1;
+      valid <= 1'b1;
       if (held) begin
         sums       <= held_sums;
         tag_lane   <= held_lane;
@@ -118,7 +123,17 @@ module kw_results #(
         tag_marked <= index[0];
       end
     end else if (res_ready) begin
+      valid <= 1'b0;
+    end
+  end
+
+  // res_valid is a copy of valid that drops as soon as rst_n falls. Nothing
+  // inside reads it, because its clear arrives between clk edges.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       res_valid <= 1'b0;
+    end else begin
+      res_valid <= valid_next;
     end
   end
 

@@ -66,17 +66,18 @@ regs_lanes: | $(BUILD)
 # Bridge and register file on both clocks, from a random start state
 # ---------------------------------------------------------------------------
 BRIDGE_SOURCES := $(BENCH)/tb_bridge_regs.sv $(RTL)/kw_apb_bridge.sv $(RTL)/kw_regs.sv $(RTL)/kw_clock_gate.sv \
-                  $(RTL)/kw_sync.sv $(RTL)/kw_reset_sync.sv $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v
+                  $(RTL)/kw_sync.sv $(RTL)/kw_reset_sync.sv $(RTL)/kw_core_reset.sv $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v
 
 bridge: | $(BUILD)
 	$(VERILATE) --x-assign unique --x-initial unique --top-module tb_bridge_regs -Mdir $(BUILD)/bridge \
 	  $(BRIDGE_SOURCES) > $(BUILD)/bridge.build.log 2>&1
 	$(call run_seeds,bridge,tb_bridge_regs,+verilator+rand+reset+2)
 
-# Resets well under the specified minimum lengths: rst_n at 30 ns, one clk
-# period over the 20.5 ns race limit, and presetn at 2 ns
+# Resets well under the specified minimum lengths: rst_n at 80 ns, the
+# 69.8 ns race limit with one clk period for a metastable first stage, and
+# presetn at 2 ns
 bridge_short: bridge
-	$(call run_seeds,bridge,tb_bridge_regs,+verilator+rand+reset+2 +core_reset_ns=30 +apb_reset_ns=2)
+	$(call run_seeds,bridge,tb_bridge_regs,+verilator+rand+reset+2 +core_reset_ns=80 +apb_reset_ns=2)
 
 clean:
 	rm -rf $(BUILD)

@@ -48,11 +48,12 @@ module tb_bridge_regs;
   logic [1:0]  cfg_offset;
   logic [31:0] cfg_wdata;
 
-  kw_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+  kw_core_reset u_core_reset (
+    .clk            (clk),
+    .rst_n_in       (rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (core_rst_n),
+    .port_rst_n_out ()
   );
 
   kw_reset_sync u_apb_reset (
@@ -199,20 +200,36 @@ module tb_bridge_regs;
     end
   end
 
-  // Times of every core reset assertion and release
+  // Times of every core reset assertion and release, as the core's logic
+  // takes them from kw_core_reset
   real core_fall [$];
   real core_rise [$];
   real apb_fall  [$];
+  real pin_fall;
   int unsigned core_resets = 0;
   int unsigned apb_resets = 0;
 
   always @(negedge rst_n) begin
-    core_fall.push_back($realtime);
+    pin_fall = $realtime;
     core_resets++;
   end
 
-  always @(posedge rst_n) begin
-    core_rise.push_back($realtime);
+  always @(negedge core_rst_n) begin
+    core_fall.push_back($realtime);
+  end
+
+  // A rise from the random start state, before any fall, is not a release
+  always @(posedge core_rst_n) begin
+    if (core_rise.size() < core_fall.size()) begin
+      core_rise.push_back($realtime);
+    end
+  end
+
+  // The core's reset follows the pin at the second or third clk edge
+  always @(negedge core_rst_n) begin
+    if (!test_mode && $realtime - pin_fall > 3.0 * 9.775 + 0.01) begin
+      fail($sformatf("core reset asserted %0.3f ns after rst_n fell", $realtime - pin_fall));
+    end
   end
 
   always @(negedge presetn) begin
@@ -230,9 +247,9 @@ module tb_bridge_regs;
     return 1'b0;
   endfunction
 
-  // Core reset pin low at some time in [from, to]
+  // Core reset low at some time in [from, to]
   function automatic logic core_low_in(input real from, input real to);
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       return 1'b1;
     end
     foreach (core_fall[k]) begin
@@ -243,7 +260,7 @@ module tb_bridge_regs;
     return 1'b0;
   endfunction
 
-  // Core reset pin low over all of [from, to]
+  // Core reset low over all of [from, to]
   function automatic logic core_low_over(input real from, input real to);
     foreach (core_fall[k]) begin
       if (core_fall[k] <= from && (k >= core_rise.size() || core_rise[k] >= to)) begin
@@ -377,7 +394,8 @@ module tb_bridge_regs;
       if (t.performed == 0) begin
         refused_in_reset += t.valid_address;
       end else if (!t.core_error) begin
-        if (core_fall_in(t.performed_at, t.finish)) begin
+        // The core's reset can be asserted at the edge that performs it
+        if (core_fall_in(t.performed_at - 0.001, t.finish)) begin
           kept_then_reset++;
         end else begin
           fail($sformatf("transfer %0d performed with no error but completed with pslverr", id));

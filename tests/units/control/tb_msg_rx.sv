@@ -27,22 +27,23 @@ module tb_msg_rx;
   logic [31:0]  sig_wdata;
 
   kw_msg_rx u_dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .msg_valid (msg_valid),
-    .msg_data  (msg_data),
-    .msg_last  (msg_last),
-    .msg_ready (msg_ready),
-    .finish    (finish),
-    .first     (first),
-    .last      (last),
-    .error     (error),
-    .seed      (seed),
-    .epoch     (epoch),
-    .header    (header),
-    .sig_we    (sig_we),
-    .sig_addr  (sig_addr),
-    .sig_wdata (sig_wdata)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .port_rst_n (rst_n),
+    .msg_valid  (msg_valid),
+    .msg_data   (msg_data),
+    .msg_last   (msg_last),
+    .msg_ready  (msg_ready),
+    .finish     (finish),
+    .first      (first),
+    .last       (last),
+    .error      (error),
+    .seed       (seed),
+    .epoch      (epoch),
+    .header     (header),
+    .sig_we     (sig_we),
+    .sig_addr   (sig_addr),
+    .sig_wdata  (sig_wdata)
   );
 
   always #5 clk = ~clk;

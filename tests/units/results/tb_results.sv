@@ -30,6 +30,7 @@ module tb_results #(
   ) u_dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .port_rst_n  (rst_n),
     .start       (start),
     .done        (done),
     .chain_data  (slots[RESULTS-1]),

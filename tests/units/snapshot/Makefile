@@ -42,7 +42,7 @@ PERIODS := 9.775 8.145
 RELEASE_SOURCES := \
   $(CELLS)/sg13g2_udp.v \
   $(CELLS)/sg13g2_stdcell.v \
-  $(REPO)/rtl/kw_reset_sync.sv \
+  $(REPO)/rtl/kw_core_reset.sv \
   $(REPO)/rtl/kw_snapshot.sv \
   $(REPO)/rtl/kw_request_reg.sv \
   tb_snapshot_release.sv

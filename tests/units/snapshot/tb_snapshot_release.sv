@@ -38,11 +38,12 @@ module tb_snapshot_release;
   logic [9:0]  s_addr;
   logic [63:0] s_wdata;
 
-  kw_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (1'b0),
-    .rst_n_out (core_rst_n)
+  kw_core_reset u_core_reset (
+    .clk            (clk),
+    .rst_n_in       (rst_n),
+    .test_mode      (1'b0),
+    .rst_n_out      (core_rst_n),
+    .port_rst_n_out ()
   );
 
   kw_snapshot u_dut (
@@ -187,8 +188,12 @@ module tb_snapshot_release;
     for (int step = 0; step <= last; step++) begin
       @(posedge clk);
       #1;
+      // The core's reset follows rst_n two to three edges later, so the
+      // count of cycles after the release starts once it has been seen low
       if (step == 0) begin
-        rst_n     = 1'b0;
+        rst_n = 1'b0;
+      end
+      if (!observing && core_rst_n === 1'b0) begin
         observing = 1'b1;
       end
 
