@@ -372,9 +372,13 @@ C give the same in ``func`` and 2.181, 5.066 and 6.773 ns in ``shift``
 =========
 
 ``rst_n`` resets the core on ``clk`` and ``presetn`` the APB bridge's pclk
-half. Both are active low, asserted asynchronously and released through two
-synchronizer flops in their own domain. With ``test_mode`` high each reset
-acts straight from its pin. The minimum lengths and the outcome of each
+half. Both are active low. ``presetn`` is asserted asynchronously and
+released through two synchronizer flops on pclk. ``rst_n`` passes two
+synchronizer flops on ``clk`` on both edges, so the core's reset is
+asserted at the second or third ``clk`` edge after the fall, and only
+``msg_ready`` and ``res_valid`` go low at once. ``clk`` must run while
+``rst_n`` is low. With ``test_mode`` high each reset acts straight from its
+pin. The minimum lengths and the outcome of each
 reset are set by the interface specification, section 5, and the
 specification, section 7.2, and are repeated below for the chip's reset
 generator.
@@ -400,12 +404,15 @@ generator.
 
 While the core is in reset, ``msg_ready`` and ``res_valid`` are low,
 samples are dropped and every APB transfer completes with ``pslverr``.
+In the two or three ``clk`` cycles before the core's reset, the core still
+completes an APB transfer in flight, which may then end with ``pslverr``.
 
 ``rst_n`` may fall at any moment while ``clk`` runs. The enables, write
-enables and addresses of the nine SRAMs change only at ``clk`` edges and
-go low by the third edge after the fall, so the root key and the
-Legendre sequence need not be loaded again after a core reset
-(specification, section 7.2).
+enables, addresses and write data of the nine SRAMs, and all the logic in
+front of them, change only at ``clk`` edges, and the SRAM enables go low
+by the fourth edge after the fall, so the root key and the Legendre
+sequence need not be loaded again after a core reset (specification,
+section 7.2).
 
 The testbench's ``resets`` run applies each reset alone in mid-traffic at
 its minimum length, in each ``clk`` cycle of an APB transfer, and both

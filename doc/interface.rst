@@ -255,22 +255,28 @@ rises at the finish.
 =========
 
 The minimum lengths below cover every flop, pipeline and handshake that each
-reset must clear. Both resets are asserted asynchronously and released
-through two synchronizer flops in their own domain.
+reset must clear. ``presetn`` is asserted asynchronously and released
+through two synchronizer flops on pclk. ``rst_n`` is taken into ``clk``
+through two synchronizer flops on both edges, so the core's reset is
+asserted at the second or third ``clk`` edge after ``rst_n`` falls
+(specification, section 7.2), and only ``msg_ready`` and ``res_valid`` go
+low at once. ``clk`` must run while ``rst_n`` is low.
 
-The limit on ``rst_n`` is a race in the bridge. The pclk half keeps its view
-of the core as running for up to two pclk periods after ``rst_n`` falls and
-can raise a request at the second edge, which it drops at the next one, up
-to 60 ns after the fall. The core samples the request two clk periods after
-``rst_n`` rises. A request raised before the reset must be seen low by the
-core, so ``rst_n`` must be low longer than 3 x 20 - 2 x 9.775 = 40.5 ns,
-about 50 ns with one clk period for a metastable first stage. In the
-122.76 MHz grade the same sum is 3 x 20 - 2 x 8.145 = 43.7 ns, about
-52 ns. The SRAM request registers clear by the third clk edge after
-``rst_n`` falls (specification, section 7.2), which takes ``rst_n`` low
-for up to 3 x 9.775 = 29.3 ns, or 24.4 ns at 122.76 MHz. ``presetn`` needs
-no more than the flops' reset pulse width. The lengths in the table hold for
-both grades.
+The limit on ``rst_n`` is a race in the bridge. The pclk half sees the
+core's reset through its own synchronizers and keeps its view of the core
+as running for up to two pclk periods after the core's reset is asserted,
+which is up to three clk periods after ``rst_n`` falls. It can raise a
+request at the second pclk edge, which it drops at the next one, up to
+3 x 20 + 3 x 9.775 = 89.3 ns after the fall. The core samples the request
+two clk periods after ``rst_n`` rises. A request raised before the reset
+must be seen low by the core, so ``rst_n`` must be low longer than
+89.3 - 2 x 9.775 = 69.8 ns, about 80 ns with one clk period for a
+metastable first stage. In the 122.76 MHz grade the same sum is
+3 x 20 + 3 x 8.145 - 2 x 8.145 = 68.1 ns, about 76 ns. The SRAM request
+registers clear by the fourth clk edge after ``rst_n`` falls, which takes
+``rst_n`` low for up to 4 x 9.775 = 39.1 ns, or 32.6 ns at 122.76 MHz.
+``presetn`` needs no more than the flops' reset pulse width. The lengths
+in the table hold for both grades.
 
 .. table:: Minimum reset lengths
 
@@ -294,9 +300,15 @@ normally every one sampled 100 ns or more after it, at both grades. A read refus
 once the core's reset has passed its synchronizer, and the message port
 takes words from then on.
 
-``rst_n`` may fall at any moment. The SRAMs' pins change only at ``clk``
-edges (specification, section 7.2), so a core reset leaves the root key,
-the digest and the Legendre sequence as they were, and firmware need not
-load the key or the Legendre sequence again after it. A key, digest or
-Legendre write cut by the reset takes effect on its whole word or not at
-all, as the ordering rules of section 4 give.
+``rst_n`` may fall at any moment. The SRAMs' pins and every input of
+their request registers change only at ``clk`` edges (specification,
+section 7.2), so a core reset leaves the root key, the digest and the
+Legendre sequence as they were, and firmware need not load the key or the
+Legendre sequence again after it. A key, digest or Legendre write cut by
+the reset takes effect on its whole word at its own address or not at all,
+as the ordering rules of section 4 give. An APB transfer that the core
+takes in the cycles between the fall of ``rst_n`` and the core's reset can
+still complete with ``pslverr``, so a transfer cut by a core reset may or
+may not have taken effect. A message word offered while ``msg_ready`` is
+low in those cycles may be taken into the message in progress, which the
+reset then discards.

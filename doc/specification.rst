@@ -67,7 +67,8 @@ pclk half of the APB bridge.
                         ``kw_sram_512x32``,
                         ``kw_clock_gate``,
                         ``kw_sync``,
-                        ``kw_reset_sync``
+                        ``kw_reset_sync``,
+                        ``kw_core_reset``
    ===================  ===========================  ====================================================
 
 3. Operation
@@ -571,18 +572,33 @@ bridge sees it only from pclk edges.
 7.2 Resets
 ----------
 
-Each reset is asserted asynchronously and released through ``kw_reset_sync``
-in its own domain, two flops long.
+The core reset passes into ``clk`` through ``kw_core_reset``. ``rst_n``
+is sampled by two plain flops (``stage1``, ``stage2``), so the core's
+reset is asserted at the second or third ``clk`` edge after ``rst_n``
+falls and released at the first or second edge after it rises. Every flop
+of the core takes this reset except the port flops ``msg_ready`` and
+``res_valid``. These take ``port_stage``, which ``rst_n`` clears at once
+and which samples ``stage1`` beside ``stage2``, so they go low as soon as
+``rst_n`` falls and leave the reset at the same edge as the rest of the
+core. Each is a copy of an internal ready or valid flop, and no logic of
+the core reads the copy. ``clk`` must run while ``rst_n`` is low. The APB
+reset is asserted asynchronously and released through ``kw_reset_sync`` on
+pclk, two flops long.
 
 While the core is in reset, the bridge completes every transfer with
 ``pslverr`` and no effect, ``msg_ready`` and ``res_valid`` are low and
 samples are dropped. A core reset alone clears the whole core, including a
-held snapshot, a message in progress and the result stream.
+held snapshot, a message in progress and the result stream. In the two or
+three ``clk`` cycles from the fall of ``rst_n`` to the core's reset, the
+ports already show ``msg_ready`` and ``res_valid`` low while the core runs
+on. It completes an APB transfer or SRAM access in flight, and it can take
+a message word or pass a result that the port no longer offers. The reset
+then discards that word or result with the message or result stream in
+progress.
 
-The SRAMs take their pins at every edge of the ungated ``clk``, which can
-keep running through a core reset, so the flops that drive their enables,
-write enables and addresses have no asynchronous reset. Each owning unit
-holds them in one ``kw_request_reg`` on ``clk``, as the table below gives.
+The SRAMs take their pins at every edge of the ungated ``clk``. Each owning
+unit holds their enables, write enables and addresses in one
+``kw_request_reg`` on ``clk``, as the table below gives.
 
 .. table:: SRAM request registers
 
@@ -599,25 +615,27 @@ holds them in one ``kw_request_reg`` on ``clk``, as the table below gives.
 A register that loads with its unit's clock gate enable changes in the
 cycles in which that unit's gated clock runs. The code expander's SRAM
 addresses and write data stay on its gated clock and have no reset. Each
-register passes the core reset through a two-flop synchronizer of its own
-on ``clk`` (``stage1``, ``stage2``) and clears at every ``clk`` edge at
-which ``stage2`` and the core reset are both low. The pins that it drives
-go to zero at the third ``clk`` edge after ``rst_n`` falls at the latest,
-and it leaves the reset at the same edge as the rest of its unit. No SRAM
-pin changes between ``clk`` edges.
+register clears through its data input at every ``clk`` edge at which the
+core's reset is low, so the pins that it drives go to zero at the edge
+after the core's reset is asserted, the third or fourth after ``rst_n``
+falls, and it leaves the reset at the same edge as the rest of its unit.
 
-An access registered before the core reset is asserted is completed at the
-next edge. The code expander's gate enable drops as soon as the reset is
-asserted, so its register holds until the clear, and the Legendre SRAM or
-replica SRAM repeats that access, with the same address and data, at up
-to two more edges. This leaves the contents as that access left them. A
-core reset asserted at any moment therefore leaves the Legendre SRAM, VA,
-VB and the replica holding what they held.
+Because the core's reset reaches the clear pins only just after a ``clk``
+edge, every request, address, write data and clock gate enable in front of
+an SRAM changes only at ``clk`` edges, also when ``rst_n`` falls. The
+access registered at the edge at which the core's reset is asserted is
+made whole at the next edge, and none follows it. A core reset asserted at
+any moment therefore leaves the Legendre SRAM, VA, VB and the replica
+holding what they held, and a key, digest or Legendre write cut by it
+lands whole at its own address or not at all. The clear reaches the last
+of these inputs well within one period, since the recovery and removal
+checks of the clear pins and the paths from ``stage2`` are timed like any
+other path on ``clk``.
 
-These registers have no asynchronous reset, so the rule of section 7.3
-that ``test_mode`` takes each reset straight from its pin is unchanged.
-Their ``stage1`` is a synchronizer's first stage, on which no scan chain
-ends.
+In ``test_mode`` both outputs of ``kw_core_reset`` follow ``rst_n``
+through kit multiplexers, so the rule of section 7.3 that ``test_mode``
+takes each reset straight from its pin holds. ``stage1`` is a
+synchronizer's first stage, on which no scan chain ends.
 
 An APB reset alone clears the bridge's pclk half. After ``presetn`` the
 bridge raises a request only once the synchronized acknowledge reads low,
