@@ -107,6 +107,7 @@ module kirkwall_auth #(
     .test_mode  (test_mode),
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .port_rst_n (port_rst_n),
     .req_valid  (req_valid),
     .req_write  (req_write),
     .req_addr   (req_addr),

@@ -17,6 +17,7 @@ module kw_apb_bridge (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   output logic        req_valid,
   output logic        req_write,
   output logic [13:0] req_addr,
@@ -51,12 +52,12 @@ module kw_apb_bridge (
   logic       complete_error;
   logic       complete_ok;
 
-  // Core reset state. The reset synchronizer holds a core reset of any
-  // length for two pclk edges, and the synchronizer after it lets the reset
-  // act only on pclk edges.
+  // Core reset state, as the ports see it from the fall of rst_n. The
+  // reset synchronizer holds a core reset of any length for two pclk edges,
+  // and the synchronizer after it lets the reset act only on pclk edges.
   kw_reset_sync u_core_reset_pclk (
     .clk       (pclk),
-    .rst_n_in  (rst_n),
+    .rst_n_in  (port_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_reset_n_pclk)
   );

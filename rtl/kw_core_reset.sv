@@ -12,37 +12,39 @@ module kw_core_reset (
 
   logic stage1;
   logic stage2;
-  logic port_stage;
+  logic stage3;
+  logic stage4;
 
-  // Both edges of rst_n_in pass stage1 and stage2, so the core's logic is
-  // cleared and released only at clk edges. A clear that arrived between
-  // edges would let the SRAM request registers take part of an access and
-  // part of the reset state.
-  always_ff @(posedge clk) begin
-    stage1 <= rst_n_in;
-    stage2 <= stage1;
-  end
-
-  // The port flops that must drop as soon as rst_n_in falls take this copy.
-  // It samples stage1 like stage2, so both leave the reset at the same edge.
+  // Port reset, asserted at once and released at the second edge
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
-      port_stage <= 1'b0;
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
     end else begin
-      port_stage <= stage1;
+      stage1 <= 1'b1;
+      stage2 <= stage1;
     end
+  end
+
+  // The core's logic takes the reset two edges later, in both directions.
+  // A clear that arrived between clk edges would let an SRAM request
+  // register take part of an access and part of the reset state. stage2
+  // falls between edges, so stage3 can go metastable and stage4 resolves it.
+  always_ff @(posedge clk) begin
+    stage3 <= stage2;
+    stage4 <= stage3;
   end
 
   // Bypass muxes as kit cells, as in kw_reset_sync
   sg13g2_mux2_1 u_bypass (
-    .A0 (stage2),
+    .A0 (stage4),
     .A1 (rst_n_in),
     .S  (test_mode),
     .X  (rst_n_out)
   );
 
   sg13g2_mux2_1 u_port_bypass (
-    .A0 (port_stage),
+    .A0 (stage2),
     .A1 (rst_n_in),
     .S  (test_mode),
     .X  (port_rst_n_out)

@@ -90,12 +90,13 @@ module kw_msg_rx (
   end
 
   // msg_ready is a copy of ready that drops as soon as rst_n falls. Nothing
-  // inside reads it, because its clear arrives between clk edges.
+  // inside reads it, because its clear arrives between clk edges. Its reset
+  // ends two edges before the core's, so it loads only once rst_n is high.
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       msg_ready <= 1'b0;
     end else begin
-      msg_ready <= ready_next;
+      msg_ready <= ready_next && rst_n;
     end
   end
 

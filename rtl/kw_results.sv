@@ -128,12 +128,13 @@ module kw_results #(
   end
 
   // res_valid is a copy of valid that drops as soon as rst_n falls. Nothing
-  // inside reads it, because its clear arrives between clk edges.
+  // inside reads it, because its clear arrives between clk edges. Its reset
+  // ends two edges before the core's, so it loads only once rst_n is high.
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= valid_next;
+      res_valid <= valid_next && rst_n;
     end
   end
 

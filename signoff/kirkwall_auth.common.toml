@@ -32,9 +32,9 @@ reason = "test_mode takes each reset from its pin and the chains shift through e
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
-to     = ["u_core_reset.stage1", "u_core_reset.port_stage", "u_apb_reset.stage1", "u_apb_reset.stage2"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_apb_reset.stage1", "u_apb_reset.stage2"]
 modes  = ["func"]
-reason = "asynchronous resets: rst_n passes stage1 and stage2 of kw_core_reset on clk and clears port_stage at once, presetn is released through kw_reset_sync on pclk"
+reason = "asynchronous resets, released through kw_reset_sync in their own domain"
 
 [[crossing]]
 scheme = "reset"

@@ -29,6 +29,7 @@ module tb_bridge_regs;
   // Design under test, wired as in the top level
   // ===========================================================================
   logic        core_rst_n;
+  logic        port_rst_n;
   logic        apb_rst_n;
   logic        req_valid;
   logic        req_write;
@@ -53,7 +54,7 @@ module tb_bridge_regs;
     .rst_n_in       (rst_n),
     .test_mode      (test_mode),
     .rst_n_out      (core_rst_n),
-    .port_rst_n_out ()
+    .port_rst_n_out (port_rst_n)
   );
 
   kw_reset_sync u_apb_reset (
@@ -64,26 +65,27 @@ module tb_bridge_regs;
   );
 
   kw_apb_bridge u_bridge (
-    .pclk      (pclk),
-    .presetn   (apb_rst_n),
-    .psel      (psel),
-    .penable   (penable),
-    .pwrite    (pwrite),
-    .paddr     (paddr),
-    .pwdata    (pwdata),
-    .prdata    (prdata),
-    .pready    (pready),
-    .pslverr   (pslverr),
-    .test_mode (test_mode),
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .req_valid (req_valid),
-    .req_write (req_write),
-    .req_addr  (req_addr),
-    .req_wdata (req_wdata),
-    .rsp_valid (rsp_valid),
-    .rsp_rdata (rsp_rdata),
-    .rsp_error (rsp_error)
+    .pclk       (pclk),
+    .presetn    (apb_rst_n),
+    .psel       (psel),
+    .penable    (penable),
+    .pwrite     (pwrite),
+    .paddr      (paddr),
+    .pwdata     (pwdata),
+    .prdata     (prdata),
+    .pready     (pready),
+    .pslverr    (pslverr),
+    .test_mode  (test_mode),
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .port_rst_n (port_rst_n),
+    .req_valid  (req_valid),
+    .req_write  (req_write),
+    .req_addr   (req_addr),
+    .req_wdata  (req_wdata),
+    .rsp_valid  (rsp_valid),
+    .rsp_rdata  (rsp_rdata),
+    .rsp_error  (rsp_error)
   );
 
   kw_regs #(

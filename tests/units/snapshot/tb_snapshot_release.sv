@@ -214,7 +214,7 @@ module tb_snapshot_release;
     observing = 1'b0;
 
     checks++;
-    if (core_release < release_time + period_ns || core_release > release_time + 2.0 * period_ns) begin
+    if (core_release < release_time + 3.0 * period_ns || core_release > release_time + 4.0 * period_ns) begin
       if (release_wrong == 0) begin
         $display("FAIL %.3f ns: core reset ends %.3f ns after rst_n rises", period_ns,
                  core_release - release_time);
@@ -268,9 +268,9 @@ module tb_snapshot_release;
     end
 
     if (release_wrong == 0) begin
-      $display("PASS %.3f ns: core reset ends one to two cycles after rst_n rises", period_ns);
+      $display("PASS %.3f ns: core reset ends three to four cycles after rst_n rises", period_ns);
     end else begin
-      $display("FAIL %.3f ns: core reset ends outside one to two cycles after rst_n rises, %0d trials",
+      $display("FAIL %.3f ns: core reset ends outside three to four cycles after rst_n rises, %0d trials",
                period_ns, release_wrong);
     end
     report("pulse high in cycle 1 after the release, risen before it, not counted", held_wrong, held_trials);
