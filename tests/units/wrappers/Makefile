@@ -20,6 +20,7 @@ SOURCES := \
   $(REPO)/rtl/kw_clock_gate.sv \
   $(REPO)/rtl/kw_sync.sv \
   $(REPO)/rtl/kw_reset_sync.sv \
+  $(REPO)/rtl/kw_core_reset.sv \
   tb_wrappers.sv
 
 # The kit models carry timing checks that Verilator ignores

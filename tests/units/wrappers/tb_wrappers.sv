@@ -94,6 +94,18 @@ module tb_wrappers;
     .rst_n_out (rst_n_out)
   );
 
+  logic core_rst_n_in;
+  logic core_rst_n_out;
+  logic port_rst_n_out;
+
+  kw_core_reset u_core_reset (
+    .clk            (clk),
+    .rst_n_in       (core_rst_n_in),
+    .test_mode      (test_mode),
+    .rst_n_out      (core_rst_n_out),
+    .port_rst_n_out (port_rst_n_out)
+  );
+
   // -------------------------------------------------------------------------
   // Common tasks
   // -------------------------------------------------------------------------
@@ -121,6 +133,70 @@ module tb_wrappers;
   always @(posedge gclk) gclk_edges++;
 
   // -------------------------------------------------------------------------
+  // Core reset monitor
+  // -------------------------------------------------------------------------
+  realtime clk_rise_time = 0;
+  int      clk_rises     = 0;
+  realtime core_time     = 0;
+  int      core_edge     = 0;
+  realtime port_time     = 0;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    clk_rises++;
+  end
+
+  always @(posedge core_rst_n_out or negedge core_rst_n_out) begin
+    if (test_mode === 1'b0 && $realtime != clk_rise_time) begin
+      $display("FAIL core reset: rst_n_out changes %0.2f ns after a clk edge", $realtime - clk_rise_time);
+      errors++;
+    end
+    core_time = $realtime;
+    core_edge = clk_rises;
+  end
+
+  always @(posedge port_rst_n_out or negedge port_rst_n_out) begin
+    port_time = $realtime;
+  end
+
+  // rst_n_in falls and rises again at the given time after a clk edge
+  task automatic core_reset_cycle(input real offset);
+    realtime fall;
+    int      first;
+    int      edges;
+
+    @(posedge clk);
+    #(offset);
+    fall = $realtime;
+    first = clk_rises;
+    core_rst_n_in = 1'b0;
+    repeat (4) @(posedge clk);
+    #1;
+    edges = core_edge - first;
+    if (port_rst_n_out !== 1'b0 || port_time != fall) begin
+      $display("FAIL core reset at %0.1f ns: port_rst_n_out is %b, changed %0.2f ns after rst_n_in fell", offset,
+               port_rst_n_out, port_time - fall);
+      errors++;
+    end
+    if (core_rst_n_out !== 1'b0 || edges < 2 || edges > 3) begin
+      $display("FAIL core reset at %0.1f ns: rst_n_out is %b, last changed at clk edge %0d after rst_n_in fell",
+               offset, core_rst_n_out, edges);
+      errors++;
+    end
+
+    @(posedge clk);
+    #(offset);
+    core_rst_n_in = 1'b1;
+    repeat (4) @(posedge clk);
+    #1;
+    if (core_rst_n_out !== 1'b1 || port_rst_n_out !== 1'b1 || core_time != port_time) begin
+      $display("FAIL core release at %0.1f ns: rst_n_out %b at %0.2f ns, port_rst_n_out %b at %0.2f ns", offset,
+               core_rst_n_out, core_time, port_rst_n_out, port_time);
+      errors++;
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
   // Tests
   // -------------------------------------------------------------------------
   initial begin
@@ -144,6 +220,7 @@ module tb_wrappers;
     rst_n = 1'b0;
     sync_d = '0;
     rst_n_in = 1'b0;
+    core_rst_n_in = 1'b0;
     test_mode = 1'b0;
     step();
 
@@ -315,15 +392,36 @@ module tb_wrappers;
     step();
     check("second release", 64'(rst_n_out), 64'(1'b1));
 
+    // Core reset: clocked assertion and release, port copy cleared at once
+    step();
+    core_rst_n_in = 1'b1;
+    repeat (3) step();
+    check("core release", 64'({core_rst_n_out, port_rst_n_out}), 64'(2'b11));
+    if (port_time != core_time) begin
+      $display("FAIL core release: rst_n_out rises at %0.2f ns, port_rst_n_out at %0.2f ns", core_time, port_time);
+      errors++;
+    end
+    for (int offset = 1; offset < 10; offset += 2) begin
+      core_reset_cycle(real'(offset));
+    end
+
     // Test mode takes the pin straight through
     test_mode = 1'b1;
     rst_n_in = 1'b0;
+    core_rst_n_in = 1'b0;
     #1;
     check("bypass low", 64'(rst_n_out), 64'(1'b0));
+    check("core bypass low", 64'({core_rst_n_out, port_rst_n_out}), 64'(2'b00));
     step();
     rst_n_in = 1'b1;
+    core_rst_n_in = 1'b1;
     #1;
     check("bypass high", 64'(rst_n_out), 64'(1'b1));
+    check("core bypass high", 64'({core_rst_n_out, port_rst_n_out}), 64'(2'b11));
+    #2;
+    core_rst_n_in = 1'b0;
+    #1;
+    check("core bypass between edges", 64'({core_rst_n_out, port_rst_n_out}), 64'(2'b00));
 
     if (errors == 0) begin
       $display("wrappers: 1 passed, 0 failed");
