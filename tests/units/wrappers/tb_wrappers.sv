@@ -140,6 +140,7 @@ module tb_wrappers;
   realtime core_time     = 0;
   int      core_edge     = 0;
   realtime port_time     = 0;
+  int      port_edge     = 0;
 
   always @(posedge clk) begin
     clk_rise_time = $realtime;
@@ -156,7 +157,12 @@ module tb_wrappers;
   end
 
   always @(posedge port_rst_n_out or negedge port_rst_n_out) begin
+    if (test_mode === 1'b0 && port_rst_n_out === 1'b1 && $realtime != clk_rise_time) begin
+      $display("FAIL core reset: port_rst_n_out rises %0.2f ns after a clk edge", $realtime - clk_rise_time);
+      errors++;
+    end
     port_time = $realtime;
+    port_edge = clk_rises;
   end
 
   // rst_n_in falls and rises again at the given time after a clk edge
@@ -184,14 +190,17 @@ module tb_wrappers;
       errors++;
     end
 
+    // The port reset ends at the second edge after the rise, the core's two
+    // edges later
     @(posedge clk);
     #(offset);
+    first = clk_rises;
     core_rst_n_in = 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (6) @(posedge clk);
     #1;
-    if (core_rst_n_out !== 1'b1 || port_rst_n_out !== 1'b1 || core_time != port_time) begin
-      $display("FAIL core release at %0.1f ns: rst_n_out %b at %0.2f ns, port_rst_n_out %b at %0.2f ns", offset,
-               core_rst_n_out, core_time, port_rst_n_out, port_time);
+    if (core_rst_n_out !== 1'b1 || port_rst_n_out !== 1'b1 || port_edge - first != 2 || core_edge - port_edge != 2) begin
+      $display("FAIL core release at %0.1f ns: port_rst_n_out %b at clk edge %0d, rst_n_out %b at clk edge %0d after the rise",
+               offset, port_rst_n_out, port_edge - first, core_rst_n_out, core_edge - first);
       errors++;
     end
   endtask
@@ -395,10 +404,10 @@ module tb_wrappers;
     // Core reset: clocked assertion and release, port copy cleared at once
     step();
     core_rst_n_in = 1'b1;
-    repeat (3) step();
+    repeat (5) step();
     check("core release", 64'({core_rst_n_out, port_rst_n_out}), 64'(2'b11));
-    if (port_time != core_time) begin
-      $display("FAIL core release: rst_n_out rises at %0.2f ns, port_rst_n_out at %0.2f ns", core_time, port_time);
+    if (core_edge - port_edge != 2) begin
+      $display("FAIL core release: rst_n_out rises %0d edges after port_rst_n_out, expected 2", core_edge - port_edge);
       errors++;
     end
     for (int offset = 1; offset < 10; offset += 2) begin
