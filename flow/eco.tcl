@@ -68,8 +68,9 @@ foreach k0 [$block getInsts] {
   }
   touch $shift
 
-  # Register of chip k-1, on a clock leaf and scan enable of its neighbours
-  set neighbours [list $k0 $k1 $k2 $odd $add0 $add1]
+  # Register of chip k-1, on the nearest leaf and scan enable with room of
+  # the lane's flops on chip k's gated clock
+  set neighbours [same_clock_flops $k0 $prefix]
   set clock  [spare_net $k0 CLK $neighbours]
   set enable [spare_net $k0 SCE $neighbours]
   set km1_net  [new_net "${prefix}chip_km1"]
@@ -239,21 +240,23 @@ foreach bit {0 1 2 3 4} {
 }
 
 # Zero-chip decode: word chips 1 to 7 of word 319 become 2 to 7. The
-# decode is a21o(!word_chip[2] & !(word_chip[1] | word_chip[0]), term of
-# word 319 and chips 24 to 31), which gives !zero_chip.
-set low_zero [expect_gate "$expander._2407_" sg13g2_nor2 \
+# chip part of the decode is a21oi(!(word_chip[1] | word_chip[0]),
+# !word_chip[2], !(word_chip[3] & word_chip[4])), which gives chip >= 25.
+set low_zero [expect_gate "$expander._2512_" sg13g2_nor2 \
   [list [lindex $word_chip 0] [lindex $word_chip 1]]]
-set zero_term [expect_gate "$expander._2415_" sg13g2_a21o [list [pin_net $low_zero Y]]]
-set high_term [expect_gate "$expander._2414_" sg13g2_nand4 \
+set zero_term [expect_gate "$expander._2515_" sg13g2_a21oi [list [pin_net $low_zero Y]]]
+set high_term [expect_gate "$expander._2514_" sg13g2_nand2 \
   [list [lindex $word_chip 3] [lindex $word_chip 4]]]
-if {[pin_net $zero_term B1] ne [pin_net $high_term Y] || [pin_net $zero_term A2] ne [pin_net $low_zero Y]} {
+set chip2_low [expect_gate "$expander._2513_" sg13g2_inv [list [lindex $word_chip 2]]]
+if {[pin_net $zero_term B1] ne [pin_net $high_term Y] || [pin_net $zero_term A1] ne [pin_net $low_zero Y]
+    || [pin_net $zero_term A2] ne [pin_net $chip2_low Y]} {
   error "the zero-chip decode is not as expected"
 }
 set chip1_low [new_net "$expander.eco_word_chip_1_n"]
 new_cell sg13g2_inv_1 "$expander.eco_zero_chip" $zero_term [list A [lindex $word_chip 1] Y $chip1_low]
-touch [pin_net $zero_term A2]
-[$zero_term findITerm A2] disconnect
-[$zero_term findITerm A2] connect $chip1_low
+touch [pin_net $zero_term A1]
+[$zero_term findITerm A1] disconnect
+[$zero_term findITerm A1] connect $chip1_low
 
 # Lane settings decode: phi mod 32 = 30 or phi = 10,228, taken at LOAD.
 # The phi bits are the lane select's outputs, and the three match terms of
@@ -261,14 +264,14 @@ touch [pin_net $zero_term A2]
 # the term of bits 0 and 1.
 set last_period [instance "$expander.last_period\$_DFFE_PP_"]
 set phi {}
-foreach name {_2521_ _2526_ _2534_ _2545_ _2538_} {
+foreach name {_2599_ _2595_ _2611_ _2605_ _2616_} {
   lappend phi [pin_net [expect_gate "$expander.$name" sg13g2_nand3 {}] Y]
 }
-set low_bits [expect_gate "$expander._2653_" sg13g2_nand2b {}]
+set low_bits [expect_gate "$expander._2600_" sg13g2_nand2b {}]
 if {[pin_net $low_bits A_N] ne [lindex $phi 1] || [pin_net $low_bits B] ne [lindex $phi 0]} {
   error "the phi = 10,229 compare of bits 0 and 1 is not as expected"
 }
-set compare [expect_gate "$expander._2676_" sg13g2_nor4 [list [pin_net $low_bits Y]]]
+set compare [expect_gate "$expander._2639_" sg13g2_or4 [list [pin_net $low_bits Y]]]
 set terms {}
 foreach pin {A B C D} {
   set net [pin_net $compare $pin]
@@ -283,9 +286,8 @@ set ones_1_4   [gate sg13g2_and4_1 guard_phi_ones $last_period \
 set either     [gate sg13g2_or2_1 guard_either $last_period [list A $match_low B $ones_1_4]]
 set new_block  [gate sg13g2_nor2b_1 guard_new_block $last_period [list A [lindex $phi 0] B_N $either]]
 
-# LOAD is the inverter of the phase decode that holds last_period
-set load_inverter [expect_gate "$expander._2575_" sg13g2_inv {}]
-set load [pin_net $load_inverter Y]
+# LOAD is the and3 of the phase decode that holds last_period
+set load [pin_net [expect_gate "$expander._2651_" sg13g2_and3 {}] X]
 
 set request_active [instance "$expander.request_active\$_DFFE_PN0P_"]
 set mk_req         [instance "$expander.mk_req\$_DFF_PN0_"]
@@ -295,26 +297,26 @@ set guard_block [load_register "$expander." guard_block $last_period $new_block 
 set block_net [pin_net $guard_block Q]
 
 # Final request: the second guard chip's block unless a third block follows,
-# then the request after it. The old term is the nand4 of the compare and
-# phase != SETUP, active low, and its one load is request_active's hold mux.
-set old_final_n [pin_net [expect_gate "$expander._2736_" sg13g2_nand4 {}] Y]
-set setup_term  [pin_net [expect_gate "$expander._2460_" sg13g2_and3 {}] X]
-set not_setup   [pin_net [expect_gate "$expander._2606_" sg13g2_inv [list $setup_term]] Y]
-set final_use   [expect_gate "$expander._2956_" sg13g2_a22oi [list $old_final_n]]
-set final_pin   [pin_on $final_use $old_final_n]
+# then the request after it. The old term is the nor3 of the compare's
+# mismatch terms, active high, and its one load is an inverted input of the
+# nand3b in request_active's next state.
+set old_final   [pin_net [expect_gate "$expander._4810_" sg13g2_nor3 {}] Y]
+set not_setup   [pin_net [expect_gate "$expander._2677_" sg13g2_or3 [list [q_of "$expander.phase\\\[0\\\]\$_DFFE_PN0P_"]]] X]
+set final_use   [expect_gate "$expander._4811_" sg13g2_nand3b [list $old_final]]
+set final_pin   [pin_on $final_use $old_final]
 set active_net  [pin_net $request_active Q]
 set mk_req_net  [pin_net $mk_req Q]
 
 set pending_net [new_net "$expander.guard_pending"]
-set ends_early  [gate sg13g2_nor2_1 guard_ends_early $request_active [list A $block_net B $old_final_n]]
-set final_new   [new_net "$expander.eco_final_request_n"]
-new_cell sg13g2_a21oi_1 "$expander.eco_final_request" $request_active \
-  [list A1 $pending_net A2 $not_setup B1 $ends_early Y $final_new]
-touch $old_final_n
+set ends_early  [gate sg13g2_nor2b_1 guard_ends_early $request_active [list A $block_net B_N $old_final]]
+set final_new   [new_net "$expander.eco_final_request"]
+new_cell sg13g2_a21o_1 "$expander.eco_final_request" $request_active \
+  [list A1 $pending_net A2 $not_setup B1 $ends_early X $final_new]
+touch $old_final
 [$final_use findITerm $final_pin] disconnect
 [$final_use findITerm $final_pin] connect $final_new
 
-set pending_set  [gate sg13g2_nor2b_1 guard_pending_set $request_active [list A $old_final_n B_N $block_net]]
+set pending_set  [gate sg13g2_and2_1 guard_pending_set $request_active [list A $old_final B $block_net]]
 set pending_hold [gate sg13g2_mux2_1 guard_pending_hold $request_active \
   [list A0 $pending_net A1 $pending_set S $mk_req_net]]
 set pending_next [gate sg13g2_and3_1 guard_pending_next $request_active \

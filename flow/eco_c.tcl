@@ -107,19 +107,19 @@ set expander u_code_expander
 set flip     [instance "$expander.flip\$_DFFE_PP_"]
 set flip_net [pin_net $flip Q]
 set step1    [q_of "$expander.period_step\\\[1\\\]\$_DFFE_PP_"]
-set term     [expect_gate "$expander._4165_" sg13g2_nand2 [list $step1 $flip_net]]
+set term     [expect_gate "$expander._4220_" sg13g2_nand2 [list $step1 $flip_net]]
 set flip_pin [pin_on $term $flip_net]
-expect_gate "$expander._4643_" sg13g2_nor2b [list $flip_net]
+expect_gate "$expander._4792_" sg13g2_a22oi [list $flip_net]
 foreach pin [$flip_net getITerms] {
   set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-  if {[$pin isInputSignal] && ![regexp {/SCD$|_4165_/[AB]$|_4643_/B_N$} $name]} {
+  if {[$pin isInputSignal] && ![regexp {/SCD$|_4220_/[AB]$|_4792_/B1$} $name]} {
     error "flip has an unexpected load $name"
   }
 }
 
-# LOAD, as ECO A found it: the inverter of the phase decode that holds
+# LOAD, as ECO A found it: the and3 of the phase decode that holds
 # last_period
-set load [pin_net [expect_gate "$expander._2575_" sg13g2_inv {}] Y]
+set load [pin_net [expect_gate "$expander._2651_" sg13g2_and3 {}] X]
 
 set lane_bits {}
 for {set bit 0} {$bit < 4} {incr bit} {

@@ -254,6 +254,32 @@ proc gated_flops {unit} {
   return $flops
 }
 
+# The RTL clock gate at the root of a flop's clock. The walk passes the
+# tree's buffers and inverters, and the tree builder's copies of a gate
+# (_copyN) count as the gate itself.
+proc clock_root {flop} {
+  set inst [driver [pin_net $flop CLK]]
+  while {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    set inst [driver [pin_net $inst A]]
+  }
+  return [regsub {_copy[0-9]+$} [$inst getName] {}]
+}
+
+# The scan flops of a unit on the same gated clock as a given flop, for a
+# new register to join the nearest leaf with room
+proc same_clock_flops {flop unit} {
+  set root [clock_root $flop]
+  set flops {}
+  foreach inst [$::block getInsts] {
+    if {[string equal -length [string length $unit] $unit [$inst getName]]
+        && [string match "sg13g2_sdf*" [[$inst getMaster] getName]]
+        && [clock_root $inst] eq $root} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
 # A register without reset that takes value while load is high, on a clock
 # leaf and scan enable of the given flops with room, after the anchor in
 # its scan chain
