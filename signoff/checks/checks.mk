@@ -20,8 +20,9 @@ CHECK_TIMEOUT ?= 3600
 
 
 .PHONY: own-checks own-scan-shift own-xcheck own-xcheck-rtl own-xcheck-netlist own-xcheck-netlist-random
-.PHONY: own-clock-tree own-clock-slew own-outline own-topmetal2 own-xcheck-run
+.PHONY: own-clock-tree own-clock-slew own-outline own-topmetal2 own-xcheck-run own-reset-clear
 .PHONY: own-faults own-fault-scan own-fault-xcheck own-fault-clock own-fault-outline own-fault-topmetal2
+.PHONY: own-fault-reset-clear
 
 # ---------------------------------------------------------------------------
 # Views under check
@@ -94,7 +95,7 @@ CLOCK_SRAM_LEAD_WINDOW ?=
 CLOCK_SRAM_LEAD_MASTER ?= RM_IHPSG13_1P_1024x64_c2_bm_bist
 UTILIZATION_MOST       ?=
 
-OWN_CHECKS := own-scan-shift own-xcheck own-clock-tree own-clock-slew own-outline own-topmetal2
+OWN_CHECKS := own-scan-shift own-xcheck own-clock-tree own-clock-slew own-outline own-topmetal2 own-reset-clear
 
 # Every check runs, and the target fails if one of them does
 own-checks:
@@ -218,6 +219,18 @@ TOPMETAL2 = timeout $(CHECK_TIMEOUT) $(CHECK_PYTHON) $(CHECK_SCRIPTS)/topmetal2.
 own-topmetal2: $(CHECK_GDS)
 	@$(TOPMETAL2) --gds $(CHECK_GDS) --top $(DESIGN)
 
+# ---------------------------------------------------------------------------
+# Core reset through clear pins
+# ---------------------------------------------------------------------------
+RESET_CLEAR = $(CHECK_LEF_ENV) LIBS='$(CHECK_LIBS_slow)' SDC=$(CHECK_SDC_func) \
+  timeout $(CHECK_TIMEOUT) openroad -threads $(THREADS) -no_splash -exit $(CHECK_SCRIPTS)/reset_clear.tcl
+
+own-reset-clear: $(CHECK_DEF) $(CHECK_SPEF_slow)
+	@mkdir -p $(CHECKS)
+	@LAYOUT=$(CHECK_DEF) SPEF=$(CHECK_SPEF_slow) $(RESET_CLEAR) > $(CHECKS)/reset_clear.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/reset_clear.log || echo "FAIL  reset_clear  no result, see $(CHECKS)/reset_clear.log"; \
+	  exit $$status
+
 # ===========================================================================
 # Faults: each check is seen to fail on a bad input
 # ===========================================================================
@@ -236,7 +249,8 @@ define expect_fail
 endef
 
 own-faults:
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k own-fault-scan own-fault-xcheck own-fault-clock own-fault-outline own-fault-topmetal2
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k own-fault-scan own-fault-xcheck own-fault-clock own-fault-outline own-fault-topmetal2 \
+	  own-fault-reset-clear
 
 own-fault-scan: $(CHECK_NETLIST)
 	@$(CHECK_PYTHON) $(FAULT_SCRIPTS)/scan_faults.py --netlist $(CHECK_NETLIST) --liberty $(CHECK_LIBS_slow) \
@@ -254,6 +268,11 @@ own-fault-xcheck: $(CHECK_SYNTH)
 	$(call xcheck_list,$(FAULTS)/xcheck/netlist.f,$(FAULTS)/xcheck/netlist.v,rtl)
 	$(call expect_fail,xcheck_rtl_irq,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-xcheck-run XCHECK_NAME=xcheck_rtl_irq XCHECK_LIST=$(FAULTS)/xcheck/rtl.f,UNKNOWN irq)
 	$(call expect_fail,xcheck_netlist_irq,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-xcheck-run XCHECK_NAME=xcheck_netlist_irq XCHECK_LIST=$(FAULTS)/xcheck/netlist.f,UNKNOWN irq)
+
+own-fault-reset-clear: $(CHECK_NETLIST)
+	@$(CHECK_PYTHON) $(FAULT_SCRIPTS)/reset_clear_faults.py --netlist $(CHECK_NETLIST) --folder $(FAULTS)/reset_clear
+	$(call expect_fail,reset_request_cleared,env LAYOUT=$(FAULTS)/reset_clear/request_cleared.v $(RESET_CLEAR),the core reset clears a driver of)
+	$(call expect_fail,reset_ready_on_port_reset,env LAYOUT=$(FAULTS)/reset_clear/ready_on_port_reset.v $(RESET_CLEAR),the port reset reaches u_msg_rx)
 
 # One four-state run of a given file list, for the faults above
 own-xcheck-run:
