@@ -73,11 +73,11 @@ bridge: | $(BUILD)
 	  $(BRIDGE_SOURCES) > $(BUILD)/bridge.build.log 2>&1
 	$(call run_seeds,bridge,tb_bridge_regs,+verilator+rand+reset+2)
 
-# Resets well under the specified minimum lengths: rst_n at 80 ns, the
-# 69.8 ns race limit with one clk period for a metastable first stage, and
+# Resets well under the specified minimum lengths: rst_n at 31 ns, the
+# 20.9 ns race limit with one clk period for a metastable first stage, and
 # presetn at 2 ns
 bridge_short: bridge
-	$(call run_seeds,bridge,tb_bridge_regs,+verilator+rand+reset+2 +core_reset_ns=80 +apb_reset_ns=2)
+	$(call run_seeds,bridge,tb_bridge_regs,+verilator+rand+reset+2 +core_reset_ns=31 +apb_reset_ns=2)
 
 clean:
 	rm -rf $(BUILD)
