@@ -309,7 +309,7 @@ set mk_req_net  [pin_net $mk_req Q]
 
 set pending_net [new_net "$expander.guard_pending"]
 set ends_early  [gate sg13g2_nor2b_1 guard_ends_early $request_active [list A $block_net B_N $old_final]]
-set final_new   [new_net "$expander.eco_final_request"]
+set final_new   [new_net "$expander.eco_final_request_y"]
 new_cell sg13g2_a21o_1 "$expander.eco_final_request" $request_active \
   [list A1 $pending_net A2 $not_setup B1 $ends_early X $final_new]
 touch $old_final
