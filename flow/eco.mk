@@ -17,7 +17,9 @@ ECO_DB    := $(ECO_FLOW)/7_eco.odb
 ECO_DEF   := $(ECO_FLOW)/7_eco.def
 ECO_GDS   := $(ECO_FLOW)/7_eco.gds
 
-ECO_BASE_FILES := $(RTL_ALL) $(sort $(wildcard tb/* tests/lanes/* tests/units/*/*)) design.json
+# Files of the benches, without their subfolders
+ECO_BENCH_FILES := $(wildcard tb/* tests/lanes/* tests/units/*/*)
+ECO_BASE_FILES  := $(RTL_ALL) $(sort $(filter-out $(patsubst %/,%,$(wildcard tests/units/*/*/)),$(ECO_BENCH_FILES))) design.json
 
 # ---------------------------------------------------------------------------
 # Sources
