@@ -437,3 +437,66 @@ corner) hold, and a spare that lengthens both its input and its output net
 by 225 um stays within the 1 ns of the four units. Every region has a
 cluster, and the ``ID`` change from 0x4B410306 to 0x4B410406 clears bits 8
 and 9 and sets bit 10, exactly the three bits of the table in section 14.7.
+
+8. Core reset at clk edges
+==========================
+
+The change that takes the core reset into ``clk`` through ``kw_core_reset``
+(specification, section 7.2, and interface specification, section 5) was
+reviewed from the requirements, those sections and the reset RTL before
+the layouts. The review worked a ``rst_n`` fall just before and just after
+a ``clk`` edge during a product write to VA, a root key and a Legendre
+write over APB, a replica write, the last word of a message and a result
+handshake, as well as resets at and under the minimum length, both resets
+together, ``presetn`` alone, a stopped ``clk``, scan and ``test_mode``, a
+metastable first stage and the four-state start. Its findings are given
+below. The first version of the change had the port flops' copy sample
+``stage1`` beside ``stage2``, which sign-off's crossing check refused, so
+the reviewed port reset is the synchronizer of ``kw_reset_sync`` and the
+core's reset follows it by two flops.
+
+.. list-table:: Core reset review findings
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RR1
+     - medium
+     - the ordering rule "``rst_n`` low during an APB transfer: ``pslverr``, no effect" fails for a root key write whose request the core takes at the first edge after the fall, two edges before its reset: the VA write lands and the bridge still completes with ``pslverr``
+     - interface specification, section 4: ``pslverr`` and no effect only for a transfer that the core has not taken by the edge at which its reset is asserted, and either outcome, with the effect kept or not, for one it takes before that edge
+     - bridge unit bench (transfers judged against the core's reset as ``kw_core_reset`` gives it, which follows ``rst_n`` by at most three clk periods); reset unit bench (a key word cut by the reset reads its old or its new value)
+   * - RR2
+     - medium
+     - "from 100 ns on the access completes normally" leaves 0.45 ns for the flop, multiplexer and wire delays between the release of the port reset and the bridge's synchronizers, which the constraints allow up to about 10 ns, so an access at 100 to 110 ns can be refused
+     - interface specification, section 5 and section 4, and the integration notes: normal completion from 120 ns
+     - ``reset_access`` run (100 ns without delays); the derivation in the interface specification
+   * - RR3
+     - low
+     - section 7.2 gave the core's release at the first or second edge after ``rst_n`` rises, where the synchronizer releases at the second or third
+     - section 7.2 gives the port reset at the second or third edge and the core's at the fourth or fifth
+     - wrapper unit bench (port reset at the second edge after the rise, the core's two edges later); capture unit bench's ``release`` run (three to four cycles)
+   * - RR4
+     - medium
+     - ``msg_ready`` and ``res_valid`` fall between ``clk`` edges when ``rst_n`` falls, so a message source or result sink that is not reset with the block can sample them while they change
+     - the interface specification and the integration notes state that such a receiver must synchronize or tolerate the fall. The locked testbench requires both low from the second ``clk`` edge after the fall, which a clocked drop cannot give, so the ports keep the asynchronous reset
+     - ``resets`` run (both low during the core reset)
+   * - RR5
+     - low
+     - section 7.2 said that the paths from the reset flops into the SRAM logic are timed, but the timer leaves preset and clear arcs out, so the paths through the clear pins are not
+     - section 7.2 names what the sign-off timing covers, and an own timing run with preset and clear arcs enabled covers the rest
+     - ``reset_clear.tcl`` in the own checks of every configuration (Kirkwall-AUTH verification, section 6), with its two faults
+
+The review found these sound: a product, key, digest, Legendre or replica
+write cut by the core reset lands whole at its own address or not at all,
+the access registered at the edge of the core's reset is made at the next
+edge with data held by flops without reset, a message word or result taken
+inside in the cycles before the core's reset is discarded with the message
+or result stream, ``presetn`` alone and both resets together behave as the
+table of the interface specification gives, the minimum of 100 ns covers
+the bridge's race, ``test_mode`` takes both outputs of ``kw_core_reset``
+from the pin, no scan chain ends on ``stage1``, and the four-state start
+resolves the plain flops while ``rst_n`` is held low.

@@ -373,12 +373,14 @@ C give the same in ``func`` and 2.181, 5.066 and 6.773 ns in ``shift``
 
 ``rst_n`` resets the core on ``clk`` and ``presetn`` the APB bridge's pclk
 half. Both are active low. ``presetn`` is asserted asynchronously and
-released through two synchronizer flops on pclk. ``rst_n`` passes two
-synchronizer flops on ``clk`` on both edges, so the core's reset is
-asserted at the second or third ``clk`` edge after the fall, and only
-``msg_ready`` and ``res_valid`` go low at once. ``clk`` must run while
-``rst_n`` is low. With ``test_mode`` high each reset acts straight from its
-pin. The minimum lengths and the outcome of each
+released through two synchronizer flops on pclk. ``rst_n`` clears the port
+flops ``msg_ready`` and ``res_valid`` and the bridge's view of the core at
+once, and the rest of the core at the second or third ``clk`` edge after
+the fall, through two more flops. ``msg_ready`` and ``res_valid`` fall
+between ``clk`` edges, so a message source or result sink that is not
+reset with the block must synchronize or tolerate that fall. ``clk`` must
+run while ``rst_n`` is low. With ``test_mode`` high each reset acts
+straight from its pin. The minimum lengths and the outcome of each
 reset are set by the interface specification, section 5, and the
 specification, section 7.2, and are repeated below for the chip's reset
 generator.
@@ -392,7 +394,7 @@ generator.
                          snapshot, a message in progress and  high; APB accesses sampled less than
                          the result stream included; the      60 ns after ``rst_n`` rises complete
                          Legendre SRAM, VA, VB and the        with ``pslverr``, no effect and read
-                         replica keep their contents,         zero, from 100 ns on normally
+                         replica keep their contents,         zero, from 120 ns on normally
                          whenever it falls
    ``presetn``  40 ns    clears the bridge's pclk half; a     an access in the next pclk cycle
                          transfer cut by it may or may not    completes normally

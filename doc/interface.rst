@@ -235,14 +235,15 @@ rises at the finish.
    lanes                                               (specification, section 6)
    ``res_ready`` low at the end of a pass              results wait, the message stays in processing
    ``IRQ_STATUS`` bit set and cleared in one cycle     stays set
-   ``rst_n`` low during an APB transfer                completes with ``pslverr`` once the bridge sees
-                                                       the core reset, no effect
-   ``rst_n`` low after the core took the request       if the acknowledge reaches the bridge first,
-                                                       the transfer completes normally, else with
-                                                       ``pslverr``, and the effect may or may not
+   ``rst_n`` low during an APB transfer that the core  completes with ``pslverr`` once the bridge sees
+   has not taken by the edge at which its reset is     the core reset, no effect
+   asserted
+   ``rst_n`` low after the core took the request, or   if the acknowledge reaches the bridge first,
+   before it takes it in the two or three clk cycles   the transfer completes normally, else with
+   until its reset is asserted                         ``pslverr``, and the effect may or may not
                                                        be kept
    Access whose setup phase the bridge samples less    ``pslverr``, no effect, because the bridge
-   than 60 ns after ``rst_n`` rises                    sees the core's release late; from 100 ns on it
+   than 60 ns after ``rst_n`` rises                    sees the core's release late; from 120 ns on it
                                                        completes normally, and in between either, with
                                                        its effect matching its ``pslverr``
    Access right after ``rst_n`` and ``presetn`` rise    ``pslverr`` and no effect, or it waits and
@@ -256,23 +257,24 @@ rises at the finish.
 
 The minimum lengths below cover every flop, pipeline and handshake that each
 reset must clear. ``presetn`` is asserted asynchronously and released
-through two synchronizer flops on pclk. ``rst_n`` is taken into ``clk``
-through two synchronizer flops on both edges, so the core's reset is
-asserted at the second or third ``clk`` edge after ``rst_n`` falls
-(specification, section 7.2), and only ``msg_ready`` and ``res_valid`` go
-low at once. ``clk`` must run while ``rst_n`` is low.
+through two synchronizer flops on pclk. ``rst_n`` is asserted
+asynchronously at the port flops ``msg_ready`` and ``res_valid`` and at the
+bridge's pclk half, and reaches the rest of the core through two more flops
+on ``clk``, so the core's reset is asserted at the second or third ``clk``
+edge after ``rst_n`` falls (specification, section 7.2). ``clk`` must run
+while ``rst_n`` is low. ``msg_ready`` and ``res_valid`` fall between
+``clk`` edges, so a message source or result sink that is not reset with
+the block must take that fall through a synchronizer or tolerate it.
 
-The limit on ``rst_n`` is a race in the bridge. The pclk half sees the
-core's reset through its own synchronizers and keeps its view of the core
-as running for up to two pclk periods after the core's reset is asserted,
-which is up to three clk periods after ``rst_n`` falls. It can raise a
-request at the second pclk edge, which it drops at the next one, up to
-3 x 20 + 3 x 9.775 = 89.3 ns after the fall. The core samples the request
-two clk periods after ``rst_n`` rises. A request raised before the reset
-must be seen low by the core, so ``rst_n`` must be low longer than
-89.3 - 2 x 9.775 = 69.8 ns, about 80 ns with one clk period for a
-metastable first stage. In the 122.76 MHz grade the same sum is
-3 x 20 + 3 x 8.145 - 2 x 8.145 = 68.1 ns, about 76 ns. The SRAM request
+The limit on ``rst_n`` is a race in the bridge. The pclk half keeps its view
+of the core as running for up to two pclk periods after ``rst_n`` falls and
+can raise a request at the second edge, which it drops at the next one, up
+to 60 ns after the fall. The core samples the request two clk periods after
+its own reset ends, which is four clk periods after ``rst_n`` rises. A
+request raised before the reset must be seen low by the core, so ``rst_n``
+must be low longer than 3 x 20 - 4 x 9.775 = 20.9 ns, about 31 ns with one
+clk period for a metastable first stage. In the 122.76 MHz grade the same
+sum is 3 x 20 - 4 x 8.145 = 27.4 ns, about 36 ns. The SRAM request
 registers clear by the fourth clk edge after ``rst_n`` falls, which takes
 ``rst_n`` low for up to 4 x 9.775 = 39.1 ns, or 32.6 ns at 122.76 MHz.
 ``presetn`` needs no more than the flops' reset pulse width. The lengths
@@ -291,14 +293,18 @@ in the table hold for both grades.
 bridge starts a transfer on ``psel`` in its setup phase, whatever
 ``penable``. After ``presetn`` alone, an access may start in the next pclk
 cycle. It waits two pclk edges, while the bridge's synchronizers settle, and
-then completes normally. After ``rst_n`` the core leaves its reset one to
-two clk periods after the rise, and the bridge sees that release three to
-four pclk periods later, through its own reset synchronizer and a second
-synchronizer. It therefore refuses with ``pslverr`` and no effect every
-access that it samples less than 60 ns after ``rst_n`` rises, and completes
-normally every one sampled 100 ns or more after it, at both grades. A read refused for either reason returns zero. ``msg_ready`` rises
-once the core's reset has passed its synchronizer, and the message port
-takes words from then on.
+then completes normally. After ``rst_n`` the port reset ends one to two
+clk periods after the rise, three with a metastable first stage, and the
+bridge sees that release three to four pclk periods later, through its own
+reset synchronizer and a second synchronizer. With the flop, multiplexer
+and wire delays that the constraints allow on the way (up to about 10 ns),
+the bridge therefore refuses with ``pslverr`` and no effect every access
+that it samples less than 60 ns after ``rst_n`` rises, and completes
+normally every one sampled 120 ns or more after it, at both grades. The
+core's logic leaves its reset two clk periods after the port reset, well
+before the bridge passes it a request. A read refused for either reason
+returns zero. ``msg_ready`` rises in the clk cycle after the core leaves
+its reset, and the message port takes words from then on.
 
 ``rst_n`` may fall at any moment. The SRAMs' pins and every input of
 their request registers change only at ``clk`` edges (specification,

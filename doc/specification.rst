@@ -572,18 +572,22 @@ bridge sees it only from pclk edges.
 7.2 Resets
 ----------
 
-The core reset passes into ``clk`` through ``kw_core_reset``. ``rst_n``
-is sampled by two plain flops (``stage1``, ``stage2``), so the core's
-reset is asserted at the second or third ``clk`` edge after ``rst_n``
-falls and released at the first or second edge after it rises. Every flop
-of the core takes this reset except the port flops ``msg_ready`` and
-``res_valid``. These take ``port_stage``, which ``rst_n`` clears at once
-and which samples ``stage1`` beside ``stage2``, so they go low as soon as
-``rst_n`` falls and leave the reset at the same edge as the rest of the
-core. Each is a copy of an internal ready or valid flop, and no logic of
-the core reads the copy. ``clk`` must run while ``rst_n`` is low. The APB
-reset is asserted asynchronously and released through ``kw_reset_sync`` on
-pclk, two flops long.
+The core reset passes into ``clk`` through ``kw_core_reset``. Its first
+two flops (``stage1``, ``stage2``) form a reset synchronizer as in
+``kw_reset_sync``: ``rst_n`` clears them at once, and ``stage2`` rises at
+the second ``clk`` edge after ``rst_n`` rises (the third if ``stage1``
+goes metastable). This is the port reset. Two plain flops (``stage3``,
+``stage4``) follow it, so the core's reset is asserted at the second or
+third ``clk`` edge after ``rst_n`` falls and released two edges after the
+port reset, at the fourth or fifth edge after ``rst_n`` rises. Every flop of
+the core takes the core's reset except the port flops ``msg_ready`` and
+``res_valid``, which take the port reset and go low as soon as ``rst_n``
+falls. Each is a copy of an internal ready or valid flop and loads only
+while the core's reset is high, so it rises at the same edge as its copy.
+No logic of the core reads the port flops. The bridge's pclk half also
+takes the port reset, so it sees a core reset at once. ``clk`` must run
+while ``rst_n`` is low. The APB reset is asserted asynchronously and
+released through ``kw_reset_sync`` on pclk, two flops long.
 
 While the core is in reset, the bridge completes every transfer with
 ``pslverr`` and no effect, ``msg_ready`` and ``res_valid`` are low and
@@ -627,10 +631,15 @@ access registered at the edge at which the core's reset is asserted is
 made whole at the next edge, and none follows it. A core reset asserted at
 any moment therefore leaves the Legendre SRAM, VA, VB and the replica
 holding what they held, and a key, digest or Legendre write cut by it
-lands whole at its own address or not at all. The clear reaches the last
-of these inputs well within one period, since the recovery and removal
-checks of the clear pins and the paths from ``stage2`` are timed like any
-other path on ``clk``.
+lands whole at its own address or not at all. The recovery and removal
+checks of the clear pins and the synchronous clear of the request
+registers are timed from ``stage4`` like any other path on ``clk``. The
+paths through the clear pins, which the timer leaves out by default, are
+checked by the project's own timing run with preset and clear arcs
+enabled: no SRAM pin is driven by a flop that the core's reset clears, the
+clear reaches no input in front of an SRAM before the edge that asserts it
+has taken it, and the port reset reaches only the port flops, ``stage3``
+and the bridge's pclk half (Kirkwall-AUTH verification, section 6).
 
 In ``test_mode`` both outputs of ``kw_core_reset`` follow ``rst_n``
 through kit multiplexers, so the rule of section 7.3 that ``test_mode``

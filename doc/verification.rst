@@ -108,43 +108,60 @@ patch leaves that folder and the RTL it reads unchanged.
 --------------------
 
 The reset bench (``tests/units/reset``) runs the whole block at six lanes
-with the kit's SRAM models and asserts the core reset 30 times, each while
-an access of one of the nine SRAMs is registered at its pins. The accesses
-are Legendre reads and writes and digest writes over APB, words of a
-message on the message port, a write of each snapshot SRAM in a capture, a
-write of each replica SRAM and a Legendre read in an expansion, a VA write
-and a VB read in a verify, and a read of each replica and snapshot SRAM in
-a pass. ``rst_n`` falls 0.5 to 9.3 ns after a ``clk`` edge, in five steps
-across the period, and stays low for 100 to 118.6 ns.
+with the kit's SRAM models and asserts the core reset 50 times. In 30 runs
+an access of one of the nine SRAMs is registered at its pins when
+``rst_n`` falls: Legendre reads and writes and digest writes over APB,
+words of a message on the message port, a write of each snapshot SRAM in a
+capture, a write of each replica SRAM and a Legendre read in an expansion,
+a VA write and a VB read in a verify, and a read of each replica and
+snapshot SRAM in a pass. In 20 more runs the access is still at the
+inputs of its request register: five each of a Legendre write and a root
+key write over APB, a replica write in an expansion and a product write to
+VA in a verify. ``rst_n`` falls 0.5 to 9.3 ns after a ``clk`` edge, in five
+steps across the period, and stays low for 100 to 118.6 ns.
 
 The bench checks the following:
 
 - ``A_MEN``, ``A_WEN``, ``A_REN`` and ``A_ADDR`` of every SRAM change only
   at ``clk`` edges, from the fall of ``rst_n`` to six edges after its rise,
   and every enable is low at the end of the reset;
+- no input of the three request registers (``d`` and ``enable``), no next
+  value of the verifier's write-data flops or of the code expander's
+  address and write-data flops, and neither clock gate enable in front of
+  them changes between the fall of ``rst_n`` and the next ``clk`` edge (23
+  signals, each seen to change during the bench);
 - the root key in VA and the Legendre sequence are intact after every
-  reset, and a Legendre word that a reset cuts reads its old or its new
-  value;
-- the workload's message authenticates after the 30 resets, with every
-  result as expected.
+  reset, and a key or Legendre word that a reset cuts reads its old or its
+  new value;
+- the workload's message authenticates after the resets, with every result
+  as expected.
 
-It has no wrong-expectation run. On RTL whose request flops are cleared
-asynchronously by the core reset it fails for all nine SRAMs, whose pins
-change the moment ``rst_n`` falls. A digest write in VA, for example, has
-its address cleared to 0, in the key's slot:
+It has no wrong-expectation run. On the RTL before the core reset was
+clocked, every run fails on the input check, because the clear reached the
+request logic the moment ``rst_n`` fell:
 
 .. code-block:: text
 
-   74729.875 ns  u_sram_va pins change 4.888 ns after a clk edge, 0.000 ns after rst_n falls: MEN 1 WEN 1 REN 0 ADDR 16 to MEN 0 WEN 0 REN 0 ADDR 0
-   FAIL  u_sram_va              resets in registered writes 6, reads 0, 17 of 30 runs failed on its pins
-   FAIL  g_snapshot[0].u_sram_s resets in registered writes 1, reads 1, 11 of 30 runs failed on its pins
+   66797.963 ns  u_code_expander.u_request.enable changes 0.000 ns after rst_n falls, before the next clk edge
+   FAIL  run 17, u_sram_va root key write over APB at the request input, rst_n low 4.89 ns ...: 10 request inputs change before the next clk edge: u_verifier.u_request.d u_verifier.u_request.enable u_verifier.u_clock_gate.enable u_verifier.va_wdata next ...
    BENCH FAIL
 
-The contents checks pass on that RTL as well, because the SRAM model
-takes its pins only at ``clk`` edges and cannot show a write corrupted in
-its setup and hold window. The pin check is the one that finds the fault.
-With the request registers of the specification, section 7.2, every check
-passes, in the unit run of every configuration.
+The pin and contents checks pass on that RTL, because in a simulation
+without delays the whole clear lands at once and the SRAM model takes its
+pins only at ``clk`` edges. The input check is the one that finds the
+fault. On RTL whose request flops are cleared asynchronously the pin check
+fails for all nine SRAMs as well. With the clocked core reset of the
+specification, section 7.2, every check passes, in the unit run of every
+configuration.
+
+A gate-level sweep (``tests/units/reset/gate``, outside the unit run and
+CI) shows the same fault with cell delays. It synthesizes the verifier
+alone at 9.775 ns on the slow library, writes the cells' slow-corner delays
+to SDF with OpenSTA (no wires, ideal clocks), loads the key, digest, r and
+s and starts a verify, and lets ``rst_n`` fall in 10 ps steps from 2.0 ns
+before the edge that registers the first product write to VA (slot 11,
+word 0) to 0.1 ns after it. The results are in the run records (core reset
+at clk edges).
 
 3. Coverage and mutants
 =======================
@@ -412,8 +429,17 @@ control logic. The six survivors are mutants of the base's first drawing
 through every chain of the final netlist, a four-state run in which no
 control output is unknown after reset, insertion delay, skew and SRAM
 clock lead over every sink at each corner and mode, clock-path slew,
-utilization and outline, and the TopMetal2 checks. ``make own-faults``
-shows each of them failing on a generated bad input. One flat level needs
+utilization and outline, the TopMetal2 checks, and a timing run of the
+core reset through clear pins (``reset_clear.tcl``) with the timer's preset
+and clear arcs enabled. That run checks that no SRAM input pin is driven by
+a flop that the core's reset clears, that the clear reaches no request,
+write-data or address input and no clock gate enable in front of an SRAM
+before the edge that asserts it has taken it, and that the port reset
+reaches only ``msg_ready``, ``res_valid``, ``stage3``, the bridge's pclk
+half and scan data pins. ``make own-faults`` shows each of them failing on
+a generated bad input, the reset run on a netlist with one VA request flop
+cleared by the core reset and on one with the message receiver's internal
+ready on the port reset. One flat level needs
 no flat timing across a hierarchy. ``make eco-own-checks`` runs the same
 scripts on the ECO layout, and ``make eco-c-own-checks`` on ECO C's.
 
@@ -592,9 +618,11 @@ of the sources:
 The sweep's first version expected a normal completion after 80 ns, as the
 first fix of the interface specification said, and failed on the
 derivative at ``access sampled 80.5 ns after rst_n rises: a normal
-completion expected``. The bridge's two synchronizers start from the core's
+completion expected``. The bridge's two synchronizers start from the port reset's
 own release, one to two ``clk`` periods after ``rst_n`` rises, which that
-count left out. The specification and the sweep now give 100 ns.
+count left out. The sweep checks 100 ns. The interface specification
+gives 120 ns, which adds the flop, multiplexer and wire delays that a
+simulation without delays leaves out (design review, finding RR2).
 
 7.6 Coverage and mutants
 ------------------------
@@ -648,10 +676,10 @@ access overlaps an expansion::
    FAIL ...: write 1 cycle ahead: slot counter 2 after 108186 clocked cycles, expected 1
 
 The capture unit bench's ``release`` run puts the core's reset
-synchronizer (``kw_reset_sync``) in front of the capture unit and sends
+synchronizer (``kw_core_reset``) in front of the capture unit and sends
 front-end pulses that start from eight cycles before to five cycles
 after ``rst_n`` rises, eight trials at each place, at 9.775 and 8.145 ns.
-It checks that the core leaves its reset one or two cycles after the rise.
+It checks that the core leaves its reset three or four cycles after the rise.
 Cycle 1 is the first cycle in which the core reset is high. From the
 levels of ``smp_valid`` the bench finds each pulse's first cycle c,
 counting a pulse only where c is 2 or more, and compares ``SAMPLE_COUNT``
