@@ -398,7 +398,7 @@ findings are given below.
    * - D3
      - low
      - the plan fixes the gates and the tie value before reading the grade's netlist. A high on the ``ID`` term's pin removes the term only where it enters a NAND-type input active low. If synthesis put the ``ID`` decode on the B1 input of an a21oi, one of the grade's most used functions, a high forces that gate's output low and bit 8 reads 1 at every address. The a22oi of bit 10 needs the ``ID`` select active high, while a pin that is neutral when high carries it active low, so the table may ask for both forms of one net where the netlist holds one. Bit 10's read logic need not hold a nand2 for a single term either
-     - section 14.7 names each gate and pin from the grade's netlist: the term is one active-low nand2 output, which enters bits 8 and 9 at an o21ai's B1 and a nand2's B, and the a22oi of bit 10 takes that nand2's two active-high inputs. The script checks each cell and net by name before it changes them
+     - section 14.7 names each gate and pin from the grade's netlist and the tie level that removes the term at each pin, and takes the spare kind that bit 10's read logic needs. On the netlist of the clocked core reset the term is one active-high nor3 output, which enters bits 8 and 9 at an a21oi's B1 and an a221oi's C1, tied low, and a spare mux2 ORs it into bit 10's read term. The script checks each cell and net by name before it changes them
      - equivalence of the ECO D netlist with the patched RTL; register unit bench and the locked bench at 8.145 ns reading ``ID`` as 0x4B410406 and bits 8 to 10 of every other register
    * - D4
      - low

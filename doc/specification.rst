@@ -1312,10 +1312,8 @@ layout and measures the two distances.
 -------------------
 
 ECO D (section 11) is made on the grade's routed database with one spare
-a22oi and two tie connections, and no cell is added, removed, moved or
-resized. The nand2 that the a22oi stands for loses its loads and keeps its
-place, with its inputs moved to tie nets, so that the nets it loaded keep
-their fanout.
+mux2 and three tie connections, and no cell is added, removed, moved or
+resized. The table below gives the cells of the change.
 
 .. table:: Cells of ECO D
 
@@ -1323,23 +1321,22 @@ their fanout.
    Change                      Spare used                              Cell left without loads
    ==========================  ======================================  ====================================
    ``ID[8]``, ``ID[9]`` to 0   none: the ``ID`` term's pin of each     none
-                               bit's read logic is tied high by a
+                               bit's read logic is tied low by a
                                spare cluster's tie cell
-   ``ID[10]`` to 1             an a22oi that stands for the nand2 of   the nand2 of that term
-                               one term of bit 10 and adds the ``ID``
-                               term
+   ``ID[10]`` to 1             a mux2 that passes bit 10's read term   none
+                               or, with the ``ID`` term high, the
+                               high of a tie cell
    ==========================  ======================================  ====================================
 
 The grade's netlist holds the ``ID`` term of bits 1, 2, 8 and 9 as one
-active-low net, the output of the nand2 ``u_apb_bridge._1177_`` of the
-register decode and its qualifier. It enters bit 8 at the B1 pin of the
-o21ai ``u_apb_bridge._1438_`` and bit 9 at the B1 pin of the o21ai
-``u_apb_bridge._1464_``, where a high removes it. Bit 10's read logic holds
-the nand2 ``u_apb_bridge._1492_`` of one term into the C pin of the nand3
-``u_apb_bridge._1493_``. The a22oi takes that nand2's two inputs and the
-two inputs of ``u_apb_bridge._1177_``, all active high, and drives the C
-pin, so that bit 10 gains the term. The script checks each of these cells
-and nets by name before it changes them.
+active-high net, the output of the nor3 ``u_apb_bridge._1219_``. It enters
+bit 8 at the B1 pin of the a21oi ``u_apb_bridge._1458_`` and bit 9 at the
+C1 pin of the a221oi ``u_apb_bridge._1487_``, where a low removes it. Bit
+10's read terms meet in the nand4 ``u_apb_bridge._1525_``, which enters the
+B_N pin of the nor2b ``u_apb_bridge._1527_`` that loads the bit. The mux2
+takes the nand4's output on A0, a tie high on A1 and the ``ID`` term on S,
+and drives the B_N pin, so that bit 10 gains the term. The script checks
+each of these cells and nets by name before it changes them.
 
 ECO D adds no register, so the clock tree and the scan chains are the
 grade's. Only the touched nets are routed again. The masks that may change

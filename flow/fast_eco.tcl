@@ -18,29 +18,31 @@ source flow/spare_edit.tcl
 # Revision 0x04
 # ---------------------------------------------------------------------------
 # The ID word's term reaches bits 1, 2, 8 and 9 of the read data as one
-# active-low net, on the B1 pin of an o21ai for bits 1 and 2, for bit 8
-# and for bit 9. Bits 8 and 9 lose it by a tie at their pin, and bit 10
-# gains it in an a22oi that stands for the nand2 of one of its terms.
-set id_term [expect_gate {u_apb_bridge._1177_} sg13g2_nand2 {}]
+# active-high net, on the B1 pin of an a21oi for bits 1 and 2 and for bit
+# 8, and on the C1 pin of an a221oi for bit 9. Bits 8 and 9 lose it by a
+# tie low at their pin. Bit 10 gains it in a spare mux2 that ORs it into
+# the bit's read term, in front of the gate that loads the term.
+set id_term [expect_gate {u_apb_bridge._1219_} sg13g2_nor3 {}]
 set id_net [pin_net $id_term Y]
-set id_decode [pin_net $id_term A]
-set id_qualifier [pin_net $id_term B]
 
-foreach name {{u_apb_bridge._1438_} {u_apb_bridge._1464_}} {
-  set bit [expect_gate $name sg13g2_o21ai [list $id_net]]
-  rewire $bit [pin_on $bit $id_net] [tie_near $bit high]
+set bit8 [expect_gate {u_apb_bridge._1458_} sg13g2_a21oi [list $id_net]]
+set bit9 [expect_gate {u_apb_bridge._1487_} sg13g2_a221oi [list $id_net]]
+foreach bit [list $bit8 $bit9] {
+  rewire $bit [pin_on $bit $id_net] [tie_near $bit low]
 }
 
-set bit10_term [expect_gate {u_apb_bridge._1492_} sg13g2_nand2 {}]
-set bit10      [expect_gate {u_apb_bridge._1493_} sg13g2_nand3 [list [pin_net $bit10_term Y]]]
-set bit10_pin  [pin_on $bit10 [pin_net $bit10_term Y]]
-set gate [spare a22oi $bit10]
+set bit10_terms [expect_gate {u_apb_bridge._1525_} sg13g2_nand4 {}]
+set bit10_load  [expect_gate {u_apb_bridge._1527_} sg13g2_nor2b [list [pin_net $bit10_terms Y]]]
+set bit10_next  [expect_gate {u_apb_bridge._1528_} sg13g2_a21o [list [pin_net $bit10_load Y]]]
+if {[pin_net $bit10_next A1] ne [q_of {u_apb_bridge.hold_rdata\[10\]$_DFFE_PP_}]
+    || [pin_on $bit10_load [pin_net $bit10_terms Y]] ne "B_N"} {
+  error "bit 10's read logic is not as expected"
+}
+set gate [spare mux2 $bit10_load]
 set out  [odb::dbNet_create $block eco_d_id_bit10]
-set term_inputs [list [pin_net $bit10_term A] [pin_net $bit10_term B]]
-rewire $bit10 $bit10_pin $out
-retire $bit10_term
-wire_spare $gate [list A1 [lindex $term_inputs 0] A2 [lindex $term_inputs 1] \
-                       B1 [with_room $id_decode] B2 [with_room $id_qualifier] Y $out]
+set terms_net [pin_net $bit10_terms Y]
+rewire $bit10_load B_N $out
+wire_spare $gate [list A0 $terms_net A1 [tie_near $gate high] S [with_room $id_net] X $out]
 puts "eco_d: revision 0x04, ID bits 8 and 9 tied off and bit 10 through [$gate getName]"
 
 # ---------------------------------------------------------------------------
