@@ -499,4 +499,7 @@ or result stream, ``presetn`` alone and both resets together behave as the
 table of the interface specification gives, the minimum of 100 ns covers
 the bridge's race, ``test_mode`` takes both outputs of ``kw_core_reset``
 from the pin, no scan chain ends on ``stage1``, and the four-state start
-resolves the plain flops while ``rst_n`` is held low.
+resolves the plain flops while ``rst_n`` is held low. The race of finding SG8 is
+now 3 x 20 - 4 x 9.775 = 20.9 ns, and 27.4 ns at 122.76 MHz (about 31 and
+36 ns with a metastable stage), because the core samples the request two
+clk periods after its own reset ends, four after ``rst_n`` rises.
