@@ -207,6 +207,17 @@ and runs that test, which must fail on the mutant and pass without it.
                                                                                  every result word
    =====================================  =====================================  ========================================
 
+The draw on the RTL with the clocked core reset left
+``kw_core_reset.sv:19`` (``stage1`` stuck at 1), which releases the port
+reset and the core's reset one edge early and shows at no port that the
+testbench watches, since its checks start after its settling cycles. The
+ports bench ``tests/ports/tb_reset_ports.sv``, an extra bench of every
+sign-off configuration, releases ``rst_n`` at three places in the cycle
+at both periods and checks that ``msg_ready`` rises exactly at the fifth
+``clk`` edge after the rise and that ``msg_ready`` and ``res_valid`` fall
+as soon as ``rst_n`` falls. It catches the mutant, and with it the base's
+mutant check passes (26 of 30). ``survivors.py`` runs it as well.
+
 The ECO revision's draw also left ``kw_marker_gen.sv:68`` (``!req`` stuck at
 1 in ``done``), which the base run had set aside by rule. The marker
 generator's unit bench catches it with a restart in the block's last step,

@@ -58,6 +58,16 @@ from   = ["u_apb_bridge.hold_rdata", "u_apb_bridge.hold_error"]
 reason = "held stable from before the acknowledge rises until the next request, and taken by pclk only after the synchronized acknowledge"
 
 # ---------------------------------------------------------------------------
+# Benches beside the testbench
+# ---------------------------------------------------------------------------
+# The edges at which the core reset takes and leaves the message and result
+# ports, which the testbench sees only after its settling cycles
+[[extra_bench]]
+top      = "tb_reset_ports"
+files    = ["tests/ports/tb_reset_ports.sv"]
+plusargs = ["+edges=all"]
+
+# ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------
 [[allow]]

@@ -25,6 +25,7 @@ UNIT_MARKER_GEN = ("tests/units/marker_gen", ("make", "-s", "bench", "REPO={copy
 UNIT_MONT_MUL = ("tests/units/verifier", ("make", "-s", "mont_mul", "RTL={rtl}", "BUILD={build}"))
 TOP_WORKLOAD = (".", ("sh", "tb/run.sh", "workload"))
 TOP_CAPTURE = (".", ("sh", "tb/run.sh", "capture"))
+PORTS = ("tests/ports", ("make", "-s", "test", "REPO={copy}", "BUILD={build}"))
 
 # Number in the sign-off draw, file, text, mutated text, test
 SURVIVORS = [
@@ -68,6 +69,10 @@ SURVIVORS = [
      "      command_d_memory <= d_memory;\n      command_d_slot   <= d_slot;\n    end\n",
      "      command_d_slot   <= d_slot;\n    end\n    if (rst_n && !start) begin\n      command_d_memory <= d_memory;\n    end\n",
      UNIT_MONT_MUL),
+    (18, "kw_core_reset.sv",
+     "      stage2 <= stage1;\n",
+     "      stage2 <= 1'b1;\n",
+     PORTS),
 ]
 
 
@@ -75,7 +80,7 @@ def make_copy(folder):
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
-    for name in ("rtl", "tb", "model", "tests/cases", "tests/lanes", "tests/units"):
+    for name in ("rtl", "tb", "model", "tests/cases", "tests/lanes", "tests/units", "tests/ports"):
         shutil.copytree(ROOT / name, folder / name)
     return folder
 
