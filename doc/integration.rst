@@ -23,30 +23,30 @@ share one abstract and one pin list. An eight-lane derivative of the base
 is delivered beside them with its own abstract (section 11), and a
 122.76 MHz speed grade of ECO C on ECO C's abstract and pins (section 12),
 with ECO D on the grade (section 13). Every configuration is laid out from
-the RTL with the SRAM request registers, and figures in this document name
-the run that made them. The layout runs are listed below.
+the RTL whose core reset is asserted at ``clk`` edges, and figures in this
+document name the run that made them. The layout runs are listed below.
 
 .. table:: Layout runs of the delivered configurations
 
    ==============  ==========  ===========================================  ==========
    Configuration   Layout run  Made by                                      Final DEF
    ==============  ==========  ===========================================  ==========
-   base            16          the base's scripts                           715c1eb5
-   ECO revision    17          the ECO script on the routed database of     243ce2d9
-                               run 16
-   ECO C           18          the ECO C script on the routed database of   1040ad54
-                               run 17
-   eight lanes     19          the base's scripts with ``LANES = 8``        ae1f3f2d
-   speed grade     20          the grade's scripts on ECO C's die and pins  206cf612
-   ECO D           21          metal only on the routed database of run 20  dbf0cceb
+   base            22          the base's scripts                           1a70ead9
+   ECO revision    23          the ECO script on the routed database of     c4f1fa84
+                               run 22
+   ECO C           24          the ECO C script on the routed database of   2a19a32a
+                               run 23
+   eight lanes     25          the base's scripts with ``LANES = 8``        cf319a4c
+   speed grade     26          the grade's scripts on ECO C's die and pins  6262dcbc
+   ECO D           27          metal only on the routed database of run 26  beb80b8a
    ==============  ==========  ===========================================  ==========
 
-The views of every configuration come from hand-off run 4 (Hand-off
-views, section 9). The whole sign-offs with ``--record`` passed for the
-base on commit 2e80d96, the ECO revision on commit d3e644a, ECO C on
-commit 1fffafc and the derivative on commit bb5d460 (Sign-off runs,
-section 12), and for the speed grade on commit 93cc947, each on the final
-DEF above, and for ECO D on commit 7a58d58.
+The views of every configuration come from hand-off run 5 (Hand-off
+views, section 10). The whole sign-offs with ``--record`` passed on layout
+runs 16 to 21, for the base on commit 2e80d96, the ECO revision on commit
+d3e644a, ECO C on commit 1fffafc and the derivative on commit bb5d460
+(Sign-off runs, section 12), and for the speed grade on commit 93cc947 and
+ECO D on commit 7a58d58.
 Release 1.3 delivered the earlier layouts, made from the RTL before
 the core reset fix, and they stay reproducible from commit 109ec84.
 
@@ -126,15 +126,15 @@ delay adds to the model once.
 ---------------
 
 Both clock pins are on the north edge, on Metal4, at the positions below
-in the final DEFs of layout runs 16, 17, 18, 20 and 21 alike.
+in the final DEFs of layout runs 22, 23, 24, 26 and 27 alike.
 
 .. table:: Clock ports
 
    ========  ==========================  ==========  ===========================
    Port      ``func``                    ``shift``   Pin, x from the left edge
    ========  ==========================  ==========  ===========================
-   ``clk``   102.3 MHz                   25 MHz      1,453.92 um
-   ``pclk``  50 MHz, asynchronous to     25 MHz      2,063.52 um
+   ``clk``   102.3 MHz                   25 MHz      1,451.52 um
+   ``pclk``  50 MHz, asynchronous to     25 MHz      2,020.32 um
              ``clk``
    ========  ==========================  ==========  ===========================
 
@@ -150,22 +150,36 @@ the corner.
 
 Two figures exist for that arrival. The delivered SDC, models and SPEF rest
 on the flow's extraction of the routed layout, and the header of each
-delivered SDC states the arrival that its delays assume (hand-off run 4).
+delivered SDC states the arrival that its delays assume. The base's
+delivered arrivals of hand-off run 5 (layout run 22) are given below.
+
+.. table:: Mean clock arrival at the registers in the delivered SDC, base revision
+
+   ========  ===========  ===========
+   Corner    ``clk``      ``pclk``
+             (ns)         (ns)
+   ========  ===========  ===========
+   slow      1.324        0.321
+   typ       0.856        0.206
+   fast      0.583        0.140
+   ========  ===========  ===========
+
 Sign-off extracts each corner afresh and reads ``clk`` 6 to 8% later and
 ``pclk`` 5 to 9% later (the base's whole sign-off on commit 2e80d96, on
-the same layout run 16). Both are given below for the base revision.
+layout run 16). Its arrivals and their difference from the delivered
+arrivals of that layout are given below.
 
-.. table:: Mean clock arrival at the registers, base revision
+.. table:: Mean clock arrival at sign-off and its difference, base revision, layout run 16
 
-   ========  ===========  ===========  ==========  ===========  ===========  ==========
-   Corner    ``clk``,     ``clk``,     ``clk``,    ``pclk``,    ``pclk``,    ``pclk``,
-             delivered    sign-off     difference  delivered    sign-off     difference
-             (ns)         (ns)         (ns)        (ns)         (ns)         (ns)
-   ========  ===========  ===========  ==========  ===========  ===========  ==========
-   slow      1.315        1.417        0.102       0.291        0.305        0.014
-   typ       0.869        0.928        0.059       0.187        0.198        0.011
-   fast      0.607        0.646        0.039       0.129        0.140        0.011
-   ========  ===========  ===========  ==========  ===========  ===========  ==========
+   ========  ===========  ==========  ===========  ==========
+   Corner    ``clk``,     ``clk``,    ``pclk``,    ``pclk``,
+             sign-off     difference  sign-off     difference
+             (ns)         (ns)        (ns)         (ns)
+   ========  ===========  ==========  ===========  ==========
+   slow      1.417        0.102       0.305        0.014
+   typ       0.928        0.059       0.198        0.011
+   fast      0.646        0.039       0.140        0.011
+   ========  ===========  ==========  ===========  ==========
 
 The chip's clock tree should be balanced to the delivered arrival, because
 the chip's timing reads the delivered views and checks the interfaces
@@ -178,8 +192,9 @@ positive, the smallest being 0.106 ns of hold on the messages at the fast
 corner.
 
 The ECO revision's delivered SDC states the base's mean arrivals, and ECO
-C's states 1.316 ns for ``clk`` at the slow corner and the base's
-elsewhere. Their registers nearest the mean of ``clk`` are others.
+C's states 1.325 and 0.857 ns for ``clk`` at the slow and typical corners
+and the base's elsewhere. Their registers nearest the mean of ``clk`` are
+others.
 Sign-off reads 1.417 ns (ECO revision, commit d3e644a) and 1.418 ns (ECO
 C, commit 1fffafc) for ``clk`` at the slow corner, and every difference
 of the two revisions is within 1 ps of the base's. The smallest port slack
@@ -202,18 +217,18 @@ ideal input edge.
    Corner    Latest sink  Skew, every  SRAM clock      Model clock tree path,
              (ns)         sink (ns)    lead (ns)       min to max, rise (ns)
    ========  ===========  ===========  ==============  ===========================
-   slow      1.604        0.289        0.180           1.080 to 1.349
-   typ       1.101        0.193        0.121           0.710 to 0.900
-   fast      0.806        0.137        0.087           0.503 to 0.630
+   slow      1.616        0.267        0.146           1.150 to 1.380
+   typ       1.091        0.174        0.092           0.748 to 0.891
+   fast      0.783        0.116        0.057           0.521 to 0.604
    ========  ===========  ===========  ==============  ===========================
 
-The first three columns come from the own checks on layout run 16, and the
-last from the functional models of hand-off run 4. The model's figures
+The first three columns come from the own checks on layout run 22, and the
+last from the functional models of hand-off run 5. The model's figures
 grow with the transition at the ``clk`` pin, as its tables give. The own
-checks give the ECO revision (layout run 17) a latest sink of 1.607 ns, a
-skew of 0.292 ns and a lead of 0.180 ns at the slow corner, and ECO C
-(layout run 18) 1.609, 0.294 and 0.181 ns. The models of both reach
-1.355 ns at most at the slow corner.
+checks give the ECO revision (layout run 23) the base's figures, and ECO C
+(layout run 24) the same but for a lead of 0.147 ns at the slow corner and
+a skew of 0.115 ns at the fast corner. The models of both reach 1.380 ns
+at most at the slow corner.
 
 3.3 SRAM clock lead
 -------------------
@@ -221,8 +236,8 @@ skew of 0.292 ns and a lead of 0.180 ns at the slow corner, and ECO C
 The clock reaches the SRAM clock pins earlier than the registers. The
 clock tree stage puts buffers in front of an SRAM clock pin that leads the
 registers' mean by more than 0.15 ns at the slow corner, and routing then
-adds to the lead. The routed block keeps a lead of up to 0.180 ns (own
-checks, layout runs 16 and 17) or 0.181 ns (layout run 18), under the
+adds to the lead. The routed block keeps a lead of up to 0.146 ns (own
+checks, layout runs 22 and 23) or 0.147 ns (layout run 24), under the
 0.4 ns that the own check allows. The lead lies inside the block and is
 held in the models' arcs, so it needs no action at the chip.
 
@@ -278,8 +293,8 @@ procedures of the sign-off command that a chip flow does not have.
 against the clock port. The late arrival at that register is added to a
 ``-max`` input delay and the early arrival to a ``-min`` one, and both are
 taken from output delays in the same way. The samples at the slow corner,
-for example, get ``-max 4.881`` (3.5 ns plus the late arrival of 1.381 ns)
-and ``-min 1.249`` in the base revision. Because the arrival differs by
+for example, get ``-max 4.890`` (3.5 ns plus the late arrival of 1.390 ns)
+and ``-min 1.258`` in the base revision. Because the arrival differs by
 corner, each file holds one mode at one corner, and its header states the
 mean, early and late arrival of both clocks with the register nearest the
 mean.
@@ -346,27 +361,35 @@ The ECO revision's sign-off (commit d3e644a) gave 2.699 ns and ECO C's
 (commit 1fffafc) 2.696 ns of output setup at the same pin, and both
 0.144 ns of output hold at ``prdata[9]``.
 
-Hand-off run 4 timed the delivered SDC of every mode and corner on the
+Hand-off run 5 timed the delivered SDC of every mode and corner on the
 model. Its worst port slack over both modes and the three corners is given
-below (Hand-off views, section 9).
+below (Hand-off views, section 10).
 
-.. table:: Worst port slack on the model (hand-off run 4)
+.. table:: Worst port slack on the model (hand-off run 5)
 
    ============  ==================================  ======================================
    Revision      Setup                               Hold
    ============  ==================================  ======================================
-   Base          1.925 ns, results, ``func`` slow    0.137 ns, APB, fast, both modes
-   ECO           1.920 ns, results, ``func`` slow    0.137 ns, APB, fast, both modes
-   ECO C         1.921 ns, results, ``func`` slow    0.137 ns, APB, fast, both modes
+   Base          2.024 ns, results, ``func`` slow    0.133 ns, APB, fast, both modes
+   ECO           1.995 ns, results, ``func`` slow    0.133 ns, APB, fast, both modes
+   ECO C         1.994 ns, results, ``func`` slow    0.133 ns, APB, fast, both modes
    ============  ==================================  ======================================
 
 The reset bounds are judged on the netlist read, since a model can only
 approximate a ``set_max_delay -ignore_clock_latency`` from a pin and reads
-them looser. On the base netlist the reset slack is 4.075, 4.429 and
-4.620 ns in ``func`` and 2.221, 5.092 and 6.790 ns in ``shift`` at the
-slow, typical and fast corners (hand-off run 4). The ECO revision and ECO
-C give the same in ``func`` and 2.181, 5.066 and 6.773 ns in ``shift``
-(ECO revision 5.067 ns at the typical corner).
+them looser. Their slack on the netlists of hand-off run 5 is given below
+in ns.
+
+.. table:: Reset bound slack on the netlist (hand-off run 5)
+
+   ============  =====================  =====================
+   Revision      ``func``, slow, typ,   ``shift``, slow, typ,
+                 fast                   fast
+   ============  =====================  =====================
+   Base          4.095, 4.419, 4.607    3.014, 5.582, 7.059
+   ECO           4.082, 4.412, 4.602    2.993, 5.569, 7.051
+   ECO C         4.076, 4.410, 4.600    2.987, 5.565, 7.049
+   ============  =====================  =====================
 
 5. Resets
 =========
@@ -436,23 +459,23 @@ test pins are on the south edge. The chains are stitched by location after
 global placement and do not invert. No chain ends on a synchronizer's first
 stage, and no chain crosses between the two clocks. The chains of the
 three revisions are given below, as the own scan check traces them from
-``scan_in`` to ``scan_out`` in the routed netlists of layout runs 16, 17
-and 18.
+``scan_in`` to ``scan_out`` in the routed netlists of layout runs 22, 23
+and 24.
 
-.. table:: Scan chains (own checks, layout runs 16 to 18)
+.. table:: Scan chains (own checks, layout runs 22 to 24)
 
    =====  ========  ===========  ===========  ============
    Chain  Clock     Flops, base  Flops, ECO   Flops, ECO C
    =====  ========  ===========  ===========  ============
-   0      ``clk``   855          857          857
-   1      ``clk``   856          856          856
+   0      ``clk``   855          859          859
+   1      ``clk``   855          855          855
    2      ``clk``   855          855          855
    3      ``clk``   856          858          859
-   4      ``clk``   855          857          863
-   5      ``clk``   856          856          856
-   6      ``clk``   856          860          860
+   4      ``clk``   855          855          861
+   5      ``clk``   855          857          857
+   6      ``clk``   856          858          858
    7      ``pclk``  90           90           90
-   All              6,079        6,089        6,096
+   All              6,077        6,087        6,094
    =====  ========  ===========  ===========  ============
 
 6.2 Shift
@@ -464,8 +487,8 @@ rising edge within the budget of section 4, and the chain outputs change
 after it. The own scan shift simulation drives both clocks on the same
 edges for 920 cycles, shifts a pattern into every chain and compares every
 pattern bit that reaches ``scan_out`` (65 to 831 bits a chain in the base
-revision). It passed on layout runs 16, 17 and 18, through 8 chains of
-6,079, 6,089 and 6,096 flops.
+revision). It passed on layout runs 22, 23 and 24, through 8 chains of
+6,077, 6,087 and 6,094 flops.
 
 The ``shift`` mode leaves ``scan_en`` and ``test_mode`` free, so capture
 cycles at 25 MHz with ``test_mode`` high are timed in that mode as well.
@@ -481,8 +504,8 @@ flow from the netlist.
 The block has one supply pair, ``VDD`` at 1.2 V nominal and ``VSS``, on
 vertical TopMetal1 straps that are also its supply pins. The SRAM supplies are
 joined to them inside the block. The straps are given below. They are the
-same in the final DEFs of layout runs 16, 17, 18, 20 and 21 and in the
-abstract of hand-off run 4, and unchanged from release 1.3.
+same in the final DEFs of layout runs 22, 23, 24, 26 and 27 and in the
+abstracts of hand-off run 5, and unchanged from release 1.3.
 
 .. table:: Supply pins
 
@@ -532,8 +555,8 @@ The 40 um spaces keep the kit's TM2.bR rule, which asks for 5 um between
 TopMetal2 lines where one is wider than 5 um and they run side by side for
 over 50 um. The chip must keep it in its straps and rings over and beside
 the block alike. The current per strap is taken at the flow's
-default-activity estimate of 112 mW at 1.08 V (final stage of layout run
-16), carried by 18 straps of a net, and is about 1 mA at the workload's
+default-activity estimate of 110 mW at 1.08 V (placement stage of layout
+run 22), carried by 18 straps of a net, and is about 1 mA at the workload's
 power. Both lie far below the 160 mA that the kit's technology
 LEF allows a 10 um strap. The pins span 1,902 um, so any vertical offset of
 the grid crosses every pin with 18 or 19 straps of its net, and the drop
@@ -572,11 +595,11 @@ within the specification's limit of 3% per rail.
 The abstract is written in LEF 5.8 with class BLOCK.
 
 The abstract is the same file in the three revisions, with one SHA-256 sum
-in their manifests of hand-off run 4.
+in their manifests of hand-off run 5 (prefix 3cfcad18).
 
 Its 217 signal pins are 0.2 um wide and 0.72 um deep at the die edge, at a
 pitch of at least 2.1 um. They are placed by edge as given below, in the
-final DEFs of layout runs 16, 17, 18, 20 and 21 alike.
+final DEFs of layout runs 22, 23, 24, 26 and 27 alike.
 
 .. table:: Signal pins
 
@@ -584,19 +607,19 @@ final DEFs of layout runs 16, 17, 18, 20 and 21 alike.
    Edge      Layer      Pins   Ports                                  Along the edge (um)
    ========  =========  =====  =====================================  =====================
    North     Metal4     122    messages                               493.9 to 575.5
-                               ``rst_n``, ``clk``                     1,429.9 and 1,453.9
+                               ``clk``, ``rst_n``                     1,451.5 and 1,453.9
                                APB, ``pclk``, ``presetn``             1,969.9 to 2,809.9
-   East      Metal3     72     results                                495.2 to 843.8
-                               ``irq``                                1,333.1
-   South     Metal4     18     ``scan_in``, ``scan_out``,             796.3 to 1,943.5
+   East      Metal3     72     results                                505.7 to 839.6
+                               ``irq``                                1,326.8
+   South     Metal4     18     ``scan_in``, ``scan_out``,             796.3 to 1,883.5
                                ``scan_en``, ``test_mode``
-   West      Metal3     5      samples                                392.3 to 843.8
+   West      Metal3     5      samples                                388.1 to 839.6
    ========  =========  =====  =====================================  =====================
 
 The edges, layers and counts are those of release 1.3, but not every
-position is. ``rst_n``, ``pclk``, ``irq`` and the ends of the result,
-sample and scan groups moved, so a chip floorplan drawn on release 1.3's
-abstract must take the new one.
+position is. ``clk``, ``rst_n``, ``pclk``, ``irq`` and the ends of the
+result, sample and scan groups moved, so a chip floorplan drawn on an
+earlier abstract must take the new one.
 
 8.2 Obstructions
 ----------------
@@ -610,7 +633,7 @@ outside the die edge.
 
 Every input that drives a gate carries its gate area and the maximum
 area and side-area ratios, and every output carries its diffusion area.
-In the abstract of hand-off run 4, 214 pins carry the partial metal area
+In the abstract of hand-off run 5, 214 pins carry the partial metal area
 of the block's own wire to the pin. ``paddr[0]``, ``paddr[1]`` and
 ``penable`` carry none, because no logic reads them. The block's own nets
 pass the antenna check (the base's whole sign-off on commit 2e80d96), and
@@ -646,27 +669,29 @@ below.
                                                  guard chip
    Design review E5             open             open                    closed by ``PRN[9]``
    Abstract, pins, budgets      same             same                    same
-   Flops                        6,079            6,089                   6,096
-   GDS, netlist, SPEF,          own              own, 91 instances       own, 30 instances
+   Flops                        6,077            6,087                   6,094
+   GDS, netlist, SPEF,          own              own, 94 instances       own, 32 instances
    models, SDC                                   added to the routed     added to the routed
                                                  base                    ECO revision and one
                                                                          removed
    ===========================  ===============  ======================  ======================
 
 The flops are those that the own scan check finds on the chains of layout
-runs 16, 17 and 18 (section 6.1). The ECO revision adds 91 instances to the
-routed base database (layout run 17): 76 for ECO A's lane logic and ECO B,
+runs 22, 23 and 24 (section 6.1). The ECO revision adds 94 instances to the
+routed base database (layout run 23): 76 for ECO A's lane logic and ECO B,
 14 in the code expander for the third guard chip, two of them registers,
-and one buffer that takes two loads of a net that the change put over the
-fanout limit. None is moved. Its whole sign-off on commit d3e644a passed
+and four buffers that each take two or four loads of a net that the change
+put over the fanout limit. None is moved. Its whole sign-off on commit d3e644a passed
 with its [frozen] table against the base (Sign-off runs, section 12).
 
-ECO C adds 30 instances to the routed ECO revision (layout run 18): six
+ECO C adds 32 instances to the routed ECO revision (layout run 24): six
 registers for ``PRN[9]`` of the lanes, 12 cells in the code expander for
-period m + 2, one of them a register, and 12 for the read-back of bit 9
-and the revision. It removes the gate that ECO B put before bit 8 of the
-bridge's read data, so that ``ID`` reads revision 0x03. Counted against
-the base, the three changes add 121 instances, remove one and move none,
+period m + 2, one of them a register, and 14 for the read-back of bit 9
+and the revision. Two of the 14 are buffers that take one load each from
+a net already at the fanout limit. ECO C removes the gate that ECO B put
+before bit 8 of the bridge's read data, so that ``ID`` reads revision
+0x03. Counted against the base, the three changes add 126 instances,
+remove one and move none,
 and ECO C's whole sign-off on commit 1fffafc passed with its [frozen]
 table against the base.
 
@@ -724,9 +749,9 @@ on a model that leaves other ports untimed than the netlist. Both leave
 ``paddr[1:0]`` and ``penable`` untimed, which no logic reads, and
 ``res_tag[4]``, which a tie cell drives.
 
-In hand-off run 4 all 12 reads of every configuration passed, both modes
+In hand-off run 5 all 12 reads of every configuration passed, both modes
 at the three corners, with 217 signal pins in the abstract and in every
-model (Hand-off views, section 9).
+model (Hand-off views, section 10).
 
 The isolation hides only the repository, the build folder and the sign-off
 installation. The rest of the machine stays visible to the sessions,
@@ -787,9 +812,10 @@ The eight-lane derivative is the base revision's RTL built with
 delivered as the same 16 views and manifest by ``make lanes8-handoff``
 into ``build/lanes8/handoff``, and read back in the same way. Everything
 in sections 2 to 8 holds for it except the figures below, which come from
-layout run 19, its whole sign-off on commit bb5d460 (Sign-off runs,
-section 12) and hand-off run 4. The pins keep the base's names, sides and
-layers, at positions that follow the derivative's outline.
+layout run 25 and hand-off run 5, and for the sign-off rows from layout
+run 19 and its whole sign-off on commit bb5d460 (Sign-off runs, section
+12). The pins keep the base's names, sides and layers, at positions that
+follow the derivative's outline.
 
 .. table:: Derivative against the base revision
 
@@ -800,26 +826,28 @@ layers, at positions that follow the derivative's outline.
    Lanes, ``res_tag`` lane numbers       8, 0 to 7                 6, 0 to 5
    Die                                   2,931.84 x 1,965.60 um    2,872.32 x 1,924.02 um
    Pin names, sides and layers           as the base               section 8
-   Flops                                 7,111                     6,079
-   Scan chains 0 to 6, chain 7           1,003, 90                 855 or 856, 90
-   Mean ``clk`` arrival, delivered,      1.366, 0.881, 0.602 ns    1.315, 0.869, 0.607 ns
+   Flops                                 7,109                     6,077
+   Scan chains 0 to 6, chain 7           1,002 or 1,003, 90        855 or 856, 90
+   Mean ``clk`` arrival, delivered,      1.483, 0.973, 0.670 ns    1.324, 0.856, 0.583 ns
    slow, typ, fast
    Mean ``clk`` arrival, sign-off,       1.451, 0.928, 0.633 ns    1.417, 0.928, 0.646 ns
+   slow, typ, fast (layout runs 19
+   and 16)
+   Mean ``pclk`` arrival, delivered,     0.318, 0.205, 0.141 ns    0.321, 0.206, 0.140 ns
    slow, typ, fast
-   Mean ``pclk`` arrival, delivered,     0.287, 0.186, 0.129 ns    0.291, 0.187, 0.129 ns
-   slow, typ, fast
-   Worst port slack, model read          1.750 ns setup (results,  1.925 ns setup (results,
-                                         slow), 0.135 ns hold      slow), 0.137 ns hold
+   Worst port slack, model read          1.964 ns setup (results,  2.024 ns setup (results,
+                                         slow), 0.134 ns hold      slow), 0.133 ns hold
                                          (APB, fast)               (APB, fast)
-   Power, workload                       26.92 mW                  22.91 mW
+   Power, workload (layout runs 19       26.92 mW                  22.91 mW
+   and 16)
    Static drop at the chip's crossings   0.0205% VDD, 0.0243%      0.0201% VDD, 0.0249%
-                                         VSS, 1,843 points a net   VSS, 1,805 points a net
+   (layout runs 19 and 16)               VSS, 1,843 points a net   VSS, 1,805 points a net
    ====================================  ========================  ========================
 
-Sign-off reads the derivative's ``clk`` up to 0.085 ns later than its
-delivered views assume (slow corner). Taken off every port slack of
-hand-off run 4, it leaves each of them positive, the smallest being
-0.122 ns of hold on the APB at the fast corner. The chip grid of section
+On layout run 19, sign-off read the derivative's ``clk`` up to 0.085 ns
+later than that layout's delivered views assumed (slow corner). Taken off
+every port slack of hand-off run 4, it leaves each of them positive, the
+smallest being 0.122 ns of hold on the APB at the fast corner. The chip grid of section
 7.3 feeds the derivative at the crossings of its straps with the
 derivative's own TopMetal1 pins.
 
@@ -828,11 +856,11 @@ derivative's own TopMetal1 pins.
 
 The speed grade runs ECO C's function with ``clk`` at 122.76 MHz (8.145 ns)
 and is a drop-in replacement for ECO C (specification, section 14). It is
-layout run 20, laid out on ECO C's die with 44 clusters of spare cells
-(Core reset fix, layout runs 16 to 21), and delivered as the same 16 views
-and manifest by ``make fast-handoff`` into ``build/fast/handoff`` (hand-off
-run 4). Every view of ECO C is replaced together, as for the revisions of
-section 9.
+layout run 26, laid out on ECO C's die with 45 clusters of spare cells
+(Core reset at clk edges, layout runs 22 to 27), and delivered as the same
+16 views and manifest by ``make fast-handoff`` into ``build/fast/handoff``
+(hand-off run 5). Every view of ECO C is replaced together, as for the
+revisions of section 9.
 
 The chip changes the following for the grade:
 
@@ -844,10 +872,10 @@ The chip changes the following for the grade:
   C's 22.86 mW (the whole sign-offs on commits 93cc947 and 1fffafc).
 
 The die, every pin's name, layer, shape and position, the supply pins and
-the chip grid's feed points are ECO C's. The final DEFs of layout runs 18
-and 20 hold the same 219 pins (217 signal, 2 supply), and the two
-abstracts of hand-off run 4 have the same size, pins and obstructions.
-Only the pins' antenna figures differ, on 138 pins, since the cells under
+the chip grid's feed points are ECO C's. The final DEFs of layout runs 24
+and 26 hold the same 219 pins (217 signal, 2 supply), and the two
+abstracts of hand-off run 5 have the same size, pins and obstructions.
+Only the pins' antenna figures differ, on 106 pins, since the cells under
 them differ. ``make fast-dropin`` makes the same comparison with the
 feed points on these layouts and passes (3,610 feed points equal). The
 chip's floorplan, grid and top constraints therefore stand, with the clock
@@ -857,43 +885,45 @@ port budgets keep their values in ns (section 4.1), so the block keeps
 unchanged. ``ID`` reads 0x4B41_0306, as in ECO C.
 
 The views carry the grade's own clock arrival, given below with the
-figure of the grade's whole sign-off on commit 93cc947 for the same
-layout.
+figure of the grade's whole sign-off on commit 93cc947 for layout run 20
+and its difference from the delivered arrival of that layout.
 
 .. table:: Mean ``clk`` arrival at the registers, speed grade
 
-   ========  ===========  ===========  ==========
-   Corner    Delivered    Sign-off     Difference
-             (ns)         (ns)         (ns)
-   ========  ===========  ===========  ==========
-   slow      1.650        1.746        0.096
-   typ       1.070        1.135        0.065
-   fast      0.741        0.794        0.053
-   ========  ===========  ===========  ==========
+   ========  ===============  ===============  ===============
+   Corner    Delivered,       Sign-off,        Difference,
+             layout run 26    layout run 20    layout run 20
+             (ns)             (ns)             (ns)
+   ========  ===============  ===============  ===============
+   slow      1.616            1.746            0.096
+   typ       1.062            1.135            0.065
+   fast      0.742            0.794            0.053
+   ========  ===============  ===============  ===============
 
-The arrival is 0.334 ns later than ECO C's at the slow corner, because
-four buffers stand in front of the register tree's root (below). The
-chip's tree is balanced to the delivered arrival, as in section 3.2. The
+The arrival is 0.291 ns later than ECO C's at the slow corner, because two
+buffers stand in front of the register tree's root (below). The chip's
+tree is balanced to the delivered arrival, as in section 3.2. The
 read-back of the views in isolation passed in both modes at the three
-corners. Its worst port slacks at 8.145 ns are 0.780 ns of setup on the
-results at the slow corner and 0.134 ns of hold on the APB at the fast
-corner. Sign-off reads the clock up to 0.096 ns later (slow corner). Taken
-off every port slack of the read-back, that leaves each of them positive,
-the smallest being 0.100 ns of hold on the messages at the fast corner.
+corners. Its worst port slacks at 8.145 ns are 0.736 ns of setup on the
+results at the slow corner and 0.132 ns of hold on the APB at the fast
+corner. On layout run 20, sign-off read the clock up to 0.096 ns later
+(slow corner). Taken off every port slack of that layout's read-back in
+hand-off run 4, that left each of them positive, the smallest being
+0.100 ns of hold on the messages at the fast corner.
 
-Each 1024x64 SRAM's clock pin leads its own arrival registers by 0.560 to
-0.646 ns at the slow corner on the own clock check of layout run 20, inside
+Each 1024x64 SRAM's clock pin leads its own arrival registers by 0.590 to
+0.654 ns at the slow corner on the own clock check of layout run 26, inside
 the grade's window of 0.55 to 1.0 ns (section 3.3 allows 0.4 ns in the
 102.3 MHz grade). The lead is built inside the block. Each of the six
 SRAMs has a branch of its own from a buffer beside the ``clk`` pin, and
-the register tree starts four buffers later. The register tree's latest
-sink is at 1.974 ns and its skew 0.214 ns (slow corner). The lead is held
+the register tree starts two buffers later. The register tree's latest
+sink is at 1.914 ns and its skew 0.186 ns (slow corner). The lead is held
 in the models' arcs, and the chip neither balances to it nor sees it at
 the ports.
 
 The static drop at the chip grid's crossings is 0.795 mV (0.066%) on VDD
-and 0.597 mV (0.050%) on VSS in the grade's whole sign-off, against the 3%
-limit. Both are worst at the first buffer of the ``g_replica[2]`` SRAM's
+and 0.597 mV (0.050%) on VSS in the grade's whole sign-off of layout run
+20, against the 3% limit. Both are worst at the first buffer of the ``g_replica[2]`` SRAM's
 clock chain, near the ``clk`` pin, with the same 1,805 feed points per
 net as ECO C.
 
@@ -901,10 +931,11 @@ net as ECO C.
 ============================
 
 ECO D changes the revision in ``ID`` of the 122.76 MHz speed grade and
-nothing else. It is layout run 21, made in metal only on the grade's
-routed database of layout run 20 with one of the grade's spare cells, an
-a22oi (specification, sections 14.6 and 14.7), and delivered by ``make fast-eco-handoff`` into
-``build/fast_eco/handoff``, as the same 16 views and manifest. A chip that
+nothing else. It is layout run 27, made in metal only on the grade's
+routed database of layout run 26 with one of the grade's spare cells, the
+mux2 ``spare_33_mux2_1`` (specification, sections 14.6 and 14.7), and
+delivered by ``make fast-eco-handoff`` into ``build/fast_eco/handoff``, as
+the same 16 views and manifest. A chip that
 takes ECO D replaces every view of the grade together. The changes seen by
 the chip are given below.
 
@@ -920,7 +951,7 @@ the chip are given below.
    supply pins, feed points
    GDS, netlist, SPEF,          own                      own, the grade's cells in
    models, SDC                                           their places with one
-                                                         spare a22oi wired in
+                                                         spare mux2 wired in
    ===========================  =======================  ==========================
 
 Firmware tells ECO D from the grade by ``ID[15:8]`` = 0x04. Nothing else in
@@ -950,9 +981,10 @@ grade or only in ECO D.
 
 TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, so the chip grid's
 connection to the block stands. ECO D's whole sign-off on commit 7a58d58
-passed with the grade's setup and hold slack (+0.361 and +0.113 ns),
-28.27 mW on the workload and a static drop of 0.066% on VDD. ECO D's
-abstract in hand-off run 4 is the grade's, equal byte for byte. Its timing models, netlist and SPEF are its
-own and read back in isolation in both modes at the three corners, with
-the grade's worst port slack and clock arrival (Hand-off views, section
-9).
+(layout run 21) passed with the grade's setup and hold slack (+0.361 and
++0.113 ns), 28.27 mW on the workload and a static drop of 0.066% on VDD.
+
+ECO D's abstract in hand-off run 5 is the grade's, equal byte for byte.
+Its timing models, netlist and SPEF are its own and read back in isolation
+in both modes at the three corners, with the grade's worst port slack and
+clock arrival (Hand-off views, section 10).

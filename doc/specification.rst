@@ -1189,9 +1189,9 @@ and the clock gates alike until the least lead reaches the aim, and each
 SRAM's lead is trimmed with small buffers in series at its pin, first on
 placement estimates, then on the global routes and last on the routed
 extraction. Skew and port timing count from the registers' own arrivals
-and do not move. The speed grade's tree takes four root buffers, and its
-mean register clock arrival is 1.65 ns at the slow corner in the delivered
-views of layout run 20.
+and do not move. The speed grade's tree takes two root buffers, and its
+mean register clock arrival is 1.62 ns at the slow corner in the delivered
+views of layout run 26.
 
 After the clock tree is built, each clock gate's clock pin leads its flops
 by the gate's own delay and the leaf levels below it, about 1.0 ns for a
@@ -1202,7 +1202,7 @@ that much, and at 8.145 ns they may keep none. The first clock tree of the
 grade must report the gating check of every ``kw_clock_gate``, and an
 enable that misses is met by sizing its logic or by moving the gate down to
 the leaf level of its flops. The grade's tree leaves every enable at least
-1.29 ns in hand at the slow corner (layout run 20), so no gate is moved.
+1.49 ns in hand at the slow corner (layout run 26), so no gate is moved.
 
 The multiplier's accumulate add keeps 0.57 ns at placement because
 synthesis built a prefix carry chain at the shorter period. The multiply
@@ -1235,7 +1235,7 @@ twentieth of the way out (section 14.4).
 ----------------
 
 The grade carries spare cells, so that a fix found after tape-out can be
-made in metal alone. They stand in 44 clusters, each of the 18 cells in
+made in metal alone. They stand in 45 clusters, each of the 18 cells in
 the table below and of the tie cells that hold their inputs. The mix
 follows the functions that the grade's netlist uses most (a22oi, o21ai,
 inverters, nand2, nor2, a21oi and xor2 make up 17,500 of its 32,700
@@ -1282,7 +1282,7 @@ and the chain lengths stay within one of each other.
 
 The clusters are placed after the clock tree, in free space only, so that
 no cell of the grade moves, and the grade keeps the tree built without
-them (1,929 buffers on ``clk`` in 11 levels in layout run 20). Spares
+them (2,117 buffers on ``clk`` in 12 levels in layout run 26). Spares
 placed before the tree would put their tied flops into the placement,
 and the tree builder then gives the clock a deeper tree.
 Each cluster's cells stand within 40 um of its centre, in the region of
@@ -1302,11 +1302,13 @@ has one cluster at least. The cover promises one spare of each kind in
 reach, so a change that needs two of a kind takes the second from the next
 cluster, and its wires are timed on the changed layout.
 
-The 44 clusters hold 1,100 cells and 15,009 um2, 0.28% of the core. The
-grade's routed cells take 743,749 um2 without them, so with the SRAMs'
-1,762,374 um2 the utilization of the 5,422,926 um2 core rises from 46.21% to
-46.49%, against the cap of 46.5% (section 14.3), which leaves 529 um2. The spare check counts the spares by kind and region on the routed
-layout and measures the two distances.
+In layout run 26 the 45 clusters hold 1,125 cells and 15,350 um2, 0.28%
+of the core. The grade's routed cells take 742,596 um2 without them, so
+with the SRAMs' 1,762,374 um2 the utilization of the 5,422,926 um2 core
+rises from 46.19% to 46.48%, against the cap of 46.5% (section 14.3),
+which leaves 1,341 um2.
+The spare check counts the spares by kind and region on the routed layout
+and measures the two distances, which are at most 400 and 201 um.
 
 14.7 ECO D in metal
 -------------------

@@ -398,3 +398,113 @@ beside this run::
 
 No chip-level flow has read the views. The points
 of section 6 hold for every configuration.
+
+10. Hand-off run 5, core reset at clk edges
+===========================================
+
+Hand-off run 5 delivers the layouts of the RTL whose core reset is asserted
+at ``clk`` edges (Core reset at clk edges, layout runs 22 to 27). It ran
+``make handoff``, ``make eco-handoff``, ``make eco-c-handoff``, ``make
+lanes8-handoff``, ``make fast-handoff`` and ``make fast-eco-handoff`` with
+``THREADS=3``, one target after the other, on the layouts of commit
+4d256cd. The working tree's HEAD was 499aaec at the start and 3c5ef09 from
+ECO C's target on. Neither commit changes the flow, the constraints or the
+hand-off scripts of 4d256cd. Every target wrote its 16 views and manifest
+anew, in the times below.
+
+.. table:: Targets of hand-off run 5
+
+   ==============  ======  ===========  ==============================
+   Configuration   Layout  Final DEF    Time (s)
+                   run
+   ==============  ======  ===========  ==============================
+   base            22      1a70ead9     646
+   ECO revision    23      c4f1fa84     602
+   ECO C           24      2a19a32a     597
+   eight lanes     25      cf319a4c     656
+   speed grade     26      6262dcbc     525
+   ECO D           27      beb80b8a     484
+   ==============  ======  ===========  ==============================
+
+The sums of the GDS, netlist and SPEF in each manifest are those of the
+files of its layout run, and every file in the six folders matches its
+manifest. All 12 reads of every configuration passed, with 217 signal pins
+in the LEF and in every model. The base's reads at the slow corner gave::
+
+   func slow: pass
+     read back: 217 LEF signal pins, 217 Liberty pins
+     read back: model func slow, 44 commands read, 10 inside the block, 0 unread, 0 ports unconstrained
+     read back: netlist func slow, 54 commands read, 0 unread, 0 ports unconstrained
+     read back: netlist port slack is within 2 ps of the project's constraints; model port slack:
+   shift slow: pass
+     read back: 217 LEF signal pins, 217 Liberty pins
+     read back: model shift slow, 46 commands read, 10 inside the block, 0 unread, 0 ports unconstrained
+     read back: netlist shift slow, 56 commands read, 0 unread, 0 ports unconstrained
+
+Every configuration gives the same counts. The base, the ECO revision and
+ECO C deliver one abstract, with the SHA-256 prefix 3cfcad18 in all three
+manifests. The derivative's is e977a3de. The speed grade and ECO D deliver
+f9ba368a, and ECO D's target compared the two files::
+
+   PASS  lef  build/fast_eco/handoff/kirkwall_auth.lef equals build/fast/handoff/kirkwall_auth.lef, 3016 lines
+
+The drop-in comparison of the grade with ECO C passed on these layouts and
+abstracts beside this run. The antenna figures now differ on 106 pins, against 138 in
+hand-off run 4::
+
+   PASS  dropin  die 2872.32 x 1924.02 um, 217 signal pins, 2 supply pins, 3610 feed points, LEF 219 pins, equal to the reference; antenna figures differ on 106 pins
+
+The worst port slack of the model reads over both modes and the three
+corners is given below in ns, with the mean ``clk`` arrival at the
+registers that the delivered SDC headers state. The worst setup slack is
+on the results in ``func`` at the slow corner and the worst hold slack on
+APB at the fast corner, in both modes, in every configuration.
+
+.. table:: Hand-off run 5, worst model port slack and delivered ``clk`` arrival
+
+   ==============  ======  ============  ===========  =======================
+   Configuration   Layout  Worst setup   Worst hold   Mean ``clk`` arrival,
+                   run                                slow, typ, fast
+   ==============  ======  ============  ===========  =======================
+   base            22      2.024         0.133        1.324, 0.856, 0.583
+   ECO revision    23      1.995         0.133        1.324, 0.856, 0.583
+   ECO C           24      1.994         0.133        1.325, 0.857, 0.583
+   eight lanes     25      1.964         0.134        1.483, 0.973, 0.670
+   speed grade     26      0.736         0.132        1.616, 1.062, 0.742
+   ECO D           27      0.736         0.132        1.616, 1.062, 0.742
+   ==============  ======  ============  ===========  =======================
+
+Against hand-off run 4, the six-lane revisions' arrival is 9 ps later at
+the slow corner and 12 to 24 ps earlier at the other two, and their worst
+setup slack is 0.073 to 0.099 ns larger. The derivative's arrival is
+0.117 ns later at the slow corner (1.483 against 1.366 ns), and its worst
+setup slack 0.214 ns larger. The speed grade's arrival is 0.034 ns earlier
+(1.616 against 1.650 ns) and its worst setup slack 0.044 ns smaller. Its
+clock tree put two buffers in front of the register tree's root, where
+layout run 20 had four, so the grade now reads 0.291 ns later than ECO C
+at the slow corner. The worst hold slack fell by 1 to 4 ps in every
+configuration.
+
+The reset bounds are judged on the netlist read, as in section 5. Their
+slack is given below in ns.
+
+.. table:: Hand-off run 5, reset bound slack on the netlist (ns)
+
+   ==============  =====================  =====================
+   Configuration   ``func``, slow, typ,   ``shift``, slow, typ,
+                   fast                   fast
+   ==============  =====================  =====================
+   base            4.095, 4.419, 4.607    3.014, 5.582, 7.059
+   ECO revision    4.082, 4.412, 4.602    2.993, 5.569, 7.051
+   ECO C           4.076, 4.410, 4.600    2.987, 5.565, 7.049
+   eight lanes     3.424, 3.985, 4.313    3.897, 6.145, 7.420
+   speed grade     4.355, 4.603, 4.737    4.063, 6.288, 7.564
+   ECO D           4.355, 4.603, 4.737    4.063, 6.288, 7.564
+   ==============  =====================  =====================
+
+Every bound is met. The base's ``shift`` slack at the slow corner is
+0.793 ns larger than in hand-off run 4 (3.014 against 2.221 ns) but still
+3.308 ns below that of hand-off run 1, and the cause was not traced.
+
+No chip-level flow has read the views, and the points of section 6 hold
+for every configuration.
