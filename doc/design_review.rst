@@ -332,7 +332,7 @@ given below, with the fix made to the plan and the check that covers it.
    * - SG7
      - low
      - section 4.1 allowed pulses of one to five cycles where the grade's are six, the ``HELD`` latency had no reference cycle, and a pulse at the reset's release was not ruled
-     - section 4.1 allows any width with a low cycle between pulses, sets ``HELD`` 11 cycles after the first cycle of the last pulse, and counts no pulse that is high in the first cycle after the release, because the capture unit's two registers of ``smp_valid`` reset to 1. This holds in the RTL of every configuration, so the finding is closed in all six
+     - section 4.1 allows any width with a low cycle between pulses, sets ``HELD`` 11 cycles after the first cycle of the last pulse, and counts no pulse that is high in the first cycle after the release (cycle 1 of section 4.1), because the capture unit's two registers of ``smp_valid`` reset to 1. This holds in the RTL of every configuration, so the finding is closed in all six
      - workload at 8.145 ns (six-cycle pulses every 30 cycles); ``capture`` run; the capture unit bench's ``release`` run at 9.775 and 8.145 ns, part of the unit bench's default run in every configuration, with the core's reset synchronizer and front-end pulses starting from eight cycles before to five cycles after ``rst_n`` rises, and ``SAMPLE_COUNT`` checked in every cycle against the rule of section 4.1 (Kirkwall-AUTH verification, section 7.7)
    * - SG8
      - low
@@ -388,8 +388,8 @@ findings are given below.
    * - D1
      - medium
      - cycle 1 is "the first ``clk`` cycle after the core's reset synchronizer releases the core", but the synchronizer's output rises just after the edge that begins a cycle. Taken as that cycle, in which the capture unit's two registers still hold their reset values, a pulse first high in the next cycle is counted and shows from cycle 4. Taken as the first cycle that begins after the release, the same pulse is high in cycle 1 and must not be counted, and the patched RTL shows it in what is then cycle 3, where the count must be 0. The interface specification's "first ``clk`` cycle after the core leaves its reset" has the same two readings, and neither document says which pulse, counted from the ``rst_n`` pin, is in doubt
-     - section 4.1 and the interface specification define cycle 1 as the cycle that begins at the ``clk`` edge at which the synchronizer's second stage goes high, the second edge after ``rst_n`` rises or the third when the first stage misses the first, and section 4.1 gives the rule counted from the pin
-     - capture unit bench ``release`` at 9.775 and 8.145 ns, whose expectations are taken from the edge at which the second stage rises, for every start from eight cycles before to five after the rise
+     - section 4.1 and the interface specification define cycle 1 as the cycle that begins at the ``clk`` edge at which the core's reset ends (section 4.1), and section 4.1 gives the rule counted from the pin
+     - capture unit bench ``release`` at 9.775 and 8.145 ns, whose expectations are taken from the edge at which the core's reset ends, for every start from eight cycles before to five after the rise
    * - D2
      - medium
      - ECO D replaces ``valid_in`` and ``valid_before`` with two flop_set spares, but a cluster holds one, and the cover promises one spare of each kind within 225 um of the capture unit. With a single cluster in reach, which the rule allows, the second flop comes from another cluster at a distance that neither the 225 um nor the 450 um rule bounds. The registers' one clock leaf then runs out to both clusters (about 77 fF for each 450 um of wire), the ``valid_in`` to ``valid_before`` path and both outputs into the take logic cross between them, and the 0.25 ns wire estimate against which the capture unit's slack was judged no longer applies

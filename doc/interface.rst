@@ -109,8 +109,8 @@ that is high in the first ``clk`` cycle after the core leaves its reset is
 not counted, and the first pulse counted is one whose low cycle is seen
 after the reset ends, so its first cycle is the second cycle after the
 release or later. The first cycle after the release begins at the edge at
-which the core reset synchronizer's second stage goes high (specification,
-section 4.1).
+which the core's reset ends, the fourth or fifth ``clk`` edge after
+``rst_n`` rises (specification, section 7.2).
 
 .. table:: STATUS fields
 

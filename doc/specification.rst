@@ -189,9 +189,9 @@ is zero.
 end of the core reset. It counts while no capture runs too.
 
 The count follows a fixed rule at the release. Cycle 1 is the ``clk`` cycle
-that begins at the edge at which the second stage of the core's reset
-synchronizer goes high, which is the second edge after ``rst_n`` rises, or
-the third when the first stage misses the first. The capture unit's two
+that begins at the edge at which the core's reset ends (``stage4`` of
+``kw_core_reset`` goes high), the fourth edge after ``rst_n`` rises, or the
+fifth when ``stage1`` misses the first (section 7.2). The capture unit's two
 registers of ``smp_valid`` (``valid_in`` and ``valid_before``) reset to 1,
 so they still hold 1 at that edge and take ``smp_valid`` as high in the
 cycle before cycle 1. A pulse that is high in cycle 1 is therefore not
@@ -200,9 +200,9 @@ first pulse counted is the first one whose first cycle is cycle 2 or
 later, which is a pulse whose low cycle is seen after the reset ends. A
 pulse whose first cycle is cycle c is included in ``SAMPLE_COUNT`` from
 cycle c + 2 on, so the count is 0 in cycles 1 to 3. Counted from the
-pin, a pulse first high in the first or second cycle after ``rst_n`` rises
-is never counted, one first high in the third is counted only when the
-release comes at the second edge, and every later one is counted. A read of
+pin, a pulse first high in the first to fourth cycle after ``rst_n`` rises
+is never counted, one first high in the fifth is counted only when the
+core's reset ends at the fourth edge, and every later one is counted. A read of
 ``SAMPLE_COUNT`` in the first cycle after the reset returns 0 in either
 case, since the bridge refuses it with ``pslverr`` (interface
 specification, section 5). The rule holds in every configuration.
