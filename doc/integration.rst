@@ -42,11 +42,10 @@ document name the run that made them. The layout runs are listed below.
    ==============  ==========  ===========================================  ==========
 
 The views of every configuration come from hand-off run 5 (Hand-off
-views, section 10). The whole sign-offs with ``--record`` passed on layout
-runs 16 to 21, for the base on commit 2e80d96, the ECO revision on commit
-d3e644a, ECO C on commit 1fffafc and the derivative on commit bb5d460
-(Sign-off runs, section 12), and for the speed grade on commit 93cc947 and
-ECO D on commit 7a58d58.
+views, section 10). The whole sign-offs with ``--record`` passed on the
+final DEFs above, for the base on commit 3c5ef09, for the ECO revision,
+ECO C, the speed grade and ECO D on commit d64bc5b, and for the derivative
+on commit d2322e9 (Sign-off runs, section 13).
 Release 1.3 delivered the earlier layouts, made from the RTL before
 the core reset fix, and they stay reproducible from commit 109ec84.
 
@@ -164,46 +163,45 @@ delivered arrivals of hand-off run 5 (layout run 22) are given below.
    fast      0.583        0.140
    ========  ===========  ===========
 
-Sign-off extracts each corner afresh and reads ``clk`` 6 to 8% later and
-``pclk`` 5 to 9% later (the base's whole sign-off on commit 2e80d96, on
-layout run 16). Its arrivals and their difference from the delivered
+Sign-off extracts each corner afresh and reads ``clk`` 6 to 7% later and
+``pclk`` 4 to 6% later (the base's whole sign-off on commit 3c5ef09, on
+layout run 22). Its arrivals and their difference from the delivered
 arrivals of that layout are given below.
 
-.. table:: Mean clock arrival at sign-off and its difference, base revision, layout run 16
+.. table:: Mean clock arrival at sign-off and its difference, base revision, layout run 22
 
    ========  ===========  ==========  ===========  ==========
    Corner    ``clk``,     ``clk``,    ``pclk``,    ``pclk``,
              sign-off     difference  sign-off     difference
              (ns)         (ns)        (ns)         (ns)
    ========  ===========  ==========  ===========  ==========
-   slow      1.417        0.102       0.305        0.014
-   typ       0.928        0.059       0.198        0.011
-   fast      0.646        0.039       0.140        0.011
+   slow      1.423        0.099       0.334        0.013
+   typ       0.910        0.054       0.215        0.009
+   fast      0.617        0.034       0.149        0.009
    ========  ===========  ==========  ===========  ==========
 
 The chip's clock tree should be balanced to the delivered arrival, because
 the chip's timing reads the delivered views and checks the interfaces
 against that arrival. The block's registers can then see the clock up to
-0.102 ns later than the chip's timing assumes (``clk``, slow corner). A
+0.099 ns later than the chip's timing assumes (``clk``, slow corner). A
 later clock takes the difference of its corner off the setup slack of an
 output and the hold slack of an input. Taken off every port slack of the
-model reads of hand-off run 4 (section 4.4), it leaves each of them
-positive, the smallest being 0.106 ns of hold on the messages at the fast
+model reads of hand-off run 5 (section 4.4), it leaves each of them
+positive, the smallest being 0.116 ns of hold on the samples at the fast
 corner.
 
 The ECO revision's delivered SDC states the base's mean arrivals, and ECO
 C's states 1.325 and 0.857 ns for ``clk`` at the slow and typical corners
 and the base's elsewhere. Their registers nearest the mean of ``clk`` are
 others.
-Sign-off reads 1.417 ns (ECO revision, commit d3e644a) and 1.418 ns (ECO
-C, commit 1fffafc) for ``clk`` at the slow corner, and every difference
-of the two revisions is within 1 ps of the base's. The smallest port slack
-after taking off the difference is 0.106 ns of hold on the messages at
-the fast corner in both.
+Sign-off on commit d64bc5b reads 1.423 ns for ``clk`` at the slow corner
+in both revisions, and each of their differences is within 1 ps of the
+base's. The smallest port slack after taking off the difference is
+0.116 ns of hold on the samples at the fast corner in both.
 
 The specification limits the insertion delay of ``clk`` to 2.7 ns and its
-skew to 0.6 ns. The base's sign-off measured 0.207 ns of skew over the
-registers, and 0.107 ns over the 117 registers at the ``clk`` ports at the
+skew to 0.6 ns. The base's sign-off measured 0.191 ns of skew over the
+registers, and 0.067 ns over the 122 registers at the ``clk`` ports at the
 slow corner.
 
 The project's own clock check counts the SRAM clock pins as sinks as well.
@@ -345,21 +343,21 @@ at the chip with the models' tables.
 4.4 Results
 -----------
 
-The base's whole sign-off on commit 2e80d96 met every budget in both modes
+The base's whole sign-off on commit 3c5ef09 met every budget in both modes
 at the three corners. Its worst port figures are given below.
 
-.. table:: Worst port slack, base sign-off on commit 2e80d96
+.. table:: Worst port slack, base sign-off on commit 3c5ef09
 
    ==============  ======  =========  =================  ============
    Check           Mode    Corner     Pin                Slack (ns)
    ==============  ======  =========  =================  ============
-   Output setup    func    slow       ``res_valid``      2.701
-   Output hold     both    fast       ``prdata[9]``      0.144
+   Output setup    func    slow       ``res_data[23]``   2.938
+   Output hold     both    fast       ``prdata[23]``     0.151
    ==============  ======  =========  =================  ============
 
-The ECO revision's sign-off (commit d3e644a) gave 2.699 ns and ECO C's
-(commit 1fffafc) 2.696 ns of output setup at the same pin, and both
-0.144 ns of output hold at ``prdata[9]``.
+The sign-offs of the ECO revision and ECO C (commit d64bc5b) both gave
+2.939 ns of output setup at the same pin and 0.151 ns of output hold at
+``prdata[23]``.
 
 Hand-off run 5 timed the delivered SDC of every mode and corner on the
 model. Its worst port slack over both modes and the three corners is given
@@ -443,9 +441,9 @@ The testbench's ``resets`` run applies each reset alone in mid-traffic at
 its minimum length, in each ``clk`` cycle of an APB transfer, and both
 together. Its ``reset_access`` run starts an access in the first pclk cycle
 after each reset ends. Both runs passed on the RTL and on the synthesized
-and routed netlists in the base's whole sign-off on commit 2e80d96. The reset unit bench makes ``rst_n``
-fall between ``clk`` edges while an access of each SRAM is registered
-(Kirkwall-AUTH verification, section 2.1).
+and routed netlists in the base's whole sign-off on commit 3c5ef09. The
+reset unit bench makes ``rst_n`` fall between ``clk`` edges while an access
+of each SRAM is registered (Kirkwall-AUTH verification, section 2.1).
 
 6. Test
 =======
@@ -522,12 +520,12 @@ checks), and the ECO scripts leave the power grid as it is.
 7.2 Drop in the block
 ---------------------
 
-The block draws 22.91 mW under the testbench's workload at the typical
-corner in the base's whole sign-off on commit 2e80d96, 22.85 mW in the ECO
-revision's (commit d3e644a) and 22.86 mW in ECO C's (commit 1fffafc). The
-chip feeds the pins only where its straps cross them, and the drop with
-that feed is given in section 7.3. The drop with every point of the pin
-shapes held at an ideal supply was not run on these layouts.
+The block draws 23.13 mW under the testbench's workload at the typical
+corner in the base's whole sign-off on commit 3c5ef09, and 23.07 mW in the
+ECO revision's and 23.08 mW in ECO C's (commit d64bc5b). The chip feeds
+the pins only where its straps cross them, and the drop with that feed is
+given in section 7.3. The drop with every point of the pin shapes held at
+an ideal supply was not run on these layouts.
 
 7.3 Chip grid
 -------------
@@ -565,20 +563,20 @@ orientation that keeps its TopMetal1 pins vertical.
 
 Sign-off feeds each rail at the crossings of these straps with the pins of
 the same net, 1,805 points per net, which ``flow/power_sources.py`` takes
-from the final DEF. The base's whole sign-off on commit 2e80d96 gave the
+from the final DEF. The base's whole sign-off on commit 3c5ef09 gave the
 drop below at the workload's power and 1.2 V.
 
-.. table:: Static drop at the crossings, base revision (layout run 16)
+.. table:: Static drop at the crossings, base revision (layout run 22)
 
    =======  ===========  ========  ==========  ===========
    Net      Feed points  Drop      Drop (%)    Limit (%)
    =======  ===========  ========  ==========  ===========
-   ``VDD``  1,805        0.241 mV  0.0201      3
-   ``VSS``  1,805        0.299 mV  0.0249      3
+   ``VDD``  1,805        0.402 mV  0.0335      3
+   ``VSS``  1,805        0.507 mV  0.0423      3
    =======  ===========  ========  ==========  ===========
 
-The worst points are the clock buffers ``clkbuf_3_1_0_clk`` (``VDD``) and
-``clkbuf_leaf_44_clk`` (``VSS``). The sign-offs of the ECO revision and of
+The worst points are the clock buffers ``clkbuf_6_26__f_clk`` (``VDD``) and
+``clkbuf_leaf_108_clk`` (``VSS``). The sign-offs of the ECO revision and of
 ECO C feed the same 1,805 points per net and gave the same figures.
 
 The chip's own drop up to the crossings, along its TopMetal2 straps,
@@ -636,7 +634,7 @@ area and side-area ratios, and every output carries its diffusion area.
 In the abstract of hand-off run 5, 214 pins carry the partial metal area
 of the block's own wire to the pin. ``paddr[0]``, ``paddr[1]`` and
 ``penable`` carry none, because no logic reads them. The block's own nets
-pass the antenna check (the base's whole sign-off on commit 2e80d96), and
+pass the antenna check (the base's whole sign-off on commit 3c5ef09), and
 the chip's router must count the partial areas given.
 
 9. Revisions
@@ -681,8 +679,9 @@ runs 22, 23 and 24 (section 6.1). The ECO revision adds 94 instances to the
 routed base database (layout run 23): 76 for ECO A's lane logic and ECO B,
 14 in the code expander for the third guard chip, two of them registers,
 and four buffers that each take two or four loads of a net that the change
-put over the fanout limit. None is moved. Its whole sign-off on commit d3e644a passed
-with its [frozen] table against the base (Sign-off runs, section 12).
+put over the fanout limit. None is moved. Its whole sign-off on commit
+d64bc5b passed with its [frozen] table against the base (Sign-off runs,
+section 13).
 
 ECO C adds 32 instances to the routed ECO revision (layout run 24): six
 registers for ``PRN[9]`` of the lanes, 12 cells in the code expander for
@@ -692,7 +691,7 @@ a net already at the fanout limit. ECO C removes the gate that ECO B put
 before bit 8 of the bridge's read data, so that ``ID`` reads revision
 0x03. Counted against the base, the three changes add 126 instances,
 remove one and move none,
-and ECO C's whole sign-off on commit 1fffafc passed with its [frozen]
+and ECO C's whole sign-off on commit d64bc5b passed with its [frozen]
 table against the base.
 
 E1 concerns the neighbour rule of ECO A, which the base revision does not
@@ -757,8 +756,8 @@ The isolation hides only the repository, the build folder and the sign-off
 installation. The rest of the machine stays visible to the sessions,
 although nothing in the delivery names it. The read-back uses OpenROAD and
 the kit, not the tools of a chip flow. The base's whole sign-off on commit
-2e80d96 compared the GDS of layout run 16 with its netlist (231,529
-instances, 43,237 nets and 219 ports) and found no DRC marker on it.
+3c5ef09 compared the GDS of layout run 22 with its netlist (233,286
+instances, 44,264 nets and 219 ports) and found no DRC marker on it.
 
 No chip-level flow has read the views yet, and the integrator's acceptance
 of the abstracts is outstanding.
@@ -775,8 +774,8 @@ The following must be checked in the chip's own flow:
   commands left out where the model stands in for the block and kept where
   the netlist does (section 4.2).
 - The chip's clock tree against the delivered arrival of section 3.2 at
-  every corner, allowing for sign-off's arrival up to 0.102 ns later
-  (0.085 ns in the derivative and 0.096 ns in the speed grade).
+  every corner, allowing for sign-off's arrival up to 0.099 ns later
+  (0.101 ns in the derivative and 0.106 ns in the speed grade).
 - The port budgets of section 4 in both modes at every corner, with hold
   at the fast corner.
 - The chip's wires to the block's pins against the antenna data of
@@ -812,10 +811,10 @@ The eight-lane derivative is the base revision's RTL built with
 delivered as the same 16 views and manifest by ``make lanes8-handoff``
 into ``build/lanes8/handoff``, and read back in the same way. Everything
 in sections 2 to 8 holds for it except the figures below, which come from
-layout run 25 and hand-off run 5, and for the sign-off rows from layout
-run 19 and its whole sign-off on commit bb5d460 (Sign-off runs, section
-12). The pins keep the base's names, sides and layers, at positions that
-follow the derivative's outline.
+layout run 25 and hand-off run 5, and for the sign-off rows from its whole
+sign-off on commit d2322e9 (Sign-off runs, section 13). The pins keep the
+base's names, sides and layers, at positions that follow the derivative's
+outline.
 
 .. table:: Derivative against the base revision
 
@@ -830,26 +829,26 @@ follow the derivative's outline.
    Scan chains 0 to 6, chain 7           1,002 or 1,003, 90        855 or 856, 90
    Mean ``clk`` arrival, delivered,      1.483, 0.973, 0.670 ns    1.324, 0.856, 0.583 ns
    slow, typ, fast
-   Mean ``clk`` arrival, sign-off,       1.451, 0.928, 0.633 ns    1.417, 0.928, 0.646 ns
-   slow, typ, fast (layout runs 19
-   and 16)
+   Mean ``clk`` arrival, sign-off,       1.584, 1.027, 0.702 ns    1.423, 0.910, 0.617 ns
+   slow, typ, fast (layout runs 25
+   and 22)
    Mean ``pclk`` arrival, delivered,     0.318, 0.205, 0.141 ns    0.321, 0.206, 0.140 ns
    slow, typ, fast
    Worst port slack, model read          1.964 ns setup (results,  2.024 ns setup (results,
                                          slow), 0.134 ns hold      slow), 0.133 ns hold
                                          (APB, fast)               (APB, fast)
-   Power, workload (layout runs 19       26.92 mW                  22.91 mW
-   and 16)
-   Static drop at the chip's crossings   0.0205% VDD, 0.0243%      0.0201% VDD, 0.0249%
-   (layout runs 19 and 16)               VSS, 1,843 points a net   VSS, 1,805 points a net
+   Power, workload (layout runs 25       27.05 mW                  23.13 mW
+   and 22)
+   Static drop at the chip's crossings   0.0323% VDD, 0.0241%      0.0335% VDD, 0.0423%
+   (layout runs 25 and 22)               VSS, 1,843 points a net   VSS, 1,805 points a net
    ====================================  ========================  ========================
 
-On layout run 19, sign-off read the derivative's ``clk`` up to 0.085 ns
+On layout run 25, sign-off read the derivative's ``clk`` up to 0.101 ns
 later than that layout's delivered views assumed (slow corner). Taken off
-every port slack of hand-off run 4, it leaves each of them positive, the
-smallest being 0.122 ns of hold on the APB at the fast corner. The chip grid of section
-7.3 feeds the derivative at the crossings of its straps with the
-derivative's own TopMetal1 pins.
+every port slack of hand-off run 5, it leaves each of them positive, the
+smallest being 0.111 ns of hold on the scan pins at the fast corner. The
+chip grid of section 7.3 feeds the derivative at the crossings of its
+straps with the derivative's own TopMetal1 pins.
 
 12. 122.76 MHz speed grade
 ==========================
@@ -868,8 +867,8 @@ The chip changes the following for the grade:
   instead of five;
 - sample pulses six ``clk`` cycles wide, one every 30 cycles, from the
   same front end;
-- the supply's share for the block, 28.27 mW on the workload against ECO
-  C's 22.86 mW (the whole sign-offs on commits 93cc947 and 1fffafc).
+- the supply's share for the block, 28.25 mW on the workload against ECO
+  C's 23.08 mW (the whole sign-offs on commit d64bc5b).
 
 The die, every pin's name, layer, shape and position, the supply pins and
 the chip grid's feed points are ECO C's. The final DEFs of layout runs 24
@@ -885,19 +884,18 @@ port budgets keep their values in ns (section 4.1), so the block keeps
 unchanged. ``ID`` reads 0x4B41_0306, as in ECO C.
 
 The views carry the grade's own clock arrival, given below with the
-figure of the grade's whole sign-off on commit 93cc947 for layout run 20
-and its difference from the delivered arrival of that layout.
+figure of the grade's whole sign-off on commit d64bc5b for the same
+layout and the difference between the two.
 
-.. table:: Mean ``clk`` arrival at the registers, speed grade
+.. table:: Mean ``clk`` arrival at the registers, speed grade, layout run 26
 
    ========  ===============  ===============  ===============
-   Corner    Delivered,       Sign-off,        Difference,
-             layout run 26    layout run 20    layout run 20
+   Corner    Delivered        Sign-off         Difference
              (ns)             (ns)             (ns)
    ========  ===============  ===============  ===============
-   slow      1.616            1.746            0.096
-   typ       1.062            1.135            0.065
-   fast      0.742            0.794            0.053
+   slow      1.616            1.722            0.106
+   typ       1.062            1.126            0.064
+   fast      0.742            0.786            0.044
    ========  ===============  ===============  ===============
 
 The arrival is 0.291 ns later than ECO C's at the slow corner, because two
@@ -906,10 +904,10 @@ tree is balanced to the delivered arrival, as in section 3.2. The
 read-back of the views in isolation passed in both modes at the three
 corners. Its worst port slacks at 8.145 ns are 0.736 ns of setup on the
 results at the slow corner and 0.132 ns of hold on the APB at the fast
-corner. On layout run 20, sign-off read the clock up to 0.096 ns later
-(slow corner). Taken off every port slack of that layout's read-back in
-hand-off run 4, that left each of them positive, the smallest being
-0.100 ns of hold on the messages at the fast corner.
+corner. Sign-off read the clock up to 0.106 ns later (slow corner).
+Taken off every port slack of the read-back, that leaves each of them
+positive, the smallest being 0.124 ns of hold on the messages at the fast
+corner.
 
 Each 1024x64 SRAM's clock pin leads its own arrival registers by 0.590 to
 0.654 ns at the slow corner on the own clock check of layout run 26, inside
@@ -921,11 +919,12 @@ sink is at 1.914 ns and its skew 0.186 ns (slow corner). The lead is held
 in the models' arcs, and the chip neither balances to it nor sees it at
 the ports.
 
-The static drop at the chip grid's crossings is 0.795 mV (0.066%) on VDD
-and 0.597 mV (0.050%) on VSS in the grade's whole sign-off of layout run
-20, against the 3% limit. Both are worst at the first buffer of the ``g_replica[2]`` SRAM's
-clock chain, near the ``clk`` pin, with the same 1,805 feed points per
-net as ECO C.
+The static drop at the chip grid's crossings is 0.618 mV (0.052%) on VDD
+and 0.576 mV (0.048%) on VSS in the grade's whole sign-off on commit
+d64bc5b, against the 3% limit. They are worst at the first buffers of the
+clock chains of the ``g_snapshot[1]`` SRAM (``VDD``) and the
+``g_replica[1]`` SRAM (``VSS``), near the ``clk`` pin, with the same 1,805
+feed points per net as ECO C.
 
 13. ECO D on the speed grade
 ============================
@@ -980,9 +979,9 @@ grade or only in ECO D.
    ==============  ============  ============
 
 TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, so the chip grid's
-connection to the block stands. ECO D's whole sign-off on commit 7a58d58
-(layout run 21) passed with the grade's setup and hold slack (+0.361 and
-+0.113 ns), 28.27 mW on the workload and a static drop of 0.066% on VDD.
+connection to the block stands. ECO D's whole sign-off on commit d64bc5b
+(layout run 27) passed with the grade's setup and hold slack (+0.354 and
++0.116 ns), 28.25 mW on the workload and a static drop of 0.052% on VDD.
 
 ECO D's abstract in hand-off run 5 is the grade's, equal byte for byte.
 Its timing models, netlist and SPEF are its own and read back in isolation

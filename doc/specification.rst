@@ -1150,11 +1150,12 @@ Liberty, 7.71 ns with the late derate. With the capture flop's setup of
 0.338 ns and the 0.3 ns uncertainty, the read needs 8.35 ns, so no
 placement meets it with the SRAM clocked with its arrival registers. The
 lead is therefore sized from the signed-off path rather than from the
-trial. In the 102.3 MHz grade the worst read (R0) signs off at +1.342 ns
-(layout run 16) with the routed tree's lead of up to 0.180 ns already in
-it. The same tree at 8.145 ns would leave 1.342 - 1.630 = -0.288 ns, so the
-lead must grow by at least 0.288 ns, and by some 0.04 ns more for the clock slew at the SRAM
-pin and the 5% OCV on its own clock branch.
+trial. In the 102.3 MHz grade the worst read (R2) signs off at +1.383 ns
+(layout run 22, commit 3c5ef09) with the routed tree's lead of up to
+0.146 ns already in it. The same tree at 8.145 ns would leave
+1.383 - 1.630 = -0.247 ns, so the lead must grow by at least 0.247 ns, and
+by some 0.04 ns more for the clock slew at the SRAM pin and the 5% OCV on
+its own clock branch.
 
 The lead is counted at the slow corner, with the derates of the setup
 check, from the clock pin of each 1024x64 SRAM to the clock pins of its own
@@ -1197,7 +1198,7 @@ After the clock tree is built, each clock gate's clock pin leads its flops
 by the gate's own delay and the leaf levels below it, about 1.0 ns for a
 lane gate at the slow corner, so its enable must arrive about 1.0 ns
 before the period's end less the uncertainty and the gate's setup. The
-102.3 MHz grade's worst path has +1.342 ns, so the enables keep at least
+102.3 MHz grade's worst path has +1.383 ns, so the enables keep at least
 that much, and at 8.145 ns they may keep none. The first clock tree of the
 grade must report the gating check of every ``kw_clock_gate``, and an
 enable that misses is met by sizing its logic or by moving the gate down to
@@ -1216,20 +1217,21 @@ grade.
 ----------------------
 
 At the same activity per cycle, the dynamic power grows with the clock
-rate. ECO C's workload takes 22.9 mW at 102.3 MHz, so the grade is
-expected near 27.4 mW, and the leakage does not grow. The static drop
-grows with the current, from 0.025% to about 0.030% at the chip's feed
+rate. ECO C's workload takes 23.1 mW at 102.3 MHz (layout run 24), so the
+grade is expected near 27.7 mW, and the leakage does not grow. The static
+drop grows with the current, from 0.042% to about 0.051% at the chip's feed
 points (section 12), against the limit of 3%. At the flow's default
 activity the block would draw about 8.3 mA in each TopMetal2 strap of the
 chip grid, far below the 160 mA that a 10 um strap can carry.
 
-The grade's sign-off of layout run 20 measured 28.3 mW on the workload,
-and a static drop of 0.066% on VDD and 0.050% on VSS at the chip's feed
-points, worst at the first buffer of one SRAM chain beside the ``clk``
-pin, far below the 3% limit. The drop is higher than the current alone
-explains because the root of the SRAM branches and the first buffer of
-each chain stand near one another, which is why the first buffers are a
-twentieth of the way out (section 14.4).
+The grade's sign-off of layout run 26 (commit d64bc5b) measured 28.2 mW on
+the workload, and a static drop of 0.052% on VDD and 0.048% on VSS at the
+chip's feed points, worst at the first buffers of two SRAM chains beside
+the ``clk`` pin, far below the 3% limit. The drop on VDD is higher than the
+current alone explains (about 0.040% from ECO C's 0.034%) because the root
+of the SRAM branches and the first buffer of each chain stand near one
+another, which is why the first buffers are a twentieth of the way out
+(section 14.4).
 
 14.6 Spare cells
 ----------------
