@@ -132,3 +132,75 @@ read, on a cell and a net of the same name::
 The net was renamed, and sign-off's equiv check then passed on the ECO
 revision, ECO C, the grade and ECO D (6 of 6 each).
 
+
+4. Layout runs and sign-off
+===========================
+
+Every configuration was laid out again on commit 4d256cd by the same kind
+of run as layout runs 16 to 21, and its final DEF is given by the first
+eight hex digits of its SHA-256. Timing is the routing stage's at the slow
+corner (setup) and the fast corner (hold). Global routing ended without
+overflow and detailed routing without a DRC marker in every run.
+
+.. table:: Layout runs 22 to 27
+
+   ==============  ===  ===========  ======  ========  ========  ========================================
+   Configuration   Run  Final DEF    Cells   Setup     Hold      Change made by the run's script
+                                             (ns)      (ns)
+   ==============  ===  ===========  ======  ========  ========  ========================================
+   base            22   1a70ead9     34,151  +1.38     +0.13     none
+   ECO revision    23   c4f1fa84     34,245  +1.38     +0.13     94 cells added, 195 nets routed again
+   ECO C           24   2a19a32a     34,276  +1.38     +0.13     32 added, 1 removed, 79 nets routed
+                                                                 again
+   eight lanes     25   cf319a4c     38,958  +1.39     +0.13     none
+   speed grade     26   6262dcbc     33,740  +0.46     +0.13     45 spare clusters (1,125 cells) after
+                                                                 the tree
+   ECO D           27   beb80b8a     33,740  +0.46     +0.13     one spare mux2 wired in, bits 8 and 9
+                                                                 tied low, 7 nets routed again
+   ==============  ===  ===========  ======  ========  ========  ========================================
+
+Cells are counted after synthesis, with the cells that the ECO scripts
+add and remove and without the grade's spares. The new synthesis has
+1,567 more cells in the base than that of layout run 16 (Sign-off runs,
+section 13). The grade's spare clusters are one more than in layout run
+20, every cell has a spare of each kind within 400 um, and the control
+unit, register block, capture unit and results unit within 201 um, at
+46.48% utilization under the grade's 46.5% cap.
+
+Each configuration then passed its whole sign-off with ``--record``, one
+at a time (Sign-off runs, section 13):
+
+.. table:: Whole sign-offs of layout runs 22 to 27
+
+   ==============  ===  ===========  ===========  =========  =============
+   Configuration   Run  Commit       Verdict      Checks     Time (min)
+                                                  passed
+   ==============  ===  ===========  ===========  =========  =============
+   base            22   3c5ef09      PASS         29         40
+   ECO revision    23   d64bc5b      PASS         30         40
+   ECO C           24   d64bc5b      PASS         30         41
+   eight lanes     25   d2322e9      PASS         29         50
+   speed grade     26   d64bc5b      PASS         30         41
+   ECO D           27   d64bc5b      PASS         30         39
+   ==============  ===  ===========  ===========  =========  =============
+
+The base's first whole run, on commit 890db63, failed its mutant check
+alone (25 of 30 caught), on a survivor in ``kw_core_reset`` that the
+ports bench now catches.
+
+The project's own checks passed on all six layouts: clock insertion and
+lead, outline, scan shift, four-state runs, TopMetal2, the strict antenna
+run and the timing run through clear pins (``reset_clear``), whose worst
+hold slack from the core reset into a request register is 1.328 ns in
+the 102.3 MHz layouts, 1.241 ns in the derivative and 1.869 ns in the
+grade. The equivalence proofs of the ECO revision, ECO C, the grade and
+ECO D passed, as did the unit benches on the RTL of each revision, the
+base's 17 and the grade's 22 own faults, ECO D's mask list (Metal1 to
+Metal5 and Via1 to Via4 changed) with its moved-cell fault, and hand-off
+run 5 (Hand-off views, section 10).
+
+The density run of the unfilled GDS still fails as in layout runs 16 to
+21, with 147 markers in the same 13 minimum rules on every six-lane
+layout and 143 on the derivative, and no maximum exceeded. Activ covers
+29.0 to 29.3% and Metal1 to Metal5 9.4 to 22.9%, against the 35% global
+minimum (Density and antennas, section 5).

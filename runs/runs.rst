@@ -36,7 +36,11 @@ layout runs, section 7; ECO D, metal-only fix of the speed grade). Runs 16
 to 21 lay every configuration out again on the RTL with the core reset
 fix, each made as before; their cells are those of the new synthesis with
 the cells that the ECO scripts add and remove, and their timing is the
-routing stage's (Core reset fix, layout runs 16 to 21). The records of the runs (Placement runs 1 to 3, Routed run 4,
+routing stage's (Core reset fix, layout runs 16 to 21). Runs 22 to 27 lay
+every configuration out again on the RTL whose core reset is asserted at
+``clk`` edges, each made as before, with cells and timing counted in the
+same way (Core reset at clk edges, layout runs 22 to 27). The records of
+the runs (Placement runs 1 to 3, Routed run 4,
 ECO revision, Eight-lane derivative, ECO C, 122.76 MHz speed grade, trial
 placement, 122.76 MHz speed grade, layout runs) give the reports, causes
 and fixes.
@@ -86,4 +90,15 @@ and fixes.
         44 spare clusters
    21   ECO D in metal on run 20,         final      32,726  +0.46     0.0       +0.13      0         0    0.759
         1 spare rewired
+   22   base, core reset asserted at      final      34,151  +1.38     0.0       +0.13      0         0    0.747
+        ``clk`` edges
+   23   ECO revision on run 22            final      34,245  +1.38     0.0       +0.13      0         0    0.748
+   24   ECO C on run 23, 32 added,        final      34,276  +1.38     0.0       +0.13      0         0    0.749
+        1 removed
+   25   eight lanes, core reset at        final      38,958  +1.39     0.0       +0.13      0         0    0.859
+        ``clk`` edges
+   26   speed grade, core reset at        final      33,740  +0.46     0.0       +0.13      0         0    0.758
+        ``clk`` edges, 45 spare clusters
+   27   ECO D in metal on run 26,         final      33,740  +0.46     0.0       +0.13      0         0    0.758
+        1 spare mux2 rewired
    ===  ================================  =========  ======  ========  ========  =========  ========  ===  =========

@@ -667,3 +667,125 @@ Every configuration on the fixed RTL is now signed off with ``--record``.
 The mutant draws of ECO C, the derivative, the grade and ECO D left the
 same survivors as the base's draw, each answered by the test that
 Kirkwall-AUTH verification, section 3 gives.
+
+13. Runs on the clocked core reset
+==================================
+
+Each configuration laid out again on the RTL whose core reset is asserted
+at ``clk`` edges (layout runs 22 to 27) gets a whole sign-off with
+``--record``, one at a time. The base's first run, on commit 890db63 with
+eight threads, failed only its mutant check::
+
+   FAIL  mutants      1 of 2 items passed, 1887 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL kirkwall_auth (not signed off): 28 passed; failed: mutants
+
+The new draw held ``kw_core_reset.sv:19`` (``stage1`` stuck at 1), which
+moves the release one edge earlier where the testbench does not look. The
+ports bench, an extra bench of every configuration, checks the release
+edge at ``msg_ready`` and catches it (Kirkwall-AUTH verification, section
+3). The second run passed on commit 3c5ef09 with twelve threads in 40
+minutes::
+
+   signoff run signoff/kirkwall_auth.toml --record -j 12
+   PASS  crossings    10 of 10 items passed, 98 s
+   PASS  equiv        6 of 6 items passed, 265 s
+   PASS  slack        42 of 42 items passed, 369 s
+   PASS  mutants      2 of 2 items passed, 1050 s
+   PASS  ir           2 of 2 items passed, 1178 s
+   PASS  drc          3 of 3 items passed, 2366 s
+   SIGNOFF PASS kirkwall_auth: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The mutant check caught 26 of 30 and the control draw's share, and the
+coverage reached 99.0% of lines and 99.1% of branches. The static drop is
+now worst at a clock buffer near (2,032, 867) um, 0.042% on VSS and
+0.034% on VDD.
+
+.. table:: Base sign-off figures before and after the change
+
+   ==============================  ===================  ===================
+   Figure                          Run 16               Run 22
+   ==============================  ===================  ===================
+   Setup slack, slow corner        +1.342 ns            +1.383 ns
+   Hold slack, fast corner         +0.084 ns            +0.100 ns
+   Power on the workload           22.91 mW             23.13 mW
+   Static IR drop, worst rail      0.025%               0.042%
+   Cell area                       742,781 um2          746,725 um2
+   Cells after synthesis           32,575               34,142
+   ==============================  ===================  ===================
+
+The synthesized netlist has 1,567 more cells for 0.3% more cell area,
+about half of them in the verifier (11,653 against 10,859). Synthesis maps
+every unit again when the reset nets change, and its worst estimated path
+moved from the core reset into the code expander's request register to
+the crossing into the bridge's synchronizer.
+
+The other configurations ran one at a time on commit d64bc5b with twelve
+threads, which changes documents only against 3c5ef09. The ECO revision
+passed in 40 minutes with 94 instances against the base, ECO C in 41
+minutes with 125 and its [frozen] table against the base::
+
+   signoff run signoff/kirkwall_auth_eco.toml --record -j 12
+   PASS  equiv        6 of 6 items passed, 199 s
+   PASS  frozen       7 of 7 items passed, 249 s
+   PASS  drc          3 of 3 items passed, 2409 s
+   SIGNOFF PASS kirkwall_auth_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   signoff run signoff/kirkwall_auth_eco_c.toml --record -j 12
+   PASS  frozen       7 of 7 items passed, 213 s
+   PASS  equiv        6 of 6 items passed, 262 s
+   PASS  drc          3 of 3 items passed, 2447 s
+   SIGNOFF PASS kirkwall_auth_eco_c: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The speed grade passed in 41 minutes with its outline and pins held to
+ECO C's layout, and ECO D in 39 minutes with its [frozen] table against
+the grade::
+
+   signoff run signoff/kirkwall_auth_fast.toml --record -j 12
+   PASS  equiv        6 of 6 items passed, 244 s
+   PASS  frozen       4 of 4 items passed, 417 s
+   PASS  drc          3 of 3 items passed, 2437 s
+   SIGNOFF PASS kirkwall_auth_fast: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   signoff run signoff/kirkwall_auth_fast_eco.toml --record -j 12
+   PASS  frozen       10 of 10 items passed, 182 s
+   PASS  equiv        6 of 6 items passed, 251 s
+   PASS  drc          3 of 3 items passed, 2350 s
+   SIGNOFF PASS kirkwall_auth_fast_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The eight-lane derivative's first run, on commit d64bc5b, was stopped
+during its DRC check when every run on the machine was ended, after its
+other checks had passed. It ran again on commit d2322e9, which changes
+documents only, and passed in 50 minutes::
+
+   signoff run signoff/kirkwall_auth_lanes8.toml --record -j 12
+   PASS  equiv        6 of 6 items passed, 109 s
+   PASS  slack        42 of 42 items passed, 263 s
+   PASS  ir           2 of 2 items passed, 1346 s
+   PASS  drc          3 of 3 items passed, 3001 s
+   SIGNOFF PASS kirkwall_auth_lanes8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every draw caught 16 of 20 mutants in control logic, and 26 of 30 in the
+whole design but the derivative's 27, and left the survivors that
+Kirkwall-AUTH verification, section 3 answers.
+The revisions of one clock share their timing and drop.
+
+.. table:: Sign-off figures of layout runs 22 to 27
+
+   ================  =========  ========  ========  ========  ==================  ===========
+   Configuration     Run        Setup     Hold      Power     Static drop,        Cell area
+                                (ns)      (ns)      (mW)      VDD and VSS         (um2)
+   ================  =========  ========  ========  ========  ==================  ===========
+   base              22         +1.383    +0.100    23.13     0.034%, 0.042%      746,725
+   ECO revision      23         +1.383    +0.100    23.07     0.034%, 0.042%      748,273
+   ECO C             24         +1.383    +0.100    23.08     0.034%, 0.042%      749,044
+   eight lanes       25         +1.395    +0.105    27.05     0.032%, 0.024%      859,487
+   speed grade       26         +0.354    +0.116    28.25     0.052%, 0.048%      757,946
+   ECO D             27         +0.354    +0.116    28.25     0.052%, 0.048%      757,946
+   ================  =========  ========  ========  ========  ==================  ===========
+
+The 102.3 MHz layouts' drop is worst at clock buffers near (2,032, 867)
+um. The grade's is worst at the first buffers of the snapshot and replica
+clock chains near (1,457, 1,829) um, beside the ``clk`` pin, as in layout
+run 20 (0.066% on VDD there).
+
