@@ -514,7 +514,7 @@ abstracts of hand-off run 5, and unchanged from release 1.3.
    ``VDD``  95      3 um       30 um    31.08 um                       11.12 to 1,913.31
    =======  ======  =========  =======  =============================  ==================
 
-Nothing is drawn on TopMetal2 in any of layout runs 16 to 21 (own
+Nothing is drawn on TopMetal2 in any of layout runs 22 to 27 (own
 checks), and the ECO scripts leave the power grid as it is.
 
 7.2 Drop in the block
@@ -782,7 +782,7 @@ The following must be checked in the chip's own flow:
   section 8.3, which the block's own antenna checks do not cover. Inside
   the block, a stricter run of the kit's antenna deck, which takes no
   diode as the sole protection of a net that only a higher metal joins,
-  found no marker on the GDS of any of layout runs 16 to 21
+  found no marker on the GDS of any of layout runs 22 to 27
   (``make antenna-strict`` and the same target of each configuration).
 - The chip grid of section 7.3 over the block, with TM2.bR between its
   TopMetal2 straps and rings, and the chip's drop up to the crossings
@@ -792,9 +792,9 @@ The following must be checked in the chip's own flow:
 - DRC and LVS of the chip with the block's GDS in place. The block's
   whole sign-offs ran the kit's DRC deck (862 rules) but checked no metal
   or active density. The block holds filler cells and no metal or active
-  fill. On the GDS of every one of layout runs 16 to 21 the kit's density
-  deck finds it below the global minimums of Activ (29.0 to 29.2% against
-  35%), Metal1 to Metal5 (9.5 to 22.9% against 35%), TopMetal1 (19.6%
+  fill. On the GDS of every one of layout runs 22 to 27 the kit's density
+  deck finds it below the global minimums of Activ (29.0 to 29.3% against
+  35%), Metal1 to Metal5 (9.4 to 22.9% against 35%), TopMetal1 (19.6%
   against 25%) and TopMetal2 (empty, the chip grid's layer), and below
   the 25% window minimum on Metal1 to Metal5 (143 to 147 markers), with
   no maximum exceeded. The chip's fill and density checks must cover its
@@ -958,7 +958,7 @@ the register map, the ordering rules or the cycle figures changes.
 
 No cell is added, removed, moved or resized, and the fill is unchanged,
 so the masks below Metal1 are the grade's. A layer-by-layer comparison of
-the GDS files of layout runs 20 and 21 (``make fast-eco-masks``) finds nine
+the GDS files of layout runs 26 and 27 (``make fast-eco-masks``) finds nine
 layers changed and every other one equal, with these shapes only in the
 grade or only in ECO D.
 
@@ -967,15 +967,15 @@ grade or only in ECO D.
    ==============  ============  ============
    Layer           Grade only    ECO D only
    ==============  ============  ============
-   Metal1          3             3
-   Via1            3             3
-   Metal2          37            42
-   Via2            13            16
-   Metal3          42            69
-   Via3            11            23
-   Metal4          21            61
-   Via4            0             9
-   Metal5          0             20
+   Metal1          1             2
+   Via1            1             2
+   Metal2          34            40
+   Via2            11            16
+   Metal3          32            71
+   Via3            6             20
+   Metal4          13            50
+   Via4            0             4
+   Metal5          0             8
    ==============  ============  ============
 
 TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, so the chip grid's

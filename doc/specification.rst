@@ -1296,8 +1296,9 @@ and the results unit within 225 um, since late changes are likeliest
 there. A wire of 450 um carries about 78 fF at the platform's 0.17 fF/um,
 which a spare of unit drive (``sg13g2_inv_1``) charges in about 0.45 ns at
 the slow corner, and 225 um in about 0.25 ns. The paths into those units
-keep at least 0.9 ns of slack at 8.145 ns (0.93 ns into the capture unit
-and 2.05 to 2.63 ns into the other three in layout run 20, slow corner), and a longer
+keep at least 0.75 ns of slack at 8.145 ns (worst paths between registers
+or macros at the slow corner in the whole sign-off of layout run 26:
+0.78 ns into the capture unit and 1.43 to 4.99 ns into the other three), and a longer
 or critical wire takes the cluster's ``sg13g2_buf_2``. Each standard-cell region (the north
 band, the lane band and the two channels between the SRAMs of each row)
 has one cluster at least. The cover promises one spare of each kind in
